@@ -1,0 +1,149 @@
+from dataclasses import dataclass, field
+
+import numpy as np
+
+MOVES = ("vt_swap", "resize", "insert", "clone", "pin_swap")
+
+CELL_ARC = 0
+NET_ARC = 1
+
+
+@dataclass(frozen=True)
+class Scene:
+    name: str
+    mode: str
+    corner: str
+    role: str
+
+
+@dataclass
+class TimingGraph:
+    """Snapshot of the timing graph around the violations, one column per scene.
+
+    Slacks and slews are in seconds. A pin that a scene does not time holds
+    +inf slack there.
+    """
+
+    scenes: list
+    pins: list
+    arc_from: np.ndarray
+    arc_to: np.ndarray
+    arc_kind: np.ndarray
+    setup_slack: np.ndarray
+    hold_slack: np.ndarray
+    slew: np.ndarray
+    endpoints: np.ndarray = field(default_factory=lambda: np.zeros(0, dtype=np.int64))
+    pin_index: dict = field(default_factory=dict)
+
+    def __post_init__(self):
+        if not self.pin_index:
+            self.pin_index = {name: index for index, name in enumerate(self.pins)}
+
+    def scene_index(self, name):
+        for index, scene in enumerate(self.scenes):
+            if scene.name == name:
+                return index
+        raise KeyError(name)
+
+
+@dataclass
+class Candidate:
+    move: str
+    instance: str = ""
+    master_from: str = ""
+    master_to: str = ""
+    net: str = ""
+    loads: tuple = ()
+    pins: tuple = ()
+    location: tuple = ()
+    area_delta: float = 0.0
+    nets: frozenset = frozenset()
+    # predicted change per scene name: {pin: seconds}
+    setup_delta: dict = field(default_factory=dict)
+    hold_delta: dict = field(default_factory=dict)
+    # predicted delay of the inserted or changed stage per corner name
+    delay: dict = field(default_factory=dict)
+    worth: float = 0.0
+    purpose: str = ""
+
+
+@dataclass
+class Edit:
+    index: int
+    commit: int
+    candidate: Candidate
+    new_instance: str = ""
+    new_net: str = ""
+    undo: dict = field(default_factory=dict)
+
+
+@dataclass
+class Violation:
+    kind: str
+    scene: str
+    object: str
+    value_ns: float
+    reason: str = ""
+    proof: dict = field(default_factory=dict)
+
+
+EXCUSING_REASONS = ("protected", "constraint", "no_site", "no_setup_room")
+OPEN_REASONS = ("area_budget", "no_candidate", "reroute_drift")
+
+
+class DesignView:
+    """What selection and estimation may ask of the design.
+
+    The OpenROAD session implements it; unit tests use small fakes. Capacitance
+    is in farads, time in seconds, length in micrometres.
+    """
+
+    def instance_of(self, pin):
+        raise NotImplementedError
+
+    def master_of(self, instance):
+        raise NotImplementedError
+
+    def is_output(self, pin):
+        raise NotImplementedError
+
+    def net_of(self, pin):
+        raise NotImplementedError
+
+    def driver_of(self, net):
+        raise NotImplementedError
+
+    def loads_of(self, net):
+        raise NotImplementedError
+
+    def wire_cap(self, net, corner):
+        raise NotImplementedError
+
+    def wire_res(self, net, corner):
+        raise NotImplementedError
+
+    def pin_cap(self, pin, corner):
+        raise NotImplementedError
+
+    def input_slew(self, pin, corner):
+        raise NotImplementedError
+
+    def is_protected(self, name):
+        raise NotImplementedError
+
+    def is_sequential(self, instance):
+        raise NotImplementedError
+
+    def location(self, instance):
+        raise NotImplementedError
+
+    def net_length(self, net):
+        raise NotImplementedError
+
+    def rc_per_um(self, net, corner):
+        """Resistance (ohm/um) and capacitance (F/um) of the layers the net uses."""
+        raise NotImplementedError
+
+    def free_site(self, x, y, width, radius):
+        """Nearest free legal site of the width within the radius, or None."""
+        raise NotImplementedError

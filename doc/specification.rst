@@ -1,0 +1,469 @@
+=========================
+delphinium-eco
+=========================
+
+delphinium-eco repairs the timing of a block after detailed routing and
+extraction. It reads the routed database, the netlist, Liberty and SPEF for
+each corner and one SDC for each mode, chooses its own edits, places and
+routes them incrementally, extracts again and times every mode at every
+corner before it reports any figure. Its input database is never written.
+
+The engine is Python running inside ``openroad -python``, so the database,
+OpenSTA, the detailed placer and both routers share one process. Queries that
+touch many pins are Tcl procedures that return one table per call. Selection
+and estimation are NumPy code that runs without OpenROAD and is unit tested in
+plain Python. The tool calls the timer, the database, the legalizer and the
+routers. It never calls ``repair_timing``, ``repair_design`` or any other
+command that chooses edits.
+
+Goals
+=====
+
+A run is judged on the whole block, in a fresh process, by tools other than
+the one that made the edits. The start is the stock flow's routed result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bar
+     - Measure
+   * - 1
+     - Hold, maximum slew and maximum capacitance violations are zero at both
+       corners in every mode. A remaining case is allowed only with one of
+       the reasons that show it unfixable (see Remaining violations).
+   * - 2
+     - Slow-corner total negative slack of each mode is at most 30% of the
+       start's, and no mode's worst slack is worse than at the start.
+   * - 3
+     - Cell area is at most 103% of the start's.
+   * - 4
+     - Every other check is no worse than on an unedited reroute of the
+       start (the reference).
+
+Commands
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Action
+   * - ``delphinium-eco check CONFIG``
+     - validates every input and writes nothing
+   * - ``delphinium-eco run CONFIG --out DIR``
+     - full repair; writes the change list, the edited design and the report
+   * - ``delphinium-eco replay CONFIG --changes FILE --out DIR``
+     - applies a change list to a fresh copy of the input database, places,
+       routes, extracts and times it, and writes its own report
+   * - ``delphinium-eco replay CONFIG --changes FILE --reroute-only --out DIR``
+     - destroys and reroutes the nets that the change list rerouted, with
+       none of its edits
+   * - ``delphinium-eco report DIR``
+     - prints the summary of a finished run
+
+The exit status is 0 for a finished run, 1 for a run that finished with an
+open bar-1 violation, and 2 for bad or unsupported input. Any input error
+stops the run before the first edit with one line per fault, naming the file
+and the object::
+
+    delphinium-eco: error: spef/slow.spef: net u_core/n123 is not in the database
+
+Run configuration
+=================
+
+The run configuration is a TOML file. Relative paths count from the file's
+own folder. An unknown key is an error.
+
+.. code-block:: toml
+
+    [design]
+    odb = "build/core/6_final.odb"          # routed and filled, read only
+    netlist = "build/core/6_final.v"        # must match the database
+    lef = []                                # extra LEF (other Vt flavours); the database's tech and masters are kept
+
+    [[corner]]
+    name = "slow"
+    role = "slow"                           # slow or fast; one of each at least
+    liberty = ["$FLOW_HOME/platforms/asap7/lib/NLDM/*RVT_SS*", "..."]
+    spef = "build/core/slow.spef"
+    rc = "$FLOW_HOME/platforms/asap7/rcx_patterns.rules"   # extraction rules for the recheck
+    rc_corner = 0                           # corner index in those rules
+
+    [[corner]]
+    name = "fast"
+    role = "fast"
+    liberty = ["..."]
+    spef = "build/core/fast.spef"
+    rc = "..."
+    rc_corner = 0
+
+    [[mode]]
+    name = "func"
+    sdc = ["tests/cases/core/flow/func.sdc"]
+    vars = { PERIOD = "400" }               # Tcl and environment variables set before the SDC is read
+
+    [[mode]]
+    name = "alt"
+    sdc = ["tests/cases/core/flow/alt.sdc"]
+
+    [cells]
+    allowed = ["*_ASAP7_75t_R", "*_ASAP7_75t_L", "*_ASAP7_75t_SL"]
+    dont_use = ["*x1p*_ASAP7*", "*xp*_ASAP7*", "SDF*", "ICG*"]
+    vt_groups = [["_R", "_L", "_SL"]]       # suffixes of one footprint, slowest first
+    delay_cells = ["BUFx2_ASAP7_75t_*", "HB*"]
+    buffers = ["BUFx*_ASAP7_75t_*"]
+    fill = ["FILLERxp5_ASAP7_75t_*", "DECAP*"]
+
+    [protect]
+    nets = []                               # dont-touch nets (patterns)
+    instances = []                          # dont-touch instances
+    macro_pin_nets = true                   # every net on a macro pin is dont-touch
+
+    [margins]                               # ps, from the drift measurement
+    setup_ps = 5.0
+    hold_ps = 5.0
+    slew_pct = 5.0
+    cap_pct = 5.0
+    floor_ps = 2.0                          # no path may come within this of its scene's start WNS
+
+    [area]
+    budget_pct = 3.0
+
+    [physical]
+    site_radius_um = 20.0
+    max_displacement_um = 5.0
+    max_commits = 4
+    threads = 8
+    max_routing_layer = "M7"
+
+    [run]
+    batch_size = 300
+
+Keys not shown take these defaults, and ``delphinium-eco check CONFIG``
+prints the configuration in full as read.
+
+Change list
+===========
+
+The change list is a Tcl file of edits in commit order, one command per line,
+readable by ``replay`` and by a person. Each edit carries an index, the move,
+the objects and the result, with masters and locations in database units
+(placement after legalization)::
+
+    # delphinium-eco change list 1
+    # design core  dbu 1000  commit 1
+    eco_vt_swap      1 u_core/alu/_0423_ NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_L
+    eco_resize       2 u_core/_1121_ BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R 10584 43200 R0
+    eco_insert       3 eco_buf_3 eco_net_3 BUFx2_ASAP7_75t_R u_core/n88 {u_core/_201_/A u_core/_202_/B} 11016 43200 MX
+    eco_clone        4 eco_clone_4 eco_net_4 u_core/_77_ {u_core/_90_/A u_core/_91_/A} 21384 54000 R0
+    eco_pin_swap     5 u_core/_301_ A B
+    eco_commit       1
+
+``eco_insert`` places a new cell of the given master on the named driver net,
+moves the listed load pins to the new net and places the cell. ``eco_clone``
+copies a combinational driver, connects its inputs to the same nets and moves
+the listed load pins. ``eco_commit N`` closes commit N, whose placement and
+routing replay runs at that point. Names of new objects are made from the
+edit's index, so a replay creates the same names. The file ends with the
+line ``# end``, and a list without it is refused as cut off.
+
+Report
+======
+
+A run folder holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``changes.tcl``
+     - the change list
+   * - ``result.odb``, ``result.v``, ``result.def``
+     - the edited design
+   * - ``spef/CORNER.spef``
+     - parasitics of the edited design, extracted after the last commit
+   * - ``report.json``
+     - figures and remaining violations (below)
+   * - ``report.txt``
+     - the same for a reader
+   * - ``commits/N/``
+     - each commit's rechecked figures
+
+``report.json`` has these keys:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Contents
+   * - ``version``
+     - 1
+   * - ``status``
+     - ``clean``, ``open`` (a bar-1 violation without an excusing reason) or
+       ``error``
+   * - ``scenes``
+     - per scene (``MODE/CORNER``): ``before`` and ``after``, each with
+       ``wns_ns``, ``tns_ns``, ``hold_wns_ns``, ``hold_tns_ns``,
+       ``setup_violations``, ``hold_violations``, ``slew_violations``,
+       ``cap_violations``, ``fanout_violations``
+   * - ``area``
+     - ``start_um2``, ``final_um2``, ``budget_um2``, ``reserved_um2``
+       (hold, slew, capacitance and drift reserve), ``spent_um2`` by move kind
+   * - ``edits``
+     - count by move kind, and undone edits by cause
+   * - ``commits``
+     - per commit: its figures as above, its edit count, rerouted nets,
+       router and antenna markers, and the step times in seconds
+   * - ``chosen_commit``
+     - the commit written as the result, and why
+   * - ``remaining``
+     - one row per violation left: ``kind`` (setup, hold, slew, cap,
+       fanout), ``scene``, ``object`` (endpoint or pin), ``value_ns`` (slack
+       or excess), ``reason`` and ``proof``
+   * - ``time_s``
+     - per step and in total
+
+Every figure in the report comes from the recheck after the last commit. The
+estimator is never quoted.
+
+Remaining violations
+====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reason
+     - Meaning
+     - Excuses a bar-1 violation
+     - Proof given
+   * - ``protected``
+     - every fix point is a protected object
+     - yes
+     - the protected pins of the path and why each is protected
+   * - ``constraint``
+     - the constraints admit no fix, for example a port-to-port hold with no
+       cell between
+     - yes
+     - the constraint and the path
+   * - ``no_site``
+     - no legal site exists at any distance at which the fix would still hold
+     - yes
+     - the searched area, whose bound comes from the fix's own delay budget,
+       never from the configured radius
+   * - ``no_setup_room``
+     - at every insertion point, and for every split of the delay over
+       several points, the hold fix needs more slow-corner delay than the
+       setup room in some mode
+     - yes
+     - the setup and hold window at each point and at each split considered
+   * - ``area_budget``
+     - the area budget is spent
+     - no
+     -
+   * - ``no_candidate``
+     - no allowed cell or move improves it
+     - no
+     -
+   * - ``reroute_drift``
+     - repaired before routing, lost after it, with no commit left
+     - no
+     -
+
+Tcl query tables
+================
+
+The Tcl procedures live in ``delphinium_eco/tcl/queries.tcl``. Each returns
+one table as a Tcl list of rows, where each row is a list of fields in the
+order given. Times are in seconds, capacitances in farads and lengths in
+database units, as OpenSTA and OpenDB give them, and the Python side
+converts. A scene is named ``MODE/CORNER``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Procedure
+     - Row fields
+   * - ``eco_scenes``
+     - scene, mode, corner, role
+   * - ``eco_endpoints SCENE MINMAX LIMIT``
+     - pin, slack, required, arrival for every endpoint whose slack is below
+       LIMIT
+   * - ``eco_fanin_graph SCENE PINS``
+     - from_pin, to_pin, arc kind (``cell`` or ``net``), delay, for every
+       arc in the fan-in cones of PINS
+   * - ``eco_pin_slacks SCENE MINMAX PINS``
+     - pin, slack, slew, for each pin
+   * - ``eco_electrical SCENE``
+     - pin, check (``slew``, ``cap``, ``fanout``), value, limit, for each
+       violation
+   * - ``eco_instances``
+     - instance, master, x, y, orientation, width, height, status, protected
+   * - ``eco_nets PINS``
+     - net, driver pin, load pins, routed wire length, layers used
+   * - ``eco_clock_pins``
+     - every pin that any scene times as part of a clock network
+
+Moves
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Move
+     - Physical effect
+     - Used for
+   * - Vt swap
+     - same footprint and pins, no reroute
+     - setup, hold, cheapest first
+   * - resize
+     - the cell is legalized and its nets rerouted
+     - setup, slew, capacitance
+   * - buffer or delay cell insertion
+     - a new cell at a free site, the net split
+     - hold, slew, load isolation
+   * - clone of a combinational driver
+     - a new cell, the fanout split
+     - setup on drivers of many loads
+   * - pin swap of like inputs
+     - two nets rerouted
+     - setup
+
+A register is never cloned, because the clone's clock pin would join a
+protected clock net. A register's load is split by a buffer or by cloning its
+first gate instead.
+
+Protected objects
+=================
+
+Protected objects are never edited: every pin that any scene times as part of
+a clock network (sources, generated-clock dividers, the clock mux, clock
+gates and the tree), every macro, every net on a macro pin when
+``macro_pin_nets`` is set, ports and their nets, and whatever
+``set_dont_touch`` or the configuration names.
+
+Repair loop
+===========
+
+A run alternates logical passes and physical commits. A logical pass works on
+the violation inventory of every scene in this order: electrical (maximum
+slew, capacitance and fanout), setup, hold, then electrical again on the pins
+that the pass touched. A physical commit then places, routes, extracts and
+retimes everything. Two commits are the normal case. A further commit, up to
+``max_commits`` in all, is made while the previous one created a hold, slew or
+capacitance violation. Every commit's rechecked result is kept, and the run
+writes the best, ranked first on new routing, antenna or connectivity faults
+against the input, then on hold, slew and capacitance violations, then on the
+worst-slack floors, then on total negative slack. A result with a new fault
+ranks below every clean one.
+
+Area
+----
+
+Before the first pass, the area that the hold, slew and capacitance inventory
+will need is reserved in whole cells: for each failing endpoint or pin, the
+smallest allowed cell whose delay covers its miss plus the margin, counting a
+shared insertion point once only where one has been found. The drift reserve
+is added. Setup spends only what remains, and every batch is capped at the
+remaining budget. Once it is spent, only moves that cost no area or free some
+continue.
+
+Floors
+------
+
+Each scene's starting worst slack is a floor. A candidate predicted to bring
+any path within ``floor_ps`` of its scene's floor is refused. Losses are
+counted against the start, never per batch.
+
+Estimation
+----------
+
+Each candidate is judged locally from each corner's own NLDM tables, at the
+current input slew and load, never from one corner scaled to another. The
+estimate covers the cell, its driver and its fanout. A net that an edit
+splits gets parasitics for each corner from its Steiner length and the
+resistance and capacitance per unit length of the layers that the original
+net used, and is never timed with zero wire.
+
+Batches
+-------
+
+Candidates that share no net within one level are applied together. While a
+batch is formed, each accepted candidate's predicted delay at every corner is
+charged against the setup and hold room of the pins in its fan-in and fan-out
+cones, per scene, so two edits of one batch cannot spend the same room.
+OpenSTA's incremental update then gives the real change in every scene. An
+edit whose neighbourhood lost slack beyond tolerance in any scene, or that
+created a hold, slew or capacitance violation, is undone. The estimate error,
+net of the room already charged, is kept per move kind and corner and widens
+the margins of the next batch.
+
+Setup
+-----
+
+The worth of an arc is the sum, over failing slow-corner endpoints of every
+mode, of the endpoint's negative slack times the share of it that passes
+through the arc. The shares come from one backward sweep from the endpoints:
+at each node the share is split among the fan-in arcs by a weight of 1 for the
+worst fan-in slack, falling off with the gap to it, using slacks as OpenSTA
+reports them under the exceptions. Arrival times are not used, because a late
+arrival on a multicycle or false path does not bind. This is the
+deterministic form of edge criticality in First-Order Incremental Block-Based
+Statistical Timing Analysis (sections 5.1 and 5.2). Candidates on heavy arcs
+are ranked by total negative slack gained per unit of area.
+
+Hold
+----
+
+For each failing hold endpoint, the candidate insertion points are the pins
+on its early paths. A point qualifies when its slow-corner setup slack in
+every mode exceeds the slow-corner delay of the delay cell plus the setup
+margin, and a legal site lies within reach. Among qualified points the one
+shared by most failing endpoints wins, and the endpoint's own data pin is the
+last resort. Where no single point has the room, the delay is split over
+several points on the path. The delay cell is the smallest whose delay at
+each corner covers that corner's miss plus the hold margin.
+
+Before a hold violation is reported as ``no_setup_room``, the setup paths
+that block each point are offered to the setup pass, and the delay split is
+tried again once they are faster. Before it is reported as ``no_site``, the
+unprotected neighbours of the nearest sites are unlocked for legalization
+within the displacement bound. A violation that fails only these attempts is
+``no_candidate``, which excuses nothing.
+
+The last commit repairs drift with moves that need no reroute (a Vt swap back
+to a slower flavour of a cell that the tool sped up, or a swap of a cell on the
+early path that keeps setup room). Where no such swap clears a hold
+violation, a delay cell is inserted, and only the nets it touches are routed
+while every other wire is held.
+
+Electrical
+----------
+
+A slew, capacitance or fanout violation at any corner is repaired by upsizing
+the driver, by buffering part of the load at a site near its centroid, or by
+cloning a combinational driver, and is then rechecked at both corners.
+
+Physical commit
+===============
+
+1. Fill cells are removed and their list kept.
+2. Every cell that no edit touched is locked. New cells are placed at their
+   chosen sites, new and resized cells are legalized within the displacement
+   bound, and the cells are unlocked.
+3. Incremental global routing is started, the wires of every net whose pins
+   changed or moved are destroyed, incremental global routing is ended and
+   detailed routing runs. Clock and dont-touch nets are held as special wires
+   for the routing session, and their geometry is compared with the input
+   afterwards. Any change fails the run.
+4. Fill is restored, supplies are reconnected and the database is written.
+5. Every corner is extracted with the kit's rules, the new SPEF is read into
+   every scene and timing is updated in full. Routing markers, antennas and
+   opens are counted.
+6. The result is compared with the prediction. Edits whose promise the reroute
+   undid, and violations that the reroute created on unedited nets, enter the
+   next logical pass.
+
+``replay`` runs steps 1 to 5 once per ``eco_commit`` of the list and writes
+its own report. It fails when its result has a violation that the run's report
+does not list.
