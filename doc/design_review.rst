@@ -1,0 +1,185 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each worked concrete
+cases through it and reported faults that could be shown. A second reading of
+the plan added six cases later. Every case below was checked against the plan
+and the plan was changed where it failed. No requirement was eased.
+
+The last column names the test or run that covers each row. Where it says
+"not yet", that test or run does not exist at the time of writing and the
+case stands in the known issues of the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - derate-outside-stock-repair
+     - A 5% derate that only the tool and sign-off apply reads a stock WNS
+       of -0.07T as about -0.12T, and turns fast-corner hold slacks under
+       about 5 ps into misses that the stock flow never saw.
+     - serious
+     - The derate is written in every mode's SDC, so the stock flow, the
+       tool and sign-off time alike. The period is chosen on the derated
+       figure.
+     - the start's sign-off record (runs/core-start)
+   * - setup-spends-bar1-area
+     - Setup spends 2.5% of area first, and commit 1 leaves 30 hold and 4
+       slew misses as ``area_budget``. A large batch overshoots 3%.
+     - serious
+     - The hold, slew and capacitance bill and the drift reserve are reserved
+       before setup spends, and every batch is capped at what is left.
+     - not yet (unit test of the area ledger)
+   * - reasons-that-prove-nothing
+     - ``area_budget``, ``reroute_drift`` and a radius-bound ``no_site`` only
+       show where the tool stopped.
+     - serious
+     - Only ``protected``, ``constraint``, a radius-free ``no_site`` and
+       ``no_setup_room`` excuse a bar-1 violation, each with its proof.
+     - not yet (report tests, one case per reason)
+   * - wns-floor-not-tracked
+     - Twelve side-branch upsizes each cost mode B's unfixable worst path
+       0.8 ps and each passes a per-batch tolerance of 2 ps, so mode B's WNS
+       goes from -30 to -39.6 ps.
+     - serious
+     - Each scene's start WNS is a floor. Candidates near it are refused and
+       losses count against the start.
+     - not yet (two-mode floor case)
+   * - arrival-weights-on-exceptions
+     - A two-cycle multiply and a single-cycle bypass meet at a mux. The
+       multiply sets the arrival, so an arrival-based sweep gives the
+       failing bypass no weight.
+     - serious
+     - Fan-in shares follow each fan-in pin's slack under the exceptions,
+       never arrival.
+     - not yet (unit test on a graph with a multicycle and a false path)
+   * - batch-double-spends-room
+     - Two hold cells at levels 4 and 9 of a +30 ps path each qualify alone
+       (22 + 5 < 30) and together leave -14 ps.
+     - serious
+     - A per-scene room ledger is charged by every accepted candidate of a
+       batch, and only the rest is booked as estimate error.
+     - not yet (unit test with two candidates on one path)
+   * - last-commit-drift
+     - Commit 3 reroutes 400 unedited nets, six hold slacks go to -1 ps, no
+       commit is left and the worse result is written.
+     - serious
+     - Every commit's rechecked result is kept and the best is written.
+       Further commits are made while the last created a bar-1 miss, up to
+       four.
+     - not yet (full-size run record with each commit's figures)
+   * - clock-nets-rerouted
+     - A hold buffer beside a leaf clock net gets that net rerouted, latency
+       moves by 0.5 to 2 ps, and the loop never settles.
+     - serious
+     - Clock and dont-touch nets are held while routing and their geometry is
+       compared afterwards. Any change fails the run, and ``check`` refuses
+       a database where they cannot be held.
+     - not yet (routed commit leaves clock wires unchanged, and a changed
+       clock wire fails)
+   * - reference-reroutes-nothing
+     - An empty change list reroutes nothing, so bar 4's reference moves no
+       net while the run reroutes hundreds.
+     - serious
+     - The reference destroys and reroutes, on the unedited start, the nets
+       that the run rerouted (``replay --reroute-only``).
+     - not yet (full-size reference run)
+   * - register-clone-on-clock
+     - Cloning a register with 64 loads puts a new pin on a protected clock
+       net and adds a register that equivalence cannot pair.
+     - serious
+     - Only combinational drivers are cloned. A register's load is split by
+       a buffer or by cloning its first gate.
+     - not yet (unit test that the clone move refuses a register)
+   * - sram-hold-bill
+     - 888 SRAM input pins needing about 50 ps of hold would cost about
+       390 um2 of delay cells against about 112 um2 of budget.
+     - serious
+     - The hold bill is derived from the start's report and reserved first.
+       The stock flow's hold repair covers the macro pins. A bill beyond the
+       budget is listed with its arithmetic.
+     - not yet (derivation in the specification from the start's figures)
+   * - unmeasured-drift-margin
+     - About 1,000 endpoints at the margin, each drifting 2 ps, need about
+       6 ps of margin, which costs area and was never measured.
+     - serious
+     - Margins come from the tail of the per-endpoint drift between the start
+       and its reroute-only reference, measured before tuning.
+     - not yet (drift measurement on the frozen start)
+   * - runtime-one-and-a-half-commits
+     - About 22 minutes per commit buys one and a half commits in the
+       one-hour aim, and three commits take about 97 minutes.
+     - moderate
+     - The aim is about 60 to 70 minutes for two commits, and a miss is
+       listed.
+     - not yet (full-size run's time table)
+   * - ci-over-an-hour
+     - A 4,000-cell flow, repair, reference and three judgements take about
+       21 minutes, and serial fault copies bring CI to about 64.
+     - moderate
+     - The reduced block has 2,000 to 3,000 cells, fault copies run in
+       parallel, and the constraint fault is planted in a file that the tool
+       or the judge reads.
+     - not yet (CI's own timing)
+   * - tns-compared-with-wns
+     - The judge required the script's total negative slack to equal
+       sign-off's worst slack, which fails whenever two endpoints fail.
+     - minor
+     - The script's worst slack is compared with sign-off's, and the total is
+       taken from the script.
+     - not yet (the judge's test on a bad input)
+   * - split-hold-delay
+     - A hold fix needs 30 ps at the slow corner with a 3 ps margin. Pins P
+       and Q each have 20 ps of setup room, so each alone fails, and the
+       violation would be excused as ``no_setup_room``. 15 ps at each fixes
+       it. ``no_site`` has the same fault when a gap opens by moving one
+       unlocked neighbour.
+     - serious
+     - Splits over several points are tried, the blocking setup paths are
+       offered to the setup pass and neighbours are unlocked before either
+       excuse is granted. Otherwise the reason is ``no_candidate``.
+     - not yet (hold planner test with the P and Q case)
+   * - rvt-cannot-slow-down
+     - The last commit may use only Vt swaps, but an all-RVT start has no
+       slower flavour, so hold drift of -3 ps on an unedited RVT path cannot
+       be mended and ends as ``reroute_drift``.
+     - serious
+     - The last commit inserts a delay cell where no swap clears the
+       violation, routing only the nets it touches.
+     - not yet (loop test of the last commit)
+   * - baseline-without-vt-swap
+     - The plan gave the stock flow RVT only and the tool all three flavours,
+       so the baseline lacked the stock Vt swapping that the requirements
+       count as a repair step.
+     - serious
+     - The stock flow gets RVT, LVT and SLVT with its Vt swapping on, and
+       the period is chosen on that start, which stays mostly RVT.
+     - the core's flow configuration and start record (runs/core-start)
+   * - fractional-hold-reserve
+     - 400 endpoints that each need 20 ps were reserved as 80 units of a
+       200 ps cell's area, where whole cells cost 400.
+     - serious
+     - The reserve counts whole cells, the smallest one covering each miss
+       plus margin, and sharing only where a shared point was found.
+     - not yet (unit test of the area ledger)
+   * - replay-without-recheck
+     - A replay routes once where the run routed twice, so an unedited net can
+       move from +2 to -2 ps while the run's report says zero.
+     - serious
+     - Replay extracts, times every scene, writes its own report and fails on
+       a violation that the run's report does not list.
+     - not yet (replay test on the reduced block)
+   * - dirty-commit-chosen
+     - Commit 2 is equal to commit 1 on bar 1 and floors and better on TNS,
+       but has a new spacing or antenna fault, and is written.
+     - serious
+     - Routing, antenna and connectivity faults are counted in every commit,
+       and a result with a new one ranks below every clean result.
+     - not yet (loop test of the ranking)
