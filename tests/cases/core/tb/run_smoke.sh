@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# usage: run_smoke.sh BUILD_DIR
+set -euo pipefail
+
+if [ $# -ne 1 ]; then
+  echo "usage: $0 BUILD_DIR" >&2
+  exit 2
+fi
+: "${FLOW_HOME:?FLOW_HOME is not set}"
+
+here=$(cd "$(dirname "$0")" && pwd)
+case_dir=$(dirname "$here")
+build=$(mkdir -p "$1" && cd "$1" && pwd)
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
+
+# kit cells instantiated in the rtl, referenced in place
+kit_models=(
+  "$cells/asap7sc7p5t_AO_RVT_TT_201020.v"
+  "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+  "$cells/dff.v"
+)
+for model in "${kit_models[@]}"; do
+  [ -f "$model" ] || { echo "missing kit model $model" >&2; exit 1; }
+done
+
+for top in core core_small; do
+  verilator --lint-only -Wall --top-module "$top" "$case_dir/rtl/lint.vlt" "$case_dir"/rtl/*.sv \
+    "$here/fakeram7_256x32.sv" "$here/fakeram7_64x21.sv" "${kit_models[@]}" \
+    > "$build/lint_$top.log" 2>&1 || { echo "$top: lint failed, see $build/lint_$top.log" >&2; exit 1; }
+  echo "$top: lint clean"
+done
+
+python3 "$here/core_asm.py" "$build/core_prog.svh"
+if ! cmp -s "$build/core_prog.svh" "$here/core_prog.svh"; then
+  echo "core_prog.svh is out of date with core_asm.py" >&2
+  exit 1
+fi
+
+status=0
+for bench in core_tb core_small_tb; do
+  out=$build/$bench
+  rm -rf "$out"
+  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+    --timescale 1ns/1ps -j 4 --top-module "$bench" -Mdir "$out" -I"$here" \
+    "$case_dir"/rtl/*.sv "$here/fakeram7_256x32.sv" "$here/fakeram7_64x21.sv" \
+    "${kit_models[@]}" "$here/$bench.sv" > "$out.build.log" 2>&1 \
+    || { echo "$bench: build failed, see $out.build.log" >&2; status=1; continue; }
+
+  for args in "" "+mode=alt +period_alt_ns=1.25"; do
+    name="$bench${args:+ $args}"
+    log=$out/run${args:+_alt}.log
+    # verilator prints its own report after \$finish, so skip lines starting with "- "
+    # shellcheck disable=SC2086
+    if timeout 60 "$out/V$bench" $args +period_ns=1.0 > "$log" 2>&1 \
+        && [ "$(grep -v '^- \|^FIGURE ' "$log" | tail -n 1)" = "BENCH PASS" ] \
+        && ! grep -q "BENCH FAIL\|Assertion failed\|%Error" "$log"; then
+      echo "$name: BENCH PASS"
+    else
+      echo "$name: failed, last lines of $log:" >&2
+      tail -n 5 "$log" >&2
+      status=1
+    fi
+  done
+done
+exit $status
