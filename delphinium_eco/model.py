@@ -147,3 +147,11 @@ class DesignView:
     def free_site(self, x, y, width, radius):
         """Nearest free legal site of the width within the radius, or None."""
         raise NotImplementedError
+
+    def master_width(self, master):
+        """Width of a master in micrometres."""
+        raise NotImplementedError
+
+    def slack_through(self, pins, scene):
+        """Worst setup slack in seconds of any path through every pin of the list, at one scene."""
+        raise NotImplementedError

@@ -421,7 +421,10 @@ every mode exceeds the slow-corner delay of the delay cell plus the setup
 margin, and a legal site lies within reach. Among qualified points the one
 shared by most failing endpoints wins, and the endpoint's own data pin is the
 last resort. Where no single point has the room, the delay is split over
-several points on the path. The delay cell is the smallest whose delay at
+several points on the path. The members of one split are judged together:
+for every subset of them, the worst slow-corner setup slack of the paths that
+pass through all of its members, as the timer reports it, must exceed the sum
+of their delays plus the setup margin. The delay cell is the smallest whose delay at
 each corner covers that corner's miss plus the hold margin.
 
 Before a hold violation is reported as ``no_setup_room``, the setup paths
