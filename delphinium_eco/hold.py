@@ -1,0 +1,404 @@
+import math
+
+import numpy as np
+
+from .ledger import BillItem, RoomLedger, bill_cells
+from .liberty import LibertyError
+from .model import Violation
+from .worth import Sweep, hold_sharing
+
+PS = 1e-12
+
+
+def _ps(value):
+    return round(value / PS, 3) if math.isfinite(value) else None
+
+
+def reach_bound(budget, res_per_um, cap_per_um, input_cap):
+    """Distance (um) to a site that a detour wire of twice that length still fits in budget (s)."""
+    if budget <= 0.0:
+        return 0.0
+    quadratic = 0.5 * res_per_um * cap_per_um
+    linear = res_per_um * input_cap
+    if quadratic <= 0.0:
+        return math.inf if linear <= 0.0 else 0.5 * budget / linear
+    length = (-linear + math.sqrt(linear * linear + 4.0 * quadratic * budget)) / (2.0 * quadratic)
+    return 0.5 * length
+
+
+class HoldSearch:
+    """Delay-cell insertion for failing hold endpoints of every scene.
+
+    graph is a model.TimingGraph with hold slacks in every scene and setup
+    slacks for the slow-corner room, predictor an estimate.Predictor. room
+    (a ledger.RoomLedger) holds the running setup room and is charged by each
+    accepted fix. sped_up maps instances that the tool made faster to their
+    former master, so that a swap back can be tried first.
+    """
+
+    def __init__(self, graph, predictor, room=None, sped_up=None):
+        self.graph = graph
+        self.predictor = predictor
+        self.view = predictor.view
+        self.policy = predictor.policy
+        self.room = room or RoomLedger(graph, self.policy.setup_margin, self.policy.hold_margin)
+        self.sped_up = dict(sped_up or {})
+        self.count = len(graph.pins)
+        self.hold = np.asarray(graph.hold_slack, dtype=float).reshape(self.count, -1)
+        self.slow = [scene for scene in graph.scenes if scene.role == "slow"]
+        self.sweep = Sweep(graph)
+        order = np.argsort(np.asarray(graph.arc_to), kind="stable")
+        arc_to = np.asarray(graph.arc_to)[order]
+        starts = np.searchsorted(arc_to, np.arange(self.count + 1))
+        self._fanin_order = order
+        self._fanin_starts = starts
+        self.shared = hold_sharing(graph, self.policy.tau, self.policy.hold_margin, self.sweep)
+        self._cells = None
+        self.groups = 0
+
+    # inventory
+
+    def failing(self):
+        """(endpoint index, need per corner, worst scene column) of each failing endpoint."""
+        rows = []
+        margin = self.policy.hold_margin
+        endpoints = np.asarray(self.graph.endpoints, dtype=np.int64)
+        for index in endpoints:
+            need = {}
+            worst = None
+            for column, scene in enumerate(self.graph.scenes):
+                slack = self.hold[index, column]
+                if not math.isfinite(slack) or slack >= margin:
+                    continue
+                need[scene.corner] = max(need.get(scene.corner, 0.0), margin - slack)
+                if worst is None or slack < self.hold[index, worst]:
+                    worst = column
+            if need:
+                rows.append((int(index), need, worst))
+        rows.sort(key=lambda row: -max(row[1].values()))
+        return rows
+
+    def early_path(self, endpoint, column):
+        """Pins of the worst early path into endpoint in one scene, endpoint first."""
+        path = [endpoint]
+        seen = {endpoint}
+        pin = endpoint
+        while True:
+            arcs = self._fanin_order[self._fanin_starts[pin]:self._fanin_starts[pin + 1]]
+            if arcs.size == 0:
+                return path
+            sources = np.asarray(self.graph.arc_from)[arcs]
+            slacks = self.hold[sources, column]
+            if not np.isfinite(slacks).any():
+                return path
+            pin = int(sources[int(np.argmin(np.where(np.isfinite(slacks), slacks, np.inf)))])
+            if pin in seen:
+                return path
+            seen.add(pin)
+            path.append(pin)
+
+    def delay_cells(self):
+        if self._cells is None:
+            corner = self.predictor.corners[0]
+            library = self.predictor.library(corner)
+            names = [name for name, cell in library.cells.items()
+                     if self.policy.is_delay_cell(name) and self.policy.usable(name) and cell.is_buffer
+                     and all(name in other for other in self.predictor.libraries.values())]
+            self._cells = sorted(names, key=lambda name: (library.cell(name).area, self.policy.vt_rank(name), name))
+        return self._cells
+
+    # points
+
+    def point_of(self, pin_index):
+        """(net, moved loads, location) of an insertion at a pin, or a reason it cannot be used."""
+        pin = self.graph.pins[pin_index]
+        view = self.view
+        instance = view.instance_of(pin)
+        if not instance:
+            return None, "port"
+        if view.is_protected(pin):
+            return None, "protected"
+        net = view.net_of(pin)
+        if not net:
+            return None, "unconnected"
+        if view.is_protected(net):
+            return None, "protected"
+        location = view.location(instance)
+        if view.is_output(pin):
+            loads = tuple(view.loads_of(net))
+            if not loads:
+                return None, "unconnected"
+            return (net, loads, location), ""
+        return (net, (pin,), location), ""
+
+    def setup_room(self, pin):
+        """Least slow-corner setup room over every mode, charged by accepted fixes."""
+        values = [self.room.setup_room(pin, scene.name) for scene in self.slow]
+        return min(values) if values else math.inf
+
+    def quick_delay(self, master, pin, corner):
+        cell = self.predictor.cell(master, corner)
+        load = self.view.pin_cap(pin, corner) + self.view.wire_cap(self.view.net_of(pin), corner) * 0.5
+        slew = self.view.input_slew(pin, corner)
+        return cell.arcs_to(cell.outputs[0])[0].delay(slew, load, early=True)[0]
+
+    def site_for(self, point, master, budget):
+        """Nearest free site within reach, the bound searched and its reason."""
+        net, moved, location = point
+        corner = self.slow[0].corner if self.slow else self.predictor.corners[0]
+        res_per_um, cap_per_um = self.predictor.rc(net, corner)
+        input_cap = self.predictor.cell(master, corner).pin_cap(self.predictor.cell(master, corner).inputs[0])
+        bound = reach_bound(budget, res_per_um, cap_per_um, input_cap)
+        width = self.predictor.width(master)
+        radius = min(self.policy.site_radius, bound)
+        site = self.view.free_site(location[0], location[1], width, radius) if radius > 0 else None
+        if site is None and bound > self.policy.site_radius:
+            radius = bound if math.isfinite(bound) else 10.0 * self.policy.site_radius
+            site = self.view.free_site(location[0], location[1], width, radius)
+        reason = (f"a detour wire longer than twice {bound:.1f} um takes more than the "
+                  f"{budget / PS:.1f} ps of setup room left after the cell")
+        return (tuple(site) if site is not None else None), radius, reason
+
+    def try_point(self, pin_index, need, purpose, cells=None):
+        """Insertion at one pin covering need per corner: (candidate, None) or (None, failure)."""
+        point, why = self.point_of(pin_index)
+        pin = self.graph.pins[pin_index]
+        if point is None:
+            return None, {"pin": pin, "failure": why}
+        room = self.setup_room(pin)
+        window = {"pin": pin, "setup_room_ps": _ps(room), "hold_need_ps": {c: _ps(v) for c, v in need.items()}}
+        slow_corner = self.slow[0].corner if self.slow else None
+
+        outcomes = set()
+        site_failure = None
+        for master in cells or self.delay_cells():
+            early = {corner: self.quick_delay(master, pin, corner) for corner in need}
+            if any(early[corner] < 0.8 * value for corner, value in need.items()):
+                continue
+            late = self.quick_delay(master, pin, slow_corner) if slow_corner else 0.0
+            if late + self.policy.setup_margin > room:
+                window.setdefault("smallest_delay_ps", {c: _ps(v) for c, v in early.items()})
+                outcomes.add("setup_room")
+                continue
+            site, radius, reason = self.site_for(point, master, room - late - self.policy.setup_margin)
+            if site is None:
+                site_failure = {"searched_radius_um": round(radius, 3), "bound": reason}
+                outcomes.add("no_site")
+                continue
+            net, moved, _ = point
+            candidate, problems = self.predictor.insert(net, moved, master, site, self.graph.scenes,
+                                                        purpose=purpose, anchor=pin)
+            if problems:
+                outcomes.add(f"electrical {problems[0][0]}")
+                continue
+            added = {}
+            for scene in self.graph.scenes:
+                value = candidate.hold_delta.get(scene.name, {}).get(pin, 0.0)
+                added[scene.corner] = min(added.get(scene.corner, math.inf), value)
+            if any(added.get(corner, 0.0) < value for corner, value in need.items()):
+                outcomes.add("short")
+                continue
+            refusal = self.room.check(candidate)
+            if refusal is not None:
+                outcomes.add(refusal.reason)
+                if refusal.reason == "setup_room":
+                    window.setdefault("smallest_delay_ps", {c: _ps(v) for c, v in candidate.delay.items()})
+                continue
+            return candidate, None
+
+        if not outcomes:
+            window["failure"] = "no_cell"
+        elif outcomes == {"setup_room"}:
+            window["failure"] = "setup_room"
+        elif outcomes == {"no_site"} or outcomes == {"no_site", "setup_room"}:
+            window.update(site_failure)
+            window["failure"] = "no_site" if outcomes == {"no_site"} else "no_site_or_room"
+        else:
+            window["failure"] = "no_candidate"
+            window["outcomes"] = sorted(outcomes)
+        return None, window
+
+    # splits
+
+    def try_split(self, path, need, failures):
+        """Spread need over two or more path pins, each within its own setup room."""
+        slow_corner = self.slow[0].corner if self.slow else None
+        usable = []
+        for pin_index in path:
+            point, _ = self.point_of(pin_index)
+            if point is None:
+                continue
+            room = self.setup_room(self.graph.pins[pin_index]) - self.policy.setup_margin
+            if room > 0.0:
+                usable.append((room, pin_index))
+        usable.sort(reverse=True)
+        trials = []
+        for size in range(2, min(self.policy.max_split, len(usable)) + 1):
+            chosen = usable[:size]
+            total = sum(room for room, _ in chosen)
+            shares = [room / total for room, _ in chosen]
+            trial = {"pins": [self.graph.pins[index] for _, index in chosen],
+                     "rooms_ps": [_ps(room) for room, _ in chosen],
+                     "shares_ps": [{c: _ps(v * share) for c, v in need.items()} for share in shares]}
+            trials.append(trial)
+            if slow_corner and need.get(slow_corner, 0.0) > total:
+                trial["failure"] = "setup_room"
+                continue
+            self.groups += 1
+            purpose = f"hold:split:{self.groups}"
+            members = []
+            for share, (_, pin_index) in zip(shares, chosen):
+                part = {corner: value * share for corner, value in need.items()}
+                candidate, failure = self.try_point(pin_index, part, purpose)
+                if candidate is None:
+                    trial["failure"] = failure.get("failure", "no_candidate")
+                    break
+                members.append(candidate)
+            else:
+                for member in members:
+                    self.room.charge(member)
+                return members, trials
+        return None, trials
+
+    # swap back
+
+    def try_swap_back(self, path, need):
+        for pin_index in path:
+            instance = self.view.instance_of(self.graph.pins[pin_index])
+            if instance not in self.sped_up:
+                continue
+            try:
+                candidate, problems = self.predictor.master_change(
+                    instance, self.sped_up[instance], self.graph.scenes, purpose="hold", move="vt_swap")
+            except LibertyError:
+                continue
+            if problems:
+                continue
+            pin = self.graph.pins[pin_index]
+            gained = {}
+            for scene in self.graph.scenes:
+                values = candidate.hold_delta.get(scene.name, {})
+                gained[scene.corner] = min(gained.get(scene.corner, math.inf), max(values.values(), default=0.0))
+            if all(gained.get(corner, 0.0) >= value for corner, value in need.items()) and self.room.check(candidate) is None:
+                candidate.pins = (pin,) + tuple(candidate.pins)
+                return candidate
+        return None
+
+    # search
+
+    def run(self):
+        """Candidates for every failing hold endpoint that can be fixed, and Violations for the rest."""
+        failing = self.failing()
+        paths = {index: self.early_path(index, column) for index, _, column in failing}
+        users = {}
+        for index, path in paths.items():
+            for pin in path:
+                users.setdefault(pin, set()).add(index)
+        needs = {index: need for index, need, _ in failing}
+        covered = set()
+        candidates = []
+        violations = []
+
+        for endpoint, need, column in failing:
+            if endpoint in covered:
+                continue
+            path = paths[endpoint]
+
+            swap = self.try_swap_back(path, need)
+            if swap is not None:
+                self.room.charge(swap)
+                candidates.append(swap)
+                covered.add(endpoint)
+                continue
+
+            # shared points first, the endpoint's own pin last
+            order = sorted(path, key=lambda pin: (pin == endpoint, -len(users.get(pin, ())), -self.shared[pin]))
+            failures = []
+            chosen = None
+            for pin in order:
+                group = [other for other in users.get(pin, ()) if other not in covered]
+                combined = {}
+                for other in group:
+                    for corner, value in needs[other].items():
+                        combined[corner] = max(combined.get(corner, 0.0), value)
+                if any(value > need.get(corner, 0.0) for corner, value in combined.items()):
+                    group = [other for other in group
+                             if all(value <= need.get(corner, 0.0) for corner, value in needs[other].items())]
+                    combined = need
+                candidate, failure = self.try_point(pin, combined or need, "hold")
+                if candidate is not None:
+                    chosen = candidate
+                    covered.update(group or [endpoint])
+                    covered.add(endpoint)
+                    break
+                failures.append(failure)
+            if chosen is not None:
+                self.room.charge(chosen)
+                candidates.append(chosen)
+                continue
+
+            members, trials = self.try_split(path, need, failures)
+            if members:
+                candidates.extend(members)
+                covered.add(endpoint)
+                continue
+            violations.append(self.violation(endpoint, column, path, failures, trials))
+        return candidates, violations
+
+    def violation(self, endpoint, column, path, failures, trials):
+        scene = self.graph.scenes[column]
+        pin = self.graph.pins[endpoint]
+        value = self.hold[endpoint, column] * 1e9
+        points = [failure for failure in failures if "pin" in failure]
+        kinds = [failure.get("failure") for failure in points]
+
+        if not points or all(kind == "port" for kind in kinds):
+            return Violation("hold", scene.name, pin, value, "constraint", {
+                "path": [self.graph.pins[index] for index in path],
+                "constraint": "no cell between the start and end points of the early path"})
+        if all(kind in ("protected", "port") for kind in kinds):
+            return Violation("hold", scene.name, pin, value, "protected", {
+                "pins": [failure["pin"] for failure in points],
+                "why": {failure["pin"]: failure["failure"] for failure in points}})
+        movable = [failure for failure in points if failure.get("failure") not in ("protected", "port", "unconnected")]
+        split_failures = [trial.get("failure") for trial in trials]
+        if movable and all(failure.get("failure") == "setup_room" for failure in movable) \
+                and all(kind == "setup_room" for kind in split_failures):
+            return Violation("hold", scene.name, pin, value, "no_setup_room", {
+                "points": movable, "splits": trials})
+        # every point lacks either setup room or a site within the reach its own room allows
+        blocked = ("setup_room", "no_site", "no_site_or_room")
+        if movable and all(failure.get("failure") in blocked for failure in movable) \
+                and all(kind in blocked for kind in split_failures):
+            return Violation("hold", scene.name, pin, value, "no_site", {"points": movable, "splits": trials})
+        return Violation("hold", scene.name, pin, value, "no_candidate", {"points": points, "splits": trials})
+
+
+def hold_candidates(graph, predictor, room=None, sped_up=None):
+    """Hold candidates and the Violations left, see HoldSearch."""
+    return HoldSearch(graph, predictor, room, sped_up).run()
+
+
+def hold_bill(graph, predictor):
+    """Whole-cell hold bill for the area reserve, from a dry run of the search.
+
+    The dry run has its own room ledger, so nothing of the run is charged.
+    Each fix found is billed at its cell, a shared point once. Each endpoint
+    left without a fix is billed at the smallest delay cell covering its
+    miss, or a chain of the longest one.
+    """
+    search = HoldSearch(graph, predictor)
+    candidates, violations = search.run()
+    items = [BillItem(candidate.pins[0], candidate.master_to, candidate.area_delta, 1, candidate.pins[0])
+             for candidate in candidates if candidate.move == "insert"]
+    needs = {graph.pins[index]: need for index, need, _ in search.failing()}
+    library = predictor.library(predictor.corners[0])
+    for violation in violations:
+        need = needs.get(violation.object)
+        if not need or not search.delay_cells():
+            continue
+        options = [(master, library.cell(master).area,
+                    {corner: search.quick_delay(master, violation.object, corner) for corner in need})
+                   for master in search.delay_cells()]
+        items.extend(bill_cells([(violation.object, need, "")], options))
+    return items

@@ -1,0 +1,234 @@
+import math
+
+import numpy as np
+
+from .liberty import LibertyError
+from .model import CELL_ARC
+
+
+def rank_key(candidate):
+    """Zero-area and area-freeing moves first by gain, then gain per um2."""
+    if candidate.area_delta <= 0.0:
+        return (0, -candidate.worth)
+    return (1, -candidate.worth / candidate.area_delta)
+
+
+class SetupSearch:
+    """Setup candidates on the arcs that carry the most failing slack.
+
+    graph is a model.TimingGraph, worth the worth.Worth of that graph,
+    predictor an estimate.Predictor over every corner. room (a
+    ledger.RoomLedger) refuses what would break hold or a floor, and
+    slack_of(pin, scene), when given, supplies the setup slack of load pins
+    that the graph leaves out, so that their loads can be buffered.
+    """
+
+    def __init__(self, graph, worth, predictor, room=None, slack_of=None):
+        self.graph = graph
+        self.worth = worth
+        self.predictor = predictor
+        self.view = predictor.view
+        self.policy = predictor.policy
+        self.room = room
+        self.slack_of = slack_of
+        self.slow = [scene for scene in graph.scenes if scene.role == "slow"]
+        self.refused = []
+        self.setup = np.asarray(graph.setup_slack, dtype=float).reshape(len(graph.pins), -1)
+
+    # helpers
+
+    def protected(self, instance):
+        view = self.view
+        if view.is_protected(instance):
+            return True
+        master = self.predictor.master(instance)
+        cell = self.predictor.cell(master, self.predictor.corners[0])
+        for name in cell.pins:
+            pin = f"{instance}/{name}"
+            if view.is_protected(pin):
+                return True
+            net = view.net_of(pin)
+            if net and view.is_protected(net):
+                return True
+        return False
+
+    def available(self, master):
+        if not self.policy.usable(master):
+            return False
+        return all(master in library for library in self.predictor.libraries.values())
+
+    def worst_slack(self, pin):
+        index = self.graph.pin_index.get(pin)
+        columns = [self.graph.scenes.index(scene) for scene in self.slow]
+        if index is not None:
+            return float(np.min(self.setup[index, columns])) if columns else math.inf
+        if self.slack_of is None:
+            return None
+        values = [self.slack_of(pin, scene.name) for scene in self.slow]
+        return min(values) if values else math.inf
+
+    def gain(self, candidate, arc, anchor):
+        improvement = {scene.name: candidate.setup_delta.get(scene.name, {}).get(anchor, 0.0) for scene in self.slow}
+        gain = self.worth.tns_gain(arc, improvement)
+        for scene in self.slow:
+            counts = self.worth.pin_count.get(scene.name)
+            if counts is None:
+                continue
+            for pin, delta in candidate.setup_delta.get(scene.name, {}).items():
+                index = self.graph.pin_index.get(pin)
+                if delta < 0.0 and index is not None and pin != anchor:
+                    gain += counts[index] * delta
+        return gain
+
+    def admit(self, candidate, problems, arc, anchor, found):
+        if problems:
+            self.refused.append((candidate, f"electrical {problems[0][0]} at {problems[0][1]}"))
+            return
+        candidate.worth = self.gain(candidate, arc, anchor)
+        if candidate.worth <= 0.0:
+            return
+        if self.room is not None:
+            refusal = self.room.check(candidate)
+            if refusal is not None:
+                self.refused.append((candidate, str(refusal)))
+                return
+        found.append(candidate)
+
+    # moves
+
+    def heavy_arcs(self):
+        kinds = np.asarray(self.graph.arc_kind)
+        order = np.argsort(-self.worth.arc, kind="stable")
+        chosen = [arc for arc in order[: self.policy.heavy_arcs * 2]
+                  if kinds[arc] == CELL_ARC and self.worth.arc[arc] > 0.0]
+        return chosen[: self.policy.heavy_arcs]
+
+    def candidates(self):
+        found = []
+        seen = set()
+        for arc in self.heavy_arcs():
+            source = self.graph.pins[self.graph.arc_from[arc]]
+            sink = self.graph.pins[self.graph.arc_to[arc]]
+            instance = self.view.instance_of(sink)
+            if not instance or instance in seen:
+                continue
+            seen.add(instance)
+            try:
+                if self.protected(instance) or self.view.is_sequential(instance):
+                    continue
+                related = self.predictor.port_name(source)
+                self.master_moves(instance, related, arc, sink, found)
+                self.pin_swaps(instance, related, arc, sink, found)
+                self.split_moves(instance, arc, sink, found)
+            except (LibertyError, KeyError, NotImplementedError) as error:
+                self.refused.append((None, f"{instance}: {error}"))
+        found.sort(key=rank_key)
+        return found
+
+    def master_moves(self, instance, related, arc, anchor, found):
+        master = self.predictor.master(instance)
+        scenes = self.graph.scenes
+        for flavour in self.policy.vt_flavours(master, faster=True):
+            if self.available(flavour):
+                candidate, problems = self.predictor.master_change(
+                    instance, flavour, scenes, related=related, purpose="setup", move="vt_swap")
+                self.admit(candidate, problems, arc, anchor, found)
+
+        library = self.predictor.library(self.predictor.corners[0])
+        area = library.cell(master).area
+        larger = [name for name in library.footprint_group(master)
+                  if name != master and library.cell(name).area > area
+                  and self.policy.same_vt(master, name) and self.available(name)
+                  and not self.policy.is_pure_delay(name)]
+        for name in larger[:2]:
+            candidate, problems = self.predictor.master_change(
+                instance, name, scenes, related=related, purpose="setup", move="resize")
+            self.admit(candidate, problems, arc, anchor, found)
+
+    def pin_swaps(self, instance, related, arc, anchor, found):
+        corner = self.predictor.corners[0]
+        cell = self.predictor.instance_cell(instance, corner)
+        output = self.predictor.port_name(anchor)
+        for first, second in cell.symmetric_inputs():
+            if related not in (first, second):
+                continue
+            other = second if related == first else first
+            slow = cell.arc(related, output)
+            fast = cell.arc(other, output)
+            if slow is None or fast is None:
+                continue
+            slew = self.view.input_slew(f"{instance}/{related}", corner)
+            load = self.predictor.pin_load(anchor, corner)
+            if slow.delay(slew, load)[0] <= fast.delay(slew, load)[0]:
+                continue
+            for pin in (f"{instance}/{related}", f"{instance}/{other}"):
+                net = self.view.net_of(pin)
+                if net and self.view.is_protected(net):
+                    return
+            candidate, problems = self.predictor.pin_swap(instance, related, other, self.graph.scenes)
+            self.admit(candidate, problems, arc, anchor, found)
+
+    def split_moves(self, instance, arc, anchor, found):
+        net = self.view.net_of(anchor)
+        if not net or self.view.is_protected(net):
+            return
+        loads = list(self.view.loads_of(net))
+        if len(loads) < 2:
+            return
+        ranked = []
+        for pin in loads:
+            slack = self.worst_slack(pin)
+            ranked.append((math.inf if slack is None else slack, pin))
+        ranked.sort()
+        critical = ranked[0][0]
+
+        # clone: the critical half stays, the rest follows the copy
+        if len(loads) >= self.policy.clone_fanout:
+            moved = [pin for _, pin in ranked[len(ranked) // 2:]]
+            site = self.site_near(moved, self.predictor.master(instance))
+            if site is not None:
+                candidate, problems = self.predictor.clone(instance, moved, site, self.graph.scenes)
+                self.admit(candidate, problems, arc, anchor, found)
+
+        # buffer the loads with known room behind one buffer
+        buffer = self.smallest_buffer()
+        if buffer is None:
+            return
+        moved = [pin for slack, pin in ranked if math.isfinite(slack) and slack > critical
+                 and slack > self.policy.setup_margin]
+        if not moved or len(moved) == len(loads):
+            return
+        site = self.site_near(moved, buffer)
+        if site is None:
+            return
+        candidate, problems = self.predictor.insert(net, moved, buffer, site, self.graph.scenes,
+                                                    purpose="setup", anchor=anchor)
+        for scene in self.slow:
+            for pin in moved:
+                delta = candidate.setup_delta.get(scene.name, {}).get(pin, 0.0)
+                slack = self.worst_slack(pin)
+                if slack is not None and slack + delta < self.policy.setup_margin:
+                    return
+        self.admit(candidate, problems, arc, anchor, found)
+
+    def smallest_buffer(self):
+        library = self.predictor.library(self.predictor.corners[0])
+        options = [cell for name, cell in library.cells.items()
+                   if self.policy.is_buffer(name) and cell.is_buffer and self.available(name)]
+        if not options:
+            return None
+        return min(options, key=lambda cell: (cell.area, self.policy.vt_rank(cell.name), cell.name)).name
+
+    def site_near(self, pins, master):
+        points = [self.predictor.pin_location(pin) for pin in pins]
+        points = [point for point in points if point is not None]
+        if not points:
+            return None
+        x, y = np.mean(np.asarray(points, dtype=float), axis=0)
+        site = self.view.free_site(float(x), float(y), self.predictor.width(master), self.policy.site_radius)
+        return tuple(site) if site is not None else None
+
+
+def setup_candidates(graph, worth, predictor, room=None, slack_of=None):
+    """Ranked setup candidates of a graph (see SetupSearch)."""
+    return SetupSearch(graph, worth, predictor, room, slack_of).candidates()
