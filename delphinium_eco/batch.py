@@ -21,11 +21,18 @@ class Batch:
         return counts
 
 
+def full_pins(candidate):
+    """Pins of a candidate as instance/pin; a pin swap names bare pins of its instance."""
+    if candidate.move == "pin_swap" and candidate.instance:
+        return tuple(pin if "/" in pin else f"{candidate.instance}/{pin}" for pin in candidate.pins)
+    return tuple(candidate.pins)
+
+
 def candidate_level(candidate, levels=None, pin_index=None):
     """Topological level of a candidate's first pin, or UNKNOWN_LEVEL."""
     if levels is None or pin_index is None:
         return UNKNOWN_LEVEL
-    for pin in candidate.pins:
+    for pin in full_pins(candidate):
         index = pin_index.get(pin)
         if index is not None:
             return int(levels[index])

@@ -4,6 +4,7 @@ from dataclasses import dataclass
 import numpy as np
 
 from .estimate import elmore, wire_slew
+from .ledger import BillItem
 from .liberty import LibertyError
 from .model import Violation
 
@@ -188,7 +189,8 @@ class ElectricalSearch:
 
     # search
 
-    def run(self):
+    def groups(self):
+        """(net, driver, rows) per driven net, worst excess first within each."""
         by_net = {}
         order = []
         for row in self.rows:
@@ -198,12 +200,53 @@ class ElectricalSearch:
                 by_net[key] = (net, driver, [])
                 order.append(key)
             by_net[key][2].append(row)
-
-        candidates = []
-        violations = []
         for key in order:
             net, driver, rows = by_net[key]
             rows.sort(key=lambda row: -row.excess / row.limit if row.limit else 0.0)
+            yield net, driver, rows
+
+    def smallest_buffer(self):
+        library = self.predictor.library(self.predictor.corners[0])
+        names = [name for name, cell in library.cells.items()
+                 if self.policy.is_buffer(name) and cell.is_buffer and self.usable(name)]
+        if not names:
+            names = [name for name, cell in library.cells.items()
+                     if self.policy.is_delay_cell(name) and cell.is_buffer and self.usable(name)]
+        if not names:
+            raise ValueError("no allowed buffer to price the slew and capacitance bill with")
+        return min(names, key=lambda name: (library.cell(name).area, self.policy.vt_rank(name), name))
+
+    def bill(self, unpriced=()):
+        """Whole-cell area that the inventory needs, as ledger.BillItem entries.
+
+        Each driver is priced at the cheapest upsize, buffer or clone that
+        clears it at every corner, or at the smallest allowed buffer while
+        none does. A protected driver, or a pin without one, costs nothing
+        because no cell can be placed for it. unpriced names further pins
+        that have no row, each priced at the smallest buffer.
+        """
+        library = self.predictor.library(self.predictor.corners[0])
+        items = []
+        fallback = None
+        for net, driver, rows in self.groups():
+            chosen, reason, _ = self.fix(net, driver, rows)
+            if chosen is not None:
+                master = chosen.master_to or self.predictor.master(chosen.instance)
+                items.append(BillItem(rows[0].pin, master, max(chosen.area_delta, 0.0), 1, net or ""))
+                continue
+            if reason in ("protected", "constraint"):
+                continue
+            fallback = fallback or self.smallest_buffer()
+            items.append(BillItem(rows[0].pin, fallback, library.cell(fallback).area, 1, net or ""))
+        for pin in unpriced:
+            fallback = fallback or self.smallest_buffer()
+            items.append(BillItem(pin, fallback, library.cell(fallback).area, 1, ""))
+        return items
+
+    def run(self):
+        candidates = []
+        violations = []
+        for net, driver, rows in self.groups():
             chosen, reason, proof = self.fix(net, driver, rows)
             if chosen is not None:
                 candidates.append(chosen)
@@ -249,3 +292,8 @@ class ElectricalSearch:
 def electrical_candidates(rows, predictor, scenes, room=None):
     """Candidates and open Violations for electrical rows, see ElectricalSearch."""
     return ElectricalSearch(rows, predictor, scenes, room).run()
+
+
+def electrical_bill(rows, predictor, scenes, unpriced=()):
+    """Slew and capacitance share of the area bill, see ElectricalSearch.bill."""
+    return ElectricalSearch(rows, predictor, scenes).bill(unpriced)

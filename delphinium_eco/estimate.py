@@ -350,12 +350,14 @@ class Estimator:
         remaining = [pin for pin in loads if pin not in set(moved)]
 
         moved_cap = sum(self.view.pin_cap(pin, corner) for pin in moved)
-        points = [site] + [self.pin_location(pin) for pin in moved]
+        # a site may carry its orientation after x and y
+        place = tuple(site[:2])
+        points = [place] + [self.pin_location(pin) for pin in moved]
         new_wire = self.wire_to(net, corner, [point for point in points if point is not None], moved_cap)
 
         driver = self.view.driver_of(net)
         kept = [self.pin_location(pin) for pin in [driver] + remaining if pin]
-        kept = [point for point in kept + [site] if point is not None]
+        kept = [point for point in kept + [place] if point is not None]
         old_wire = self.view.wire_cap(net, corner)
         kept_wire = self.wire_to(net, corner, kept, 0.0)
         load_change = (kept_wire.capacitance + cell.pin_cap(input_pin)) - (old_wire + moved_cap)
@@ -529,7 +531,12 @@ class Predictor(Estimator):
         return candidate, prediction.problems
 
     def pin_swap(self, instance, first, second, scenes, purpose="setup"):
-        """Exchange the nets of two like inputs of instance."""
+        """Exchange the nets of two like inputs of instance.
+
+        The candidate names the instance and the two bare Liberty pin names
+        (A, B), as the change list does. Its predicted changes are keyed by
+        full pin names like every other candidate's.
+        """
         prediction = Prediction(scenes)
         nets = set()
         for corner in _corners(scenes):
@@ -563,7 +570,7 @@ class Predictor(Estimator):
         master = self.master(instance)
         candidate = prediction.candidate(
             move="pin_swap", instance=instance, master_from=master, master_to=master,
-            pins=(f"{instance}/{first}", f"{instance}/{second}"), nets=frozenset(nets), purpose=purpose)
+            pins=(first, second), nets=frozenset(nets), purpose=purpose)
         return candidate, prediction.problems
 
     def insert(self, net, moved, master, site, scenes, purpose="hold", anchor=None):
@@ -584,13 +591,19 @@ class Predictor(Estimator):
                 prediction.add(corner, pin, late, early)
             for pin in remaining:
                 prediction.add(corner, pin, drive_late, drive_early)
-            if remaining and self.view.driver_of(net):
-                prediction.add(corner, self.view.driver_of(net), drive_late, drive_early)
+            driver = self.view.driver_of(net)
+            if remaining and driver:
+                prediction.add(corner, driver, drive_late, drive_early)
+            elif driver and anchor == driver:
+                # every path through the driver now runs through the new cell
+                prediction.add(corner, driver, late, early)
             prediction.delay[corner] = stage.delay
             self.limits_ok(prediction, corner, cell, cell.outputs[0], stage.load, stage.slew, moved)
         area = self.cell(master, self.corners[0]).area
         driver = self.view.driver_of(net)
-        pins = ((anchor,) if anchor else ()) + moved + ((driver,) if driver else ())
+        pins = ((anchor,) if anchor else ()) + moved
+        if driver and driver not in pins:
+            pins += (driver,)
         candidate = prediction.candidate(
             move="insert", master_to=master, net=net, loads=moved, pins=pins, location=tuple(site),
             area_delta=area, nets=frozenset({net}), purpose=purpose)
@@ -616,7 +629,7 @@ class Predictor(Estimator):
                 nets.add(self.view.net_of(f"{instance}/{name}"))
 
             moved_cap = self.sum_pin_caps(moved, corner)
-            new_wire = self.wire_to(net, corner, [site] + [self.pin_location(pin) for pin in moved
+            new_wire = self.wire_to(net, corner, [tuple(site[:2])] + [self.pin_location(pin) for pin in moved
                                                            if self.pin_location(pin) is not None], moved_cap)
             kept_points = [self.pin_location(pin) for pin in [f"{instance}/{output}"] + remaining]
             kept_wire = self.wire_to(net, corner, [point for point in kept_points if point is not None], 0.0)

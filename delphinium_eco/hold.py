@@ -1,7 +1,10 @@
+import dataclasses
+import itertools
 import math
 
 import numpy as np
 
+from .electrical import Electrical, electrical_bill
 from .ledger import BillItem, RoomLedger, bill_cells
 from .liberty import LibertyError
 from .model import Violation
@@ -55,6 +58,7 @@ class HoldSearch:
         self.shared = hold_sharing(graph, self.policy.tau, self.policy.hold_margin, self.sweep)
         self._cells = None
         self.groups = 0
+        self.served = []
 
     # inventory
 
@@ -159,6 +163,19 @@ class HoldSearch:
                   f"{budget / PS:.1f} ps of setup room left after the cell")
         return (tuple(site) if site is not None else None), radius, reason
 
+    def gain(self, candidate, moved):
+        """Least predicted hold gain per corner over the moved loads.
+
+        The predictor books an insertion's change at the loads it moves, so
+        a cell on a driver output is read there, never at the output pin.
+        """
+        added = {}
+        for scene in self.graph.scenes:
+            changes = candidate.hold_delta.get(scene.name, {})
+            value = min((changes.get(load, 0.0) for load in moved), default=0.0)
+            added[scene.corner] = min(added.get(scene.corner, math.inf), value)
+        return added
+
     def try_point(self, pin_index, need, purpose, cells=None):
         """Insertion at one pin covering need per corner: (candidate, None) or (None, failure)."""
         point, why = self.point_of(pin_index)
@@ -191,10 +208,7 @@ class HoldSearch:
             if problems:
                 outcomes.add(f"electrical {problems[0][0]}")
                 continue
-            added = {}
-            for scene in self.graph.scenes:
-                value = candidate.hold_delta.get(scene.name, {}).get(pin, 0.0)
-                added[scene.corner] = min(added.get(scene.corner, math.inf), value)
+            added = self.gain(candidate, moved)
             if any(added.get(corner, 0.0) < value for corner, value in need.items()):
                 outcomes.add("short")
                 continue
@@ -231,7 +245,8 @@ class HoldSearch:
             room = self.setup_room(self.graph.pins[pin_index]) - self.policy.setup_margin
             if room > 0.0:
                 usable.append((room, pin_index))
-        usable.sort(reverse=True)
+        # the endpoint's own pin goes last, as for single points
+        usable.sort(key=lambda item: (item[1] == path[0], -item[0], -item[1]))
         trials = []
         for size in range(2, min(self.policy.max_split, len(usable)) + 1):
             chosen = usable[:size]
@@ -255,10 +270,69 @@ class HoldSearch:
                     break
                 members.append(candidate)
             else:
+                blocked = self.joint_room(members)
+                if blocked is not None:
+                    trial["failure"] = blocked["reason"]
+                    trial["together"] = blocked
+                    continue
                 for member in members:
                     self.room.charge(member)
                 return members, trials
         return None, trials
+
+    def joint_room(self, members):
+        """None when the members of a split fit the setup room together, else the window that fails.
+
+        The timer's slack through every subset of the members is used where
+        the design view gives it. Otherwise the members are charged one after
+        another to a copy of the room ledger, which takes any two members in
+        one cone to share a path.
+        """
+        try:
+            return self.through_room(members)
+        except NotImplementedError:
+            pass
+
+        trial = self.room.fork()
+        for member in members:
+            refusal = trial.check(member)
+            if refusal is not None:
+                return {"pins": [item.pins[0] for item in members], "method": "cone charge",
+                        "reason": refusal.reason, "scene": refusal.scene, "pin": refusal.pin,
+                        "room_after_ps": _ps(refusal.value), "margin_ps": _ps(refusal.limit)}
+            trial.charge(member)
+        return None
+
+    def through_room(self, members):
+        slack_through = getattr(self.view, "slack_through", None)
+        if slack_through is None:
+            raise NotImplementedError
+        start = np.asarray(self.graph.setup_slack, dtype=float).reshape(self.count, -1)
+        for size in range(2, len(members) + 1):
+            for subset in itertools.combinations(members, size):
+                pins = [member.pins[0] for member in subset]
+                for scene in self.slow:
+                    through = slack_through(pins, scene.name)
+                    if through is None or math.isnan(through):
+                        raise NotImplementedError
+                    if math.isinf(through):
+                        continue
+                    column = self.graph.scene_index(scene.name)
+                    # room that fixes accepted earlier in this pass already took from these pins
+                    booked = 0.0
+                    for pin in pins:
+                        index = self.graph.pin_index.get(pin)
+                        if index is not None and math.isfinite(start[index, column]):
+                            booked = max(booked, start[index, column] - self.room.setup_room(pin, scene.name))
+                    delay = 0.0
+                    for member in subset:
+                        changes = member.setup_delta.get(scene.name, {}).values()
+                        delay += max(-min(changes, default=0.0), 0.0) + self.room.widening(member, scene.name)
+                    if through - booked - delay < self.policy.setup_margin:
+                        return {"pins": pins, "method": "slack through", "reason": "setup_room", "scene": scene.name,
+                                "slack_ps": _ps(through), "booked_ps": _ps(booked), "delay_ps": _ps(delay),
+                                "margin_ps": _ps(self.policy.setup_margin)}
+        return None
 
     # swap back
 
@@ -309,12 +383,14 @@ class HoldSearch:
                 self.room.charge(swap)
                 candidates.append(swap)
                 covered.add(endpoint)
+                self.served.append((swap, (endpoint,)))
                 continue
 
             # shared points first, the endpoint's own pin last
             order = sorted(path, key=lambda pin: (pin == endpoint, -len(users.get(pin, ())), -self.shared[pin]))
             failures = []
             chosen = None
+            served = (endpoint,)
             for pin in order:
                 group = [other for other in users.get(pin, ()) if other not in covered]
                 combined = {}
@@ -328,19 +404,21 @@ class HoldSearch:
                 candidate, failure = self.try_point(pin, combined or need, "hold")
                 if candidate is not None:
                     chosen = candidate
-                    covered.update(group or [endpoint])
-                    covered.add(endpoint)
+                    served = tuple(dict.fromkeys([endpoint] + sorted(group)))
+                    covered.update(served)
                     break
                 failures.append(failure)
             if chosen is not None:
                 self.room.charge(chosen)
                 candidates.append(chosen)
+                self.served.append((chosen, served))
                 continue
 
             members, trials = self.try_split(path, need, failures)
             if members:
                 candidates.extend(members)
                 covered.add(endpoint)
+                self.served.extend((member, (endpoint,)) for member in members)
                 continue
             violations.append(self.violation(endpoint, column, path, failures, trials))
         return candidates, violations
@@ -379,26 +457,80 @@ def hold_candidates(graph, predictor, room=None, sped_up=None):
     return HoldSearch(graph, predictor, room, sped_up).run()
 
 
-def hold_bill(graph, predictor):
-    """Whole-cell hold bill for the area reserve, from a dry run of the search.
+def _hold_items(graph, predictor):
+    """(BillItem, endpoint indices it serves) from a dry run of the hold search.
 
     The dry run has its own room ledger, so nothing of the run is charged.
-    Each fix found is billed at its cell, a shared point once. Each endpoint
-    left without a fix is billed at the smallest delay cell covering its
-    miss, or a chain of the longest one.
+    Each insertion found is billed at its cell, a shared point once. Each
+    endpoint left without a fix is billed at the smallest delay cell covering
+    its miss, or a chain of the longest one, unless a protected object or the
+    constraints leave no place for any cell.
     """
     search = HoldSearch(graph, predictor)
     candidates, violations = search.run()
-    items = [BillItem(candidate.pins[0], candidate.master_to, candidate.area_delta, 1, candidate.pins[0])
+    served = {id(candidate): endpoints for candidate, endpoints in search.served}
+    items = [(BillItem(candidate.pins[0], candidate.master_to, candidate.area_delta, 1, candidate.pins[0]),
+              served.get(id(candidate), ()))
              for candidate in candidates if candidate.move == "insert"]
-    needs = {graph.pins[index]: need for index, need, _ in search.failing()}
+
+    needs = {graph.pins[index]: (index, need) for index, need, _ in search.failing()}
     library = predictor.library(predictor.corners[0])
     for violation in violations:
-        need = needs.get(violation.object)
-        if not need or not search.delay_cells():
+        if violation.reason in ("protected", "constraint") or violation.object not in needs:
             continue
+        index, need = needs[violation.object]
+        if not search.delay_cells():
+            raise ValueError("no allowed delay cell or buffer to price the hold bill with")
         options = [(master, library.cell(master).area,
                     {corner: search.quick_delay(master, violation.object, corner) for corner in need})
                    for master in search.delay_cells()]
-        items.extend(bill_cells([(violation.object, need, "")], options))
+        items.extend((item, (index,)) for item in bill_cells([(violation.object, need, "")], options))
     return items
+
+
+def hold_bill(graph, predictor):
+    """Whole-cell hold bill for the area reserve, see _hold_items."""
+    return [item for item, _ in _hold_items(graph, predictor)]
+
+
+def _predictor(session, config):
+    from .estimate import Policy, Predictor
+    from .liberty import Library
+
+    tables = config if isinstance(config, dict) else dataclasses.asdict(config)
+    libraries = getattr(session, "libraries", None)
+    if not libraries:
+        corners = tables.get("corner") or tables.get("corners") or []
+        libraries = {corner["name"]: Library.load(corner["liberty"]) for corner in corners}
+    return Predictor(getattr(session, "view", session), dict(libraries), Policy.from_config(tables))
+
+
+def bill(session, config, violations, predictor=None):
+    """Bar-1 area bill and drift reserve of the start, as two lists of ledger.BillItem.
+
+    The bill holds every hold endpoint that fails in some scene and every
+    slew or capacitance violation. The drift reserve holds the endpoints that
+    pass but lie inside the hold margin. predictor may be passed to avoid
+    reading Liberty again.
+    """
+    predictor = predictor or _predictor(session, config)
+    graph = session.snapshot()
+    misses = []
+    drift = []
+    if len(graph.pins):
+        hold = np.asarray(graph.hold_slack, dtype=float).reshape(len(graph.pins), -1)
+        for item, endpoints in _hold_items(graph, predictor):
+            failing = any(float(np.min(hold[index])) < 0.0 for index in endpoints) or not endpoints
+            (misses if failing else drift).append(item)
+
+    wanted = {(row.scene, row.object, row.kind) for row in violations if row.kind in ("slew", "cap")}
+    rows = []
+    if wanted:
+        rows = [Electrical(*row) if not isinstance(row, Electrical) else row
+                for row in session.electrical_rows()]
+        rows = [row for row in rows if (row.scene, row.pin, row.check) in wanted]
+    found = {(row.scene, row.pin, row.check) for row in rows}
+    unpriced = sorted({pin for scene, pin, kind in wanted if (scene, pin, kind) not in found})
+    if rows or unpriced:
+        misses.extend(electrical_bill(rows, predictor, session.scenes, unpriced))
+    return misses, drift

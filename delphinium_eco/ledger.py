@@ -278,7 +278,7 @@ class RoomLedger:
             return math.inf
         return float(self.hold[index, self.scenes.index(scene)])
 
-    def _widening(self, candidate, scene):
+    def widening(self, candidate, scene):
         if self.errors is None:
             return 0.0
         return self.errors.widening(candidate.move, self.corner.get(scene, ""))
@@ -290,7 +290,7 @@ class RoomLedger:
             if scene not in self.scenes:
                 continue
             column = self.scenes.index(scene)
-            widening = self._widening(candidate, scene)
+            widening = self.widening(candidate, scene)
             for pin, delta in changes.items():
                 if delta >= 0.0:
                     continue
@@ -312,7 +312,7 @@ class RoomLedger:
             if scene not in self.scenes:
                 continue
             column = self.scenes.index(scene)
-            widening = self._widening(candidate, scene)
+            widening = self.widening(candidate, scene)
             for pin, delta in changes.items():
                 if delta >= 0.0:
                     continue
@@ -327,26 +327,45 @@ class RoomLedger:
                     return Refusal("hold_room", scene, pin, after, self.hold_margin)
         return None
 
-    def _apply(self, table, pin_index, column, loss):
-        cone = self.cone(pin_index)
-        anchor = table[pin_index, column]
-        room = table[cone, column]
-        table[cone, column] = np.minimum(room, np.maximum(room, anchor) - loss)
-
     def charge(self, candidate):
+        """Book a candidate's predicted losses against the room of their cones.
+
+        Every loss of one candidate is taken from the room as it stood before
+        the candidate. Its pins often lie on one path (a cell's input and
+        output, a driver and its moved loads), and charging them in turn
+        would count the same delay once per pin.
+        """
         for attribute, table in (("setup_delta", self.setup), ("hold_delta", self.hold)):
             for scene, changes in getattr(candidate, attribute).items():
                 if scene not in self.scenes:
                     continue
                 column = self.scenes.index(scene)
+                before = table[:, column].copy()
+                after = before.copy()
+                worst = None
                 for pin, delta in changes.items():
                     index = self.index(pin)
-                    if index is None or delta >= 0.0 or not math.isfinite(table[index, column]):
+                    if index is None or delta >= 0.0 or not math.isfinite(before[index]):
                         continue
-                    if self.floors is not None and attribute == "setup_delta":
-                        self.floors.book(scene, table[index, column], table[index, column] + delta)
-                    self._apply(table, index, column, -delta)
+                    cone = self.cone(index)
+                    after[cone] = np.minimum(after[cone], np.maximum(before[cone], before[index]) + delta)
+                    if worst is None or delta < worst[1]:
+                        worst = (before[index], delta)
+                table[:, column] = after
+                if worst is not None and self.floors is not None and attribute == "setup_delta":
+                    self.floors.book(scene, worst[0], worst[0] + worst[1])
         self.charged.append(candidate)
+
+    def fork(self):
+        """A copy whose charges leave this ledger untouched, for trying a group of candidates."""
+        other = copy.copy(self)
+        other.setup = self.setup.copy()
+        other.hold = self.hold.copy()
+        other.charged = list(self.charged)
+        if self.floors is not None:
+            other.floors = copy.copy(self.floors)
+            other.floors.lost = dict(self.floors.lost)
+        return other
 
 
 # estimate errors

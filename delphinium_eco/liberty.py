@@ -4,6 +4,7 @@ import itertools
 import os
 import pickle
 import re
+import zlib
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -536,8 +537,11 @@ def read_liberty(path, cache_dir=None):
     """Cells of one Liberty file, .lib or .lib.gz, cached by content hash when cache_dir is set."""
     if not os.path.isfile(path):
         raise LibertyError(f"{path}: no such Liberty file")
-    with open(path, "rb") as handle:
-        raw = handle.read()
+    try:
+        with open(path, "rb") as handle:
+            raw = handle.read()
+    except OSError as error:
+        raise LibertyError(f"{path}: cannot be read ({error.strerror or error})") from None
 
     cache_path = None
     if cache_dir:
@@ -550,7 +554,12 @@ def read_liberty(path, cache_dir=None):
             except (OSError, pickle.UnpicklingError, EOFError, AttributeError):
                 pass
 
-    data = gzip.decompress(raw) if raw[:2] == b"\x1f\x8b" else raw
+    data = raw
+    if raw[:2] == b"\x1f\x8b":
+        try:
+            data = gzip.decompress(raw)
+        except (EOFError, OSError, zlib.error) as error:
+            raise LibertyError(f"{path}: damaged or cut-off gzip data ({error})") from None
     cells = parse_liberty(data.decode("utf-8", errors="replace"), source=path)
     if not cells:
         raise LibertyError(f"{path}: no cell found")

@@ -114,7 +114,12 @@ class SetupSearch:
                 continue
             seen.add(instance)
             try:
-                if self.protected(instance) or self.view.is_sequential(instance):
+                # a register keeps its master and is never cloned, but its load can still be split
+                if self.view.is_sequential(instance):
+                    if not self.view.is_protected(instance) and not self.view.is_protected(sink):
+                        self.split_moves(instance, arc, sink, found, clone=False)
+                    continue
+                if self.protected(instance):
                     continue
                 related = self.predictor.port_name(source)
                 self.master_moves(instance, related, arc, sink, found)
@@ -168,7 +173,7 @@ class SetupSearch:
             candidate, problems = self.predictor.pin_swap(instance, related, other, self.graph.scenes)
             self.admit(candidate, problems, arc, anchor, found)
 
-    def split_moves(self, instance, arc, anchor, found):
+    def split_moves(self, instance, arc, anchor, found, clone=True):
         net = self.view.net_of(anchor)
         if not net or self.view.is_protected(net):
             return
@@ -183,7 +188,7 @@ class SetupSearch:
         critical = ranked[0][0]
 
         # clone: the critical half stays, the rest follows the copy
-        if len(loads) >= self.policy.clone_fanout:
+        if clone and len(loads) >= self.policy.clone_fanout:
             moved = [pin for _, pin in ranked[len(ranked) // 2:]]
             site = self.site_near(moved, self.predictor.master(instance))
             if site is not None:

@@ -121,6 +121,7 @@ class SmallDesign(DesignView):
         self.protected = set()
         self.sites = None
         self.site_calls = []
+        self.through = None
 
     def add(self, instance, master, at=(0.0, 0.0)):
         self.masters[instance] = master
@@ -196,6 +197,11 @@ class SmallDesign(DesignView):
 
     def rc_per_um(self, net, corner):
         return self.rc[corner] if isinstance(self.rc, dict) else self.rc
+
+    def slack_through(self, pins, scene):
+        if self.through is None:
+            raise NotImplementedError
+        return self.through
 
     def free_site(self, x, y, width, radius):
         self.site_calls.append(radius)

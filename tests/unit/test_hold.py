@@ -64,6 +64,8 @@ def test_split_over_two_points_fixes_what_no_single_point_can():
     hold = slacks(early, 20, -25)
     hold.update(slacks(others, 20, 30))
     design = build(instances, nets)
+    # the worst path through both points has 200 ps, as in the plan review's case
+    design.through = 200 * PS
 
     candidates, violations = search(design, arcs, setup, hold, ["ff2/D", "ff3/D"])
     assert [violation.reason for violation in violations] == []
@@ -74,6 +76,31 @@ def test_split_over_two_points_fixes_what_no_single_point_can():
         slow_delay = -candidate.setup_delta["func/slow"][anchor]
         assert slow_delay + 3 * PS <= 20 * PS
     assert sum(fast_hold_gain(candidate, candidate.pins[0]) for candidate in candidates) >= 30 * PS
+
+
+def test_split_is_refused_when_one_path_runs_through_both_points():
+    # the same points, but one 20 ps path passes through both, so two 16 ps cells break it
+    instances = {"ff1": ("DFF_R", (0, 0)), "s1": ("DFF_R", (0, 5)), "u1": ("NAND2x1_R", (5, 0)),
+                 "x": ("BUFx1_R", (5, 5)), "u2": ("BUFx1_R", (10, 0)),
+                 "ff2": ("DFF_R", (15, 0)), "ff3": ("DFF_R", (10, 5))}
+    nets = {"n0": ("ff1/QN", ["u1/A"]), "n1": ("s1/QN", ["u1/B"]), "n2": ("u1/Y", ["u2/A", "x/A"]),
+            "n3": ("u2/Y", ["ff2/D"]), "n4": ("x/Y", ["ff3/D"])}
+    arcs = [("ff1/QN", "u1/A"), ("s1/QN", "u1/B"), ("u1/A", "u1/Y"), ("u1/B", "u1/Y"),
+            ("u1/Y", "u2/A"), ("u1/Y", "x/A"), ("u2/A", "u2/Y"), ("u2/Y", "ff2/D"),
+            ("x/A", "x/Y"), ("x/Y", "ff3/D")]
+    early = ["ff1/QN", "u1/A", "u1/Y", "u2/A", "u2/Y", "ff2/D"]
+    others = ["s1/QN", "u1/B", "x/A", "x/Y", "ff3/D"]
+    setup = slacks(early + others, 20, 100)
+    hold = slacks(early, 20, -25)
+    hold.update(slacks(others, 20, 30))
+    design = build(instances, nets)
+    design.through = 20 * PS
+
+    candidates, violations = search(design, arcs, setup, hold, ["ff2/D", "ff3/D"])
+    fixed = sum(fast_hold_gain(candidate, candidate.pins[0]) for candidate in candidates)
+    assert fixed < 30 * PS
+    assert [violation.reason for violation in violations] == ["no_setup_room"]
+    assert violations[0].proof
 
 
 def test_no_site_is_never_claimed_on_the_radius_alone():
