@@ -1,0 +1,545 @@
+import os
+from dataclasses import dataclass, field
+
+from .model import Candidate, Edit
+
+TITLE = "# delphinium-eco change list 1"
+END = "# end"
+ORIENTATIONS = ("R0", "R90", "R180", "R270", "MY", "MX", "MXR90", "MYR90")
+COMMANDS = {
+    "vt_swap": "eco_vt_swap",
+    "resize": "eco_resize",
+    "insert": "eco_insert",
+    "clone": "eco_clone",
+    "pin_swap": "eco_pin_swap",
+}
+MOVES = {command: move for move, command in COMMANDS.items()}
+ARGUMENTS = {
+    "eco_vt_swap": ("index", "instance", "master_from", "master_to"),
+    "eco_resize": ("index", "instance", "master_from", "master_to", "x", "y", "orientation"),
+    "eco_insert": ("index", "new_instance", "new_net", "master_to", "net", "loads",
+                   "x", "y", "orientation"),
+    "eco_clone": ("index", "new_instance", "new_net", "instance", "loads",
+                  "x", "y", "orientation"),
+    "eco_pin_swap": ("index", "instance", "pin_a", "pin_b"),
+    "eco_commit": ("commit",),
+}
+TCL_SPECIAL = set(' \t\n\r;$[]{}"\\')
+
+
+class ChangeListError(ValueError):
+    def __init__(self, path, line, message):
+        super().__init__(f"{path}:{line}: {message}" if line else f"{path}: {message}")
+        self.path = path
+        self.line = line
+
+
+@dataclass
+class ChangeList:
+    design: str
+    dbu: int
+    commits: list = field(default_factory=list)
+
+    @property
+    def edits(self):
+        return [edit for edits in self.commits for edit in edits]
+
+
+# writing
+
+def tcl_word(text):
+    text = str(text)
+    if text == "":
+        return "{}"
+    if not any(character in TCL_SPECIAL for character in text):
+        return text
+    if "{" not in text and "}" not in text and not text.endswith("\\"):
+        return "{" + text + "}"
+    return "".join("\\" + character if character in TCL_SPECIAL else character
+                   for character in text)
+
+
+def tcl_list(items):
+    return "{" + " ".join(tcl_word(item) for item in items) + "}"
+
+
+def placed(edit, name, placements):
+    if edit.index in placements:
+        x, y, orientation = placements[edit.index]
+    elif name in placements:
+        x, y, orientation = placements[name]
+    else:
+        location = tuple(edit.candidate.location)
+        if len(location) != 3 or not all(isinstance(value, int) for value in location[:2]):
+            raise ValueError(f"edit {edit.index}: no placed location for {name}")
+        x, y, orientation = location
+    if orientation not in ORIENTATIONS:
+        raise ValueError(f"edit {edit.index}: orientation {orientation} of {name}")
+    return [str(int(x)), str(int(y)), orientation]
+
+
+def edit_line(edit, placements):
+    candidate = edit.candidate
+    move = candidate.move
+    if move == "vt_swap":
+        fields = [candidate.instance, candidate.master_from, candidate.master_to]
+    elif move == "resize":
+        fields = [candidate.instance, candidate.master_from, candidate.master_to] \
+            + placed(edit, candidate.instance, placements)
+    elif move == "insert":
+        fields = [edit.new_instance, edit.new_net, candidate.master_to, candidate.net]
+    elif move == "clone":
+        fields = [edit.new_instance, edit.new_net, candidate.instance]
+    elif move == "pin_swap":
+        if len(candidate.pins) != 2:
+            raise ValueError(f"edit {edit.index}: a pin swap needs two pins")
+        # pins may come as bare names or as instance/pin
+        prefix = candidate.instance + "/"
+        fields = [pin[len(prefix):] if pin.startswith(prefix) else pin for pin in candidate.pins]
+        fields.insert(0, candidate.instance)
+    else:
+        raise ValueError(f"edit {edit.index}: unknown move {move}")
+    words = [tcl_word(item) for item in fields]
+    if move in ("insert", "clone"):
+        if not candidate.loads:
+            raise ValueError(f"edit {edit.index}: {move} moves no load pins")
+        words.append(tcl_list(candidate.loads))
+        words += placed(edit, edit.new_instance, placements)
+    if any(not item for item in fields):
+        raise ValueError(f"edit {edit.index}: {move} has an empty field")
+    return f"{COMMANDS[move]:<16} {edit.index} " + " ".join(words)
+
+
+def format_change_list(edits, design, dbu, placements=None, commits=None):
+    """Text of a change list, edits grouped by commit and closed by eco_commit.
+
+    placements gives the legalized (x, y, orientation) in database units,
+    keyed by edit index or, where a cell is placed once only, by name.
+    """
+    placements = placements or {}
+    ordered = sorted(edits, key=lambda edit: (edit.commit, edit.index))
+    indices = [edit.index for edit in ordered]
+    if len(set(indices)) != len(indices):
+        raise ValueError("edit indices are not unique")
+    last = max([edit.commit for edit in ordered] + [commits or 0])
+    if any(edit.commit < 1 for edit in ordered):
+        raise ValueError("commits are numbered from 1")
+    lines = [TITLE, f"# design {design}  dbu {dbu}  commit {last}"]
+    for number in range(1, last + 1):
+        for edit in ordered:
+            if edit.commit == number:
+                lines.append(edit_line(edit, placements))
+        lines.append(f"{'eco_commit':<16} {number}")
+    lines.append(END)
+    return "\n".join(lines) + "\n"
+
+
+def write_change_list(path, edits, design, dbu, placements=None, commits=None):
+    text = format_change_list(edits, design, dbu, placements, commits)
+    with open(path, "w") as output:
+        output.write(text)
+    return path
+
+
+# reading
+
+def split_words(text, path, number):
+    words = []
+    position = 0
+    length = len(text)
+    while True:
+        while position < length and text[position] in " \t\r":
+            position += 1
+        if position >= length:
+            return words
+        character = text[position]
+        if character == "{":
+            depth = 1
+            end = position + 1
+            while end < length:
+                if text[end] == "\\" and end + 1 < length:
+                    end += 2
+                    continue
+                if text[end] == "{":
+                    depth += 1
+                elif text[end] == "}":
+                    depth -= 1
+                    if depth == 0:
+                        break
+                end += 1
+            if depth:
+                raise ChangeListError(path, number, "unbalanced braces")
+            words.append(text[position + 1:end])
+            position = end + 1
+        elif character == '"':
+            word = []
+            end = position + 1
+            while end < length and text[end] != '"':
+                if text[end] == "\\" and end + 1 < length:
+                    end += 1
+                elif text[end] in "[$":
+                    raise ChangeListError(path, number, "substitution is not allowed")
+                word.append(text[end])
+                end += 1
+            if end >= length:
+                raise ChangeListError(path, number, "unbalanced quotes")
+            words.append("".join(word))
+            position = end + 1
+        else:
+            word = []
+            end = position
+            while end < length and text[end] not in " \t\r":
+                if text[end] == "\\" and end + 1 < length:
+                    end += 1
+                elif text[end] in "[]${}\"":
+                    raise ChangeListError(
+                        path, number, f"unquoted {text[end]!r} in {text[position:].split()[0]}")
+                word.append(text[end])
+                end += 1
+            words.append("".join(word))
+            position = end
+        if position < length and text[position] not in " \t\r":
+            raise ChangeListError(path, number, "extra characters after a closing quote")
+
+
+def integer(value, what, path, number):
+    try:
+        return int(value)
+    except ValueError:
+        raise ChangeListError(path, number, f"{what} {value!r} is not an integer") from None
+
+
+def parse_header(line, path, number):
+    words = line.lstrip("#").split()
+    settings = dict(zip(words[0::2], words[1::2]))
+    if len(words) % 2 or not {"design", "dbu"} <= settings.keys():
+        raise ChangeListError(path, number, "header must give design and dbu")
+    return (settings["design"], integer(settings["dbu"], "dbu", path, number),
+            integer(settings.get("commit", "0"), "commit count", path, number))
+
+
+def parse_change_list(text, path="change list"):
+    lines = text.splitlines()
+    if not lines or lines[0].strip() != TITLE:
+        raise ChangeListError(path, 1, f"first line must be {TITLE!r}")
+    design = dbu = None
+    declared = 0
+    commits = []
+    pending = []
+    last_index = 0
+    ended = False
+    for number, raw in enumerate(lines[1:], start=2):
+        line = raw.strip()
+        if ended:
+            if line:
+                raise ChangeListError(path, number, "text after '# end'")
+            continue
+        if not line:
+            continue
+        if line.startswith("#"):
+            if line == END:
+                ended = True
+            elif line.lstrip("# ").startswith("design ") and design is None:
+                design, dbu, declared = parse_header(line, path, number)
+            continue
+        if design is None:
+            raise ChangeListError(path, number, "an edit comes before the design header")
+        words = split_words(line, path, number)
+        command = words[0]
+        if command not in ARGUMENTS:
+            raise ChangeListError(path, number, f"unknown command {command}")
+        names = ARGUMENTS[command]
+        if len(words) - 1 != len(names):
+            raise ChangeListError(path, number, f"{command} takes {len(names)} arguments, "
+                                                f"not {len(words) - 1}")
+        values = dict(zip(names, words[1:]))
+        if command == "eco_commit":
+            commit = integer(values["commit"], "commit", path, number)
+            if commit != len(commits) + 1:
+                raise ChangeListError(path, number, f"eco_commit {commit} follows commit "
+                                                    f"{len(commits)}")
+            commits.append(pending)
+            pending = []
+            continue
+        index = integer(values["index"], "index", path, number)
+        if index <= last_index:
+            raise ChangeListError(path, number, f"index {index} does not follow {last_index}")
+        last_index = index
+        pending.append(edit_of(command, values, index, len(commits) + 1, path, number))
+    if not ended:
+        raise ChangeListError(path, len(lines), "no '# end' line, the list is cut off")
+    if design is None:
+        raise ChangeListError(path, 2, "no design header")
+    if pending:
+        raise ChangeListError(path, len(lines), f"{len(pending)} edits after the last eco_commit")
+    if declared and declared != len(commits):
+        raise ChangeListError(path, 2, f"header declares {declared} commits, "
+                                       f"the list has {len(commits)}")
+    return ChangeList(design, dbu, commits)
+
+
+def edit_of(command, values, index, commit, path, number):
+    for name, value in values.items():
+        if value == "":
+            raise ChangeListError(path, number, f"{name} is empty")
+    location = ()
+    if "x" in values:
+        orientation = values["orientation"]
+        if orientation not in ORIENTATIONS:
+            raise ChangeListError(path, number, f"unknown orientation {orientation}")
+        location = (integer(values["x"], "x", path, number),
+                    integer(values["y"], "y", path, number), orientation)
+    loads = ()
+    if "loads" in values:
+        loads = tuple(split_words(values["loads"], path, number))
+        if not loads or any("/" not in load for load in loads):
+            raise ChangeListError(path, number, "loads must be a list of instance/pin names")
+    candidate = Candidate(
+        move=MOVES[command],
+        instance=values.get("instance", ""),
+        master_from=values.get("master_from", ""),
+        master_to=values.get("master_to", ""),
+        net=values.get("net", ""),
+        loads=loads,
+        pins=(values["pin_a"], values["pin_b"]) if "pin_a" in values else (),
+        location=location)
+    return Edit(index=index, commit=commit, candidate=candidate,
+                new_instance=values.get("new_instance", ""),
+                new_net=values.get("new_net", ""))
+
+
+def read_change_list(path):
+    try:
+        with open(path) as source:
+            text = source.read()
+    except OSError as error:
+        raise ChangeListError(path, 0, error.strerror) from None
+    return parse_change_list(text, path)
+
+
+# applying, inside openroad
+
+class ReplayError(RuntimeError):
+    pass
+
+
+def split_pin(name):
+    if "/" not in name:
+        raise ReplayError(f"{name} is not an instance/pin name")
+    return name.rsplit("/", 1)
+
+
+def find_pin(block, name):
+    instance, pin = split_pin(name)
+    inst = block.findInst(instance)
+    term = inst.findITerm(pin) if inst is not None else None
+    if term is None:
+        raise ReplayError(f"pin {name} is not in the database")
+    return term
+
+
+def signal_terms(master, direction):
+    return [term for term in master.getMTerms()
+            if term.getSigType() not in ("POWER", "GROUND") and term.getIoType() == direction]
+
+
+def apply_edit(block, edit):
+    """Make one edit of a change list in the database, with OpenDB calls only."""
+    import odb
+
+    database = block.getDb()
+    candidate = edit.candidate
+    move = candidate.move
+
+    def need(kind, name, found):
+        if found is None:
+            raise ReplayError(f"edit {edit.index}: {kind} {name} is not in the database")
+        return found
+
+    if move in ("vt_swap", "resize"):
+        inst = need("instance", candidate.instance, block.findInst(candidate.instance))
+        if inst.getMaster().getName() != candidate.master_from:
+            raise ReplayError(f"edit {edit.index}: {candidate.instance} is "
+                              f"{inst.getMaster().getName()}, not {candidate.master_from}")
+        master = need("master", candidate.master_to, database.findMaster(candidate.master_to))
+        if not inst.swapMaster(master):
+            raise ReplayError(f"edit {edit.index}: {candidate.instance} cannot take "
+                              f"{candidate.master_to}")
+        if move == "resize" and candidate.location:
+            x, y, orientation = candidate.location
+            inst.setOrient(orientation)
+            inst.setLocation(x, y)
+        return
+
+    if move == "pin_swap":
+        inst = need("instance", candidate.instance, block.findInst(candidate.instance))
+        first, second = (need("pin", f"{candidate.instance}/{pin}", inst.findITerm(pin))
+                         for pin in candidate.pins)
+        first_net, second_net = first.getNet(), second.getNet()
+        first.disconnect()
+        second.disconnect()
+        if second_net is not None:
+            first.connect(second_net)
+        if first_net is not None:
+            second.connect(first_net)
+        return
+
+    if block.findInst(edit.new_instance) is not None:
+        raise ReplayError(f"edit {edit.index}: instance {edit.new_instance} already exists")
+    if block.findNet(edit.new_net) is not None:
+        raise ReplayError(f"edit {edit.index}: net {edit.new_net} already exists")
+    if move == "insert":
+        master = need("master", candidate.master_to, database.findMaster(candidate.master_to))
+        source = need("net", candidate.net, block.findNet(candidate.net))
+        inputs, outputs = signal_terms(master, "INPUT"), signal_terms(master, "OUTPUT")
+        if len(inputs) != 1 or len(outputs) != 1:
+            raise ReplayError(f"edit {edit.index}: {candidate.master_to} is not a buffer")
+        connections = [(inputs[0].getName(), source)]
+    elif move == "clone":
+        driver = need("instance", candidate.instance, block.findInst(candidate.instance))
+        master = driver.getMaster()
+        if master.isSequential():
+            raise ReplayError(f"edit {edit.index}: {candidate.instance} is sequential")
+        outputs = signal_terms(master, "OUTPUT")
+        if len(outputs) != 1:
+            raise ReplayError(f"edit {edit.index}: {candidate.instance} has "
+                              f"{len(outputs)} outputs")
+        source = driver.findITerm(outputs[0].getName()).getNet()
+        connections = [(term.getName(), driver.findITerm(term.getName()).getNet())
+                       for term in signal_terms(master, "INPUT")]
+    else:
+        raise ReplayError(f"edit {edit.index}: unknown move {move}")
+
+    loads = [find_pin(block, load) for load in candidate.loads]
+    for load, name in zip(loads, candidate.loads):
+        if source is None or load.getNet() is None or load.getNet().getName() != source.getName():
+            raise ReplayError(f"edit {edit.index}: load {name} is not on "
+                              f"{source.getName() if source else 'the driver net'}")
+    inst = odb.dbInst_create(block, master, edit.new_instance)
+    net = odb.dbNet_create(block, edit.new_net)
+    for pin, target in connections:
+        if target is not None:
+            inst.findITerm(pin).connect(target)
+    inst.findITerm(outputs[0].getName()).connect(net)
+    for load in loads:
+        load.disconnect()
+        load.connect(net)
+    if candidate.location:
+        x, y, orientation = candidate.location
+        inst.setOrient(orientation)
+        inst.setLocation(x, y)
+        inst.setPlacementStatus("PLACED")
+
+
+def check_header(block, change_list):
+    if block.getName() != change_list.design:
+        raise ReplayError(f"the change list is for {change_list.design}, "
+                          f"the database holds {block.getName()}")
+    if block.getDbUnitsPerMicron() != change_list.dbu:
+        raise ReplayError(f"the change list uses {change_list.dbu} dbu, "
+                          f"the database {block.getDbUnitsPerMicron()}")
+
+
+def replay(design, change_list, settings, directory, reference=None):
+    """Apply a change list commit by commit, each through a physical commit.
+
+    Every new and resized cell must land exactly where the run placed it.
+    """
+    from . import physical
+
+    block = design.getBlock()
+    check_header(block, change_list)
+    if reference is None:
+        reference = physical.capture(block, settings.held_nets)
+    results = []
+    for number, edits in enumerate(change_list.commits, start=1):
+        for edit in edits:
+            apply_edit(block, edit)
+        touched = physical.touched_by(block, edits)
+        result = physical.commit(design, touched, settings,
+                                 os.path.join(directory, "commits", str(number)),
+                                 reference=reference, label=str(number))
+        wanted = {}
+        for edit in edits:
+            if edit.candidate.move in ("insert", "clone"):
+                wanted[edit.new_instance] = tuple(edit.candidate.location)
+            elif edit.candidate.move == "resize":
+                wanted[edit.candidate.instance] = tuple(edit.candidate.location)
+        moved = [f"{name} at {result.placements.get(name)} for {location}"
+                 for name, location in wanted.items()
+                 if result.placements.get(name) != location]
+        if moved:
+            raise ReplayError(f"commit {number} placed cells away from the list: "
+                              + "; ".join(moved[:10]))
+        results.append(result)
+    return results
+
+
+def rerouted_nets(change_list):
+    """Nets of the start database that each commit of the list rerouted.
+
+    A net created by the list stands for the net it was split from.
+    """
+    origin = {}
+    per_commit = []
+    for edits in change_list.commits:
+        nets = set()
+        for edit in edits:
+            candidate = edit.candidate
+            if candidate.move == "insert":
+                origin[edit.new_net] = candidate.net
+                nets.add(candidate.net)
+            elif candidate.move == "clone":
+                origin[edit.new_net] = ("instance", candidate.instance)
+                nets.add(("instance", candidate.instance))
+            elif candidate.move in ("resize", "vt_swap"):
+                nets.add(("instance", candidate.instance))
+            elif candidate.move == "pin_swap":
+                nets.add(("pins", candidate.instance, candidate.pins))
+        per_commit.append((nets, edits))
+    return per_commit, origin
+
+
+def reroute_only(design, change_list, settings, directory, reference=None):
+    """Reroute on the unedited start the nets that each commit rerouted."""
+    from . import physical
+
+    block = design.getBlock()
+    check_header(block, change_list)
+    if reference is None:
+        reference = physical.capture(block, settings.held_nets)
+    per_commit, origin = rerouted_nets(change_list)
+
+    def resolve(item, seen=()):
+        if isinstance(item, tuple) and item[0] == "instance":
+            inst = block.findInst(item[1])
+            return physical.signal_nets_of(inst) if inst is not None else set()
+        if isinstance(item, tuple) and item[0] == "pins":
+            inst = block.findInst(item[1])
+            found = set()
+            for pin in item[2]:
+                term = inst.findITerm(pin) if inst is not None else None
+                if term is not None and term.getNet() is not None:
+                    found.add(term.getNet().getName())
+            return found
+        if block.findNet(item) is not None:
+            return {item}
+        if item in origin and item not in seen:
+            return resolve(origin[item], seen + (item,))
+        return set()
+
+    results = []
+    for number, (items, edits) in enumerate(per_commit, start=1):
+        nets = set()
+        for item in items:
+            if isinstance(item, tuple) and item[0] == "instance":
+                swaps = [edit for edit in edits if edit.candidate.move == "vt_swap"
+                         and edit.candidate.instance == item[1]]
+                if swaps and not physical.touched_by(block, swaps).resized:
+                    continue
+            nets |= resolve(item)
+        nets = sorted(net for net in nets if net not in reference)
+        results.append(physical.reroute_only(
+            design, nets, settings, os.path.join(directory, "commits", str(number)),
+            reference=reference, label=str(number)))
+    return results

@@ -1,0 +1,966 @@
+import fnmatch
+import json
+import os
+import re
+import shutil
+import subprocess
+import time
+from dataclasses import dataclass, field
+
+import odb
+
+from .sitemap import Row, SiteMap
+
+SUPPLY = ("POWER", "GROUND")
+FIXED_STATUSES = ("FIRM", "LOCKED", "COVER")
+
+# raw dbWire opcodes, read directly because the decoder hands neither the
+# four operands of a rectangle patch nor the point of a junction to Python
+WIRE_OPCODE_MASK = 0x1F
+WIRE_SHORT = 1
+WIRE_JUNCTION = 2
+WIRE_X = 4
+WIRE_Y = 5
+WIRE_RECT = 14
+
+
+class PhysicalError(RuntimeError):
+    pass
+
+
+class PlacementError(PhysicalError):
+    def __init__(self, message, instances):
+        super().__init__(message)
+        self.instances = list(instances)
+
+
+class HeldNetError(PhysicalError):
+    def __init__(self, message, nets):
+        super().__init__(message)
+        self.nets = list(nets)
+
+
+def tcl(design, command):
+    status = design.evalTclString(
+        "set ::delphinium_status [catch {%s} ::delphinium_result]" % command)
+    result = design.evalTclString("set ::delphinium_result")
+    if status != "0":
+        raise PhysicalError(f"{command.split()[0]}: {result.strip()}")
+    return result
+
+
+@dataclass
+class Settings:
+    fill_masters: tuple = ()
+    corners: tuple = ()
+    scenes: tuple = ()
+    max_displacement_um: float = 5.0
+    threads: int = 4
+    min_routing_layer: str = ""
+    max_routing_layer: str = ""
+    held_nets: tuple = ()
+    route_arguments: str = ""
+
+
+@dataclass
+class Touched:
+    new: dict = field(default_factory=dict)
+    resized: set = field(default_factory=set)
+    nets: set = field(default_factory=set)
+
+
+@dataclass
+class CommitResult:
+    times: dict = field(default_factory=dict)
+    rerouted: list = field(default_factory=list)
+    moved: list = field(default_factory=list)
+    placements: dict = field(default_factory=dict)
+    displacement: dict = field(default_factory=dict)
+    routing_markers: int = 0
+    antenna_violations: int = 0
+    opens: list = field(default_factory=list)
+    held_changed: list = field(default_factory=list)
+    spef: dict = field(default_factory=dict)
+    files: dict = field(default_factory=dict)
+
+
+# site map
+
+def rows_of(block):
+    rows = []
+    for row in block.getRows():
+        x, y = row.getOrigin()
+        site = row.getSite()
+        rows.append(Row(row.getName(), x, y, row.getSpacing() or site.getWidth(),
+                        site.getHeight(), row.getSiteCount(), row.getOrient(),
+                        site.getName()))
+    return rows
+
+
+def box_of(shape):
+    return (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+
+
+def is_fill(master, patterns):
+    if master.getType() == "CORE_SPACER":
+        return True
+    name = master.getName()
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
+def site_map(block, fill_patterns=(), protected=(), halo=(0, 0), skip=()):
+    """Site map of the block, with fill counted as free."""
+    cells, macros = [], []
+    for inst in block.getInsts():
+        if inst.getName() in skip or not inst.isPlaced():
+            continue
+        master = inst.getMaster()
+        if is_fill(master, fill_patterns):
+            continue
+        box = box_of(inst.getBBox())
+        if master.isBlock() or master.getType().startswith("BLOCK"):
+            macros.append(box)
+        else:
+            cells.append(box)
+    blockages = [box_of(blockage.getBBox()) for blockage in block.getBlockages()
+                 if not blockage.isSoft()]
+    return SiteMap.build(rows_of(block), cells=cells, macros=macros,
+                         blockages=blockages, protected=protected, halo=halo,
+                         dbu=block.getDbUnitsPerMicron())
+
+
+# wires
+
+def wire_shapes(wire):
+    """Rectangles and vias of a routed wire, as the encoder wrote them.
+
+    Rows are ("rect", layer, (x0, y0, x1, y1)) and ("via", via, (x, y)),
+    with OpenDB objects for layer and via.
+    """
+    points, patches = raw_points(wire)
+    patches.reverse()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    codes = odb.dbWireDecoder
+    shapes = []
+    layer = None
+    width = 0
+    previous = None
+    virtual = False
+    while True:
+        code = decoder.next()
+        if code == codes.END_DECODE:
+            break
+        if code in (codes.PATH, codes.VWIRE):
+            layer = decoder.getLayer()
+            width = layer.getWidth()
+            previous = None
+            virtual = code == codes.VWIRE
+        elif code in (codes.JUNCTION, codes.SHORT):
+            layer = decoder.getLayer()
+            width = layer.getWidth()
+            x, y = points[decoder.getJunctionValue()]
+            previous = (x, y, width // 2)
+            virtual = False
+        elif code == codes.RULE:
+            width = decoder.getRule().getWidth()
+        elif code in (codes.POINT, codes.POINT_EXT):
+            if code == codes.POINT_EXT:
+                x, y, extension = decoder.getPoint_ext()
+            else:
+                (x, y), extension = decoder.getPoint(), width // 2
+            if previous is not None and not virtual:
+                shapes.append(("rect", layer,
+                               segment_box(previous, (x, y, extension), width)))
+            previous = (x, y, extension)
+        elif code in (codes.VIA, codes.TECH_VIA):
+            via = decoder.getVia() if code == codes.VIA else decoder.getTechVia()
+            shapes.append(("via", via, (previous[0], previous[1])))
+            bottom, top = via.getBottomLayer(), via.getTopLayer()
+            layer = top if layer.getName() == bottom.getName() else bottom
+            width = layer.getWidth()
+            previous = (previous[0], previous[1], width // 2)
+        elif code == codes.RECT:
+            x0, y0, x1, y1 = patches.pop()
+            shapes.append(("rect", layer, (previous[0] + x0, previous[1] + y0,
+                                           previous[0] + x1, previous[1] + y1)))
+    return shapes
+
+
+def raw_points(wire):
+    """Point reached at each raw opcode, and the rectangle patches in order."""
+    points, patches = [], []
+    x = y = 0
+    size = wire.length()
+    for index in range(size):
+        code = wire.getOpcode(index) & WIRE_OPCODE_MASK
+        if code == WIRE_X:
+            x = wire.getData(index)
+        elif code == WIRE_Y:
+            y = wire.getData(index)
+        elif code in (WIRE_SHORT, WIRE_JUNCTION):
+            x, y = points[wire.getData(index)]
+        elif code == WIRE_RECT and index + 3 < size:
+            patches.append(tuple(wire.getData(index + offset) for offset in range(4)))
+        points.append((x, y))
+    return points, patches
+
+
+def segment_box(start, end, width):
+    half = width // 2
+    (x0, y0, extension0), (x1, y1, extension1) = start, end
+    if x0 == x1:
+        low, high = sorted(((y0, extension0), (y1, extension1)))
+        return (x0 - half, low[0] - low[1], x0 + half, high[0] + high[1])
+    if y0 == y1:
+        low, high = sorted(((x0, extension0), (x1, extension1)))
+        return (low[0] - low[1], y0 - half, high[0] + high[1], y0 + half)
+    raise PhysicalError(f"diagonal segment from ({x0}, {y0}) to ({x1}, {y1})")
+
+
+def geometry(net):
+    wire = net.getWire()
+    if wire is None:
+        return ()
+    return tuple(sorted((kind, item.getName(), place)
+                        for kind, item, place in wire_shapes(wire)))
+
+
+def fingerprint(net):
+    wire = net.getWire()
+    if wire is None:
+        return None
+    return tuple((wire.getOpcode(index), wire.getData(index))
+                 for index in range(wire.length()))
+
+
+def capture(block, names):
+    """Reference geometry of the nets to hold, taken from the input."""
+    reference = {}
+    for name in names:
+        net = block.findNet(name)
+        if net is None:
+            raise HeldNetError(f"held net {name} is not in the database", [name])
+        reference[name] = geometry(net)
+    return reference
+
+
+def hold_problems(block, names):
+    problems = []
+    for name in names:
+        net = block.findNet(name)
+        if net is None:
+            problems.append((name, "not in the database"))
+        elif net.isSpecial():
+            problems.append((name, "is already a special net"))
+        elif net.getWire() is None and net.getITermCount() + net.getBTermCount() > 1:
+            problems.append((name, "has no routing"))
+        elif net.getWire() is not None:
+            try:
+                wire_shapes(net.getWire())
+            except PhysicalError as error:
+                problems.append((name, str(error)))
+    return problems
+
+
+class Hold:
+    """Held nets are routed as special wires for one routing session.
+
+    Each held net keeps its own dbWire, detached while the router runs, and
+    gets a copy of its shapes as special wires that the router must respect.
+    Its instance pins are disconnected for the session, because the router
+    writes a null access point for pins of special nets and crashes on a
+    database that already holds access points.
+    """
+
+    def __init__(self, block, names):
+        self.block = block
+        self.names = list(names)
+        self.wires = {}
+        self.pins = {}
+        self.guides = {}
+
+    def __enter__(self):
+        try:
+            for name in self.names:
+                self._hold(self.block.findNet(name))
+        except Exception:
+            self.release()
+            raise
+        return self
+
+    def __exit__(self, *exception):
+        self.release()
+        return False
+
+    def _hold(self, net):
+        name = net.getName()
+        wire = net.getWire()
+        self.guides[name] = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(),
+                              guide.isCongested(), guide.isConnectedToTerm(),
+                              guide.isJumper()) for guide in net.getGuides()]
+        net.clearGuides()
+        if wire is not None:
+            special = odb.dbSWire_create(net, "ROUTED")
+            for kind, item, place in wire_shapes(wire):
+                if kind == "rect":
+                    odb.dbSBox_create(special, item, *place, "NONE")
+                else:
+                    odb.dbSBox_create(special, item, place[0], place[1], "NONE")
+            wire.detach()
+            self.wires[name] = wire
+        net.setSpecial()
+        self.pins[name] = list(net.getITerms())
+        for pin in self.pins[name]:
+            pin.disconnect()
+
+    def release(self):
+        for name in list(self.guides):
+            net = self.block.findNet(name)
+            for pin in self.pins.pop(name, []):
+                pin.connect(net)
+            net.destroySWires()
+            net.clearSpecial()
+            wire = self.wires.pop(name, None)
+            if wire is not None:
+                wire.attach(net)
+            for layer, via, box, congested, to_term, jumper in self.guides.pop(name, []):
+                guide = odb.dbGuide_create(net, layer, via, box, congested)
+                guide.setIsConnectedToTerm(to_term)
+                guide.setIsJumper(jumper)
+
+
+def compare_held(block, reference):
+    changed = []
+    for name, shapes in reference.items():
+        net = block.findNet(name)
+        if net is None or geometry(net) != shapes:
+            changed.append(name)
+    return changed
+
+
+# fill
+
+@dataclass(frozen=True)
+class Fill:
+    name: str
+    master: str
+    x: int
+    y: int
+    orientation: str
+    status: str
+
+
+def remove_fill(block, patterns):
+    removed = []
+    for inst in list(block.getInsts()):
+        master = inst.getMaster()
+        if not is_fill(master, patterns):
+            continue
+        x, y = inst.getLocation()
+        removed.append(Fill(inst.getName(), master.getName(), x, y,
+                            inst.getOrient(), inst.getPlacementStatus()))
+        odb.dbInst_destroy(inst)
+    return removed
+
+
+def restore_fill(design, block, removed, prefix):
+    """Put back every removed fill cell that still fits, then fill the gaps."""
+    database = design.getDb()
+    sites = site_map(block)
+    restored = 0
+    for fill in removed:
+        master = database.findMaster(fill.master)
+        try:
+            row, index = sites.locate(fill.x, fill.y)
+        except KeyError:
+            continue
+        width = -(-master.getWidth() // sites.rows[row].site_width)
+        if block.findInst(fill.name) is not None or not sites.is_free(row, index, width):
+            continue
+        inst = odb.dbInst_create(block, master, fill.name)
+        inst.setOrient(fill.orientation)
+        inst.setLocation(fill.x, fill.y)
+        inst.setPlacementStatus(fill.status)
+        sites.occupy(row, index, width)
+        restored += 1
+    masters = sorted({fill.master for fill in removed})
+    if masters:
+        tcl(design, "filler_placement -prefix %s {%s}" % (prefix, " ".join(masters)))
+    return restored
+
+
+# placement
+
+def legalize(design, block, touched, max_displacement_um):
+    """Place new cells at their sites and legalize new and resized cells.
+
+    Every other cell is locked for the legalizer and gets its own status back
+    afterwards. Returns the placed location of every movable cell and its
+    displacement from the chosen site or from where it stood.
+    """
+    movable = {}
+    for name, (x, y, orientation) in touched.new.items():
+        inst = block.findInst(name)
+        if inst is None:
+            raise PhysicalError(f"new instance {name} is not in the database")
+        inst.setOrient(orientation)
+        inst.setLocation(x, y)
+        inst.setPlacementStatus("PLACED")
+        movable[name] = (x, y)
+    for name in touched.resized:
+        inst = block.findInst(name)
+        if inst is None:
+            raise PhysicalError(f"resized instance {name} is not in the database")
+        if inst.getPlacementStatus() in FIXED_STATUSES:
+            raise PlacementError(f"resized instance {name} is {inst.getPlacementStatus()}",
+                                 [name])
+        movable[name] = tuple(inst.getLocation())
+    if not movable:
+        return {}, {}
+
+    statuses = {}
+    for inst in block.getInsts():
+        name = inst.getName()
+        if name in movable or not inst.isPlaced():
+            continue
+        status = inst.getPlacementStatus()
+        if status not in FIXED_STATUSES:
+            statuses[name] = status
+            inst.setPlacementStatus("LOCKED")
+    try:
+        limit = f"{max_displacement_um:g}"
+        failure = None
+        try:
+            tcl(design, "detailed_placement -max_displacement {%s %s}" % (limit, limit))
+        except PhysicalError as error:
+            failure = error
+    finally:
+        for name, status in statuses.items():
+            block.findInst(name).setPlacementStatus(status)
+
+    faults = placement_faults(block, movable)
+    if failure is not None or faults:
+        raise PlacementError(
+            f"legalization within {limit} um failed for {len(faults)} cells: "
+            + " ".join(sorted(faults)[:20]), faults)
+    placements, displacement = {}, {}
+    for name, (x, y) in movable.items():
+        inst = block.findInst(name)
+        placed_x, placed_y = inst.getLocation()
+        placements[name] = (placed_x, placed_y, inst.getOrient())
+        displacement[name] = abs(placed_x - x) + abs(placed_y - y)
+    return placements, displacement
+
+
+def placement_faults(block, names):
+    sites = site_map(block, skip=set(names))
+    faults = []
+    for name in sorted(names):
+        inst = block.findInst(name)
+        x, y = inst.getLocation()
+        try:
+            row, index = sites.locate(x, y)
+        except KeyError:
+            faults.append(name)
+            continue
+        width = -(-inst.getMaster().getWidth() // sites.rows[row].site_width)
+        if not sites.is_free(row, index, width):
+            faults.append(name)
+            continue
+        sites.occupy(row, index, width)
+    return faults
+
+
+# nets
+
+def same_pins(first, second):
+    def pins(master):
+        shapes = {}
+        for term in master.getMTerms():
+            boxes = []
+            for pin in term.getMPins():
+                boxes.extend((box.getTechLayer().getName() if box.getTechLayer() else "",
+                              box_of(box)) for box in pin.getGeometry())
+            shapes[term.getName()] = sorted(boxes)
+        return shapes
+    return (first.getWidth(), first.getHeight()) == (second.getWidth(), second.getHeight()) \
+        and pins(first) == pins(second)
+
+
+def signal_nets_of(inst):
+    nets = set()
+    for pin in inst.getITerms():
+        net = pin.getNet()
+        if net is not None and net.getSigType() not in SUPPLY and not net.isSpecial():
+            nets.add(net.getName())
+    return nets
+
+
+def nets_to_reroute(block, touched, placements, before):
+    nets = set(touched.nets)
+    for name in set(touched.new) | set(touched.resized):
+        nets |= signal_nets_of(block.findInst(name))
+    for name, (x, y, orientation) in placements.items():
+        if before.get(name) != (x, y, orientation):
+            nets |= signal_nets_of(block.findInst(name))
+    return sorted(net for net in nets if block.findNet(net) is not None)
+
+
+def destroy_wires(block, names):
+    for name in names:
+        net = block.findNet(name)
+        if net is not None and net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+
+
+def lift_pins(block, names):
+    lifted = []
+    for name in names:
+        net = block.findNet(name)
+        pins = list(net.getITerms()) if net is not None else []
+        if pins:
+            pins[0].disconnect()
+            lifted.append((pins[0], net))
+    return lifted
+
+
+def unrouted(block):
+    opens = []
+    for net in block.getNets():
+        if net.isSpecial() or net.getSigType() in SUPPLY:
+            continue
+        if net.getITermCount() + net.getBTermCount() > 1 and net.getWire() is None:
+            opens.append(net.getName())
+    return opens
+
+
+def count_markers(path):
+    if not os.path.exists(path):
+        raise PhysicalError(f"the router wrote no marker report {path}")
+    with open(path) as report:
+        return sum(1 for line in report if line.startswith("violation type:"))
+
+
+def pin_access_failures(message):
+    return re.findall(r"DRT-1231.*?(?:pin|net)\s+(\S+)", message)
+
+
+# routing
+
+def route_session(design, block, nets, held, settings, markers):
+    """Incremental global routing and detailed routing with the nets held.
+
+    Returns the rerouted nets, with any that a stuck pin forced in.
+    """
+    nets = list(nets)
+    tcl(design, f"set_thread_count {settings['threads']}")
+    if settings["min_layer"] and settings["max_layer"]:
+        tcl(design, f"set_routing_layers -signal {settings['min_layer']}-{settings['max_layer']}")
+
+    # the incremental global router reroutes only nets whose pins change
+    # after it starts, and the edits were made before, so one pin of each
+    # net is lifted before the start and put back after it
+    lifted = lift_pins(block, nets)
+    try:
+        tcl(design, "global_route -start_incremental")
+    finally:
+        for pin, net in lifted:
+            pin.connect(net)
+    destroy_wires(block, nets)
+    tcl(design, "global_route -end_incremental")
+
+    arguments = f"-output_drc {markers} -verbose 1 {settings['arguments']}".strip()
+    with Hold(block, held):
+        try:
+            tcl(design, f"detailed_route {arguments}")
+        except PhysicalError as error:
+            # a pin left without access on an untouched net stops the router
+            # at once, and freeing that net too lets the second attempt through
+            extra = set()
+            for item in pin_access_failures(str(error)):
+                net = block.findNet(item)
+                if net is None and "/" in item:
+                    instance, pin = item.rsplit("/", 1)
+                    inst = block.findInst(instance)
+                    term = inst.findITerm(pin) if inst else None
+                    net = term.getNet() if term else None
+                if net is not None and net.getName() not in held:
+                    extra.add(net.getName())
+            if not extra:
+                raise
+            destroy_wires(block, extra)
+            nets.extend(sorted(extra - set(nets)))
+            tcl(design, f"detailed_route {arguments}")
+    return nets
+
+
+def route_child(job):
+    """Entry of the routing process, which reads and writes a database."""
+    from openroad import Design, Tech
+
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(job["input"])
+    block = design.getBlock()
+    nets = route_session(design, block, job["nets"], job["held"], job["settings"],
+                         job["markers"])
+    design.writeDb(job["output"])
+    with open(job["result"], "w") as output:
+        json.dump({"nets": nets}, output)
+    del tech
+
+
+def route(design, block, nets, held, reference, settings, directory):
+    """Route in a child process and take its wires back into the session.
+
+    The router keeps its own copy of the design between calls in one
+    process, and after a session with held nets it no longer matches the
+    database, so the second commit of a session would stop. A fresh process
+    per commit avoids that, and a router crash cannot take the run with it.
+    """
+    times = {}
+    program = shutil.which("openroad")
+    if program is None:
+        raise PhysicalError("openroad is not on PATH for routing")
+    directory = os.path.abspath(directory)
+    job = {
+        "input": os.path.join(directory, "route_in.odb"),
+        "output": os.path.join(directory, "route_out.odb"),
+        "result": os.path.join(directory, "route.json"),
+        "markers": os.path.join(directory, "route_markers.rpt"),
+        "nets": list(nets),
+        "held": list(held),
+        "settings": {"threads": settings.threads, "min_layer": settings.min_routing_layer,
+                     "max_layer": settings.max_routing_layer,
+                     "arguments": settings.route_arguments},
+    }
+    for path in (job["output"], job["result"], job["markers"]):
+        if os.path.exists(path):
+            os.remove(path)
+    start = time.monotonic()
+    design.writeDb(job["input"])
+    job_path = os.path.join(directory, "route_job.json")
+    with open(job_path, "w") as output:
+        json.dump(job, output, indent=1)
+    script = os.path.join(directory, "route_job.py")
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    with open(script, "w") as output:
+        output.write(f"import json, sys\nsys.path.insert(0, {root!r})\n"
+                     f"from delphinium_eco import physical\n"
+                     f"physical.route_child(json.load(open({job_path!r})))\n")
+    times["route_write"] = time.monotonic() - start
+
+    start = time.monotonic()
+    log_path = os.path.join(directory, "route.log")
+    with open(log_path, "w") as log:
+        status = subprocess.call([program, "-python", "-no_splash", "-exit", script],
+                                 stdout=log, stderr=subprocess.STDOUT, cwd=directory)
+    if status != 0 or not os.path.exists(job["result"]):
+        raise PhysicalError(f"routing failed with status {status}, see {log_path}")
+    times["route"] = time.monotonic() - start
+    with open(job["result"]) as source:
+        nets[:] = json.load(source)["nets"]
+
+    start = time.monotonic()
+    routed = odb.dbDatabase.create()
+    try:
+        odb.read_db(routed, job["output"])
+        source = routed.getChip().getBlock()
+        changed = compare_held(source, reference)
+        copied = take_wires(block, source, set(reference) | set(held), set(nets))
+    finally:
+        odb.dbDatabase.destroy(routed)
+    times["route_read"] = time.monotonic() - start
+    changed = sorted(set(changed) | set(compare_held(block, reference)))
+    return times, count_markers(job["markers"]), changed, copied
+
+
+def take_wires(block, source, skip, rerouted=()):
+    """Copy every signal wire that differs in the routed copy into the block."""
+    copied = []
+    for net in source.getNets():
+        name = net.getName()
+        if name in skip or net.isSpecial() or net.getSigType() in SUPPLY:
+            continue
+        target = block.findNet(name)
+        if target is None:
+            raise PhysicalError(f"routed net {name} is not in the session")
+        if name not in rerouted:
+            if fingerprint(net) == fingerprint(target) or geometry(net) == geometry(target):
+                continue
+        copy_wire(net, target, block)
+        copied.append(name)
+    return copied
+
+
+def copy_wire(source, target, block):
+    tech = block.getDb().getTech()
+    if target.getWire() is not None:
+        odb.dbWire_destroy(target.getWire())
+    wire = source.getWire()
+    if wire is None:
+        return
+    _, patches = raw_points(wire)
+    patches.reverse()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    codes = odb.dbWireDecoder
+    encoder = odb.dbWireEncoder()
+    encoder.begin(odb.dbWire_create(target))
+    while True:
+        code = decoder.next()
+        if code == codes.END_DECODE:
+            break
+        if code in (codes.PATH, codes.VWIRE):
+            layer = tech.findLayer(decoder.getLayer().getName())
+            if code == codes.PATH:
+                encoder.newPath(layer, decoder.getWireType())
+            else:
+                encoder.newPathVirtualWire(layer, decoder.getWireType())
+        elif code in (codes.JUNCTION, codes.SHORT, codes.RULE):
+            encoder.clear()
+            raise PhysicalError(f"routed net {source.getName()} uses junctions or "
+                                "non-default rules, which are not copied")
+        elif code == codes.POINT:
+            encoder.addPoint(*decoder.getPoint())
+        elif code == codes.POINT_EXT:
+            encoder.addPoint(*decoder.getPoint_ext())
+        elif code == codes.TECH_VIA:
+            encoder.addTechVia(tech.findVia(decoder.getTechVia().getName()))
+        elif code == codes.VIA:
+            via = block.findVia(decoder.getVia().getName())
+            if via is None:
+                encoder.clear()
+                raise PhysicalError(f"via {decoder.getVia().getName()} of routed net "
+                                    f"{source.getName()} is not in the session")
+            encoder.addVia(via)
+        elif code == codes.RECT:
+            encoder.addRect(*patches.pop())
+    encoder.end()
+
+
+# extraction
+
+def extract(database, corners, directory):
+    """Extract every corner with its own rules and write one SPEF a corner.
+
+    Extraction runs in a child process on the written database, because
+    extract_parasitics rewrites every wire in the order it walks them and
+    drops the router's patches, which would then be missing from any later
+    routing or write of the session. Corners that share a rules file and a
+    rules corner share one extraction.
+    """
+    os.makedirs(directory, exist_ok=True)
+    program = shutil.which("openroad")
+    if program is None:
+        raise PhysicalError("openroad is not on PATH for extraction")
+    groups = {}
+    for name, rules, index in corners:
+        if not os.path.exists(rules):
+            raise PhysicalError(f"extraction rules {rules} of corner {name} do not exist")
+        groups.setdefault((os.path.abspath(rules), int(index)), []).append(name)
+    jobs = []
+    for (rules, index), names in groups.items():
+        first = os.path.abspath(os.path.join(directory, f"{names[0]}.spef"))
+        script = os.path.abspath(os.path.join(directory, f"extract_{names[0]}.tcl"))
+        with open(script, "w") as output:
+            output.write(f"read_db {{{os.path.abspath(database)}}}\n"
+                         f"define_process_corner -ext_model_index {index} {names[0]}\n"
+                         f"extract_parasitics -ext_model_file {{{rules}}}\n"
+                         f"write_spef {{{first}}}\n")
+        log = open(os.path.join(directory, f"extract_{names[0]}.log"), "w")
+        if os.path.exists(first):
+            os.remove(first)
+        process = subprocess.Popen([program, "-no_splash", "-exit", script],
+                                   stdout=log, stderr=subprocess.STDOUT, cwd=directory)
+        jobs.append((process, log, names, first))
+    paths = {}
+    for process, log, names, first in jobs:
+        status = process.wait()
+        log.close()
+        if status != 0 or not os.path.exists(first):
+            raise PhysicalError(f"extraction of corner {names[0]} failed, see {log.name}")
+        paths[names[0]] = first
+        for name in names[1:]:
+            paths[name] = os.path.abspath(os.path.join(directory, f"{name}.spef"))
+            shutil.copyfile(first, paths[name])
+    return paths
+
+
+def read_parasitics(design, scenes, spef):
+    for scene in scenes:
+        if scene.corner not in spef:
+            raise PhysicalError(f"no SPEF was extracted for corner {scene.corner} "
+                                f"of scene {scene.name}")
+        tcl(design, f"read_spef -corner {scene.name} {spef[scene.corner]}")
+
+
+# output
+
+def physical_only_masters(block):
+    masters = set()
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not any(term.getSigType() not in SUPPLY for term in master.getMTerms()):
+            masters.add(master.getName())
+    return sorted(masters)
+
+
+def write_design(design, block, directory, stem="result"):
+    os.makedirs(directory, exist_ok=True)
+    files = {kind: os.path.join(directory, f"{stem}.{kind}") for kind in ("odb", "def", "v")}
+    design.writeDb(files["odb"])
+    tcl(design, f"write_def {files['def']}")
+    tcl(design, "write_verilog -remove_cells {%s} %s"
+        % (" ".join(physical_only_masters(block)), files["v"]))
+    return files
+
+
+# commit
+
+def commit(design, touched, settings, directory, reference=None, label="1"):
+    """Physical commit: fill, placement, routing, write and extraction.
+
+    The held nets are compared with the reference geometry (from the input
+    when the caller captured it there) and any change fails the commit.
+    """
+    block = design.getBlock()
+    result = CommitResult()
+    os.makedirs(directory, exist_ok=True)
+    held = list(dict.fromkeys(settings.held_nets))
+    problems = hold_problems(block, held)
+    if problems:
+        raise HeldNetError("nets that cannot be held: "
+                           + "; ".join(f"{name} {why}" for name, why in problems),
+                           [name for name, _ in problems])
+    if reference is None:
+        reference = capture(block, held)
+    touching = [name for name in touched.nets if name in reference]
+    if touching:
+        raise HeldNetError("edits change held nets: " + " ".join(sorted(touching)), touching)
+
+    start = time.monotonic()
+    fill = remove_fill(block, settings.fill_masters)
+    result.times["fill_removal"] = time.monotonic() - start
+
+    start = time.monotonic()
+    before = {}
+    for name in touched.resized:
+        inst = block.findInst(name)
+        before[name] = (*inst.getLocation(), inst.getOrient())
+    result.placements, result.displacement = legalize(
+        design, block, touched, settings.max_displacement_um)
+    result.times["placement"] = time.monotonic() - start
+
+    nets = nets_to_reroute(block, touched, result.placements, before)
+    held_touching = sorted(set(nets) & set(reference))
+    if held_touching:
+        raise HeldNetError("moved cells sit on held nets: " + " ".join(held_touching),
+                           held_touching)
+    times, result.routing_markers, result.held_changed, copied = route(
+        design, block, nets, held, reference, settings, directory)
+    result.times.update(times)
+    result.rerouted = nets
+    result.moved = sorted(set(copied) - set(nets))
+    if result.held_changed:
+        raise HeldNetError("held nets differ from the input after routing: "
+                           + " ".join(result.held_changed), result.held_changed)
+
+    start = time.monotonic()
+    restore_fill(design, block, fill, f"ECO_FILL_{label}_")
+    tcl(design, "global_connect")
+    result.times["refill"] = time.monotonic() - start
+
+    start = time.monotonic()
+    result.files = write_design(design, block, directory)
+    result.times["write"] = time.monotonic() - start
+
+    start = time.monotonic()
+    result.spef = extract(result.files["odb"], settings.corners, os.path.join(directory, "spef"))
+    result.times["extraction"] = time.monotonic() - start
+    start = time.monotonic()
+    read_parasitics(design, settings.scenes, result.spef)
+    result.times["spef_read"] = time.monotonic() - start
+
+    start = time.monotonic()
+    result.antenna_violations = int(tcl(
+        design, f"check_antennas -report_file {os.path.join(directory, 'antenna.rpt')}") or 0)
+    result.opens = unrouted(block)
+    result.times["checks"] = time.monotonic() - start
+    return result
+
+
+def reroute_only(design, nets, settings, directory, reference=None, label="1"):
+    block = design.getBlock()
+    present = [name for name in nets if block.findNet(name) is not None]
+    return commit(design, Touched(nets=set(present)), settings, directory,
+                  reference=reference, label=label)
+
+
+# edits
+
+def site_of(location, dbu):
+    """Chosen site of a candidate as (x, y, orientation) in database units.
+
+    A sitemap.Site or integers are taken as database units, floats as
+    micrometres.
+    """
+    if hasattr(location, "orientation"):
+        return (location.x, location.y, location.orientation)
+    x, y = location[0], location[1]
+    orientation = location[2] if len(location) > 2 else "R0"
+    if isinstance(x, float) or isinstance(y, float):
+        x, y = round(x * dbu), round(y * dbu)
+    return (int(x), int(y), orientation)
+
+
+def touched_by(block, edits, masters=None):
+    """Objects that a commit's edits change, for placement and routing.
+
+    masters maps a name to its dbMaster and defaults to the database's own
+    lookup. A Vt swap whose masters differ in size or pins counts as resize.
+    """
+    database = block.getDb()
+    find = masters or database.findMaster
+    dbu = block.getDbUnitsPerMicron()
+    touched = Touched()
+    for edit in edits:
+        candidate = edit.candidate
+        move = candidate.move
+        if move in ("insert", "clone"):
+            inst = block.findInst(edit.new_instance)
+            if inst is None:
+                raise PhysicalError(f"edit {edit.index}: {edit.new_instance} is not in the database")
+            if candidate.location:
+                touched.new[edit.new_instance] = site_of(candidate.location, dbu)
+            else:
+                touched.new[edit.new_instance] = (*inst.getLocation(), inst.getOrient())
+            touched.nets |= signal_nets_of(inst)
+            touched.nets.add(edit.new_net)
+            if candidate.net:
+                touched.nets.add(candidate.net)
+            if move == "clone":
+                driver = block.findInst(candidate.instance)
+                if driver is None:
+                    raise PhysicalError(f"edit {edit.index}: {candidate.instance} is not in the database")
+                touched.nets |= signal_nets_of(driver)
+        elif move == "resize":
+            touched.resized.add(candidate.instance)
+        elif move == "vt_swap":
+            first, second = find(candidate.master_from), find(candidate.master_to)
+            if first is None or second is None or not same_pins(first, second):
+                touched.resized.add(candidate.instance)
+        elif move == "pin_swap":
+            inst = block.findInst(candidate.instance)
+            if inst is None:
+                raise PhysicalError(f"edit {edit.index}: {candidate.instance} is not in the database")
+            for pin in candidate.pins:
+                term = inst.findITerm(pin)
+                if term is not None and term.getNet() is not None:
+                    touched.nets.add(term.getNet().getName())
+        else:
+            raise PhysicalError(f"edit {edit.index}: unknown move {move}")
+        touched.nets |= set(candidate.nets)
+    touched.nets.discard("")
+    return touched
