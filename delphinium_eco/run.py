@@ -1,0 +1,1028 @@
+import dataclasses
+import importlib
+import json
+import math
+import os
+import shutil
+import time
+
+import numpy as np
+
+from . import report as report_module
+from .cli import InputError
+from .config import InputError as ConfigError
+from .model import Violation
+
+BAR1_KINDS = report_module.BAR1_KINDS
+NO_REROUTE_MOVES = ("vt_swap",)
+MAX_ROUNDS = 8
+TOLERANCE = 2e-12
+BILL_SLEW = 20e-12
+PLACEMENT_ATTEMPTS = 3
+STALE_SHOWN = 5
+UNDO_SHOWN = 3
+NS = 1e9
+
+
+def part(name):
+    return importlib.import_module("delphinium_eco." + name)
+
+
+class Clock:
+    def __init__(self):
+        self.start = time.monotonic()
+        self.steps = {}
+
+    def add(self, step, seconds):
+        self.steps[step] = round(self.steps.get(step, 0.0) + seconds, 3)
+
+    def timed(self, step, action, *arguments, **options):
+        begin = time.monotonic()
+        try:
+            return action(*arguments, **options)
+        finally:
+            self.add(step, time.monotonic() - begin)
+
+    def table(self):
+        table = dict(self.steps)
+        table["total"] = round(time.monotonic() - self.start, 3)
+        return table
+
+
+def log(message):
+    print("[delphinium-eco] %s" % message, flush=True)
+
+
+# configuration and input checks
+
+def load_config(path):
+    if not os.path.isfile(path):
+        raise InputError("%s: no such run configuration" % path)
+    try:
+        return part("config").load(path)
+    except ConfigError as problem:
+        raise InputError(problem.messages)
+
+
+def input_files(config):
+    paths = [config.design.odb, config.design.netlist]
+    paths.extend(corner.spef for corner in config.corners)
+    for mode in config.modes:
+        paths.extend(mode.sdc)
+    return list(dict.fromkeys(paths))
+
+
+def open_session(config, clock):
+    try:
+        return clock.timed("read", part("session").Session, config)
+    except ConfigError as problem:
+        raise InputError(problem.messages)
+
+
+def run_checks(config, session, clock):
+    try:
+        faults = clock.timed("check", part("checks").check, config, session)
+    except ConfigError as problem:
+        raise InputError(problem.messages)
+    if faults:
+        raise InputError([str(fault) for fault in faults])
+
+
+def check(config):
+    clock = Clock()
+    session = open_session(config, clock)
+    run_checks(config, session, clock)
+    print(config.to_toml(), end="", flush=True)
+    log("every input passed its checks")
+
+
+# repair
+
+def run(config, out):
+    clock = Clock()
+    session = open_session(config, clock)
+    run_checks(config, session, clock)
+    repair = Repair(config, session, out, clock)
+
+    os.makedirs(out, exist_ok=True)
+    shutil.rmtree(os.path.join(out, "commits"), ignore_errors=True)
+    for name in ("report.json", "report.txt", "changes.tcl"):
+        if os.path.exists(os.path.join(out, name)):
+            os.remove(os.path.join(out, name))
+    return repair.run()
+
+
+class CommitResult:
+    def __init__(self, number, edits, physical, figures, violations, folder, drifted):
+        self.number = number
+        self.edits = edits
+        self.physical = physical
+        self.figures = figures
+        self.violations = violations
+        self.folder = folder
+        self.drifted = drifted
+
+    def bar1(self):
+        return [row for row in self.violations if row.kind in BAR1_KINDS]
+
+
+class Repair:
+    def __init__(self, config, session, out, clock):
+        self.config = config
+        self.session = session
+        self.out = out
+        self.clock = clock
+        self.scenes = list(session.scenes)
+        self.edits = []
+        self.next_index = 1
+        self.undone = {}
+        self.stale = 0
+        self.rejected = set()
+        self.verdicts = {}
+        self.failure = ""
+        self.margin = (config.margins.setup_ps * 1e-12,
+                       config.margins.hold_ps * 1e-12)
+        self.tolerance = TOLERANCE
+
+        self.engine = clock.timed("liberty", Engine, config, session)
+        self.physical = clock.timed("start", Physical, config, session)
+
+    def run(self):
+        session = self.session
+        self.clock.timed("start", self.start)
+        log("start: %s" % _figure_line(self.before))
+
+        max_commits = int(self.config.physical.max_commits)
+        results = []
+        previous = self.start_violations
+        for number in range(1, max_commits + 1):
+            last = number == max_commits
+            edits = self.clock.timed("logical", self.logical_pass, number, last and number > 1)
+            if not edits:
+                log("commit %d: no edit left to make" % number)
+                break
+
+            # what the logical pass left, so that the recheck shows what routing undid
+            promised = {_key(row) for row in self.clock.timed("recheck", session.inventory)}
+            folder = os.path.join(self.out, "commits", str(number))
+            try:
+                edits, physical = self.clock.timed("physical", self.commit, number, edits, folder)
+            except CommitFailed as problem:
+                self.failure = "commit %d: %s" % (number, problem)
+                log(self.failure)
+                break
+            physical.setdefault("cell_area_um2", session.cell_area())
+            figures = self.clock.timed("recheck", session.figures)
+            violations = self.clock.timed("recheck", session.inventory)
+            drifted = {_key(row) for row in violations} - promised
+            result = CommitResult(number, edits, physical, figures, violations, folder, drifted)
+            results.append(result)
+            self.save_commit(result)
+            log("commit %d: %d edits, %d violations appeared in routing, %s" % (
+                number, len(edits), len(drifted), _figure_line(figures)))
+
+            created = _created(previous, violations)
+            previous = violations
+            if number >= 2 and not created:
+                break
+            if created:
+                log("commit %d created %d hold, slew or capacitance violations" % (number, len(created)))
+
+        return self.finish(results)
+
+    def start(self):
+        session = self.session
+        self.before = session.figures()
+        self.start_violations = session.inventory()
+        self.start_area = session.cell_area()
+        self.engine.start(self.before, self.start_violations, self.start_area)
+        self.input_faults = self.physical.baseline()
+
+    # logical pass
+
+    def logical_pass(self, number, last):
+        touched = set()
+        applied = []
+        self.rejected = set()
+        for stage, on_touched in (("electrical", False), ("setup", False), ("hold", False), ("electrical", True)):
+            if on_touched and not touched:
+                continue
+            only = set(touched) if on_touched else None
+            for _ in range(MAX_ROUNDS):
+                graph = self.clock.timed("logical.snapshot", self.session.snapshot)
+                candidates, unfixable = self.clock.timed("logical.search", self.engine.candidates, stage, graph, only)
+                for violation in unfixable:
+                    self.verdicts[(violation.kind, violation.scene, violation.object)] = violation
+                    self.verdicts[(violation.kind, violation.object)] = violation
+                # an edit undone in this pass is not tried again until the next commit has rerouted
+                candidates = [candidate for candidate in candidates if _identity(candidate) not in self.rejected]
+                if last:
+                    candidates = _no_reroute(candidates, stage)
+                batch = self.engine.batch(candidates, graph)
+                if not batch:
+                    break
+                kept = self.clock.timed("logical.apply", self.apply_batch, batch, number)
+                applied.extend(kept)
+                for edit in kept:
+                    touched.update(_neighbourhood(edit.candidate, self.session))
+                if not kept:
+                    break
+            log("commit %d %s%s: %d edits so far" % (number, stage, " on touched pins" if on_touched else "",
+                                                     len(applied)))
+        return applied
+
+    def apply_batch(self, batch, number):
+        session = self.session
+        watched = {}
+        for candidate in batch:
+            watched[id(candidate)] = _neighbourhood(candidate, session) | _predicted_pins(candidate)
+
+        # swapped pins trade their paths, so every edit judges them together by their worst slack
+        groups = [group for group in (_swapped_pins(candidate) for candidate in batch) if group]
+        pins = sorted(set().union(*watched.values()))
+        predicted = {id(candidate): self.engine.predicted(candidate) for candidate in batch}
+        slack_before = session.pin_slacks(pins)
+        electrical_before = _electrical_set(session.electrical_rows())
+
+        edits = []
+        for candidate in batch:
+            try:
+                edits.append(_apply(session, candidate, self.next_index, number))
+            except (ValueError, KeyError) as problem:
+                # an earlier edit of the batch changed the objects this one was planned on
+                self.engine.refund(candidate)
+                self.stale += 1
+                if self.stale <= STALE_SHOWN:
+                    log("candidate %s %s no longer applies: %s" % (
+                        candidate.move, candidate.instance or candidate.net, problem))
+                continue
+            self.next_index += 1
+        session.update()
+
+        slack_after = session.pin_slacks(pins)
+        created_electrical = _electrical_set(session.electrical_rows()) - electrical_before
+        floors_broken = self.engine.floors_broken(_worst_slacks(session))
+
+        kept = []
+        undo = []
+        before_grouped = _grouped(slack_before, groups)
+        after_grouped = _grouped(slack_after, groups)
+        for edit in edits:
+            candidate = edit.candidate
+            expected = _grouped_prediction(predicted[id(candidate)], groups, slack_before)
+            verdict = self.judge(watched[id(candidate)], expected, before_grouped, after_grouped,
+                                 created_electrical, floors_broken)
+            (undo if verdict else kept).append((edit, verdict))
+        for edit, verdict in reversed(undo):
+            session.undo(edit)
+            self.engine.refund(edit.candidate)
+            self.rejected.add(_identity(edit.candidate))
+            cause = verdict[0]
+            self.undone[cause] = self.undone.get(cause, 0) + 1
+            if self.undone[cause] <= UNDO_SHOWN:
+                log("undo %s %s: %s at %s in %s, %.2f ps to %.2f ps, %.2f ps expected" % (
+                    edit.candidate.move, edit.candidate.instance or edit.candidate.net, cause, verdict[1],
+                    verdict[2] or "every scene", verdict[3] * 1e12, verdict[4] * 1e12, verdict[5] * 1e12))
+        if undo:
+            session.update()
+            slack_after = session.pin_slacks(pins)
+
+        # what the timer gives against the room the batch charged, so only the estimate's own miss is booked
+        scenes = {scene.name: scene for scene in self.scenes}
+        for edit, _ in kept:
+            for (scene, pin, kind), room in predicted[id(edit.candidate)].items():
+                actual = slack_after.get(scene, {}).get(pin)
+                if actual is not None and scene in scenes:
+                    self.engine.record_error(edit.candidate, scenes[scene], room, actual[kind])
+
+        kept = [edit for edit, _ in kept]
+        self.engine.applied(kept)
+        self.edits.extend(kept)
+        return kept
+
+    def judge(self, pins, predicted, before, after, created_electrical, floors_broken):
+        """Cause for undoing an edit, with the pin and scene that show it, or None."""
+        for scene in self.scenes:
+            name = scene.name
+            old_table = before.get(name, {})
+            new_table = after.get(name, {})
+            for pin in pins:
+                old = old_table.get(pin)
+                new = new_table.get(pin)
+                if old is None or new is None:
+                    continue
+                if old[1] >= 0.0 > new[1]:
+                    return "hold_created", pin, name, old[1], new[1], 0.0
+                for kind, cause in ((0, "setup_loss"), (1, "hold_loss")):
+                    if new[kind] >= old[kind] or new[kind] >= self.margin[kind]:
+                        continue
+                    expected = predicted.get((name, pin, kind), old[kind])
+                    if new[kind] < expected - self.tolerance:
+                        return cause, pin, name, old[kind], new[kind], expected
+            if name in floors_broken:
+                for pin in pins:
+                    if pin in old_table and pin in new_table and new_table[pin][0] < old_table[pin][0]:
+                        return "floor", pin, name, old_table[pin][0], new_table[pin][0], 0.0
+        for pin in pins & created_electrical:
+            return "electrical_created", pin, "", 0.0, 0.0, 0.0
+        return None
+
+    # physical commit
+
+    def commit(self, number, edits, folder):
+        os.makedirs(folder, exist_ok=True)
+        for attempt in range(PLACEMENT_ATTEMPTS):
+            try:
+                return edits, self.physical.commit(edits, os.path.join(folder, "design"), number)
+            except Unplaced as problem:
+                if attempt + 1 == PLACEMENT_ATTEMPTS:
+                    raise CommitFailed(str(problem))
+                log("commit %d: %s, undoing their edits" % (number, problem))
+                edits = self.drop_unplaced(edits, problem.instances)
+
+    def drop_unplaced(self, edits, instances):
+        # cells the legalizer could not place within the bound are taken out and the commit is tried again
+        dropped = [edit for edit in edits if (edit.new_instance or edit.candidate.instance) in instances]
+        if not dropped:
+            raise CommitFailed("legalization failed on cells that no edit made: %s" % _short(instances))
+        for edit in reversed(dropped):
+            self.session.undo(edit)
+            self.engine.refund(edit.candidate)
+            self.undone["no_legal_site"] = self.undone.get("no_legal_site", 0) + 1
+        self.session.site_map = None
+        self.session.update()
+        kept = [edit for edit in edits if edit not in dropped]
+        self.edits = [edit for edit in self.edits if edit not in dropped]
+        return kept
+
+    def save_commit(self, result):
+        os.makedirs(result.folder, exist_ok=True)
+        row = self.commit_row(result)
+        row["remaining"] = [report_module.violation_row(self.with_reason(violation, result))
+                            for violation in result.violations]
+        with open(os.path.join(result.folder, "figures.json"), "w") as stream:
+            json.dump(report_module.plain(row), stream, indent=1)
+            stream.write("\n")
+
+    def commit_row(self, result):
+        physical = result.physical
+        counts = {}
+        for edit in result.edits:
+            counts[edit.candidate.move] = counts.get(edit.candidate.move, 0) + 1
+        return {
+            "commit": result.number,
+            "status": report_module.status_of(
+                [report_module.violation_row(self.with_reason(row, result)) for row in result.violations]),
+            "figures": {name: report_module.figures_row(figures) for name, figures in result.figures.items()},
+            "edits": len(result.edits),
+            "edits_by_move": counts,
+            "rerouted_nets": int(_count(physical.get("rerouted_nets"))),
+            "route_markers": int(_count(physical.get("route_markers"))),
+            "antenna_violations": int(_count(physical.get("antenna_violations"))),
+            "opens": int(_count(physical.get("opens"))),
+            "new_faults": self.new_faults(physical),
+            "routing_drift": len(result.drifted),
+            "time_s": physical.get("time_s", {}),
+        }
+
+    def new_faults(self, physical):
+        faults = 0
+        for key in ("route_markers", "antenna_violations", "opens"):
+            value = _count(physical.get(key))
+            baseline = _count(self.input_faults.get(key)) if self.input_faults else 0
+            faults += max(0, value - baseline)
+        return faults
+
+    # result
+
+    def rank(self, result):
+        new_faults = self.new_faults(result.physical)
+        bar1 = len(result.bar1())
+        floor = 0.0
+        tns = 0.0
+        for scene in self.scenes:
+            start = self.before[scene.name].get("wns_ns", 0.0)
+            now = result.figures[scene.name].get("wns_ns", 0.0)
+            floor += max(0.0, min(start, 0.0) - now)
+            if scene.role == "slow":
+                tns += -min(0.0, result.figures[scene.name].get("tns_ns", 0.0))
+        return (1 if new_faults else 0, new_faults, bar1, round(floor, 6), round(tns, 6), result.number)
+
+    def finish(self, results):
+        session = self.session
+        chosen = None
+        if results:
+            chosen = min(results, key=self.rank)
+            why = "fewest new faults, then bar-1 violations, floor losses and slow-corner TNS"
+            if len(results) == 1:
+                why = "only commit"
+            chosen_row = {"commit": chosen.number, "why": why,
+                          "rank": list(self.rank(chosen)[:5]),
+                          "ranks": {str(result.number): list(self.rank(result)[:5]) for result in results}}
+        elif self.failure:
+            chosen_row = {"commit": None, "why": "no commit finished"}
+        else:
+            chosen_row = {"commit": 0, "why": "no edit was made, the input is the result"}
+
+        edits = [edit for edit in self.edits if chosen and edit.commit <= chosen.number]
+        if self.failure and not results:
+            figures = self.before
+            violations = self.start_violations
+        elif chosen:
+            figures = chosen.figures
+            violations = chosen.violations
+        else:
+            figures = session.figures()
+            violations = session.inventory()
+
+        begin = time.monotonic()
+        if not self.failure:
+            self.write_design(chosen, results)
+            self.write_changes(edits, chosen, results)
+        self.clock.add("write", time.monotonic() - begin)
+
+        final_area = chosen.physical["cell_area_um2"] if chosen else session.cell_area()
+        area = self.engine.area_table(final_area, edits)
+        counts = {}
+        for edit in edits:
+            counts[edit.candidate.move] = counts.get(edit.candidate.move, 0) + 1
+        remaining = [self.with_reason(violation, chosen) for violation in violations]
+        report = report_module.build(
+            scenes=[scene.name for scene in self.scenes],
+            before=self.before,
+            after=figures,
+            area=area,
+            edits={"count": counts, "undone": dict(self.undone), "refused": dict(self.engine.refused),
+                   "stale": self.stale,
+                   "total": len(edits), "estimate_errors": self.engine.error_table()},
+            commits=[self.commit_row(result) for result in results],
+            chosen=chosen_row,
+            remaining=remaining,
+            times=self.clock.table(),
+            failed=bool(self.failure),
+            failure=self.failure,
+        )
+        report_module.write(self.out, report)
+        log("status %s, %d remaining, %d open under bar 1" % (
+            report["status"], len(report["remaining"]), len(report_module.open_violations(report["remaining"]))))
+        return report
+
+    def with_reason(self, violation, result):
+        if violation.reason:
+            return violation
+        verdict = (self.verdicts.get((violation.kind, violation.scene, violation.object))
+                   or self.verdicts.get((violation.kind, violation.object)))
+        if verdict is not None:
+            return Violation(violation.kind, violation.scene, violation.object, violation.value_ns,
+                             verdict.reason, dict(verdict.proof))
+        if result is not None and _key(violation) in result.drifted:
+            reason = "reroute_drift"
+        elif self.engine.area_spent():
+            reason = "area_budget"
+        else:
+            reason = "no_candidate"
+        return Violation(violation.kind, violation.scene, violation.object, violation.value_ns, reason, {})
+
+    def write_design(self, chosen, results):
+        if chosen is None:
+            self.session.write_design(self.out)
+            spef = os.path.join(self.out, "spef")
+            os.makedirs(spef, exist_ok=True)
+            for corner in self.config.corners:
+                shutil.copyfile(corner.spef, os.path.join(spef, "%s.spef" % corner.name))
+            return
+        design = os.path.join(chosen.folder, "design")
+        for name in ("result.odb", "result.v", "result.def"):
+            source = os.path.join(design, name)
+            if not os.path.isfile(source):
+                raise CommitFailed("%s: commit %d wrote no %s" % (design, chosen.number, name))
+            shutil.copyfile(source, os.path.join(self.out, name))
+        shutil.rmtree(os.path.join(self.out, "spef"), ignore_errors=True)
+        shutil.copytree(os.path.join(design, "spef"), os.path.join(self.out, "spef"))
+
+        # only the chosen design is kept, the figures, logs and reports of every commit stay
+        for result in results:
+            _prune(os.path.join(result.folder, "design"))
+
+    def write_changes(self, edits, chosen, results):
+        placements = {}
+        for result in results:
+            if chosen is not None and result.number <= chosen.number:
+                placements.update(result.physical.get("placements", {}))
+        part("changes").write_change_list(os.path.join(self.out, "changes.tcl"), edits, self.session.design_name(),
+                                          self.session.dbu(), placements, chosen.number if chosen else 0)
+
+
+class CommitFailed(Exception):
+    pass
+
+
+class Unplaced(Exception):
+    def __init__(self, message, instances):
+        super().__init__(message)
+        self.instances = set(instances)
+
+
+class Physical:
+    """Physical commits through the physical module, with the held nets captured from the input."""
+
+    def __init__(self, config, session):
+        self.module = part("physical")
+        self.session = session
+        block = session.block
+        held = sorted(_held_nets(session))
+        self.settings = self.module.Settings(
+            fill_masters=tuple(config.cells.fill),
+            corners=tuple((corner.name, corner.rc, corner.rc_corner) for corner in config.corners),
+            # the session reads the new SPEF itself, so the commit reads none
+            scenes=(),
+            max_displacement_um=config.physical.max_displacement_um,
+            threads=config.physical.threads,
+            max_routing_layer=config.physical.max_routing_layer,
+            held_nets=tuple(held),
+        )
+        problems = self.module.hold_problems(block, held)
+        if problems:
+            raise InputError(["%s: net %s cannot be held for routing: %s" % (
+                config.design.odb, name, why) for name, why in problems])
+        self.reference = self.module.capture(block, held)
+
+    def baseline(self):
+        design = self.session.design
+        count = self.module.tcl(design, "check_antennas")
+        return {"antenna_violations": int(count or 0), "opens": len(self.module.unrouted(self.session.block)),
+                "route_markers": 0}
+
+    def commit(self, edits, directory, number):
+        module = self.module
+        block = self.session.block
+        fill = [module.Fill(inst.getName(), inst.getMaster().getName(), *inst.getLocation(), inst.getOrient(),
+                            inst.getPlacementStatus())
+                for inst in block.getInsts() if module.is_fill(inst.getMaster(), self.settings.fill_masters)]
+        try:
+            touched = module.touched_by(block, edits)
+            result = module.commit(self.session.design, touched, self.settings, directory,
+                                   reference=self.reference, label=str(number))
+        except module.PlacementError as problem:
+            # the commit has taken the fill out by now, so it is put back before the edits are retried
+            try:
+                missing = [record for record in fill if block.findInst(record.name) is None]
+                module.restore_fill(self.session.design, block, missing, "ECO_FILL_%d_RETRY_" % number)
+            except module.PhysicalError as failure:
+                raise CommitFailed("fill not restored after failed legalization: %s" % failure)
+            raise Unplaced(str(problem), problem.instances)
+        except module.PhysicalError as problem:
+            raise CommitFailed(str(problem))
+        self.reread(result)
+        return self.row(result)
+
+    def reread(self, result):
+        self.session.site_map = None
+        self.session.reload_parasitics(result.spef)
+
+    @staticmethod
+    def row(result):
+        return {
+            "rerouted_nets": len(result.rerouted),
+            "moved_nets": len(result.moved),
+            "route_markers": int(result.routing_markers),
+            "antenna_violations": int(result.antenna_violations),
+            "opens": len(result.opens),
+            "placements": dict(result.placements),
+            "max_displacement_dbu": max(result.displacement.values(), default=0),
+            "time_s": {step: round(value, 3) for step, value in result.times.items()},
+        }
+
+
+# replay
+
+def replay(config, changes_path, out, reroute_only):
+    clock = Clock()
+    changes = part("changes")
+    try:
+        change_list = changes.read_change_list(changes_path)
+    except changes.ChangeListError as problem:
+        raise InputError(str(problem))
+
+    # a replay of a run's list may leave only what the run's own report lists
+    run_report = os.path.join(os.path.dirname(os.path.abspath(changes_path)), "report.json")
+    if os.path.realpath(out) == os.path.dirname(os.path.realpath(changes_path)):
+        raise InputError("%s: a replay must not write into the folder of its change list" % out)
+    listed = {} if reroute_only else _listed(run_report)
+
+    session = open_session(config, clock)
+    run_checks(config, session, clock)
+    physical = Physical(config, session)
+    os.makedirs(out, exist_ok=True)
+    shutil.rmtree(os.path.join(out, "commits"), ignore_errors=True)
+    before = session.figures()
+    start_area = session.cell_area()
+    scenes = [scene.name for scene in session.scenes]
+
+    failed = ""
+    results = []
+    begin = time.monotonic()
+    try:
+        action = changes.reroute_only if reroute_only else changes.replay
+        results = action(session.design, change_list, physical.settings, out, reference=physical.reference)
+    except changes.ReplayError as problem:
+        raise InputError("%s: %s" % (changes_path, problem))
+    except physical.module.PhysicalError as problem:
+        failed = str(problem)
+    clock.add("physical", time.monotonic() - begin)
+
+    if results and not failed:
+        physical.reread(results[-1])
+    rows = []
+    for number, result in enumerate(results, start=1):
+        row = Physical.row(result)
+        row.pop("placements")
+        row["commit"] = number
+        row["edits"] = 0 if reroute_only else len(change_list.commits[number - 1])
+        rows.append(row)
+
+    after = session.figures()
+    violations = session.inventory()
+    if results and not failed:
+        last = os.path.join(out, "commits", str(len(results)))
+        for name in ("result.odb", "result.v", "result.def"):
+            shutil.copyfile(os.path.join(last, name), os.path.join(out, name))
+        shutil.rmtree(os.path.join(out, "spef"), ignore_errors=True)
+        shutil.copytree(os.path.join(last, "spef"), os.path.join(out, "spef"))
+        for number in range(1, len(results) + 1):
+            _prune(os.path.join(out, "commits", str(number)))
+
+    remaining = list(violations)
+    if not reroute_only and not failed:
+        unlisted = [row for row in remaining if _key(row) not in listed]
+        if unlisted:
+            failed = "%d violations that %s does not list, first %s %s %s" % (
+                (len(unlisted), run_report) + _key(unlisted[0]))
+        remaining = [_with_listed_reason(row, listed) for row in remaining]
+
+    report = report_module.build(
+        scenes=scenes, before=before, after=after,
+        area={"start_um2": start_area, "final_um2": session.cell_area()},
+        edits={"total": sum(row["edits"] for row in rows), "reroute_only": bool(reroute_only)},
+        commits=rows, chosen={"commit": len(results), "why": "replay of %s" % changes_path},
+        remaining=remaining, times=clock.table(), failed=bool(failed), failure=failed)
+    report_module.write(out, report)
+    if failed:
+        log(failed)
+    return report
+
+
+def _listed(run_report):
+    if not os.path.isfile(run_report):
+        raise InputError("%s: the run's report is missing, so the replay cannot be checked against it" % run_report)
+    return {(row["kind"], row["scene"], row["object"]): row
+            for row in report_module.load(os.path.dirname(run_report))["remaining"]}
+
+
+def _with_listed_reason(violation, listed):
+    row = listed.get(_key(violation))
+    if row is None or violation.reason:
+        return violation
+    return Violation(violation.kind, violation.scene, violation.object, violation.value_ns,
+                     row["reason"], row.get("proof") or {})
+
+
+# engine binding
+
+class Engine:
+    """Candidate generation, batching and ledgers, bound to the engine modules."""
+
+    def __init__(self, config, session):
+        self.config = config
+        self.session = session
+        self.ledger = part("ledger")
+        self.batch_module = part("batch")
+        self.worth = part("worth")
+        self.setup_margin = config.margins.setup_ps * 1e-12
+        self.hold_margin = config.margins.hold_ps * 1e-12
+        self.refused = {}
+        self.room = None
+        self.sped_up = {}
+
+        estimate = part("estimate")
+        policy = estimate.Policy.from_config(_as_tables(config))
+        self.predictor = estimate.Predictor(_view(session), _libraries(config, session), policy)
+
+    def start(self, figures, violations, area_um2):
+        ledger = self.ledger
+        self.area = ledger.AreaLedger(area_um2, self.config.area.budget_pct)
+        bill, drift = self.bill(violations)
+        self.area.reserve(bill, sum(item.area for item in drift))
+        self.floors = ledger.Floors({name: value["wns_ns"] / NS for name, value in figures.items()},
+                                    self.config.margins.floor_ps * 1e-12)
+        self.errors = ledger.EstimateErrors()
+
+    def bill(self, violations):
+        """Whole-cell bill of the bar-1 inventory, and the drift reserve of endpoints inside the hold margin."""
+        graph = self.session.snapshot()
+        misses = []
+        drift = []
+        if len(graph.pins):
+            table = np.asarray(graph.hold_slack, dtype=float).reshape(len(graph.pins), -1)
+            for index, need, _ in part("hold").HoldSearch(graph, self.predictor).failing():
+                entry = (graph.pins[index], need, "")
+                (misses if np.nanmin(table[index]) < 0.0 else drift).append(entry)
+        failing = {(row.object, row.kind) for row in violations if row.kind in ("slew", "cap")}
+        misses.extend((name, {}, "") for name, _ in sorted(failing))
+        options = self.bill_options()
+        if not options:
+            return [], []
+        return self.ledger.bill_cells(misses, options), self.ledger.bill_cells(drift, options)
+
+    def bill_options(self):
+        estimate = part("estimate")
+        predictor = self.predictor
+        libraries = list(predictor.libraries.values())
+        names = [name for name, cell in libraries[0].cells.items()
+                 if predictor.policy.is_delay_cell(name) and predictor.policy.usable(name) and cell.is_buffer
+                 and all(name in library for library in libraries[1:])]
+        options = []
+        for name in sorted(names):
+            delay = {}
+            area = None
+            for corner in self.predictor.corners:
+                cell = self.predictor.cell(name, corner)
+                area = cell.area if area is None else area
+                load = cell.pin_cap(cell.inputs[0])
+                delay[corner] = estimate.worst_stage(cell, cell.outputs[0], BILL_SLEW, load, early=True)[0]
+            options.append((name, area, delay))
+        return options
+
+    def candidates(self, stage, graph, only):
+        self.predictor.forget()
+        self.room = None
+        self.batch_room = None
+        if len(graph.pins):
+            self.room = self.ledger.RoomLedger(graph, self.setup_margin, self.hold_margin, self.floors, self.errors)
+        if stage == "electrical":
+            rows = self.session.electrical_rows()
+            if only is not None:
+                rows = [row for row in rows if _row_pin(row) in only]
+            if not rows:
+                return [], []
+            found, unfixable = part("electrical").electrical_candidates(rows, self.predictor, self.session.scenes,
+                                                                        self.room)
+            self.batch_room = self.room
+            return list(found), list(unfixable)
+        if self.room is None:
+            return [], []
+        if stage == "setup":
+            worth = self.worth.arc_worth(graph)
+            found = part("setup").setup_candidates(graph, worth, self.predictor, self.room,
+                                                    getattr(self.session, "slack_of", None))
+            self.batch_room = self.room
+            return list(found), []
+
+        # the hold search charges the room ledger itself as it accepts fixes
+        found, unfixable = part("hold").hold_candidates(graph, self.predictor, self.room, self.sped_up)
+        return list(found), list(unfixable)
+
+    def batch(self, candidates, graph):
+        if not candidates:
+            return []
+        levels = self.worth.levelize(len(graph.pins), graph.arc_from, graph.arc_to) if len(graph.pins) else None
+        formed = self.batch_module.form_batch(candidates, room=self.batch_room, area=self.area,
+                                              size=int(self.config.run.batch_size),
+                                              levels=levels, pin_index=graph.pin_index)
+        for _, refusal in formed.refused:
+            self.refused[refusal.reason] = self.refused.get(refusal.reason, 0) + 1
+        return formed.accepted
+
+    def predicted(self, candidate):
+        """Slack that the room ledger expects after the batch, per scene and pin, for setup and hold."""
+        table = {}
+        for attribute, kind in (("setup_delta", 0), ("hold_delta", 1)):
+            for scene, changes in getattr(candidate, attribute).items():
+                for pin in changes:
+                    if self.room is None:
+                        continue
+                    room = self.room.setup_room(pin, scene) if kind == 0 else self.room.hold_room(pin, scene)
+                    if math.isfinite(room):
+                        table[(scene, pin, kind)] = room
+        return table
+
+    def applied(self, edits):
+        for edit in edits:
+            candidate = edit.candidate
+            if candidate.move in ("vt_swap", "resize") and candidate.purpose.startswith("setup"):
+                self.sped_up.setdefault(candidate.instance, candidate.master_from)
+        self.predictor.forget()
+
+    def refund(self, candidate):
+        self.area.refund(candidate)
+
+    def floors_broken(self, worst):
+        broken = set()
+        for name, value in worst.items():
+            start = self.floors.start.get(name)
+            if start is not None and value < min(start, 0.0) - 1e-13:
+                broken.add(name)
+        return broken
+
+    def record_error(self, candidate, scene, predicted, actual):
+        self.errors.record(candidate.move, scene.corner, predicted, actual)
+
+    def area_spent(self):
+        return self.area.exhausted
+
+    def area_table(self, final_um2, edits):
+        table = self.area.summary()
+        table["final_um2"] = final_um2
+        table["bill_um2"] = self.area.bill_um2
+        table["drift_um2"] = self.area.drift_um2
+        table["bill_cells"] = sum(item.cells for item in self.area.bill)
+        table["over_budget_um2"] = self.area.over_budget_um2
+        spent = {}
+        for edit in edits:
+            spent[edit.candidate.move] = spent.get(edit.candidate.move, 0.0) + edit.candidate.area_delta
+        table["spent_um2"] = spent
+        return table
+
+    def error_table(self):
+        return self.errors.summary()
+
+
+# helpers
+
+def _as_tables(config):
+    if isinstance(config, dict):
+        return config
+    return dataclasses.asdict(config)
+
+
+class _SiteView:
+    """The session as the estimator sees it, with sites reduced to their (x, y) in um."""
+
+    def __init__(self, session):
+        self._session = session
+
+    def __getattr__(self, name):
+        return getattr(self._session, name)
+
+    def free_site(self, x, y, width, radius):
+        site = self._session.free_site(x, y, width, radius)
+        return None if site is None else (site[0], site[1])
+
+
+def _view(session):
+    # the estimator takes a site as a point, so the orientation is left to the legalizer
+    return _SiteView(getattr(session, "view", session))
+
+
+def _apply(session, candidate, index, number):
+    if candidate.move != "pin_swap" or all("/" in pin for pin in candidate.pins):
+        return session.apply(candidate, index, number)
+
+    # the change list names swapped pins by port, the session by full pin name
+    full = dataclasses.replace(candidate, pins=tuple("%s/%s" % (candidate.instance, pin) for pin in candidate.pins))
+    edit = session.apply(full, index, number)
+    edit.candidate = candidate
+    return edit
+
+
+def _libraries(config, session):
+    libraries = getattr(session, "libraries", None)
+    if libraries:
+        return dict(libraries)
+    library = part("liberty").Library
+    return {corner.name: library.load(corner.liberty) for corner in config.corners}
+
+
+def _prune(folder):
+    if not os.path.isdir(folder):
+        return
+    shutil.rmtree(os.path.join(folder, "spef"), ignore_errors=True)
+    for name in os.listdir(folder):
+        if name.endswith((".odb", ".def", ".v")):
+            os.remove(os.path.join(folder, name))
+
+
+def _held_nets(session):
+    """Database names of the clock and dont-touch nets, which routing must leave as they are."""
+    names = set(session.clock_nets)
+    names.update(name for name, reason in session.protected.items()
+                 if name in session.nets and reason != "supply net")
+    held = set()
+    for name in names:
+        net = session.nets.get(name)
+        if net is not None and net.getSigType() not in ("POWER", "GROUND") and not net.isSpecial():
+            held.add(net.getName())
+    return held
+
+
+def _worst_slacks(session):
+    """Setup worst slack of every scene in seconds, without the rest of the figures."""
+    return {scene.name: float(session.tcl("sta::worst_slack_scene [sta::find_scene {%s}] max" % scene.name))
+            for scene in session.scenes}
+
+
+def _key(row):
+    return row.kind, row.scene, row.object
+
+
+def _created(previous, current):
+    old = {(row.kind, row.scene, row.object) for row in previous if row.kind in BAR1_KINDS}
+    return [row for row in current if row.kind in BAR1_KINDS and (row.kind, row.scene, row.object) not in old]
+
+
+def _no_reroute(candidates, stage):
+    # the hold search already inserts a delay cell only where no Vt swap clears the endpoint
+    if stage == "hold":
+        return [candidate for candidate in candidates if candidate.move in NO_REROUTE_MOVES + ("insert",)]
+    return [candidate for candidate in candidates if candidate.move in NO_REROUTE_MOVES]
+
+
+def _identity(candidate):
+    return (candidate.move, candidate.instance, candidate.net, candidate.master_to, tuple(candidate.pins),
+            tuple(candidate.loads))
+
+
+def _swapped_pins(candidate):
+    if candidate.move != "pin_swap":
+        return ()
+    return tuple(pin if "/" in pin else "%s/%s" % (candidate.instance, pin) for pin in candidate.pins)
+
+
+def _grouped(table, groups):
+    if not groups:
+        return table
+    grouped = {}
+    for scene, rows in table.items():
+        rows = dict(rows)
+        for pins in groups:
+            values = [rows[pin] for pin in pins if pin in rows]
+            if values:
+                worst = tuple(min(value[kind] for value in values) for kind in range(len(values[0])))
+                for pin in pins:
+                    rows[pin] = worst
+        grouped[scene] = rows
+    return grouped
+
+
+def _grouped_prediction(predicted, groups, before):
+    if not groups:
+        return predicted
+    grouped = dict(predicted)
+    for scene, rows in before.items():
+        for pins in groups:
+            for kind in (0, 1):
+                values = [predicted.get((scene, pin, kind), rows[pin][kind]) for pin in pins if pin in rows]
+                if values:
+                    for pin in pins:
+                        grouped[(scene, pin, kind)] = min(values)
+    return grouped
+
+
+def _predicted_pins(candidate):
+    pins = set()
+    for table in (candidate.setup_delta, candidate.hold_delta):
+        for changes in table.values():
+            pins.update(changes)
+    return pins
+
+
+def _pins_of(candidate):
+    pins = set(candidate.pins or ())
+    pins.update(candidate.loads or ())
+    return pins
+
+
+def _neighbourhood(candidate, session):
+    pins = _pins_of(candidate)
+    if candidate.instance:
+        pins.update(session.instance_pins(candidate.instance))
+    return pins
+
+
+def _row_pin(row):
+    return row.pin if hasattr(row, "pin") else row[1]
+
+
+def _electrical_set(rows):
+    return {_row_pin(row) for row in rows}
+
+
+def _figure_line(figures):
+    return ", ".join("%s wns %.4f tns %.4f hold %.4f" % (
+        name, value.get("wns_ns", 0.0), value.get("tns_ns", 0.0), value.get("hold_wns_ns", 0.0))
+        for name, value in sorted(figures.items()))
+
+
+def _count(value):
+    if value is None:
+        return 0
+    if isinstance(value, (list, tuple, set, frozenset, dict)):
+        return len(value)
+    return value
+
+
+def _short(value):
+    if isinstance(value, (list, tuple, set)):
+        items = sorted(str(item) for item in value)
+        return ", ".join(items[:5]) + (" and %d more" % (len(items) - 5) if len(items) > 5 else "")
+    return str(value)
