@@ -42,8 +42,7 @@ def candidate_level(candidate, levels=None, pin_index=None):
 def form_batch(candidates, room=None, area=None, size=300, levels=None, pin_index=None):
     """Accept ranked candidates in order into one batch.
 
-    A candidate is refused when it shares a net with an accepted one of the
-    same level, when the area ledger has no room for it, or when the room
+    A candidate is refused when it shares a net with an accepted one, when the area ledger has no room for it, or when the room
     ledger (with its floors and estimate errors) refuses it. Each accepted
     candidate is charged to both ledgers at once, so later ones see what is
     left. Members of one split fix were planned against their own rooms and
@@ -72,15 +71,15 @@ def form_batch(candidates, room=None, area=None, size=300, levels=None, pin_inde
                 batch.refused.append((member, Refusal("batch_size")))
             continue
 
+        # a net touched by one accepted candidate is closed to the rest of the batch at every level,
+        # because a later edit on it would be planned against a netlist that the earlier one changed
         keys = set()
         conflict = None
         for member in members:
-            level = candidate_level(member, levels, pin_index)
             for net in member.nets:
-                key = (level, net)
-                if key in used or key in keys:
+                if net in used:
                     conflict = Refusal("shared_net", pin=net)
-                keys.add(key)
+                keys.add(net)
         if conflict is not None:
             for member in members:
                 batch.refused.append((member, conflict))
