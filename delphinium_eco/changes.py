@@ -1,4 +1,5 @@
 import os
+import re
 from dataclasses import dataclass, field
 
 from .model import Candidate, Edit
@@ -25,6 +26,9 @@ ARGUMENTS = {
     "eco_commit": ("commit",),
 }
 TCL_SPECIAL = set(' \t\n\r;$[]{}"\\')
+ESCAPE = re.compile(r"\\(.)")
+REROUTE = "eco_reroute"
+NETS_PER_LINE = 8
 
 
 class ChangeListError(ValueError):
@@ -39,6 +43,7 @@ class ChangeList:
     design: str
     dbu: int
     commits: list = field(default_factory=list)
+    rerouted: dict = field(default_factory=dict)
 
     @property
     def edits(self):
@@ -63,11 +68,19 @@ def tcl_list(items):
     return "{" + " ".join(tcl_word(item) for item in items) + "}"
 
 
+def unescape(name):
+    return ESCAPE.sub(r"\1", name)
+
+
 def placed(edit, name, placements):
+    # placements may be keyed by the database's escaped names
+    by_name = {unescape(key): value for key, value in placements.items() if isinstance(key, str)}
     if edit.index in placements:
         x, y, orientation = placements[edit.index]
     elif name in placements:
         x, y, orientation = placements[name]
+    elif unescape(name) in by_name:
+        x, y, orientation = by_name[unescape(name)]
     else:
         location = tuple(edit.candidate.location)
         if len(location) != 3 or not all(isinstance(value, int) for value in location[:2]):
@@ -110,13 +123,25 @@ def edit_line(edit, placements):
     return f"{COMMANDS[move]:<16} {edit.index} " + " ".join(words)
 
 
-def format_change_list(edits, design, dbu, placements=None, commits=None):
+def reroute_lines(number, nets):
+    names = sorted(set(nets))
+    lines = []
+    for first in range(0, max(len(names), 1), NETS_PER_LINE):
+        words = [tcl_word(name) for name in names[first:first + NETS_PER_LINE]]
+        lines.append(f"{REROUTE:<16} {number} " + " ".join(words))
+    return [line.rstrip() for line in lines]
+
+
+def format_change_list(edits, design, dbu, placements=None, commits=None, rerouted=None):
     """Text of a change list, edits grouped by commit and closed by eco_commit.
 
     placements gives the legalized (x, y, orientation) in database units,
     keyed by edit index or, where a cell is placed once only, by name.
+    rerouted gives the nets that each commit rerouted, keyed by commit number,
+    as the database names them.
     """
     placements = placements or {}
+    rerouted = rerouted or {}
     ordered = sorted(edits, key=lambda edit: (edit.commit, edit.index))
     indices = [edit.index for edit in ordered]
     if len(set(indices)) != len(indices):
@@ -129,13 +154,15 @@ def format_change_list(edits, design, dbu, placements=None, commits=None):
         for edit in ordered:
             if edit.commit == number:
                 lines.append(edit_line(edit, placements))
+        if number in rerouted:
+            lines += reroute_lines(number, rerouted[number])
         lines.append(f"{'eco_commit':<16} {number}")
     lines.append(END)
     return "\n".join(lines) + "\n"
 
 
-def write_change_list(path, edits, design, dbu, placements=None, commits=None):
-    text = format_change_list(edits, design, dbu, placements, commits)
+def write_change_list(path, edits, design, dbu, placements=None, commits=None, rerouted=None):
+    text = format_change_list(edits, design, dbu, placements, commits, rerouted)
     with open(path, "w") as output:
         output.write(text)
     return path
@@ -226,6 +253,7 @@ def parse_change_list(text, path="change list"):
     declared = 0
     commits = []
     pending = []
+    rerouted = {}
     last_index = 0
     ended = False
     for number, raw in enumerate(lines[1:], start=2):
@@ -246,6 +274,17 @@ def parse_change_list(text, path="change list"):
             raise ChangeListError(path, number, "an edit comes before the design header")
         words = split_words(line, path, number)
         command = words[0]
+        if command == REROUTE:
+            if len(words) < 2:
+                raise ChangeListError(path, number, f"{REROUTE} needs a commit number")
+            commit = integer(words[1], "commit", path, number)
+            if commit != len(commits) + 1:
+                raise ChangeListError(path, number, f"{REROUTE} {commit} inside commit "
+                                                    f"{len(commits) + 1}")
+            if any(not word for word in words[2:]):
+                raise ChangeListError(path, number, "empty net name")
+            rerouted.setdefault(commit, []).extend(words[2:])
+            continue
         if command not in ARGUMENTS:
             raise ChangeListError(path, number, f"unknown command {command}")
         names = ARGUMENTS[command]
@@ -272,10 +311,13 @@ def parse_change_list(text, path="change list"):
         raise ChangeListError(path, 2, "no design header")
     if pending:
         raise ChangeListError(path, len(lines), f"{len(pending)} edits after the last eco_commit")
+    stray = sorted(number for number in rerouted if number > len(commits))
+    if stray:
+        raise ChangeListError(path, len(lines), f"{REROUTE} {stray[0]} has no eco_commit")
     if declared and declared != len(commits):
         raise ChangeListError(path, 2, f"header declares {declared} commits, "
                                        f"the list has {len(commits)}")
-    return ChangeList(design, dbu, commits)
+    return ChangeList(design, dbu, commits, rerouted)
 
 
 def edit_of(command, values, index, commit, path, number):
@@ -329,10 +371,12 @@ def split_pin(name):
     return name.rsplit("/", 1)
 
 
-def find_pin(block, name):
-    instance, pin = split_pin(name)
-    inst = block.findInst(instance)
-    term = inst.findITerm(pin) if inst is not None else None
+def find_pin(block, name, names=None):
+    """Instance pin by its name as the list gives it, escaped or not."""
+    from .physical import Names
+
+    split_pin(name)
+    term = (names or Names(block)).pin(name)
     if term is None:
         raise ReplayError(f"pin {name} is not in the database")
     return term
@@ -343,10 +387,13 @@ def signal_terms(master, direction):
             if term.getSigType() not in ("POWER", "GROUND") and term.getIoType() == direction]
 
 
-def apply_edit(block, edit):
+def apply_edit(block, edit, names=None):
     """Make one edit of a change list in the database, with OpenDB calls only."""
     import odb
 
+    from .physical import Names
+
+    names = names or Names(block)
     database = block.getDb()
     candidate = edit.candidate
     move = candidate.move
@@ -357,7 +404,7 @@ def apply_edit(block, edit):
         return found
 
     if move in ("vt_swap", "resize"):
-        inst = need("instance", candidate.instance, block.findInst(candidate.instance))
+        inst = need("instance", candidate.instance, names.instance(candidate.instance))
         if inst.getMaster().getName() != candidate.master_from:
             raise ReplayError(f"edit {edit.index}: {candidate.instance} is "
                               f"{inst.getMaster().getName()}, not {candidate.master_from}")
@@ -372,7 +419,7 @@ def apply_edit(block, edit):
         return
 
     if move == "pin_swap":
-        inst = need("instance", candidate.instance, block.findInst(candidate.instance))
+        inst = need("instance", candidate.instance, names.instance(candidate.instance))
         first, second = (need("pin", f"{candidate.instance}/{pin}", inst.findITerm(pin))
                          for pin in candidate.pins)
         first_net, second_net = first.getNet(), second.getNet()
@@ -384,19 +431,19 @@ def apply_edit(block, edit):
             second.connect(first_net)
         return
 
-    if block.findInst(edit.new_instance) is not None:
+    if names.instance(edit.new_instance) is not None:
         raise ReplayError(f"edit {edit.index}: instance {edit.new_instance} already exists")
-    if block.findNet(edit.new_net) is not None:
+    if names.net(edit.new_net) is not None:
         raise ReplayError(f"edit {edit.index}: net {edit.new_net} already exists")
     if move == "insert":
         master = need("master", candidate.master_to, database.findMaster(candidate.master_to))
-        source = need("net", candidate.net, block.findNet(candidate.net))
+        source = need("net", candidate.net, names.net(candidate.net))
         inputs, outputs = signal_terms(master, "INPUT"), signal_terms(master, "OUTPUT")
         if len(inputs) != 1 or len(outputs) != 1:
             raise ReplayError(f"edit {edit.index}: {candidate.master_to} is not a buffer")
         connections = [(inputs[0].getName(), source)]
     elif move == "clone":
-        driver = need("instance", candidate.instance, block.findInst(candidate.instance))
+        driver = need("instance", candidate.instance, names.instance(candidate.instance))
         master = driver.getMaster()
         if master.isSequential():
             raise ReplayError(f"edit {edit.index}: {candidate.instance} is sequential")
@@ -410,7 +457,7 @@ def apply_edit(block, edit):
     else:
         raise ReplayError(f"edit {edit.index}: unknown move {move}")
 
-    loads = [find_pin(block, load) for load in candidate.loads]
+    loads = [find_pin(block, load, names) for load in candidate.loads]
     for load, name in zip(loads, candidate.loads):
         if source is None or load.getNet() is None or load.getNet().getName() != source.getName():
             raise ReplayError(f"edit {edit.index}: load {name} is not on "
@@ -440,10 +487,23 @@ def check_header(block, change_list):
                           f"the database {block.getDbUnitsPerMicron()}")
 
 
+def recorded_nets(block, names, change_list, number):
+    """Database names of the nets that the run recorded as rerouted in a commit."""
+    nets = set()
+    for name in change_list.rerouted.get(number, ()):
+        net = names.net(name)
+        if net is None:
+            raise ReplayError(f"commit {number}: rerouted net {name} is not in the database")
+        nets.add(net.getName())
+    return nets
+
+
 def replay(design, change_list, settings, directory, reference=None):
     """Apply a change list commit by commit, each through a physical commit.
 
     Every new and resized cell must land exactly where the run placed it.
+    Where the list records the nets that a commit rerouted, they are rerouted
+    too.
     """
     from . import physical
 
@@ -451,20 +511,23 @@ def replay(design, change_list, settings, directory, reference=None):
     check_header(block, change_list)
     if reference is None:
         reference = physical.capture(block, settings.held_nets)
+    names = physical.Names(block)
     results = []
     for number, edits in enumerate(change_list.commits, start=1):
         for edit in edits:
-            apply_edit(block, edit)
-        touched = physical.touched_by(block, edits)
+            apply_edit(block, edit, names)
+        touched = physical.touched_by(block, edits, names=names)
+        touched.nets |= recorded_nets(block, names, change_list, number)
         result = physical.commit(design, touched, settings,
                                  os.path.join(directory, "commits", str(number)),
                                  reference=reference, label=str(number))
         wanted = {}
         for edit in edits:
             if edit.candidate.move in ("insert", "clone"):
-                wanted[edit.new_instance] = tuple(edit.candidate.location)
+                wanted[names.instance(edit.new_instance).getName()] = tuple(edit.candidate.location)
             elif edit.candidate.move == "resize":
-                wanted[edit.candidate.instance] = tuple(edit.candidate.location)
+                wanted[names.instance(edit.candidate.instance).getName()] = \
+                    tuple(edit.candidate.location)
         moved = [f"{name} at {result.placements.get(name)} for {location}"
                  for name, location in wanted.items()
                  if result.placements.get(name) != location]
@@ -476,68 +539,99 @@ def replay(design, change_list, settings, directory, reference=None):
 
 
 def rerouted_nets(change_list):
-    """Nets of the start database that each commit of the list rerouted.
+    """What each commit of the list rerouted, in terms of the start database.
 
-    A net created by the list stands for the net it was split from.
+    A net created by the list stands for the net it was split from (the
+    driver's output net for a clone).
     """
     origin = {}
     per_commit = []
     for edits in change_list.commits:
-        nets = set()
+        items = set()
         for edit in edits:
             candidate = edit.candidate
             if candidate.move == "insert":
                 origin[edit.new_net] = candidate.net
-                nets.add(candidate.net)
+                items.add(candidate.net)
             elif candidate.move == "clone":
-                origin[edit.new_net] = ("instance", candidate.instance)
-                nets.add(("instance", candidate.instance))
-            elif candidate.move in ("resize", "vt_swap"):
-                nets.add(("instance", candidate.instance))
+                origin[edit.new_net] = ("output", candidate.instance)
+                items.add(("instance", candidate.instance))
+            elif candidate.move == "resize":
+                items.add(("instance", candidate.instance))
+            elif candidate.move == "vt_swap":
+                items.add(("vt_swap", candidate.instance, candidate.master_from,
+                           candidate.master_to))
             elif candidate.move == "pin_swap":
-                nets.add(("pins", candidate.instance, candidate.pins))
-        per_commit.append((nets, edits))
+                items.add(("pins", candidate.instance, candidate.pins))
+        per_commit.append(items)
     return per_commit, origin
 
 
 def reroute_only(design, change_list, settings, directory, reference=None):
-    """Reroute on the unedited start the nets that each commit rerouted."""
+    """Reroute on the unedited start the nets that each commit rerouted.
+
+    The nets that the list records for a commit are used as they are, and a
+    commit without that record falls back to the nets its edits touch.
+    """
     from . import physical
 
     block = design.getBlock()
     check_header(block, change_list)
     if reference is None:
         reference = physical.capture(block, settings.held_nets)
+    names = physical.Names(block)
     per_commit, origin = rerouted_nets(change_list)
 
+    def instance_nets(name, outputs_only=False):
+        inst = names.instance(name)
+        if inst is None:
+            return set()
+        return {term.getNet().getName() for term in inst.getITerms()
+                if term.getNet() is not None and not term.getNet().isSpecial()
+                and term.getNet().getSigType() not in physical.SUPPLY
+                and (not outputs_only or term.isOutputSignal())}
+
     def resolve(item, seen=()):
-        if isinstance(item, tuple) and item[0] == "instance":
-            inst = block.findInst(item[1])
-            return physical.signal_nets_of(inst) if inst is not None else set()
-        if isinstance(item, tuple) and item[0] == "pins":
-            inst = block.findInst(item[1])
-            found = set()
-            for pin in item[2]:
-                term = inst.findITerm(pin) if inst is not None else None
-                if term is not None and term.getNet() is not None:
-                    found.add(term.getNet().getName())
-            return found
-        if block.findNet(item) is not None:
-            return {item}
+        if isinstance(item, tuple):
+            kind = item[0]
+            if kind == "instance":
+                return instance_nets(item[1])
+            if kind == "output":
+                return instance_nets(item[1], outputs_only=True)
+            if kind == "vt_swap":
+                database = block.getDb()
+                first, second = database.findMaster(item[2]), database.findMaster(item[3])
+                if first is not None and second is not None and physical.same_pins(first, second):
+                    return set()
+                return instance_nets(item[1])
+            if kind == "pins":
+                inst = names.instance(item[1])
+                found = set()
+                for pin in item[2]:
+                    term = inst.findITerm(pin) if inst is not None else None
+                    if term is not None and term.getNet() is not None:
+                        found.add(term.getNet().getName())
+                return found
+        net = names.net(item)
+        if net is not None:
+            return {net.getName()}
         if item in origin and item not in seen:
             return resolve(origin[item], seen + (item,))
-        return set()
+        return None
 
     results = []
-    for number, (items, edits) in enumerate(per_commit, start=1):
+    for number, items in enumerate(per_commit, start=1):
         nets = set()
-        for item in items:
-            if isinstance(item, tuple) and item[0] == "instance":
-                swaps = [edit for edit in edits if edit.candidate.move == "vt_swap"
-                         and edit.candidate.instance == item[1]]
-                if swaps and not physical.touched_by(block, swaps).resized:
-                    continue
-            nets |= resolve(item)
+        if number in change_list.rerouted:
+            for name in change_list.rerouted[number]:
+                found = resolve(name)
+                if found is None:
+                    raise ReplayError(f"commit {number}: rerouted net {name} is neither in "
+                                      "the database nor made by the list")
+                nets |= found
+        else:
+            for item in items:
+                nets |= resolve(item) or set()
         nets = sorted(net for net in nets if net not in reference)
         results.append(physical.reroute_only(
             design, nets, settings, os.path.join(directory, "commits", str(number)),

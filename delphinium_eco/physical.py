@@ -23,6 +23,8 @@ WIRE_X = 4
 WIRE_Y = 5
 WIRE_RECT = 14
 
+ESCAPE = re.compile(r"\\(.)")
+
 
 class PhysicalError(RuntimeError):
     pass
@@ -67,6 +69,7 @@ class Touched:
     new: dict = field(default_factory=dict)
     resized: set = field(default_factory=set)
     nets: set = field(default_factory=set)
+    aliases: dict = field(default_factory=dict)
 
 
 @dataclass
@@ -82,6 +85,59 @@ class CommitResult:
     held_changed: list = field(default_factory=list)
     spef: dict = field(default_factory=dict)
     files: dict = field(default_factory=dict)
+
+
+# names
+
+def unescape(name):
+    return ESCAPE.sub(r"\1", name)
+
+
+class Names:
+    """Instances and nets by the name OpenDB stores or by that name unescaped.
+
+    OpenDB keeps the backslashes of escaped Verilog names
+    (dpath.a_reg.out\\[8\\]$_DFFE_PP_), while the timer and the change list
+    give them without (dpath.a_reg.out[8]$_DFFE_PP_), so both forms resolve.
+    Only names that hold an escape are indexed, and the index keeps names
+    rather than objects, so destroyed fill cannot leave a stale entry.
+    """
+
+    def __init__(self, block):
+        self.block = block
+        self.index = None
+
+    def _stored(self, kind, name):
+        if self.index is None:
+            self.index = {"instance": {}, "net": {}}
+            for kind_name, items in (("instance", self.block.getInsts()),
+                                     ("net", self.block.getNets())):
+                for item in items:
+                    stored = item.getName()
+                    if "\\" in stored:
+                        self.index[kind_name].setdefault(unescape(stored), stored)
+        return self.index[kind].get(unescape(name))
+
+    def instance(self, name):
+        inst = self.block.findInst(name) if name else None
+        if inst is None and name:
+            stored = self._stored("instance", name)
+            inst = self.block.findInst(stored) if stored else None
+        return inst
+
+    def net(self, name):
+        net = self.block.findNet(name) if name else None
+        if net is None and name:
+            stored = self._stored("net", name)
+            net = self.block.findNet(stored) if stored else None
+        return net
+
+    def pin(self, name):
+        if "/" not in name:
+            return None
+        instance, pin = name.rsplit("/", 1)
+        inst = self.instance(instance)
+        return inst.findITerm(pin) if inst is not None else None
 
 
 # site map
@@ -349,23 +405,57 @@ class Fill:
     y: int
     orientation: str
     status: str
+    supplies: tuple = ()
 
 
 def remove_fill(block, patterns):
     removed = []
-    for inst in list(block.getInsts()):
+    doomed = []
+    for inst in block.getInsts():
         master = inst.getMaster()
         if not is_fill(master, patterns):
             continue
         x, y = inst.getLocation()
+        supplies = tuple((term.getMTerm().getName(), term.getNet().getName())
+                         for term in inst.getITerms() if term.getNet() is not None)
         removed.append(Fill(inst.getName(), master.getName(), x, y,
-                            inst.getOrient(), inst.getPlacementStatus()))
+                            inst.getOrient(), inst.getPlacementStatus(), supplies))
+        doomed.append(inst)
+    for inst in doomed:
         odb.dbInst_destroy(inst)
     return removed
 
 
-def restore_fill(design, block, removed, prefix):
-    """Put back every removed fill cell that still fits, then fill the gaps."""
+def fill_masters(database, patterns):
+    """Every master that counts as fill, in every library and so every Vt flavour."""
+    return sorted({master.getName() for library in database.getLibs()
+                   for master in library.getMasters() if is_fill(master, patterns)})
+
+
+def put_fill(block, fill, master):
+    inst = odb.dbInst_create(block, master, fill.name)
+    if inst is None:
+        raise PhysicalError(f"fill {fill.name} of {fill.master} cannot be created")
+    inst.setOrient(fill.orientation)
+    inst.setLocation(fill.x, fill.y)
+    inst.setPlacementStatus(fill.status)
+    for pin, net_name in fill.supplies:
+        net = block.findNet(net_name)
+        term = inst.findITerm(pin)
+        if net is not None and term is not None:
+            term.connect(net)
+    return inst
+
+
+def restore_fill(design, block, removed, prefix, patterns=None):
+    """Put back every removed fill cell that still fits, then fill the gaps.
+
+    The gaps are filled from the fill masters of every library, because a
+    Vt swap leaves gaps beside implants that the removed fill never touched
+    (DPL-0050 No fillers found for SLVTN).
+    """
+    if not removed:
+        return 0
     database = design.getDb()
     sites = site_map(block)
     restored = 0
@@ -378,16 +468,31 @@ def restore_fill(design, block, removed, prefix):
         width = -(-master.getWidth() // sites.rows[row].site_width)
         if block.findInst(fill.name) is not None or not sites.is_free(row, index, width):
             continue
-        inst = odb.dbInst_create(block, master, fill.name)
-        inst.setOrient(fill.orientation)
-        inst.setLocation(fill.x, fill.y)
-        inst.setPlacementStatus(fill.status)
+        put_fill(block, fill, master)
         sites.occupy(row, index, width)
         restored += 1
-    masters = sorted({fill.master for fill in removed})
-    if masters:
-        tcl(design, "filler_placement -prefix %s {%s}" % (prefix, " ".join(masters)))
+    # the placer keeps the cells it read at its last legalization, and
+    # check_placement makes it read them again, so the fill put back above is
+    # seen and not covered by new fill
+    tcl(design, "check_placement")
+    masters = sorted({fill.master for fill in removed}
+                     | set(fill_masters(database, patterns or ())))
+    tcl(design, "filler_placement -prefix %s {%s}" % (prefix, " ".join(masters)))
+    tcl(design, "check_placement")
     return restored
+
+
+def put_back_fill(block, removed, patterns):
+    """Replace whatever fill the block holds with exactly the removed cells."""
+    database = block.getDb()
+    for inst in list(block.getInsts()):
+        if is_fill(inst.getMaster(), patterns):
+            odb.dbInst_destroy(inst)
+    for fill in removed:
+        master = database.findMaster(fill.master)
+        if master is None:
+            raise PhysicalError(f"fill master {fill.master} is not in the database")
+        put_fill(block, fill, master)
 
 
 # placement
@@ -414,7 +519,7 @@ def legalize(design, block, touched, max_displacement_um):
             raise PhysicalError(f"resized instance {name} is not in the database")
         if inst.getPlacementStatus() in FIXED_STATUSES:
             raise PlacementError(f"resized instance {name} is {inst.getPlacementStatus()}",
-                                 [name])
+                                 with_aliases([name], touched.aliases))
         movable[name] = tuple(inst.getLocation())
     if not movable:
         return {}, {}
@@ -428,8 +533,10 @@ def legalize(design, block, touched, max_displacement_um):
         if status not in FIXED_STATUSES:
             statuses[name] = status
             inst.setPlacementStatus("LOCKED")
+    # the legalizer takes whole micrometres, so the bound is rounded down and
+    # checked again on the result
+    limit = max(1, int(max_displacement_um))
     try:
-        limit = f"{max_displacement_um:g}"
         failure = None
         try:
             tcl(design, "detailed_placement -max_displacement {%s %s}" % (limit, limit))
@@ -440,10 +547,15 @@ def legalize(design, block, touched, max_displacement_um):
             block.findInst(name).setPlacementStatus(status)
 
     faults = placement_faults(block, movable)
+    bound = round(max_displacement_um * block.getDbUnitsPerMicron())
+    for name, (x, y) in movable.items():
+        placed_x, placed_y = block.findInst(name).getLocation()
+        if max(abs(placed_x - x), abs(placed_y - y)) > bound and name not in faults:
+            faults.append(name)
     if failure is not None or faults:
         raise PlacementError(
-            f"legalization within {limit} um failed for {len(faults)} cells: "
-            + " ".join(sorted(faults)[:20]), faults)
+            f"legalization within {max_displacement_um:g} um failed for {len(faults)} cells: "
+            + " ".join(sorted(faults)[:20]), with_aliases(faults, touched.aliases))
     placements, displacement = {}, {}
     for name, (x, y) in movable.items():
         inst = block.findInst(name)
@@ -451,6 +563,36 @@ def legalize(design, block, touched, max_displacement_um):
         placements[name] = (placed_x, placed_y, inst.getOrient())
         displacement[name] = abs(placed_x - x) + abs(placed_y - y)
     return placements, displacement
+
+
+def with_aliases(names, aliases):
+    """Database names, followed by the names the edits gave where they differ."""
+    return list(names) + [aliases[name] for name in names if name in aliases]
+
+
+def cell_states(block, names):
+    states = {}
+    for name in names:
+        inst = block.findInst(name)
+        if inst is not None:
+            supplies = {term.getMTerm().getName() for term in inst.getITerms()
+                        if term.getSigType() in SUPPLY and term.getNet() is not None}
+            states[name] = (*inst.getLocation(), inst.getOrient(), inst.getPlacementStatus(),
+                            supplies)
+    return states
+
+
+def put_back_cells(block, states):
+    for name, (x, y, orientation, status, supplies) in states.items():
+        inst = block.findInst(name)
+        if inst is None:
+            continue
+        inst.setOrient(orientation)
+        inst.setLocation(x, y)
+        inst.setPlacementStatus(status)
+        for term in inst.getITerms():
+            if term.getSigType() in SUPPLY and term.getMTerm().getName() not in supplies:
+                term.disconnect()
 
 
 def placement_faults(block, names):
@@ -663,17 +805,35 @@ def route(design, block, nets, held, reference, settings, directory):
         nets[:] = json.load(source)["nets"]
 
     start = time.monotonic()
+    markers = count_markers(job["markers"])
     routed = odb.dbDatabase.create()
+    copied = []
     try:
         odb.read_db(routed, job["output"])
         source = routed.getChip().getBlock()
         changed = compare_held(source, reference)
-        copied = take_wires(block, source, set(reference) | set(held), set(nets))
+        if not changed:
+            copied = take_wires(block, source, set(reference) | set(held), set(nets))
     finally:
         odb.dbDatabase.destroy(routed)
     times["route_read"] = time.monotonic() - start
-    changed = sorted(set(changed) | set(compare_held(block, reference)))
-    return times, count_markers(job["markers"]), changed, copied
+    return times, markers, changed, copied
+
+
+def put_back_wires(block, path):
+    """Give every signal net of the block the wire it has in the database at path."""
+    saved = odb.dbDatabase.create()
+    try:
+        odb.read_db(saved, path)
+        source = saved.getChip().getBlock()
+        for net in source.getNets():
+            if net.isSpecial() or net.getSigType() in SUPPLY:
+                continue
+            target = block.findNet(net.getName())
+            if target is not None and fingerprint(net) != fingerprint(target):
+                copy_wire(net, target, block)
+    finally:
+        odb.dbDatabase.destroy(saved)
 
 
 def take_wires(block, source, skip, rerouted=()):
@@ -823,7 +983,10 @@ def commit(design, touched, settings, directory, reference=None, label="1"):
     """Physical commit: fill, placement, routing, write and extraction.
 
     The held nets are compared with the reference geometry (from the input
-    when the caller captured it there) and any change fails the commit.
+    when the caller captured it there) and any change fails the commit. A
+    commit that fails at any step puts back the fill, the placement of the
+    cells it moved and the wires it took, so the database is left as the
+    caller handed it over.
     """
     block = design.getBlock()
     result = CommitResult()
@@ -840,8 +1003,33 @@ def commit(design, touched, settings, directory, reference=None, label="1"):
     if touching:
         raise HeldNetError("edits change held nets: " + " ".join(sorted(touching)), touching)
 
+    # the routing input doubles as the record of the wires before the commit
+    saved_wires = os.path.join(os.path.abspath(directory), "route_in.odb")
+    if os.path.exists(saved_wires):
+        os.remove(saved_wires)
+    cells = cell_states(block, set(touched.new) | set(touched.resized))
+    fill = []
+    try:
+        commit_steps(design, block, touched, settings, directory, reference, label,
+                     held, result, fill)
+    except BaseException as failure:
+        try:
+            if os.path.exists(saved_wires):
+                put_back_wires(block, saved_wires)
+            put_back_cells(block, cells)
+            if fill:
+                put_back_fill(block, fill, settings.fill_masters)
+        except Exception as problem:
+            raise PhysicalError(f"{failure}; the database could not be put back: "
+                                f"{problem}") from failure
+        raise
+    return result
+
+
+def commit_steps(design, block, touched, settings, directory, reference, label,
+                 held, result, fill):
     start = time.monotonic()
-    fill = remove_fill(block, settings.fill_masters)
+    fill.extend(remove_fill(block, settings.fill_masters))
     result.times["fill_removal"] = time.monotonic() - start
 
     start = time.monotonic()
@@ -861,14 +1049,19 @@ def commit(design, touched, settings, directory, reference=None, label="1"):
     times, result.routing_markers, result.held_changed, copied = route(
         design, block, nets, held, reference, settings, directory)
     result.times.update(times)
-    result.rerouted = nets
-    result.moved = sorted(set(copied) - set(nets))
     if result.held_changed:
         raise HeldNetError("held nets differ from the input after routing: "
                            + " ".join(result.held_changed), result.held_changed)
+    result.rerouted = nets
+    result.moved = sorted(set(copied) - set(nets))
+    changed = compare_held(block, reference)
+    if changed:
+        result.held_changed = changed
+        raise HeldNetError("held nets of the session differ from the input after routing: "
+                           + " ".join(changed), changed)
 
     start = time.monotonic()
-    restore_fill(design, block, fill, f"ECO_FILL_{label}_")
+    restore_fill(design, block, fill, f"ECO_FILL_{label}_", settings.fill_masters)
     tcl(design, "global_connect")
     result.times["refill"] = time.monotonic() - start
 
@@ -879,16 +1072,17 @@ def commit(design, touched, settings, directory, reference=None, label="1"):
     start = time.monotonic()
     result.spef = extract(result.files["odb"], settings.corners, os.path.join(directory, "spef"))
     result.times["extraction"] = time.monotonic() - start
-    start = time.monotonic()
-    read_parasitics(design, settings.scenes, result.spef)
-    result.times["spef_read"] = time.monotonic() - start
 
     start = time.monotonic()
     result.antenna_violations = int(tcl(
         design, f"check_antennas -report_file {os.path.join(directory, 'antenna.rpt')}") or 0)
     result.opens = unrouted(block)
     result.times["checks"] = time.monotonic() - start
-    return result
+
+    # read last, because parasitics already read into the timer are not put back
+    start = time.monotonic()
+    read_parasitics(design, settings.scenes, result.spef)
+    result.times["spef_read"] = time.monotonic() - start
 
 
 def reroute_only(design, nets, settings, directory, reference=None, label="1"):
@@ -915,52 +1109,64 @@ def site_of(location, dbu):
     return (int(x), int(y), orientation)
 
 
-def touched_by(block, edits, masters=None):
+def touched_by(block, edits, masters=None, names=None):
     """Objects that a commit's edits change, for placement and routing.
 
     masters maps a name to its dbMaster and defaults to the database's own
-    lookup. A Vt swap whose masters differ in size or pins counts as resize.
+    lookup. A Vt swap whose masters differ in size or pins counts as resize,
+    and one whose masters match touches no wire. Names are resolved as the
+    database stores them, and the names the edits gave are kept as aliases.
     """
     database = block.getDb()
     find = masters or database.findMaster
+    names = names or Names(block)
     dbu = block.getDbUnitsPerMicron()
     touched = Touched()
+
+    def instance(edit, name):
+        inst = names.instance(name)
+        if inst is None:
+            raise PhysicalError(f"edit {edit.index}: {name} is not in the database")
+        if inst.getName() != name:
+            touched.aliases[inst.getName()] = name
+        return inst
+
+    def net_name(name):
+        net = names.net(name)
+        return net.getName() if net is not None else name
+
     for edit in edits:
         candidate = edit.candidate
         move = candidate.move
         if move in ("insert", "clone"):
-            inst = block.findInst(edit.new_instance)
-            if inst is None:
-                raise PhysicalError(f"edit {edit.index}: {edit.new_instance} is not in the database")
+            inst = instance(edit, edit.new_instance)
             if candidate.location:
-                touched.new[edit.new_instance] = site_of(candidate.location, dbu)
+                touched.new[inst.getName()] = site_of(candidate.location, dbu)
             else:
-                touched.new[edit.new_instance] = (*inst.getLocation(), inst.getOrient())
+                touched.new[inst.getName()] = (*inst.getLocation(), inst.getOrient())
             touched.nets |= signal_nets_of(inst)
-            touched.nets.add(edit.new_net)
+            touched.nets.add(net_name(edit.new_net))
             if candidate.net:
-                touched.nets.add(candidate.net)
+                touched.nets.add(net_name(candidate.net))
             if move == "clone":
-                driver = block.findInst(candidate.instance)
-                if driver is None:
-                    raise PhysicalError(f"edit {edit.index}: {candidate.instance} is not in the database")
-                touched.nets |= signal_nets_of(driver)
+                touched.nets |= signal_nets_of(instance(edit, candidate.instance))
         elif move == "resize":
-            touched.resized.add(candidate.instance)
+            touched.resized.add(instance(edit, candidate.instance).getName())
         elif move == "vt_swap":
             first, second = find(candidate.master_from), find(candidate.master_to)
-            if first is None or second is None or not same_pins(first, second):
-                touched.resized.add(candidate.instance)
+            if first is not None and second is not None and same_pins(first, second):
+                continue
+            touched.resized.add(instance(edit, candidate.instance).getName())
         elif move == "pin_swap":
-            inst = block.findInst(candidate.instance)
-            if inst is None:
-                raise PhysicalError(f"edit {edit.index}: {candidate.instance} is not in the database")
+            inst = instance(edit, candidate.instance)
             for pin in candidate.pins:
-                term = inst.findITerm(pin)
-                if term is not None and term.getNet() is not None:
+                term = inst.findITerm(pin.rsplit("/", 1)[-1])
+                if term is None:
+                    raise PhysicalError(f"edit {edit.index}: {candidate.instance} has no pin {pin}")
+                if term.getNet() is not None:
                     touched.nets.add(term.getNet().getName())
         else:
             raise PhysicalError(f"edit {edit.index}: unknown move {move}")
-        touched.nets |= set(candidate.nets)
+        touched.nets |= {net_name(name) for name in candidate.nets}
     touched.nets.discard("")
     return touched

@@ -157,6 +157,7 @@ the objects and the result, with masters and locations in database units
     eco_insert       3 eco_buf_3 eco_net_3 BUFx2_ASAP7_75t_R u_core/n88 {u_core/_201_/A u_core/_202_/B} 11016 43200 MX
     eco_clone        4 eco_clone_4 eco_net_4 u_core/_77_ {u_core/_90_/A u_core/_91_/A} 21384 54000 R0
     eco_pin_swap     5 u_core/_301_ A B
+    eco_reroute      1 eco_net_3 eco_net_4 u_core/n88 u_core/n1121 {u_core/q\[3\]}
     eco_commit       1
 
 ``eco_insert`` places a new cell of the given master on the named driver net,
@@ -166,6 +167,14 @@ the listed load pins. ``eco_commit N`` closes commit N, whose placement and
 routing replay runs at that point. Names of new objects are made from the
 edit's index, so a replay creates the same names. The file ends with the
 line ``# end``, and a list without it is refused as cut off.
+
+The ``eco_reroute N`` lines just before ``eco_commit N`` name every net whose
+wires commit N destroyed and rerouted, as the database stores the name. They
+may repeat, and a commit that rerouted nothing has one such line with no
+nets. ``replay`` reroutes these nets along with the edits, and ``replay
+--reroute-only`` reroutes exactly these nets on the start, where a net made
+by the list stands for the net it was split from. A commit without the record
+falls back to the nets that its edits touch.
 
 Report
 ======
