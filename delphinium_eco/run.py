@@ -506,11 +506,14 @@ class Repair:
 
     def write_changes(self, edits, chosen, results):
         placements = {}
+        rerouted = {}
         for result in results:
             if chosen is not None and result.number <= chosen.number:
                 placements.update(result.physical.get("placements", {}))
+                rerouted[result.number] = result.physical.get("rerouted", [])
         part("changes").write_change_list(os.path.join(self.out, "changes.tcl"), edits, self.session.design_name(),
-                                          self.session.dbu(), placements, chosen.number if chosen else 0)
+                                          self.session.dbu(), placements, chosen.number if chosen else 0,
+                                          rerouted=rerouted)
 
 
 class CommitFailed(Exception):
@@ -589,6 +592,7 @@ class Physical:
             "antenna_violations": int(result.antenna_violations),
             "opens": len(result.opens),
             "placements": dict(result.placements),
+            "rerouted": sorted(result.rerouted),
             "max_displacement_dbu": max(result.displacement.values(), default=0),
             "time_s": {step: round(value, 3) for step, value in result.times.items()},
         }
@@ -637,6 +641,7 @@ def replay(config, changes_path, out, reroute_only):
     for number, result in enumerate(results, start=1):
         row = Physical.row(result)
         row.pop("placements")
+        row.pop("rerouted")
         row["commit"] = number
         row["edits"] = 0 if reroute_only else len(change_list.commits[number - 1])
         rows.append(row)

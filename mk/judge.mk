@@ -51,7 +51,7 @@ define judge_stage
 	signoff run $(judge_dir)/$(1).toml --only $(JUDGE_CHECKS) -j $(JUDGE_CORES) --out $(judge_dir)/$(1) \
 		> $(judge_dir)/$(1).log || test $$? -eq 1
 	test -s $(judge_dir)/$(1)/report.json
-	$(JUDGE_TNS) $(judge_dir)/$(1) > $(judge_dir)/$(1).tns || true
+	SIGNOFF_OUT=$(judge_dir)/$(1) $(JUDGE_TNS) > $(judge_dir)/$(1).tns || true
 endef
 
 eco-judge:
