@@ -259,6 +259,8 @@ class Session(model.DesignView):
                 raise InputError(f"{corner.spef}: cannot read SPEF: {error}")
         self.times["spef"] = time.monotonic() - begin
 
+        # the block is routed, so SDCs that branch on the built tree take their post-tree form
+        self.tcl("set ::clock_tree_built 1")
         self.propagated_by_tool = []
         for mode in config.modes:
             for name, value in mode.vars.items():
@@ -271,6 +273,9 @@ class Session(model.DesignView):
                 self.tcl("define_scene %s -mode %s -liberty {%s} -spef %s" % (
                     tcl_word(f"{mode.name}/{corner.name}"), tcl_word(mode.name), tcl_list(libraries),
                     tcl_word(corner.name)))
+            # the port-budget helper that SDCs may source keeps one record of referenced input
+            # delays for the whole session, so each mode starts it afresh
+            self.tcl("if {[namespace exists ::clock_arrival]} {set ::clock_arrival::referenced {}}")
             for path in mode.sdc:
                 try:
                     self.messages[path] = self.captured(
