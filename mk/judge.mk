@@ -23,7 +23,7 @@ judge-test:
 	python3 -m unittest discover -s tests/judge
 
 # exit status 1 is a finished run with an open bar-1 violation, which the judge reports
-eco-run: $(judge_flow)-flow
+eco-run: eco-start-spef
 	test -n "$(judge_config)" -a -f "$(judge_config)"
 	bin/delphinium-eco run $(judge_config) --out $(judge_eco) || test $$? -eq 1
 	test -s $(judge_eco)/changes.tcl -a -s $(judge_eco)/result.odb -a -s $(judge_eco)/report.json
