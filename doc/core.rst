@@ -308,13 +308,13 @@ select inverter            ``u_clk_sel_inv`` (``INVx2_ASAP7_75t_R``)
 bus clock divider          ``u_bus_div`` (``DFFHQNx1_ASAP7_75t_R``)
 bus clock buffer           ``u_bus_clk_buf`` (``BUFx4_ASAP7_75t_R``), output ``Y``
 multiplier operands        ``u_mul.op_a_q[i]$_DFFE_PP_``, ``u_mul.op_b_q[i]$_DFFE_PP_``
-multiplier product         ``u_mul.prod_q[i]$_DFFE_PP_``
+multiplier product         ``u_mul.product[i]$_DFFE_PP_``
 bus-domain registers       ``u_bridge.bus_*`` (``bus_req_o``, ``bus_we_o``, ``bus_addr_o``, ``bus_wdata_o``, ``bus_idle_q``, ``bus_done_q``, ``bus_data_q``)
 data RAMs                  ``u_icache.g_way[w].g_slice[s].u_data``, ``u_dcache.g_way[w].g_slice[s].u_data``
 tag RAMs                   ``u_icache.g_way[w].g_tag_ram.u_tag``, ``u_dcache.g_way[w].g_tag_ram.u_tag``
 ========================== =====================================================
 
-The path from ``u_mul.op_a_q*`` and ``u_mul.op_b_q*`` to ``u_mul.prod_q*`` is a
+The path from ``u_mul.op_a_q*`` and ``u_mul.op_b_q*`` to ``u_mul.product*`` is a
 two-cycle multicycle path for setup, with the hold check kept at the launch
 edge. The assertions described under `Multiplier`_ hold it.
 

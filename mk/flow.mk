@@ -1,0 +1,51 @@
+CORE_FLOW_DIR := $(abspath tests/cases/core/flow)
+CORE_RTL ?= $(sort $(wildcard $(abspath tests/cases/core/rtl)/*.sv $(abspath tests/cases/core/rtl)/*.v))
+CORE_PERIOD ?= 1100
+CORE_SMALL_PERIOD ?= 670
+FLOW_CORES ?= 5
+CORE_FLOW_FILES = common.mk flow.sdc rc.tcl macro_room.tcl macro_room_end.tcl pre_cts.tcl post_cts.tcl pre_final_report.tcl
+
+.PHONY: FORCE core-flow core-small-flow core-start core-small-start
+
+# $(1) target name, $(2) design, $(3) ORFS configuration, $(4) default period in ps
+define orfs_block
+$(1)_period := $$(or $$(PERIOD),$(4))
+$(1)_work := $$(abspath build/$(2))
+$(1)_results := $$($(1)_work)/results/asap7/$(2)/p$$($(1)_period)
+$(1)_stamp := $$($(1)_work)/p$$($(1)_period).stamp
+$(1)_orfs := $$(MAKE) --no-print-directory -C $$(FLOW_HOME) -f $$(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$$(CORE_FLOW_DIR)/$(3) WORK_HOME=$$($(1)_work) FLOW_VARIANT=p$$($(1)_period) \
+	PERIOD=$$($(1)_period) CORE_FLOW_DIR=$$(CORE_FLOW_DIR) CORE_RTL="$$(CORE_RTL)" NUM_CORES=$$(FLOW_CORES)
+
+# the stamp holds a hash of every input of the flow, so it reruns when content changes, never on a date alone
+$(1)_inputs = $$(CORE_RTL) $$(addprefix $$(CORE_FLOW_DIR)/,$(3) $$(CORE_FLOW_FILES))
+$$($(1)_stamp): FORCE
+	@mkdir -p $$(@D)
+	@test -n "$$(CORE_RTL)" || { echo "no RTL in tests/cases/core/rtl"; exit 1; }
+	@{ cat $$($(1)_inputs); echo "$$($(1)_period)"; } | sha256sum | cut -d' ' -f1 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$$($(1)_results)/6_final.gds: $$($(1)_stamp)
+	rm -rf $$($(1)_work)/*/asap7/$(2)/p$$($(1)_period)
+	@# the mapper sees only rvt, so the netlist starts on the platform's default cells, while the database
+	@# takes every flavor's LEF from synthesis on, so that repair can swap
+	$$($(1)_orfs) ASAP7_USE_VT=RVT $$($(1)_results)/1_2_yosys.v
+	$$($(1)_orfs) finish
+	@test -s $$@
+
+$(1)-flow: $$($(1)_results)/6_final.gds
+endef
+
+$(eval $(call orfs_block,core,core,config.mk,$(CORE_PERIOD)))
+$(eval $(call orfs_block,core-small,core_small,config_small.mk,$(CORE_SMALL_PERIOD)))
+
+# judgement of the start
+core-small-start: core-small-flow
+	signoff run signoff/core_small.toml -D period=$(core-small_period) --only timing,layout,logic,decks \
+		--out build/signoff-core-small-start-p$(core-small_period)
+	SIGNOFF_OUT=build/signoff-core-small-start-p$(core-small_period) sta -no_init -exit signoff/tns.tcl
+
+core-start: core-flow
+	signoff run signoff/core.toml -D period=$(core_period) --only timing,layout,logic,decks \
+		--out build/signoff-core-start-p$(core_period)
+	SIGNOFF_OUT=build/signoff-core-start-p$(core_period) sta -no_init -exit signoff/tns.tcl
