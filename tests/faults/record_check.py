@@ -1,11 +1,17 @@
 #!/usr/bin/env python3
-"""Passes when sign-off's timing figures of a start still equal the recorded ones.
+"""Passes when sign-off's timing checks of a start hold as they did when it was frozen.
+
+Every timing check but slack must pass, and the record check must find the
+main figures within its tolerance of runs/signoff.csv. Slack stays open on a
+start by design, so its state is not read.
 
 usage: record_check.py CONFIG OUT [-D name=value ...]
 """
 import json
 import subprocess
 import sys
+
+OPEN_BY_DESIGN = {"slack"}
 
 
 def main():
@@ -21,12 +27,16 @@ def main():
             checks = json.load(handle)["checks"]
     except (OSError, ValueError, KeyError) as problem:
         sys.exit(f"record_check: no readable report in {out}: {problem}")
-    record = checks.get("record")
-    if not isinstance(record, dict):
+    if "record" not in checks:
         sys.exit("record_check: the report has no record check")
-    verdict = record.get("status")
-    print(f"record: {verdict}")
-    sys.exit(0 if verdict == "pass" else 1)
+    failed = []
+    for name, check in sorted(checks.items()):
+        verdict = check.get("status") if isinstance(check, dict) else None
+        print(f"{name}: {verdict}")
+        if name not in OPEN_BY_DESIGN and verdict != "pass":
+            failed.append(name)
+    if failed:
+        sys.exit(f"record_check: {', '.join(failed)} did not pass")
 
 
 if __name__ == "__main__":
