@@ -36,14 +36,15 @@ case stands in the known issues of the README.
      - serious
      - The hold, slew and capacitance bill and the drift reserve are reserved
        before setup spends, and every batch is capped at what is left.
-     - not yet (unit test of the area ledger)
+     - ``test_setup_cannot_spend_the_reserve``, ``test_batch_is_capped_at_the_area_left``,
+       ``test_past_the_budget_only_moves_without_area_pass`` (unit tests)
    * - reasons-that-prove-nothing
      - ``area_budget``, ``reroute_drift`` and a radius-bound ``no_site`` only
        show where the tool stopped.
      - serious
      - Only ``protected``, ``constraint``, a radius-free ``no_site`` and
        ``no_setup_room`` excuse a bar-1 violation, each with its proof.
-     - not yet (report tests, one case per reason)
+     - ``test_report.py``, one case per reason (unit tests)
    * - wns-floor-not-tracked
      - Twelve side-branch upsizes each cost mode B's unfixable worst path
        0.8 ps and each passes a per-batch tolerance of 2 ps, so mode B's WNS
@@ -51,7 +52,8 @@ case stands in the known issues of the README.
      - serious
      - Each scene's start WNS is a floor. Candidates near it are refused and
        losses count against the start.
-     - not yet (two-mode floor case)
+     - ``test_floor_losses_count_cumulatively`` (unit test); the two-mode case on a
+       block is not yet run
    * - arrival-weights-on-exceptions
      - A two-cycle multiply and a single-cycle bypass meet at a mux. The
        multiply sets the arrival, so an arrival-based sweep gives the
@@ -59,14 +61,15 @@ case stands in the known issues of the README.
      - serious
      - Fan-in shares follow each fan-in pin's slack under the exceptions,
        never arrival.
-     - not yet (unit test on a graph with a multicycle and a false path)
+     - ``test_failing_bypass_gets_the_weight_and_late_multicycle_none``,
+       ``test_false_path_gets_no_share`` (unit tests)
    * - batch-double-spends-room
      - Two hold cells at levels 4 and 9 of a +30 ps path each qualify alone
        (22 + 5 < 30) and together leave -14 ps.
      - serious
      - A per-scene room ledger is charged by every accepted candidate of a
        batch, and only the rest is booked as estimate error.
-     - not yet (unit test with two candidates on one path)
+     - ``test_two_hold_cells_cannot_spend_the_same_setup_room`` (unit test)
    * - last-commit-drift
      - Commit 3 reroutes 400 unedited nets, six hold slacks go to -1 ps, no
        commit is left and the worse result is written.
@@ -82,8 +85,9 @@ case stands in the known issues of the README.
      - Clock and dont-touch nets are held while routing and their geometry is
        compared afterwards. Any change fails the run, and ``check`` refuses
        a database where they cannot be held.
-     - not yet (routed commit leaves clock wires unchanged, and a changed
-       clock wire fails)
+     - trial runs of the physical commit on a small routed design and the
+       reduced core (held nets unchanged, a hand-changed clock wire fails);
+       not yet a committed test
    * - reference-reroutes-nothing
      - An empty change list reroutes nothing, so bar 4's reference moves no
        net while the run reroutes hundreds.
@@ -97,7 +101,8 @@ case stands in the known issues of the README.
      - serious
      - Only combinational drivers are cloned. A register's load is split by
        a buffer or by cloning its first gate.
-     - not yet (unit test that the clone move refuses a register)
+     - ``test_setup_never_clones_a_register``, ``test_electrical_never_clones_a_register``,
+       ``test_setup_splits_a_register_load_by_a_buffer_instead`` (unit tests)
    * - sram-hold-bill
      - 888 SRAM input pins needing about 50 ps of hold would cost about
        390 um2 of delay cells against about 112 um2 of budget.
@@ -134,7 +139,7 @@ case stands in the known issues of the README.
      - minor
      - The script's worst slack is compared with sign-off's, and the total is
        taken from the script.
-     - not yet (the judge's test on a bad input)
+     - ``tests/judge``, a worst-slack mismatch over 1 ps fails the judge
    * - split-hold-delay
      - A hold fix needs 30 ps at the slow corner with a 3 ps margin. Pins P
        and Q each have 20 ps of setup room, so each alone fails, and the
@@ -145,7 +150,9 @@ case stands in the known issues of the README.
      - Splits over several points are tried, the blocking setup paths are
        offered to the setup pass and neighbours are unlocked before either
        excuse is granted. Otherwise the reason is ``no_candidate``.
-     - not yet (hold planner test with the P and Q case)
+     - ``test_split_over_two_points_fixes_what_no_single_point_can``,
+       ``test_split_is_refused_when_one_path_runs_through_both_points`` (unit
+       tests); the last resorts before each excuse are not yet built
    * - rvt-cannot-slow-down
      - The last commit may use only Vt swaps, but an all-RVT start has no
        slower flavour, so hold drift of -3 ps on an unedited RVT path cannot
@@ -168,7 +175,8 @@ case stands in the known issues of the README.
      - serious
      - The reserve counts whole cells, the smallest one covering each miss
        plus margin, and sharing only where a shared point was found.
-     - not yet (unit test of the area ledger)
+     - ``test_area_reserve_counts_whole_cells``,
+       ``test_area_reserve_counts_a_shared_point_once`` (unit tests)
    * - replay-without-recheck
      - A replay routes once where the run routed twice, so an unedited net can
        move from +2 to -2 ps while the run's report says zero.
