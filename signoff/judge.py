@@ -601,9 +601,9 @@ def main(argv=None):
     try:
         return args.function(args)
     except Unjudged as error:
-        print(f"JUDGE FAIL: {error}", file=stream)
+        print(f"JUDGE ERROR: {error}", file=stream)
     except Exception as error:
-        print(f"JUDGE FAIL: the judge itself failed: {error!r}", file=stream)
+        print(f"JUDGE ERROR: the judge itself failed: {error!r}", file=stream)
     return 2
 
 
