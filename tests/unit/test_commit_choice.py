@@ -1,0 +1,46 @@
+from delphinium_eco.model import Scene, Violation
+from delphinium_eco.run import CommitResult, Repair
+
+SCENES = [Scene("func/slow", "func", "slow", "slow"), Scene("func/fast", "func", "fast", "fast")]
+
+
+def repair(start_wns=-0.050, start_tns=-1.0):
+    chooser = object.__new__(Repair)
+    chooser.scenes = SCENES
+    chooser.input_faults = {"route_markers": 0, "antenna_violations": 0, "opens": 0}
+    chooser.before = {"func/slow": {"wns_ns": start_wns, "tns_ns": start_tns},
+                      "func/fast": {"wns_ns": 0.1, "tns_ns": 0.0}}
+    return chooser
+
+
+def result(number, tns, markers=0, antennas=0, holds=0, wns=-0.040):
+    figures = {"func/slow": {"wns_ns": wns, "tns_ns": tns}, "func/fast": {"wns_ns": 0.1, "tns_ns": 0.0}}
+    physical = {"route_markers": markers, "antenna_violations": antennas, "opens": 0}
+    violations = [Violation("hold", "func/fast", f"ff{index}/D", -0.001) for index in range(holds)]
+    return CommitResult(number, [], physical, figures, violations, "", [])
+
+
+def test_clean_commit_wins_over_a_better_one_with_a_new_routing_fault():
+    # commit 1 meets every bar at 29% of the start's TNS, commit 2 reaches 27% but leaves a spacing marker
+    chooser = repair()
+    clean, dirty = result(1, -0.29), result(2, -0.27, markers=1)
+    assert min([clean, dirty], key=chooser.rank) is clean
+
+
+def test_new_antenna_violation_also_ranks_below_every_clean_result():
+    chooser = repair()
+    clean, dirty = result(1, -0.60, holds=3), result(2, -0.10, antennas=1)
+    assert min([clean, dirty], key=chooser.rank) is clean
+
+
+def test_fewer_bar1_violations_win_before_total_negative_slack():
+    chooser = repair()
+    fewer, better_tns = result(1, -0.50, holds=0), result(2, -0.20, holds=2)
+    assert min([fewer, better_tns], key=chooser.rank) is fewer
+
+
+def test_faults_already_in_the_input_do_not_count_against_a_commit():
+    chooser = repair()
+    chooser.input_faults = {"route_markers": 4, "antenna_violations": 0, "opens": 0}
+    first, second = result(1, -0.40, markers=4), result(2, -0.30, markers=4)
+    assert min([first, second], key=chooser.rank) is second
