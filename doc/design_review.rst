@@ -190,4 +190,4 @@ case stands in the known issues of the README.
      - serious
      - Routing, antenna and connectivity faults are counted in every commit,
        and a result with a new one ranks below every clean result.
-     - not yet (loop test of the ranking)
+     - ``test_commit_choice.py`` (unit tests of the ranking)
