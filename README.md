@@ -71,13 +71,15 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    open.
 2. The tool's timer view does not yet agree with sign-off on hold and at the
    fast corner. The tool times every mode at every corner in one OpenSTA
-   session, as the plan says, but with several corners in one session the
-   divided bus clock and the forwarded clock take latencies that a session of
-   one corner does not give. On the reduced start the tool reads func/slow
-   hold WNS as -194 ps where sign-off reads -44.5 ps, while its slow-corner
-   setup WNS equals sign-off's in both modes. Until the view is rebuilt as one
-   timer per scene, as sign-off times, the tool's hold repair works on a wrong
-   inventory.
+   session, as the plan says, but with two corners in one session the divided
+   bus clock and the forwarded clock take latencies that a session of one
+   corner does not give. On the reduced start the tool reads func/slow hold
+   WNS as -194 ps where sign-off reads -44.5 ps, while its slow-corner setup
+   WNS equals sign-off's in both modes. A probe session with both modes at the
+   slow corner alone gave exactly sign-off's setup and hold WNS in each mode
+   (-41.3 and -44.5 ps in func, -56.3 and -48.9 ps in alt), so the fix is one
+   timer session per corner, each holding every mode. Until then the tool's
+   hold repair works on a wrong inventory.
 3. No bar has been measured on a block with the tool's edits. The judge has
    run end to end only on a small test design.
 4. The reduced configuration maps to 4,331 cells (4,578 with buffers and
