@@ -30,9 +30,11 @@ configuration. `tests/cases/core/eco_small.toml` is a complete example.
 
 The test command is `.ci/run`. It installs pytest, then runs the smoke test of
 the core block (Verilator, both configurations, both modes), takes the reduced
-core through the stock flow, runs the tool on it end to end with its reference
-reroute and judgement, plants the drawn faults in copies of the project, and
-ends with the unit tests (`make unit`).
+core through the stock flow, runs the tool on it end to end with one physical
+commit (`tests/cases/core/eco_ci.toml`), makes its reference reroute and judges
+both, plants the drawn faults in copies of the project, and ends with the unit
+tests (`make unit`). A missed bar is printed and left to the known issues
+below; a judge that gives no verdict fails CI.
 
 Other targets:
 
