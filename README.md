@@ -108,3 +108,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 12. Candidate order still depends on set iteration in places. The launcher
     fixes the hash seed so that runs repeat, but the order itself is not yet
     made independent of it.
+13. The hold planner places one delay cell per insertion point and splits a
+    fix over three points at most, so a miss larger than three of the largest
+    delay cells is left as `no_candidate`. The first reduced-core run left 369
+    hold misses so, but on the two-corner timer's inflated figures.
+14. The first reduced-core run spent 26 of its 46 minutes in candidate search,
+    which has not been profiled (`runs/eco-core-small`).
