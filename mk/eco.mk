@@ -6,6 +6,3 @@ ECO_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 		tests/cases/core/extract.tcl > $@.log 2>&1
 	mv $@.new $@
 
-.PHONY: eco-start-spef
-eco-start-spef: $(judge_flow)-flow
-	$(MAKE) --no-print-directory $($(judge_flow)_results)/start.spef

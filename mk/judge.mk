@@ -23,6 +23,10 @@ judge-test:
 	python3 -m unittest discover -s tests/judge
 
 # exit status 1 is a finished run with an open bar-1 violation, which the judge reports
+.PHONY: eco-start-spef
+eco-start-spef: $(judge_flow)-flow
+	$(MAKE) --no-print-directory $($(judge_flow)_results)/start.spef
+
 eco-run: eco-start-spef
 	test -n "$(judge_config)" -a -f "$(judge_config)"
 	bin/delphinium-eco run $(judge_config) --out $(judge_eco) || test $$? -eq 1
