@@ -43,6 +43,7 @@ def read_json(path, what):
 TNS_HEAD = re.compile(r"mode\s+corner\s+check\s+wns_ns\s+tns_ns\s+failing\s+signoff_ns")
 TNS_ROW = re.compile(rf"([\w.-]+)\s+([\w.-]+)\s+(setup|hold)\s+({NUMBER})\s+({NUMBER})\s+(\d+)\s+(?:{NUMBER}|none)")
 # sta prints its license ahead of the script's own output
+TNS_MODES = re.compile(r"[\w.-]+ has \d+ failing endpoints that [\w.-]+ lacks: .*")
 SPLASH = re.compile(r"|OpenSTA \d.*|License GPL.*|This is free software.*|under certain conditions.*|This program comes with ABSOLUTELY NO WARRANTY.*")
 
 
@@ -67,6 +68,8 @@ def parse_tns(path):
             raise Unjudged(f"{path}:{number}: cannot parse the tns output line: {line}")
     found = {}
     for number, line in enumerate(lines[heads[0] + 1:-1], heads[0] + 2):
+        if TNS_MODES.fullmatch(line):
+            continue
         match = TNS_ROW.fullmatch(line)
         if not match:
             raise Unjudged(f"{path}:{number}: cannot parse the tns output line: {line}")
