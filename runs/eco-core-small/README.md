@@ -41,5 +41,36 @@ No hold fix was made.
 The machine was shared with two flow runs. Candidate search is most of the
 time and has not been profiled.
 
+## Judgement
+
+The run was then judged as the plan's Judgement section says
+(`make eco-reference eco-judge BLOCK=core_small`): `replay --reroute-only`
+rerouted the run's nets on the start, and sign-off judged the start, the
+reference and the result in fresh processes.
+
+```
+bar    measure                    scene    start    reference  result   limit                       verdict
+1      hold                       alt/FF   21       22         22       0 or excused                FAIL
+1      hold                       func/SS  52       52         52       0 or excused                FAIL
+1      slew                       func/SS  0        0          0        0 or excused                pass
+2      setup TNS ns               alt/SS   -0.8983  -0.8034    -0.7180  >= -0.2695                  FAIL
+2      setup WNS ns               alt/SS   -0.0563  -0.0539    -0.0513  >= -0.0563                  pass
+2      setup TNS ns               func/SS  -0.5377  -0.4716    -0.3764  >= -0.1613                  FAIL
+2      setup WNS ns               func/SS  -0.0413  -0.0389    -0.0363  >= -0.0413                  pass
+3      cell area um2                       688.06   688.06     688.06   <= 708.70                   pass
+4      routing items failing               0        1          1        <= reference, item by item  pass
+4      drc_stock_markers                   5232     5275       5278     <= 5275                     FAIL
+logic  equiv                               pass     pass       pass     pass                        pass
+logic  frozen                              n/a      pass       pass     pass                        pass
+```
+
+Bars 1 and 2 are missed, bar 3 is met, and bar 4 is missed by three of the
+markers that sign-off counts on stock blocks without judging them. The
+reroute alone moved slow-corner TNS from -0.898 to -0.803 ns in alt and from
+-0.538 to -0.472 ns in func, so part of the tool's gain is the reroute's. The
+reference and the result each carry one router marker that the start lacks,
+which the tool's own check after routing did not report. The edited netlist
+is proved equal to the start's.
+
 Next: one timer session per corner, each with every mode, then the hold
 repair on a true inventory.
