@@ -49,7 +49,7 @@ Other targets:
 
 ## Status
 
-Figures below come from commit `5357a1d` and the run records named with each.
+Figures below come from commits `5357a1d` (start) and `0203352` (first repair) and the run records named with each.
 Nothing is signed off yet.
 
 | Part | State | Figures and run |
@@ -60,7 +60,7 @@ Nothing is signed off yet.
 | full core start (1100 ps) | in the stock flow, not judged | `runs/core-start` |
 | tool: engine, session, physical commit, loop, report, CLI | built, runs end to end on the reduced core | see known issues |
 | judge | built, tested on bad inputs, run end to end on a small test design only | `signoff/judge.py` |
-| bars 1 to 4 | not met on any block yet | |
+| bars on the reduced core | bar 3 and logic met; bars 1, 2 and 4 missed | slow TNS -0.898 to -0.718 ns (alt), -0.538 to -0.376 ns (func); `runs/eco-core-small` |
 
 ## Known issues
 
@@ -82,8 +82,13 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    (-41.3 and -44.5 ps in func, -56.3 and -48.9 ps in alt), so the fix is one
    timer session per corner, each holding every mode. Until then the tool's
    hold repair works on a wrong inventory.
-3. No bar has been measured on a block with the tool's edits. The judge has
-   run end to end only on a small test design.
+3. On the reduced core the first judged repair missed bars 1, 2 and 4
+   (`runs/eco-core-small`): hold misses stayed (see 2), slow-corner TNS fell
+   by 20% in alt and 30% in func against the 70% asked, and the result has
+   three more of sign-off's unjudged stock DRC markers than the reference.
+   The reroute-only reference and the result each carry one router marker
+   that the start lacks and that the tool's own post-route check did not
+   report. The full core has not been repaired.
 4. The reduced configuration maps to 4,331 cells (4,578 with buffers and
    ties), over the 2,000 to 3,000 planned, because its five pipeline stages
    and 32-bit bus word are not parameters. Its utilization after the flow is
