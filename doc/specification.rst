@@ -479,3 +479,26 @@ Physical commit
 ``replay`` runs steps 1 to 5 once per ``eco_commit`` of the list and writes
 its own report. It fails when its result has a violation that the run's report
 does not list.
+
+Budgets
+=======
+
+Sign-off's ``cell_area_um2`` leaves macros out (the reduced core's start
+reads 688.1 um2 of cells beside 702.2 um2 of macros), and bar 3 is taken on
+that figure. The area budget is therefore 3% of the start's cell area, 20.6
+um2 on the reduced core, which buys 283 ``BUFx2_ASAP7_75t_R`` cells of
+0.0729 um2 each.
+
+The hold bill is priced from the start's sign-off report: for each failing
+hold endpoint, the smallest allowed cell, or chain of cells, whose delay at
+each corner covers that corner's miss plus the hold margin, counting a shared
+insertion point once only where one has been found. The reduced core's start
+has 52 failing hold endpoints in ``func`` and 20 to 21 in ``alt``, with worst
+misses of 44.5 ps at the slow corner and 30.4 ps at the fast one. The priced
+bill and the drift reserve are derived once the tool's timer agrees with
+sign-off on hold, and are not yet given here.
+
+A physical commit's run time is budgeted at about 2 minutes of detailed
+routing per 10,000 cells, plus placement, extraction and a full timing
+update. On the reduced core one commit's routing took 490 s on a shared
+machine, which the known issues of the README list.
