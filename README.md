@@ -98,8 +98,12 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 5. The full core maps to 38,267 cells, against the requirements' estimate of
    about 45,000. No logic was added to reach it.
 6. A detailed reroute of one commit took 490 s on the reduced core on a loaded
-   machine, against the plan's 2 minutes per 10,000 cells. CI time has not
-   been measured on a clean machine and will exceed the 20-minute aim.
+   machine, against the plan's 2 minutes per 10,000 cells. A trial of `.ci/run`
+   in a clean clone on the shared machine took about 35 minutes for the
+   reduced flow and 63 minutes for the rest (repair, reference, three sign-off
+   judgements, faults and unit tests), far over the 20-minute aim. It ended
+   with every fault caught, 135 unit and judge tests passing and the bars
+   missed as item 3 says.
 7. The drift margins are the configuration's defaults. The drift measurement
    between the full start and its reroute-only reference has not been run,
    because the full start does not exist yet.
