@@ -28,6 +28,7 @@ ARGUMENTS = {
 TCL_SPECIAL = set(' \t\n\r;$[]{}"\\')
 ESCAPE = re.compile(r"\\(.)")
 REROUTE = "eco_reroute"
+CHAIN = "eco_chain"
 NETS_PER_LINE = 8
 
 
@@ -72,17 +73,18 @@ def unescape(name):
     return ESCAPE.sub(r"\1", name)
 
 
-def placed(edit, name, placements):
+def placed(edit, name, placements, chosen=None):
+    """Legalized (x, y, orientation) of a cell, else the site it was given (chosen, or the edit's location)."""
     # placements may be keyed by the database's escaped names
     by_name = {unescape(key): value for key, value in placements.items() if isinstance(key, str)}
-    if edit.index in placements:
+    if edit.index in placements and chosen is None:
         x, y, orientation = placements[edit.index]
     elif name in placements:
         x, y, orientation = placements[name]
     elif unescape(name) in by_name:
         x, y, orientation = by_name[unescape(name)]
     else:
-        location = tuple(edit.candidate.location)
+        location = tuple(edit.candidate.location if chosen is None else chosen)
         if len(location) != 3 or not all(isinstance(value, int) for value in location[:2]):
             raise ValueError(f"edit {edit.index}: no placed location for {name}")
         x, y, orientation = location
@@ -91,9 +93,30 @@ def placed(edit, name, placements):
     return [str(int(x)), str(int(y)), orientation]
 
 
+def chain_line(edit, placements):
+    candidate = edit.candidate
+    if (edit.new_instance, edit.new_net) != (f"eco_buf_{edit.index}", f"eco_net_{edit.index}"):
+        # a replay names a chain's cells and nets from its index alone
+        raise ValueError(f"edit {edit.index}: chain named {edit.new_instance} and {edit.new_net}, "
+                         f"not after its index")
+    locations = candidate.cell_locations()
+    if len(locations) != candidate.chain:
+        raise ValueError(f"edit {edit.index}: a chain of {candidate.chain} cells has {len(locations)} locations")
+    if not candidate.loads:
+        raise ValueError(f"edit {edit.index}: insert moves no load pins")
+    if not candidate.master_to or not candidate.net:
+        raise ValueError(f"edit {edit.index}: insert has an empty field")
+    words = [str(candidate.chain), tcl_word(candidate.master_to), tcl_word(candidate.net), tcl_list(candidate.loads)]
+    for name, location in zip(edit.new_instances, locations):
+        words.append(tcl_list(placed(edit, name, placements, location)))
+    return f"{CHAIN:<16} {edit.index} " + " ".join(words)
+
+
 def edit_line(edit, placements):
     candidate = edit.candidate
     move = candidate.move
+    if move == "insert" and candidate.chain > 1:
+        return chain_line(edit, placements)
     if move == "vt_swap":
         fields = [candidate.instance, candidate.master_from, candidate.master_to]
     elif move == "resize":
@@ -285,13 +308,19 @@ def parse_change_list(text, path="change list"):
                 raise ChangeListError(path, number, "empty net name")
             rerouted.setdefault(commit, []).extend(words[2:])
             continue
-        if command not in ARGUMENTS:
+        if command == CHAIN:
+            if len(words) < 8:
+                raise ChangeListError(path, number, f"{CHAIN} takes the index, the cell count, the master, "
+                                                    f"the driver net, the loads and a location per cell")
+            values = {"index": words[1]}
+        elif command not in ARGUMENTS:
             raise ChangeListError(path, number, f"unknown command {command}")
-        names = ARGUMENTS[command]
-        if len(words) - 1 != len(names):
-            raise ChangeListError(path, number, f"{command} takes {len(names)} arguments, "
-                                                f"not {len(words) - 1}")
-        values = dict(zip(names, words[1:]))
+        else:
+            names = ARGUMENTS[command]
+            if len(words) - 1 != len(names):
+                raise ChangeListError(path, number, f"{command} takes {len(names)} arguments, "
+                                                    f"not {len(words) - 1}")
+            values = dict(zip(names, words[1:]))
         if command == "eco_commit":
             commit = integer(values["commit"], "commit", path, number)
             if commit != len(commits) + 1:
@@ -304,7 +333,10 @@ def parse_change_list(text, path="change list"):
         if index <= last_index:
             raise ChangeListError(path, number, f"index {index} does not follow {last_index}")
         last_index = index
-        pending.append(edit_of(command, values, index, len(commits) + 1, path, number))
+        if command == CHAIN:
+            pending.append(chain_of(words, index, len(commits) + 1, path, number))
+        else:
+            pending.append(edit_of(command, values, index, len(commits) + 1, path, number))
     if not ended:
         raise ChangeListError(path, len(lines), "no '# end' line, the list is cut off")
     if design is None:
@@ -320,22 +352,51 @@ def parse_change_list(text, path="change list"):
     return ChangeList(design, dbu, commits, rerouted)
 
 
+def location_of(x, y, orientation, path, number):
+    if orientation not in ORIENTATIONS:
+        raise ChangeListError(path, number, f"unknown orientation {orientation}")
+    return (integer(x, "x", path, number), integer(y, "y", path, number), orientation)
+
+
+def loads_of(text, path, number):
+    loads = tuple(split_words(text, path, number))
+    if not loads or any("/" not in load for load in loads):
+        raise ChangeListError(path, number, "loads must be a list of instance/pin names")
+    return loads
+
+
+def chain_of(words, index, commit, path, number):
+    count = integer(words[2], "cell count", path, number)
+    if count < 2:
+        raise ChangeListError(path, number, f"a chain of {count} cells; one cell is written as eco_insert")
+    if len(words) - 1 != 5 + count:
+        raise ChangeListError(path, number, f"{CHAIN} of {count} cells takes {5 + count} arguments, "
+                                            f"not {len(words) - 1}")
+    for name, value in (("master", words[3]), ("net", words[4])):
+        if value == "":
+            raise ChangeListError(path, number, f"{name} is empty")
+    locations = []
+    for text in words[6:]:
+        parts = split_words(text, path, number)
+        if len(parts) != 3:
+            raise ChangeListError(path, number, f"location {{{text}}} is not x, y and orientation")
+        locations.append(location_of(*parts, path, number))
+    candidate = Candidate(move="insert", master_to=words[3], net=words[4], loads=loads_of(words[5], path, number),
+                          location=locations[0], chain=count, chain_locations=tuple(locations))
+    return Edit(index=index, commit=commit, candidate=candidate,
+                new_instance=f"eco_buf_{index}", new_net=f"eco_net_{index}")
+
+
 def edit_of(command, values, index, commit, path, number):
     for name, value in values.items():
         if value == "":
             raise ChangeListError(path, number, f"{name} is empty")
     location = ()
     if "x" in values:
-        orientation = values["orientation"]
-        if orientation not in ORIENTATIONS:
-            raise ChangeListError(path, number, f"unknown orientation {orientation}")
-        location = (integer(values["x"], "x", path, number),
-                    integer(values["y"], "y", path, number), orientation)
+        location = location_of(values["x"], values["y"], values["orientation"], path, number)
     loads = ()
     if "loads" in values:
-        loads = tuple(split_words(values["loads"], path, number))
-        if not loads or any("/" not in load for load in loads):
-            raise ChangeListError(path, number, "loads must be a list of instance/pin names")
+        loads = loads_of(values["loads"], path, number)
     candidate = Candidate(
         move=MOVES[command],
         instance=values.get("instance", ""),
@@ -431,10 +492,15 @@ def apply_edit(block, edit, names=None):
             second.connect(first_net)
         return
 
-    if names.instance(edit.new_instance) is not None:
-        raise ReplayError(f"edit {edit.index}: instance {edit.new_instance} already exists")
-    if names.net(edit.new_net) is not None:
-        raise ReplayError(f"edit {edit.index}: net {edit.new_net} already exists")
+    for name in edit.new_instances:
+        if names.instance(name) is not None:
+            raise ReplayError(f"edit {edit.index}: instance {name} already exists")
+    for name in edit.new_nets:
+        if names.net(name) is not None:
+            raise ReplayError(f"edit {edit.index}: net {name} already exists")
+    locations = candidate.cell_locations()
+    if move == "insert" and candidate.chain > 1 and len(locations) != candidate.chain:
+        raise ReplayError(f"edit {edit.index}: a chain of {candidate.chain} cells has {len(locations)} locations")
     if move == "insert":
         master = need("master", candidate.master_to, database.findMaster(candidate.master_to))
         source = need("net", candidate.net, names.net(candidate.net))
@@ -462,20 +528,27 @@ def apply_edit(block, edit, names=None):
         if source is None or load.getNet() is None or load.getNet().getName() != source.getName():
             raise ReplayError(f"edit {edit.index}: load {name} is not on "
                               f"{source.getName() if source else 'the driver net'}")
-    inst = odb.dbInst_create(block, master, edit.new_instance)
-    net = odb.dbNet_create(block, edit.new_net)
-    for pin, target in connections:
-        if target is not None:
-            inst.findITerm(pin).connect(target)
-    inst.findITerm(outputs[0].getName()).connect(net)
+
+    # a chain's cells in series, the first on the driver net and the last driving the loads
+    net = None
+    for number, (name, net_name) in enumerate(zip(edit.new_instances, edit.new_nets)):
+        inst = odb.dbInst_create(block, master, name)
+        if number == 0:
+            for pin, target in connections:
+                if target is not None:
+                    inst.findITerm(pin).connect(target)
+        else:
+            inst.findITerm(connections[0][0]).connect(net)
+        net = odb.dbNet_create(block, net_name)
+        inst.findITerm(outputs[0].getName()).connect(net)
+        if number < len(locations):
+            x, y, orientation = locations[number]
+            inst.setOrient(orientation)
+            inst.setLocation(x, y)
+            inst.setPlacementStatus("PLACED")
     for load in loads:
         load.disconnect()
         load.connect(net)
-    if candidate.location:
-        x, y, orientation = candidate.location
-        inst.setOrient(orientation)
-        inst.setLocation(x, y)
-        inst.setPlacementStatus("PLACED")
 
 
 def check_header(block, change_list):
@@ -524,7 +597,8 @@ def replay(design, change_list, settings, directory, reference=None):
         wanted = {}
         for edit in edits:
             if edit.candidate.move in ("insert", "clone"):
-                wanted[names.instance(edit.new_instance).getName()] = tuple(edit.candidate.location)
+                for name, location in zip(edit.new_instances, edit.candidate.cell_locations()):
+                    wanted[names.instance(name).getName()] = tuple(location)
             elif edit.candidate.move == "resize":
                 wanted[names.instance(edit.candidate.instance).getName()] = \
                     tuple(edit.candidate.location)
@@ -551,7 +625,8 @@ def rerouted_nets(change_list):
         for edit in edits:
             candidate = edit.candidate
             if candidate.move == "insert":
-                origin[edit.new_net] = candidate.net
+                for name in edit.new_nets:
+                    origin[name] = candidate.net
                 items.add(candidate.net)
             elif candidate.move == "clone":
                 origin[edit.new_net] = ("output", candidate.instance)

@@ -1,5 +1,6 @@
 import os
 import re
+import sys
 
 from delphinium_eco.config import InputError
 
@@ -433,13 +434,25 @@ def _word(text):
 
 def check(config, session):
     """Every input fault, one line each naming the file and the object; writes nothing."""
+    if hasattr(session, "check_inputs"):
+        return session.check_inputs(sys.modules[__name__])
     faults = file_faults(config)
     if faults:
         return faults
+    return session_faults(config, session)
+
+
+def session_faults(config, session):
+    faults = []
     for step in (library_faults, spef_faults, placement_faults, clock_faults, sdc_faults, name_faults,
                  netlist_faults):
         faults.extend(step(config, session))
     return faults
+
+
+def corner_faults(config, session):
+    """Faults of the corners that a session of its own times."""
+    return library_faults(config, session) + spef_faults(config, session)
 
 
 __all__ = ["InputError", "check", "read_netlist"]

@@ -52,6 +52,7 @@ class Cells:
     dont_use: list = field(default_factory=list)
     vt_groups: list = field(default_factory=list)
     delay_cells: list = field(default_factory=list)
+    max_chain: int = 6
     buffers: list = field(default_factory=list)
     fill: list = field(default_factory=list)
 
@@ -181,6 +182,7 @@ _SECTIONS = {
         "dont_use": ("patterns", False, []),
         "vt_groups": ("groups", False, []),
         "delay_cells": ("patterns", False, []),
+        "max_chain": ("int", False, 6),
         "buffers": ("patterns", False, []),
         "fill": ("patterns", False, []),
     },
@@ -211,7 +213,8 @@ _SECTIONS = {
     },
 }
 
-_POSITIVE = {"site_radius_um", "max_displacement_um", "max_commits", "threads", "batch_size", "budget_pct"}
+_POSITIVE = {"site_radius_um", "max_displacement_um", "max_commits", "threads", "batch_size", "budget_pct",
+             "max_chain"}
 
 _VARIABLE = re.compile(r"\$(\w+)|\$\{(\w+)\}")
 

@@ -35,6 +35,7 @@ class Policy:
     tau: float = 10 * PS
     heavy_arcs: int = 2000
     max_split: int = 3
+    max_chain: int = 6
 
     @classmethod
     def from_config(cls, config):
@@ -48,6 +49,7 @@ class Policy:
             vt_groups=tuple(tuple(group) for group in cells.get("vt_groups", ())),
             delay_cells=tuple(cells.get("delay_cells", ())),
             buffers=tuple(cells.get("buffers", ())),
+            max_chain=int(cells.get("max_chain", 6)),
         )
         policy.setup_margin = margins.get("setup_ps", 5.0) * PS
         policy.hold_margin = margins.get("hold_ps", 5.0) * PS

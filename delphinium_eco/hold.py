@@ -5,6 +5,7 @@ import math
 import numpy as np
 
 from .electrical import Electrical, electrical_bill
+from .estimate import Prediction, arc_stage, elmore, wire_slew
 from .ledger import BillItem, RoomLedger, bill_cells
 from .liberty import LibertyError
 from .model import Violation
@@ -27,6 +28,59 @@ def reach_bound(budget, res_per_um, cap_per_um, input_cap):
         return math.inf if linear <= 0.0 else 0.5 * budget / linear
     length = (-linear + math.sqrt(linear * linear + 4.0 * quadratic * budget)) / (2.0 * quadratic)
     return 0.5 * length
+
+
+def area_key(area):
+    # chain areas are products of floats, so equal areas are compared rounded
+    return round(area, 6)
+
+
+def chain_stages(predictor, net, moved, master, sites, corner, early=False):
+    """Delay of a chain of cells at sites driving the moved loads of net, at one corner.
+
+    The first cell takes the moved loads' place on net, each inner cell drives
+    the next one's input through a short wire, and the last drives the moved
+    loads. Returns the delay from the driver's output to the moved loads, the
+    change of the driver's own delay, and the load and slew of every stage.
+    """
+    view = predictor.view
+    cell = predictor.cell(master, corner)
+    input_pin, output_pin = cell.inputs[0], cell.outputs[0]
+    input_cap = cell.pin_cap(input_pin)
+    taken = set(moved)
+    remaining = [pin for pin in view.loads_of(net) if pin not in taken]
+    moved_cap = predictor.sum_pin_caps(moved, corner)
+    points = [tuple(site[:2]) for site in sites]
+
+    # driver side
+    driver = view.driver_of(net)
+    kept = [predictor.pin_location(pin) for pin in [driver] + remaining if pin]
+    kept_wire = predictor.wire_to(net, corner, [point for point in kept + [points[0]] if point is not None], 0.0)
+    load_change = kept_wire.capacitance + input_cap - (view.wire_cap(net, corner) + moved_cap)
+    drive, drive_slew = predictor.driver_change(net, corner, load_change, early)
+    driver_instance = view.instance_of(driver) if driver else None
+    if driver_instance:
+        base = predictor.stage(driver_instance, predictor.port_name(driver), corner, early=early).slew
+    else:
+        base = view.input_slew(moved[0], corner) if moved else 0.0
+    slew = wire_slew(max(base + drive_slew, 0.0), kept_wire.resistance * input_cap)
+    delay = elmore(kept_wire.resistance, kept_wire.capacitance, input_cap)
+
+    # cells in series
+    stages = []
+    targets = [point for point in (predictor.pin_location(pin) for pin in moved) if point is not None]
+    for number, point in enumerate(points):
+        if number + 1 < len(points):
+            wire = predictor.wire_to(net, corner, [point, points[number + 1]], input_cap)
+            load = wire.capacitance + input_cap
+        else:
+            wire = predictor.wire_to(net, corner, [point] + targets, moved_cap)
+            load = wire.capacitance + moved_cap
+        step, out_slew = arc_stage(cell, input_pin, output_pin, slew, load, early)
+        delay += step + wire.delay
+        slew = wire_slew(out_slew, wire.delay)
+        stages.append((load, slew))
+    return delay, drive, stages
 
 
 class HoldSearch:
@@ -57,6 +111,8 @@ class HoldSearch:
         self._fanin_starts = starts
         self.shared = hold_sharing(graph, self.policy.tau, self.policy.hold_margin, self.sweep)
         self._cells = None
+        self._options = None
+        self._quick = {}
         self.groups = 0
         self.served = []
 
@@ -111,6 +167,33 @@ class HoldSearch:
             self._cells = sorted(names, key=lambda name: (library.cell(name).area, self.policy.vt_rank(name), name))
         return self._cells
 
+    def options(self, masters=None):
+        """(master, cells, area) of every allowed delay cell and chain length, least area first."""
+        if masters is None and self._options is not None:
+            return self._options
+        library = self.predictor.library(self.predictor.corners[0])
+        longest = max(1, int(self.policy.max_chain))
+        found = [(master, count, count * library.cell(master).area)
+                 for master in (masters or self.delay_cells()) for count in range(1, longest + 1)]
+        found.sort(key=lambda option: (area_key(option[2]), option[1], self.policy.vt_rank(option[0]), option[0]))
+        if masters is None:
+            self._options = found
+        return found
+
+    def cheapest(self, pin, need, masters=None):
+        """(master, cells, area) of least area, then least slow-corner delay, whose quick delay covers need."""
+        slow_corner = self.slow[0].corner if self.slow else None
+        best = None
+        for master, count, area in self.options(masters):
+            if best is not None and area_key(area) > area_key(best[2]):
+                break
+            if any(self.quick_delay(master, pin, corner, count) < value for corner, value in need.items()):
+                continue
+            late = self.quick_delay(master, pin, slow_corner, count) if slow_corner else 0.0
+            if best is None or late < best[3]:
+                best = (master, count, area, late)
+        return best[:3] if best else None
+
     # points
 
     def point_of(self, pin_index):
@@ -140,20 +223,33 @@ class HoldSearch:
         values = [self.room.setup_room(pin, scene.name) for scene in self.slow]
         return min(values) if values else math.inf
 
-    def quick_delay(self, master, pin, corner):
-        cell = self.predictor.cell(master, corner)
-        load = self.view.pin_cap(pin, corner) + self.view.wire_cap(self.view.net_of(pin), corner) * 0.5
-        slew = self.view.input_slew(pin, corner)
-        return cell.arcs_to(cell.outputs[0])[0].delay(slew, load, early=True)[0]
+    def quick_delay(self, master, pin, corner, cells=1):
+        """Early delay of cells in series at a pin, inner stages loaded by one input and the last by the pin."""
+        key = (master, pin, corner)
+        delays = self._quick.get(key)
+        if delays is None or len(delays) < cells:
+            cell = self.predictor.cell(master, corner)
+            arc = cell.arcs_to(cell.outputs[0])[0]
+            load = self.view.pin_cap(pin, corner) + self.view.wire_cap(self.view.net_of(pin), corner) * 0.5
+            inner = cell.pin_cap(cell.inputs[0])
+            slew = self.view.input_slew(pin, corner)
+            delays = []
+            total = 0.0
+            for _ in range(max(cells, int(self.policy.max_chain), 1)):
+                delays.append(total + arc.delay(slew, load, early=True)[0])
+                step, slew = arc.delay(slew, inner, early=True)
+                total += step
+            self._quick[key] = delays
+        return delays[cells - 1]
 
-    def site_for(self, point, master, budget):
-        """Nearest free site within reach, the bound searched and its reason."""
+    def site_for(self, point, master, budget, cells=1):
+        """Nearest free site within reach for cells in a row, the bound searched and its reason."""
         net, moved, location = point
         corner = self.slow[0].corner if self.slow else self.predictor.corners[0]
         res_per_um, cap_per_um = self.predictor.rc(net, corner)
         input_cap = self.predictor.cell(master, corner).pin_cap(self.predictor.cell(master, corner).inputs[0])
         bound = reach_bound(budget, res_per_um, cap_per_um, input_cap)
-        width = self.predictor.width(master)
+        width = self.predictor.width(master) * cells
         radius = min(self.policy.site_radius, bound)
         site = self.view.free_site(location[0], location[1], width, radius) if radius > 0 else None
         if site is None and bound > self.policy.site_radius:
@@ -162,6 +258,60 @@ class HoldSearch:
         reason = (f"a detour wire longer than twice {bound:.1f} um takes more than the "
                   f"{budget / PS:.1f} ps of setup room left after the cell")
         return (tuple(site) if site is not None else None), radius, reason
+
+    def chain_sites(self, site, master, cells, net):
+        """One site per cell along the row from site, the first nearest the driver."""
+        width = self.predictor.width(master)
+        sites = [(site[0] + number * width, site[1]) + tuple(site[2:]) for number in range(cells)]
+        driver = self.view.driver_of(net)
+        source = self.predictor.pin_location(driver) if driver else None
+        if source is not None and source[0] > site[0] + cells * width / 2:
+            sites.reverse()
+        return sites
+
+    def insertion(self, point, master, cells, site, purpose, anchor):
+        """Candidate of one cell, or a chain of cells, at a point; (candidate, electrical problems)."""
+        net, moved, _ = point
+        if cells == 1:
+            return self.predictor.insert(net, moved, master, site, self.graph.scenes, purpose=purpose, anchor=anchor)
+
+        predictor = self.predictor
+        view = self.view
+        sites = self.chain_sites(site, master, cells, net)
+        prediction = Prediction(self.graph.scenes)
+        moved = tuple(moved)
+        remaining = [pin for pin in view.loads_of(net) if pin not in set(moved)]
+        driver = view.driver_of(net)
+        for corner in sorted({scene.corner for scene in self.graph.scenes}):
+            late_delay, drive_late, stages = chain_stages(predictor, net, moved, master, sites, corner)
+            early_delay, drive_early, _ = chain_stages(predictor, net, moved, master, sites, corner, early=True)
+            old_wire = elmore(view.wire_res(net, corner), view.wire_cap(net, corner),
+                              predictor.sum_pin_caps(moved, corner))
+            # late keeps the old wire delay (more delay for setup), early drops it (less for hold)
+            late = drive_late + late_delay
+            early = drive_early + early_delay - old_wire
+            for pin in moved:
+                prediction.add(corner, pin, late, early)
+            for pin in remaining:
+                prediction.add(corner, pin, drive_late, drive_early)
+            if remaining and driver:
+                prediction.add(corner, driver, drive_late, drive_early)
+            elif driver and anchor == driver:
+                prediction.add(corner, driver, late, early)
+            prediction.delay[corner] = late_delay
+            cell = predictor.cell(master, corner)
+            for number, (load, slew) in enumerate(stages):
+                loads = moved if number + 1 == len(stages) else ()
+                predictor.limits_ok(prediction, corner, cell, cell.outputs[0], load, slew, loads)
+        area = cells * predictor.cell(master, predictor.corners[0]).area
+        pins = ((anchor,) if anchor else ()) + moved
+        if driver and driver not in pins:
+            pins += (driver,)
+        candidate = prediction.candidate(
+            move="insert", master_to=master, net=net, loads=moved, pins=pins, location=tuple(sites[0]),
+            chain=cells, chain_locations=tuple(tuple(place) for place in sites), area_delta=area,
+            nets=frozenset({net}), purpose=purpose)
+        return candidate, prediction.problems
 
     def gain(self, candidate, moved):
         """Least predicted hold gain per corner over the moved loads.
@@ -177,7 +327,11 @@ class HoldSearch:
         return added
 
     def try_point(self, pin_index, need, purpose, cells=None):
-        """Insertion at one pin covering need per corner: (candidate, None) or (None, failure)."""
+        """Insertion at one pin covering need per corner: (candidate, None) or (None, failure).
+
+        Cells and chain lengths are tried by area. Of the equal-area ones that
+        pass, the least slow-corner delay wins.
+        """
         point, why = self.point_of(pin_index)
         pin = self.graph.pins[pin_index]
         if point is None:
@@ -188,27 +342,28 @@ class HoldSearch:
 
         outcomes = set()
         site_failure = None
-        for master in cells or self.delay_cells():
-            early = {corner: self.quick_delay(master, pin, corner) for corner in need}
+        best = None
+        for master, count, area in self.options(cells):
+            if best is not None and area_key(area) > area_key(best.area_delta):
+                break
+            early = {corner: self.quick_delay(master, pin, corner, count) for corner in need}
             if any(early[corner] < 0.8 * value for corner, value in need.items()):
                 continue
-            late = self.quick_delay(master, pin, slow_corner) if slow_corner else 0.0
+            late = self.quick_delay(master, pin, slow_corner, count) if slow_corner else 0.0
             if late + self.policy.setup_margin > room:
                 window.setdefault("smallest_delay_ps", {c: _ps(v) for c, v in early.items()})
                 outcomes.add("setup_room")
                 continue
-            site, radius, reason = self.site_for(point, master, room - late - self.policy.setup_margin)
+            site, radius, reason = self.site_for(point, master, room - late - self.policy.setup_margin, count)
             if site is None:
                 site_failure = {"searched_radius_um": round(radius, 3), "bound": reason}
                 outcomes.add("no_site")
                 continue
-            net, moved, _ = point
-            candidate, problems = self.predictor.insert(net, moved, master, site, self.graph.scenes,
-                                                        purpose=purpose, anchor=pin)
+            candidate, problems = self.insertion(point, master, count, site, purpose, pin)
             if problems:
                 outcomes.add(f"electrical {problems[0][0]}")
                 continue
-            added = self.gain(candidate, moved)
+            added = self.gain(candidate, point[1])
             if any(added.get(corner, 0.0) < value for corner, value in need.items()):
                 outcomes.add("short")
                 continue
@@ -218,15 +373,20 @@ class HoldSearch:
                 if refusal.reason == "setup_room":
                     window.setdefault("smallest_delay_ps", {c: _ps(v) for c, v in candidate.delay.items()})
                 continue
-            return candidate, None
+            if best is None or candidate.delay.get(slow_corner, 0.0) < best.delay.get(slow_corner, 0.0):
+                best = candidate
+        if best is not None:
+            return best, None
 
+        # a cell or chain that falls short of the need is no fix, so it says nothing of why the longer ones failed
+        blocking = outcomes - {"short"} or outcomes
         if not outcomes:
             window["failure"] = "no_cell"
-        elif outcomes == {"setup_room"}:
+        elif blocking == {"setup_room"}:
             window["failure"] = "setup_room"
-        elif outcomes == {"no_site"} or outcomes == {"no_site", "setup_room"}:
+        elif blocking == {"no_site"} or blocking == {"no_site", "setup_room"}:
             window.update(site_failure)
-            window["failure"] = "no_site" if outcomes == {"no_site"} else "no_site_or_room"
+            window["failure"] = "no_site" if blocking == {"no_site"} else "no_site_or_room"
         else:
             window["failure"] = "no_candidate"
             window["outcomes"] = sorted(outcomes)
@@ -461,15 +621,17 @@ def _hold_items(graph, predictor):
     """(BillItem, endpoint indices it serves) from a dry run of the hold search.
 
     The dry run has its own room ledger, so nothing of the run is charged.
-    Each insertion found is billed at its cell, a shared point once. Each
-    endpoint left without a fix is billed at the smallest delay cell covering
-    its miss, or a chain of the longest one, unless a protected object or the
-    constraints leave no place for any cell.
+    Each insertion found is billed at its cells, a shared point once. Each
+    endpoint left without a fix is billed at the cell and chain length that
+    the search would choose for its miss, or, where even the longest chain
+    falls short, at as many of the best cell as the miss needs, unless a
+    protected object or the constraints leave no place for any cell.
     """
     search = HoldSearch(graph, predictor)
     candidates, violations = search.run()
     served = {id(candidate): endpoints for candidate, endpoints in search.served}
-    items = [(BillItem(candidate.pins[0], candidate.master_to, candidate.area_delta, 1, candidate.pins[0]),
+    items = [(BillItem(candidate.pins[0], candidate.master_to, candidate.area_delta, candidate.chain,
+                       candidate.pins[0]),
               served.get(id(candidate), ()))
              for candidate in candidates if candidate.move == "insert"]
 
@@ -481,6 +643,11 @@ def _hold_items(graph, predictor):
         index, need = needs[violation.object]
         if not search.delay_cells():
             raise ValueError("no allowed delay cell or buffer to price the hold bill with")
+        choice = search.cheapest(violation.object, need)
+        if choice is not None:
+            master, count, area = choice
+            items.append((BillItem(violation.object, master, area, count, ""), (index,)))
+            continue
         options = [(master, library.cell(master).area,
                     {corner: search.quick_delay(master, violation.object, corner) for corner in need})
                    for master in search.delay_cells()]

@@ -56,6 +56,9 @@ class Candidate:
     loads: tuple = ()
     pins: tuple = ()
     location: tuple = ()
+    # an insert of equal cells in series, one site each in chain order
+    chain: int = 1
+    chain_locations: tuple = ()
     area_delta: float = 0.0
     nets: frozenset = frozenset()
     # predicted change per scene name: {pin: seconds}
@@ -66,6 +69,19 @@ class Candidate:
     worth: float = 0.0
     purpose: str = ""
 
+    def cell_locations(self):
+        """Site of every new cell in chain order; a single cell has its location alone."""
+        if self.chain > 1:
+            return tuple(self.chain_locations)
+        return (self.location,) if self.location else ()
+
+
+def chain_names(first, count):
+    """Names of a chain's cells or nets: the first as given, the others numbered from 2."""
+    if not first:
+        return []
+    return [first] + [f"{first}_{number}" for number in range(2, count + 1)]
+
 
 @dataclass
 class Edit:
@@ -75,6 +91,19 @@ class Edit:
     new_instance: str = ""
     new_net: str = ""
     undo: dict = field(default_factory=dict)
+
+    def _count(self):
+        return self.candidate.chain if self.candidate.move == "insert" else 1
+
+    @property
+    def new_instances(self):
+        """Every cell the edit creates, in chain order (each net is named after its driver)."""
+        return chain_names(self.new_instance, self._count())
+
+    @property
+    def new_nets(self):
+        """Every net the edit creates; the last one drives the moved loads."""
+        return chain_names(self.new_net, self._count())
 
 
 @dataclass

@@ -1112,10 +1112,12 @@ def site_of(location, dbu):
 def touched_by(block, edits, masters=None, names=None):
     """Objects that a commit's edits change, for placement and routing.
 
-    masters maps a name to its dbMaster and defaults to the database's own
-    lookup. A Vt swap whose masters differ in size or pins counts as resize,
-    and one whose masters match touches no wire. Names are resolved as the
-    database stores them, and the names the edits gave are kept as aliases.
+    Every cell of an inserted chain is new at its own site, and every net of
+    the chain is touched. masters maps a name to its dbMaster and defaults to
+    the database's own lookup. A Vt swap whose masters differ in size or pins
+    counts as resize, and one whose masters match touches no wire. Names are
+    resolved as the database stores them, and the names the edits gave are
+    kept as aliases.
     """
     database = block.getDb()
     find = masters or database.findMaster
@@ -1139,13 +1141,16 @@ def touched_by(block, edits, masters=None, names=None):
         candidate = edit.candidate
         move = candidate.move
         if move in ("insert", "clone"):
-            inst = instance(edit, edit.new_instance)
-            if candidate.location:
-                touched.new[inst.getName()] = site_of(candidate.location, dbu)
-            else:
-                touched.new[inst.getName()] = (*inst.getLocation(), inst.getOrient())
-            touched.nets |= signal_nets_of(inst)
-            touched.nets.add(net_name(edit.new_net))
+            locations = candidate.cell_locations()
+            for number, name in enumerate(edit.new_instances):
+                inst = instance(edit, name)
+                location = locations[number] if number < len(locations) else ()
+                if location:
+                    touched.new[inst.getName()] = site_of(location, dbu)
+                else:
+                    touched.new[inst.getName()] = (*inst.getLocation(), inst.getOrient())
+                touched.nets |= signal_nets_of(inst)
+            touched.nets |= {net_name(name) for name in edit.new_nets}
             if candidate.net:
                 touched.nets.add(net_name(candidate.net))
             if move == "clone":

@@ -73,8 +73,10 @@ def input_files(config):
 
 
 def open_session(config, clock):
+    # one timer session per corner, so that generated clocks take each corner's own latency
+    kind = part("split").Split if len(config.corners) > 1 else part("session").Session
     try:
-        return clock.timed("read", part("session").Session, config)
+        return clock.timed("read", kind, config)
     except ConfigError as problem:
         raise InputError(problem.messages)
 
@@ -342,7 +344,7 @@ class Repair:
 
     def drop_unplaced(self, edits, instances):
         # cells the legalizer could not place within the bound are taken out and the commit is tried again
-        dropped = [edit for edit in edits if (edit.new_instance or edit.candidate.instance) in instances]
+        dropped = [edit for edit in edits if instances.intersection(edit.new_instances or [edit.candidate.instance])]
         if not dropped:
             raise CommitFailed("legalization failed on cells that no edit made: %s" % _short(instances))
         for edit in reversed(dropped):
@@ -581,7 +583,10 @@ class Physical:
 
     def reread(self, result):
         self.session.site_map = None
-        self.session.reload_parasitics(result.spef)
+        if hasattr(self.session, "remotes"):
+            self.session.reload_parasitics(result.spef, result.placements, odb=result.files["odb"])
+        else:
+            self.session.reload_parasitics(result.spef)
 
     @staticmethod
     def row(result):
@@ -635,8 +640,6 @@ def replay(config, changes_path, out, reroute_only):
         failed = str(problem)
     clock.add("physical", time.monotonic() - begin)
 
-    if results and not failed:
-        physical.reread(results[-1])
     rows = []
     for number, result in enumerate(results, start=1):
         row = Physical.row(result)
@@ -646,16 +649,25 @@ def replay(config, changes_path, out, reroute_only):
         row["edits"] = 0 if reroute_only else len(change_list.commits[number - 1])
         rows.append(row)
 
-    after = session.figures()
-    violations = session.inventory()
     if results and not failed:
         last = os.path.join(out, "commits", str(len(results)))
         for name in ("result.odb", "result.v", "result.def"):
             shutil.copyfile(os.path.join(last, name), os.path.join(out, name))
         shutil.rmtree(os.path.join(out, "spef"), ignore_errors=True)
         shutil.copytree(os.path.join(last, "spef"), os.path.join(out, "spef"))
+        spef = {corner: os.path.join(out, "spef", os.path.relpath(path, os.path.join(last, "spef")))
+                for corner, path in results[-1].spef.items()}
         for number in range(1, len(results) + 1):
             _prune(os.path.join(out, "commits", str(number)))
+
+        # the replayed design is timed afresh from what was written, in sessions of its own
+        close = getattr(session, "close", None)
+        if close is not None:
+            close()
+        session = open_session(_written(config, out, spef), clock)
+
+    after = session.figures()
+    violations = session.inventory()
 
     remaining = list(violations)
     if not reroute_only and not failed:
@@ -675,6 +687,13 @@ def replay(config, changes_path, out, reroute_only):
     if failed:
         log(failed)
     return report
+
+
+def _written(config, out, spef):
+    design = dataclasses.replace(config.design, odb=os.path.join(out, "result.odb"),
+                                 netlist=os.path.join(out, "result.v"))
+    corners = [dataclasses.replace(corner, spef=spef[corner.name]) for corner in config.corners]
+    return dataclasses.replace(config, design=design, corners=corners)
 
 
 def _listed(run_report):
@@ -922,8 +941,7 @@ def _held_nets(session):
 
 def _worst_slacks(session):
     """Setup worst slack of every scene in seconds, without the rest of the figures."""
-    return {scene.name: float(session.tcl("sta::worst_slack_scene [sta::find_scene {%s}] max" % scene.name))
-            for scene in session.scenes}
+    return session.worst_slacks()
 
 
 def _key(row):

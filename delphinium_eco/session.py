@@ -159,6 +159,36 @@ class Spef:
                 out.write(self.resolve(text) + "\n")
 
 
+def graph_from_parts(scenes, failing, arcs, extra, pin_slacks):
+    """TimingGraph from failing endpoints, arcs and extra pins, with slacks from pin_slacks(pins)."""
+    names = [scene.name for scene in scenes]
+    pins = sorted(set(failing).union(extra, *((source, target) for source, target in arcs)))
+    index = {pin: number for number, pin in enumerate(pins)}
+    count = len(names)
+    setup = np.full((len(pins), count), np.inf)
+    hold = np.full((len(pins), count), np.inf)
+    slew = np.zeros((len(pins), count))
+    table = pin_slacks(pins)
+    for column, scene in enumerate(names):
+        for pin, (late, early, transition) in table.get(scene, {}).items():
+            setup[index[pin], column] = late
+            hold[index[pin], column] = early
+            slew[index[pin], column] = transition
+    ordered = sorted(arcs.items(), key=lambda item: (index[item[0][0]], index[item[0][1]]))
+    return model.TimingGraph(
+        scenes=list(scenes),
+        pins=pins,
+        arc_from=np.array([index[source] for (source, _), _ in ordered], dtype=np.int64),
+        arc_to=np.array([index[target] for (_, target), _ in ordered], dtype=np.int64),
+        arc_kind=np.array([kind for _, kind in ordered], dtype=np.int8),
+        setup_slack=setup,
+        hold_slack=hold,
+        slew=slew,
+        endpoints=np.array(sorted(index[pin] for pin in failing if pin in index), dtype=np.int64),
+        pin_index=index,
+    )
+
+
 class Session(model.DesignView):
     """The OpenROAD session of one run: database, timer, every mode and corner."""
 
@@ -476,14 +506,18 @@ class Session(model.DesignView):
                 result[scene][row[0]] = (float(setup), float(hold), float(slew))
         return result
 
-    def snapshot(self, setup_limit=None, hold_limit=None):
-        """TimingGraph of the fan-in cones of every scene's failing endpoints."""
+    def worst_slacks(self):
+        """Setup worst slack of every scene in seconds."""
+        return {scene: float(self.tcl("sta::worst_slack_scene [sta::find_scene %s] max" % tcl_word(scene)))
+                for scene in self.scene_names}
+
+    def cone_parts(self, setup_limit=None, hold_limit=None):
+        """Failing endpoints, fan-in arcs and electrical pins of this session's scenes."""
         margins = self.config.margins
         setup_limit = margins.setup_ps * 1e-12 if setup_limit is None else setup_limit
         hold_limit = margins.hold_ps * 1e-12 if hold_limit is None else hold_limit
         arcs = {}
         failing = set()
-        extra = set()
         modes = {}
         for scene in self.scenes:
             modes.setdefault(scene.mode, []).append(scene.name)
@@ -499,34 +533,18 @@ class Session(model.DesignView):
                     tcl_list(scenes), tcl_list(sorted(ends)), min_max, limit))
                 for source, target, kind in rows:
                     arcs[(source, target)] = model.NET_ARC if kind == "net" else model.CELL_ARC
-        for scene, pin, _, _, _ in self.electrical_rows():
-            extra.add(pin)
+        extra = {pin for _, pin, _, _, _ in self.electrical_rows()}
+        return failing, arcs, extra
 
-        pins = sorted(failing.union(extra, *((source, target) for source, target in arcs)))
-        index = {pin: number for number, pin in enumerate(pins)}
-        count = len(self.scene_names)
-        setup = np.full((len(pins), count), np.inf)
-        hold = np.full((len(pins), count), np.inf)
-        slew = np.zeros((len(pins), count))
-        table = self.pin_slacks(pins)
-        for column, scene in enumerate(self.scene_names):
-            for pin, (late, early, transition) in table[scene].items():
-                setup[index[pin], column] = late
-                hold[index[pin], column] = early
-                slew[index[pin], column] = transition
-        ordered = sorted(arcs.items(), key=lambda item: (index[item[0][0]], index[item[0][1]]))
-        return model.TimingGraph(
-            scenes=list(self.scenes),
-            pins=pins,
-            arc_from=np.array([index[source] for (source, _), _ in ordered], dtype=np.int64),
-            arc_to=np.array([index[target] for (_, target), _ in ordered], dtype=np.int64),
-            arc_kind=np.array([kind for _, kind in ordered], dtype=np.int8),
-            setup_slack=setup,
-            hold_slack=hold,
-            slew=slew,
-            endpoints=np.array(sorted(index[pin] for pin in failing if pin in index), dtype=np.int64),
-            pin_index=index,
-        )
+    def snapshot(self, setup_limit=None, hold_limit=None):
+        """TimingGraph of the fan-in cones of every scene's failing endpoints."""
+        failing, arcs, extra = self.cone_parts(setup_limit, hold_limit)
+        return graph_from_parts(self.scenes, failing, arcs, extra, self.pin_slacks)
+
+    def slack_through(self, pins, scene):
+        """Worst setup slack in seconds of a path through every pin, in path order; inf if none."""
+        value = self.tcl("eco::slack_through %s {%s}" % (tcl_word(scene), tcl_list(pins)))
+        return float(value)
 
     # names
 
@@ -777,6 +795,7 @@ class Session(model.DesignView):
                 raise ValueError(f"cannot swap {candidate.instance} to {master.getName()}")
             edit.undo = {"master": previous.getName()}
         elif move == "insert":
+            # a chain's further cells and nets take _2, _3 and so on after these names
             edit.new_instance = f"eco_buf_{index}"
             edit.new_net = f"eco_net_{index}"
             self._insert(candidate, edit)
@@ -808,22 +827,28 @@ class Session(model.DesignView):
         if move in ("vt_swap", "resize"):
             self.instances[edit.candidate.instance].swapMaster(self._master(undo["master"]))
         elif move in ("insert", "clone"):
-            new_net = self.nets[edit.new_net]
-            for pin in edit.candidate.loads:
-                self._reconnect(pin, self.nets[undo["load_nets"][pin]])
-            record = self.instances[edit.new_instance]
-            if self.site_map is not None and record.isPlaced():
-                box = record.getBBox()
-                self.site_map.release_box((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-            for iterm in record.getITerms():
-                iterm.disconnect()
             import odb
 
-            odb.dbInst_destroy(record)
-            odb.dbNet_destroy(new_net)
-            del self.instances[edit.new_instance]
-            del self.nets[edit.new_net]
-            self.net_parasitics.pop(edit.new_net, None)
+            for pin in edit.candidate.loads:
+                if pin in undo["load_nets"]:
+                    self._reconnect(pin, self.nets[undo["load_nets"][pin]])
+
+            # an insert cut short by a fault has made only some of its chain
+            for name in edit.new_instances:
+                record = self.instances.pop(name, None)
+                if record is None:
+                    continue
+                if self.site_map is not None and record.isPlaced():
+                    box = record.getBBox()
+                    self.site_map.release_box((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+                for iterm in record.getITerms():
+                    iterm.disconnect()
+                odb.dbInst_destroy(record)
+            for name in edit.new_nets:
+                net = self.nets.pop(name, None)
+                if net is not None:
+                    odb.dbNet_destroy(net)
+                self.net_parasitics.pop(name, None)
             self._restore_parasitics(undo["parasitics"])
         elif move == "pin_swap":
             first, second = (self._iterm(pin) for pin in undo["pins"])
@@ -895,19 +920,36 @@ class Session(model.DesignView):
         inputs, outputs = self._signal_terms(master)
         if len(inputs) != 1 or len(outputs) != 1:
             raise ValueError(f"{master.getName()} is not a single-input buffer or delay cell")
+        names = edit.new_instances
+        net_names = edit.new_nets
+        locations = candidate.cell_locations()
+        if candidate.chain < 1 or len(locations) != len(names):
+            raise ValueError(f"a chain of {candidate.chain} cells at {len(locations)} locations")
+        taken = [name for name in names if name in self.instances] + [name for name in net_names if name in self.nets]
+        if taken:
+            raise ValueError(f"already in the design: {', '.join(taken)}")
         source = self.nets[candidate.net]
         load_nets = {pin: self.net_of(pin) for pin in candidate.loads}
         wrong = [pin for pin, net in load_nets.items() if net != candidate.net]
         if wrong:
             raise ValueError(f"loads not on {candidate.net}: {', '.join(wrong)}")
         saved = self._save_parasitics([candidate.net])
-        record, net = self._create(master, edit.new_instance, edit.new_net, candidate.location)
-        record.findITerm(inputs[0]).connect(source)
-        record.findITerm(outputs[0]).connect(net)
-        for pin in candidate.loads:
-            self._reconnect(pin, net)
-        edit.undo = {"load_nets": load_nets, "parasitics": saved}
-        self._estimate([candidate.net, edit.new_net])
+        edit.undo = {"load_nets": {}, "parasitics": saved}
+
+        # cells in series, each driving the next one's net
+        try:
+            for name, net_name, location in zip(names, net_names, locations):
+                record, net = self._create(master, name, net_name, location)
+                record.findITerm(inputs[0]).connect(source)
+                record.findITerm(outputs[0]).connect(net)
+                source = net
+            for pin in candidate.loads:
+                self._reconnect(pin, source)
+                edit.undo["load_nets"][pin] = load_nets[pin]
+        except Exception:
+            self.undo(edit)
+            raise
+        self._estimate([candidate.net] + net_names)
 
     def _clone(self, candidate, edit):
         original = self.instances[candidate.instance]
@@ -1040,8 +1082,9 @@ class Session(model.DesignView):
             finally:
                 os.remove(path)
 
-    def reload_parasitics(self, paths):
+    def reload_parasitics(self, paths, placements=None):
         """Read freshly extracted SPEF, one file per corner, into every scene."""
+        paths = {corner: path for corner, path in paths.items() if corner in self.corners}
         for corner, path in paths.items():
             self.messages[path] = self.captured("read_spef -name %s %s" % (tcl_word(corner), tcl_word(path)))
             self.spef[corner] = Spef(path)
@@ -1049,6 +1092,29 @@ class Session(model.DesignView):
         self._index()
         self._rc_averages()
         self.full_update()
+
+    def netlist_digest(self):
+        """Digest of every instance with its master and every net with its pins."""
+        import hashlib
+
+        digest = hashlib.sha256()
+        for name in sorted(self.instances):
+            digest.update(f"{name} {self.instances[name].getMaster().getName()}\n".encode())
+        for name in sorted(self.nets):
+            driver, loads = self._terms(name)
+            digest.update(f"{name} {driver} {' '.join(sorted(loads))}\n".encode())
+        return digest.hexdigest()
+
+    def place(self, placements):
+        """Move cells to locations (dbu, dbu, orientation) that a commit in another session chose."""
+        for name, (x, y, orientation) in placements.items():
+            record = self.block.findInst(name)
+            if record is None:
+                continue
+            record.setOrient(orientation)
+            record.setLocation(x, y)
+            record.setPlacementStatus("PLACED")
+        self._cache.clear()
 
     # output
 

@@ -9,7 +9,15 @@ routes them incrementally, extracts again and times every mode at every
 corner before it reports any figure. Its input database is never written.
 
 The engine is Python running inside ``openroad -python``, so the database,
-OpenSTA, the detailed placer and both routers share one process. Queries that
+OpenSTA, the detailed placer and both routers share one process. That process
+times every mode at the first corner of the run configuration. Each further
+corner is timed, in every mode, by an OpenSTA session of its own in a child
+process, which holds a copy of the database and makes every edit that the
+main process makes, in the same order and with the same names. Two corners
+are never loaded into one timer session, because OpenSTA then gives generated
+and forwarded clocks latencies that mix the corners. On the reduced core such a
+session read the ``func`` mode's slow-corner hold worst slack as -194 ps,
+where sign-off, which times one corner at a time, reads -44.5 ps. Queries that
 touch many pins are Tcl procedures that return one table per call. Selection
 and estimation are NumPy code that runs without OpenROAD and is unit tested in
 plain Python. The tool calls the timer, the database, the legalizer and the
@@ -111,6 +119,7 @@ own folder. An unknown key is an error.
     dont_use = ["*x1p*_ASAP7*", "*xp*_ASAP7*", "SDF*", "ICG*"]
     vt_groups = [["_R", "_L", "_SL"]]       # suffixes of one footprint, slowest first
     delay_cells = ["BUFx2_ASAP7_75t_*", "HB*"]
+    max_chain = 6                           # delay cells in series at one hold point
     buffers = ["BUFx*_ASAP7_75t_*"]
     fill = ["FILLERxp5_ASAP7_75t_*", "DECAP*"]
 
@@ -159,6 +168,20 @@ the objects and the result, with masters and locations in database units
     eco_pin_swap     5 u_core/_301_ A B
     eco_reroute      1 eco_net_3 eco_net_4 u_core/n88 u_core/n1121 {u_core/q\[3\]}
     eco_commit       1
+
+A hold fix that needs more delay than one cell gives is a chain of equal
+cells in series at one insertion point, written as one edit::
+
+    eco_chain        6 3 BUFx2_ASAP7_75t_R u_core/n88 {u_core/_201_/A} {11016 43200 R0} {11286 43200 R0} {11556 43200 R0}
+
+The fields are the index, the number of cells, the master, the driver net,
+the load pins and one location (x, y, orientation) per cell in chain order.
+The chain's cells are ``eco_buf_6``, ``eco_buf_6_2`` and ``eco_buf_6_3``, and
+its nets ``eco_net_6``, ``eco_net_6_2`` and ``eco_net_6_3``, each net named
+after the cell that drives it. ``eco_buf_6`` takes its input from the driver
+net and the last cell drives the load pins. A chain of one cell is written as
+``eco_insert``, so an ``eco_chain`` line with a count below two, or with a
+number of locations other than its count, is refused.
 
 ``eco_insert`` places a new cell of the given master on the named driver net,
 moves the listed load pins to the new net and places the cell. ``eco_clone``
@@ -424,17 +447,25 @@ are ranked by total negative slack gained per unit of area.
 Hold
 ----
 
-For each failing hold endpoint, the candidate insertion points are the pins
-on its early paths. A point qualifies when its slow-corner setup slack in
-every mode exceeds the slow-corner delay of the delay cell plus the setup
+For each failing hold endpoint, the candidate insertion points are the pins on
+its early paths. A point qualifies when its slow-corner setup slack in every
+mode exceeds the slow-corner delay of the delay cell or chain plus the setup
 margin, and a legal site lies within reach. Among qualified points the one
 shared by most failing endpoints wins, and the endpoint's own data pin is the
 last resort. Where no single point has the room, the delay is split over
-several points on the path. The members of one split are judged together:
-for every subset of them, the worst slow-corner setup slack of the paths that
-pass through all of its members, as the timer reports it, must exceed the sum
-of their delays plus the setup margin. The delay cell is the smallest whose delay at
-each corner covers that corner's miss plus the hold margin.
+several points on the path. The members of one split are judged together: for
+every subset of them, the worst slow-corner setup slack of the paths that pass
+through all of its members, as the timer reports it, must exceed the sum of
+their delays plus the setup margin. The delay at a point is one delay cell, or
+a chain of equal delay cells in series (at most ``max_chain`` of the run
+configuration's ``[cells]``, 6 by default), placed on free sites of one row
+near the point. Among the allowed cells and chain lengths that qualify at the
+point and whose delay at each corner covers that corner's miss plus the hold
+margin, the one of least area wins, and of equal area the one of least
+slow-corner delay. A chain's delay at each corner is the sum of its stages,
+each taken from that corner's tables at the slew and load it sees, the last
+stage driving the original loads. Where even the longest chain is short of the
+miss, the delay is split over several points.
 
 Before a hold violation is reported as ``no_setup_room``, the setup paths
 that block each point are offered to the setup pass, and the delay split is
@@ -469,15 +500,17 @@ Physical commit
    for the routing session, and their geometry is compared with the input
    afterwards. Any change fails the run.
 4. Fill is restored, supplies are reconnected and the database is written.
-5. Every corner is extracted with the kit's rules, the new SPEF is read into
-   every scene and timing is updated in full. Routing markers, antennas and
+5. Every corner is extracted with the kit's rules, each timer session reads
+   its own corner's new SPEF, the child sessions take the legalized
+   placement, and timing is updated in full. Routing markers, antennas and
    opens are counted.
 6. The result is compared with the prediction. Edits whose promise the reroute
    undid, and violations that the reroute created on unedited nets, enter the
    next logical pass.
 
-``replay`` runs steps 1 to 5 once per ``eco_commit`` of the list and writes
-its own report. It fails when its result has a violation that the run's report
+``replay`` runs steps 1 to 4 and the extraction of step 5 once per
+``eco_commit`` of the list. It then opens fresh timer sessions on the last
+written database and SPEF and writes its own report from them. It fails when its result has a violation that the run's report
 does not list.
 
 Budgets
@@ -502,3 +535,129 @@ A physical commit's run time is budgeted at about 2 minutes of detailed
 routing per 10,000 cells, plus placement, extraction and a full timing
 update. On the reduced core one commit's routing took 490 s on a shared
 machine, which the known issues of the README list.
+
+Drift measurement
+=================
+
+The margins come from a measurement on the frozen start, made before the tool
+is tuned. A routing set like the one that a run would touch is destroyed and
+rerouted on the unedited start with ``replay --reroute-only``, sign-off times
+the start and this reference, and each endpoint's worst setup and hold slack
+is compared in every scene. ``make drift BLOCK=NAME`` runs the whole
+measurement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Tool
+     - Output in ``build/BLOCK-drift/``
+   * - sign-off of the start, timing only (the judge's own folder when it is
+       newer than the start database)
+     - ``signoff run``
+     - ``start/``
+   * - endpoint slacks and worst-path nets of the start
+     - ``signoff/endpoint_slacks.tcl``
+     - ``start-slacks/``
+   * - routing set
+     - ``signoff/drift_set.py``
+     - ``changes.tcl``
+   * - reroute of the set on the start
+     - ``delphinium-eco replay --reroute-only``
+     - ``ref/``
+   * - sign-off and endpoint slacks of the reference
+     - ``signoff run``, ``signoff/endpoint_slacks.tcl``
+     - ``reference/``, ``reference-slacks/``
+   * - drift figures and margins
+     - ``signoff/drift.py``
+     - ``drift.txt``, ``drift.json``
+
+Endpoint slacks
+---------------
+
+``endpoint_slacks.tcl`` times each scene of a sign-off folder in an OpenSTA
+session of its own, on sign-off's netlist, SPEF, Liberty and SDC, because two
+corners in one session mix the latencies of generated clocks. It writes
+``MODE/CORNER.tsv`` with one row per timed endpoint (endpoint, setup slack and
+hold slack in ns, ``-`` where the endpoint has no check of that kind), and a
+last line ``# end N`` that counts the rows. A scene that sign-off names but
+did not time, a table cut short, or a worst slack more than 1 ps from
+sign-off's fails the script.
+
+With ``PATH_SLACK_PS`` set, each scene also gets ``MODE/CORNER.paths.tsv``,
+which gives for every endpoint below that slack the nets on every pin of the
+cells on its worst path, and ``MODE/CORNER.nets.tsv``, which gives the kind of
+every net of the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Net
+   * - ``supply``
+     - power or ground
+   * - ``floating``
+     - fewer than two pins
+   * - ``clock``
+     - any pin in the scene's clock network
+   * - ``port``
+     - connects a port of the block
+   * - ``macro``
+     - connects a macro pin
+   * - ``signal``
+     - every other net
+
+Routing set
+-----------
+
+The set stands for the nets that a run reroutes, which are those on and beside
+the paths that it repairs. A resize or a flavour swap with other pins reroutes
+every net of its cell, and a run works on failing endpoints and those just
+above its margins. The set is therefore built as follows.
+
+1. Every endpoint whose setup or hold slack is below 20 ps in any scene at the
+   start is a candidate, and its worst slack over scenes and checks ranks it.
+2. A candidate brings every net on any pin of the cells on its worst path in
+   each such scene and check, so side inputs and fan-out branches come too.
+   Pins of the launching clock tree are not counted.
+3. Only nets of kind ``signal`` in every scene are kept, since the tool holds
+   clock, port and macro-pin nets and supplies are never routed as signals.
+4. Candidates are taken worst first, ties broken by name, each with all its
+   nets, until the next would take the set past 15% of the signal nets.
+
+The list has no edits and one commit, whose ``eco_reroute 1`` lines name the
+set in sorted order, so the same start always gives the same list. It is read
+back with the tool's own reader before it is used. The 15% cap is close to what
+the first repair of the reduced core rerouted in its two commits (514 and 125
+nets).
+
+Drift and margins
+-----------------
+
+Drift is the reference's slack minus the start's, per endpoint, check and
+scene, so a loss is negative. ``drift.py`` gives, for each scene and check,
+the worst drift and the drift at the 99.9th, 99th and 95th percentiles of
+loss, over every endpoint and over those below 20 ps at the start.
+Percentiles interpolate linearly between order statistics. A scene that is
+missing from either set, a line that does not parse, a table cut short, or
+more than three endpoints timed in one set only fails the comparison, and the
+endpoints of a smaller mismatch are listed.
+
+The tool leaves a repaired endpoint at its margin ``m``, and the endpoint
+fails after a reroute when it loses more than ``m``. For each check, the
+expected count of such failures is summed over scenes.
+
+.. math::
+
+   E(m) = \sum_{s} N_s(m) \, P_s(m)
+
+Here :math:`N_s(m)` is the count of endpoints of scene :math:`s` whose slack
+at the start is below ``m``, failing ones included, and :math:`P_s(m)` is the
+share of the scene's tail sample that loses more than ``m``. The tail sample
+is the scene's endpoints below 20 ps at the start, whose paths the routing set
+covers, or its 30 lowest endpoints where fewer lie below 20 ps. The proposed
+``setup_ps`` and ``hold_ps`` are the smallest multiples of 0.1 ps at which
+:math:`E(m)` is below 0.5. Each is thus the quantile of loss that leaves under
+half a failure among the endpoints within it. Where :math:`E(m)` reaches zero
+only at the largest loss in the sample, the sample cannot resolve a finer
+quantile, and the output says so.

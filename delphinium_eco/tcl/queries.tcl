@@ -317,6 +317,40 @@ proc eco_pin_slacks {scene_name min_max pins} {
   return $rows
 }
 
+# Worst setup slack of any path through every pin of PINS at one scene. The
+# order of the pins along the path is not known, so each order is tried.
+proc eco::slack_through {scene_name pins} {
+  eco::select $scene_name
+  set worst inf
+  foreach order [eco::orders $pins] {
+    set thrus {}
+    foreach name $order {
+      lappend thrus -through [eco::find_pin $name]
+    }
+    foreach path_end [find_timing_paths -scenes [list $scene_name] -path_delay max {*}$thrus] {
+      set slack [$path_end slack]
+      if {$worst eq "inf" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+proc eco::orders {items} {
+  if {[llength $items] <= 1} {
+    return [list $items]
+  }
+  set result {}
+  for {set index 0} {$index < [llength $items]} {incr index} {
+    set rest [lreplace $items $index $index]
+    foreach order [eco::orders $rest] {
+      lappend result [linsert $order 0 [lindex $items $index]]
+    }
+  }
+  return $result
+}
+
 # pin, then per scene of SCENES: setup slack, hold slack, slew (one sweep)
 proc eco::pin_table {scenes pins} {
   sta::find_requireds
