@@ -22,8 +22,9 @@ $(1)_inputs = $$(CORE_RTL) $$(addprefix $$(CORE_FLOW_DIR)/,$(3) $$(CORE_FLOW_FIL
 $$($(1)_stamp): FORCE
 	@mkdir -p $$(@D)
 	@test -n "$$(CORE_RTL)" || { echo "no RTL in tests/cases/core/rtl"; exit 1; }
-	@{ cat $$($(1)_inputs); echo "$$($(1)_period)"; } | sha256sum | cut -d' ' -f1 > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@# each make writes its own scratch copy, since two makes that share a stamp must not clobber each other's
+	@scratch=$$@.$$$$$$$$; { cat $$($(1)_inputs); echo "$$($(1)_period)"; } | sha256sum | cut -d' ' -f1 > $$$$scratch; \
+		if cmp -s $$$$scratch $$@; then rm $$$$scratch; else mv $$$$scratch $$@; fi
 
 $$($(1)_results)/6_final.gds: $$($(1)_stamp)
 	rm -rf $$($(1)_work)/*/asap7/$(2)/p$$($(1)_period)
