@@ -38,19 +38,25 @@ class SetupSearch:
     # helpers
 
     def protected(self, instance):
+        """"cell" where nothing may change, "net" where only a Vt swap may, "" where anything may.
+
+        A Vt swap keeps the footprint and the pins where they are, so the wires of a held net
+        on the cell stay as they are.
+        """
         view = self.view
         if view.is_protected(instance):
-            return True
+            return "cell"
         master = self.predictor.master(instance)
         cell = self.predictor.cell(master, self.predictor.corners[0])
+        level = ""
         for name in cell.pins:
             pin = f"{instance}/{name}"
             if view.is_protected(pin):
-                return True
+                return "cell"
             net = view.net_of(pin)
             if net and view.is_protected(net):
-                return True
-        return False
+                level = "net"
+        return level
 
     def available(self, master):
         if not self.policy.usable(master):
@@ -119,9 +125,13 @@ class SetupSearch:
                     if not self.view.is_protected(instance) and not self.view.is_protected(sink):
                         self.split_moves(instance, arc, sink, found, clone=False)
                     continue
-                if self.protected(instance):
+                level = self.protected(instance)
+                if level == "cell":
                     continue
                 related = self.predictor.port_name(source)
+                if level == "net":
+                    self.master_moves(instance, related, arc, sink, found, resize=False)
+                    continue
                 self.master_moves(instance, related, arc, sink, found)
                 self.pin_swaps(instance, related, arc, sink, found)
                 self.split_moves(instance, arc, sink, found)
@@ -130,7 +140,7 @@ class SetupSearch:
         found.sort(key=rank_key)
         return found
 
-    def master_moves(self, instance, related, arc, anchor, found):
+    def master_moves(self, instance, related, arc, anchor, found, resize=True):
         master = self.predictor.master(instance)
         scenes = self.graph.scenes
         for flavour in self.policy.vt_flavours(master, faster=True):
@@ -138,6 +148,8 @@ class SetupSearch:
                 candidate, problems = self.predictor.master_change(
                     instance, flavour, scenes, related=related, purpose="setup", move="vt_swap")
                 self.admit(candidate, problems, arc, anchor, found)
+        if not resize:
+            return
 
         library = self.predictor.library(self.predictor.corners[0])
         area = library.cell(master).area

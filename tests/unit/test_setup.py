@@ -161,3 +161,30 @@ def test_electrical_fix_that_would_break_fast_hold_is_refused():
     found, left = slew_case(fast_hold_slack=6)
     assert found == []
     assert left and all(violation.reason not in ("protected", "constraint") for violation in left)
+
+
+def held_net_case(protected):
+    design = SmallDesign(libraries())
+    design.add("ff1", "DFF_R", (0, 0))
+    design.add("u1", "INVx1_R", (5, 0))
+    design.add("ff2", "DFF_R", (10, 0))
+    design.connect("n0", "ff1/QN", ["u1/A"])
+    design.connect("n1", "u1/Y", ["ff2/D"])
+    design.protected.update(protected)
+    pins = ["ff1/QN", "u1/A", "u1/Y", "ff2/D"]
+    graph = timing_graph(SCENES, [("ff1/QN", "u1/A"), ("u1/A", "u1/Y"), ("u1/Y", "ff2/D")],
+                         setup={pin: [-20, 50] for pin in pins},
+                         hold={pin: [40, 100] for pin in pins}, endpoints=["ff2/D"])
+    predictor = Predictor(design, design.libraries, policy())
+    return [(candidate.move, candidate.master_to) for candidate in
+            setup_candidates(graph, arc_worth(graph), predictor, RoomLedger(graph, 5 * PS, 5 * PS))]
+
+
+def test_a_cell_on_a_held_net_may_take_a_vt_swap_but_no_resize():
+    # the swap keeps the footprint and pins, so the held net's wires stay as they are
+    assert held_net_case({"n1"}) == [("vt_swap", "INVx1_L")]
+
+
+def test_a_cell_with_a_protected_pin_takes_no_move():
+    assert held_net_case({"u1/Y"}) == []
+    assert held_net_case({"u1"}) == []
