@@ -962,7 +962,7 @@ def _no_reroute(candidates, stage):
 
 def _identity(candidate):
     return (candidate.move, candidate.instance, candidate.net, candidate.master_to, tuple(candidate.pins),
-            tuple(candidate.loads))
+            tuple(candidate.loads), getattr(candidate, "chain", 1))
 
 
 def _swapped_pins(candidate):
