@@ -191,3 +191,69 @@ case stands in the known issues of the README.
      - Routing, antenna and connectivity faults are counted in every commit,
        and a result with a new one ranks below every clean result.
      - ``test_commit_choice.py`` (unit tests of the ranking)
+
+Timer sessions
+==============
+
+The plan timed every mode at every corner in one OpenSTA session. On the
+reduced core that session read the ``func`` mode's slow-corner hold worst
+slack as -194 ps, where sign-off, which loads one corner at a time, reads
+-44.5 ps, because OpenSTA gives generated and forwarded clocks latencies that
+mix the corners. The tool now times the first corner beside the database and
+every further corner in a child session that mirrors each edit. The change
+was reviewed in the same way before it was run, and each case below was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - corners-in-one-session
+     - Two corners in one timer session give the divided bus clock and the
+       forwarded clock mixed latencies, so hold misses that sign-off does not
+       see are repaired and real ones are missed.
+     - serious
+     - One timer session per corner, each with every mode.
+     - the reduced core's recheck against sign-off (runs/eco-core-small)
+   * - facade-drops-design-view
+     - The facade inherited the design view's abstract methods, so the
+       estimator's questions about nets and masters raised instead of
+       reaching the main session, and every candidate search stopped.
+     - serious
+     - The facade answers every design view question from the main session.
+     - ``test_the_facade_answers_every_design_view_question_from_the_main_session``
+       (unit test)
+   * - child-keeps-old-wires
+     - After a commit the child session still held the input's wires, so
+       per-micrometre resistance and capacitance of rerouted and new nets at
+       the fast corner came from stale lengths.
+     - moderate
+     - Each child starts afresh on the commit's database and SPEF, and its
+       netlist digest must equal the main session's.
+     - the reduced core's repair run (runs/eco-core-small)
+   * - lost-timer-taken-for-stale-edit
+     - A child that stopped during an edit was counted as a stale candidate,
+       and the next edit left the netlists apart.
+     - moderate
+     - A lost child is an error of its own that ends the run, with the end
+       of its log in the message.
+     - not yet (a test that kills a child mid-run)
+   * - silent-child-start
+     - A child that died at start was waited for two minutes, and its log
+       was deleted before anyone read it.
+     - moderate
+     - The start is polled each second, and the logs are kept after a
+       failure.
+     - not yet (a test with a child that cannot start)
+   * - replay-figures-from-two-designs
+     - A replay that failed midway took its figures from two sessions that
+       held different designs.
+     - minor
+     - A replay that succeeds is timed in fresh sessions on what it wrote.
+       A failed replay reports the failure, and its figures stay those of
+       the sessions it had.
+     - not yet
