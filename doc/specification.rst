@@ -628,8 +628,8 @@ above its margins. The set is therefore built as follows.
 The list has no edits and one commit, whose ``eco_reroute 1`` lines name the
 set in sorted order, so the same start always gives the same list. It is read
 back with the tool's own reader before it is used. The 15% cap is close to what
-the first repair of the reduced core rerouted in its two commits (514 and 125
-nets).
+the first repair of the reduced core rerouted in its two commits, 514 and 125
+nets of its 5,073 signal nets (13%).
 
 Drift and margins
 -----------------
@@ -655,9 +655,64 @@ Here :math:`N_s(m)` is the count of endpoints of scene :math:`s` whose slack
 at the start is below ``m``, failing ones included, and :math:`P_s(m)` is the
 share of the scene's tail sample that loses more than ``m``. The tail sample
 is the scene's endpoints below 20 ps at the start, whose paths the routing set
-covers, or its 30 lowest endpoints where fewer lie below 20 ps. The proposed
+covers wholly or in part, or its 30 lowest endpoints where fewer lie below
+20 ps. The proposed
 ``setup_ps`` and ``hold_ps`` are the smallest multiples of 0.1 ps at which
 :math:`E(m)` is below 0.5. Each is thus the quantile of loss that leaves under
 half a failure among the endpoints within it. Where :math:`E(m)` reaches zero
 only at the largest loss in the sample, the sample cannot resolve a finer
 quantile, and the output says so.
+
+Reduced core
+------------
+
+On the reduced core's start at 670 ps, 187 endpoints lie below 20 ps in some
+scene. The set takes the worst 80 of them, with 757 of the 5,073 signal nets,
+and its reroute took 379 s on two cores of a shared machine and left no router
+or antenna marker. Every scene has 696 endpoints in both the start and the
+reference. The worst drift in ps is given below, where near endpoints are
+those below 20 ps at the start. Over all endpoints the two modes give the same
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene
+     - Setup, all
+     - Setup, near
+     - Hold, all
+     - Hold, near
+   * - ``func/SS``
+     - -5.32
+     - +0.84
+     - -8.89
+     - -5.39
+   * - ``alt/SS``
+     - -5.32
+     - +0.71
+     - -8.89
+     - -5.39
+   * - ``func/TT``, ``alt/TT``
+     - -3.44
+     - none near
+     - -6.33
+     - -4.06
+   * - ``func/FF``, ``alt/FF``
+     - -2.14
+     - none near
+     - -4.73
+     - -3.10
+
+Every setup endpoint below 20 ps gained slack in the reroute, so ``setup_ps``
+comes out at 0 and the setup losses lie only on paths with room. For hold,
+248 endpoints summed over the scenes lie below 5.4 ps at the start, and the
+expected failures fall below 0.5 only at the largest loss in the sample, which
+gives ``hold_ps`` = 5.4 ps. A margin of 5.0 ps would leave 1.4 failures
+expected.
+
+The setup margin guards the setup room that a hold cell may take, and hold
+cells are placed on paths with room, which is where the setup losses lie. The
+reduced core's run configurations therefore take ``setup_ps`` = 5.4 ps, above
+the worst setup loss of any endpoint (5.32 ps), together with ``hold_ps`` =
+5.4 ps. These figures come from ``make drift BLOCK=core_small`` on the start
+of commit ``760b90c``.
