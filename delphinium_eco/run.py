@@ -153,6 +153,8 @@ class Repair:
         session = self.session
         self.clock.timed("start", self.start)
         log("start: %s" % _figure_line(self.before))
+        log("area: %.2f um2 reserved for hold, slew and capacitance of a budget of %.2f um2" % (
+            self.engine.area.reserved_um2, self.engine.area.budget_um2))
 
         max_commits = int(self.config.physical.max_commits)
         results = []
@@ -206,6 +208,10 @@ class Repair:
         touched = set()
         applied = []
         self.rejected = set()
+        if number > 1:
+            self.clock.timed("logical.bill", self.engine.rebill, self.session.inventory())
+            log("commit %d: %.2f um2 reserved for hold, slew and capacitance, %.2f um2 spent of %.2f" % (
+                number, self.engine.area.reserved_um2, self.engine.area.spent_um2, self.engine.area.budget_um2))
         for stage, on_touched in (("electrical", False), ("setup", False), ("hold", False), ("electrical", True)):
             if on_touched and not touched:
                 continue
@@ -741,7 +747,20 @@ class Engine:
                                     self.config.margins.floor_ps * 1e-12)
         self.errors = ledger.EstimateErrors()
 
+    def rebill(self, violations):
+        """Price the reserve again from what is left, so that area a finished fix did not need goes to setup."""
+        bill, drift = self.bill(violations)
+        self.area.reserve(bill, sum(item.area for item in drift))
+
     def bill(self, violations):
+        """Whole-cell bill of the bar-1 inventory from a dry run of the hold search, and the drift reserve."""
+        try:
+            return part("hold").bill(self.session, self.config, violations, self.predictor)
+        except ValueError as problem:
+            log("hold bill priced per endpoint: %s" % problem)
+        return self.endpoint_bill(violations)
+
+    def endpoint_bill(self, violations):
         """Whole-cell bill of the bar-1 inventory, and the drift reserve of endpoints inside the hold margin."""
         graph = self.session.snapshot()
         misses = []
