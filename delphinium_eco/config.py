@@ -90,6 +90,7 @@ class Physical:
 @dataclass
 class Run:
     batch_size: int = 300
+    recover_limit: int = 300
 
 
 @dataclass
@@ -210,6 +211,7 @@ _SECTIONS = {
     },
     "run": {
         "batch_size": ("int", False, 300),
+        "recover_limit": ("int", False, 300),
     },
 }
 

@@ -212,13 +212,23 @@ class Repair:
             self.clock.timed("logical.bill", self.engine.rebill, self.session.inventory())
             log("commit %d: %.2f um2 reserved for hold, slew and capacitance, %.2f um2 spent of %.2f" % (
                 number, self.engine.area.reserved_um2, self.engine.area.spent_um2, self.engine.area.budget_um2))
-        for stage, on_touched in (("electrical", False), ("setup", False), ("hold", False), ("electrical", True)):
+        # downsizes need a reroute, so the last commit makes none
+        recover_left = 0 if last else int(self.config.run.recover_limit)
+        freed = 0.0
+        stages = (("electrical", False), ("recover", False), ("setup", False), ("hold", False), ("electrical", True))
+        for stage, on_touched in stages:
             if on_touched and not touched:
+                continue
+            if stage == "recover" and recover_left <= 0:
                 continue
             only = set(touched) if on_touched else None
             for _ in range(MAX_ROUNDS):
+                limit = recover_left if stage == "recover" else None
+                if limit is not None and limit <= 0:
+                    break
                 graph = self.clock.timed("logical.snapshot", self.session.snapshot)
-                candidates, unfixable = self.clock.timed("logical.search", self.engine.candidates, stage, graph, only)
+                candidates, unfixable = self.clock.timed("logical.search", self.engine.candidates, stage, graph, only,
+                                                         limit)
                 for violation in unfixable:
                     self.verdicts[(violation.kind, violation.scene, violation.object)] = violation
                     self.verdicts[(violation.kind, violation.object)] = violation
@@ -226,17 +236,23 @@ class Repair:
                 candidates = [candidate for candidate in candidates if _identity(candidate) not in self.rejected]
                 if last:
                     candidates = _no_reroute(candidates, stage)
-                batch = self.engine.batch(candidates, graph)
+                batch = self.engine.batch(candidates, graph, limit)
                 if not batch:
                     break
                 kept = self.clock.timed("logical.apply", self.apply_batch, batch, number)
                 applied.extend(kept)
+                if stage == "recover":
+                    recover_left -= len(kept)
+                    freed -= sum(edit.candidate.area_delta for edit in kept)
                 for edit in kept:
                     touched.update(_neighbourhood(edit.candidate, self.session))
                 if not kept:
                     break
             log("commit %d %s%s: %d edits so far" % (number, stage, " on touched pins" if on_touched else "",
                                                      len(applied)))
+            if stage == "recover":
+                log("commit %d: %.2f um2 freed by downsizing, %.2f um2 left for setup" % (
+                    number, freed, self.engine.area.available("setup")))
         return applied
 
     def apply_batch(self, batch, number):
@@ -796,7 +812,7 @@ class Engine:
             options.append((name, area, delay))
         return options
 
-    def candidates(self, stage, graph, only):
+    def candidates(self, stage, graph, only, limit=None):
         self.predictor.forget()
         self.room = None
         self.batch_room = None
@@ -814,6 +830,12 @@ class Engine:
             return list(found), list(unfixable)
         if self.room is None:
             return [], []
+        if stage == "recover":
+            found = part("recover").recovery_candidates(
+                self.session.cell_slacks(), self.predictor, self.session.scenes, self.predictor.policy, self.room,
+                keep=set(self.sped_up), count=limit)
+            self.batch_room = self.room
+            return list(found), []
         if stage == "setup":
             worth = self.worth.arc_worth(graph)
             found = part("setup").setup_candidates(graph, worth, self.predictor, self.room,
@@ -825,12 +847,13 @@ class Engine:
         found, unfixable = part("hold").hold_candidates(graph, self.predictor, self.room, self.sped_up)
         return list(found), list(unfixable)
 
-    def batch(self, candidates, graph):
+    def batch(self, candidates, graph, limit=None):
         if not candidates:
             return []
         levels = self.worth.levelize(len(graph.pins), graph.arc_from, graph.arc_to) if len(graph.pins) else None
+        size = int(self.config.run.batch_size)
         formed = self.batch_module.form_batch(candidates, room=self.batch_room, area=self.area,
-                                              size=int(self.config.run.batch_size),
+                                              size=size if limit is None else min(size, limit),
                                               levels=levels, pin_index=graph.pin_index)
         for _, refusal in formed.refused:
             self.refused[refusal.reason] = self.refused.get(refusal.reason, 0) + 1

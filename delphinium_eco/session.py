@@ -511,6 +511,15 @@ class Session(model.DesignView):
         return {scene: float(self.tcl("sta::worst_slack_scene [sta::find_scene %s] max" % tcl_word(scene)))
                 for scene in self.scene_names}
 
+    def cell_slacks(self):
+        """{instance: (master, setup slack, hold slack)} in seconds, the worst over every pin and scene.
+
+        Macros and sequential cells are left out, and a cell that no scene
+        times has inf slack.
+        """
+        rows = self.table("eco::cell_table {%s}" % tcl_list(self.scene_names))
+        return {row[0]: (row[1], float(row[2]), float(row[3])) for row in rows}
+
     def cone_parts(self, setup_limit=None, hold_limit=None):
         """Failing endpoints, fan-in arcs and electrical pins of this session's scenes."""
         margins = self.config.margins

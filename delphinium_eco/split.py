@@ -239,6 +239,17 @@ class Split:
             merged.update(part)
         return merged
 
+    def cell_slacks(self):
+        merged = {}
+        for part in self._each("cell_slacks"):
+            for instance, (master, setup, hold) in part.items():
+                if instance in merged:
+                    _, worst_setup, worst_hold = merged[instance]
+                    setup = min(setup, worst_setup)
+                    hold = min(hold, worst_hold)
+                merged[instance] = (master, setup, hold)
+        return merged
+
     def endpoints(self, scene, min_max, limit=0.0):
         return self._at(self._scene_corner(scene), "endpoints", scene, min_max, limit)
 

@@ -147,6 +147,7 @@ own folder. An unknown key is an error.
 
     [run]
     batch_size = 300
+    recover_limit = 300                     # downsizes per logical pass, 0 for none
 
 Keys not shown take these defaults, and ``delphinium-eco check CONFIG``
 prints the configuration in full as read.
@@ -350,7 +351,7 @@ Moves
      - setup, hold, cheapest first
    * - resize
      - the cell is legalized and its nets rerouted
-     - setup, slew, capacitance
+     - setup, slew, capacitance, area recovery
    * - buffer or delay cell insertion
      - a new cell at a free site, the net split
      - hold, slew, load isolation
@@ -364,6 +365,12 @@ Moves
 A register is never cloned, because the clone's clock pin would join a
 protected clock net. A register's load is split by a buffer or by cloning its
 first gate instead.
+
+Area is recovered by downsizing a combinational cell far from the critical
+paths to a smaller master of the same footprint and Vt flavour, which frees
+area that setup may then spend. Registers, delay cells, cells that the run
+placed or sped up, and cells with a protected pin or on a held net keep their
+masters.
 
 Protected objects
 =================
@@ -379,15 +386,15 @@ Repair loop
 
 A run alternates logical passes and physical commits. A logical pass works on
 the violation inventory of every scene in this order: electrical (maximum
-slew, capacitance and fanout), setup, hold, then electrical again on the pins
-that the pass touched. A physical commit then places, routes, extracts and
-retimes everything. Two commits are the normal case. A further commit, up to
-``max_commits`` in all, is made while the previous one created a hold, slew or
-capacitance violation. Every commit's rechecked result is kept, and the run
-writes the best, ranked first on new routing, antenna or connectivity faults
-against the input, then on hold, slew and capacitance violations, then on the
-worst-slack floors, then on total negative slack. A result with a new fault
-ranks below every clean one.
+slew, capacitance and fanout), area recovery, setup, hold, then electrical
+again on the pins that the pass touched. A physical commit then places,
+routes, extracts and retimes everything. Two commits are the normal case. A
+further commit, up to ``max_commits`` in all, is made while the previous one
+created a hold, slew or capacitance violation. Every commit's rechecked result
+is kept, and the run writes the best, ranked first on new routing, antenna or
+connectivity faults against the input, then on hold, slew and capacitance
+violations, then on the worst-slack floors, then on total negative slack. A
+result with a new fault ranks below every clean one.
 
 Area
 ----
@@ -399,6 +406,25 @@ shared insertion point once only where one has been found. The drift reserve
 is added. Setup spends only what remains, and every batch is capped at the
 remaining budget. Once it is spent, only moves that cost no area or free some
 continue.
+
+Recovery
+--------
+
+Before setup, each logical pass except the last downsizes up to
+``recover_limit`` cells of the ``[run]`` table. The worst setup and hold slack
+of every combinational cell over its pins and every scene are read in one
+table. A cell qualifies when its hold slack is at least the hold margin,
+because the hold pass needs the setup room of the paths that fail hold. Each
+qualifying cell is offered the smallest smaller master for which no limit
+breaks, no combinational cell loses hold slack below the hold margin, and the
+cell keeps at least three setup margins of slack after the predicted loss,
+widened by the estimate error of resizes. The pins of registers are left to
+the room ledger and to the check after the batch. Cells that read the same
+worst slack to within 0.01 ps are taken to share one path, and the losses of
+the downsizes found in one search are summed against it. Candidates are ranked
+by area freed. A downsize frees its area in the ledger, so setup can spend it
+in the same pass, and it is undone by the same rule as any other edit of a
+batch.
 
 Floors
 ------

@@ -371,6 +371,42 @@ proc eco::pin_table {scenes pins} {
   return $rows
 }
 
+# pin, then its slew in each scene of SCENES, for pins that the timer knows
+proc eco::slew_table {scenes pins} {
+  sta::find_requireds
+  set rows {}
+  foreach name $pins {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    set vertex [eco::vertex $pin]
+    set row [list $name]
+    foreach scene_name $scenes {
+      lappend row [eco::vertex_slew $vertex $scene_name]
+    }
+    lappend rows $row
+  }
+  return $rows
+}
+
+# net, then its wire capacitance in each scene of SCENES, for nets that the timer knows
+proc eco::wire_cap_table {scenes nets} {
+  set rows {}
+  foreach name $nets {
+    set net [sta::find_net $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set row [list $name]
+    foreach scene_name $scenes {
+      lappend row [$net wire_capacitance [sta::find_scene $scene_name] max]
+    }
+    lappend rows $row
+  }
+  return $rows
+}
+
 # OpenSTA keeps its limit checks behind the report, so the violator report is
 # read back line by line. A line that does not parse is an error.
 proc eco_electrical {scene_name} {
@@ -558,4 +594,65 @@ proc eco::text {table {list_fields {}}} {
     lappend lines [join $fields "\t"]
   }
   return [join $lines "\n"]
+}
+
+# instance, master, then the worst setup and the worst hold slack over its pins
+# in the scenes of SCENES, for every cell that is neither a macro nor
+# sequential; a pin that no scene times gives inf
+proc eco::cell_table {scenes} {
+  variable master_kinds
+  sta::find_requireds
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set master_name [$master getName]
+    if {![info exists master_kinds($master_name)]} {
+      set master_kinds($master_name) [eco::master_kind $master_name]
+    }
+    if {$master_kinds($master_name) ne "combinational"} {
+      continue
+    }
+    set name [eco::plain [$inst getName]]
+    set worst [dict create max inf min inf]
+    foreach term [$inst getITerms] {
+      if {[$term getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [sta::find_pin "$name/[[$term getMTerm] getName]"]
+      if {$pin eq "NULL"} {
+        continue
+      }
+      set vertex [eco::vertex $pin]
+      foreach min_max {max min} {
+        dict for {scene_name slack} [eco::vertex_slacks $vertex $min_max] {
+          set now [dict get $worst $min_max]
+          if {$scene_name in $scenes && ($now eq "inf" || $slack < $now)} {
+            dict set worst $min_max $slack
+          }
+        }
+      }
+    }
+    lappend rows [list $name $master_name [dict get $worst max] [dict get $worst min]]
+  }
+  return $rows
+}
+
+# A master with a timing check or a clock-to-output arc counts as sequential,
+# which takes in clock gates, and a master without Liberty (fill, taps) is none.
+proc eco::master_kind {name} {
+  variable check_roles
+  set cell [sta::find_liberty_cell $name]
+  if {$cell eq "" || $cell eq "NULL"} {
+    return none
+  }
+  foreach arc_set [$cell timing_arc_sets] {
+    set role [$arc_set role]
+    if {$role in $check_roles || [string match "*Clk to Q*" $role] || [string match "Latch*" $role]} {
+      return sequential
+    }
+  }
+  return combinational
 }
