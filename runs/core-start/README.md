@@ -57,7 +57,7 @@ The period is chosen so that the stock result's derated slow-corner worst slack 
 | core | 55% | 1500 ps | +0.6 ps | +1.6 ps | +1.9 ps | | stopped in detailed route, nothing left to miss |
 | core | 55% | 1300 ps | +2.0 ps | +0.7 ps | +0.02 ps | | stopped in detailed route, nothing left to miss |
 | core | 55% | 1100 ps | -67.5 ps | -95.3 ps after 830 repair passes, 496 endpoints | | | stopped for the 63% floorplan |
-| core | 63% | 1100 ps | -67.5 ps | -79.0 ps, 62 endpoints | | | running |
+| core | 63% | 1100 ps | -67.5 ps | -79.0 ps, 62 endpoints | -109.6 ps, 36 endpoints | -96.9 ps | chosen, 8.8% of the period |
 | core_small | 55% | 1200 ps | met | | | | stopped |
 | core_small | 55% | 1000 ps | | met | | | stopped in detailed route |
 | core_small | 55% | 900 ps | met | +0.07 ps | +4.7 ps | +18.1 ps | judged |
@@ -136,7 +136,49 @@ The image is the flow's final placement view, reduced with `convert -resize 60% 
 
 ## Full start
 
-The full start is `core` at 1100 ps from a 63% floorplan, made by `make core-flow` (log in `build/core/flow-u63-p1100.log`, stage logs in `build/core/logs/asap7/core/p1100/`). It was still running at the time of writing. The tree and its repair took 85 minutes and left -79.0 ps (7.2% of the period) on 62 endpoints in the flow's own figure, with hold repaired to its 15 ps margin. `make core-start` judges it once `6_final.gds` exists, without rebuilding, since the stamp matches the committed files. If the judged slow-corner worst slack lies outside 55 to 110 ps, the period has to move (to 1150 ps if worse, 1050 ps if better) together with the periods in `signoff/core.limits.toml`, `signoff/core.toml`, `tests/cases/core/design.json` and `CORE_PERIOD` in `mk/flow.mk`.
+The full start is `core` at 1100 ps from a 63% floorplan (`make core-flow`, then `make core-start`, whose sign-off output is `build/signoff-core-start-p1100`). The flow was run again from committed files on a new machine with 10 cores, and its stamp `f8318cda...` is the one the first attempt used. Signoff gives SIGNOFF FAIL, with `slack` open as `signoff/pending` lists and `clocks` failed: the flow's tree leaves a clock slew of 92.6 ps at 29 of the 3,488 register clock pins at the typical corner, where sign-off allows 60 ps. The tool never edits the clock network, so this failure stays in the reference and the result alike. Every other check passed: placement, grid, size, structure, macros, crossings, equiv, electrical, parasitics, corners, lvs, constrained, exceptions, sdc, routing, power, drc, rtl and ir. `signoff/tns.tcl` agrees with signoff's worst slack in all 12 scenes (`TNS PASS`).
+
+| Scene | Setup WNS | Setup TNS | Setup misses | Hold WNS | Hold TNS | Hold misses |
+|---|---|---|---|---|---|---|
+| func SS | -81.9 ps | -916.7 ps | 38 | -110.6 ps | -11,787.9 ps | 139 |
+| func TT | +105.0 ps | 0 | 0 | -87.2 ps | -8,125.0 ps | 137 |
+| func FF | +152.8 ps | 0 | 0 | -71.1 ps | -5,964.3 ps | 139 |
+| alt SS | -96.9 ps | -1,251.9 ps | 34 | -112.8 ps | -6,782.7 ps | 91 |
+| alt TT | +161.4 ps | 0 | 0 | -74.8 ps | -4,339.2 ps | 77 |
+| alt FF | +291.1 ps | 0 | 0 | -53.1 ps | -3,176.7 ps | 106 |
+
+The slow-corner worst slack is 8.8% of the period in `alt` and 7.4% in `func`, inside the 5 to 10% window. `alt` has 40 failing endpoints that `func` lacks (hold on the bus address registers and the RAM write data) and `func` has 64 that `alt` lacks (hold on the bus read data). The worst setup path in both modes runs from `u_pipe.ex_rs1_q[3]` to `u_pipe.pc_q[63]`, and the worst hold path in `func` from `bus_rdata_i[56]` to `u_bridge.rdata[56]`. No slew, capacitance or fanout limit is broken in any scene.
+
+| Figure | Value |
+|---|---|
+| cells in synthesis | 38,880 (35,267 logic cells and 3,488 registers) |
+| placed cells | 39,069 |
+| cell instances by flavour, taps and fill aside | 34,010 RVT, 2,670 LVT, 2,389 SLVT |
+| cell area, macros excluded | 4,952.4 um2 |
+| macro area (12 fakerams) | 3,055.8 um2 |
+| utilization | 64.9% |
+| core area | 12,404 um2 |
+| router markers, DRC rules broken | 0, 0 (11,286 markers of rules that stock blocks break are not judged) |
+| clock latency, skew, slew | 452 ps, 228 ps, 92.6 ps |
+| IR drop | 1.26% |
+| power at the workload | 39.1 mW |
+
+| Stage | Time on 10 cores |
+|---|---|
+| synthesis | 2.1 min |
+| floorplan and macros | 6.7 min |
+| placement | 3.8 min |
+| tree and repair | 22.1 min |
+| global route and repair | 30.5 min |
+| detailed route | 21.3 min |
+| fill and final report | 2.7 min |
+| total | 89 min |
+| signoff, `--only timing,layout,logic,decks` | 6 min |
+| `signoff/tns.tcl`, 12 scenes | about 4 min |
+
+![placement of the full start](core_placement.png)
+
+The image is the flow's final placement view, reduced with `convert -resize 540x540 -colors 64`.
 
 ## Frozen files
 
@@ -165,8 +207,8 @@ The stamps hold `a9ea421d...` for `core_small` at 670 ps and `f8318cda...` for `
 
 ## Not done or not checked
 
-- The full start has not been judged, so its figures, the mode difference and the 5 to 10% window are not yet shown on the full block.
-- The reduced block ends at 59% utilization against the 65% of the requirements, since its macros do not fit a denser core. The full block starts from 63%, and its final figure is not known yet.
+- The full start fails sign-off's clock slew limit at the typical corner (92.6 ps against 60 ps at 29 register clock pins). The flow was not changed for it, since the start is frozen and the tool does not touch the clock network.
+- The reduced block ends at 59% utilization against the 65% of the requirements, since its macros do not fit a denser core. The full block ends at 64.9%.
 - The reduced block has 4,331 cells against the 2,000 to 3,000 planned, listed in `signoff/pending`.
 - Hold on the crossings between the core, bus and forwarded clocks is not repaired by the flow, for the reason given under shake-out. Most of the start's hold misses are there (52 in `func`, 20 in `alt`).
 - The modes' SDCs are checked by signoff alone. `flow.sdc` gives the bus reply the `alt` hold budget in both modes, which the flow never uses, since it keeps no hold check on the bus ports.
