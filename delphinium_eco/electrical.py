@@ -54,6 +54,7 @@ class ElectricalSearch:
         self.policy = predictor.policy
         self.scenes = list(scenes)
         self.room = room
+        self._buffers = None
 
     def driver_net(self, pin):
         view = self.view
@@ -126,9 +127,11 @@ class ElectricalSearch:
 
     def buffers(self, net, driver, rows):
         library = self.predictor.library(self.predictor.corners[0])
-        names = sorted((name for name, cell in library.cells.items()
-                        if self.policy.is_buffer(name) and cell.is_buffer and self.usable(name)),
-                       key=lambda name: (library.cell(name).area, self.policy.vt_rank(name), name))
+        if self._buffers is None:
+            self._buffers = sorted((name for name, cell in library.cells.items()
+                                    if self.policy.is_buffer(name) and cell.is_buffer and self.usable(name)),
+                                   key=lambda name: (library.cell(name).area, self.policy.vt_rank(name), name))
+        names = self._buffers
         loads = list(self.view.loads_of(net))
         if len(loads) < 2 and not any(row.check == "cap" for row in rows):
             return
@@ -225,6 +228,7 @@ class ElectricalSearch:
         because no cell can be placed for it. unpriced names further pins
         that have no row, each priced at the smallest buffer.
         """
+        self.predictor.forget()
         library = self.predictor.library(self.predictor.corners[0])
         items = []
         fallback = None
@@ -244,6 +248,7 @@ class ElectricalSearch:
         return items
 
     def run(self):
+        self.predictor.forget()
         candidates = []
         violations = []
         for net, driver, rows in self.groups():

@@ -135,6 +135,9 @@ def steiner_length(points, minimum=1.0):
     The spanning tree is at most 1.5 times the Steiner minimum and usually
     within 10%, which errs toward more wire. The length is never below minimum.
     """
+    short = _short_span(points, minimum)
+    if short is not None:
+        return short
     points = np.asarray(points, dtype=float).reshape(-1, 2)
     if points.shape[0] < 2:
         return minimum
@@ -154,6 +157,27 @@ def steiner_length(points, minimum=1.0):
         inside[nearest] = True
         distance = np.minimum(distance, np.abs(points - points[nearest]).sum(axis=1))
     return max(total, minimum)
+
+
+def _short_span(points, minimum):
+    """steiner_length of up to three (x, y) points in plain floats, or None for anything else.
+
+    The sums are the same as those of the arrays, at a tenth of the cost. A
+    NaN is left to NumPy, whose min and max treat it otherwise.
+    """
+    try:
+        if len(points) > 3 or any(len(point) != 2 for point in points):
+            return None
+        flat = [float(value) for point in points for value in point]
+    except TypeError:
+        return None
+    if not all(value == value for value in flat):
+        return None
+    if len(points) < 2:
+        return minimum
+    xs = flat[0::2]
+    ys = flat[1::2]
+    return max((max(xs) - min(xs)) + (max(ys) - min(ys)), minimum)
 
 
 def wire_rc(length, res_per_um, cap_per_um):
@@ -187,6 +211,158 @@ class Stage:
     wire: Wire = None
 
 
+class Recall:
+    """A design view that keeps every answer until forget().
+
+    One search asks the same pins and nets many times, and each question may
+    cost a timer call or cross to another process. The design must not change
+    between two calls of forget(). The capacitance of an instance pin is its
+    Liberty port's at the corner, so it is asked once per master and port and
+    kept for the life of the view.
+    """
+
+    # optional queries that a view may lack, so that getattr(view, name, None) still tells
+    OPTIONAL = ("port_location", "master_width", "net_length")
+
+    def __init__(self, view):
+        self.inner = view
+        self.answers = {}
+        self.port_caps = {}
+
+    def forget(self):
+        self.answers.clear()
+
+    def _ask(self, name, arguments):
+        key = (name,) + arguments
+        try:
+            return self.answers[key]
+        except KeyError:
+            pass
+        value = getattr(self.inner, name)(*arguments)
+        self.answers[key] = value
+        return value
+
+    def __getattr__(self, name):
+        if name in ("inner", "answers", "port_caps"):
+            raise AttributeError(name)
+        value = getattr(self.inner, name)
+        if name not in self.OPTIONAL or not callable(value):
+            return value
+
+        def kept(*arguments):
+            return self._ask(name, arguments)
+
+        self.__dict__[name] = kept
+        return kept
+
+    def instance_of(self, pin):
+        return self._ask("instance_of", (pin,))
+
+    def master_of(self, instance):
+        return self._ask("master_of", (instance,))
+
+    def is_output(self, pin):
+        return self._ask("is_output", (pin,))
+
+    def net_of(self, pin):
+        return self._ask("net_of", (pin,))
+
+    def driver_of(self, net):
+        return self._ask("driver_of", (net,))
+
+    def loads_of(self, net):
+        return self._ask("loads_of", (net,))
+
+    def wire_cap(self, net, corner):
+        return self._ask("wire_cap", (net, corner))
+
+    def wire_res(self, net, corner):
+        return self._ask("wire_res", (net, corner))
+
+    def pin_cap(self, pin, corner):
+        key = ("pin_cap", pin, corner)
+        if key in self.answers:
+            return self.answers[key]
+        instance = self.instance_of(pin)
+        try:
+            master = self.master_of(instance) if instance else None
+        except (KeyError, NotImplementedError):
+            master = None
+        if master is None:
+            return self._ask("pin_cap", (pin, corner))
+        port = (master, pin[len(instance) + 1:], corner)
+        if port not in self.port_caps:
+            self.port_caps[port] = self.inner.pin_cap(pin, corner)
+        self.answers[key] = self.port_caps[port]
+        return self.answers[key]
+
+    def input_slew(self, pin, corner):
+        return self._ask("input_slew", (pin, corner))
+
+    def is_protected(self, name):
+        return self._ask("is_protected", (name,))
+
+    def is_sequential(self, instance):
+        return self._ask("is_sequential", (instance,))
+
+    def location(self, instance):
+        return self._ask("location", (instance,))
+
+    def rc_per_um(self, net, corner):
+        return self._ask("rc_per_um", (net, corner))
+
+    def free_site(self, x, y, width, radius):
+        return self._ask("free_site", (x, y, width, radius))
+
+    def batches(self):
+        """True when the view answers slews or wire capacitances of many objects in one call."""
+        return any(callable(getattr(self.inner, name, None)) for name in ("input_slew_table", "wire_cap_table"))
+
+    def prefetch(self, pins, nets, corners):
+        """Ask the view once for the slews of pins and the wire capacitances of nets, where it can.
+
+        input_slew_table(pins) and wire_cap_table(nets) return {corner:
+        {name: value}}, the same figures as input_slew and wire_cap. Whatever
+        they leave out is asked one at a time later.
+        """
+        tables = (("input_slew", "input_slew_table", pins), ("wire_cap", "wire_cap_table", nets))
+        for query, name, names in tables:
+            batch = getattr(self.inner, name, None)
+            if not callable(batch):
+                continue
+            wanted = [item for item in dict.fromkeys(names)
+                      if any((query, item, corner) not in self.answers for corner in corners)]
+            if not wanted:
+                continue
+            for corner, values in batch(wanted).items():
+                for item, value in values.items():
+                    self.answers.setdefault((query, item, corner), value)
+
+    def take_slews(self, graph):
+        """Keep the graph's slews as the input slews of its pins, the worst over each corner's scenes.
+
+        The snapshot reads them with the same timer query as input_slew and at
+        the same timing state, so the timer is not asked again. A pin with
+        +inf slacks and zero slews in every scene of a corner had no row from
+        that corner's timer and is left to the view.
+        """
+        count = len(graph.pins)
+        if not count:
+            return
+        slew = np.asarray(graph.slew, dtype=float).reshape(count, -1)
+        setup = np.asarray(graph.setup_slack, dtype=float).reshape(count, -1)
+        hold = np.asarray(graph.hold_slack, dtype=float).reshape(count, -1)
+        columns = {}
+        for column, scene in enumerate(graph.scenes):
+            columns.setdefault(scene.corner, []).append(column)
+        for corner, chosen in columns.items():
+            timed = (np.isfinite(setup[:, chosen]).any(axis=1) | np.isfinite(hold[:, chosen]).any(axis=1)
+                     | (slew[:, chosen] != 0.0).any(axis=1))
+            rows = slew[:, chosen].tolist()
+            for index in np.flatnonzero(timed).tolist():
+                self.answers.setdefault(("input_slew", graph.pins[index], corner), max(rows[index]))
+
+
 class Estimator:
     """Local delay estimates from each corner's own Liberty tables.
 
@@ -195,10 +371,11 @@ class Estimator:
     """
 
     def __init__(self, view, libraries, policy=None):
-        self.view = view
+        self.view = view if isinstance(view, Recall) else Recall(view)
         self.libraries = libraries
         self.policy = policy or Policy()
         self._masters = {}
+        self._kept = {}
 
     @property
     def corners(self):
@@ -219,6 +396,9 @@ class Estimator:
         return self._masters[instance]
 
     def forget(self, instance=None):
+        # every kept answer goes, since an edit of one instance changes its nets and neighbours too
+        self.view.forget()
+        self._kept.clear()
         if instance is None:
             self._masters.clear()
         else:
@@ -256,10 +436,15 @@ class Estimator:
     # loads and slews
 
     def net_load(self, net, corner, without=(), extra=0.0):
+        key = ("net_load", net, corner)
+        if not without and extra == 0.0 and key in self._kept:
+            return self._kept[key]
         load = self.view.wire_cap(net, corner) + extra
         for pin in self.view.loads_of(net):
             if pin not in without:
                 load += self.view.pin_cap(pin, corner)
+        if not without and extra == 0.0:
+            self._kept[key] = load
         return load
 
     def pin_load(self, pin, corner):
@@ -283,6 +468,12 @@ class Estimator:
 
     def stage(self, instance, output, corner, master=None, load=None, early=False, related=None):
         """Delay and slew into one output of an instance, current or another master."""
+        key = ("stage", instance, output, corner, master, load, early, related)
+        if key not in self._kept:
+            self._kept[key] = self._stage(instance, output, corner, master, load, early, related)
+        return self._kept[key]
+
+    def _stage(self, instance, output, corner, master, load, early, related):
         cell = self.instance_cell(instance, corner, master)
         if load is None:
             load = self.pin_load(f"{instance}/{output}", corner)
@@ -295,6 +486,12 @@ class Estimator:
 
     def driver_change(self, net, corner, load_change, early=False):
         """Change of driver delay and output slew when the net's load changes."""
+        key = ("driver_change", net, corner, load_change, early)
+        if key not in self._kept:
+            self._kept[key] = self._driver_change(net, corner, load_change, early)
+        return self._kept[key]
+
+    def _driver_change(self, net, corner, load_change, early):
         driver = self.view.driver_of(net)
         if not driver:
             return 0.0, 0.0
@@ -314,6 +511,12 @@ class Estimator:
         Only the first stage is counted, because a slew change fades within a
         stage or two.
         """
+        key = ("slew_change", pin, corner, slew_change, early)
+        if key not in self._kept:
+            self._kept[key] = self._slew_change(pin, corner, slew_change, early)
+        return self._kept[key]
+
+    def _slew_change(self, pin, corner, slew_change, early):
         instance = self.view.instance_of(pin)
         if not instance or slew_change == 0.0:
             return 0.0
@@ -344,6 +547,12 @@ class Estimator:
         Returns the new stage (cell plus its wire, as seen at the moved loads),
         the load change at the original driver and its delay and slew change.
         """
+        key = ("split", net, tuple(moved), tuple(site), master, corner, input_pin, output_pin, early)
+        if key not in self._kept:
+            self._kept[key] = self._split(net, moved, site, master, corner, input_pin, output_pin, early)
+        return self._kept[key]
+
+    def _split(self, net, moved, site, master, corner, input_pin, output_pin, early):
         cell = self.cell(master, corner)
         input_pin = input_pin or cell.inputs[0]
         output_pin = output_pin or cell.outputs[0]

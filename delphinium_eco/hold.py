@@ -522,6 +522,8 @@ class HoldSearch:
 
     def run(self):
         """Candidates for every failing hold endpoint that can be fixed, and Violations for the rest."""
+        self.predictor.forget()
+        self.view.take_slews(self.graph)
         failing = self.failing()
         paths = {index: self.early_path(index, column) for index, _, column in failing}
         users = {}

@@ -1,3 +1,4 @@
+import bisect
 import gzip
 import hashlib
 import itertools
@@ -49,7 +50,21 @@ class Table:
     index_2: np.ndarray
     values: np.ndarray
 
+    def grid(self):
+        """Axes and values as plain lists, made once."""
+        grid = self.__dict__.get("_grid")
+        if grid is None:
+            grid = (tuple(self.index_1.tolist()), tuple(self.index_2.tolist()), self.values.tolist())
+            self.__dict__["_grid"] = grid
+        return grid
+
     def lookup(self, x, y=0.0):
+        if isinstance(x, (float, int)) and isinstance(y, (float, int)):
+            index_1, index_2, values = self.grid()
+            first = _point_interval(index_1, float(x))
+            second = _point_interval(index_2, float(y))
+            if first is not None and second is not None:
+                return _blend(values, first, second)
         return table_lookup(self.index_1, self.index_2, self.values, x, y)
 
 
@@ -59,6 +74,30 @@ def _interval(axis, point):
     lower = np.clip(np.searchsorted(axis, point, side="right") - 1, 0, axis.size - 2)
     span = axis[lower + 1] - axis[lower]
     return lower, (point - axis[lower]) / span
+
+
+# one point at a time, NumPy spends most of a lookup on one-element arrays, so
+# a single point takes plain floats through the same operations in the same
+# order as table_lookup, which gives the same bits; an axis with a repeated
+# point is left to NumPy
+
+def _point_interval(axis, point):
+    """Lower index, fraction and upper index of one point, or None on a repeated axis point."""
+    size = len(axis)
+    if size == 1:
+        return 0, 0.0, 0
+    lower = min(max(bisect.bisect_right(axis, point) - 1, 0), size - 2)
+    span = axis[lower + 1] - axis[lower]
+    if span == 0.0:
+        return None
+    return lower, (point - axis[lower]) / span, lower + 1
+
+
+def _blend(values, first, second):
+    i, fx, i1 = first
+    j, fy, j1 = second
+    return ((1 - fx) * (1 - fy) * values[i][j] + fx * (1 - fy) * values[i1][j]
+            + (1 - fx) * fy * values[i][j1] + fx * fy * values[i1][j1])
 
 
 def table_lookup(index_1, index_2, values, x, y=0.0):
@@ -96,9 +135,41 @@ class Arc:
     def is_delay(self):
         return not self.is_check and self.timing_type != "min_pulse_width" and "cell_rise" in self.tables
 
+    def _plan(self):
+        """Each delay and slew table with the number of its pair of axes, which most tables share."""
+        plan = self.__dict__.get("_lookup_plan")
+        if plan is None:
+            axes = {}
+            variants = self.variants or [self.tables]
+
+            def entry(table):
+                index_1, index_2, values = table.grid()
+                return axes.setdefault((index_1, index_2), len(axes)), values
+
+            delays = [entry(tables[name]) for tables in variants
+                      for name in ("cell_rise", "cell_fall") if name in tables]
+            slews = [entry(tables[name]) for tables in variants
+                     for name in ("rise_transition", "fall_transition") if name in tables]
+            plan = (list(axes), delays, slews)
+            self.__dict__["_lookup_plan"] = plan
+        return plan
+
     def delay(self, slew, load, early=False):
         """Stage delay and output slew, worst (late) or best (early) of both edges and every state."""
         pick = min if early else max
+        if isinstance(slew, (float, int)) and isinstance(load, (float, int)):
+            axes, delay_tables, slew_tables = self._plan()
+            points = []
+            for index_1, index_2 in axes:
+                first = _point_interval(index_1, float(slew))
+                second = _point_interval(index_2, float(load))
+                if first is None or second is None:
+                    break
+                points.append((first, second))
+            if delay_tables and len(points) == len(axes):
+                delays = [_blend(values, *points[slot]) for slot, values in delay_tables]
+                slews = [_blend(values, *points[slot]) for slot, values in slew_tables]
+                return pick(delays), (pick(slews) if slews else 0.0)
         variants = self.variants or [self.tables]
         delays = [tables[name].lookup(slew, load) for tables in variants
                   for name in ("cell_rise", "cell_fall") if name in tables]
@@ -138,25 +209,42 @@ class Cell:
     footprint: tuple = ()
     source: str = ""
 
+    def _index(self):
+        # pins and arcs are only added while the file is read, so the index is kept until their count changes
+        index = self.__dict__.get("_pin_index")
+        size = (len(self.pins), len(self.arcs))
+        if index is None or index[0] != size:
+            delay = [arc for arc in self.arcs if arc.is_delay]
+            into = {}
+            out_of = {}
+            pairs = {}
+            for arc in delay:
+                into.setdefault(arc.pin, []).append(arc)
+                out_of.setdefault(arc.related_pin, []).append(arc)
+                pairs.setdefault((arc.related_pin, arc.pin), arc)
+            index = (size,
+                     [name for name, pin in self.pins.items() if pin.direction == "input"],
+                     [name for name, pin in self.pins.items() if pin.direction in ("output", "inout")],
+                     into, out_of, pairs)
+            self.__dict__["_pin_index"] = index
+        return index
+
     @property
     def inputs(self):
-        return [name for name, pin in self.pins.items() if pin.direction == "input"]
+        return list(self._index()[1])
 
     @property
     def outputs(self):
-        return [name for name, pin in self.pins.items() if pin.direction in ("output", "inout")]
+        return list(self._index()[2])
 
     def arc(self, related_pin, pin):
-        for arc in self.arcs:
-            if arc.related_pin == related_pin and arc.pin == pin and arc.is_delay:
-                return arc
-        return None
+        return self._index()[5].get((related_pin, pin))
 
     def arcs_to(self, pin):
-        return [arc for arc in self.arcs if arc.pin == pin and arc.is_delay]
+        return list(self._index()[3].get(pin, ()))
 
     def arcs_from(self, pin):
-        return [arc for arc in self.arcs if arc.related_pin == pin and arc.is_delay]
+        return list(self._index()[4].get(pin, ()))
 
     def checks(self, pin):
         return [arc for arc in self.arcs if arc.pin == pin and arc.is_check]
@@ -176,6 +264,13 @@ class Cell:
 
     def symmetric_inputs(self):
         """Pairs of inputs that can be exchanged without changing any output."""
+        size = (len(self.pins), len(self.arcs))
+        kept = self.__dict__.get("_symmetric")
+        if kept is None or kept[0] != size:
+            kept = self.__dict__["_symmetric"] = (size, self._symmetric_inputs())
+        return list(kept[1])
+
+    def _symmetric_inputs(self):
         pairs = []
         inputs = sorted(self.inputs)
         functions = {name: self.pins[name].function for name in self.outputs}

@@ -684,6 +684,40 @@ class Session(model.DesignView):
             self._cache[key] = max(values)
         return self._cache[key]
 
+    def input_slew_table(self, pins):
+        """{corner: {pin: slew}}, the worst over each corner's scenes, as input_slew gives them."""
+        pins = [pin for pin in dict.fromkeys(pins) if self._pin_exists(pin)]
+        result = {corner: {} for corner in self.corners}
+        if not pins:
+            return result
+        for row in self.table("eco::slew_table {%s} {%s}" % (tcl_list(self.scene_names), tcl_list(pins))):
+            slews = dict(zip(self.scene_names, (float(value) for value in row[1:])))
+            for corner in self.corners:
+                value = max(slews[scene] for scene in self.corner_scenes[corner])
+                self._cache[("slew", row[0], corner)] = value
+                result[corner][row[0]] = value
+        return result
+
+
+    def wire_cap_table(self, nets):
+        """{corner: {net: wire capacitance}}, as wire_cap gives them."""
+        result = {corner: {} for corner in self.corners}
+        asked = []
+        for net in dict.fromkeys(nets):
+            estimate = self.net_parasitics.get(net)
+            if estimate is not None:
+                for corner in self.corners:
+                    result[corner][net] = estimate[corner][0]
+            elif net in self.nets:
+                asked.append(net)
+        if asked:
+            first = [self._first_scene(corner) for corner in self.corners]
+            for row in self.table("eco::wire_cap_table {%s} {%s}" % (tcl_list(first), tcl_list(asked))):
+                for corner, value in zip(self.corners, row[1:]):
+                    self._cache[("wire_cap", row[0], corner)] = float(value)
+                    result[corner][row[0]] = float(value)
+        return result
+
     def protection_reason(self, name):
         return self.protected.get(name, "")
 

@@ -34,6 +34,7 @@ class SetupSearch:
         self.slow = [scene for scene in graph.scenes if scene.role == "slow"]
         self.refused = []
         self.setup = np.asarray(graph.setup_slack, dtype=float).reshape(len(graph.pins), -1)
+        self._chosen = {}
 
     # helpers
 
@@ -110,9 +111,13 @@ class SetupSearch:
         return chosen[: self.policy.heavy_arcs]
 
     def candidates(self):
+        self.predictor.forget()
+        self.view.take_slews(self.graph)
+        arcs = self.heavy_arcs()
+        self.prefetch(arcs)
         found = []
         seen = set()
-        for arc in self.heavy_arcs():
+        for arc in arcs:
             source = self.graph.pins[self.graph.arc_from[arc]]
             sink = self.graph.pins[self.graph.arc_to[arc]]
             instance = self.view.instance_of(sink)
@@ -139,6 +144,56 @@ class SetupSearch:
                 self.refused.append((None, f"{instance}: {error}"))
         found.sort(key=rank_key)
         return found
+
+    def prefetch(self, arcs):
+        """Slews and wire capacitances that the moves at these arcs will ask, in one call per corner.
+
+        A move estimates the cell itself, the drivers of its inputs and the
+        loads on its outputs, so their pins and nets are asked ahead.
+        """
+        view = self.view
+        if not view.batches():
+            return
+        pins = set()
+        nets = set()
+        seen = set()
+        for arc in arcs:
+            instance = view.instance_of(self.graph.pins[self.graph.arc_to[arc]])
+            if not instance or instance in seen:
+                continue
+            seen.add(instance)
+            inputs, outputs = self.pin_nets(instance)
+            pins.update(pin for pin, _ in inputs)
+            nets.update(net for _, net in inputs + outputs if net)
+            for _, net in inputs:
+                driver = view.driver_of(net) if net else ""
+                owner = view.instance_of(driver) if driver else ""
+                if owner:
+                    pins.update(pin for pin, _ in self.pin_nets(owner)[0])
+            for _, net in outputs:
+                for load in view.loads_of(net) if net else ():
+                    pins.add(load)
+                    owner = view.instance_of(load)
+                    if owner:
+                        nets.update(net for _, net in self.pin_nets(owner)[1] if net)
+        view.prefetch(sorted(pins), sorted(nets), self.predictor.corners)
+
+    def pin_nets(self, instance):
+        """(pin, net) of every input and every output of an instance, "" where a pin has no net."""
+        try:
+            cell = self.predictor.instance_cell(instance, self.predictor.corners[0])
+        except (LibertyError, KeyError):
+            return [], []
+
+        def net_of(pin):
+            try:
+                return self.view.net_of(pin)
+            except KeyError:
+                return ""
+
+        inputs = [(f"{instance}/{name}", net_of(f"{instance}/{name}")) for name in cell.inputs]
+        outputs = [(f"{instance}/{name}", net_of(f"{instance}/{name}")) for name in cell.outputs]
+        return inputs, outputs
 
     def master_moves(self, instance, related, arc, anchor, found, resize=True):
         master = self.predictor.master(instance)
@@ -229,12 +284,14 @@ class SetupSearch:
         self.admit(candidate, problems, arc, anchor, found)
 
     def smallest_buffer(self):
-        library = self.predictor.library(self.predictor.corners[0])
-        options = [cell for name, cell in library.cells.items()
-                   if self.policy.is_buffer(name) and cell.is_buffer and self.available(name)]
-        if not options:
-            return None
-        return min(options, key=lambda cell: (cell.area, self.policy.vt_rank(cell.name), cell.name)).name
+        if "buffer" not in self._chosen:
+            library = self.predictor.library(self.predictor.corners[0])
+            options = [cell for name, cell in library.cells.items()
+                       if self.policy.is_buffer(name) and cell.is_buffer and self.available(name)]
+            self._chosen["buffer"] = min(
+                options, key=lambda cell: (cell.area, self.policy.vt_rank(cell.name), cell.name)).name \
+                if options else None
+        return self._chosen["buffer"]
 
     def site_near(self, pins, master):
         points = [self.predictor.pin_location(pin) for pin in pins]

@@ -307,6 +307,19 @@ class Split:
     def rc_per_um(self, net, corner):
         return self._cached(corner, "rc_per_um", net, corner)
 
+    def input_slew_table(self, pins):
+        merged = {}
+        for part in self._each("input_slew_table", list(pins)):
+            merged.update(part)
+        return merged
+
+
+    def wire_cap_table(self, nets):
+        merged = {}
+        for part in self._each("wire_cap_table", list(nets)):
+            merged.update(part)
+        return merged
+
     # edits, mirrored in every session
 
     def apply(self, candidate, index, commit=0):
