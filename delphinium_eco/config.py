@@ -85,6 +85,7 @@ class Physical:
     max_commits: int = 4
     threads: int = 8
     max_routing_layer: str = "M7"
+    reroute_failing: bool = False
 
 
 @dataclass
@@ -208,6 +209,7 @@ _SECTIONS = {
         "max_commits": ("int", False, 4),
         "threads": ("int", False, 8),
         "max_routing_layer": ("str", False, "M7"),
+        "reroute_failing": ("bool", False, False),
     },
     "run": {
         "batch_size": ("int", False, 300),

@@ -357,12 +357,27 @@ class Repair:
         os.makedirs(folder, exist_ok=True)
         for attempt in range(PLACEMENT_ATTEMPTS):
             try:
-                return edits, self.physical.commit(edits, os.path.join(folder, "design"), number)
+                return edits, self.physical.commit(edits, os.path.join(folder, "design"), number,
+                                                   self.failing_nets(number))
             except Unplaced as problem:
                 if attempt + 1 == PLACEMENT_ATTEMPTS:
                     raise CommitFailed(str(problem))
                 log("commit %d: %s, undoing their edits" % (number, problem))
                 edits = self.drop_unplaced(edits, problem.instances)
+
+    def failing_nets(self, number):
+        """Nets of the failing setup paths, rerouted with the commit where the configuration asks for it."""
+        if not self.config.physical.reroute_failing or number >= int(self.config.physical.max_commits):
+            return set()
+        session = self.session
+        names = set()
+        for name in session.path_nets(0.0):
+            net = session.nets.get(name)
+            if net is None or session.is_protected(name) or net.getSigType() != "SIGNAL" or net.isSpecial():
+                continue
+            names.add(net.getName())
+        log("commit %d: %d nets of failing setup paths are rerouted as well" % (number, len(names)))
+        return names
 
     def drop_unplaced(self, edits, instances):
         # cells the legalizer could not place within the bound are taken out and the commit is tried again
@@ -580,7 +595,7 @@ class Physical:
         return {"antenna_violations": int(count or 0), "opens": len(self.module.unrouted(self.session.block)),
                 "route_markers": 0}
 
-    def commit(self, edits, directory, number):
+    def commit(self, edits, directory, number, extra_nets=()):
         module = self.module
         block = self.session.block
         fill = [module.Fill(inst.getName(), inst.getMaster().getName(), *inst.getLocation(), inst.getOrient(),
@@ -588,6 +603,7 @@ class Physical:
                 for inst in block.getInsts() if module.is_fill(inst.getMaster(), self.settings.fill_masters)]
         try:
             touched = module.touched_by(block, edits)
+            touched.nets |= set(extra_nets)
             result = module.commit(self.session.design, touched, self.settings, directory,
                                    reference=self.reference, label=str(number))
         except module.PlacementError as problem:

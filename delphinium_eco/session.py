@@ -718,6 +718,15 @@ class Session(model.DesignView):
                     result[corner][row[0]] = float(value)
         return result
 
+    def path_nets(self, limit=0.0):
+        """Nets on the worst path of every slow-corner setup endpoint below the limit (s)."""
+        names = set()
+        for scene in self.scenes:
+            if scene.role == "slow":
+                text = self.tcl("join [eco::path_nets %s %r] \\n" % (tcl_word(scene.name), limit))
+                names.update(unescape(name) for name in text.split("\n") if name)
+        return names
+
     def protection_reason(self, name):
         return self.protected.get(name, "")
 

@@ -320,6 +320,9 @@ class Split:
             merged.update(part)
         return merged
 
+    def path_nets(self, limit=0.0):
+        return set().union(*self._each("path_nets", limit))
+
     # edits, mirrored in every session
 
     def apply(self, candidate, index, commit=0):

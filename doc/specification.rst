@@ -144,6 +144,7 @@ own folder. An unknown key is an error.
     max_commits = 4
     threads = 8
     max_routing_layer = "M7"
+    reroute_failing = false                 # reroute the nets of failing setup paths in each commit but the last
 
     [run]
     batch_size = 300
@@ -521,7 +522,9 @@ Physical commit
    chosen sites, new and resized cells are legalized within the displacement
    bound, and the cells are unlocked.
 3. Incremental global routing is started, the wires of every net whose pins
-   changed or moved are destroyed, incremental global routing is ended and
+   changed or moved are destroyed (with ``reroute_failing``, also those of
+   every unprotected net on the worst path of a failing slow-corner setup
+   endpoint, in every commit but the last), incremental global routing is ended and
    detailed routing runs. Clock and dont-touch nets are held as special wires
    for the routing session, and their geometry is compared with the input
    afterwards. Any change fails the run.

@@ -656,3 +656,28 @@ proc eco::master_kind {name} {
   }
   return combinational
 }
+
+# nets of the data pins on the worst path of every endpoint below LIMIT at one
+# scene, the launching clock tree and ports left out
+proc eco::path_nets {scene_name limit} {
+  eco::select $scene_name
+  # a clock query frees the path ends of the search, so their pins are taken first
+  set path_pins {}
+  foreach end [find_timing_paths -scenes [list $scene_name] -path_delay max \
+                 -group_path_count $sta::group_path_count_max -endpoint_path_count 1 -slack_max $limit] {
+    if {[$end slack] < $limit} {
+      lappend path_pins {*}[[$end path] pins]
+    }
+  }
+  set nets {}
+  foreach pin [lsort -unique $path_pins] {
+    if {[$pin is_top_level_port] || [llength [get_property $pin clocks]]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      lappend nets [get_full_name $net]
+    }
+  }
+  return [lsort -unique $nets]
+}
