@@ -344,9 +344,12 @@ class Repair:
                     if new[kind] < expected - self.tolerance:
                         return cause, pin, name, old[kind], new[kind], expected
             if name in floors_broken:
+                # only a pin below the floor can lie on the path that broke it
+                floor = min(self.engine.floors.start.get(name, 0.0), 0.0)
                 for pin in pins:
-                    if pin in old_table and pin in new_table and new_table[pin][0] < old_table[pin][0]:
-                        return "floor", pin, name, old_table[pin][0], new_table[pin][0], 0.0
+                    if pin in old_table and pin in new_table and new_table[pin][0] < old_table[pin][0] \
+                            and new_table[pin][0] < floor:
+                        return "floor", pin, name, old_table[pin][0], new_table[pin][0], floor
         for pin in pins & created_electrical:
             return "electrical_created", pin, "", 0.0, 0.0, 0.0
         return None
