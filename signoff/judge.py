@@ -43,7 +43,7 @@ def read_json(path, what):
 TNS_HEAD = re.compile(r"mode\s+corner\s+check\s+wns_ns\s+tns_ns\s+failing\s+signoff_ns")
 TNS_ROW = re.compile(rf"([\w.-]+)\s+([\w.-]+)\s+(setup|hold)\s+({NUMBER})\s+({NUMBER})\s+(\d+)\s+(?:{NUMBER}|none)")
 # sta prints its license ahead of the script's own output
-TNS_MODES = re.compile(r"[\w.-]+ has \d+ failing endpoints that [\w.-]+ lacks: .*")
+TNS_MODES = re.compile(r"[\w.-]+ has \d+ failing endpoints that [\w.-]+ lacks:( .*)?")
 SPLASH = re.compile(r"|OpenSTA \d.*|License GPL.*|This is free software.*|under certain conditions.*|This program comes with ABSOLUTELY NO WARRANTY.*")
 
 

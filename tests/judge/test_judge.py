@@ -147,6 +147,11 @@ class JudgeTest(unittest.TestCase):
         self.case.tns["result"] = self.case.tns["result"].replace("TNS PASS", "func   SS     setup  worst -0.030\nTNS PASS")
         self.verdict(2, "cannot parse the tns output line: func   SS     setup  worst -0.030")
 
+    def test_tns_line_on_a_mode_without_own_failures_is_read(self):
+        self.case.tns["result"] = self.case.tns["result"].replace(
+            "TNS PASS", "func has 0 failing endpoints that alt lacks:\nTNS PASS")
+        self.verdict(0, "JUDGE PASS")
+
     def test_cut_off_tns_output_fails(self):
         self.case.tns["start"] = self.case.tns["start"].replace("TNS PASS\n", "")
         self.verdict(2, "cut off or crashed")
