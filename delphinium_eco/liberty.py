@@ -10,7 +10,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-PARSER_VERSION = 4
+PARSER_VERSION = 5
 
 DELAY_TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition")
 CONSTRAINT_TABLES = ("rise_constraint", "fall_constraint")
@@ -557,7 +557,8 @@ def _evaluate(tokens, values):
                 return int(name)
             if name not in values:
                 raise LibertyError(f"function uses unknown pin {name}")
-            return values[name]
+            # the operators below work in place, so a pin's column is never handed out itself
+            return values[name].copy()
         if symbol in ("1", "0"):
             position += 1
             return int(symbol)

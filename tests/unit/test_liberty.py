@@ -4,7 +4,7 @@ import re
 import pytest
 
 from delphinium_eco.liberty import Library, LibertyError, parse_liberty
-from small_design import kit_table, near
+from small_design import cell_text, kit_table, library_text, near
 
 PS = 1e-12
 FF = 1e-15
@@ -167,3 +167,12 @@ def test_cut_off_gzip_file_is_refused(tmp_path):
     path.write_bytes(packed[: len(packed) // 2])
     with pytest.raises(LibertyError, match="cut.lib.gz"):
         Library.load([str(path)], cache_dir="")
+
+
+def test_a_function_that_uses_a_pin_twice_gives_its_own_truth_table():
+    # an xor reads each input twice, and an operator that worked in place once turned it into an or
+    pins = {"A": 0.5, "B": 0.5}
+    xor = parse_liberty(library_text([cell_text("XOR2_T", 1.0, pins, {"Y": "(A * !B) + (!A * B)"}, {"A": 10, "B": 10})]))
+    either = parse_liberty(library_text([cell_text("OR2_T", 1.0, pins, {"Y": "(A) + (B)"}, {"A": 10, "B": 10})]))
+    assert xor["XOR2_T"].footprint[1] == ("Y", (0, 1, 1, 0))
+    assert xor["XOR2_T"].footprint != either["OR2_T"].footprint
