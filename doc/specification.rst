@@ -554,11 +554,36 @@ um2 on the reduced core, which buys 283 ``BUFx2_ASAP7_75t_R`` cells of
 The hold bill is priced from the start's sign-off report: for each failing
 hold endpoint, the smallest allowed cell, or chain of cells, whose delay at
 each corner covers that corner's miss plus the hold margin, counting a shared
-insertion point once only where one has been found. The reduced core's start
-has 52 failing hold endpoints in ``func`` and 20 to 21 in ``alt``, with worst
-misses of 44.5 ps at the slow corner and 30.4 ps at the fast one. The priced
-bill and the drift reserve are derived once the tool's timer agrees with
-sign-off on hold, and are not yet given here.
+insertion point once only where one has been found. The bill is priced by a dry run of the hold planner
+on the start, so that a chain or a shared point that the planner finds is
+counted as it would be made, and it is priced again from what is left before
+each further commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - Failing hold endpoints (slow, fast)
+     - Worst miss (slow, fast)
+     - Bill
+     - Budget
+   * - reduced core, 670 ps
+     - 52 and 52 in ``func``, 20 and 21 in ``alt``
+     - 48.9 ps, 30.4 ps
+     - 10.63 um2
+     - 20.64 um2
+   * - full core, 1100 ps
+     - 139 and 139 in ``func``, 91 and 106 in ``alt``
+     - 112.8 ps, 71.1 ps
+     - 49.24 um2
+     - 148.57 um2
+
+The start has no slew or capacitance violation on either block, so the bill
+is hold alone. These figures are the tool's own log of runs at commit
+``cb98731``, whose timer agrees with sign-off's worst slacks on the reduced
+start in every scene. The first run, which priced every endpoint apart at the
+smallest covering cell, reserved 32.7 um2 on the reduced core, more than the
+budget, while its chains used 10.7 um2.
 
 A physical commit's run time is budgeted at about 2 minutes of detailed
 routing per 10,000 cells, plus placement, extraction and a full timing
@@ -745,3 +770,51 @@ reduced core's run configurations therefore take ``setup_ps`` = 5.4 ps, above
 the worst setup loss of any endpoint (5.32 ps), together with ``hold_ps`` =
 5.4 ps. These figures come from ``make drift BLOCK=core_small`` on the start
 of commit ``760b90c``.
+
+Full core
+---------
+
+On the full core's start at 1100 ps, 427 endpoints lie below 20 ps in some
+scene. The set takes all of them, with 2,820 of the 38,216 signal nets, and
+its reroute took 22 minutes on four cores of a shared machine and left no
+router or antenna marker. Every scene has 4,036 endpoints in both the start
+and the reference. The worst drift in ps is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene
+     - Setup, all (p99.9)
+     - Setup, near
+     - Hold, all
+     - Hold, near
+   * - ``func/SS``
+     - -34.99 (-6.83)
+     - -2.17
+     - -19.77
+     - -14.35
+   * - ``alt/SS``
+     - -34.99 (-6.83)
+     - -1.23
+     - -19.77
+     - -15.03
+   * - ``func/TT``, ``alt/TT``
+     - -8.54 (-4.14)
+     - none near
+     - -19.42
+     - -10.88
+   * - ``func/FF``, ``alt/FF``
+     - -6.16 (-5.91)
+     - none near
+     - -19.66
+     - -12.11
+
+The rule gives ``hold_ps`` = 15.1 ps, the largest hold loss of a near
+endpoint, with 859 endpoints summed over the scenes inside it at the start,
+and ``setup_ps`` = 1.3 ps for the near endpoints. The setup margin guards the
+room of paths that hold cells take, so the full core's configuration takes
+the 99.9th percentile of setup loss over all slow-corner endpoints, 6.9 ps;
+a single endpoint lost 35 ps. These figures come from ``make drift
+BLOCK=core`` on the start of commit ``a564fb2``, with the tool of commit
+``cb98731``, and were set before the tool's first complete run on the full
+core.
