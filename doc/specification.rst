@@ -815,6 +815,6 @@ and ``setup_ps`` = 1.3 ps for the near endpoints. The setup margin guards the
 room of paths that hold cells take, so the full core's configuration takes
 the 99.9th percentile of setup loss over all slow-corner endpoints, 6.9 ps;
 a single endpoint lost 35 ps. These figures come from ``make drift
-BLOCK=core`` on the start of commit ``a564fb2``, with the tool of commit
-``cb98731``, and were set before the tool's first complete run on the full
+BLOCK=core`` on the frozen full start, run from the working tree of commit
+``c667d8f``, and were set before the tool's first complete run on the full
 core.
