@@ -52,8 +52,9 @@ case stands in the known issues of the README.
      - serious
      - Each scene's start WNS is a floor. Candidates near it are refused and
        losses count against the start.
-     - ``test_floor_losses_count_cumulatively`` (unit test); the two-mode case on a
-       block is not yet run
+     - ``test_floor_losses_count_cumulatively``,
+       ``test_a_broken_floor_undoes_only_an_edit_on_a_path_below_it`` (unit
+       tests); the two-mode case on a block is not yet run
    * - arrival-weights-on-exceptions
      - A two-cycle multiply and a single-cycle bypass meet at a mux. The
        multiply sets the arrival, so an arrival-based sweep gives the
@@ -77,7 +78,8 @@ case stands in the known issues of the README.
      - Every commit's rechecked result is kept and the best is written.
        Further commits are made while the last created a bar-1 miss, up to
        four.
-     - not yet (full-size run record with each commit's figures)
+     - the reduced core's run 7 (runs/eco-core-small): commit 1's reroute
+       left three hold misses, commit 2 repaired them and was written
    * - clock-nets-rerouted
      - A hold buffer beside a leaf clock net gets that net rerouted, latency
        moves by 0.5 to 2 ps, and the loop never settles.
@@ -94,7 +96,9 @@ case stands in the known issues of the README.
      - serious
      - The reference destroys and reroutes, on the unedited start, the nets
        that the run rerouted (``replay --reroute-only``).
-     - not yet (full-size reference run)
+     - the reduced core's reference runs (runs/eco-core-small) and the full
+       core's drift reference, which rerouted 2,820 nets (specification,
+       Drift measurement)
    * - register-clone-on-clock
      - Cloning a register with 64 loads puts a new pin on a protected clock
        net and adds a register that equivalence cannot pair.
@@ -110,21 +114,23 @@ case stands in the known issues of the README.
      - The hold bill is derived from the start's report and reserved first.
        The stock flow's hold repair covers the macro pins. A bill beyond the
        budget is listed with its arithmetic.
-     - not yet (derivation in the specification from the start's figures)
+     - the specification's Budgets section, from both starts' figures
    * - unmeasured-drift-margin
      - About 1,000 endpoints at the margin, each drifting 2 ps, need about
        6 ps of margin, which costs area and was never measured.
      - serious
      - Margins come from the tail of the per-endpoint drift between the start
        and its reroute-only reference, measured before tuning.
-     - not yet (drift measurement on the frozen start)
+     - the drift measurement on both frozen starts (specification, Drift
+       measurement)
    * - runtime-one-and-a-half-commits
      - About 22 minutes per commit buys one and a half commits in the
        one-hour aim, and three commits take about 97 minutes.
      - moderate
      - The aim is about 60 to 70 minutes for two commits, and a miss is
        listed.
-     - not yet (full-size run's time table)
+     - the reduced core's time table (runs/eco-core-small); the full core's
+       run record (runs/eco-core)
    * - ci-over-an-hour
      - A 4,000-cell flow, repair, reference and three judgements take about
        21 minutes, and serial fault copies bring CI to about 64.
@@ -160,7 +166,9 @@ case stands in the known issues of the README.
      - serious
      - The last commit inserts a delay cell where no swap clears the
        violation, routing only the nets it touches.
-     - not yet (loop test of the last commit)
+     - ``test_the_last_commit_keeps_delay_cells_for_hold_where_rvt_has_no_slower_flavour``
+       (unit test); other wires are not held in the last commit (known
+       issues)
    * - baseline-without-vt-swap
      - The plan gave the stock flow RVT only and the tool all three flavours,
        so the baseline lacked the stock Vt swapping that the requirements

@@ -1,76 +1,101 @@
-# First repair of the reduced core
+# Repair of the reduced core
 
 The tool ran end to end on the reduced core's start at 670 ps
-(`bin/delphinium-eco run tests/cases/core/eco_small.toml`, commit `0203352`
-of the tool with the session fixes of `86e9cd6`). It made two physical
-commits, rerouted 514 and then 125 nets, and left no router or antenna
-marker. The figures below are the tool's own recheck after each commit. They
-are not yet the judge's.
+(`bin/delphinium-eco run tests/cases/core/eco_small.toml`), and the judge
+(`make eco-reference eco-judge BLOCK=core_small`) made the bar 4 reference and
+judged start, reference and result with sign-off in fresh processes. Seven runs
+led to the figures below; each fixed what the one before showed.
 
-| Scene | WNS before | WNS after | TNS before | TNS after | Hold WNS before | Hold WNS after |
+| Run | Code | Change | alt/SS TNS | func/SS TNS | Hold misses | Time |
 |---|---|---|---|---|---|---|
-| func/slow | -41.3 ps | -36.3 ps | -537 ps | -376 ps | -193.7 ps | -195.3 ps |
-| alt/slow | -56.3 ps | -51.3 ps | -898 ps | -718 ps | -134.9 ps | -136.5 ps |
-| func/fast | +142.2 ps | +150.8 ps | 0 | 0 | -179.5 ps | -181.0 ps |
-| alt/fast | +178.9 ps | +178.1 ps | 0 | 0 | -164.7 ps | -166.1 ps |
+| start | | | -0.898 ns | -0.538 ns | 52 func, 20 to 21 alt | |
+| 1 | `0203352` | two corners in one timer session | -0.718 ns | -0.376 ns | unchanged (wrong inventory) | 46 min |
+| 2 | `4e90923` | one timer session per corner, chains of delay cells | -0.740 ns | -0.393 ns | 0 | 27 min |
+| 3 | `722b174` | the area reserve priced by a dry run of the hold planner | -0.587 ns | -0.292 ns | 0 | 24 min |
+| 4 | `190fb28` | area recovery by downsizing | -0.584 ns | -0.291 ns | 0 | 26 min |
+| 5 | `a91f3ea` | faster candidate search, same candidates | -0.584 ns | -0.291 ns | 0 | 12 min |
+| 6 | `695b8c6` | nets of failing setup paths rerouted with commit 1 | -0.581 ns (commit 1) | -0.284 ns (commit 1) | not finished | stopped |
+| 7 | `cb98731` | Liberty function evaluator fixed | -0.567 ns | -0.284 ns | 0 | 13 min |
 
-Slow-corner TNS fell by 30% in func and 20% in alt, against the 70% asked.
-The slow-corner setup WNS that the tool read at the start equals sign-off's in
-both modes (-41.3 and -56.3 ps). Its hold figures do not: sign-off reads
--44.5 ps of hold in func/slow, where the tool reads -193.7 ps. The cause is
-the shared timer session of both corners, which gives the divided and the
-forwarded bus clocks other latencies than a session of one corner. A probe
-session of both modes at one corner reproduced sign-off's setup and hold WNS
-exactly.
+Figures are the tool's own recheck of the chosen commit, except where a
+commit is named. Runs 2 to 6 used a Liberty reader whose function evaluator
+worked in place, so XOR2 and OR2 shared a footprint group. Run 4's result,
+judged by sign-off, failed equivalence (118 of 563 registers' next states
+differed), because setup and recovery had resized XOR2 cells to OR2. Their
+timing figures are therefore not valid results. The fix copies each pin's
+column before the in-place operators, with a unit test of an XOR2 against an
+OR2. Run 6 was stopped for the same reason; its commit 1 gained 1% of TNS
+over run 5's from rerouting 185 nets of failing paths, and the option stays off in the
+block's configuration.
 
-That wrong hold inventory also starved setup of area. The tool priced its hold
-bill at 861 cells, 364.9 um2, against a budget of 20.6 um2 (3% of 688.1 um2),
-so setup was left with moves that cost no area. The run made 414 pin swaps and
-59 Vt swaps, and refused 3,157 candidates on area and 1,332 on a shared net.
-No hold fix was made.
+## Run 7
+
+Run 7 made two commits. Commit 1 made 789 edits (351 pin swaps, 304
+resizes, 66 Vt swaps, 58 hold chains and 10 clones) and rerouted 1,104 nets.
+Its reroute left three hold misses, which commit 2 repaired with 215 more
+edits and 278 more rerouted nets. Commit 2 is written, since commit 1 has a
+bar 1 miss.
+
+| Scene | WNS start | WNS result | TNS start | TNS result | Hold WNS start | Hold WNS result |
+|---|---|---|---|---|---|---|
+| func/slow | -41.3 ps | -32.2 ps | -0.538 ns | -0.284 ns | -44.5 ps | +14.5 ps |
+| alt/slow | -56.3 ps | -47.2 ps | -0.898 ns | -0.567 ns | -48.9 ps | +4.5 ps |
+| func/fast | +141.6 ps | +148.9 ps | 0 | 0 | -30.4 ps | +3.5 ps |
+| alt/fast | +214.7 ps | +219.0 ps | 0 | 0 | -27.8 ps | +0.3 ps |
+
+The area reserve for hold was priced at 10.63 um2 of the 20.64 um2 budget.
+Chains of delay cells took 11.07 um2, resizes 2.95 um2 net of 2.30 um2 freed
+by downsizing, and clones 2.17 um2, so the cell area grew from 688.06 to
+704.24 um2 (+2.35%).
 
 | Step | Time |
 |---|---|
-| reading the inputs and Liberty | 85 s |
-| snapshots of the timing graph | 176 s |
-| candidate search | 1,560 s |
-| edits and incremental updates | 79 s |
-| two physical commits (place, route, extract) | 835 s |
-| total | 46 min |
+| reading inputs, checks and Liberty | 36 s |
+| snapshots | 74 s |
+| candidate search | 121 s |
+| edits and updates | 47 s |
+| two physical commits | 461 s (routing 240 s and 181 s) |
+| total | 12.7 min |
 
-The machine was shared with two flow runs. Candidate search is most of the
-time and has not been profiled.
+Setup search ended with `no_candidate` on the 40 endpoints left. The worst
+paths run from the write-back register through forwarding into the
+instruction cache's address pins, 20 stages already in SLVT, and the RAMs'
+clock arrives 22 ps before the launching registers'. The cell that drives a
+RAM input sits on a held net and may take a Vt swap only.
 
-## Judgement
+## Judgement of run 7
 
-The run was then judged as the plan's Judgement section says
-(`make eco-reference eco-judge BLOCK=core_small`): `replay --reroute-only`
-rerouted the run's nets on the start, and sign-off judged the start, the
-reference and the result in fresh processes.
+`make eco-reference eco-judge` with run 7's output (sign-off of start,
+reference and result in fresh processes; the reference rerouted 976 and 270
+nets like the run's two commits):
 
 ```
 bar    measure                    scene    start    reference  result   limit                       verdict
-1      hold                       alt/FF   21       22         22       0 or excused                FAIL
-1      hold                       func/SS  52       52         52       0 or excused                FAIL
-1      slew                       func/SS  0        0          0        0 or excused                pass
-2      setup TNS ns               alt/SS   -0.8983  -0.8034    -0.7180  >= -0.2695                  FAIL
-2      setup WNS ns               alt/SS   -0.0563  -0.0539    -0.0513  >= -0.0563                  pass
-2      setup TNS ns               func/SS  -0.5377  -0.4716    -0.3764  >= -0.1613                  FAIL
-2      setup WNS ns               func/SS  -0.0413  -0.0389    -0.0363  >= -0.0413                  pass
-3      cell area um2                       688.06   688.06     688.06   <= 708.70                   pass
-4      routing items failing               0        1          1        <= reference, item by item  pass
-4      drc_stock_markers                   5232     5275       5278     <= 5275                     FAIL
+1      hold                       alt/FF   21       22         0        0 or excused                pass
+1      hold                       func/SS  52       52         0        0 or excused                pass
+2      setup TNS ns               alt/SS   -0.8983  -0.7582    -0.5675  >= -0.2695                  FAIL
+2      setup WNS ns               alt/SS   -0.0563  -0.0495    -0.0472  >= -0.0563                  pass
+2      setup TNS ns               func/SS  -0.5377  -0.4448    -0.2840  >= -0.1613                  FAIL
+2      setup WNS ns               func/SS  -0.0413  -0.0345    -0.0322  >= -0.0413                  pass
+3      cell area um2                       688.06   688.06     704.24   <= 708.70                   pass
+4      lvs items failing                   0        0          1        <= reference, item by item  FAIL
+4      routing items failing               0        1          4        <= reference, item by item  FAIL
+4      router_violations                   0        2          5        <= 2                        FAIL
+4      drc_stock_markers                   5232     5344       5351     <= 5344                     FAIL
 logic  equiv                               pass     pass       pass     pass                        pass
 logic  frozen                              n/a      pass       pass     pass                        pass
 ```
 
-Bars 1 and 2 are missed, bar 3 is met, and bar 4 is missed by three of the
-markers that sign-off counts on stock blocks without judging them. The
-reroute alone moved slow-corner TNS from -0.898 to -0.803 ns in alt and from
--0.538 to -0.472 ns in func, so part of the tool's gain is the reroute's. The
-reference and the result each carry one router marker that the start lacks,
-which the tool's own check after routing did not report. The edited netlist
-is proved equal to the start's.
+Every hold, slew and capacitance row of every scene is zero in the result,
+so bar 1 is met, as are bar 3 and the logic checks. Bar 2 is missed: TNS fell
+by 37% in alt and 47% in func against the 70% asked, with worst slack better
+in both modes. The reroute alone, in the reference, gave 16% and 17%.
 
-Next: one timer session per corner, each with every mode, then the hold
-repair on a true inventory.
+Bar 4 is missed by routing. The result has a short on M2 between the held
+leaf clock net `clknet_leaf_8_u_core.clk_core` and the rerouted register
+output `u_core.u_pipe.mem_rd_q[1]` at (28.22, 54.46) um, the same place in
+runs 4 and 7, and two M2 corner-spacing markers beside new cells. The
+reference has one marker of its own. The tool's check after each commit
+counted no marker in either, since it reads the router's own report, which
+is written while the held nets are special wires with their pins
+disconnected.
