@@ -94,7 +94,7 @@ in both modes. The reroute alone, in the reference, gave 16% and 17%.
 Bar 4 is missed by routing. The result has a short on M2 between the held
 leaf clock net `clknet_leaf_8_u_core.clk_core` and the rerouted register
 output `u_core.u_pipe.mem_rd_q[1]` at (28.22, 54.46) um, the same place in
-runs 4 and 7, and two M2 corner-spacing markers beside new cells. The
+runs 4 and 7, and two M2 corner-spacing markers, one of them on a net that the tool made. The
 reference has one marker of its own. The tool's check after each commit
 counted no marker in either, since it reads the router's own report, which
 is written while the held nets are special wires with their pins
