@@ -61,10 +61,70 @@ commit of the code that made it.
 | tool: engine, timer sessions per corner, physical commit, loop, report, CLI | built, runs end to end on both blocks | see known issues |
 | drift margins | measured on both starts | reduced: hold and setup 5.4 ps (`760b90c`); full: hold 15.1 ps, setup 6.9 ps (`c667d8f`); `doc/specification.rst`, Drift measurement |
 | judge | built, tested on bad inputs, run end to end on the reduced core | `signoff/judge.py`, `runs/eco-core-small` |
-| bars on the reduced core | bars 1 and 3 met; bar 2 missed (TNS cut by 35% and 46%); bar 4 and logic being judged again after a fix | `runs/eco-core-small` |
+| bars on the reduced core | bars 1 and 3 and logic met; bar 2 missed (TNS cut by 37% in alt, 47% in func); bar 4 missed (a short beside a held clock net) | run 7 at `cb98731`, judged; `runs/eco-core-small` |
 | bars on the full core | run in progress | `runs/eco-core` |
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built, each with its reason.
+
+1. Bar 2 is missed on the reduced core. The best judged result (run 7 of
+   `runs/eco-core-small`, commit `cb98731`) cuts slow-corner TNS from -0.898
+   to -0.567 ns in alt (37%) and from -0.538 to -0.284 ns in func (47%)
+   against the 70% asked, with worst slack better in both modes. Four
+   attempts were made after the timer was corrected: the area reserve priced
+   by the hold planner, which gave setup area; area recovery by downsizing;
+   a reroute of the failing paths' nets (1% more); and a faster search with
+   the same choices. Each run ends with `no_candidate` on the 40 endpoints
+   left. The worst paths run through 20 stages that the stock flow already
+   made SLVT into the instruction cache's address pins, whose clock arrives
+   22 ps before the launching registers', and the cell that drives a RAM
+   input sits on a held net and may take a Vt swap only. The tool has no
+   move that restructures logic or changes clock arrival.
+2. Bar 4 is missed on the reduced core. The result has a short on M2 between
+   a held leaf clock net and a rerouted register output, and two M2
+   corner-spacing markers, which the reference lacks. The tool's own check
+   after a commit reads the router's report, written while held nets are
+   special wires with their pins disconnected, so it counted none of them,
+   nor the reference's one marker. A routing check of the committed database
+   and a repair pass are not built.
+3. The full core's repair run is in progress and its bars are not judged
+   (`runs/eco-core`).
+4. The full start fails sign-off's clock slew limit at the typical corner
+   (92.6 ps against 60 ps at 29 register clock pins), a result of the stock
+   tree that the frozen start keeps (`signoff/pending`).
+5. Area recovery reads a slack table of every combinational cell, which took
+   over 20 minutes a pass on the full core, so the full core's
+   configuration leaves it out (`recover_limit = 0`). On the reduced core it
+   freed 2.3 um2 a run.
+6. The reduced configuration maps to 4,331 cells (4,698 in synthesis by
+   sign-off's count), over the 2,000 to 3,000 planned, because its five
+   pipeline stages and 32-bit bus word are not parameters. Its utilization
+   after the flow is 59%, under the 65% asked, because a 63% floorplan left
+   the macro placer without a solution (MPL-0040).
+7. The full core has 38,880 cells in synthesis, against the requirements'
+   estimate of about 45,000. No logic was added to reach it.
+8. CI runs longer than its 20-minute aim: the reduced flow alone takes about
+   17 minutes on five cores, and the repair, reference, three sign-off
+   judgements and faults add about 40 more.
+9. The hold repair's last resorts in the specification (offering blocking
+   setup paths to the setup pass before `no_setup_room`, unlocking
+   neighbours before `no_site`) are not built. No run has needed them: every
+   hold miss of both reduced-core judgements was repaired.
+10. The last commit inserts delay cells where no Vt swap clears a hold miss,
+    but routes them with the ordinary commit, which may move neighbouring
+    wires. Holding every other wire, as the specification says, is not built.
+11. `replay` of a run's change list with its edits has been run on the
+    reduced core only as the judge's reroute-only reference; a full replay
+    that rechecks against the run's report has not been run on the core.
+12. Two cases of the timer sessions' review have no test yet: a child timer
+    that stops in mid-run and one that cannot start (`doc/design_review.rst`).
+13. The IHP SG13G2 L2 block of the second release is not built.
+14. Candidate order still depends on set iteration in places. The launcher
+    fixes the hash seed so that runs repeat, but the order itself is not yet
+    made independent of it.
+15. CI plants three live faults (in the tool's area ledger, in the hold
+    planner and in the func mode's SDC). Of the other two rows of
+    `tests/faults/table.csv`, one is shown equivalent and one was retired when
+    the hold planner's line was rewritten.
 
