@@ -99,3 +99,11 @@ reference has one marker of its own. The tool's check after each commit
 counted no marker in either, since it reads the router's own report, which
 is written while the held nets are special wires with their pins
 disconnected.
+
+![run 7's edits on the reduced core](core_small_edits.png)
+
+The picture is written by `signoff/edit_map.py` from the result's DEF and the
+change list: RAMs are grey blocks, unedited cells grey dots, and edited cells
+are marked by move (orange resize 278, green pin swap 266, red delay cells
+117 in chains and single inserts, blue Vt swap 45, purple clone 15). A cell
+edited more than once is counted once, under its last move.
