@@ -1156,7 +1156,15 @@ def touched_by(block, edits, masters=None, names=None):
             if move == "clone":
                 touched.nets |= signal_nets_of(instance(edit, candidate.instance))
         elif move == "resize":
-            touched.resized.add(instance(edit, candidate.instance).getName())
+            inst = instance(edit, candidate.instance)
+            first, second = find(candidate.master_from), find(candidate.master_to)
+            if first is not None and second is not None and second.getWidth() <= first.getWidth() \
+                    and second.getHeight() == first.getHeight():
+                # a cell that shrinks stays legal where it stands, and moving it lets the legalizer
+                # put its pins under a held clock wire, which the router then shorts on access
+                touched.nets |= signal_nets_of(inst)
+            else:
+                touched.resized.add(inst.getName())
         elif move == "vt_swap":
             first, second = find(candidate.master_from), find(candidate.master_to)
             if first is not None and second is not None and same_pins(first, second):
