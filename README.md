@@ -104,9 +104,14 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    the macro placer without a solution (MPL-0040).
 7. The full core has 38,880 cells in synthesis, against the requirements'
    estimate of about 45,000. No logic was added to reach it.
-8. CI runs longer than its 20-minute aim: the reduced flow alone takes about
-   17 minutes on five cores, and the repair, reference, three sign-off
-   judgements and faults add about 40 more.
+8. CI runs longer than its 20-minute aim. A trial of `.ci/run` in a clean
+   clone of commit `cb98731`, with an empty HOME, took 49 minutes on the
+   shared machine: the reduced flow about 17 of them, then the one-commit
+   repair, its reference, three sign-off judgements, the faults (all three
+   caught) and 226 unit and judge tests, all passing. Its judge printed JUDGE
+   FAIL, as expected of one commit: the reroute left one hold miss at
+   alt/FF, which a second commit repairs in the full configuration, besides
+   bars 2 and 4 as items 1 and 2 say.
 9. The hold repair's last resorts in the specification (offering blocking
    setup paths to the setup pass before `no_setup_room`, unlocking
    neighbours before `no_site`) are not built. No run has needed them: every
