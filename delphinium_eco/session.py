@@ -679,6 +679,9 @@ class Session(model.DesignView):
     def input_slew(self, pin, corner):
         key = ("slew", pin, corner)
         if key not in self._cache:
+            # Liberty names a macro's bus once (addr_in), the database each bit
+            if not self._pin_exists(pin):
+                raise KeyError(f"pin {pin} not found")
             rows = self.table("eco::pin_table {%s} {%s}" % (tcl_list(self.corner_scenes[corner]), tcl_word(pin)))
             values = [float(value) for value in rows[0][3::3]] if rows else [0.0]
             self._cache[key] = max(values)

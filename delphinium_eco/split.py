@@ -87,6 +87,9 @@ class Worker:
         self.waiting = False
         if status == "input":
             raise InputError(value)
+        if status == "lookup":
+            kind, message = value
+            raise (KeyError if kind == "KeyError" else ValueError)(message)
         if status == "error":
             raise WorkerError(f"timer of corner {self.corner}: {value}")
         return value
@@ -336,7 +339,7 @@ class Split:
         except TimerLost:
             self.keep_logs = True
             raise
-        except (WorkerError, InputError) as problem:
+        except (WorkerError, InputError, KeyError, ValueError) as problem:
             for worker in done:
                 worker.call("undo_mirror", index)
             self.local.undo(edit)

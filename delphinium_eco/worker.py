@@ -54,6 +54,9 @@ def serve(address):
             reply = ("ok", value)
         except InputError as problem:
             reply = ("input", problem.messages)
+        except (KeyError, ValueError) as problem:
+            # the caller tells a missing object from a broken timer by these two
+            reply = ("lookup", (type(problem).__name__, str(problem)))
         except Exception as problem:
             traceback.print_exc()
             sys.stdout.flush()
