@@ -68,6 +68,8 @@ class Settings:
 class Touched:
     new: dict = field(default_factory=dict)
     resized: set = field(default_factory=set)
+    # resized cells that keep their place
+    kept: set = field(default_factory=set)
     nets: set = field(default_factory=set)
     aliases: dict = field(default_factory=dict)
 
@@ -1039,6 +1041,10 @@ def commit_steps(design, block, touched, settings, directory, reference, label,
         before[name] = (*inst.getLocation(), inst.getOrient())
     result.placements, result.displacement = legalize(
         design, block, touched, settings.max_displacement_um)
+    for name in sorted(touched.kept - set(result.placements)):
+        inst = block.findInst(name)
+        result.placements[name] = (*inst.getLocation(), inst.getOrient())
+        result.displacement[name] = 0
     result.times["placement"] = time.monotonic() - start
 
     nets = nets_to_reroute(block, touched, result.placements, before)
@@ -1163,6 +1169,7 @@ def touched_by(block, edits, masters=None, names=None):
                 # a cell that shrinks stays legal where it stands, and moving it lets the legalizer
                 # put its pins under a held clock wire, which the router then shorts on access
                 touched.nets |= signal_nets_of(inst)
+                touched.kept.add(inst.getName())
             else:
                 touched.resized.add(inst.getName())
         elif move == "vt_swap":

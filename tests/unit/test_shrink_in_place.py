@@ -33,6 +33,7 @@ def test_a_shrinking_cell_keeps_its_place_and_only_its_nets_are_rerouted(opendb)
     block = block_with(Sized("XNOR2x2", 648), Sized("XNOR2x1", 540))
     touched = opendb.touched_by(block, [resize("XNOR2x2", "XNOR2x1")])
     assert touched.resized == set()
+    assert touched.kept == {"u1"}
     assert touched.nets == {"a", "b", "y"}
 
 
