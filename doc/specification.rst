@@ -519,8 +519,9 @@ Physical commit
 
 1. Fill cells are removed and their list kept.
 2. Every cell that no edit touched is locked. New cells are placed at their
-   chosen sites, new and resized cells are legalized within the displacement
-   bound, and the cells are unlocked.
+   chosen sites, new and grown cells are legalized within the displacement
+   bound, and the cells are unlocked. A cell that a resize makes narrower
+   keeps its place, since moving it can put its pins under a held wire.
 3. Incremental global routing is started, the wires of every net whose pins
    changed or moved are destroyed (with ``reroute_failing``, also those of
    every unprotected net on the worst path of a failing slow-corner setup
