@@ -84,9 +84,13 @@ class Recovery:
             names = []
             if master in self.library and not self.policy.is_pure_delay(master):
                 area = self.library.cell(master).area
+                # Liberty's area and the layout's width disagree on some cells (XNOR2x1 is smaller
+                # than XNOR2x2 in one and wider in the other), and a wider cell has to move
+                width = self.predictor.width(master)
                 names = [name for name in self.library.footprint_group(master)
                          if self.library.cell(name).area < area and self.policy.same_vt(master, name)
-                         and self.available(name) and not self.policy.is_pure_delay(name)]
+                         and self.available(name) and not self.policy.is_pure_delay(name)
+                         and self.predictor.width(name) <= width]
             self._smaller[master] = names
         return self._smaller[master]
 

@@ -345,3 +345,10 @@ def test_the_session_reads_the_cell_table_with_inf_for_untimed_cells():
     assert session.cell_slacks() == {"u0": ("INVx4_R", 30 * PS, -2 * PS),
                                      "u1": ("INVx1_R", float("inf"), float("inf"))}
     assert asked == ["eco::cell_table {func/slow alt/slow}"]
+
+
+def test_a_master_smaller_in_area_but_wider_in_the_layout_is_passed_over():
+    design = chain(["INVx4_R"])
+    # the layout makes the one-area cell wider than the four-area one, as XNOR2x1 is beside XNOR2x2
+    design.master_width = lambda master: {"INVx1_R": 0.648, "INVx2_R": 0.540, "INVx4_R": 0.594}[master]
+    assert proposed(design, {"u0": ("INVx4_R", 200 * PS, 50 * PS)}) == [("u0", "INVx2_R")]
