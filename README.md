@@ -61,16 +61,16 @@ commit of the code that made it.
 | tool: engine, timer sessions per corner, physical commit, loop, report, CLI | built, runs end to end on both blocks | see known issues |
 | drift margins | measured on both starts | reduced: hold and setup 5.4 ps (`760b90c`); full: hold 15.1 ps, setup 6.9 ps (`c667d8f`); `doc/specification.rst`, Drift measurement |
 | judge | built, tested on bad inputs, run end to end on the reduced core | `signoff/judge.py`, `runs/eco-core-small` |
-| bars on the reduced core | bars 1 and 3 and logic met; bar 2 missed (TNS cut by 37% in alt, 47% in func); bar 4 missed (a short beside a held clock net) | run 7 at `cb98731`, judged; `runs/eco-core-small` |
-| bars on the full core | run in progress | `runs/eco-core` |
+| bars on the reduced core | bars 1 and 3 and logic met; bar 2 missed (TNS cut by 39% in alt, 50% in func); bar 4 missed (a short beside a held clock net) | run 9 at `5d4bb8e`, judged; `runs/eco-core-small` |
+| bars on the full core | bar 3 met; bar 2 met in func (TNS cut by 70.0%) and missed in alt (65%); bar 1 met only with 29 hold misses excused as `protected` by the configuration; bar 4 missed (four shorts) | one run at `5d4bb8e`, judged; `runs/eco-core` |
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. Bar 2 is missed on the reduced core. The best judged result (run 7 of
-   `runs/eco-core-small`, commit `cb98731`) cuts slow-corner TNS from -0.898
-   to -0.567 ns in alt (37%) and from -0.538 to -0.284 ns in func (47%)
+1. Bar 2 is missed on the reduced core. The best judged result (run 9 of
+   `runs/eco-core-small`, commit `5d4bb8e`) cuts slow-corner TNS from -0.898
+   to -0.550 ns in alt (39%) and from -0.538 to -0.271 ns in func (50%)
    against the 70% asked, with worst slack better in both modes. Four
    attempts were made after the timer was corrected: the area reserve priced
    by the hold planner, which gave setup area; area recovery by downsizing;
@@ -81,15 +81,25 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    22 ps before the launching registers', and the cell that drives a RAM
    input sits on a held net and may take a Vt swap only. The tool has no
    move that restructures logic or changes clock arrival.
-2. Bar 4 is missed on the reduced core. The result has a short on M2 between
-   a held leaf clock net and a rerouted register output, and two M2
-   corner-spacing markers, which the reference lacks. The tool's own check
-   after a commit reads the router's report, written while held nets are
-   special wires with their pins disconnected, so it counted none of them,
-   nor the reference's one marker. A routing check of the committed database
-   and a repair pass are not built.
-3. The full core's repair run is in progress and its bars are not judged
-   (`runs/eco-core`).
+2. Bar 4 is missed on both blocks. The router shorts new and rerouted nets
+   against held nets (clock nets, and nets on macro pins), which are special
+   wires with their pins disconnected while it runs: one short on the
+   reduced core (run 9) and four on the full core, with corner-spacing
+   markers beside them, none of which the reference has. On the reduced
+   core the short is at the pin of an XNOR2 that setup resized to the
+   XNOR2x1 master, larger in Liberty and wider in the LEF, and that the
+   legalizer moved one row up under a held clock wire. The tool's own check
+   after a commit reads the router's report, written while the held nets are
+   special, so it counted none of these. A check of moved pins against held
+   wires, a routing check of the committed database and a repair pass are
+   not built.
+3. On the full core (`runs/eco-core`) slow-corner TNS fell by 65% in alt and
+   70.0% in func, so bar 2 is met in func only, and worst slack improved in
+   both modes. Bar 1 holds only because 29 hold misses at a RAM's write-data
+   pins, each driven straight from a register through a net on a macro pin,
+   are excused as `protected`: the configuration holds every net on a
+   macro pin (`macro_pin_nets = true`), and with those nets free a delay
+   cell could mend each. A run with them free has not been made.
 4. The full start fails sign-off's clock slew limit at the typical corner
    (92.6 ps against 60 ps at 29 register clock pins), a result of the stock
    tree that the frozen start keeps (`signoff/pending`).

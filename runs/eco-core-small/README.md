@@ -3,7 +3,7 @@
 The tool ran end to end on the reduced core's start at 670 ps
 (`bin/delphinium-eco run tests/cases/core/eco_small.toml`), and the judge
 (`make eco-reference eco-judge BLOCK=core_small`) made the bar 4 reference and
-judged start, reference and result with sign-off in fresh processes. Seven runs
+judged start, reference and result with sign-off in fresh processes. Ten runs
 led to the figures below; each fixed what the one before showed.
 
 | Run | Code | Change | alt/SS TNS | func/SS TNS | Hold misses | Time |
@@ -16,6 +16,9 @@ led to the figures below; each fixed what the one before showed.
 | 5 | `a91f3ea` | faster candidate search, same candidates | -0.584 ns | -0.291 ns | 0 | 12 min |
 | 6 | `695b8c6` | nets of failing setup paths rerouted with commit 1 | -0.581 ns (commit 1) | -0.284 ns (commit 1) | not finished | stopped |
 | 7 | `cb98731` | Liberty function evaluator fixed | -0.567 ns | -0.284 ns | 0 | 13 min |
+| 8 | `ed54ac7` | a narrower cell keeps its place in the commit | -0.550 ns | -0.271 ns | 0 | stopped at the change list |
+| 9 | `5d4bb8e` | the place of a cell kept so is written to the change list | -0.550 ns | -0.271 ns | 0 | 12 min |
+| 10 | `b757894` | recovery keeps to masters no wider in the layout | -0.550 ns | -0.271 ns | 0 | 13 min |
 
 Figures are the tool's own recheck of the chosen commit, except where a
 commit is named. Runs 2 to 6 used a Liberty reader whose function evaluator
@@ -107,3 +110,16 @@ change list: RAMs are grey blocks, unedited cells grey dots, and edited cells
 are marked by move (orange resize 278, green pin swap 266, red delay cells
 117 in chains and single inserts, blue Vt swap 45, purple clone 15). A cell
 edited more than once is counted once, under its last move.
+
+## Runs 8 to 10
+
+Run 8 kept narrower cells in place, which left them out of the placements
+that the change list is written from, so the run stopped when it wrote the
+list; run 9 records their place. Runs 9 and 10 gave the same figures, so
+the recovery's new width rule changed no choice here. Run 9's judgement
+(`build/judge/core_small9`) shows bar 2 at 39% in alt and 50% in func, and
+the same short as runs 4 and 7 for bar 4. Its cause is not a downsize: the
+XNOR2 at the shorted pin was resized by setup from XNOR2x2 to XNOR2x1, which
+Liberty makes larger and the LEF makes wider (0.648 against 0.594 um), and
+the legalizer moved it one row up, where a held clock wire on M2 covers the
+pin's access.

@@ -1,0 +1,74 @@
+# Repair of the full core
+
+The tool ran once end to end on the frozen full start at 1100 ps
+(`bin/delphinium-eco run tests/cases/core/eco.toml`, commit `5d4bb8e`), with
+the margins of the full start's drift measurement (hold 15.1 ps, setup
+6.9 ps), two commits at most and no area recovery. The judge then made the
+reroute-only reference from the run's change list and judged start,
+reference and result with sign-off in fresh processes.
+
+Three earlier attempts of the same session stopped before a result: one was
+stopped when the Liberty evaluator's fault was found, one on the slow area
+recovery, and one when the estimator asked the fast corner's timer for a RAM
+bus pin by its Liberty name (the fix answers such a question as a missing
+pin). None of them is counted here.
+
+## Commits
+
+| Figure | Start | Commit 1 | Commit 2 (written) |
+|---|---|---|---|
+| edits | | 1,593 | 47 |
+| rerouted nets | | 2,159 | 8 |
+| alt/slow WNS, TNS | -96.9 ps, -1.252 ns | -77.5 ps, -0.438 ns | -77.8 ps, -0.439 ns |
+| func/slow WNS, TNS | -81.9 ps, -0.917 ns | -62.5 ps, -0.274 ns | -62.8 ps, -0.275 ns |
+| hold WNS alt/fast, alt/slow | -53.1 ps, -112.8 ps | -9.7 ps, -2.5 ps | -9.7 ps, +2.5 ps |
+| hold WNS func/fast, func/slow | -71.1 ps, -110.6 ps | +0.3 ps, +7.5 ps | +0.3 ps, +12.5 ps |
+| hold violations that routing created | | 9 | 0 |
+
+Commit 2 is the last, so it used only Vt swaps (43) and delay cells (4). It
+mended the slow-corner hold misses of commit 1's reroute. The 29 hold misses
+left at alt/fast are the RAM write-data pins `u_icache.g_way[1].g_slice[1].u_data/wd_in[*]`,
+each driven straight from a bus register's Q through a net on a macro pin.
+The configuration holds every such net (`macro_pin_nets = true`) and the
+register's clock pin protects the register, so the tool reports them as
+`protected`, which excuses them under bar 1. That proof rests on the
+configuration's choice, not on a physical limit: with those nets free, a
+delay cell could go on each. A run with `macro_pin_nets = false` has not been
+made.
+
+## Edits and area
+
+| Move | Edits |
+|---|---|
+| Vt swap | 653 |
+| pin swap | 552 |
+| resize | 281 |
+| delay cell insertion (chains) | 145 |
+| clone | 9 |
+
+The reserve for hold was priced at 56.54 um2 of the 148.57 um2 budget. Delay
+cells took 57.39 um2, resizes 6.84 um2 and clones 1.27 um2, so the cell area
+grew from 4,952.45 to 5,017.94 um2 (+1.32%).
+
+## Time
+
+| Step | Time | Plan's budget |
+|---|---|---|
+| reading, checks, Liberty, start | 94 s | |
+| snapshots | 180 s | |
+| candidate search | 89 s | |
+| edits and incremental updates | 173 s | |
+| commit 1, place, route, extract | 18.5 min (routing 17.9) | about 22 min |
+| commit 2, place, route, extract | 14.0 min (routing 13.4) | about 22 min |
+| total | 43.9 min | 60 to 70 min for two commits |
+
+The run shared the machine with the reduced core's runs and judgements.
+Routing alone took 13 to 18 minutes a commit, against the plan's 2 minutes
+per 10,000 cells (about 8 minutes here).
+
+![edits of the full core](core_edits.png)
+
+The picture is written by `signoff/edit_map.py` (orange resize, green pin
+swap, red delay cells, blue Vt swap, purple clone; RAMs grey). The delay
+cells sit beside the RAM pins and the bus ports, and the setup edits on the
+forwarding and branch paths into the program counter.
