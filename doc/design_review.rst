@@ -87,9 +87,9 @@ case stands in the known issues of the README.
      - Clock and dont-touch nets are held while routing and their geometry is
        compared afterwards. Any change fails the run, and ``check`` refuses
        a database where they cannot be held.
-     - trial runs of the physical commit on a small routed design and the
-       reduced core (held nets unchanged, a hand-changed clock wire fails);
-       not yet a committed test
+     - every commit of the reduced and full core runs, which compare the held
+       nets with the input (runs/eco-core-small, runs/eco-core); a committed
+       test that a changed clock wire fails the run does not exist yet
    * - reference-reroutes-nothing
      - An empty change list reroutes nothing, so bar 4's reference moves no
        net while the run reroutes hundreds.
@@ -138,7 +138,8 @@ case stands in the known issues of the README.
      - The reduced block has 2,000 to 3,000 cells, fault copies run in
        parallel, and the constraint fault is planted in a file that the tool
        or the judge reads.
-     - not yet (CI's own timing)
+     - the CI trial of commit ``cb98731``: 49 minutes, over the aim (README,
+       known issues)
    * - tns-compared-with-wns
      - The judge required the script's total negative slack to equal
        sign-off's worst slack, which fails whenever two endpoints fail.
