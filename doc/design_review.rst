@@ -192,7 +192,9 @@ case stands in the known issues of the README.
      - serious
      - Replay extracts, times every scene, writes its own report and fails on
        a violation that the run's report does not list.
-     - not yet (replay test on the reduced block)
+     - the replay of the reduced core's run 9, which stopped before its
+       recheck because four cells were legalized elsewhere than the list
+       says (README, known issues)
    * - dirty-commit-chosen
      - Commit 2 is equal to commit 1 on bar 1 and floors and better on TNS,
        but has a new spacing or antenna fault, and is written.

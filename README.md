@@ -62,7 +62,7 @@ commit of the code that made it.
 | drift margins | measured on both starts | reduced: hold and setup 5.4 ps (`760b90c`); full: hold 15.1 ps, setup 6.9 ps (`c667d8f`); `doc/specification.rst`, Drift measurement |
 | judge | built, tested on bad inputs, run end to end on the reduced core | `signoff/judge.py`, `runs/eco-core-small` |
 | bars on the reduced core | bars 1 and 3 and logic met; bar 2 missed (TNS cut by 39% in alt, 50% in func); bar 4 missed (a short beside a held clock net) | run 9 at `5d4bb8e`, judged; `runs/eco-core-small` |
-| bars on the full core | bar 3 met; bar 2 met in func (TNS cut by 70.0%) and missed in alt (65%); bar 1 met only with 29 hold misses excused as `protected` by the configuration; bar 4 missed (four shorts) | one run at `5d4bb8e`, judged; `runs/eco-core` |
+| bars on the full core | bars 3 and logic met; bar 2 met in func (TNS cut by 70.0%) and missed in alt (65%); bar 1 met only with 29 hold misses excused as `protected` by the configuration; bar 4 missed (four shorts, 27 router markers against 17) | one run at `5d4bb8e`, judged; `runs/eco-core` |
 
 ## Known issues
 
@@ -129,9 +129,13 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 10. The last commit inserts delay cells where no Vt swap clears a hold miss,
     but routes them with the ordinary commit, which may move neighbouring
     wires. Holding every other wire, as the specification says, is not built.
-11. `replay` of a run's change list with its edits has been run on the
-    reduced core only as the judge's reroute-only reference; a full replay
-    that rechecks against the run's report has not been run on the core.
+11. `replay` of a run's change list does not reproduce the run's placement
+    on the reduced core. Replaying run 9's list (`5d4bb8e`) stopped after
+    commit 1 with the error that four cells (rebuffer1209, rebuffer1203,
+    place1085, rebuffer1237) were legalized away from the places the list
+    gives, so the promise of the same netlist, masters and placement fails,
+    and the replay's own recheck was not reached. The judge's reroute-only
+    references, which place nothing, replay as they should.
 12. Two cases of the timer sessions' review have no test yet: a child timer
     that stops in mid-run and one that cannot start (`doc/design_review.rst`).
 13. The IHP SG13G2 L2 block of the second release is not built.
@@ -142,4 +146,6 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     planner and in the func mode's SDC). Of the other two rows of
     `tests/faults/table.csv`, one is shown equivalent and one was retired when
     the hold planner's line was rewritten.
-
+16. The judge compares bar 4's items by their printed figures with no
+    tolerance, so the full core's clock slew at the typical corner, 92.62 ps
+    in the result and 92.619 ps in the reference, fails the clocks row.

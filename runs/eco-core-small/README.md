@@ -123,3 +123,17 @@ XNOR2 at the shorted pin was resized by setup from XNOR2x2 to XNOR2x1, which
 Liberty makes larger and the LEF makes wider (0.648 against 0.594 um), and
 the legalizer moved it one row up, where a held clock wire on M2 covers the
 pin's access.
+
+## Replay of run 9
+
+`bin/delphinium-eco replay tests/cases/core/eco_small.toml --changes
+build/core_small-eco9/changes.tcl --out build/core_small-replay9` stopped
+after commit 1's legalization with
+
+```
+commit 1 placed cells away from the list: rebuffer1209 at (28890, 46710, 'MX') for (28836, 46440, 'R0');
+rebuffer1203 at (28404, 46440, 'R0') for (28890, 46710, 'MX'); place1085 at (29916, 55080, 'R0') for ...
+```
+
+so the replay does not reproduce the run's placement, and its recheck
+against the run's report was not reached.

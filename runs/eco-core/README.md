@@ -36,6 +36,44 @@ configuration's choice, not on a physical limit: with those nets free, a
 delay cell could go on each. A run with `macro_pin_nets = false` has not been
 made.
 
+## Judgement
+
+`make`'s judge steps, run by hand in two parallel halves to save time (the
+reroute-only reference rerouted 2,159 and 8 nets like the run's commits;
+sign-off with `-j 3` and `-j 4`, in fresh processes):
+
+```
+bar    measure                    scene    start    reference  result   limit                       verdict
+1      hold                       alt/FF   106      106        29       0 or excused                pass
+1      hold                       func/SS  139      139        0        0 or excused                pass
+2      setup TNS ns               alt/SS   -1.2519  -1.0537    -0.4394  >= -0.3756                  FAIL
+2      setup WNS ns               alt/SS   -0.0969  -0.0893    -0.0778  >= -0.0969                  pass
+2      setup TNS ns               func/SS  -0.9167  -0.7668    -0.2749  >= -0.2750                  pass
+2      setup WNS ns               func/SS  -0.0819  -0.0743    -0.0628  >= -0.0819                  pass
+3      cell area um2                       4952.45  4952.45    5017.94  <= 5101.02                  pass
+4      clocks items failing                2        2          2        <= reference, item by item  FAIL
+4      lvs items failing                   0        0          1        <= reference, item by item  FAIL
+4      routing items failing               0        2          5        <= reference, item by item  FAIL
+4      router_violations                   0        17         27       <= 17                       FAIL
+4      drc_violations                      0        6          6        <= 6                        pass
+logic  equiv                               pass     pass       pass     pass                        pass
+logic  frozen                              n/a      pass       pass     pass                        pass
+JUDGE FAIL: 2 setup TNS ns alt/SS; 4 clocks items failing; 4 lvs items failing; 4 routing items failing; 4 router_violations
+```
+
+Every hold, slew and capacitance row of every scene is zero but the 29
+excused hold misses above, so bar 1 passes as the judge reads it. Bar 2
+passes in func (70.0%, by 0.1 ps of TNS) and fails in alt (65%); the
+reference's reroute alone gave 16% in both modes. Bar 3 passes.
+
+Bar 4 fails on four shorts, three of them between nets of the tool's delay
+chains beside the data cache's RAM and nets on its pins, one between a leaf
+clock net and a signal on V2, and on 27 router markers against the
+reference's 17. The
+clocks row fails only because the start's clock slew at the typical corner
+reads 92.62 ps in the result and 92.619 ps in the reference; the judge
+compares the printed figures and has no tolerance for the last digit.
+
 ## Edits and area
 
 | Move | Edits |
