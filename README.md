@@ -149,3 +149,11 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 16. The judge compares bar 4's items by their printed figures with no
     tolerance, so the full core's clock slew at the typical corner, 92.62 ps
     in the result and 92.619 ps in the reference, fails the clocks row.
+17. The input checks of `check`, `run` and `replay` (missing corner, SPEF
+    that does not match the database, unrouted or unplaced objects, SDC
+    errors, cells without Liberty at a corner, a netlist that does not match,
+    clock nets that cannot be held) have no test of their own yet, one per
+    kind, that checks the message and that the input is left unchanged. The
+    run on the full core did stop on one of them, a tag RAM without Liberty
+    in an early version of its configuration, with the file and instance
+    named.
