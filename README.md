@@ -56,11 +56,11 @@ commit of the code that made it.
 |---|---|---|
 | specification, review table | written | `doc/specification.rst`, `doc/design_review.rst` |
 | core block RTL and smoke test | built, smoke test passes in both modes for both configurations | 38,880 cells and 12 SRAMs in synthesis (full), 4,698 and 2 (reduced), by sign-off's count; `doc/core.rst` |
-| reduced core start (670 ps) | judged by sign-off, frozen | slow-corner WNS -56.3 ps in alt (8.4% of the period), -41.3 ps in func; 52 hold misses in func, 20 to 21 in alt; `runs/core-start` (flow files of `5357a1d`, rebuilt at `a564fb2` with the same figures) |
-| full core start (1100 ps) | judged by sign-off, frozen | slow-corner WNS -96.9 ps in alt (8.8% of the period), -81.9 ps in func; TNS -1.252 and -0.917 ns; 139 hold misses in func, 91 to 106 in alt; 64.9% utilization; fails sign-off's clock slew at the typical corner; `runs/core-start` (`a564fb2`) |
+| reduced core start (670 ps) | judged by sign-off, frozen | slow-corner WNS -56.3 ps in alt (8.4% of the period), -41.3 ps in func; 52 hold misses in func, 20 to 21 in alt; `runs/core-start` (flow files of `5357a1d`, rebuilt at `760b90c` with the same figures) |
+| full core start (1100 ps) | judged by sign-off, frozen | slow-corner WNS -96.9 ps in alt (8.8% of the period), -81.9 ps in func; TNS -1.252 and -0.917 ns; 139 hold misses in func, 91 to 106 in alt; 64.9% utilization; fails sign-off's clock slew at the typical corner; `runs/core-start` (flow files of `5357a1d`, recorded at `ed977d9`) |
 | tool: engine, timer sessions per corner, physical commit, loop, report, CLI | built, runs end to end on both blocks | see known issues |
 | drift margins | measured on both starts | reduced: hold and setup 5.4 ps (`760b90c`); full: hold 15.1 ps, setup 6.9 ps (`c667d8f`); `doc/specification.rst`, Drift measurement |
-| judge | built, tested on bad inputs, run end to end on the reduced core | `signoff/judge.py`, `runs/eco-core-small` |
+| judge | built, tested on bad inputs, run end to end on both blocks | `signoff/judge.py`, `runs/eco-core-small`, `runs/eco-core` |
 | bars on the reduced core | bars 1 and 3 and logic met; bar 2 missed (TNS cut by 39% in alt, 50% in func); bar 4 missed (a short beside a held clock net) | run 9 at `5d4bb8e`, judged; `runs/eco-core-small` |
 | bars on the full core | bars 3 and logic met; bar 2 met in func (TNS cut by 70.0%) and missed in alt (65%); bar 1 met only with 29 hold misses excused as `protected` by the configuration; bar 4 missed (four shorts, 27 router markers against 17) | one run at `5d4bb8e`, judged; `runs/eco-core` |
 
