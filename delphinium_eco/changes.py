@@ -77,7 +77,10 @@ def placed(edit, name, placements, chosen=None):
     """Legalized (x, y, orientation) of a cell, else the site it was given (chosen, or the edit's location)."""
     # placements may be keyed by the database's escaped names
     by_name = {unescape(key): value for key, value in placements.items() if isinstance(key, str)}
-    if edit.index in placements and chosen is None:
+    own = placements.get((edit.index, name)) or placements.get((edit.index, unescape(name)))
+    if own is not None:
+        x, y, orientation = own
+    elif edit.index in placements and chosen is None:
         x, y, orientation = placements[edit.index]
     elif name in placements:
         x, y, orientation = placements[name]
@@ -91,6 +94,16 @@ def placed(edit, name, placements, chosen=None):
     if orientation not in ORIENTATIONS:
         raise ValueError(f"edit {edit.index}: orientation {orientation} of {name}")
     return [str(int(x)), str(int(y)), orientation]
+
+
+def edit_cells(edit):
+    """Cells that an edit places: its new cells, or the cell it resizes."""
+    move = edit.candidate.move
+    if move in ("insert", "clone"):
+        return list(edit.new_instances)
+    if move == "resize":
+        return [edit.candidate.instance]
+    return []
 
 
 def chain_line(edit, placements):
@@ -159,7 +172,9 @@ def format_change_list(edits, design, dbu, placements=None, commits=None, rerout
     """Text of a change list, edits grouped by commit and closed by eco_commit.
 
     placements gives the legalized (x, y, orientation) in database units,
-    keyed by edit index or, where a cell is placed once only, by name.
+    keyed by (edit index, cell) for the place that the edit's own commit
+    gave the cell, by edit index, or, where a cell is placed once only, by
+    name.
     rerouted gives the nets that each commit rerouted, keyed by commit number,
     as the database names them.
     """
@@ -610,6 +625,62 @@ def replay(design, change_list, settings, directory, reference=None):
                               + "; ".join(moved[:10]))
         results.append(result)
     return results
+
+
+def design_digest(block, fill_patterns=()):
+    """Master, place and pin nets of every cell but fill, by instance name."""
+    from .physical import is_fill
+
+    cells = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if is_fill(master, fill_patterns):
+            continue
+        pins = []
+        for term in inst.getITerms():
+            if term.getSigType() in ("POWER", "GROUND"):
+                continue
+            net = term.getNet()
+            pins.append((term.getMTerm().getName(), net.getName() if net is not None else None))
+        x, y = inst.getLocation()
+        cells[inst.getName()] = (master.getName(), (x, y, inst.getOrient()), tuple(sorted(pins)))
+    return cells
+
+
+def digest_differences(replayed, run, shown=5):
+    """How two design digests differ in netlist, masters and placement, a line a kind."""
+    lines = []
+    only = sorted(set(replayed) - set(run))
+    if only:
+        lines.append(f"{len(only)} cells only in the replay: " + " ".join(only[:shown]))
+    only = sorted(set(run) - set(replayed))
+    if only:
+        lines.append(f"{len(only)} cells only in the run: " + " ".join(only[:shown]))
+    common = sorted(set(replayed) & set(run))
+    for index, kind in ((0, "masters"), (1, "places"), (2, "pin nets")):
+        differ = [name for name in common if replayed[name][index] != run[name][index]]
+        if differ:
+            lines.append(f"{len(differ)} cells differ in {kind}: " + "; ".join(
+                f"{name} {replayed[name][index]} for {run[name][index]}" for name in differ[:shown]))
+    return lines
+
+
+def compare_databases(replayed_path, run_path, fill_patterns=()):
+    """Differences in netlist, masters and placement between two written databases."""
+    import odb
+
+    digests = []
+    for path in (replayed_path, run_path):
+        database = odb.dbDatabase.create()
+        try:
+            odb.read_db(database, path)
+            chip = database.getChip()
+            if chip is None or chip.getBlock() is None:
+                raise ReplayError(f"{path}: no design in the database")
+            digests.append(design_digest(chip.getBlock(), fill_patterns))
+        finally:
+            odb.dbDatabase.destroy(database)
+    return digest_differences(*digests)
 
 
 def rerouted_nets(change_list):

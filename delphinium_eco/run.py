@@ -553,9 +553,25 @@ class Repair:
             if chosen is not None and result.number <= chosen.number:
                 placements.update(result.physical.get("placements", {}))
                 rerouted[result.number] = result.physical.get("rerouted", [])
-        part("changes").write_change_list(os.path.join(self.out, "changes.tcl"), edits, self.session.design_name(),
-                                          self.session.dbu(), placements, chosen.number if chosen else 0,
-                                          rerouted=rerouted)
+
+        # a cell edited in two commits is written with the place of each edit's own commit,
+        # which is where a replay of that commit must find it
+        changes = part("changes")
+        for result in results:
+            if chosen is None or result.number > chosen.number:
+                continue
+            places = {changes.unescape(name): place
+                      for name, place in result.physical.get("placements", {}).items()}
+            for edit in edits:
+                if edit.commit != result.number:
+                    continue
+                for name in changes.edit_cells(edit):
+                    place = places.get(changes.unescape(name))
+                    if place is not None:
+                        placements[(edit.index, name)] = tuple(place)
+        changes.write_change_list(os.path.join(self.out, "changes.tcl"), edits, self.session.design_name(),
+                                  self.session.dbu(), placements, chosen.number if chosen else 0,
+                                  rerouted=rerouted)
 
 
 class CommitFailed(Exception):
@@ -710,6 +726,20 @@ def replay(config, changes_path, out, reroute_only):
     after = session.figures()
     violations = session.inventory()
 
+    # a replay of a run's whole list must give the run's netlist, masters and placement
+    why = "replay of %s" % changes_path
+    run_odb = os.path.join(os.path.dirname(os.path.abspath(changes_path)), "result.odb")
+    if results and not failed and not reroute_only:
+        if not os.path.isfile(run_odb):
+            why += "; no run database beside the list to compare with"
+        else:
+            differences = changes.compare_databases(os.path.join(out, "result.odb"), run_odb,
+                                                    physical.settings.fill_masters)
+            if differences:
+                failed = "the replay differs from %s: %s" % (run_odb, "; ".join(differences))
+            else:
+                why += "; same netlist, masters and placement as %s" % run_odb
+
     remaining = list(violations)
     if not reroute_only and not failed:
         unlisted = [row for row in remaining if _key(row) not in listed]
@@ -722,7 +752,7 @@ def replay(config, changes_path, out, reroute_only):
         scenes=scenes, before=before, after=after,
         area={"start_um2": start_area, "final_um2": session.cell_area()},
         edits={"total": sum(row["edits"] for row in rows), "reroute_only": bool(reroute_only)},
-        commits=rows, chosen={"commit": len(results), "why": "replay of %s" % changes_path},
+        commits=rows, chosen={"commit": len(results), "why": why},
         remaining=remaining, times=clock.table(), failed=bool(failed), failure=failed)
     report_module.write(out, report)
     if failed:

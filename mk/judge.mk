@@ -12,12 +12,13 @@ judge_defines = -D period=$(judge_period)
 judge_dir := build/judge/$(BLOCK)
 judge_eco := build/$(BLOCK)-eco
 judge_ref := build/$(BLOCK)-ref
+judge_replay := build/$(BLOCK)-replay
 judge_config := $(ECO_CONFIG_$(BLOCK))
 judge_signoff := signoff/$(BLOCK).toml
 judge_py := python3 signoff/judge.py
 judge_start_odb = $(shell $(judge_py) files $(judge_signoff) odb $(judge_defines))
 
-.PHONY: eco-run eco-reference eco-judge eco-all judge-test
+.PHONY: eco-run eco-reference eco-replay eco-judge eco-all judge-test
 
 judge-test:
 	python3 -m unittest discover -s tests/judge
@@ -37,6 +38,14 @@ eco-reference:
 	bin/delphinium-eco replay $(judge_config) --changes $(judge_eco)/changes.tcl --reroute-only --out $(judge_ref) \
 		|| test $$? -eq 1
 	test -s $(judge_ref)/result.odb -a -s $(judge_ref)/result.def
+
+# a replay of the whole list must give the run's netlist, masters and placement, and no violation
+# that the run's report does not list
+eco-replay:
+	test -s $(judge_eco)/changes.tcl -a -s $(judge_eco)/result.odb
+	bin/delphinium-eco replay $(judge_config) --changes $(judge_eco)/changes.tcl --out $(judge_replay) \
+		|| test $$? -eq 1
+	grep -q "same netlist, masters and placement" $(judge_replay)/report.json
 
 # the flow's own merge step streams the layout, as it did the start's
 define judge_gds

@@ -122,3 +122,38 @@ def test_unbalanced_load_list_is_refused_with_its_line_number(tmp_path):
     lines = EXAMPLE.splitlines(keepends=True)
     lines[4] = lines[4].replace("u_core/_202_/B}", "u_core/_202_/B")
     refused(tmp_path, "".join(lines), line=5)
+
+
+def test_a_cell_resized_in_two_commits_keeps_each_commits_place(tmp_path):
+    first = Edit(1, 1, Candidate(move="resize", instance="u_core/_1121_", master_from="BUFx2_ASAP7_75t_R",
+                                 master_to="BUFx3_ASAP7_75t_R", location=(10000, 43200, "R0")))
+    second = Edit(2, 2, Candidate(move="resize", instance="u_core/_1121_", master_from="BUFx3_ASAP7_75t_R",
+                                  master_to="BUFx4_ASAP7_75t_R", location=(10000, 43200, "R0")))
+    placements = {"u_core/_1121_": (10800, 43470, "MX"),
+                  (1, "u_core/_1121_"): (10584, 43200, "R0"),
+                  (2, "u_core/_1121_"): (10800, 43470, "MX")}
+    path = tmp_path / "changes.tcl"
+    write_change_list(str(path), [first, second], "core", 1000, placements, 2)
+    edits = read_back(path)
+    assert [tuple(edit.candidate.location) for edit in edits] == [(10584, 43200, "R0"), (10800, 43470, "MX")]
+
+
+def test_replay_comparison_names_each_kind_of_difference():
+    from delphinium_eco.changes import digest_differences
+
+    run = {"u1": ("BUFx2_ASAP7_75t_R", (100, 200, "R0"), (("A", "n1"), ("Y", "n2"))),
+           "u2": ("INVx1_ASAP7_75t_R", (300, 200, "MX"), (("A", "n2"), ("Y", "n3")))}
+    assert digest_differences(dict(run), run) == []
+
+    replayed = dict(run)
+    replayed["u1"] = ("BUFx3_ASAP7_75t_R", (100, 200, "R0"), run["u1"][2])
+    replayed["u2"] = ("INVx1_ASAP7_75t_R", (354, 200, "MX"), (("A", "n2"), ("Y", "n4")))
+    replayed["eco_buf_9"] = ("BUFx2_ASAP7_75t_R", (0, 0, "R0"), ())
+    lines = digest_differences(replayed, run)
+    assert any("only in the replay" in line and "eco_buf_9" in line for line in lines)
+    assert any("masters" in line and "u1" in line for line in lines)
+    assert any("places" in line and "u2" in line for line in lines)
+    assert any("pin nets" in line and "u2" in line for line in lines)
+
+    del replayed["eco_buf_9"], replayed["u1"]
+    assert any("only in the run" in line and "u1" in line for line in digest_differences(replayed, run))
