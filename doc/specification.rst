@@ -48,6 +48,10 @@ the one that made the edits. The start is the stock flow's routed result.
      - Every other check is no worse than on an unedited reroute of the
        start (the reference).
 
+Sign-off prints its figures to five significant digits. Two figures of a
+bar 4 item that differ by no more than one unit of that digit cannot be told
+apart and count as equal (92.619 ps and 92.62 ps of clock slew, for example).
+
 Commands
 ========
 

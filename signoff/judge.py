@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import math
 import os
 import re
 import sys
@@ -13,6 +14,7 @@ TNS_SHARE = 0.30
 AREA_SHARE = 1.03
 MATCH_NS = 0.001
 ROUNDING_NS = 1e-5
+SIGNIFICANT = 5
 KEEP = ["logic", "pins", "outline"]
 
 # signoff item kind, tool report kind, report file of the violators
@@ -268,19 +270,30 @@ def remaining(path, corners, stage):
 
 def severity(item):
     """A number that grows as the item gets worse, or None where the text gives none."""
+    return measure(item)[0]
+
+
+def printed_unit(text):
+    """One unit of the fifth significant digit, the precision of sign-off's figures."""
+    value = abs(float(text))
+    return 10.0 ** (math.floor(math.log10(value)) - SIGNIFICANT + 1) if value else 0.0
+
+
+def measure(item):
+    """The severity of an item and the error of its printed figure."""
     if item["status"] == "pass":
-        return 0.0
+        return 0.0, 0.0
     text = item["text"]
     if match := re.match(rf"({NUMBER})(?: \S+)? \(at least ({NUMBER})\)", text):
-        return float(match[2]) - float(match[1])
+        return float(match[2]) - float(match[1]), printed_unit(match[1])
     if match := re.match(rf"({NUMBER})(?: \S+)? \(at most ({NUMBER})\)", text):
-        return float(match[1]) - float(match[2])
+        return float(match[1]) - float(match[2]), printed_unit(match[1])
     if match := re.match(r"(?:\S+: )?(\d+) ", text):
-        return float(match[1])
+        return float(match[1]), 0.0
     groups = re.findall(r"(?:^|; )([^:;]+?)(?: and (\d+) more)?: ", text)
     if any(", " in names or more for names, more in groups):
-        return float(sum(len(names.split(", ")) + int(more or 0) for names, more in groups))
-    return None
+        return float(sum(len(names.split(", ")) + int(more or 0) for names, more in groups)), 0.0
+    return None, 0.0
 
 
 def worse(reference, result):
@@ -291,10 +304,11 @@ def worse(reference, result):
         return True
     if reference["text"] == result["text"]:
         return False
-    before, after = severity(reference), severity(result)
+    (before, before_unit), (after, after_unit) = measure(reference), measure(result)
     if before is None or after is None:
         return None
-    return after > before + ROUNDING_NS
+    # figures that differ by less than their printed precision can't be told apart
+    return after > before + max(before_unit, after_unit) * (1 + 1e-9) + ROUNDING_NS
 
 
 def judged_elsewhere(check, name, bar1_scenes, slow_scenes):

@@ -342,3 +342,25 @@ model = ["tests/cases/block/tb/fakeram7_256x32.sv"]
             done, _ = self.write(folder, self.BLOCK, "start", "--odb", "a.odb", "-D", "corner=SS")
             self.assertEqual(done.returncode, 2)
             self.assertIn("-D corner=SS", done.stderr)
+
+
+class PrintedPrecision(unittest.TestCase):
+    def judge_module(self):
+        import importlib.util
+        spec = importlib.util.spec_from_file_location("judge_module", JUDGE)
+        module = importlib.util.module_from_spec(spec)
+        spec.loader.exec_module(module)
+        return module
+
+    def slew(self, value):
+        return {"name": "slew/func/TT", "status": "fail", "text": f"{value} ps (at most 60), r1/CLK; 29 of 3488 pins over"}
+
+    def test_figures_equal_at_the_printed_precision_are_not_worse(self):
+        judge = self.judge_module()
+        self.assertFalse(judge.worse(self.slew("92.619"), self.slew("92.62")))
+        self.assertFalse(judge.worse(self.slew("92.62"), self.slew("92.619")))
+
+    def test_a_figure_worse_by_two_printed_units_is_worse(self):
+        judge = self.judge_module()
+        self.assertTrue(judge.worse(self.slew("92.619"), self.slew("92.621")))
+        self.assertTrue(judge.worse(self.slew("92.619"), self.slew("93.5")))
