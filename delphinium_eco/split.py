@@ -55,10 +55,12 @@ class Worker:
                 except (TimeoutError, OSError) as problem:
                     if self.process.poll() is not None or time.monotonic() - begin > START_TIMEOUT_S:
                         self.process.kill()
+                        self.process.wait()
                         raise WorkerError(f"timer of corner {corner} did not start: {problem}{self.tail()}")
         finally:
             listener.close()
         self.waiting = False
+        self.lost = False
         self.send("open", config)
 
     def tail(self, count=8):
@@ -75,6 +77,7 @@ class Worker:
         try:
             self.connection.send((method, arguments))
         except OSError as problem:
+            self.lost = True
             raise TimerLost(f"timer of corner {self.corner} stopped: {problem}{self.tail()}")
         self.waiting = True
 
@@ -83,6 +86,7 @@ class Worker:
             status, value = self.connection.recv()
         except (EOFError, OSError):
             self.waiting = False
+            self.lost = True
             raise TimerLost(f"timer of corner {self.corner} stopped{self.tail()}")
         self.waiting = False
         if status == "input":
@@ -91,6 +95,7 @@ class Worker:
             kind, message = value
             raise (KeyError if kind == "KeyError" else ValueError)(message)
         if status == "error":
+            self.lost = True
             raise WorkerError(f"timer of corner {self.corner}: {value}")
         return value
 
@@ -107,9 +112,28 @@ class Worker:
                 self.process.wait(timeout=30)
             except (WorkerError, InputError, OSError, subprocess.TimeoutExpired):
                 self.process.kill()
+                self.process.wait()
         connection = getattr(self, "connection", None)
         if connection is not None:
             connection.close()
+
+
+class Lost:
+    """Stands for a corner whose timer could not start again, so no call falls back to another corner."""
+
+    lost = True
+
+    def __init__(self, corner, why):
+        self.corner = corner
+        self.why = why
+
+    def send(self, method, *arguments):
+        raise TimerLost(f"timer of corner {self.corner} is lost: {self.why}")
+
+    receive = call = send
+
+    def close(self):
+        pass
 
 
 class Split:
@@ -172,6 +196,9 @@ class Split:
         self.local.site_map = value
 
     def close(self):
+        # a lost timer's log is named in the error, so it must outlive the run
+        if any(getattr(worker, "lost", False) for worker in getattr(self, "remotes", {}).values()):
+            self.keep_logs = True
         for worker in list(getattr(self, "remotes", {}).values()):
             worker.close()
         if getattr(self, "remotes", None) is not None:
@@ -367,7 +394,13 @@ class Split:
                 moved = [dataclasses.replace(item, spef=paths[item.name]) if item.name == corner else item
                          for item in self.config.corners]
                 config = restricted(dataclasses.replace(self.config, design=design, corners=moved), [corner])
-                self.remotes[corner] = Worker(config, corner, self.folder)
+                try:
+                    self.remotes[corner] = Worker(config, corner, self.folder)
+                except BaseException as problem:
+                    self.keep_logs = True
+                    self.remotes[corner] = Lost(corner, str(problem))
+                    self.owner = {name: self.remotes.get(name) for name in self.corners}
+                    raise
             self.owner = {corner: self.remotes.get(corner) for corner in self.corners}
         self.local.reload_parasitics({corner: paths[corner] for corner in self.corners[:1]})
         for worker in self.remotes.values():

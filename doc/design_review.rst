@@ -252,14 +252,19 @@ was reviewed in the same way before it was run, and each case below was fixed.
      - moderate
      - A lost child is an error of its own that ends the run, with the end
        of its log in the message.
-     - not yet (a test that kills a child mid-run)
+     - ``test_a_child_lost_in_mid_run_stops_every_later_call``,
+       ``test_the_log_named_by_a_lost_child_outlives_close`` (unit tests with
+       a stand-in child; the second found the log deleted on close after a
+       loss outside an edit, since fixed)
    * - silent-child-start
      - A child that died at start was waited for two minutes, and its log
        was deleted before anyone read it.
      - moderate
      - The start is polled each second, and the logs are kept after a
        failure.
-     - not yet (a test with a child that cannot start)
+     - ``test_a_child_that_cannot_start_stops_the_run_with_its_log``,
+       ``test_a_child_that_cannot_restart_after_a_commit_stops_the_run``
+       (unit tests with a stand-in child)
    * - replay-figures-from-two-designs
      - A replay that failed midway took its figures from two sessions that
        held different designs.
