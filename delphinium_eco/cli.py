@@ -5,6 +5,7 @@ import sys
 import traceback
 
 from . import report as report_module
+from .split import WorkerError
 
 PROG = "delphinium-eco"
 
@@ -88,6 +89,9 @@ def main(argv=None):
     except InputChanged as problem:
         for path in problem.args[0]:
             error("%s: input file was changed by the run" % path)
+        return EXIT_FAILED
+    except WorkerError as problem:
+        error(str(problem))
         return EXIT_FAILED
     except KeyboardInterrupt:
         error("interrupted")
