@@ -61,7 +61,7 @@ class Cells:
 class Protect:
     nets: list = field(default_factory=list)
     instances: list = field(default_factory=list)
-    macro_pin_nets: bool = True
+    macro_pin_nets: bool = False
 
 
 @dataclass
@@ -191,7 +191,7 @@ _SECTIONS = {
     "protect": {
         "nets": ("patterns", False, []),
         "instances": ("patterns", False, []),
-        "macro_pin_nets": ("bool", False, True),
+        "macro_pin_nets": ("bool", False, False),
     },
     "margins": {
         "setup_ps": ("float", False, 5.0),

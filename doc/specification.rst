@@ -130,7 +130,7 @@ own folder. An unknown key is an error.
     [protect]
     nets = []                               # dont-touch nets (patterns)
     instances = []                          # dont-touch instances
-    macro_pin_nets = true                   # every net on a macro pin is dont-touch
+    macro_pin_nets = false                  # true makes every net on a macro pin dont-touch
 
     [margins]                               # ps, from the drift measurement
     setup_ps = 5.0
@@ -385,6 +385,11 @@ a clock network (sources, generated-clock dividers, the clock mux, clock
 gates and the tree), every macro, every net on a macro pin when
 ``macro_pin_nets`` is set, ports and their nets, and whatever
 ``set_dont_touch`` or the configuration names.
+
+Nets on macro pins are free by default, because a register that drives a
+RAM input directly can only get its hold delay on that net. The macro pin
+itself is never moved or reconnected to another driver's net without a cell
+in between.
 
 Repair loop
 ===========

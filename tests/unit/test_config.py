@@ -90,7 +90,7 @@ def test_defaults_are_applied(tmp_path):
     assert config.physical.threads == 8
     assert config.physical.max_routing_layer == "M7"
     assert config.run.batch_size == 300
-    assert config.protect.macro_pin_nets is True
+    assert config.protect.macro_pin_nets is False
     assert config.design.lef == []
     assert config.corner("slow").rc_corner == 0
     assert config.mode("func").vars == {}
