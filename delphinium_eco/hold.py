@@ -203,7 +203,7 @@ class HoldSearch:
         instance = view.instance_of(pin)
         if not instance:
             return None, "port"
-        if view.is_protected(pin):
+        if view.is_protected(pin) and getattr(view, "protection_reason", str)(pin) != "macro pin":
             return None, "protected"
         net = view.net_of(pin)
         if not net:

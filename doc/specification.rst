@@ -387,9 +387,9 @@ gates and the tree), every macro, every net on a macro pin when
 ``set_dont_touch`` or the configuration names.
 
 Nets on macro pins are free by default, because a register that drives a
-RAM input directly can only get its hold delay on that net. The macro pin
-itself is never moved or reconnected to another driver's net without a cell
-in between.
+RAM input directly can only get its hold delay on that net. A delay cell may
+then go at the RAM's input pin, which moves to the cell's output net, while
+the macro itself is never edited.
 
 Repair loop
 ===========

@@ -183,3 +183,17 @@ def test_shared_register_output_wins_over_two_private_points():
     assert [candidate.pins[0] for candidate in candidates] == ["ff1/QN"]
     assert fast_hold_gain(candidates[0], "a/A") >= 30 * PS
     assert fast_hold_gain(candidates[0], "b/A") >= 30 * PS
+
+
+def test_a_macro_input_pin_takes_hold_delay_on_its_own_net():
+    # a register drives a RAM input straight, and only the RAM pin is left as a point
+    instances = {"ff1": ("DFF_R", (0, 0)), "ram": ("DFF_R", (10, 0))}
+    design = build(instances, {"n0": ("ff1/QN", ["ram/D"])})
+    reasons = {"ff1/QN": "dont-touch net", "ram/D": "macro pin"}
+    design.protected = set(reasons)
+    design.protection_reason = lambda name: reasons.get(name, "")
+    pins = ["ff1/QN", "ram/D"]
+    candidates, violations = search(design, [("ff1/QN", "ram/D")], slacks(pins, 200, 200),
+                                    slacks(pins, 20, -25), ["ram/D"])
+    assert violations == []
+    assert [candidate.pins[0] for candidate in candidates] == ["ram/D"]
