@@ -195,7 +195,7 @@ class _Groups:
 
 # individual checks
 
-def file_faults(config):
+def missing_files(config):
     faults = []
     paths = [("database", config.design.odb), ("netlist", config.design.netlist)]
     paths += [("LEF", path) for path in config.design.lef]
@@ -209,6 +209,11 @@ def file_faults(config):
     for kind, path in paths:
         if not os.path.isfile(path):
             faults.append(f"{path}: {kind} not found")
+    return faults
+
+
+def file_faults(config):
+    faults = missing_files(config)
     roles = {corner.role for corner in config.corners}
     for role in ("slow", "fast"):
         if role not in roles:
@@ -246,8 +251,8 @@ def library_faults(config, session):
     for corner in config.corners:
         for master, instance in sorted(users.items()):
             if master not in cells[corner.name]:
-                faults.append(f"{config.design.odb}: cell {master} (instance {instance}) has no Liberty "
-                              f"at corner {corner.name}")
+                faults.append(f"{config.path}: corner {corner.name} reads no Liberty for cell {master} "
+                              f"(instance {instance} in {config.design.odb})")
     return faults
 
 

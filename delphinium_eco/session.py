@@ -247,7 +247,13 @@ class Session(model.DesignView):
         self.tech = openroad.Tech()
         self.design = openroad.Design(self.tech)
 
-        missing = [f"{path}: file not found" for path in _input_paths(config) if not os.path.isfile(path)]
+        # the file checks say what each missing file is for, such as the corner of a SPEF
+        from delphinium_eco.checks import missing_files
+
+        missing = missing_files(config)
+        named = {fault.split(": ", 1)[0] for fault in missing}
+        missing += [f"{path}: file not found" for path in _input_paths(config)
+                    if not os.path.isfile(path) and path not in named]
         if missing:
             raise InputError(missing)
 
