@@ -18,7 +18,7 @@ judge_signoff := signoff/$(BLOCK).toml
 judge_py := python3 signoff/judge.py
 judge_start_odb = $(shell $(judge_py) files $(judge_signoff) odb $(judge_defines))
 
-.PHONY: eco-run eco-reference eco-replay eco-judge eco-all judge-test
+.PHONY: eco-run eco-reference eco-replay eco-judge eco-judge-start eco-judge-reference eco-judge-result eco-bars eco-all judge-test
 
 judge-test:
 	python3 -m unittest discover -s tests/judge
@@ -67,20 +67,36 @@ define judge_stage
 	SIGNOFF_OUT=$(judge_dir)/$(1) $(JUDGE_TNS) > $(judge_dir)/$(1).tns || true
 endef
 
-eco-judge:
-	test -s $(judge_eco)/report.json -a -s $(judge_ref)/result.def -a -s $(judge_eco)/result.def
+# the three stages share nothing, so they may run at once; the start's needs no run of the tool
+eco-judge-start:
 	test -s "$(judge_start_odb)"
 	mkdir -p $(judge_dir)
-	$(call judge_gds,reference,$(judge_ref))
-	$(call judge_gds,result,$(judge_eco))
 	$(call judge_stage,start,$(judge_start_odb))
+
+eco-judge-reference:
+	test -s $(judge_ref)/result.def
+	mkdir -p $(judge_dir)
+	$(call judge_gds,reference,$(judge_ref))
 	$(call judge_stage,reference,$(judge_ref)/result.odb,$(judge_dir)/reference.gds)
+
+eco-judge-result:
+	test -s $(judge_eco)/result.def
+	mkdir -p $(judge_dir)
+	$(call judge_gds,result,$(judge_eco))
 	$(call judge_stage,result,$(judge_eco)/result.odb,$(judge_dir)/result.gds)
+
+eco-bars:
+	test -s $(judge_eco)/report.json
 	$(judge_py) bars --tool-report $(judge_eco)/report.json --tool-config $(judge_config) \
 		--start $(judge_dir)/start --start-tns $(judge_dir)/start.tns \
 		--reference $(judge_dir)/reference --reference-tns $(judge_dir)/reference.tns \
 		--result $(judge_dir)/result --result-tns $(judge_dir)/result.tns > $(judge_dir)/bars.txt; \
 		status=$$?; cat $(judge_dir)/bars.txt; exit $$status
+
+eco-judge:
+	test -s $(judge_eco)/report.json -a -s $(judge_ref)/result.def -a -s $(judge_eco)/result.def
+	$(MAKE) --no-print-directory eco-judge-start eco-judge-reference eco-judge-result
+	$(MAKE) --no-print-directory eco-bars
 
 eco-all:
 	$(MAKE) --no-print-directory eco-run BLOCK=$(BLOCK)
