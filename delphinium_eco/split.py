@@ -13,6 +13,7 @@ from delphinium_eco.config import InputError
 
 WORKER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "worker.py")
 START_TIMEOUT_S = 120.0
+ANSWER_TIMEOUT_S = 3600.0
 
 
 class WorkerError(Exception):
@@ -82,7 +83,19 @@ class Worker:
         self.waiting = True
 
     def receive(self):
+        begin = time.monotonic()
         try:
+            # a child that dies or hangs must not hold the run, so the answer is awaited in short polls
+            while not self.connection.poll(1.0):
+                if self.process.poll() is not None:
+                    raise EOFError
+                if time.monotonic() - begin > ANSWER_TIMEOUT_S:
+                    self.process.kill()
+                    self.process.wait()
+                    self.waiting = False
+                    self.lost = True
+                    raise TimerLost(f"timer of corner {self.corner} gave no answer in "
+                                    f"{ANSWER_TIMEOUT_S:.0f} s{self.tail()}")
             status, value = self.connection.recv()
         except (EOFError, OSError):
             self.waiting = False

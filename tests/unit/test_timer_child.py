@@ -47,10 +47,13 @@ key = bytes.fromhex(os.environ["DELPHINIUM_TIMER_KEY"])
 connection = Client(sys.argv[-1], family="AF_UNIX", authkey=key)
 
 # requests are read as bytes, because the configuration's classes are not importable here
-if behavior == "serve":
+if behavior in ("serve", "hang"):
     connection.recv_bytes()
     connection.send(("ok", None))
 connection.recv_bytes()
+if behavior == "hang":
+    print("fake openroad: stuck in the timer", flush=True)
+    time.sleep(600)
 print("fake openroad: segmentation fault in the timer", flush=True)
 os.kill(os.getpid(), signal.SIGKILL)
 """
@@ -312,3 +315,19 @@ def test_the_log_named_by_a_lost_child_outlives_close(bench, monkeypatch, call):
     within(3 * BOUND_S, split.close)
 
     assert os.path.isfile(log), f"{log} was deleted by close"
+
+
+def test_a_child_that_hangs_is_stopped_after_the_answer_timeout(bench, monkeypatch):
+    bench.install("hang")
+    monkeypatch.setattr(split_module, "ANSWER_TIMEOUT_S", 2.0)
+    split, problem, _ = within(3 * BOUND_S, open_split, bench.config)
+    assert problem is None, problem
+
+    _, problem, elapsed = within(3 * BOUND_S, full_update, split)
+    check_stop(bench, problem, TimerLost, elapsed)
+    assert "no answer" in str(problem) and "stuck in the timer" in str(problem)
+
+    _, closing, elapsed = within(3 * BOUND_S, split.close)
+    assert closing is None, closing
+    assert elapsed < BOUND_S
+    assert bench.left_running() == []
