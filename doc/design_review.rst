@@ -265,6 +265,15 @@ was reviewed in the same way before it was run, and each case below was fixed.
      - ``test_a_child_that_cannot_start_stops_the_run_with_its_log``,
        ``test_a_child_that_cannot_restart_after_a_commit_stops_the_run``
        (unit tests with a stand-in child)
+   * - hung-child
+     - A child that stays alive but never answers held the run forever,
+       and closing the run waited for it too.
+     - moderate
+     - An answer is awaited in one-second polls that watch the child. A
+       child that has died, or that gives no answer within an hour, is
+       stopped and ends the run with its log.
+     - ``test_a_child_that_hangs_is_stopped_after_the_answer_timeout`` (unit
+       test with a stand-in child)
    * - replay-figures-from-two-designs
      - A replay that failed midway took its figures from two sessions that
        held different designs.
