@@ -1,5 +1,6 @@
 import fnmatch
 import json
+import math
 import os
 import re
 import shutil
@@ -82,6 +83,9 @@ class CommitResult:
     placements: dict = field(default_factory=dict)
     displacement: dict = field(default_factory=dict)
     routing_markers: int = 0
+    router_markers: int = 0
+    routing_check: list = field(default_factory=list)
+    cleared: dict = field(default_factory=dict)
     antenna_violations: int = 0
     opens: list = field(default_factory=list)
     held_changed: list = field(default_factory=list)
@@ -397,6 +401,211 @@ def compare_held(block, reference):
     return changed
 
 
+# clearance from held wires
+
+class BoxIndex:
+    """Boxes per layer in square buckets, for nearby queries."""
+
+    def __init__(self, bucket=1000):
+        self.bucket = bucket
+        self.cells = {}
+
+    def _keys(self, layer, box, margin):
+        size = self.bucket
+        for column in range((box[0] - margin) // size, (box[2] + margin) // size + 1):
+            for row in range((box[1] - margin) // size, (box[3] + margin) // size + 1):
+                yield (layer, column, row)
+
+    def add(self, layer, box, owner):
+        for key in self._keys(layer, box, 0):
+            self.cells.setdefault(key, []).append((tuple(box), owner))
+
+    def near(self, layer, box, margin):
+        found = set()
+        for key in self._keys(layer, box, margin):
+            found.update(self.cells.get(key, ()))
+        return found
+
+
+def box_gap(first, second):
+    dx = max(0, max(first[0], second[0]) - min(first[2], second[2]))
+    dy = max(0, max(first[1], second[1]) - min(first[3], second[3]))
+    return math.hypot(dx, dy)
+
+
+def boxes_overlap(first, second):
+    return (first[0] < second[2] and second[0] < first[2]
+            and first[1] < second[3] and second[1] < first[3])
+
+
+def held_index(block, reference):
+    """Wire and via shapes of the held nets by layer, from their reference geometry."""
+    tech = block.getDb().getTech()
+    index = BoxIndex()
+    vias = {}
+    for name, shapes in reference.items():
+        for kind, item, place in shapes:
+            if kind == "rect":
+                index.add(item, place, name)
+                continue
+            if item not in vias:
+                via = tech.findVia(item) or block.findVia(item)
+                if via is None:
+                    raise PhysicalError(f"via {item} of held net {name} is not in the database")
+                vias[item] = [(box.getTechLayer().getName(), box_of(box))
+                              for box in via.getBoxes() if box.getTechLayer() is not None]
+            x, y = place
+            for layer, (x0, y0, x1, y1) in vias[item]:
+                index.add(layer, (x0 + x, y0 + y, x1 + x, y1 + y), name)
+    return index
+
+
+def clearance_rules(tech):
+    """Spacing of every routing and cut layer, and the layer above the lowest routing layer.
+
+    A held wire on the layer above a pin's lowest layer can cover the pin's
+    access points, and the router then has to short to the held wire or leave
+    the pin open, so such a wire also counts against a cell.
+    """
+    spacing = {}
+    routing = []
+    for layer in tech.getLayers():
+        if layer.getType() in ("ROUTING", "CUT"):
+            spacing[layer.getName()] = max(layer.getSpacing(), 1)
+        if layer.getType() == "ROUTING":
+            routing.append(layer.getName())
+    access = {routing[0]: routing[1]} if len(routing) > 1 else {}
+    return spacing, access
+
+
+def cell_shapes(inst):
+    """Signal pin and obstruction shapes of a placed cell as (layer, box, owner)."""
+    shapes = []
+    for term in inst.getITerms():
+        if term.getSigType() in SUPPLY:
+            continue
+        for layer, rect in term.getGeometries():
+            shapes.append((layer.getName(), (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()),
+                           term.getMTerm().getName()))
+    transform = inst.getTransform()
+    for box in inst.getMaster().getObstructions():
+        layer = box.getTechLayer()
+        if layer is None:
+            continue
+        corners = [odb.Point(box.xMin(), box.yMin()), odb.Point(box.xMax(), box.yMax())]
+        for corner in corners:
+            transform.apply(corner)
+        xs = sorted(corner.x() for corner in corners)
+        ys = sorted(corner.y() for corner in corners)
+        shapes.append((layer.getName(), (xs[0], ys[0], xs[1], ys[1]), "obstruction"))
+    return shapes
+
+
+def clearance_faults(shapes, index, spacing, access):
+    """Held shapes that come within spacing of a cell's shapes or cover its pin access.
+
+    Returns (owner, layer, held net, held box) for each such pair.
+    """
+    faults = []
+    for layer, box, owner in shapes:
+        gap = spacing.get(layer)
+        if gap is not None:
+            for held_box, net in index.near(layer, box, gap):
+                if box_gap(box, held_box) < gap:
+                    faults.append((owner, layer, net, held_box))
+        above = access.get(layer)
+        if above is not None and owner != "obstruction":
+            for held_box, net in index.near(above, box, 0):
+                if boxes_overlap(box, held_box):
+                    faults.append((owner, above, net, held_box))
+    return sorted(set(faults))
+
+
+def clear_of_held_wires(block, names, origins, index, spacing, access, bound, attempts=400):
+    """Move every named cell that meets a held wire to the nearest clear free site.
+
+    A cell's pin under a held wire is a short that the router can neither
+    see nor mend, because the held wire is a special wire for the session
+    and the router checks no pair of fixed shapes. Sites are searched within
+    bound of the cell's origin. Returns the cells moved, with the faults that
+    moved them, and the cells that found no clear site.
+    """
+    moved, stuck = {}, []
+    faulty = {}
+    for name in sorted(names):
+        inst = block.findInst(name)
+        faults = clearance_faults(cell_shapes(inst), index, spacing, access)
+        if faults:
+            faulty[name] = faults
+    if not faulty:
+        return moved, stuck
+    sites = site_map(block, skip=set(faulty))
+    for name, faults in faulty.items():
+        inst = block.findInst(name)
+        location, orientation = tuple(inst.getLocation()), inst.getOrient()
+        width = inst.getMaster().getWidth()
+        height = inst.getMaster().getHeight()
+        x, y = origins.get(name, location)
+        centre = (x + width / 2, y + height / 2)
+        site_width = sites.rows[0].site_width if sites.rows else 1
+        span = -(-width // site_width)
+        tried = []
+        found = None
+        for _ in range(attempts):
+            site = sites.nearest(*centre, span, radius=bound)
+            if site is None:
+                break
+            inst.setOrient(site.orientation)
+            inst.setLocation(site.x, site.y)
+            if not clearance_faults(cell_shapes(inst), index, spacing, access):
+                found = site
+                break
+            sites.occupy(site.row, site.index, 1)
+            tried.append(site)
+        for site in tried:
+            sites.release(site.row, site.index, 1)
+        if found is None:
+            inst.setOrient(orientation)
+            inst.setLocation(*location)
+            sites.take_box(box_of(inst.getBBox()))
+            stuck.append(name)
+            continue
+        sites.place(found)
+        moved[name] = faults
+    return moved, stuck
+
+
+def clear_placements(block, touched, result, reference, origins, max_displacement_um):
+    """Move placed cells off held wires, within the displacement bound.
+
+    A cell for which no clear site lies within the bound fails placement, so
+    its edits are undone like those of a cell that the legalizer could not
+    place.
+    """
+    if not result.placements or not reference:
+        return
+    spacing, access = clearance_rules(block.getDb().getTech())
+    index = held_index(block, reference)
+    bound = round(max_displacement_um * block.getDbUnitsPerMicron())
+    moved, stuck = clear_of_held_wires(block, result.placements, origins, index, spacing, access,
+                                       bound)
+    if stuck:
+        raise PlacementError(f"no site clear of held wires within {max_displacement_um:g} um for "
+                             f"{len(stuck)} cells: " + " ".join(stuck[:20]),
+                             with_aliases(stuck, touched.aliases))
+    faults = placement_faults(block, set(moved))
+    if faults:
+        raise PlacementError("cells moved off held wires overlap: " + " ".join(faults[:20]),
+                             with_aliases(faults, touched.aliases))
+    for name, faults in moved.items():
+        inst = block.findInst(name)
+        x, y = inst.getLocation()
+        result.placements[name] = (x, y, inst.getOrient())
+        origin = origins.get(name, (x, y))
+        result.displacement[name] = abs(x - origin[0]) + abs(y - origin[1])
+        result.cleared[name] = [f"{owner} {layer} {net}" for owner, layer, net, _ in faults]
+
+
 # fill
 
 @dataclass(frozen=True)
@@ -679,15 +888,211 @@ def unrouted(block):
     return opens
 
 
-def count_markers(path):
-    if not os.path.exists(path):
-        raise PhysicalError(f"the router wrote no marker report {path}")
-    with open(path) as report:
-        return sum(1 for line in report if line.startswith("violation type:"))
-
-
 def pin_access_failures(message):
     return re.findall(r"DRT-1231.*?(?:pin|net)\s+(\S+)", message)
+
+
+# routing check
+
+# a marker counts only when passes on tiles of both sizes (um) show it, because
+# each pass also reports false markers where a tile edge parts a via from its wire
+CHECK_TILES_UM = (21.3, 17.0)
+CHECK_MARGIN_UM = 2.0
+
+MARKER_BOX = re.compile(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\)"
+                        r"\s+on Layer\s+(\S+)$")
+MARKER_COUNT = re.compile(r"^MARKERS (\S+) (\d+)$", re.M)
+
+
+@dataclass(frozen=True)
+class Marker:
+    rule: str
+    layer: str
+    sources: tuple
+    box: tuple
+
+    @property
+    def key(self):
+        return (self.rule, self.layer, self.sources)
+
+    def describe(self):
+        x0, y0, x1, y1 = self.box
+        return (f"{self.rule}/{self.layer}: {' and '.join(self.sources) or 'no net'} "
+                f"at {(x0 + x1) / 2:.3f} {(y0 + y1) / 2:.3f} um")
+
+
+def read_markers(path):
+    """Markers of a router or checker report, in micrometres.
+
+    Every line must parse, so a report cut short or in another format stops
+    the commit instead of reading as clean.
+    """
+    if not os.path.exists(path):
+        raise PhysicalError(f"marker report {path} does not exist")
+    markers = []
+    current = None
+
+    def close(number):
+        if current is None:
+            return
+        if "box" not in current:
+            raise PhysicalError(f"{path}:{number}: marker {current['rule']} has no bbox line")
+        markers.append(Marker(current["rule"], current["layer"], current.get("sources", ()),
+                              current["box"]))
+
+    with open(path) as report:
+        number = 0
+        for number, line in enumerate(report, 1):
+            text = line.strip()
+            if not text:
+                continue
+            if text.startswith("violation type:"):
+                close(number)
+                current = {"rule": text.split(":", 1)[1].strip()}
+            elif current is None:
+                raise PhysicalError(f"{path}:{number}: line outside a marker: {text}")
+            elif text.startswith("srcs:"):
+                current["sources"] = tuple(sorted(
+                    unescape(item.split(":", 1)[-1]) for item in text.split()[1:]))
+            elif text.startswith("comment:"):
+                continue
+            elif text.startswith("bbox"):
+                found = MARKER_BOX.match(text)
+                if found is None or "box" in current:
+                    raise PhysicalError(f"{path}:{number}: unreadable bbox line: {text}")
+                x0, y0, x1, y1 = (float(value) for value in found.groups()[:4])
+                current["box"] = (x0, y0, x1, y1)
+                current["layer"] = found.group(5)
+            else:
+                raise PhysicalError(f"{path}:{number}: unreadable marker line: {text}")
+        close(number)
+    return markers
+
+
+def boxes_touch(first, second):
+    return (first[0] <= second[2] and second[0] <= first[2]
+            and first[1] <= second[3] and second[1] <= first[3])
+
+
+def confirmed(first, second):
+    """Markers of the first pass that the second pass shows at the same place."""
+    return [marker for marker in first
+            if any(other.key == marker.key and boxes_touch(other.box, marker.box)
+                   for other in second)]
+
+
+def check_region(boxes, die, margin):
+    """Bounding box of the boxes grown by margin and clipped to the die, or None."""
+    boxes = [box for box in boxes if box is not None]
+    if not boxes:
+        return None
+    x0 = max(die[0], min(box[0] for box in boxes) - margin)
+    y0 = max(die[1], min(box[1] for box in boxes) - margin)
+    x1 = min(die[2], max(box[2] for box in boxes) + margin)
+    y1 = min(die[3], max(box[3] for box in boxes) + margin)
+    if x0 >= x1 or y0 >= y1:
+        return None
+    return (int(x0), int(y0), int(x1), int(y1))
+
+
+def wire_box(net):
+    wire = net.getWire() if net is not None else None
+    if wire is None:
+        return None
+    points, _ = raw_points(wire)
+    if not points:
+        return None
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    return (min(xs), min(ys), max(xs), max(ys))
+
+
+def touched_boxes(block, cells, nets, markers=()):
+    """Boxes in database units of the cells placed, the nets routed and the router's markers."""
+    dbu = block.getDbUnitsPerMicron()
+    boxes = []
+    for name in cells:
+        inst = block.findInst(name)
+        if inst is not None:
+            boxes.append(box_of(inst.getBBox()))
+    for name in nets:
+        boxes.append(wire_box(block.findNet(name)))
+    for marker in markers:
+        boxes.append(tuple(round(value * dbu) for value in marker.box))
+    return boxes
+
+
+CHECK_SCRIPT = """read_db {%(odb)s}
+set_thread_count %(threads)d
+set block [ord::get_db_block]
+$block setMaxRoutingLayer [[ord::get_db_tech] getRoutingLayerCount]
+foreach net [$block getNets] {
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+    if {[$net getWire] ne "NULL"} { $net setWireType ROUTED }
+}
+if {[$block getGCellGrid] eq "NULL"} { odb::dbGCellGrid_create $block }
+set grid [$block getGCellGrid]
+set die [$block getDieArea]
+foreach {tile file name} {%(passes)s} {
+    set step [expr {min(int($tile * [$block getDbUnitsPerMicron] / 7), [$die dx] / 2, [$die dy] / 2)}]
+    $grid resetGrid
+    $grid addGridPatternX [$die xMin] [expr {[$die dx] / $step}] $step
+    $grid addGridPatternY [$die yMin] [expr {[$die dy] / $step}] $step
+    drt::check_drc -box {%(box)s} -output_file $file -marker_name $name
+    puts "MARKERS $name [[$block findMarkerCategory $name] getMarkerCount]"
+}
+"""
+
+
+def check_routing(database, region, directory, threads):
+    """Markers of the router's checker on a written database, held nets included.
+
+    The checker runs in a child process, since it rebuilds the gcell grid
+    and drops the guides. Fixed wires are set to routed, because the checker
+    passes over shapes that are fixed on both sides. Each pass checks the
+    tiles that touch the region, and only markers that both passes show are
+    returned.
+    """
+    program = shutil.which("openroad")
+    if program is None:
+        raise PhysicalError("openroad is not on PATH for the routing check")
+    directory = os.path.abspath(directory)
+    passes = []
+    for tile in CHECK_TILES_UM:
+        name = "check_%s" % str(tile).replace(".", "_")
+        path = os.path.join(directory, f"{name}.rpt")
+        if os.path.exists(path):
+            os.remove(path)
+        passes.append((tile, path, name))
+    script = os.path.join(directory, "check_routing.tcl")
+    with open(script, "w") as output:
+        output.write(CHECK_SCRIPT % {
+            "odb": os.path.abspath(database), "threads": threads,
+            "box": " ".join(str(value) for value in region),
+            "passes": " ".join(f"{tile} {{{path}}} {name}" for tile, path, name in passes)})
+    log_path = os.path.join(directory, "check_routing.log")
+    with open(log_path, "w") as log:
+        status = subprocess.call([program, "-no_splash", "-exit", script],
+                                 stdout=log, stderr=subprocess.STDOUT, cwd=directory)
+    with open(log_path) as log:
+        counts = dict(MARKER_COUNT.findall(log.read()))
+    if status != 0:
+        raise PhysicalError(f"the routing check failed with status {status}, see {log_path}")
+    found = []
+    for tile, path, name in passes:
+        if name not in counts:
+            raise PhysicalError(f"the routing check did not finish its {tile} um pass, see {log_path}")
+        markers = read_markers(path)
+        if len(markers) != int(counts[name]):
+            raise PhysicalError(f"{path} holds {len(markers)} markers where the checker "
+                                f"found {counts[name]}")
+        found.append(markers)
+    markers = found[0]
+    for other in found[1:]:
+        markers = confirmed(markers, other)
+    with open(os.path.join(directory, "routing_check.rpt"), "w") as output:
+        output.write("".join(marker.describe() + "\n" for marker in markers))
+    return markers
 
 
 # routing
@@ -807,7 +1212,7 @@ def route(design, block, nets, held, reference, settings, directory):
         nets[:] = json.load(source)["nets"]
 
     start = time.monotonic()
-    markers = count_markers(job["markers"])
+    markers = read_markers(job["markers"])
     routed = odb.dbDatabase.create()
     copied = []
     try:
@@ -1009,7 +1414,7 @@ def commit(design, touched, settings, directory, reference=None, label="1"):
     saved_wires = os.path.join(os.path.abspath(directory), "route_in.odb")
     if os.path.exists(saved_wires):
         os.remove(saved_wires)
-    cells = cell_states(block, set(touched.new) | set(touched.resized))
+    cells = cell_states(block, set(touched.new) | set(touched.resized) | set(touched.kept))
     fill = []
     try:
         commit_steps(design, block, touched, settings, directory, reference, label,
@@ -1047,13 +1452,20 @@ def commit_steps(design, block, touched, settings, directory, reference, label,
         result.displacement[name] = 0
     result.times["placement"] = time.monotonic() - start
 
+    start = time.monotonic()
+    origins = {name: (x, y) for name, (x, y, _) in touched.new.items()}
+    origins.update((name, (x, y)) for name, (x, y, _) in before.items())
+    clear_placements(block, touched, result, reference, origins, settings.max_displacement_um)
+    result.times["clearance"] = time.monotonic() - start
+
     nets = nets_to_reroute(block, touched, result.placements, before)
     held_touching = sorted(set(nets) & set(reference))
     if held_touching:
         raise HeldNetError("moved cells sit on held nets: " + " ".join(held_touching),
                            held_touching)
-    times, result.routing_markers, result.held_changed, copied = route(
+    times, router_markers, result.held_changed, copied = route(
         design, block, nets, held, reference, settings, directory)
+    result.router_markers = len(router_markers)
     result.times.update(times)
     if result.held_changed:
         raise HeldNetError("held nets differ from the input after routing: "
@@ -1074,6 +1486,19 @@ def commit_steps(design, block, touched, settings, directory, reference, label,
     start = time.monotonic()
     result.files = write_design(design, block, directory)
     result.times["write"] = time.monotonic() - start
+
+    # the router's own report was written while the held nets were special wires, and
+    # it leaves out every pair of fixed shapes, so the written database is checked again
+    start = time.monotonic()
+    die = box_of(block.getDieArea())
+    region = check_region(touched_boxes(block, result.placements, result.rerouted + result.moved,
+                                        router_markers),
+                          die, round(CHECK_MARGIN_UM * block.getDbUnitsPerMicron()))
+    if region is not None:
+        markers = check_routing(result.files["odb"], region, directory, settings.threads)
+        result.routing_check = [marker.describe() for marker in markers]
+    result.routing_markers = len(result.routing_check)
+    result.times["routing_check"] = time.monotonic() - start
 
     start = time.monotonic()
     result.spef = extract(result.files["odb"], settings.corners, os.path.join(directory, "spef"))

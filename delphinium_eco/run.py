@@ -200,7 +200,8 @@ class Repair:
         self.start_violations = session.inventory()
         self.start_area = session.cell_area()
         self.engine.start(self.before, self.start_violations, self.start_area)
-        self.input_faults = self.physical.baseline()
+        self.input_faults = self.clock.timed("input_check", self.physical.baseline,
+                                             os.path.join(self.out, "input"))
 
     # logical pass
 
@@ -590,6 +591,7 @@ class Physical:
     def __init__(self, config, session):
         self.module = part("physical")
         self.session = session
+        self.input_odb = config.design.odb
         block = session.block
         held = sorted(_held_nets(session))
         self.settings = self.module.Settings(
@@ -608,11 +610,17 @@ class Physical:
                 config.design.odb, name, why) for name, why in problems])
         self.reference = self.module.capture(block, held)
 
-    def baseline(self):
+    def baseline(self, directory):
         design = self.session.design
+        block = self.session.block
         count = self.module.tcl(design, "check_antennas")
-        return {"antenna_violations": int(count or 0), "opens": len(self.module.unrouted(self.session.block)),
-                "route_markers": 0}
+
+        # the input's own markers, over the whole die, are what a commit's are counted against
+        os.makedirs(directory, exist_ok=True)
+        markers = self.module.check_routing(self.input_odb, self.module.box_of(block.getDieArea()),
+                                            directory, self.settings.threads)
+        return {"antenna_violations": int(count or 0), "opens": len(self.module.unrouted(block)),
+                "route_markers": len(markers)}
 
     def commit(self, edits, directory, number, extra_nets=()):
         module = self.module

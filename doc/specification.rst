@@ -531,6 +531,13 @@ Physical commit
    chosen sites, new and grown cells are legalized within the displacement
    bound, and the cells are unlocked. A cell that a resize makes narrower
    keeps its place, since moving it can put its pins under a held wire.
+   Every cell placed so is then checked against the held nets' wires and
+   vias. A held shape within the layer's minimum spacing of one of the
+   cell's pin or obstruction shapes, or a held M2 shape over one of its M1
+   pins, moves the cell to the nearest free site within the displacement
+   bound that is clear, and a cell with no such site fails placement. The
+   router cannot mend such a fault, because during its session both shapes
+   are fixed and its checker skips pairs of fixed shapes.
 3. Incremental global routing is started, the wires of every net whose pins
    changed or moved are destroyed (with ``reroute_failing``, also those of
    every unprotected net on the worst path of a failing slow-corner setup
@@ -539,10 +546,17 @@ Physical commit
    for the routing session, and their geometry is compared with the input
    afterwards. Any change fails the run.
 4. Fill is restored, supplies are reconnected and the database is written.
+   The router's checker then runs again on the written database, with the
+   held nets as ordinary wires, over the placed cells, the rerouted nets and
+   the router's markers plus 2 um. It runs twice, on tiles of 21.3 and 17
+   um, and a marker counts only where both runs show it, because each run
+   also reports false markers at its tiles' edges. Before the first commit
+   the same check runs on the whole input, and a commit's markers are
+   counted against the input's.
 5. Every corner is extracted with the kit's rules, each timer session reads
    its own corner's new SPEF, the child sessions take the legalized
-   placement, and timing is updated in full. Routing markers, antennas and
-   opens are counted.
+   placement, and timing is updated in full. The checked markers, antennas
+   and opens are counted.
 6. The result is compared with the prediction. Edits whose promise the reroute
    undid, and violations that the reroute created on unedited nets, enter the
    next logical pass.
