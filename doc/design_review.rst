@@ -88,8 +88,10 @@ case stands in the known issues of the README.
        compared afterwards. Any change fails the run, and ``check`` refuses
        a database where they cannot be held.
      - every commit of the reduced and full core runs, which compare the held
-       nets with the input (runs/eco-core-small, runs/eco-core); a committed
-       test that a changed clock wire fails the run does not exist yet
+       nets with the input (runs/eco-core-small, runs/eco-core);
+       ``test_a_held_net_that_lost_its_wire_is_reported`` and
+       ``test_a_routing_session_gives_every_held_net_its_wires_and_pins_back``
+       (tests on the reduced start, ``make input-checks``)
    * - reference-reroutes-nothing
      - An empty change list reroutes nothing, so bar 4's reference moves no
        net while the run reroutes hundreds.
