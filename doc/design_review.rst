@@ -54,7 +54,9 @@ case stands in the known issues of the README.
        losses count against the start.
      - ``test_floor_losses_count_cumulatively``,
        ``test_a_broken_floor_undoes_only_an_edit_on_a_path_below_it`` (unit
-       tests); the two-mode case on a block is not yet run
+       tests); the judged runs of both blocks, two modes each, end with
+       worst slack above the start's in both modes (runs/eco-core-small,
+       runs/eco-core)
    * - arrival-weights-on-exceptions
      - A two-cycle multiply and a single-cycle bypass meet at a mux. The
        multiply sets the arrival, so an arrival-based sweep gives the
