@@ -751,10 +751,16 @@ def replay(config, changes_path, out, reroute_only):
     remaining = list(violations)
     if not reroute_only and not failed:
         unlisted = [row for row in remaining if _key(row) not in listed]
-        if unlisted:
+        drifted, beyond = replay_drift(unlisted, config.margins)
+        if beyond:
             failed = "%d violations that %s does not list, first %s %s %s" % (
-                (len(unlisted), run_report) + _key(unlisted[0]))
-        remaining = [_with_listed_reason(row, listed) for row in remaining]
+                (len(beyond), run_report) + _key(beyond[0]))
+        elif drifted:
+            log("%d violations that the run's report does not list lie within the drift margins of a "
+                "reroute, first %s %s %s" % ((len(drifted),) + _key(drifted[0])))
+        drifted = {_key(row) for row in drifted}
+        remaining = [Violation(row.kind, row.scene, row.object, row.value_ns, "reroute_drift", {})
+                     if _key(row) in drifted else _with_listed_reason(row, listed) for row in remaining]
 
     report = report_module.build(
         scenes=scenes, before=before, after=after,
@@ -766,6 +772,24 @@ def replay(config, changes_path, out, reroute_only):
     if failed:
         log(failed)
     return report
+
+
+def replay_drift(rows, margins):
+    """Setup and hold violations within the drift margins, and every other row.
+
+    A replay routes its commits again, so its slack may differ from the
+    run's by as much as a reroute drifts.
+    """
+    limits = {"setup": -margins.setup_ps * 1e-3, "hold": -margins.hold_ps * 1e-3}
+    drifted, beyond = [], []
+    for row in rows:
+        limit = limits.get(row.kind)
+        value = row.value_ns
+        if limit is not None and value is not None and value >= limit:
+            drifted.append(row)
+        else:
+            beyond.append(row)
+    return drifted, beyond
 
 
 def _written(config, out, spef):

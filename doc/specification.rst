@@ -563,8 +563,11 @@ Physical commit
 
 ``replay`` runs steps 1 to 4 and the extraction of step 5 once per
 ``eco_commit`` of the list. It then opens fresh timer sessions on the last
-written database and SPEF and writes its own report from them. It fails when its result has a violation that the run's report
-does not list.
+written database and SPEF and writes its own report from them. It fails
+when its result differs from the run's database beside the list in netlist,
+masters or placement, or has a violation that the run's report does not
+list. Because a replay routes each commit again, a setup or hold violation
+within the drift margins is kept in its report as ``reroute_drift`` instead.
 
 Budgets
 =======
