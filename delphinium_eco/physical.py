@@ -85,6 +85,7 @@ class CommitResult:
     routing_markers: int = 0
     router_markers: int = 0
     routing_check: list = field(default_factory=list)
+    repairs: list = field(default_factory=list)
     cleared: dict = field(default_factory=dict)
     antenna_violations: int = 0
     opens: list = field(default_factory=list)
@@ -1095,11 +1096,110 @@ def check_routing(database, region, directory, threads):
     return markers
 
 
+# repair beside held wires
+
+# every round is one more detailed routing pass over the whole block
+REPAIR_ROUNDS = 2
+
+
+def repair_targets(markers, held, routed):
+    """Markers between a held net and a net that the commit routed, as (routed net, marker).
+
+    Marker sources are unescaped, so both name sets are matched unescaped and
+    the routed net is returned as the database stores it.
+    """
+    held = {unescape(name) for name in held}
+    routed = {unescape(name): name for name in routed}
+    targets = []
+    for marker in markers:
+        sources = set(marker.sources)
+        free = sources - held
+        if len(sources) == 2 and len(free) == 1:
+            name = free.pop()
+            if name in routed:
+                targets.append((routed[name], marker))
+    return targets
+
+
+def repair_blockages(targets, dbu, grow):
+    """One blockage per marker box and layer, in database units, grown by grow on every side."""
+    blockages = set()
+    for _, marker in targets:
+        x0, y0, x1, y1 = (round(value * dbu) for value in marker.box)
+        blockages.add((marker.layer, x0 - grow, y0 - grow, x1 + grow, y1 + grow))
+    return sorted(blockages)
+
+
+def repair_kept(before, after, held, routed):
+    """A repair round stands when it leaves fewer markers beside held wires and no more in all."""
+    return (len(repair_targets(after, held, routed)) < len(repair_targets(before, held, routed))
+            and len(after) <= len(before))
+
+
+def repair_beside_held(design, block, markers, boxes, held, reference, settings, directory,
+                       result):
+    """Route again each net that the check finds too close to a held net.
+
+    The detailed router misses corner spacing between its own wires and the
+    held nets' special wires, so these faults only show in the check of the
+    written database. Each round puts a blockage over every such marker for
+    the router alone, destroys and routes the nets beside them again with the
+    held nets held, and checks again. A round that does not pass repair_kept
+    has its wires put back and ends the repair. Returns the markers left.
+    """
+    tech = block.getDb().getTech()
+    dbu = block.getDbUnitsPerMicron()
+    grow = max(1, tech.getManufacturingGrid())
+    die = box_of(block.getDieArea())
+    margin = round(CHECK_MARGIN_UM * dbu)
+    boxes = list(boxes)
+    for number in range(1, REPAIR_ROUNDS + 1):
+        routed = set(result.rerouted) | set(result.moved)
+        targets = [(net, marker) for net, marker in repair_targets(markers, held, routed)
+                   if tech.findLayer(marker.layer) is not None]
+        if not targets:
+            break
+        nets = sorted({net for net, _ in targets})
+        record = {"round": number, "nets": nets,
+                  "markers": [marker.describe() for _, marker in targets]}
+        result.repairs.append(record)
+        folder = os.path.join(os.path.abspath(directory), f"repair_{number}")
+        os.makedirs(folder, exist_ok=True)
+        try:
+            _, router_markers, changed, copied = route(
+                design, block, nets, held, reference, settings, folder,
+                repair_blockages(targets, dbu, grow))
+        except PhysicalError as failure:
+            record["outcome"] = f"not routed: {failure}"
+            break
+        if changed:
+            # nothing was taken from the routed copy
+            record["outcome"] = "held nets changed: " + " ".join(changed)
+            break
+
+        checked = os.path.join(folder, "checked.odb")
+        design.writeDb(checked)
+        boxes += touched_boxes(block, (), copied, router_markers)
+        after = check_routing(checked, check_region(boxes, die, margin), folder, settings.threads)
+        record["markers_left"] = [marker.describe() for marker in after]
+        if not repair_kept(markers, after, held, routed | set(copied)):
+            put_back_wires(block, os.path.join(folder, "route_in.odb"))
+            record["outcome"] = "undone"
+            break
+        record["outcome"] = "kept"
+        result.rerouted = sorted(set(result.rerouted) | set(nets))
+        result.moved = sorted((set(result.moved) | set(copied)) - set(result.rerouted))
+        markers = after
+    return markers
+
+
 # routing
 
-def route_session(design, block, nets, held, settings, markers):
+def route_session(design, block, nets, held, settings, markers, blockages=()):
     """Incremental global routing and detailed routing with the nets held.
 
+    blockages are (layer, x0, y0, x1, y1) obstructions in database units that
+    stand for the detailed router only and are gone from what it writes.
     Returns the rerouted nets, with any that a stuck pin forced in.
     """
     nets = list(nets)
@@ -1120,28 +1220,40 @@ def route_session(design, block, nets, held, settings, markers):
     tcl(design, "global_route -end_incremental")
 
     arguments = f"-output_drc {markers} -verbose 1 {settings['arguments']}".strip()
-    with Hold(block, held):
-        try:
-            tcl(design, f"detailed_route {arguments}")
-        except PhysicalError as error:
-            # a pin left without access on an untouched net stops the router
-            # at once, and freeing that net too lets the second attempt through
-            extra = set()
-            for item in pin_access_failures(str(error)):
-                net = block.findNet(item)
-                if net is None and "/" in item:
-                    instance, pin = item.rsplit("/", 1)
-                    inst = block.findInst(instance)
-                    term = inst.findITerm(pin) if inst else None
-                    net = term.getNet() if term else None
-                if net is not None and net.getName() not in held:
-                    extra.add(net.getName())
-            if not extra:
-                raise
-            destroy_wires(block, extra)
-            nets.extend(sorted(extra - set(nets)))
-            tcl(design, f"detailed_route {arguments}")
+    tech = block.getDb().getTech()
+    obstructions = []
+    for layer, *box in blockages:
+        obstructions.append(odb.dbObstruction_create(block, tech.findLayer(layer), *box))
+    try:
+        with Hold(block, held):
+            detailed_route(design, block, nets, held, arguments)
+    finally:
+        for obstruction in obstructions:
+            odb.dbObstruction_destroy(obstruction)
     return nets
+
+
+def detailed_route(design, block, nets, held, arguments):
+    try:
+        tcl(design, f"detailed_route {arguments}")
+    except PhysicalError as error:
+        # a pin left without access on an untouched net stops the router
+        # at once, and freeing that net too lets the second attempt through
+        extra = set()
+        for item in pin_access_failures(str(error)):
+            net = block.findNet(item)
+            if net is None and "/" in item:
+                instance, pin = item.rsplit("/", 1)
+                inst = block.findInst(instance)
+                term = inst.findITerm(pin) if inst else None
+                net = term.getNet() if term else None
+            if net is not None and net.getName() not in held:
+                extra.add(net.getName())
+        if not extra:
+            raise
+        destroy_wires(block, extra)
+        nets.extend(sorted(extra - set(nets)))
+        tcl(design, f"detailed_route {arguments}")
 
 
 def route_child(job):
@@ -1153,14 +1265,14 @@ def route_child(job):
     design.readDb(job["input"])
     block = design.getBlock()
     nets = route_session(design, block, job["nets"], job["held"], job["settings"],
-                         job["markers"])
+                         job["markers"], job.get("blockages", ()))
     design.writeDb(job["output"])
     with open(job["result"], "w") as output:
         json.dump({"nets": nets}, output)
     del tech
 
 
-def route(design, block, nets, held, reference, settings, directory):
+def route(design, block, nets, held, reference, settings, directory, blockages=()):
     """Route in a child process and take its wires back into the session.
 
     The router keeps its own copy of the design between calls in one
@@ -1180,6 +1292,7 @@ def route(design, block, nets, held, reference, settings, directory):
         "markers": os.path.join(directory, "route_markers.rpt"),
         "nets": list(nets),
         "held": list(held),
+        "blockages": [list(blockage) for blockage in blockages],
         "settings": {"threads": settings.threads, "min_layer": settings.min_routing_layer,
                      "max_layer": settings.max_routing_layer,
                      "arguments": settings.route_arguments},
@@ -1490,15 +1603,26 @@ def commit_steps(design, block, touched, settings, directory, reference, label,
     # the router's own report was written while the held nets were special wires, and
     # it leaves out every pair of fixed shapes, so the written database is checked again
     start = time.monotonic()
-    die = box_of(block.getDieArea())
-    region = check_region(touched_boxes(block, result.placements, result.rerouted + result.moved,
-                                        router_markers),
-                          die, round(CHECK_MARGIN_UM * block.getDbUnitsPerMicron()))
+    boxes = touched_boxes(block, result.placements, result.rerouted + result.moved, router_markers)
+    region = check_region(boxes, box_of(block.getDieArea()),
+                          round(CHECK_MARGIN_UM * block.getDbUnitsPerMicron()))
+    markers = []
     if region is not None:
         markers = check_routing(result.files["odb"], region, directory, settings.threads)
-        result.routing_check = [marker.describe() for marker in markers]
-    result.routing_markers = len(result.routing_check)
     result.times["routing_check"] = time.monotonic() - start
+
+    # repair beside held wires
+    start = time.monotonic()
+    if repair_targets(markers, held, set(result.rerouted) | set(result.moved)):
+        markers = repair_beside_held(design, block, markers, boxes, held, reference, settings,
+                                     directory, result)
+        if any(record["outcome"] == "kept" for record in result.repairs):
+            result.files = write_design(design, block, directory)
+            with open(os.path.join(directory, "routing_check.rpt"), "w") as output:
+                output.write("".join(marker.describe() + "\n" for marker in markers))
+    result.routing_check = [marker.describe() for marker in markers]
+    result.routing_markers = len(result.routing_check)
+    result.times["routing_repair"] = time.monotonic() - start
 
     start = time.monotonic()
     result.spef = extract(result.files["odb"], settings.corners, os.path.join(directory, "spef"))

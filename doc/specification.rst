@@ -552,7 +552,14 @@ Physical commit
    um, and a marker counts only where both runs show it, because each run
    also reports false markers at its tiles' edges. Before the first commit
    the same check runs on the whole input, and a commit's markers are
-   counted against the input's.
+   counted against the input's. The router misses corner spacing between
+   its own wires and the held nets' special wires, so every confirmed
+   marker between a held net and a net that the commit routed is repaired:
+   a blockage over the marker, grown by one grid step, stands for the
+   router alone while that net is destroyed and routed again with the held
+   nets held, and the database is checked again. A round stands only when
+   it leaves fewer such markers and no more in all, and at most two rounds
+   run.
 5. Every corner is extracted with the kit's rules, each timer session reads
    its own corner's new SPEF, the child sessions take the legalized
    placement, and timing is updated in full. The checked markers, antennas

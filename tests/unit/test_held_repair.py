@@ -1,0 +1,236 @@
+import importlib
+import json
+import os
+import stat
+import sys
+import types
+
+import pytest
+
+import delphinium_eco
+
+
+@pytest.fixture
+def physical(monkeypatch):
+    monkeypatch.setitem(sys.modules, "odb", types.ModuleType("odb"))
+    sys.modules.pop("delphinium_eco.physical", None)
+    yield importlib.import_module("delphinium_eco.physical")
+    sys.modules.pop("delphinium_eco.physical", None)
+    if hasattr(delphinium_eco, "physical"):
+        delattr(delphinium_eco, "physical")
+
+
+HELD = ["u_core.mem_rdata\\[0\\]", "clknet_leaf_8_u_core.clk_core"]
+ROUTED = ["_0457_", "net803", "u_core.dc_cur_addr\\[4\\]"]
+
+
+def marker(physical, first, second, box=(29.471, 8.838, 29.474, 8.856), layer="M2",
+           rule="Corner Spacing"):
+    return physical.Marker(rule, layer, tuple(sorted(name for name in (first, second) if name)), box)
+
+
+# which markers are repaired
+
+def test_a_marker_between_a_held_net_and_a_routed_net_is_repaired_on_the_routed_net(physical):
+    found = marker(physical, "_0457_", "u_core.mem_rdata[0]")
+    assert physical.repair_targets([found], HELD, ROUTED) == [("_0457_", found)]
+
+
+def test_the_routed_net_is_named_as_the_database_stores_it(physical):
+    found = marker(physical, "u_core.dc_cur_addr[4]", "clknet_leaf_8_u_core.clk_core")
+    assert physical.repair_targets([found], HELD, ROUTED) == [("u_core.dc_cur_addr\\[4\\]", found)]
+
+
+@pytest.mark.parametrize("first, second", [
+    ("_0457_", "net803"),                                         # two free nets, the router saw it
+    ("net999", "u_core.mem_rdata[0]"),                            # the commit did not route net999
+    ("u_core.mem_rdata[0]", "clknet_leaf_8_u_core.clk_core"),     # two held nets
+    ("_0457_", None),                                             # one net alone
+])
+def test_other_markers_are_left_alone(physical, first, second):
+    assert physical.repair_targets([marker(physical, first, second)], HELD, ROUTED) == []
+
+
+def test_each_blockage_covers_its_marker_grown_on_every_side(physical):
+    flat = marker(physical, "net1232", "u_core.mem_rdata[0]", (35.298, 7.675, 35.316, 7.675), "M3")
+    targets = [("_0457_", marker(physical, "_0457_", "u_core.mem_rdata[0]")), ("net1232", flat),
+               ("_0457_", marker(physical, "_0457_", "u_core.mem_rdata[0]"))]
+    assert physical.repair_blockages(targets, 1000, 1) == [
+        ("M2", 29470, 8837, 29475, 8857), ("M3", 35297, 7674, 35317, 7676)]
+
+
+# whether a round stands
+
+def test_a_round_stands_only_with_fewer_markers_beside_held_wires_and_no_more_in_all(physical):
+    held = marker(physical, "_0457_", "u_core.mem_rdata[0]")
+    other = marker(physical, "_0457_", "net803", rule="Metal Spacing")
+    assert physical.repair_kept([held, other], [other], HELD, ROUTED)
+    assert not physical.repair_kept([held], [held], HELD, ROUTED)
+    assert not physical.repair_kept([held], [other, other], HELD, ROUTED)
+
+
+# the repair rounds
+
+class Block:
+    def __init__(self):
+        tech = types.SimpleNamespace(getManufacturingGrid=lambda: 1,
+                                     findLayer=lambda name: name if name.startswith("M") else None)
+        self.db = types.SimpleNamespace(getTech=lambda: tech)
+        self.die = types.SimpleNamespace(xMin=lambda: 0, yMin=lambda: 0,
+                                         xMax=lambda: 43909, yMax=lambda: 63864)
+
+    def getDb(self):
+        return self.db
+
+    def getDbUnitsPerMicron(self):
+        return 1000
+
+    def getDieArea(self):
+        return self.die
+
+    def findNet(self, name):
+        return None
+
+
+class Design:
+    def __init__(self):
+        self.written = []
+
+    def writeDb(self, path):
+        self.written.append(path)
+
+
+@pytest.fixture
+def rounds(physical, monkeypatch, tmp_path):
+    calls = {"route": [], "check": [], "put_back": []}
+    plan = {"route": [], "check": []}
+
+    def route(design, block, nets, held, reference, settings, directory, blockages=()):
+        calls["route"].append((list(nets), list(blockages), directory))
+        outcome = plan["route"].pop(0)
+        if isinstance(outcome, Exception):
+            raise outcome
+        return {}, [], outcome.get("changed", []), outcome.get("copied", list(nets))
+
+    def check(database, region, directory, threads):
+        calls["check"].append((database, region))
+        return plan["check"].pop(0)
+
+    monkeypatch.setattr(physical, "route", route)
+    monkeypatch.setattr(physical, "check_routing", check)
+    monkeypatch.setattr(physical, "put_back_wires", lambda block, path: calls["put_back"].append(path))
+
+    def run(markers):
+        result = physical.CommitResult(rerouted=list(ROUTED))
+        left = physical.repair_beside_held(Design(), Block(), markers, [(1000, 1000, 2000, 2000)],
+                                           HELD, {}, physical.Settings(threads=2), str(tmp_path), result)
+        return left, result
+    return calls, plan, run
+
+
+def test_a_round_that_clears_the_marker_is_kept(physical, rounds, tmp_path):
+    calls, plan, run = rounds
+    held = marker(physical, "_0457_", "u_core.mem_rdata[0]")
+    plan["route"] = [{"copied": ["_0457_", "net5"]}]
+    plan["check"] = [[]]
+    left, result = run([held])
+    assert left == []
+    assert calls["route"] == [(["_0457_"], [("M2", 29470, 8837, 29475, 8857)],
+                               str(tmp_path / "repair_1"))]
+    assert calls["check"][0][0] == str(tmp_path / "repair_1" / "checked.odb")
+    assert calls["put_back"] == []
+    assert result.repairs[0]["outcome"] == "kept"
+    assert result.moved == ["net5"]
+
+
+def test_a_round_that_leaves_the_marker_is_undone_and_ends_the_repair(physical, rounds, tmp_path):
+    calls, plan, run = rounds
+    held = marker(physical, "_0457_", "u_core.mem_rdata[0]")
+    plan["route"] = [{}]
+    plan["check"] = [[held]]
+    left, result = run([held])
+    assert left == [held]
+    assert calls["put_back"] == [str(tmp_path / "repair_1" / "route_in.odb")]
+    assert len(calls["route"]) == 1
+    assert result.repairs[0]["outcome"] == "undone"
+
+
+def test_a_round_whose_routing_fails_leaves_the_markers(physical, rounds):
+    calls, plan, run = rounds
+    held = marker(physical, "_0457_", "u_core.mem_rdata[0]")
+    plan["route"] = [physical.PhysicalError("routing failed with status 1")]
+    left, result = run([held])
+    assert left == [held]
+    assert calls["check"] == [] and calls["put_back"] == []
+    assert result.repairs[0]["outcome"].startswith("not routed")
+
+
+def test_the_repair_stops_after_its_rounds(physical, rounds):
+    calls, plan, run = rounds
+    first = marker(physical, "_0457_", "u_core.mem_rdata[0]")
+    second = marker(physical, "_0457_", "u_core.mem_rdata[0]", box=(30.0, 8.838, 30.003, 8.856))
+    third = marker(physical, "net803", "clknet_leaf_8_u_core.clk_core")
+    plan["route"] = [{}] * physical.REPAIR_ROUNDS
+    plan["check"] = [[second, third], [third]][:physical.REPAIR_ROUNDS]
+    left, result = run([first, second, third])
+    assert len(calls["route"]) == physical.REPAIR_ROUNDS
+    assert [record["outcome"] for record in result.repairs] == ["kept"] * physical.REPAIR_ROUNDS
+
+
+# the router's session
+
+class Session:
+    def __init__(self, fail=False):
+        self.fail = fail
+        self.failed = False
+
+    def evalTclString(self, command):
+        if command.startswith("set ::delphinium_status"):
+            inner = command.split("{", 1)[1].rsplit("}", 1)[0]
+            self.failed = self.fail and inner.startswith("detailed_route")
+            return "1" if self.failed else "0"
+        return "[ERROR DRT-0000] stopped" if self.failed else ""
+
+
+@pytest.mark.parametrize("fail", [False, True])
+def test_the_blockages_stand_only_while_the_detailed_router_runs(physical, monkeypatch, fail):
+    events = []
+    monkeypatch.setattr(physical.odb, "dbObstruction_create",
+                        lambda block, layer, *box: events.append(("create", layer, box)) or box,
+                        raising=False)
+    monkeypatch.setattr(physical.odb, "dbObstruction_destroy",
+                        lambda obstruction: events.append(("destroy", obstruction)), raising=False)
+    tech = types.SimpleNamespace(findLayer=lambda name: name)
+    block = types.SimpleNamespace(getDb=lambda: types.SimpleNamespace(getTech=lambda: tech),
+                                  findNet=lambda name: None)
+    session = Session(fail)
+    original = physical.tcl
+
+    def tcl(design, command):
+        events.append(("tcl", command.split()[0]))
+        return original(design, command)
+    monkeypatch.setattr(physical, "tcl", tcl)
+    settings = {"threads": 2, "min_layer": "", "max_layer": "", "arguments": ""}
+    blockages = [("M2", 29470, 8837, 29475, 8857)]
+    if fail:
+        with pytest.raises(physical.PhysicalError):
+            physical.route_session(session, block, ["_0457_"], [], settings, "m.rpt", blockages)
+    else:
+        physical.route_session(session, block, ["_0457_"], [], settings, "m.rpt", blockages)
+    order = [event[0] if event[0] != "tcl" else event[1] for event in events]
+    assert order[-3:] == ["create", "detailed_route", "destroy"]
+    assert events[-3] == ("create", "M2", (29470, 8837, 29475, 8857))
+
+
+def test_the_route_job_carries_the_blockages(physical, monkeypatch, tmp_path):
+    folder = tmp_path / "bin"
+    folder.mkdir()
+    program = folder / "openroad"
+    program.write_text("#!/bin/sh\nexit 1\n")
+    program.chmod(program.stat().st_mode | stat.S_IEXEC)
+    monkeypatch.setenv("PATH", f"{folder}{os.pathsep}{os.environ.get('PATH', '')}")
+    with pytest.raises(physical.PhysicalError, match="routing failed"):
+        physical.route(Design(), None, ["_0457_"], [], {}, physical.Settings(), str(tmp_path),
+                       [("M2", 29470, 8837, 29475, 8857)])
+    job = json.loads((tmp_path / "route_job.json").read_text())
+    assert job["blockages"] == [["M2", 29470, 8837, 29475, 8857]]
