@@ -28,13 +28,17 @@ configuration. `tests/cases/core/eco_small.toml` is a complete example.
 
 ## Tests
 
-The test command is `.ci/run`. It installs pytest, then runs the smoke test of
-the core block (Verilator, both configurations, both modes), takes the reduced
-core through the stock flow, runs the tool on it end to end with one physical
-commit (`tests/cases/core/eco_ci.toml`), makes its reference reroute and judges
-both, plants the drawn faults in copies of the project, and ends with the unit
-tests (`make unit`). A missed bar is printed and left to the known issues
-below; a judge that gives no verdict fails CI.
+The test command is `.ci/run`. It installs pytest and runs the unit and
+judge tests (`make unit`) and the smoke test of the core block (Verilator,
+both configurations, both modes). It then takes the reduced core through
+the stock flow, and runs side by side the input checks on bad copies of the
+reduced start (`make input-checks`), the tool end to end with one physical
+commit (`tests/cases/core/eco_ci.toml`) and sign-off of the start. The run's
+reference reroute and its replay follow, the replay required to give the
+run's netlist, masters and placement, and then sign-off of reference and
+result and the table of bars. Last, the drawn faults are planted in copies
+of the project. A missed bar is printed and left to the known issues below;
+a judge that gives no verdict fails CI.
 
 Other targets:
 
@@ -42,9 +46,11 @@ Other targets:
 |---|---|
 | `make smoke` | lint and smoke test of the core block |
 | `make unit` | unit tests of the tool and the judge |
+| `make input-checks` | `check`, `run` and `replay` on bad copies of the reduced start, and the held-net comparison |
 | `make core-small-flow`, `make core-flow` | stock flow of the reduced and full core (`PERIOD=ps` overrides the period) |
 | `make core-small-start`, `make core-start` | sign-off judgement of a start |
 | `make eco-all BLOCK=core_small` | tool run, reference reroute and judgement of one block |
+| `make eco-replay BLOCK=core_small` | replay of the run's change list, compared with the run's database |
 | `make faults` | plants each drawn fault of `tests/faults/table.csv` in a copy and runs its check |
 
 ## Status
@@ -61,99 +67,84 @@ commit of the code that made it.
 | tool: engine, timer sessions per corner, physical commit, loop, report, CLI | built, runs end to end on both blocks | see known issues |
 | drift margins | measured on both starts | reduced: hold and setup 5.4 ps (`760b90c`); full: hold 15.1 ps, setup 6.9 ps (`c667d8f`); `doc/specification.rst`, Drift measurement |
 | judge | built, tested on bad inputs, run end to end on both blocks | `signoff/judge.py`, `runs/eco-core-small`, `runs/eco-core` |
-| bars on the reduced core | bars 1 and 3 and logic met; bar 2 missed (TNS cut by 39% in alt, 50% in func); bar 4 missed (a short beside a held clock net) | run 9 at `5d4bb8e`, judged; `runs/eco-core-small` |
-| bars on the full core | bars 3 and logic met; bar 2 met in func (TNS cut by 70.0%) and missed in alt (65%); bar 1 met only with 29 hold misses excused as `protected` by the configuration; bar 4 missed (four shorts, 27 router markers against 17) | one run at `5d4bb8e`, judged; `runs/eco-core` |
+| replay | reproduces the run's netlist, masters and placement on the reduced core | replay of run 11 at `05e4581`; `runs/eco-core-small` |
+| bars on the reduced core | bars 1 and 3 and logic met; bar 2 missed (TNS cut by 23% in alt, 32% in func; 39% and 50% at best, run 9); bar 4 met for every check and figure that sign-off judges, missed on 24 more markers of the stock rules that it leaves unjudged | run 14 at `860f03c`, judged; `runs/eco-core-small` |
+| bars on the full core | bars 1, 3 and 4 and logic met, with no violation excused; bar 2 met in func (TNS cut by 70.8%) and missed in alt (65.4%) | second run, at `36e9aaf`, judged; `runs/eco-core` |
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
 1. Bar 2 is missed on the reduced core. The best judged result (run 9 of
-   `runs/eco-core-small`, commit `5d4bb8e`) cuts slow-corner TNS from -0.898
-   to -0.550 ns in alt (39%) and from -0.538 to -0.271 ns in func (50%)
-   against the 70% asked, with worst slack better in both modes. Four
-   attempts were made after the timer was corrected: the area reserve priced
-   by the hold planner, which gave setup area; area recovery by downsizing;
-   a reroute of the failing paths' nets (1% more); and a faster search with
-   the same choices. Each run ends with `no_candidate` on the 40 endpoints
-   left. The worst paths run through 20 stages that the stock flow already
-   made SLVT into the instruction cache's address pins, whose clock arrives
-   22 ps before the launching registers', and the cell that drives a RAM
-   input sits on a held net and may take a Vt swap only. The tool has no
-   move that restructures logic or changes clock arrival.
-2. Bar 4 is missed on both blocks. The router shorts new and rerouted nets
-   against held nets (clock nets, and nets on macro pins), which are special
-   wires with their pins disconnected while it runs: one short on the
-   reduced core (run 9) and four on the full core, with corner-spacing
-   markers beside them, none of which the reference has. On the reduced
-   core the short is at the pin of an XNOR2 that setup resized to the
-   XNOR2x1 master, larger in Liberty and wider in the LEF, and that the
-   legalizer moved one row up under a held clock wire. The tool's own check
-   after a commit reads the router's report, written while the held nets are
-   special, so it counted none of these. A check of moved pins against held
-   wires, a routing check of the committed database and a repair pass are
-   not built.
-3. On the full core (`runs/eco-core`) slow-corner TNS fell by 65% in alt and
-   70.0% in func, so bar 2 is met in func only, and worst slack improved in
-   both modes. Bar 1 holds only because 29 hold misses at a RAM's write-data
-   pins, each driven straight from a register through a net on a macro pin,
-   are excused as `protected`: the configuration holds every net on a
-   macro pin (`macro_pin_nets = true`), and with those nets free a delay
-   cell could mend each. A run with them free has not been made.
-4. The full start fails sign-off's clock slew limit at the typical corner
+   `runs/eco-core-small`, commit `5d4bb8e`, nets on macro pins held) cut
+   slow-corner TNS by 39% in alt and 50% in func; the latest (run 14,
+   `860f03c`) by 23% and 32%, against the 70% asked, with worst slack better
+   than the start's in both modes. The attempts were the area reserve priced
+   by the hold planner, area recovery by downsizing, a reroute of the failing
+   paths' nets, a faster search with the same choices, and freeing the nets
+   on RAM pins. The search ends with `no_candidate`. The worst paths run
+   through 17 to 20 cells, all SLVT already, from the write-back register
+   through forwarding into the instruction cache's address pins, whose clock
+   arrives 22 ps before the launching registers'. The tool has no move that
+   restructures logic or changes clock arrival.
+2. Bar 2 is missed in alt on the full core (second run, `36e9aaf`): TNS fell
+   from -1.252 to -0.433 ns (65.4%), against -0.376 ns, while func met it
+   (70.8%). The 13 alt endpoints left end the ripple of the program
+   counter's 64-bit increment after a branch compare, 45 cells in series,
+   all SLVT, which only a restructured adder would shorten.
+3. In a commit after the first, the setup pass's edits did not keep their
+   promise once rerouted on the reduced core: commit 2 lost TNS in runs 11
+   and 13 (by 0.027 and 0.069 ns in alt) and gained in run 12 (0.020 ns).
+   The commit is written all the same, because commit 1's reroute left a
+   hold miss that it repairs.
+4. Bar 4 on the reduced core fails only on the markers of the twelve stock
+   rules that sign-off does not judge (run 14: 5,376 against the
+   reference's 5,352, mostly V5.M6.AUX.2 and M4.S.3 where added wires meet
+   the grid's straps). The judge counts them like any other marker.
+5. The full start fails sign-off's clock slew limit at the typical corner
    (92.6 ps against 60 ps at 29 register clock pins), a result of the stock
    tree that the frozen start keeps (`signoff/pending`).
-5. Area recovery reads a slack table of every combinational cell, which took
+6. Each repair round of markers beside held wires is a detailed routing of
+   the whole block: 4.4 minutes on the reduced core's commit 1 (run 14) and
+   13.7 minutes on the full core's (a run at `860f03c`, not yet judged), on
+   a shared machine. The router takes no region.
+7. The clearance from held wires counts a held M2 shape over any M1 pin of a
+   placed cell, which is cautious: it moved 92 placed cells on the full
+   core's commit 1 and 22 on the reduced core's.
+8. Area recovery reads a slack table of every combinational cell, which took
    over 20 minutes a pass on the full core, so the full core's
    configuration leaves it out (`recover_limit = 0`). On the reduced core it
    freed 2.3 um2 a run.
-6. The reduced configuration maps to 4,331 cells (4,698 in synthesis by
+9. The reduced configuration maps to 4,331 cells (4,698 in synthesis by
    sign-off's count), over the 2,000 to 3,000 planned, because its five
    pipeline stages and 32-bit bus word are not parameters. Its utilization
    after the flow is 59%, under the 65% asked, because a 63% floorplan left
    the macro placer without a solution (MPL-0040).
-7. The full core has 38,880 cells in synthesis, against the requirements'
-   estimate of about 45,000. No logic was added to reach it.
-8. CI runs longer than its 20-minute aim. A trial of `.ci/run` in a clean
-   clone of commit `cb98731`, with an empty HOME, took 49 minutes on the
-   shared machine: the reduced flow about 17 of them, then the one-commit
-   repair, its reference, three sign-off judgements, the faults (all three
-   caught) and 226 unit and judge tests, all passing. Its judge printed JUDGE
-   FAIL, as expected of one commit: the reroute left one hold miss at
-   alt/FF, which a second commit repairs in the full configuration, besides
-   bars 2 and 4 as items 1 and 2 say.
-9. The hold repair's last resorts in the specification (offering blocking
-   setup paths to the setup pass before `no_setup_room`, unlocking
-   neighbours before `no_site`) are not built. No run has needed them: every
-   hold miss of both reduced-core judgements was repaired.
-10. The last commit inserts delay cells where no Vt swap clears a hold miss,
+10. The full core has 38,880 cells in synthesis, against the requirements'
+    estimate of about 45,000. No logic was added to reach it.
+11. CI runs longer than its 20-minute aim. A trial of `.ci/run` in a clean
+    clone of commit `2a6b552`, with an empty HOME, passed in 57 minutes on a
+    machine shared with a full-core run and two judgements; the reduced flow
+    takes about 17 of them. Its judge printed JUDGE FAIL, as expected of one
+    commit: the reroute left one hold miss at alt/FF, which a second commit
+    repairs in the full configuration, besides bars 2 and 4 as items 1 and 4
+    say.
+12. The hold repair's last resorts in the specification (offering blocking
+    setup paths to the setup pass before `no_setup_room`, unlocking
+    neighbours before `no_site`) are not built. No run has needed them.
+13. The last commit inserts delay cells where no Vt swap clears a hold miss,
     but routes them with the ordinary commit, which may move neighbouring
     wires. Holding every other wire, as the specification says, is not built.
-11. `replay` of a run's change list does not reproduce the run's placement
-    on the reduced core. Replaying run 9's list (`5d4bb8e`) stopped after
-    commit 1 with the error that four cells (rebuffer1209, rebuffer1203,
-    place1085, rebuffer1237) were legalized away from the places the list
-    gives, so the promise of the same netlist, masters and placement fails,
-    and the replay's own recheck was not reached. The judge's reroute-only
-    references, which place nothing, replay as they should.
-12. Two cases of the timer sessions' review have no test yet: a child timer
-    that stops in mid-run and one that cannot start (`doc/design_review.rst`).
-13. The IHP SG13G2 L2 block of the second release is not built.
-14. Candidate order still depends on set iteration in places. The launcher
+14. The IHP SG13G2 L2 block of the second release is not built.
+15. Candidate order still depends on set iteration in places. The launcher
     fixes the hash seed so that runs repeat, but the order itself is not yet
     made independent of it.
-15. CI plants three live faults (in the tool's area ledger, in the hold
+16. CI plants three live faults (in the tool's area ledger, in the hold
     planner and in the func mode's SDC). Of the other two rows of
     `tests/faults/table.csv`, one is shown equivalent and one was retired when
     the hold planner's line was rewritten.
-16. The judge compares bar 4's items by their printed figures with no
-    tolerance, so the full core's clock slew at the typical corner, 92.62 ps
-    in the result and 92.619 ps in the reference, fails the clocks row.
-17. The input checks of `check`, `run` and `replay` (missing corner, SPEF
-    that does not match the database, unrouted or unplaced objects, SDC
-    errors, cells without Liberty at a corner, a netlist that does not match,
-    clock nets that cannot be held) have no test of their own yet, one per
-    kind, that checks the message and that the input is left unchanged. The
-    run on the full core did stop on one of them, a tag RAM without Liberty
-    in an early version of its configuration, with the file and instance
-    named.
+17. The tests of the input checks pick their objects by pattern (the first
+    AND2 instance, the first leaf clock net), and test `replay` only with
+    `--reroute-only`. A full replay is shown by `make eco-replay` instead.
+18. A child timer that starts again after a commit writes over the log of
+    the one before it.

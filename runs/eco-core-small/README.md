@@ -103,13 +103,7 @@ counted no marker in either, since it reads the router's own report, which
 is written while the held nets are special wires with their pins
 disconnected.
 
-![run 7's edits on the reduced core](core_small_edits.png)
-
-The picture is written by `signoff/edit_map.py` from the result's DEF and the
-change list: RAMs are grey blocks, unedited cells grey dots, and edited cells
-are marked by move (orange resize 278, green pin swap 266, red delay cells
-117 in chains and single inserts, blue Vt swap 45, purple clone 15). A cell
-edited more than once is counted once, under its last move.
+The picture of the edits at the end of this record is of run 14.
 
 ## Runs 8 to 10
 
@@ -137,3 +131,122 @@ rebuffer1203 at (28404, 46440, 'R0') for (28890, 46710, 'MX'); place1085 at (299
 
 so the replay does not reproduce the run's placement, and its recheck
 against the run's report was not reached.
+
+## Runs 11 to 13
+
+| Run | Code | Change | alt/SS TNS | func/SS TNS | Time |
+|---|---|---|---|---|---|
+| 11 | `05e4581` | each commit's own place of a cell in the change list | -0.550 ns | -0.271 ns | 13 min |
+| 12 | `34021ef` | nets on macro pins free by default, hold delay allowed at a RAM pin | -0.608 ns | -0.313 ns | 14 min |
+| 13 | `36e9aaf` | placed cells moved off held wires, routing check of each commit and of the input | -0.692 ns | -0.365 ns | 14.5 min |
+
+Run 11 repeats run 9's choices and figures. With the nets on RAM pins free,
+run 12 made seven edits on cells that drive RAM pins (a downsize and six pin
+swaps) that runs 9 to 11 could not make, and the searches parted from there.
+Its commit 1 ended at -0.628 ns in alt, against run 11's -0.523 ns. In
+run 13 the new clearance step moved 41 of the 387 cells that commit 1
+placed, and commit 2's 211 setup edits (149 pin swaps and 56 resizes) lost
+TNS after their reroute, from -0.623 to -0.692 ns in alt. Commit 2 is still
+written, because commit 1's reroute left a hold miss. In run 11, commit 2
+also lost TNS (-0.523 to -0.550 ns), and in run 12 it gained (-0.628 to
+-0.608 ns), so a second setup pass after a reroute gives no reliable gain
+on this block.
+
+## Replay of run 11
+
+`bin/delphinium-eco replay tests/cases/core/eco_small.toml --changes
+build/core_small-eco11/changes.tcl --out build/core_small-replay11` applied
+both commits and ended clean:
+
+```
+chosen_commit: replay of build/core_small-eco11/changes.tcl; same netlist, masters and placement as .../core_small-eco11/result.odb
+```
+
+Its cell area equals the run's (704.58 um2). Since each commit is routed
+again, its slack differs a little from the run's: alt/slow TNS -0.568 ns
+against -0.550 ns, worst slack -45.4 ps against -45.0 ps, and no violation
+that the run's report does not list. A CI trial then found a replay of the
+one-commit configuration with one setup endpoint at -0.67 ps that the run
+did not have; such violations within the drift margins are now reported as
+`reroute_drift` and fail no replay.
+
+## Judgement of run 13
+
+`make eco-reference eco-judge-start eco-judge-reference eco-judge-result
+eco-bars` with run 13's folders (`build/judge/core_small13`):
+
+```
+bar    measure                    scene    start    reference  result   limit                       verdict
+1      hold                       alt/FF   21       21         0        0 or excused                pass
+1      hold                       func/SS  52       52         0        0 or excused                pass
+2      setup TNS ns               alt/SS   -0.8983  -0.7623    -0.6924  >= -0.2695                  FAIL
+2      setup WNS ns               alt/SS   -0.0563  -0.0490    -0.0547  >= -0.0563                  pass
+2      setup TNS ns               func/SS  -0.5377  -0.4427    -0.3649  >= -0.1613                  FAIL
+2      setup WNS ns               func/SS  -0.0413  -0.0340    -0.0397  >= -0.0413                  pass
+3      cell area um2                       688.06   688.06     704.65   <= 708.70                   pass
+4      drc items failing                   0        1          2        <= reference, item by item  FAIL
+4      routing items failing               0        1          2        <= reference, item by item  FAIL
+4      router_violations                   0        1          2        <= 1                        FAIL
+4      drc_violations                      0        1          2        <= 1                        FAIL
+4      drc_stock_markers                   5232     5341       5378     <= 5341                     FAIL
+logic  equiv                               pass     pass       pass     pass                        pass
+logic  frozen                              n/a      pass       pass     pass                        pass
+```
+
+Every hold, slew and capacitance row of every scene is zero, with no
+excuse. The short of runs 4 to 10 is gone, and every other bar 4 check but
+routing and drc passes. One marker remains worse than the reference: an M3
+corner-to-corner spacing of 20 nm between the rerouted net `_1303_` and the
+held leaf clock net `clknet_leaf_10_u_core.clk_core` at (33.72, 49.58) um,
+which sign-off's deck shows as M3.S.6 and its routing check as
+Corner_Spacing/M3. The router's own report leaves it out, because the clock
+wire is a fixed special wire while it runs. The tool's own check found it,
+and the same marker in every commit. The 37 further markers of the stock
+rules that sign-off does not judge (M4.S.3, M4.S.5, M5.S.5, V5.M6.AUX.2 and
+the select widths) come with the result's added routing. Bar 2 is missed
+at 23% in alt and 32% in func.
+
+## Run 14
+
+Run 14 (`860f03c`) adds the repair of markers beside held wires to run 13's
+code. Its edits are run 13's, and its slack is within 0.2 ps of run 13's in
+every scene. Commit 1's check found two corner-spacing markers between
+rerouted nets and held clock nets, and one repair round (263 s, two nets
+routed again under blockages) left none. Commit 2 had none. The clearance
+step moved 22 and 3 placed cells off held wires. The run took 21 minutes on
+a machine shared with the full core's run and two judgements.
+
+```
+bar    measure                    scene    start    reference  result   limit                       verdict
+1      hold                       alt/FF   21       21         0        0 or excused                pass
+1      hold                       func/SS  52       52         0        0 or excused                pass
+2      setup TNS ns               alt/SS   -0.8983  -0.7555    -0.6922  >= -0.2695                  FAIL
+2      setup WNS ns               alt/SS   -0.0563  -0.0490    -0.0547  >= -0.0563                  pass
+2      setup TNS ns               func/SS  -0.5377  -0.4409    -0.3647  >= -0.1613                  FAIL
+2      setup WNS ns               func/SS  -0.0413  -0.0340    -0.0397  >= -0.0413                  pass
+3      cell area um2                       688.06   688.06     704.65   <= 708.70                   pass
+4      drc items failing                   0        1          1        <= reference, item by item  pass
+4      routing items failing               0        1          1        <= reference, item by item  pass
+4      router_violations                   0        1          1        <= 1                        pass
+4      drc_violations                      0        1          1        <= 1                        pass
+4      drc_stock_markers                   5232     5352       5376     <= 5352                     FAIL
+logic  equiv                               pass     pass       pass     pass                        pass
+logic  frozen                              n/a      pass       pass     pass                        pass
+```
+
+(`build/judge/core_small14/bars.txt`, rows that read 0 in every stage
+left out.) Bars 1 and 3 and the logic checks pass, and so does every bar 4
+check and figure that sign-off judges. The one marker of the result is the
+reference's own. Bar 4 still fails on the markers of the twelve stock rules
+that sign-off leaves unjudged: 24 more than the reference, mostly
+V5.M6.AUX.2 (697 against 675) and M4.S.3 (176 against 172), where the
+result's extra wires meet the grid's straps. Bar 2 is missed at 23% in alt
+and 32% in func, against run 9's 39% and 50%.
+
+![run 14's edits on the reduced core](core_small_edits.png)
+
+The picture is written by `signoff/edit_map.py` from the result's DEF and the
+change list: RAMs are grey blocks, unedited cells grey dots, and edited cells
+are marked by move (orange resize 279, green pin swap 270, red delay cells in
+chains and single inserts, blue Vt swap 44, purple clone 17). A cell edited
+more than once is counted once, under its last move.

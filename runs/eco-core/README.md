@@ -1,5 +1,11 @@
 # Repair of the full core
 
+Two runs are recorded here: the first at commit `5d4bb8e`, and a second at
+`36e9aaf`, after the nets on macro pins were freed, cells were moved off
+held wires and each commit's routing was checked. The second is at the end.
+
+## First run
+
 The tool ran once end to end on the frozen full start at 1100 ps
 (`bin/delphinium-eco run tests/cases/core/eco.toml`, commit `5d4bb8e`), with
 the margins of the full start's drift measurement (hold 15.1 ps, setup
@@ -13,7 +19,7 @@ recovery, and one when the estimator asked the fast corner's timer for a RAM
 bus pin by its Liberty name (the fix answers such a question as a missing
 pin). None of them is counted here.
 
-## Commits
+### Commits
 
 | Figure | Start | Commit 1 | Commit 2 (written) |
 |---|---|---|---|
@@ -36,7 +42,7 @@ configuration's choice, not on a physical limit: with those nets free, a
 delay cell could go on each. A run with `macro_pin_nets = false` has not been
 made.
 
-## Judgement
+### Judgement
 
 `make`'s judge steps, run by hand in two parallel halves to save time (the
 reroute-only reference rerouted 2,159 and 8 nets like the run's commits;
@@ -74,7 +80,7 @@ clocks row fails only because the start's clock slew at the typical corner
 reads 92.62 ps in the result and 92.619 ps in the reference; the judge
 compares the printed figures and has no tolerance for the last digit.
 
-## Edits and area
+### Edits and area
 
 | Move | Edits |
 |---|---|
@@ -88,7 +94,7 @@ The reserve for hold was priced at 56.54 um2 of the 148.57 um2 budget. Delay
 cells took 57.39 um2, resizes 6.84 um2 and clones 1.27 um2, so the cell area
 grew from 4,952.45 to 5,017.94 um2 (+1.32%).
 
-## Time
+### Time
 
 | Step | Time | Plan's budget |
 |---|---|---|
@@ -110,3 +116,72 @@ The picture is written by `signoff/edit_map.py` (orange resize, green pin
 swap, red delay cells, blue Vt swap, purple clone; RAMs grey). The delay
 cells sit beside the RAM pins and the bus ports, and the setup edits on the
 forwarding and branch paths into the program counter.
+
+## Second run
+
+The second run (`bin/delphinium-eco run tests/cases/core/eco.toml`, commit
+`36e9aaf`, same configuration) differs from the first in three ways. Nets on
+macro pins are free by default, and a hold delay cell may go at a RAM's
+input pin. Every cell that a commit places is moved to a free site clear of
+the held wires within the displacement bound. The router's checker runs
+again on each written database with the held nets as ordinary wires, and
+on the input before the first commit.
+
+| Figure | Start | Commit 1 | Commit 2 (written) |
+|---|---|---|---|
+| edits | | 1,622 | 44 (40 Vt swaps, 4 delay cells) |
+| rerouted nets | | 2,224 | 8 |
+| alt/slow WNS, TNS | -96.9 ps, -1.252 ns | -75.1 ps, -0.433 ns | -75.3 ps, -0.433 ns |
+| func/slow WNS, TNS | -81.9 ps, -0.917 ns | -60.1 ps, -0.266 ns | -60.3 ps, -0.268 ns |
+| hold WNS alt/fast, alt/slow | -53.1 ps, -112.8 ps | -0.4 ps, -3.1 ps | +2.1 ps, +1.8 ps |
+| hold WNS func/fast, func/slow | -71.1 ps, -110.6 ps | +8.9 ps, +6.9 ps | +8.9 ps, +11.8 ps |
+| markers of the routing check | 0 | 16 | 15 |
+
+Every hold miss of the start is repaired, the RAM write-data pins included,
+with no violation left under bar 1 and none excused. The markers of the
+tool's check are corner-to-corner spacings of M2 and M3 between rerouted
+nets and held clock nets, which the router's own report left out. The run
+took 40 minutes (input check 70 s, logical pass 8 minutes, commit 1 15.2
+minutes of which 13.2 routing, commit 2 11.6 minutes of which 10.3
+routing). Cell area grew from 4,952.45 to 5,020.56 um2 (+1.38%): delay
+cells 60.01 um2, resizes 6.84 um2 and clones 1.27 um2.
+
+The judge (`make eco-reference eco-judge-start eco-judge-result
+eco-judge-reference eco-bars` with this run's folders, sign-off with `-j 4`
+in fresh processes):
+
+```
+bar    measure                    scene    start    reference  result   limit                       verdict
+1      hold                       alt/FF   106      106        0        0 or excused                pass
+1      hold                       alt/SS   91       95         0        0 or excused                pass
+1      hold                       func/FF  139      138        0        0 or excused                pass
+1      hold                       func/SS  139      139        0        0 or excused                pass
+2      setup TNS ns               alt/SS   -1.2519  -1.0918    -0.4334  >= -0.3756                  FAIL
+2      setup WNS ns               alt/SS   -0.0969  -0.0902    -0.0753  >= -0.0969                  pass
+2      setup TNS ns               func/SS  -0.9167  -0.7922    -0.2676  >= -0.2750                  pass
+2      setup WNS ns               func/SS  -0.0819  -0.0752    -0.0603  >= -0.0819                  pass
+3      cell area um2                       4952.45  4952.45    5020.56  <= 5101.02                  pass
+4      clocks items failing                2        2          2        <= reference, item by item  pass
+4      drc items failing                   0        1          1        <= reference, item by item  pass
+4      routing items failing               0        2          2        <= reference, item by item  pass
+4      router_violations                   0        18         16       <= 18                       pass
+4      drc_violations                      0        8          6        <= 8                        pass
+4      drc_stock_markers                   11286    11541      11349    <= 11541                    pass
+logic  equiv                               pass     pass       pass     pass                        pass
+logic  frozen                              n/a      pass       pass     pass                        pass
+JUDGE FAIL: 2 setup TNS ns alt/SS
+```
+
+(`build/judge/core8/bars.txt`; slew, capacitance and the bar 4 rows that
+read 0 in every stage left out.) Bars 1, 3 and 4 and the logic checks pass,
+and bar 2 passes in func, where TNS fell by 70.8%. In alt it fell by 65.4%,
+against the 70% asked, with worst slack 21.6 ps better than the start's.
+The reference, rerouted the same way, carries the same kind of
+corner-spacing markers beside held clock wires (18 against the result's
+16). The clocks row is the start's own clock slew at the typical corner.
+
+The worst alt path runs through 45 cells, all SLVT: a branch compare from
+`u_pipe.ex_rs2_q[0]` and then the ripple of AND cells of the program
+counter's 64-bit increment into `u_pipe.pc_q[63]`. The tool can resize,
+swap, buffer and clone those cells but not restructure the adder, and its
+search ends with `no_candidate` on the 13 alt endpoints left.
