@@ -285,4 +285,6 @@ was reviewed in the same way before it was run, and each case below was fixed.
      - A replay that succeeds is timed in fresh sessions on what it wrote.
        A failed replay reports the failure, and its figures stay those of
        the sessions it had.
-     - not yet
+     - the replay of run 11 of the reduced core (runs/eco-core-small) and
+       CI's ``make eco-replay``, both timed afresh on what they wrote; a
+       replay that fails midway has no test yet
