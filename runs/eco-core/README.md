@@ -110,12 +110,7 @@ The run shared the machine with the reduced core's runs and judgements.
 Routing alone took 13 to 18 minutes a commit, against the plan's 2 minutes
 per 10,000 cells (about 8 minutes here).
 
-![edits of the full core](core_edits.png)
-
-The picture is written by `signoff/edit_map.py` (orange resize, green pin
-swap, red delay cells, blue Vt swap, purple clone; RAMs grey). The delay
-cells sit beside the RAM pins and the bus ports, and the setup edits on the
-forwarding and branch paths into the program counter.
+The picture of the edits at the end of this record is of the second run.
 
 ## Second run
 
@@ -185,3 +180,13 @@ The worst alt path runs through 45 cells, all SLVT: a branch compare from
 counter's 64-bit increment into `u_pipe.pc_q[63]`. The tool can resize,
 swap, buffer and clone those cells but not restructure the adder, and its
 search ends with `no_candidate` on the 13 alt endpoints left.
+
+![edits of the full core, second run](core_edits.png)
+
+The picture is written by `signoff/edit_map.py` from the second run's DEF
+and change list (orange resize 211, green pin swap 388, red delay cells in
+chains and single inserts, blue Vt swap 474, purple clone 9, each cell
+counted once under its last move; RAMs grey). The delay cells sit beside the
+RAM pins, the write-data pins of the instruction cache's RAMs among them,
+and along the bus ports; the setup edits lie on the forwarding and branch
+paths into the program counter.
