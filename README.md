@@ -123,12 +123,13 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 10. The full core has 38,880 cells in synthesis, against the requirements'
     estimate of about 45,000. No logic was added to reach it.
 11. CI runs longer than its 20-minute aim. A trial of `.ci/run` in a clean
-    clone of commit `2a6b552`, with an empty HOME, passed in 57 minutes on a
-    machine shared with a full-core run and two judgements; the reduced flow
-    takes about 17 of them. Its judge printed JUDGE FAIL, as expected of one
-    commit: the reroute left one hold miss at alt/FF, which a second commit
-    repairs in the full configuration, besides bars 2 and 4 as items 1 and 4
-    say.
+    clone of commit `b90a081`, with an empty HOME, passed in 50 minutes on a
+    machine shared with a full-core judgement; the reduced flow takes about
+    17 of them. Its judge printed JUDGE FAIL, as expected of one commit: the
+    reroute left one hold miss at alt/FF, which a second commit repairs in
+    the full configuration, besides bar 2 and the stock-rule markers as items
+    1 and 4 say. The input checks, the replay's comparison and the three
+    planted faults passed.
 12. The hold repair's last resorts in the specification (offering blocking
     setup paths to the setup pass before `no_setup_room`, unlocking
     neighbours before `no_site`) are not built. No run has needed them.
@@ -148,3 +149,5 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     `--reroute-only`. A full replay is shown by `make eco-replay` instead.
 18. A child timer that starts again after a commit writes over the log of
     the one before it.
+19. A replay that fails midway has no test that its report keeps the figures
+    of the sessions it had.
