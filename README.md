@@ -69,7 +69,7 @@ commit of the code that made it.
 | judge | built, tested on bad inputs, run end to end on both blocks | `signoff/judge.py`, `runs/eco-core-small`, `runs/eco-core` |
 | replay | reproduces the run's netlist, masters and placement on the reduced core | replay of run 11 at `05e4581`; `runs/eco-core-small` |
 | bars on the reduced core | bars 1 and 3 and logic met; bar 2 missed (TNS cut by 23% in alt, 32% in func; 39% and 50% at best, run 9); bar 4 met for every check and figure that sign-off judges, missed on 24 more markers of the stock rules that it leaves unjudged | run 14 at `860f03c`, judged; `runs/eco-core-small` |
-| bars on the full core | bars 1, 3 and 4 and logic met, with no violation excused; bar 2 met in func (TNS cut by 70.8%) and missed in alt (65.4%) | second run, at `36e9aaf`, judged; `runs/eco-core` |
+| bars on the full core | bars 1, 3 and 4 and logic met, with no violation excused and no routing or drc marker; bar 2 met in func (TNS cut by 70.8%) and missed in alt (65.4%) | third run, at `860f03c`, judged (the second, at `36e9aaf`, gave the same bars); `runs/eco-core` |
 
 ## Known issues
 
@@ -87,7 +87,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    through forwarding into the instruction cache's address pins, whose clock
    arrives 22 ps before the launching registers'. The tool has no move that
    restructures logic or changes clock arrival.
-2. Bar 2 is missed in alt on the full core (second run, `36e9aaf`): TNS fell
+2. Bar 2 is missed in alt on the full core (third run, `860f03c`): TNS fell
    from -1.252 to -0.433 ns (65.4%), against -0.376 ns, while func met it
    (70.8%). The 13 alt endpoints left end the ripple of the program
    counter's 64-bit increment after a branch compare, 45 cells in series,
@@ -106,8 +106,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    tree that the frozen start keeps (`signoff/pending`).
 6. Each repair round of markers beside held wires is a detailed routing of
    the whole block: 4.4 minutes on the reduced core's commit 1 (run 14) and
-   13.7 minutes on the full core's (a run at `860f03c`, not yet judged), on
-   a shared machine. The router takes no region.
+   13.7 minutes on the full core's (third run, `860f03c`), on a shared
+   machine. The router takes no region.
 7. The clearance from held wires counts a held M2 shape over any M1 pin of a
    placed cell, which is cautious: it moved 92 placed cells on the full
    core's commit 1 and 22 on the reduced core's.

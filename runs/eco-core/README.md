@@ -1,8 +1,9 @@
 # Repair of the full core
 
-Two runs are recorded here: the first at commit `5d4bb8e`, and a second at
+Three runs are recorded here: the first at commit `5d4bb8e`, a second at
 `36e9aaf`, after the nets on macro pins were freed, cells were moved off
-held wires and each commit's routing was checked. The second is at the end.
+held wires and each commit's routing was checked, and a third at `860f03c`,
+which also repairs markers beside held wires. The last two are at the end.
 
 ## First run
 
@@ -180,6 +181,42 @@ The worst alt path runs through 45 cells, all SLVT: a branch compare from
 counter's 64-bit increment into `u_pipe.pc_q[63]`. The tool can resize,
 swap, buffer and clone those cells but not restructure the adder, and its
 search ends with `no_candidate` on the 13 alt endpoints left.
+
+## Third run
+
+The third run (`860f03c`, same configuration) adds the repair of markers
+beside held wires. Its edits and slack equal the second run's. Commit 1's
+check found the same 16 corner-spacing markers between rerouted nets and
+held clock nets; one repair round routed those 16 nets again under
+blockages and left none, and commit 2 had none. The clearance step moved 92
+of commit 1's placed cells. On a machine shared with a CI trial and a
+judgement the run took 60 minutes: commit 1 routing 18.9 minutes, its check
+1.9 and its repair 13.7, commit 2 routing 8.9 minutes.
+
+The reference, routed the same way, had its own 5 markers beside held wires
+repaired. The judge (`build/judge/core9/bars.txt`):
+
+```
+bar    measure                    scene    start    reference  result   limit                       verdict
+1      hold                       alt/FF   106      106        0        0 or excused                pass
+1      hold                       func/SS  139      139        0        0 or excused                pass
+2      setup TNS ns               alt/SS   -1.2519  -1.0510    -0.4334  >= -0.3756                  FAIL
+2      setup WNS ns               alt/SS   -0.0969  -0.0897    -0.0753  >= -0.0969                  pass
+2      setup TNS ns               func/SS  -0.9167  -0.7616    -0.2676  >= -0.2750                  pass
+2      setup WNS ns               func/SS  -0.0819  -0.0747    -0.0603  >= -0.0819                  pass
+3      cell area um2                       4952.45  4952.45    5020.56  <= 5101.02                  pass
+4      drc items failing                   0        0          0        <= reference, item by item  pass
+4      routing items failing               0        0          0        <= reference, item by item  pass
+4      router_violations                   0        0          0        <= 0                        pass
+4      drc_violations                      0        0          0        <= 0                        pass
+4      drc_stock_markers                   11286    11562      11351    <= 11562                    pass
+logic  equiv                               pass     pass       pass     pass                        pass
+logic  frozen                              n/a      pass       pass     pass                        pass
+JUDGE FAIL: 2 setup TNS ns alt/SS
+```
+
+Result and reference now have no routing or drc marker at all, and every
+bar but bar 2 in alt passes, as in the second run.
 
 ![edits of the full core, second run](core_edits.png)
 
