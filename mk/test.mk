@@ -7,6 +7,10 @@ test: smoke unit
 smoke:
 	tests/cases/core/tb/run_smoke.sh build/smoke
 
+.PHONY: smoke-drop
+smoke-drop:
+	tests/cases/core/tb/run_smoke.sh --drop build/core_drop/smoke
+
 unit:
 	$(PYTEST) -q tests/unit tests/judge
 

@@ -1,9 +1,14 @@
 #!/usr/bin/env bash
-# usage: run_smoke.sh BUILD_DIR
+# usage: run_smoke.sh [--drop] BUILD_DIR
 set -euo pipefail
 
+drop=0
+if [ "${1:-}" = "--drop" ]; then
+  drop=1
+  shift
+fi
 if [ $# -ne 1 ]; then
-  echo "usage: $0 BUILD_DIR" >&2
+  echo "usage: $0 [--drop] BUILD_DIR" >&2
   exit 2
 fi
 : "${FLOW_HOME:?FLOW_HOME is not set}"
@@ -23,8 +28,18 @@ for model in "${kit_models[@]}"; do
   [ -f "$model" ] || { echo "missing kit model $model" >&2; exit 1; }
 done
 
+# the netlist drop takes its cache module in place of the core's own
+rtl=()
+for file in "$case_dir"/rtl/*.sv; do
+  if [ $drop -eq 1 ] && [ "$(basename "$file")" = core_cache.sv ]; then
+    file=$case_dir/drop/core_cache.sv
+    [ -f "$file" ] || { echo "missing $file" >&2; exit 1; }
+  fi
+  rtl+=("$file")
+done
+
 for top in core core_small; do
-  verilator --lint-only -Wall --top-module "$top" "$case_dir/rtl/lint.vlt" "$case_dir"/rtl/*.sv \
+  verilator --lint-only -Wall --top-module "$top" "$case_dir/rtl/lint.vlt" "${rtl[@]}" \
     "$here/fakeram7_256x32.sv" "$here/fakeram7_64x21.sv" "${kit_models[@]}" \
     > "$build/lint_$top.log" 2>&1 || { echo "$top: lint failed, see $build/lint_$top.log" >&2; exit 1; }
   echo "$top: lint clean"
@@ -41,8 +56,8 @@ for bench in core_tb core_small_tb; do
   out=$build/$bench
   rm -rf "$out"
   verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-    --timescale 1ns/1ps -j 4 --top-module "$bench" -Mdir "$out" -I"$here" \
-    "$case_dir"/rtl/*.sv "$here/fakeram7_256x32.sv" "$here/fakeram7_64x21.sv" \
+    --timescale 1ns/1ps -j "${SMOKE_JOBS:-4}" --top-module "$bench" -Mdir "$out" -I"$here" \
+    "${rtl[@]}" "$here/fakeram7_256x32.sv" "$here/fakeram7_64x21.sv" \
     "${kit_models[@]}" "$here/$bench.sv" > "$out.build.log" 2>&1 \
     || { echo "$bench: build failed, see $out.build.log" >&2; status=1; continue; }
 
