@@ -4,6 +4,7 @@ JUDGE_CHECKS ?= timing,placement,macros,grid,routing,antenna,drc,lvs,structure,e
 JUDGE_TNS ?= sta -no_init -exit signoff/tns.tcl
 ECO_CONFIG_core ?= tests/cases/core/eco.toml
 ECO_CONFIG_core_small ?= tests/cases/core/eco_small.toml
+ECO_CONFIG_core_drop ?= tests/cases/core/eco_drop.toml
 
 judge_flow := $(subst _,-,$(BLOCK))
 judge_orfs = $($(judge_flow)_orfs)
