@@ -47,6 +47,14 @@ CORE_DROP_CACHE := $(abspath tests/cases/core/drop/core_cache.sv)
 CORE_DROP_RTL = $(patsubst %/rtl/core_cache.sv,$(CORE_DROP_CACHE),$(CORE_RTL))
 $(eval $(call orfs_block,core-drop,core,config.mk,$(CORE_PERIOD),CORE_DROP_RTL,core_drop))
 
+# a renamed cache file would leave the drop building the core's own cache
+.PHONY: core-drop-rtl-check
+core-drop-rtl-check:
+	@test "$(filter $(CORE_DROP_CACHE),$(CORE_DROP_RTL))" = "$(CORE_DROP_CACHE)" \
+		|| { echo "the drop's RTL list lacks $(CORE_DROP_CACHE) in place of rtl/core_cache.sv"; exit 1; }
+
+$(core-drop_stamp): core-drop-rtl-check
+
 # judgement of the start
 core-small-start: core-small-flow
 	signoff run signoff/core_small.toml -D period=$(core-small_period) --only timing,layout,logic,decks \
