@@ -412,3 +412,46 @@ Lint
 
 ``verilator --lint-only -Wall`` with ``tests/cases/core/rtl/lint.vlt`` is clean
 for both tops. The configuration gives the reason for each waiver.
+
+Netlist drop
+------------
+
+The netlist drop is a second version of ``core_cache`` in
+``tests/cases/core/drop/core_cache.sv``, with the same module name, parameters
+and ports. It is selected by taking that file in place of
+``rtl/core_cache.sv``, and everything else in the block is unchanged. It
+reworks the refill control of both caches into a critical-word-first refill
+with early restart.
+
+A refill starts at the missed word and wraps round the line, so with four
+words a miss on word 2 fetches words 2, 3, 0 and 1. Each word is written into
+the data RAM as it arrives, as before. The tag is written and the line is
+marked valid with the last word fetched, which is the word before the missed
+one.
+
+While the line is filled, a read whose word address equals that of the word on
+the bus is served from the bus in the cycle the word arrives, with ``ready``
+asserted and ``rdata`` taken from the bridge. The read that missed therefore
+completes with the first transfer, and the pipeline goes on while the rest of
+the line is fetched. A later read of a word still to come is served as that
+word arrives. Every other access waits until the refill ends and is then
+looked up again. The address compared is the access's current one, since a
+branch can redirect the fetch while its line is filled.
+
+=============================== ============================== ==================================
+Item                            Core                           Drop
+=============================== ============================== ==================================
+first word of a refill          word 0                         the missed word
+read that missed                served after the whole line    served with the first transfer
+read of a word still to come    waits for the whole line       served as the word arrives
+tag write and valid bit         with word ``LINE_WORDS - 1``   with the word before the missed one
+=============================== ============================== ==================================
+
+Stores, uncached operation, replacement and resets behave as described under
+`Caches`_ and `Resets`_. A core reset during a refill ends it, and the line
+stays invalid.
+
+``run_smoke.sh --drop BUILD_DIR`` (``make smoke-drop``) lints and runs both
+benches in both modes with the drop's file, under the same pass rules as the
+core's own runs. ``make core-drop-flow`` takes the drop through the core's flow
+settings at the same period into ``build/core_drop``.
