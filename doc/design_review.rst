@@ -288,3 +288,75 @@ was reviewed in the same way before it was run, and each case below was fixed.
      - the replay of run 11 of the reduced core (runs/eco-core-small) and
        CI's ``make eco-replay``, both timed afresh on what they wrote; a
        replay that fails midway has no test yet
+
+Netlist drop
+============
+
+The drop takes the core through the same flow and the same tool
+configuration with a reworked ``core_cache``, whose refill is
+critical-word-first with early restart (Core test block, section Netlist
+drop). Building it brought the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - drop-builds-core-cache
+     - The drop's RTL list is the core's with ``rtl/core_cache.sv``
+       replaced. A renamed cache file leaves the list equal to the core's,
+       and the drop builds and is judged on the core's own cache under the
+       drop's name.
+     - serious
+     - The drop's stamp waits on a check that its list holds the drop's
+       file, and sign-off's design file for the drop names that file, so
+       ``rtl`` compares the layout with the drop's RTL.
+     - ``make core-drop-rtl-check``, seen failing on a list without the
+       drop's file; ``rtl`` and ``equiv`` in the drop's start record
+       (runs/core-drop-start)
+   * - restart-on-redirected-fetch
+     - Early restart that serves the first word of the refill to whatever
+       read is waiting hands a fetch redirected by a branch during the refill
+       the word of the old address.
+     - serious
+     - A read is served from the bus only when its current word address
+       equals the word on the bus.
+     - the drop's smoke test, which a copy serving every waiting read failed
+       (runs/core-drop-start)
+   * - wrapped-refill-ends-early
+     - A refill that starts at the missed word but still ends on word
+       ``LINE_WORDS - 1`` marks the line valid with words missing, and a
+       later read hits stale data.
+     - serious
+     - The refill keeps its first word and ends on the word before it.
+     - the drop's smoke test, which copies ending at word ``LINE_WORDS - 1``
+       or starting at word 0 failed (runs/core-drop-start)
+   * - restart-never-taken
+     - The smoke test checks results, not cycles, so a drop whose early
+       restart never fires passes it as well as one that works.
+     - moderate
+     - The restarts were counted once in the smoke test with a probe in a
+       copy of the drop. The bench has no figure for them.
+     - the probe's counts in runs/core-drop-start; no standing test
+   * - drop-start-outside-window
+     - The restart puts the bridge's done and a word-address compare into
+       ``ready``, which drives ``mem_stall`` and the data cache's
+       next-address mux on the start's failing paths. At the core's period
+       the drop's start may leave the 5 to 10% window.
+     - moderate
+     - None in the flow, since the drop keeps the core's settings and
+       period. The window is checked and recorded as it stands.
+     - the drop's start record (runs/core-drop-start)
+   * - drop-margins-unmeasured
+     - The drop's margins are the core's, from the core's drift
+       measurement. The drop is placed and routed afresh, and a hold loss
+       over 15.1 ps after its reroute would leave a miss.
+     - moderate
+     - None, since the tool runs on the drop with no change of
+       configuration. A miss that this causes is reported as
+       ``reroute_drift`` and stays open under bar 1.
+     - not yet (the tool's judged run on the drop)
