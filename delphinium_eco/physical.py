@@ -90,6 +90,8 @@ class CommitResult:
     antenna_violations: int = 0
     opens: list = field(default_factory=list)
     held_changed: list = field(default_factory=list)
+    route_mode: str = "ordinary"
+    fallback: dict = field(default_factory=dict)
     spef: dict = field(default_factory=dict)
     files: dict = field(default_factory=dict)
 
@@ -1098,13 +1100,14 @@ def check_routing(database, region, directory, threads):
 
 # repair beside held wires
 
-# every round is one more detailed routing pass over the whole block
+# each round routes the nets beside the markers again, with every other wire held
 REPAIR_ROUNDS = 2
 
 
-def repair_targets(markers, held, routed):
+def repair_targets(markers, held, routed, others_held=False):
     """Markers between a held net and a net that the commit routed, as (routed net, marker).
 
+    With others_held, every net that the commit did not route was held.
     Marker sources are unescaped, so both name sets are matched unescaped and
     the routed net is returned as the database stores it.
     """
@@ -1113,7 +1116,7 @@ def repair_targets(markers, held, routed):
     targets = []
     for marker in markers:
         sources = set(marker.sources)
-        free = sources - held
+        free = sources & set(routed) if others_held else sources - held
         if len(sources) == 2 and len(free) == 1:
             name = free.pop()
             if name in routed:
@@ -1130,22 +1133,24 @@ def repair_blockages(targets, dbu, grow):
     return sorted(blockages)
 
 
-def repair_kept(before, after, held, routed):
+def repair_kept(before, after, held, routed, others_held=False):
     """A repair round stands when it leaves fewer markers beside held wires and no more in all."""
-    return (len(repair_targets(after, held, routed)) < len(repair_targets(before, held, routed))
+    return (len(repair_targets(after, held, routed, others_held))
+            < len(repair_targets(before, held, routed, others_held))
             and len(after) <= len(before))
 
 
 def repair_beside_held(design, block, markers, boxes, held, reference, settings, directory,
-                       result):
+                       result, others_held=False):
     """Route again each net that the check finds too close to a held net.
 
     The detailed router misses corner spacing between its own wires and the
     held nets' special wires, so these faults only show in the check of the
     written database. Each round puts a blockage over every such marker for
-    the router alone, destroys and routes the nets beside them again with the
-    held nets held, and checks again. A round that does not pass repair_kept
-    has its wires put back and ends the repair. Returns the markers left.
+    the router alone, destroys and routes the nets beside them again with
+    every other wire held, and checks again. A round that leaves one of its
+    nets open or does not pass repair_kept has its wires put back and ends
+    the repair. Returns the markers left.
     """
     tech = block.getDb().getTech()
     dbu = block.getDbUnitsPerMicron()
@@ -1155,7 +1160,7 @@ def repair_beside_held(design, block, markers, boxes, held, reference, settings,
     boxes = list(boxes)
     for number in range(1, REPAIR_ROUNDS + 1):
         routed = set(result.rerouted) | set(result.moved)
-        targets = [(net, marker) for net, marker in repair_targets(markers, held, routed)
+        targets = [(net, marker) for net, marker in repair_targets(markers, held, routed, others_held)
                    if tech.findLayer(marker.layer) is not None]
         if not targets:
             break
@@ -1168,7 +1173,7 @@ def repair_beside_held(design, block, markers, boxes, held, reference, settings,
         try:
             _, router_markers, changed, copied = route(
                 design, block, nets, held, reference, settings, folder,
-                repair_blockages(targets, dbu, grow))
+                repair_blockages(targets, dbu, grow), hold_others=True)
         except PhysicalError as failure:
             record["outcome"] = f"not routed: {failure}"
             break
@@ -1176,13 +1181,18 @@ def repair_beside_held(design, block, markers, boxes, held, reference, settings,
             # nothing was taken from the routed copy
             record["outcome"] = "held nets changed: " + " ".join(changed)
             break
+        left_open = open_nets(block, nets)
+        if left_open:
+            put_back_wires(block, os.path.join(folder, "route_in.odb"))
+            record["outcome"] = "left open: " + " ".join(left_open)
+            break
 
         checked = os.path.join(folder, "checked.odb")
         design.writeDb(checked)
         boxes += touched_boxes(block, (), copied, router_markers)
         after = check_routing(checked, check_region(boxes, die, margin), folder, settings.threads)
         record["markers_left"] = [marker.describe() for marker in after]
-        if not repair_kept(markers, after, held, routed | set(copied)):
+        if not repair_kept(markers, after, held, routed | set(copied), others_held):
             put_back_wires(block, os.path.join(folder, "route_in.odb"))
             record["outcome"] = "undone"
             break
@@ -1195,12 +1205,22 @@ def repair_beside_held(design, block, markers, boxes, held, reference, settings,
 
 # routing
 
-def route_session(design, block, nets, held, settings, markers, blockages=()):
+def other_nets(block, nets, held):
+    """Routed signal nets that are neither rerouted nor held already."""
+    skip = set(nets) | set(held)
+    return [net.getName() for net in block.getNets()
+            if net.getName() not in skip and not net.isSpecial()
+            and net.getSigType() not in SUPPLY and net.getWire() is not None]
+
+
+def route_session(design, block, nets, held, settings, markers, blockages=(), hold_others=False):
     """Incremental global routing and detailed routing with the nets held.
 
     blockages are (layer, x0, y0, x1, y1) obstructions in database units that
     stand for the detailed router only and are gone from what it writes.
-    Returns the rerouted nets, with any that a stuck pin forced in.
+    With hold_others, every routed signal net outside nets is held as well,
+    so the router sees only the nets to route. Returns the rerouted nets,
+    with any that a stuck pin forced in.
     """
     nets = list(nets)
     tcl(design, f"set_thread_count {settings['threads']}")
@@ -1218,6 +1238,8 @@ def route_session(design, block, nets, held, settings, markers, blockages=()):
             pin.connect(net)
     destroy_wires(block, nets)
     tcl(design, "global_route -end_incremental")
+    if hold_others:
+        held = list(held) + other_nets(block, nets, held)
 
     arguments = f"-output_drc {markers} -verbose 1 {settings['arguments']}".strip()
     tech = block.getDb().getTech()
@@ -1265,20 +1287,23 @@ def route_child(job):
     design.readDb(job["input"])
     block = design.getBlock()
     nets = route_session(design, block, job["nets"], job["held"], job["settings"],
-                         job["markers"], job.get("blockages", ()))
+                         job["markers"], job.get("blockages", ()), job.get("hold_others", False))
     design.writeDb(job["output"])
     with open(job["result"], "w") as output:
         json.dump({"nets": nets}, output)
     del tech
 
 
-def route(design, block, nets, held, reference, settings, directory, blockages=()):
+def route(design, block, nets, held, reference, settings, directory, blockages=(),
+          hold_others=False):
     """Route in a child process and take its wires back into the session.
 
     The router keeps its own copy of the design between calls in one
     process, and after a session with held nets it no longer matches the
     database, so the second commit of a session would stop. A fresh process
     per commit avoids that, and a router crash cannot take the run with it.
+    With hold_others, a net outside nets whose wire differs in the routed
+    copy counts as a changed held net, and no wire is taken.
     """
     times = {}
     program = shutil.which("openroad")
@@ -1293,6 +1318,7 @@ def route(design, block, nets, held, reference, settings, directory, blockages=(
         "nets": list(nets),
         "held": list(held),
         "blockages": [list(blockage) for blockage in blockages],
+        "hold_others": bool(hold_others),
         "settings": {"threads": settings.threads, "min_layer": settings.min_routing_layer,
                      "max_layer": settings.max_routing_layer,
                      "arguments": settings.route_arguments},
@@ -1332,6 +1358,8 @@ def route(design, block, nets, held, reference, settings, directory, blockages=(
         odb.read_db(routed, job["output"])
         source = routed.getChip().getBlock()
         changed = compare_held(source, reference)
+        if not changed and hold_others:
+            changed = differing_wires(block, source, set(reference) | set(held), set(nets))
         if not changed:
             copied = take_wires(block, source, set(reference) | set(held), set(nets))
     finally:
@@ -1356,9 +1384,7 @@ def put_back_wires(block, path):
         odb.dbDatabase.destroy(saved)
 
 
-def take_wires(block, source, skip, rerouted=()):
-    """Copy every signal wire that differs in the routed copy into the block."""
-    copied = []
+def routed_pairs(block, source, skip):
     for net in source.getNets():
         name = net.getName()
         if name in skip or net.isSpecial() or net.getSigType() in SUPPLY:
@@ -1366,9 +1392,25 @@ def take_wires(block, source, skip, rerouted=()):
         target = block.findNet(name)
         if target is None:
             raise PhysicalError(f"routed net {name} is not in the session")
-        if name not in rerouted:
-            if fingerprint(net) == fingerprint(target) or geometry(net) == geometry(target):
-                continue
+        yield name, net, target
+
+
+def same_wire(first, second):
+    return fingerprint(first) == fingerprint(second) or geometry(first) == geometry(second)
+
+
+def differing_wires(block, source, skip, rerouted):
+    """Nets outside rerouted whose wire in the routed copy differs from the block's."""
+    return [name for name, net, target in routed_pairs(block, source, skip)
+            if name not in rerouted and not same_wire(net, target)]
+
+
+def take_wires(block, source, skip, rerouted=()):
+    """Copy every signal wire that differs in the routed copy into the block."""
+    copied = []
+    for name, net, target in routed_pairs(block, source, skip):
+        if name not in rerouted and same_wire(net, target):
+            continue
         copy_wire(net, target, block)
         copied.append(name)
     return copied
@@ -1499,14 +1541,16 @@ def write_design(design, block, directory, stem="result"):
 
 # commit
 
-def commit(design, touched, settings, directory, reference=None, label="1"):
+def commit(design, touched, settings, directory, reference=None, label="1", hold_others=False):
     """Physical commit: fill, placement, routing, write and extraction.
 
     The held nets are compared with the reference geometry (from the input
     when the caller captured it there) and any change fails the commit. A
     commit that fails at any step puts back the fill, the placement of the
     cells it moved and the wires it took, so the database is left as the
-    caller handed it over.
+    caller handed it over. With hold_others, the nets to reroute are routed
+    with every other wire held, and the commit falls back to the ordinary
+    route where that route cannot stand.
     """
     block = design.getBlock()
     result = CommitResult()
@@ -1531,7 +1575,7 @@ def commit(design, touched, settings, directory, reference=None, label="1"):
     fill = []
     try:
         commit_steps(design, block, touched, settings, directory, reference, label,
-                     held, result, fill)
+                     held, result, fill, hold_others)
     except BaseException as failure:
         try:
             if os.path.exists(saved_wires):
@@ -1547,7 +1591,7 @@ def commit(design, touched, settings, directory, reference=None, label="1"):
 
 
 def commit_steps(design, block, touched, settings, directory, reference, label,
-                 held, result, fill):
+                 held, result, fill, hold_others=False):
     start = time.monotonic()
     fill.extend(remove_fill(block, settings.fill_masters))
     result.times["fill_removal"] = time.monotonic() - start
@@ -1576,53 +1620,26 @@ def commit_steps(design, block, touched, settings, directory, reference, label,
     if held_touching:
         raise HeldNetError("moved cells sit on held nets: " + " ".join(held_touching),
                            held_touching)
-    times, router_markers, result.held_changed, copied = route(
-        design, block, nets, held, reference, settings, directory)
-    result.router_markers = len(router_markers)
-    result.times.update(times)
-    if result.held_changed:
-        raise HeldNetError("held nets differ from the input after routing: "
-                           + " ".join(result.held_changed), result.held_changed)
-    result.rerouted = nets
-    result.moved = sorted(set(copied) - set(nets))
-    changed = compare_held(block, reference)
-    if changed:
-        result.held_changed = changed
-        raise HeldNetError("held nets of the session differ from the input after routing: "
-                           + " ".join(changed), changed)
-
-    start = time.monotonic()
-    restore_fill(design, block, fill, f"ECO_FILL_{label}_", settings.fill_masters)
-    tcl(design, "global_connect")
-    result.times["refill"] = time.monotonic() - start
-
-    start = time.monotonic()
-    result.files = write_design(design, block, directory)
-    result.times["write"] = time.monotonic() - start
-
-    # the router's own report was written while the held nets were special wires, and
-    # it leaves out every pair of fixed shapes, so the written database is checked again
-    start = time.monotonic()
-    boxes = touched_boxes(block, result.placements, result.rerouted + result.moved, router_markers)
-    region = check_region(boxes, box_of(block.getDieArea()),
-                          round(CHECK_MARGIN_UM * block.getDbUnitsPerMicron()))
-    markers = []
-    if region is not None:
-        markers = check_routing(result.files["odb"], region, directory, settings.threads)
-    result.times["routing_check"] = time.monotonic() - start
-
-    # repair beside held wires
-    start = time.monotonic()
-    if repair_targets(markers, held, set(result.rerouted) | set(result.moved)):
-        markers = repair_beside_held(design, block, markers, boxes, held, reference, settings,
-                                     directory, result)
-        if any(record["outcome"] == "kept" for record in result.repairs):
-            result.files = write_design(design, block, directory)
-            with open(os.path.join(directory, "routing_check.rpt"), "w") as output:
-                output.write("".join(marker.describe() + "\n" for marker in markers))
-    result.routing_check = [marker.describe() for marker in markers]
-    result.routing_markers = len(result.routing_check)
-    result.times["routing_repair"] = time.monotonic() - start
+    if hold_others:
+        reason = route_and_check(design, block, nets, held, reference, settings, directory,
+                                 directory, label, fill, result, hold_others=True)
+        if reason is None:
+            result.route_mode = "held"
+        else:
+            # the fill that went back for the check is taken out again for the second route
+            result.route_mode = "ordinary"
+            result.fallback = {"reason": reason, "router_markers": result.router_markers,
+                               "repairs": result.repairs, "routing_check": result.routing_check,
+                               "time_s": {step: round(value, 3)
+                                          for step, value in result.times.items()}}
+            result.repairs, result.routing_check, result.router_markers = [], [], 0
+            remove_fill(block, settings.fill_masters)
+            put_back_wires(block, os.path.join(os.path.abspath(directory), "route_in.odb"))
+            route_and_check(design, block, nets, held, reference, settings, directory,
+                            os.path.join(directory, "ordinary"), label, fill, result)
+    else:
+        route_and_check(design, block, nets, held, reference, settings, directory, directory,
+                        label, fill, result)
 
     start = time.monotonic()
     result.spef = extract(result.files["odb"], settings.corners, os.path.join(directory, "spef"))
@@ -1638,6 +1655,97 @@ def commit_steps(design, block, touched, settings, directory, reference, label,
     start = time.monotonic()
     read_parasitics(design, settings.scenes, result.spef)
     result.times["spef_read"] = time.monotonic() - start
+
+
+def add_time(result, step, seconds):
+    result.times[step] = result.times.get(step, 0.0) + seconds
+
+
+def route_and_check(design, block, nets, held, reference, settings, directory, folder, label,
+                    fill, result, hold_others=False):
+    """Route, refill, write, check and repair, with the route's own files in folder.
+
+    With hold_others, returns why the route cannot stand (a routing failure,
+    router markers, a rerouted net left open, or checked markers on a
+    rerouted net after the repair), and None when it stands.
+    """
+    os.makedirs(folder, exist_ok=True)
+    try:
+        times, router_markers, result.held_changed, copied = route(
+            design, block, nets, held, reference, settings, folder, hold_others=hold_others)
+    except PhysicalError as failure:
+        if hold_others:
+            return f"routing failed: {failure}"
+        raise
+    result.router_markers = len(router_markers)
+    for step, seconds in times.items():
+        add_time(result, step, seconds)
+    if result.held_changed:
+        raise HeldNetError("held nets differ from the input after routing: "
+                           + " ".join(result.held_changed), result.held_changed)
+    result.rerouted = list(nets)
+    result.moved = sorted(set(copied) - set(nets))
+    changed = compare_held(block, reference)
+    if changed:
+        result.held_changed = changed
+        raise HeldNetError("held nets of the session differ from the input after routing: "
+                           + " ".join(changed), changed)
+    if hold_others:
+        left_open = open_nets(block, nets)
+        if router_markers or left_open:
+            return (f"{len(router_markers)} router markers and {len(left_open)} nets left open "
+                    f"with every other wire held")
+
+    start = time.monotonic()
+    restore_fill(design, block, fill, f"ECO_FILL_{label}_", settings.fill_masters)
+    tcl(design, "global_connect")
+    add_time(result, "refill", time.monotonic() - start)
+
+    start = time.monotonic()
+    result.files = write_design(design, block, directory)
+    add_time(result, "write", time.monotonic() - start)
+
+    # the router's own report was written while the held nets were special wires, and
+    # it leaves out every pair of fixed shapes, so the written database is checked again
+    start = time.monotonic()
+    boxes = touched_boxes(block, result.placements, result.rerouted + result.moved, router_markers)
+    region = check_region(boxes, box_of(block.getDieArea()),
+                          round(CHECK_MARGIN_UM * block.getDbUnitsPerMicron()))
+    markers = []
+    if region is not None:
+        markers = check_routing(result.files["odb"], region, folder, settings.threads)
+    add_time(result, "routing_check", time.monotonic() - start)
+
+    # repair beside held wires
+    start = time.monotonic()
+    if repair_targets(markers, held, set(result.rerouted) | set(result.moved), hold_others):
+        markers = repair_beside_held(design, block, markers, boxes, held, reference, settings,
+                                     folder, result, hold_others)
+        if any(record["outcome"] == "kept" for record in result.repairs):
+            result.files = write_design(design, block, directory)
+            with open(os.path.join(folder, "routing_check.rpt"), "w") as output:
+                output.write("".join(marker.describe() + "\n" for marker in markers))
+    result.routing_check = [marker.describe() for marker in markers]
+    result.routing_markers = len(result.routing_check)
+    add_time(result, "routing_repair", time.monotonic() - start)
+
+    if hold_others:
+        routed = {unescape(name) for name in set(result.rerouted) | set(result.moved)}
+        left = [marker for marker in markers if routed & set(marker.sources)]
+        if left:
+            return f"{len(left)} checked markers on rerouted nets after the repair"
+    return None
+
+
+def open_nets(block, names):
+    """Named nets with more than one pin and no wire."""
+    opens = []
+    for name in names:
+        net = block.findNet(name)
+        if net is not None and net.getWire() is None \
+                and net.getITermCount() + net.getBTermCount() > 1:
+            opens.append(name)
+    return opens
 
 
 def reroute_only(design, nets, settings, directory, reference=None, label="1"):

@@ -362,12 +362,17 @@ class Repair:
         for attempt in range(PLACEMENT_ATTEMPTS):
             try:
                 return edits, self.physical.commit(edits, os.path.join(folder, "design"), number,
-                                                   self.failing_nets(number))
+                                                   self.failing_nets(number),
+                                                   hold_others=self.last_commit(number))
             except Unplaced as problem:
                 if attempt + 1 == PLACEMENT_ATTEMPTS:
                     raise CommitFailed(str(problem))
                 log("commit %d: %s, undoing their edits" % (number, problem))
                 edits = self.drop_unplaced(edits, problem.instances)
+
+    def last_commit(self, number):
+        # the last commit's logical pass makes only moves that route nothing but the delay cells' nets
+        return number > 1 and number == int(self.config.physical.max_commits)
 
     def failing_nets(self, number):
         """Nets of the failing setup paths, rerouted with the commit where the configuration asks for it."""
@@ -423,6 +428,8 @@ class Repair:
             "route_markers": int(_count(physical.get("route_markers"))),
             "router_markers": int(_count(physical.get("router_markers"))),
             "routing_repairs": physical.get("routing_repairs", []),
+            "route_mode": physical.get("route_mode", "ordinary"),
+            "route_fallback": physical.get("route_fallback", {}),
             "cells_off_held_wires": int(_count(physical.get("cells_off_held_wires"))),
             "antenna_violations": int(_count(physical.get("antenna_violations"))),
             "opens": int(_count(physical.get("opens"))),
@@ -625,7 +632,7 @@ class Physical:
         return {"antenna_violations": int(count or 0), "opens": len(self.module.unrouted(block)),
                 "route_markers": len(markers)}
 
-    def commit(self, edits, directory, number, extra_nets=()):
+    def commit(self, edits, directory, number, extra_nets=(), hold_others=False):
         module = self.module
         block = self.session.block
         fill = [module.Fill(inst.getName(), inst.getMaster().getName(), *inst.getLocation(), inst.getOrient(),
@@ -635,7 +642,8 @@ class Physical:
             touched = module.touched_by(block, edits)
             touched.nets |= set(extra_nets)
             result = module.commit(self.session.design, touched, self.settings, directory,
-                                   reference=self.reference, label=str(number))
+                                   reference=self.reference, label=str(number),
+                                   hold_others=hold_others)
         except module.PlacementError as problem:
             # the commit has taken the fill out by now, so it is put back before the edits are retried
             try:
@@ -664,6 +672,8 @@ class Physical:
             "route_markers": int(result.routing_markers),
             "router_markers": int(getattr(result, "router_markers", 0)),
             "routing_repairs": list(getattr(result, "repairs", [])),
+            "route_mode": getattr(result, "route_mode", "ordinary"),
+            "route_fallback": dict(getattr(result, "fallback", {})),
             "cells_off_held_wires": len(getattr(result, "cleared", {})),
             "antenna_violations": int(result.antenna_violations),
             "opens": len(result.opens),

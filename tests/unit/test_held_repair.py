@@ -105,8 +105,10 @@ def rounds(physical, monkeypatch, tmp_path):
     calls = {"route": [], "check": [], "put_back": []}
     plan = {"route": [], "check": []}
 
-    def route(design, block, nets, held, reference, settings, directory, blockages=()):
+    def route(design, block, nets, held, reference, settings, directory, blockages=(),
+              hold_others=False):
         calls["route"].append((list(nets), list(blockages), directory))
+        calls.setdefault("hold_others", []).append(hold_others)
         outcome = plan["route"].pop(0)
         if isinstance(outcome, Exception):
             raise outcome
@@ -139,6 +141,7 @@ def test_a_round_that_clears_the_marker_is_kept(physical, rounds, tmp_path):
                                str(tmp_path / "repair_1"))]
     assert calls["check"][0][0] == str(tmp_path / "repair_1" / "checked.odb")
     assert calls["put_back"] == []
+    assert calls["hold_others"] == [True]
     assert result.repairs[0]["outcome"] == "kept"
     assert result.moved == ["net5"]
 
