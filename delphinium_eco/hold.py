@@ -610,13 +610,95 @@ class HoldSearch:
         blocked = ("setup_room", "no_site", "no_site_or_room")
         if movable and all(failure.get("failure") in blocked for failure in movable) \
                 and all(kind in blocked for kind in split_failures):
-            return Violation("hold", scene.name, pin, value, "no_site", {"points": movable, "splits": trials})
+            # a site that no neighbour was asked to make room for proves nothing
+            unshifted = [failure["pin"] for failure in movable
+                         if failure.get("failure") != "setup_room" and "shift" not in failure]
+            if not unshifted:
+                return Violation("hold", scene.name, pin, value, "no_site", {"points": movable, "splits": trials})
+            return Violation("hold", scene.name, pin, value, "no_candidate", {
+                "points": points, "splits": trials, "neighbours_not_tried": unshifted})
         return Violation("hold", scene.name, pin, value, "no_candidate", {"points": points, "splits": trials})
 
 
+class ShiftingHoldSearch(HoldSearch):
+    """Hold search that, where no free site is within reach, slides unlocked neighbours to open one.
+
+    neighbours is a sitemap.Neighbours over the design's rows. An insertion
+    placed in an opened gap carries the planned moves as candidate.shifts,
+    and the moved cells' nets join its nets, so one batch never plans two
+    edits on them.
+    """
+
+    def __init__(self, graph, predictor, room=None, sped_up=None, neighbours=None):
+        super().__init__(graph, predictor, room, sped_up)
+        self.neighbours = neighbours
+        self.openings = {}
+        self.opened = {}
+        self.asked = {}
+        self.searched = None
+        if neighbours is not None:
+            neighbours.fresh()
+
+    def site_for(self, point, master, budget, cells=1):
+        site, radius, reason = super().site_for(point, master, budget, cells)
+        if site is not None or self.neighbours is None or radius <= 0.0:
+            return site, radius, reason
+        _, _, location = point
+        site_map = self.neighbours.site_map
+        dbu = site_map.dbu
+        site_width = site_map.rows[0].site_width if site_map.rows else 1
+        count = max(1, int(math.ceil(self.predictor.width(master) * cells * dbu / site_width - 1e-6)))
+        # neighbours are moved only near the point, where the nearest sites would have been
+        near = min(radius, self.policy.site_radius)
+        key = (location[0], location[1], count, near, len(self.neighbours.reserved))
+        if key not in self.asked:
+            self.asked[key] = self.neighbours.opening(location[0] * dbu, location[1] * dbu, count, near * dbu)
+        opening, why = self.asked[key]
+        if self.searched is None:
+            self.searched = {"radius_um": round(near, 3), "bound_um": round(self.neighbours.bound / dbu, 3),
+                             "most_cells": self.neighbours.most, "by_width": {}}
+        self.searched["by_width"][count] = why
+        if opening is None:
+            return None, radius, reason
+        found = (opening.site.x / dbu, opening.site.y / dbu)
+        self.openings[found] = opening
+        return found, radius, reason
+
+    def insertion(self, point, master, cells, site, purpose, anchor):
+        candidate, problems = super().insertion(point, master, cells, site, purpose, anchor)
+        opening = self.openings.get(tuple(site[:2]))
+        if opening is not None and opening.shifts:
+            self.opened[id(candidate)] = opening
+            candidate.shifts = opening.shifts
+            nets = set(candidate.nets)
+            for shift in opening.shifts:
+                nets.update(self.neighbours.nets.get(shift.name, ()))
+            candidate.nets = frozenset(nets)
+        return candidate, problems
+
+    def try_point(self, pin_index, need, purpose, cells=None):
+        self.searched = None
+        candidate, failure = super().try_point(pin_index, need, purpose, cells)
+        if candidate is not None:
+            opening = self.opened.get(id(candidate))
+            if opening is not None:
+                self.neighbours.reserve(opening)
+            return candidate, None
+        if failure.get("failure") in ("no_site", "no_site_or_room") and self.searched is not None:
+            failure["shift"] = self.searched
+        return None, failure
+
+
 def hold_candidates(graph, predictor, room=None, sped_up=None):
-    """Hold candidates and the Violations left, see HoldSearch."""
-    return HoldSearch(graph, predictor, room, sped_up).run()
+    """Hold candidates and the Violations left, see HoldSearch.
+
+    Where the predictor carries a sitemap.Neighbours as predictor.neighbours,
+    unlocked neighbours may be moved to open a site (ShiftingHoldSearch).
+    """
+    neighbours = getattr(predictor, "neighbours", None)
+    if neighbours is None:
+        return HoldSearch(graph, predictor, room, sped_up).run()
+    return ShiftingHoldSearch(graph, predictor, room, sped_up, neighbours).run()
 
 
 def _hold_items(graph, predictor):

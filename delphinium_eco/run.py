@@ -216,17 +216,21 @@ class Repair:
         # downsizes need a reroute, so the last commit makes none
         recover_left = 0 if last else int(self.config.run.recover_limit)
         freed = 0.0
-        stages = (("electrical", False), ("recover", False), ("setup", False), ("hold", False), ("electrical", True))
-        for stage, on_touched in stages:
+        stages = [("electrical", False), ("recover", False), ("setup", False), ("hold", False), ("electrical", True)]
+        resorts = part("resorts").Resorts(self, number, last)
+        for position, (stage, on_touched) in enumerate(stages):
             if on_touched and not touched:
                 continue
             if stage == "recover" and recover_left <= 0:
                 continue
             only = set(touched) if on_touched else None
+            unfixable = []
             for _ in range(MAX_ROUNDS):
                 limit = recover_left if stage == "recover" else None
                 if limit is not None and limit <= 0:
                     break
+                if stage == "hold":
+                    resorts.install()
                 graph = self.clock.timed("logical.snapshot", self.session.snapshot)
                 candidates, unfixable = self.clock.timed("logical.search", self.engine.candidates, stage, graph, only,
                                                          limit)
@@ -241,6 +245,7 @@ class Repair:
                 if not batch:
                     break
                 kept = self.clock.timed("logical.apply", self.apply_batch, batch, number)
+                kept = resorts.shifted(kept)
                 applied.extend(kept)
                 if stage == "recover":
                     recover_left -= len(kept)
@@ -251,6 +256,11 @@ class Repair:
                     break
             log("commit %d %s%s: %d edits so far" % (number, stage, " on touched pins" if on_touched else "",
                                                      len(applied)))
+            # blocking setup paths go to the setup pass once, and hold runs again on what it freed
+            if stage == "hold":
+                resorts.remove()
+                if resorts.after_hold(unfixable, touched, applied):
+                    stages.insert(position + 1, ("hold", False))
             if stage == "recover":
                 log("commit %d: %.2f um2 freed by downsizing, %.2f um2 left for setup" % (
                     number, freed, self.engine.area.available("setup")))
