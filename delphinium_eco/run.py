@@ -123,6 +123,7 @@ class CommitResult:
         self.violations = violations
         self.folder = folder
         self.drifted = drifted
+        self.promised = {}
 
     def bar1(self):
         return [row for row in self.violations if row.kind in BAR1_KINDS]
@@ -168,6 +169,8 @@ class Repair:
 
             # what the logical pass left, so that the recheck shows what routing undid
             promised = {_key(row) for row in self.clock.timed("recheck", session.inventory)}
+            promised_figures = self.clock.timed("recheck", session.figures)
+            log("commit %d before routing: %s" % (number, _figure_line(promised_figures)))
             folder = os.path.join(self.out, "commits", str(number))
             try:
                 edits, physical = self.clock.timed("physical", self.commit, number, edits, folder)
@@ -180,6 +183,7 @@ class Repair:
             violations = self.clock.timed("recheck", session.inventory)
             drifted = {_key(row) for row in violations} - promised
             result = CommitResult(number, edits, physical, figures, violations, folder, drifted)
+            result.promised = promised_figures
             results.append(result)
             self.save_commit(result)
             log("commit %d: %d edits, %d violations appeared in routing, %s" % (
@@ -341,7 +345,7 @@ class Repair:
             name = scene.name
             old_table = before.get(name, {})
             new_table = after.get(name, {})
-            for pin in pins:
+            for pin in sorted(pins):
                 old = old_table.get(pin)
                 new = new_table.get(pin)
                 if old is None or new is None:
@@ -357,11 +361,11 @@ class Repair:
             if name in floors_broken:
                 # only a pin below the floor can lie on the path that broke it
                 floor = min(self.engine.floors.start.get(name, 0.0), 0.0)
-                for pin in pins:
+                for pin in sorted(pins):
                     if pin in old_table and pin in new_table and new_table[pin][0] < old_table[pin][0] \
                             and new_table[pin][0] < floor:
                         return "floor", pin, name, old_table[pin][0], new_table[pin][0], floor
-        for pin in pins & created_electrical:
+        for pin in sorted(pins & created_electrical):
             return "electrical_created", pin, "", 0.0, 0.0, 0.0
         return None
 
@@ -432,6 +436,8 @@ class Repair:
             "status": report_module.status_of(
                 [report_module.violation_row(self.with_reason(row, result)) for row in result.violations]),
             "figures": {name: report_module.figures_row(figures) for name, figures in result.figures.items()},
+            "figures_before_routing": {name: report_module.figures_row(figures)
+                                       for name, figures in result.promised.items()},
             "edits": len(result.edits),
             "edits_by_move": counts,
             "rerouted_nets": int(_count(physical.get("rerouted_nets"))),
