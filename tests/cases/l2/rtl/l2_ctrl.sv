@@ -154,6 +154,8 @@ module l2_ctrl #(
 
   logic                   ev_busy_q;
   logic [BEAT_B:0]        ev_reads_q;
+  logic                   ev_wait_q;
+  logic                   ev_wait_last_q;
   logic                   ev_push_q;
   logic                   ev_last_q;
   logic                   ev_refill_q;
@@ -170,16 +172,24 @@ module l2_ctrl #(
   logic                   r_from_ram_q;
   logic [ID_W-1:0]        r_id_q;
   logic [DATA_W-1:0]      r_data_q;
+  logic                   r2_valid_q;
+  logic                   r2_from_ram_q;
+  logic [ID_W-1:0]        r2_id_q;
+  logic [DATA_W-1:0]      r2_data_q;
+  logic                   read_q;
 
   // port arbitration
+  // The data rams are read over two cycles, and they stay idle in the
+  // cycle after every read, so that A_DOUT holds until it is taken at the
+  // second edge. The constraints give that path two cycles.
   logic ev_reading;
   logic rf_write;
   logic tag_write;
   logic accept;
   logic tag_read;
 
-  assign ev_reading     = ev_busy_q && ev_reads_q < (BEAT_B+1)'(LINE_WORDS);
-  assign rf_write       = rf_valid_q && !ev_reading;
+  assign ev_reading     = ev_busy_q && ev_reads_q < (BEAT_B+1)'(LINE_WORDS) && !read_q;
+  assign rf_write       = rf_valid_q && !ev_reading && !read_q;
   assign tag_write      = rf_write && rf_word_q == BEAT_B'(LINE_WORDS - 1);
   assign core_req_ready = online && !l_valid_q && !tag_write;
   assign accept         = core_req_valid && core_req_ready;
@@ -401,14 +411,17 @@ module l2_ctrl #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_busy_q   <= 1'b0;
+      ev_wait_q   <= 1'b0;
       ev_push_q   <= 1'b0;
       ev_refill_q <= 1'b0;
     end else if (!online) begin
       ev_busy_q   <= 1'b0;
+      ev_wait_q   <= 1'b0;
       ev_push_q   <= 1'b0;
       ev_refill_q <= 1'b0;
     end else begin
-      ev_push_q   <= ev_reading;
+      ev_wait_q   <= ev_reading;
+      ev_push_q   <= ev_wait_q;
       ev_refill_q <= ev_push_q && ev_last_q;
       if (allocate && victim_dirty) ev_busy_q <= 1'b1;
       else if (ev_refill_q) ev_busy_q <= 1'b0;
@@ -425,7 +438,8 @@ module l2_ctrl #(
     end else if (ev_reading) begin
       ev_reads_q <= ev_reads_q + 1'b1;
     end
-    ev_last_q <= ev_reads_q == (BEAT_B+1)'(LINE_WORDS - 1);
+    ev_wait_last_q <= ev_reads_q == (BEAT_B+1)'(LINE_WORDS - 1);
+    ev_last_q      <= ev_wait_last_q;
   end
 
   // refill writer
@@ -451,13 +465,19 @@ module l2_ctrl #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       r_valid_q      <= 1'b0;
+      r2_valid_q     <= 1'b0;
       core_rsp_valid <= 1'b0;
+      read_q         <= 1'b0;
     end else if (!online) begin
       r_valid_q      <= 1'b0;
+      r2_valid_q     <= 1'b0;
       core_rsp_valid <= 1'b0;
+      read_q         <= 1'b0;
     end else begin
       r_valid_q      <= hit_go || (rf_write && own_word);
-      core_rsp_valid <= r_valid_q;
+      r2_valid_q     <= r_valid_q;
+      core_rsp_valid <= r2_valid_q;
+      read_q         <= data_re;
     end
   end
 
@@ -471,8 +491,13 @@ module l2_ctrl #(
       r_data_q     <= fill_word;
     end
     if (r_valid_q) begin
-      core_rsp_id    <= r_id_q;
-      core_rsp_rdata <= r_from_ram_q ? data_rdata : r_data_q;
+      r2_from_ram_q <= r_from_ram_q;
+      r2_id_q       <= r_id_q;
+      r2_data_q     <= r_data_q;
+    end
+    if (r2_valid_q) begin
+      core_rsp_id    <= r2_id_q;
+      core_rsp_rdata <= r2_from_ram_q ? data_rdata : r2_data_q;
     end
   end
 
@@ -480,6 +505,9 @@ module l2_ctrl #(
   always @(posedge clk) begin
     if (online && rf_valid_q && !m_busy_q[head]) begin
       $error("refill beat with no miss waiting");
+    end
+    if (online && read_q && data_ce) begin
+      $error("data ram accessed in the cycle after a read");
     end
   end
 `endif

@@ -20,7 +20,8 @@ module RM_IHPSG13_1P_1024x16_c2_bm_bist (
 
   l2_sram_model #(
     .DEPTH (1024),
-    .WIDTH (16)
+    .WIDTH (16),
+    .SLOW  (1'b1)
   ) u_model (
     .A_CLK     (A_CLK),
     .A_MEN     (A_MEN),

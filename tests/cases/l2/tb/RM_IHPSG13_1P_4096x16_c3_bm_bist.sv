@@ -20,7 +20,8 @@ module RM_IHPSG13_1P_4096x16_c3_bm_bist (
 
   l2_sram_model #(
     .DEPTH (4096),
-    .WIDTH (16)
+    .WIDTH (16),
+    .SLOW  (1'b1)
   ) u_model (
     .A_CLK     (A_CLK),
     .A_MEN     (A_MEN),
