@@ -127,22 +127,26 @@ Case Condition                             Outcome
 9    miss                                  allocate, leave
 ==== ===================================== =====================================
 
-A request that waits stays in the lookup stage, and no other request is
-accepted meanwhile. Its tags are read again at every edge at which the tag
+A request is accepted only while the lookup stage is empty, so the port
+takes at most one request every two cycles. A request that waits stays in
+the lookup stage. Its tags are read again at every edge at which the tag
 SRAMs are not written, so its decision always uses tags read at the last
 edge.
 
 A write hit writes its bytes into the word and sets the line's dirty bit. A
-read hit reads the word, which is registered and returned in the cycle after.
-Both are answered at the second edge after the data SRAM access.
+read hit reads the word. Every response passes two register stages after its
+data SRAM access and is given at the second edge after it. Counting the
+accepting edge as edge 0, a hit uses the data SRAM at edge 1 and
+``core_rsp_valid`` is high from edge 3 to edge 4.
 
 A miss allocates the next MSHR, which holds the request, its line and the
 way chosen as victim. The victim is the first way at or after the set's
 replacement pointer that is not reserved by a busy MSHR, preferring an
 invalid one. The pointer then moves past the victim. The victim's valid and
 dirty bits are cleared at the allocating edge. If the victim was valid and
-dirty, the eviction engine reads its four words from the data SRAM and pushes
-them to the command FIFO as a write-back. The refill command is pushed next,
+dirty, the eviction engine reads its words from the data SRAM, one every
+other cycle, and pushes each to the command FIFO as a write-back beat at the
+second edge after its read. The refill command is pushed next,
 at the allocating edge for a clean victim or after the last write-back beat
 otherwise. The room checked in case 8 is ``LINE_WORDS + 1`` entries for a
 dirty victim and one entry otherwise.
@@ -160,6 +164,12 @@ The data SRAMs have one port. In each cycle it goes to the first of:
 1. the eviction engine, for its next read;
 2. the refill writer, when a refill beat is waiting;
 3. the lookup stage, for a hit.
+
+The data SRAMs are read over two cycles. Their clock-to-output time at the
+slow corner (8.9 ns) is close to the clock period, so the word is taken only
+at the second edge after the read, and the port is given to nobody in the
+cycle between. The read data then holds for two cycles, and the constraints
+give that path two cycles.
 
 The tag SRAMs are written only with the last beat of a refill. In that cycle
 neither the lookup stage nor a new request can read them.
@@ -284,7 +294,209 @@ the core side, ``mem_cmd_valid`` and ``mem_rsp_ready`` are low during a
 memory reset and in ``IDLE``, and ``mem_rsp_ready`` is high in ``DRAIN``
 only to discard what is owed.
 
+Crossings
+---------
+
+Every signal that crosses between the domains is listed below. Each passes
+a two-flip-flop synchronizer or is a FIFO word that is read only after the
+pointer that covers it has passed one. The path from the source register to
+the first flip-flop of the destination is bounded with ``set_max_delay
+-datapath_only`` at the smaller of the two clock periods. For a Gray pointer
+the bound keeps the skew between its bits under one period of the writing
+clock, so the reader sees either the old or the new code. For a FIFO word it
+makes the word settle before the pointer that covers it is seen.
+
+============================== ============ ============ ===============================
+Signal                         From         To           Mechanism
+============================== ============ ============ ===============================
+``u_cmd_fifo.wr_gray_q``       ``clk_core`` ``clk_mem``  Gray pointer, ``u_cmd_fifo.u_wr_sync``
+``u_cmd_fifo.rd_gray_q``       ``clk_mem``  ``clk_core`` Gray pointer, ``u_cmd_fifo.u_rd_sync``
+``u_cmd_fifo.mem_q``           ``clk_core`` ``clk_mem``  FIFO word, taken by ``u_mem`` on a pop
+``u_rsp_fifo.wr_gray_q``       ``clk_mem``  ``clk_core`` Gray pointer, ``u_rsp_fifo.u_wr_sync``
+``u_rsp_fifo.rd_gray_q``       ``clk_core`` ``clk_mem``  Gray pointer, ``u_rsp_fifo.u_rd_sync``
+``u_rsp_fifo.mem_q``           ``clk_mem``  ``clk_core`` FIFO word, taken into ``u_ctrl.rf_data_q`` on a pop
+``u_ctrl.core_up_q``           ``clk_core`` ``clk_mem``  level, ``u_mem.u_core_up_sync``
+``u_mem.mem_up_q``             ``clk_mem``  ``clk_core`` level, ``u_ctrl.u_mem_up_sync``
+``rst_core_n``                 port         ``clk_core`` reset synchronizer ``u_core_rst``
+``rst_mem_n``                  port         ``clk_mem``  reset synchronizer ``u_mem_rst``
+``rst_mem_n``                  port         ``clk_core`` reset synchronizer ``u_core_mem_rst``
+============================== ============ ============ ===============================
+
+The memory side reads the head word of the command FIFO only while the
+synchronized write pointer shows it, to decide whether a write-back may
+start. Each synchronizer's first flip-flop (``meta_q``) feeds only its
+second (``q``). The raw reset ports reach only the asynchronous clear pins
+of the reset synchronizers, and the synchronized resets clear every other
+flip-flop of their domain asynchronously.
+
 Modes
 -----
 
 The slice has one mode. The SRAMs' BIST ports are tied off.
+
+Timing exceptions
+-----------------
+
+The constraints rely on the names below, which hold after flat synthesis. In
+the reduced configuration every name has the prefix ``u_l2.``.
+
+=============================== ===============================================
+Object                          Name in the synthesized netlist
+=============================== ===============================================
+tag SRAMs                       ``g_tag[w].u_tag.g_macro.u_macro``
+data SRAMs                      ``g_data[l].u_data.g_macro.u_macro``
+read data registers             ``u_ctrl.core_rsp_rdata``
+command FIFO storage            ``u_cmd_fifo.mem_q``
+Gray pointers                   ``u_cmd_fifo.wr_gray_q``, ``u_cmd_fifo.rd_gray_q``, ``u_rsp_fifo.wr_gray_q``, ``u_rsp_fifo.rd_gray_q``
+link levels                     ``u_ctrl.core_up_q``, ``u_mem.mem_up_q``
+synchronizers                   ``*.u_*_sync.meta_q``, ``*.u_*_sync.q``
+reset synchronizers             ``u_core_rst``, ``u_core_mem_rst``, ``u_mem_rst``
+=============================== ===============================================
+
+Paths from the data SRAMs are two-cycle paths for setup, with the hold check
+kept at the launch edge. They end at ``u_ctrl.core_rsp_rdata`` and, through
+the push multiplexer, at ``u_cmd_fifo.mem_q``. An assertion in ``l2_ctrl``
+fails any simulation in which a data SRAM is accessed in the cycle after a
+read, and the testbench's data SRAM models return a random word in that
+cycle.
+
+The reset ports are asynchronous and reach only reset synchronizers. Every
+crossing in `Crossings`_ is bounded as described there, and the two clocks
+are otherwise asynchronous.
+
+Parameters
+----------
+
+=================== ====== ======= ==============================================
+Parameter           Full   Reduced Meaning
+=================== ====== ======= ==============================================
+``ADDR_W``          32     16      byte address bits
+``DATA_W``          64     16      word bits, at both ports
+``LINE_WORDS``      4      4       words per line
+``WAYS``            4      1       ways per set
+``SETS``            256    64      sets
+``ID_W``            4      2       request id bits
+``MSHRS``           8      1       misses outstanding, a power of two
+``FIFO_DEPTH``      8      8       entries of each FIFO, a power of two
+``TAG_RAM_DEPTH``   256    1024    words of a tag SRAM
+``TAG_RAM_WIDTH``   48     8       bits of a tag SRAM
+``DATA_RAM_DEPTH``  4096   1024    words of a data SRAM
+``DATA_RAM_WIDTH``  16     16      bits of a data SRAM
+=================== ====== ======= ==============================================
+
+``l2_ram`` maps a depth and width to the installed macro of that shape and
+stops elaboration for any other. The reduced top ``l2_small`` has the same
+ports, with addresses of 16 bits, words of 16 bits and ids of 2 bits.
+
+Sizes
+-----
+
+A line is ``LINE_WORDS * DATA_W / 8`` bytes, 32 in the full block. The full
+block holds 4 ways of 256 sets, 32 KiB. A byte address splits into 3 bits of
+byte offset, 2 bits of word, 8 bits of set and a tag of 32 - 13 = 19 bits,
+so a line address has 27 bits.
+
+Each way has one ``RM_IHPSG13_1P_256x48`` for its tags, of which 19 bits are
+used. The data SRAMs hold one 16-bit lane each of every way, so each
+``RM_IHPSG13_1P_4096x16`` holds 4 ways x 256 sets x 4 words = 4,096 entries,
+and four of them make a 64-bit word. Reading one way after the tag lookup
+needs no way multiplexer. The four data SRAMs hold the same 32 KiB as four
+``RM_IHPSG13_1P_1024x64``, in 257,609 um2 each against 263,946 um2, and are
+416.64 um wide instead of 784.48 um. The 8 macros cover 4 x 257,609 + 4 x
+70,850 = 1,313,836 um2.
+
+The reduced block has one ``RM_IHPSG13_1P_1024x8`` for its 7-bit tags and
+one ``RM_IHPSG13_1P_1024x16`` for its data, of which it uses 64 and 256
+words.
+
+The command FIFO must hold a whole write-back and its refill command,
+``LINE_WORDS + 1 = 5`` entries, for case 8 to pass, so it has 8. The refill
+FIFO has 8 entries, two lines. ``MSHRS`` is twice ``WAYS``, so misses to
+other sets go on while every way of one set is reserved.
+
+The valid and dirty bits take 2 x 4 x 256 = 2,048 flip-flops and the
+replacement pointers 256 x 2 = 512.
+
+Cell counts
+-----------
+
+Both configurations were synthesized by Yosys (``synth -flatten``,
+``dfflibmap`` and ``abc`` to the typical Liberty of ``sg13g2_stdcell``), with
+the macros as black boxes, at commit ``e181688``. The counts include the
+macros and no buffers.
+
+================ ========= ============ ========= ===============
+Configuration    Cells     Flip-flops   Macros    Cell area
+================ ========= ============ ========= ===============
+``l2``           23,646    5,315        8         469,625 um2
+``l2_small``     3,186     801          2         65,838 um2
+================ ========= ============ ========= ===============
+
+Cell area leaves out the macros. The full block is 5% below the 25,000 cells
+planned, and the reduced block 6% above its 3,000. No logic was added or
+removed to reach either figure. The stock flow's own synthesis gives the
+counts that the flow records.
+
+Smoke test
+----------
+
+``tests/cases/l2/tb/run_smoke.sh BUILD_DIR`` (``make l2-smoke``) lints both
+tops and builds ``l2_tb`` (full) and ``l2_small_tb`` (reduced) with
+Verilator, and runs each with two seeds. It fails unless every run ends with
+``BENCH PASS`` and prints no error.
+
+Both benches include ``l2_bench.svh``. The bench drives the core port, and
+its memory on the memory port adds random back-pressure on commands and
+random gaps and delays on refill beats. Both clock periods follow a random
+walk between 4 and 30 ns, changing every 400 to 800 ns, so their ratio
+drifts through the run.
+
+The reference model keeps the expected word of every address, updated at
+the edge that accepts each write. A read's expected word is taken at the edge
+that accepts it, which is exact because requests for one line are served in
+order. Every response is checked against its id, every read against its
+word, and no response may overtake an earlier request for the same line.
+After a reset the reference restarts from the memory's contents once
+``core_online`` rises. The memory checks the memory port's rules: a held
+beat does not change, write-back beats are whole and in order, a refill is
+not sent inside a write-back, and no more than ``MSHRS`` refills are owed.
+
+The traffic runs in this order:
+
+1. directed cases for each row of `Requests that meet`_: a hit under a slow
+   miss, which must be served while the miss is outstanding, a read and a
+   write behind a miss to the same line, more misses to one set than it has
+   ways, a full set of dirty lines evicted and read back both after the
+   write-back and right behind it, and a command channel held off for 300
+   cycles;
+2. a slow core clock (30 ns) against a fast memory clock (4 ns), which fills
+   the refill FIFO, and a core reset while refills are owed;
+3. six rounds of random traffic, each with a reset of one domain, alternately
+   the core and the memory, asserted while a miss is outstanding, and a read
+   back of every word written;
+4. random traffic with no gaps and heavy back-pressure, and again with
+   light back-pressure.
+
+Random traffic draws 90% of its addresses from 7 lines in each of 3 sets,
+so hits, misses and evictions all occur, and the rest from the whole address
+space. A waiting request is drawn again in every cycle, which tests that
+the port may be changed before it is accepted.
+
+Each reset is asserted and released between clock edges and lasts 2.5 to 5.5
+periods of the slower clock. A read is presented in the first core cycle
+after it ends and must be accepted, and the slice must be back within 100
+periods of the slower clock. While a reset is asserted the bench checks that
+``core_req_ready``, ``core_online``, ``mem_cmd_valid`` and
+``mem_rsp_ready`` are low.
+
+The bench prints its event counts as ``FIGURE`` lines and fails if an event
+is missing: hits, hits under a miss, misses, evictions, each wait of the
+lookup stage that the configuration can reach, a full refill FIFO, a
+stalled command, a drain that discards refill beats, and three resets of
+each domain.
+
+Lint
+----
+
+``verilator --lint-only -Wall`` with ``tests/cases/l2/rtl/lint.vlt`` is clean
+for both tops. The configuration gives the reason for each waiver.
