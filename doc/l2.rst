@@ -68,10 +68,10 @@ a request that has not been accepted.
 
 Every accepted request gets exactly one response, a read with its word and a
 write with an acknowledge, unless a reset drops it (see `Resets`_). A
-response is valid for one cycle and cannot be refused. The response comes
-no earlier than the third edge after acceptance. A write takes effect in the
-slice when its response is given, and a read returns the word as it stands
-then.
+response is valid for one cycle and cannot be refused. The quickest
+response, to a hit, is valid from the third edge after the accepting edge
+(see `Pipeline`_). A read returns the word as left by every request for the
+same line accepted before it.
 
 Responses to requests for the same line come in the order the requests were
 accepted. Requests for different lines may be answered in any order, so a
