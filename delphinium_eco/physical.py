@@ -1101,7 +1101,7 @@ def check_routing(database, region, directory, threads):
 # repair beside held wires
 
 # each round routes the nets beside the markers again, with every other wire held
-REPAIR_ROUNDS = 2
+REPAIR_ROUNDS = 3
 
 
 def repair_targets(markers, held, routed, others_held=False):
@@ -1148,9 +1148,11 @@ def repair_beside_held(design, block, markers, boxes, held, reference, settings,
     held nets' special wires, so these faults only show in the check of the
     written database. Each round puts a blockage over every such marker for
     the router alone, destroys and routes the nets beside them again with
-    every other wire held, and checks again. A round that leaves one of its
-    nets open or does not pass repair_kept has its wires put back and ends
-    the repair. Returns the markers left.
+    every other wire held, and checks again. The blockages of earlier rounds
+    stand in every later one, because the router, blind to the fault, will
+    otherwise put a net back where an earlier round moved it from. A round
+    that leaves one of its nets open or does not pass repair_kept has its
+    wires put back and ends the repair. Returns the markers left.
     """
     tech = block.getDb().getTech()
     dbu = block.getDbUnitsPerMicron()
@@ -1158,6 +1160,7 @@ def repair_beside_held(design, block, markers, boxes, held, reference, settings,
     die = box_of(block.getDieArea())
     margin = round(CHECK_MARGIN_UM * dbu)
     boxes = list(boxes)
+    blockages = set()
     for number in range(1, REPAIR_ROUNDS + 1):
         routed = set(result.rerouted) | set(result.moved)
         targets = [(net, marker) for net, marker in repair_targets(markers, held, routed, others_held)
@@ -1170,10 +1173,11 @@ def repair_beside_held(design, block, markers, boxes, held, reference, settings,
         result.repairs.append(record)
         folder = os.path.join(os.path.abspath(directory), f"repair_{number}")
         os.makedirs(folder, exist_ok=True)
+        blockages.update(repair_blockages(targets, dbu, grow))
         try:
             _, router_markers, changed, copied = route(
                 design, block, nets, held, reference, settings, folder,
-                repair_blockages(targets, dbu, grow), hold_others=True)
+                sorted(blockages), hold_others=True)
         except PhysicalError as failure:
             record["outcome"] = f"not routed: {failure}"
             break

@@ -372,3 +372,38 @@ def test_the_commit_row_names_the_route_and_its_fallback():
     row = run.Physical.row(result)
     assert row["route_mode"] == "ordinary"
     assert row["route_fallback"] == {"reason": "routing failed: status 1"}
+
+
+# blockages across repair rounds
+
+def test_the_blockages_of_earlier_rounds_stand_in_later_ones(physical, monkeypatch, tmp_path):
+    routes = []
+    first = physical.Marker("Corner Spacing", "M2", ("clknet_3_1__leaf_bus_clk_o", "eco_net_826_2"),
+                            (27.815, 10.728, 27.818, 10.746))
+    second = physical.Marker("Corner Spacing", "M2", ("clknet_3_1__leaf_bus_clk_o", "eco_net_826_2"),
+                             (27.815, 10.692, 27.818, 10.710))
+    third = physical.Marker("Corner Spacing", "M3", ("_1303_", "clknet_leaf_10_u_core.clk_core"),
+                            (33.714, 49.582, 33.732, 49.585))
+    checks = [[second], []]
+
+    def route(design, block, nets, held, reference, settings, directory, blockages=(),
+              hold_others=False):
+        routes.append((list(nets), list(blockages), hold_others))
+        return {}, [], [], list(nets)
+    monkeypatch.setattr(physical, "route", route)
+    monkeypatch.setattr(physical, "check_routing", lambda *arguments: checks.pop(0))
+    monkeypatch.setattr(physical, "put_back_wires", lambda block, path: None)
+    tech = types.SimpleNamespace(getManufacturingGrid=lambda: 1, findLayer=lambda name: name)
+    block = types.SimpleNamespace(
+        getDb=lambda: types.SimpleNamespace(getTech=lambda: tech), getDbUnitsPerMicron=lambda: 1000,
+        getDieArea=lambda: None, findNet=lambda name: None)
+    monkeypatch.setattr(physical, "box_of", lambda box: (0, 0, 43909, 63864))
+    result = physical.CommitResult(rerouted=["_1303_", "eco_net_826_2"])
+    left = physical.repair_beside_held(Design(), block, [first, third], [(27000, 10000, 28000, 11000)],
+                                       ["clknet_3_1__leaf_bus_clk_o", "clknet_leaf_10_u_core.clk_core"],
+                                       {}, physical.Settings(), str(tmp_path), result)
+    assert left == []
+    assert [record["outcome"] for record in result.repairs] == ["kept", "kept"]
+    assert routes[1] == (["eco_net_826_2"], [("M2", 27814, 10691, 27819, 10711),
+                                             ("M2", 27814, 10727, 27819, 10747),
+                                             ("M3", 33713, 49581, 33733, 49586)], True)

@@ -170,14 +170,14 @@ def test_a_round_whose_routing_fails_leaves_the_markers(physical, rounds):
 
 def test_the_repair_stops_after_its_rounds(physical, rounds):
     calls, plan, run = rounds
-    first = marker(physical, "_0457_", "u_core.mem_rdata[0]")
-    second = marker(physical, "_0457_", "u_core.mem_rdata[0]", box=(30.0, 8.838, 30.003, 8.856))
-    third = marker(physical, "net803", "clknet_leaf_8_u_core.clk_core")
+    found = [marker(physical, "_0457_", "u_core.mem_rdata[0]", box=(30.0 + step, 8.838, 30.003 + step, 8.856))
+             for step in range(physical.REPAIR_ROUNDS + 1)]
     plan["route"] = [{}] * physical.REPAIR_ROUNDS
-    plan["check"] = [[second, third], [third]][:physical.REPAIR_ROUNDS]
-    left, result = run([first, second, third])
+    plan["check"] = [found[number:] for number in range(1, physical.REPAIR_ROUNDS + 1)]
+    left, result = run(found)
     assert len(calls["route"]) == physical.REPAIR_ROUNDS
     assert [record["outcome"] for record in result.repairs] == ["kept"] * physical.REPAIR_ROUNDS
+    assert left == found[-1:]
 
 
 # the router's session
