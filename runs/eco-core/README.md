@@ -227,3 +227,117 @@ counted once under its last move; RAMs grey). The delay cells sit beside the
 RAM pins, the write-data pins of the instruction cache's RAMs among them,
 and along the bus ports; the setup edits lie on the forwarding and branch
 paths into the program counter.
+
+## Remaining setup in alt, third run
+
+The 13 alt endpoints that fail at the slow corner after the third run were
+broken down by `signoff/path_breakdown.tcl` and its formatter (commit
+`2117e89`, `make eco-breakdown BLOCK=core judge_eco=build/core-eco9
+judge_dir=build/judge/core9`, here run as the formatter's own command with
+2 threads). The script reads `build/core-eco9/result.odb` with the run's
+slow SPEF, the slow Liberty and `alt.sdc` at 1100 ps, as the tool reads
+them, in one scene. Every endpoint slack equals sign-off's
+(`build/judge/core9/result`, scene SS) within 0.01 ps, and WNS, TNS and the
+count equal those of `build/judge/core9/result.tns` (-75.342 ps,
+-433.363 ps, 13).
+
+| Endpoint | Start slack | Slack | Stages | Clock | Cell | Wire | Slew cost | Best single | Sum of singles | Shared stages |
+|---|---|---|---|---|---|---|---|---|---|---|
+| `pc_q[63]` | -96.9 | -75.3 | 38 | 30.8 | 1080.2 | 15.7 | 0.48 | 5.9 | 19.8 | 34 |
+| `pc_q[62]` | -81.6 | -60.6 | 39 | 30.1 | 1079.2 | 15.8 | 0.48 | 1.2 | 3.2 | 35 |
+| `pc_q[61]` | -74.6 | -54.3 | 38 | 30.5 | 1058.6 | 15.9 | 0.49 | 6.4 | 9.0 | 35 |
+| `mem_result_q[63]` | -94.0 | -51.1 | 38 | 27.4 | 1062.8 | 12.0 | 0.14 | 6.0 | 7.2 | 34 |
+| `pc_q[60]` | -71.6 | -38.9 | 38 | 30.3 | 1057.0 | 16.2 | 0.49 | 1.2 | 3.2 | 34 |
+| `pc_q[59]` | -60.9 | -33.3 | 37 | 30.3 | 1038.4 | 16.2 | 0.50 | 5.6 | 7.9 | 34 |
+| `pc_q[58]` | -83.8 | -31.7 | 37 | 27.1 | 1044.2 | 11.0 | 0.14 | 6.3 | 7.7 | 34 |
+| `mem_result_q[0]` | -79.7 | -26.1 | 37 | 29.6 | 1043.8 | 10.1 | 0.20 | 2.7 | 6.2 | 27 |
+| `mem_result_q[60]` | -65.5 | -24.2 | 39 | 27.4 | 1048.2 | 11.4 | 0.15 | 3.0 | 5.8 | 33 |
+| `mem_result_q[58]` | -72.4 | -22.1 | 37 | 26.4 | 1035.5 | 10.9 | 0.14 | 6.1 | 7.7 | 34 |
+| `pc_q[41]` | -37.2 | -7.0 | 37 | 26.7 | 1026.8 | 14.8 | 0.44 | 2.3 | 8.0 | 21 |
+| `pc_q[56]` | -42.1 | -5.4 | 38 | 26.7 | 1018.5 | 11.1 | 0.13 | 6.0 | 8.2 | 36 |
+| `mem_result_q[56]` | -43.8 | -3.4 | 38 | 26.1 | 1023.5 | 10.9 | 0.13 | 0.9 | 2.3 | 36 |
+
+Figures are in ps, for the D pin of each register of `u_pipe`. Clock is the
+launch clock latency less the capture latency and the pessimism removal.
+Cell and wire are the data path's cell and wire delays. Slew cost is what
+the endpoint loses because each wire slows the slew that its driver gives
+(measured by setting every load pin's slew to its driver's, 1.0 to 2.7 ps
+of slew per path). Best single is the largest gain of one master change at
+this endpoint, with the capture register counted, and sum of singles adds
+the best change of every cell on the path. Shared stages are those on
+another failing path. Every data cell is SLVT; the 13 capture registers
+are `DFFHQx4_ASAP7_75t_R`. Seven endpoints launch at `u_pipe.ex_rs2_q[0]`
+and six at `u_pipe.mem_rd_q[1]`. The paths to `pc_q` cross a branch compare
+(21 stages, 614 ps on the worst path) and a ripple of 13 AND cells
+(372 ps); the paths to `mem_result_q` cross a ripple of 8 MAJ cells instead.
+
+The worst path, to `pc_q[63]`, in excerpt:
+
+| Stage | Cell | Master | Fanout | Load fF | Cell ps | Wire ps | Net um | Fastest alone | Gain ps |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | `u_pipe.ex_rs2_q[0]` | DFFHQx4 SL | 5 | 6.21 | 71.2 | 1.1 | 5.4 | none | 0 |
+| 5 | `place6205` | BUFx12f SL | 5 | 7.58 | 18.5 | 2.4 | 22.5 | none | 0 |
+| 6 | `place6203` | BUFx6f SL | 9 | 6.27 | 19.1 | 1.0 | 7.3 | BUFx12f SL | 1.2 |
+| 14 | `_62754_` | OR4x1 SL | 2 | 3.33 | 47.5 | 0.9 | 11.1 | none | 0 |
+| 19 | `_62870_` | AOI21x1 SL | 1 | 4.48 | 19.5 | 1.5 | 26.8 | none | 0 |
+| 20 | `_62871_` | OR3x2 SL | 2 | 2.57 | 44.9 | 0.3 | 1.8 | OR3x1 SL | 0.2 |
+| 22 to 34 | `_63294_` to `_52718_` | AND2 to AND5 SL | 2 | 1.6 to 2.9 | 18.6 to 37.1 | 0.1 to 0.9 | 0.5 to 9.7 | none | 0 |
+| 35 | `_59961_` | AND3x1 SL | 1 | 1.71 | 27.6 | 0.2 | 1.1 | AND3x4 SL | 3.4 |
+| 36 | `_59962_` | XOR2x1 SL | 1 | 0.69 | 20.3 | 0.1 | 0.8 | XOR2x2 SL | 5.3 |
+| 38 | `_59965_` | AND3x2 SL | 1 | 0.65 | 25.1 | 0.1 | 0.8 | AND3x1 SL | 3.0 |
+| capture | `u_pipe.pc_q[63]` | DFFHQx4 R | | | setup 13.7 | | | DFFHQx4 SL | 5.9 |
+
+Of its 38 stages, 31 have no other allowed master that helps alone. The 143
+cells on the 13 paths include 79 on more than one of them, and one cell
+lies on at most 7.
+
+### What limits the remaining TNS
+
+The bar needs -375.6 ps, so 57.8 ps of TNS is missing.
+
+Cell delay is 98.5% of every data path (1018 to 1080 ps against 10 to
+16 ps of wire), and every data cell is already SLVT. Changed one at a
+time, the best master of each of the 143 cells on the paths adds up to 42.9 ps of TNS over the
+13 endpoints, less than the miss even before the gains overlap.
+
+The clock takes 26 to 31 ps from every endpoint, because the launching
+registers' clock arrives that much later than the capturing registers',
+after pessimism removal. Without it the 13 endpoints would lose at most
+294.6 ps of TNS less. The tool never edits the clock tree.
+
+The capture registers are RVT, and the setup pass keeps every register's
+master. A SLVT `DFFHQx4` shortens the setup time, and alone it gains 5.8
+to 7.0 ps at eight of the 13 endpoints, 45.1 ps of TNS in all.
+
+Wire, slew and placement matter little. Slew lost on wires costs 0.13 to
+0.50 ps a path. Wire capacitance is 30% of the worst path's stage loads,
+and the cells of a path lie 2 to 4 times as far apart, hop by hop, as the
+launch and last stage are from each other, but a path's routed nets total
+only 104 to 166 um. The longest net of the worst path (26.8 um, stage 19)
+is driven by an AOI21x1, the only allowed size, and its 69 ps slew feeds an
+OR3x2 of 44.9 ps. Removing every wire delay would bound the gain at 151 ps
+of TNS, which no repeater or move comes near.
+
+Logic depth is 37 to 39 stages at 27 ps each on average. Every stage taken
+out of the AND ripple is worth about 29 ps at each of the seven `pc_q`
+endpoints through it.
+
+### Which move could recover the 57.8 ps
+
+| Move | Measured or bound, TNS ps | Basis |
+|---|---|---|
+| single master change of a path cell (the tool's search) | 42.9 at most, sum of best-alone gains | trials of every allowed master of the 143 cells |
+| Vt swap of the capture registers | 45.1, sum of best-alone gains | trials at 13 registers |
+| joint sizing, one greedy pass over the same masters, registers included | 78.3 (TNS -355.1, WNS -58.1) | 29 cells changed, 8 of them capture registers |
+| repeaters or relocation on long wires | under 151, the whole wire delay; about 5 on the worst path | wire delay of the four nets over 10 um |
+| clock arrival at the capture registers | under 294.6 | clock column |
+| restructuring the ripples | about 29 a stage at each endpoint through it | mean AND stage delay |
+
+Only joint sizing with the capture registers' Vt swap reaches the bar in
+this breakdown. The greedy pass leaves the scene at -355.1 ps, 20.5 ps
+inside -375.6 ps, with its 29 changes in the order of the failing paths.
+It was timed at alt/slow alone, with the extracted wires of the result and
+the cells' old pin positions. Hold at the fast corner, the func mode, the
+area and the reroute that the changes would need were not checked, and how
+much of the 78.3 ps the data cells give without the register swaps was not
+measured.
