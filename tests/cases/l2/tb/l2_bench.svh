@@ -86,6 +86,8 @@
   } beat_t;
 
   beat_t  rsp_queue [$];
+  laddr_t wb_lines [$];
+  word_t  wb_words [$];
   longint mem_cycle      = 0;
   int     cmd_ready_pct  = 80;
   int     rsp_valid_pct  = 70;
@@ -121,6 +123,8 @@
       if (mem_cmd_valid) fail("mem_cmd_valid during a memory reset");
       if (mem_rsp_ready) fail("mem_rsp_ready during a memory reset");
       rsp_queue.delete();
+      wb_lines.delete();
+      wb_words.delete();
       owed          = 0;
       in_burst      = 1'b0;
       cmd_held      = 1'b0;
@@ -141,7 +145,17 @@
       if (mem_cmd_valid && mem_cmd_ready) begin
         if (mem_cmd_write) begin
           if (in_burst && mem_cmd_addr != burst_addr) fail("write-back beats of two lines interleaved");
-          if (!in_burst) burst_beat = 0;
+          if (!in_burst) begin
+            burst_beat = 0;
+            if (wb_lines.size() == 0) fail($sformatf("write-back of line %h that no eviction sent", mem_cmd_addr));
+            if (wb_lines[0] != mem_cmd_addr)
+              fail($sformatf("write-back of line %h, expected line %h", mem_cmd_addr, wb_lines[0]));
+            void'(wb_lines.pop_front());
+          end
+          if (mem_cmd_wdata != wb_words[0])
+            fail($sformatf("write-back word %0d of line %h is %h, expected %h", burst_beat, mem_cmd_addr,
+                           mem_cmd_wdata, wb_words[0]));
+          void'(wb_words.pop_front());
           if (mem_cmd_last != (burst_beat == LINE_WORDS - 1)) fail("write-back with a wrong last beat");
           mem[{mem_cmd_addr, WORD_B'(burst_beat)}] = mem_cmd_wdata;
           burst_addr = mem_cmd_addr;
@@ -235,6 +249,16 @@
     if (core_online && !was_online) begin
       ref_words.delete();
       ref_base = mem;
+      wb_lines.delete();
+      wb_words.delete();
+    end
+
+    // the words of an evicted dirty line, as the reference has them now
+    if (`L2.u_ctrl.allocate && `L2.u_ctrl.victim_dirty) begin
+      laddr_t victim_line;
+      victim_line = {`L2.u_ctrl.tag_rdata[`L2.u_ctrl.victim][TAG_W-1:0], `L2.u_ctrl.l_set_q};
+      wb_lines.push_back(victim_line);
+      for (int w = 0; w < LINE_WORDS; w++) wb_words.push_back(ref_word({victim_line, WORD_B'(w)}));
     end
     if (!core_online && was_online) begin
       for (int i = 0; i < IDS; i++) if (flight[i].busy) dropped++;
