@@ -216,7 +216,12 @@ from the core side and ``mem_up`` from the memory side. Each is taken into
 the other domain through a two-flip-flop synchronizer. The two sides run a
 four-phase handshake, so that both FIFOs restart empty together after either
 reset. Neither side changes its signal again until it has seen the other
-side answer, so no level is too short to be seen.
+side answer, so no level is too short to be seen. The core side holds
+``core_up`` low until it has seen ``mem_up`` low, and ``mem_up`` falls only
+when the memory side has seen ``core_up`` low and drained, or with a memory
+reset, which resets the core side as well. A memory side in ``RUN`` on a
+``core_up`` that rose before a core reset therefore sees the fall, drains
+and goes to ``IDLE`` before the core side starts again.
 
 Core side states:
 
@@ -253,9 +258,12 @@ reset only by a memory reset. Reset with the core side, it would show
 ``mem_up`` low at once and let the core side restart before the memory side
 had drained.
 
-In ``DRAIN`` the memory side keeps a beat that it already presents until
-the memory takes it, and sends the rest of a write-back that it has
-started. It accepts and discards the refill beats owed for every refill
+The memory side learns of a core reset through the synchronizer of
+``core_up``, so for up to three ``clk_mem`` edges after the reset it may
+still start a command that was pushed whole before it. In ``DRAIN`` the
+memory side keeps a beat that it already presents until the memory takes
+it, and sends the rest of a write-back that it has started, but starts
+nothing new. It accepts and discards the refill beats owed for every refill
 accepted by the memory. It starts a write-back only when all of its beats
 are in the command FIFO, so a started write-back can always be finished.
 The words stay in the FIFO's storage, which no reset clears, while the
@@ -461,6 +469,15 @@ After a reset the reference restarts from the memory's contents once
 beat does not change, write-back beats are whole and in order, a refill is
 not sent inside a write-back, and no more than ``MSHRS`` refills are owed.
 
+The memory also checks every command against the stream that the core side
+pushed, taken from the misses as they allocate: the line and kind of each
+refill and write-back, and each write-back word against the reference's
+word at the eviction. A command that the core side never sent, such as one
+read from a FIFO entry that was never written, fails the bench. From the
+fifth ``clk_mem`` edge after a core reset until ``core_online`` rises, no
+new command may start. ``core_online`` must never be high while the memory
+side is outside ``RUN``.
+
 The traffic runs in this order:
 
 1. directed cases for each row of `Requests that meet`_: a hit under a slow
@@ -471,10 +488,17 @@ The traffic runs in this order:
    cycles;
 2. a slow core clock (30 ns) against a fast memory clock (4 ns), which fills
    the refill FIFO, and a core reset while refills are owed;
-3. six rounds of random traffic, each with a reset of one domain, alternately
+3. the cases that the protocol model found (see `Resets`_): a core reset
+   just after the memory took a refill command, with ``clk_mem`` six times
+   slower than ``clk_core``, and a memory reset in the same place with the
+   ratio reversed; both resets released core first and memory first, with
+   ``clk_core`` six times faster, after which the slice must be up within
+   50 ``clk_mem`` cycles; and a second core reset while the link is coming
+   up, after ``core_up`` has risen and before the core side runs;
+4. six rounds of random traffic, each with a reset of one domain, alternately
    the core and the memory, asserted while a miss is outstanding, and a read
    back of every word written;
-4. random traffic with no gaps and heavy back-pressure, and again with
+5. random traffic with no gaps and heavy back-pressure, and again with
    light back-pressure.
 
 Random traffic draws 90% of its addresses from 7 lines in each of 3 sets,

@@ -86,8 +86,15 @@
   } beat_t;
 
   beat_t  rsp_queue [$];
-  laddr_t wb_lines [$];
-  word_t  wb_words [$];
+  typedef struct {
+    bit     write;
+    laddr_t line;
+  } command_t;
+
+  command_t cmd_expect [$];
+  word_t    wb_words [$];
+  bit       quiet      = 1'b0;
+  int       quiet_edges = 0;
   longint mem_cycle      = 0;
   int     cmd_ready_pct  = 80;
   int     rsp_valid_pct  = 70;
@@ -108,6 +115,15 @@
     return word_t'(mixed ^ (mixed >> 29));
   endfunction
 
+  task automatic expect_command(input bit write, input laddr_t line);
+    string kind = write ? "write-back" : "refill";
+    if (cmd_expect.size() == 0) fail($sformatf("%s of line %h that the core side never sent", kind, line));
+    if (cmd_expect[0].write != write || cmd_expect[0].line != line)
+      fail($sformatf("%s of line %h, expected %s of line %h", kind, line,
+                     cmd_expect[0].write ? "write-back" : "refill", cmd_expect[0].line));
+    void'(cmd_expect.pop_front());
+  endtask
+
   function automatic word_t mem_word(input waddr_t addr);
     return mem.exists(addr) ? mem[addr] : fresh_word(addr);
   endfunction
@@ -123,7 +139,7 @@
       if (mem_cmd_valid) fail("mem_cmd_valid during a memory reset");
       if (mem_rsp_ready) fail("mem_rsp_ready during a memory reset");
       rsp_queue.delete();
-      wb_lines.delete();
+      cmd_expect.delete();
       wb_words.delete();
       owed          = 0;
       in_burst      = 1'b0;
@@ -132,6 +148,14 @@
       mem_cmd_ready <= 1'b1;
     end else begin
       // command channel
+      // After a core reset the memory side may start a command already in
+      // the fifo until it sees the reset, three edges at most with one edge
+      // of metastability, and after that only finishes what it started.
+      if (!rst_core_n) quiet = 1'b1;
+      if (quiet) quiet_edges++;
+      if (quiet && quiet_edges > 5 && mem_cmd_valid && !cmd_held && !in_burst)
+        fail("memory command started after the memory side saw a core reset");
+
       if (cmd_held && (!mem_cmd_valid ||
                        {mem_cmd_write, mem_cmd_last, mem_cmd_addr, mem_cmd_wdata} != cmd_last_seen))
         fail("memory command changed or withdrawn before it was accepted");
@@ -147,10 +171,7 @@
           if (in_burst && mem_cmd_addr != burst_addr) fail("write-back beats of two lines interleaved");
           if (!in_burst) begin
             burst_beat = 0;
-            if (wb_lines.size() == 0) fail($sformatf("write-back of line %h that no eviction sent", mem_cmd_addr));
-            if (wb_lines[0] != mem_cmd_addr)
-              fail($sformatf("write-back of line %h, expected line %h", mem_cmd_addr, wb_lines[0]));
-            void'(wb_lines.pop_front());
+            expect_command(1'b1, mem_cmd_addr);
           end
           if (mem_cmd_wdata != wb_words[0])
             fail($sformatf("write-back word %0d of line %h is %h, expected %h", burst_beat, mem_cmd_addr,
@@ -164,6 +185,7 @@
           mem_writes++;
         end else begin
           if (in_burst) fail("refill command inside a write-back");
+          expect_command(1'b0, mem_cmd_addr);
           if (!mem_cmd_last) fail("refill command without last");
           for (int w = 0; w < LINE_WORDS; w++) begin
             rsp_queue.push_back('{data: mem_word({mem_cmd_addr, WORD_B'(w)}), due: mem_cycle + rsp_delay});
@@ -249,16 +271,23 @@
     if (core_online && !was_online) begin
       ref_words.delete();
       ref_base = mem;
-      wb_lines.delete();
+      cmd_expect.delete();
       wb_words.delete();
+      quiet       = 1'b0;
+      quiet_edges = 0;
     end
+    if (core_online && `L2.u_mem.state_q != 2'd1) fail("core side running while the memory side is not");
 
-    // the words of an evicted dirty line, as the reference has them now
-    if (`L2.u_ctrl.allocate && `L2.u_ctrl.victim_dirty) begin
+    // commands as a miss pushes them, with the words of an evicted dirty
+    // line as the reference has them now
+    if (`L2.u_ctrl.allocate) begin
       laddr_t victim_line;
       victim_line = {`L2.u_ctrl.tag_rdata[`L2.u_ctrl.victim][TAG_W-1:0], `L2.u_ctrl.l_set_q};
-      wb_lines.push_back(victim_line);
-      for (int w = 0; w < LINE_WORDS; w++) wb_words.push_back(ref_word({victim_line, WORD_B'(w)}));
+      if (`L2.u_ctrl.victim_dirty) begin
+        cmd_expect.push_back('{write: 1'b1, line: victim_line});
+        for (int w = 0; w < LINE_WORDS; w++) wb_words.push_back(ref_word({victim_line, WORD_B'(w)}));
+      end
+      cmd_expect.push_back('{write: 1'b0, line: {`L2.u_ctrl.l_tag_q, `L2.u_ctrl.l_set_q}});
     end
     if (!core_online && was_online) begin
       for (int i = 0; i < IDS; i++) if (flight[i].busy) dropped++;
@@ -413,8 +442,7 @@
   int  mem_resets  = 0;
   real slow_period;
 
-  task automatic pulse_reset(input bit memory);
-    realtime released;
+  task automatic hold_reset(input bit memory);
     slow_period = (core_period > mem_period) ? core_period : mem_period;
     #(real'($urandom_range(1000)) / 1000.0 * core_period);
     if (memory) begin
@@ -427,6 +455,11 @@
     #((2.5 + real'($urandom_range(3))) * slow_period);
     rst_core_n = 1'b1;
     rst_mem_n  = 1'b1;
+  endtask
+
+  task automatic pulse_reset(input bit memory);
+    realtime released;
+    hold_reset(memory);
     released = $realtime;
     @(posedge clk_core);
     send(1'b0, hot_addr(), '0, '0, 1'b0);
@@ -583,6 +616,74 @@
     wait_quiet();
   endtask
 
+  // Counterexamples of the protocol model, with the clock ratio each needs.
+  task automatic set_clocks(input real core, input real memory);
+    drift_on    = 1'b0;
+    core_period = core;
+    mem_period  = memory;
+    idle(4);
+  endtask
+
+  task automatic free_clocks();
+    core_period = 10.0;
+    mem_period  = 13.0;
+    drift_on    = 1'b1;
+  endtask
+
+  // a reset just after the memory took a refill command, the memory clock
+  // six times slower for a core reset and six times faster for a memory one
+  task automatic model_reset_after_command(input bit memory);
+    int reads;
+    if (memory) set_clocks(30.0, 5.0);
+    else set_clocks(5.0, 30.0);
+    slow_memory(1'b1);
+    reads = mem_reads;
+    read(line_word(110, 30, 0));
+    while (mem_reads == reads) @(posedge clk_mem);
+    pulse_reset(memory);
+    slow_memory(1'b0);
+    wait_quiet();
+    free_clocks();
+  endtask
+
+  // both resets, released in either order, with the core clock six times
+  // faster; the slice must be up within 50 memory cycles of the last release
+  task automatic model_release_order(input bit core_first);
+    realtime released;
+    set_clocks(5.0, 30.0);
+    #(7.3);
+    rst_core_n = 1'b0;
+    rst_mem_n  = 1'b0;
+    #(3.0 * mem_period);
+    if (core_first) rst_core_n = 1'b1;
+    else rst_mem_n = 1'b1;
+    #(2.0 * mem_period + 1.7);
+    rst_core_n = 1'b1;
+    rst_mem_n  = 1'b1;
+    released = $realtime;
+    while (!core_online) @(posedge clk_core);
+    if ($realtime - released > 50.0 * mem_period)
+      fail($sformatf("slice took %0.1f ns to come up after both resets", $realtime - released));
+    random_traffic(20);
+    wait_quiet();
+    free_clocks();
+  endtask
+
+  // a core reset while the link comes up, after core_up rose and before
+  // the core side runs
+  task automatic model_reset_in_start_up();
+    set_clocks(5.0, 30.0);
+    random_traffic(10);
+    hold_reset(1'b0);
+    while (`L2.u_ctrl.link_q != 2'd1) @(posedge clk_core);
+    repeat (2) @(posedge clk_mem);
+    if (`L2.u_ctrl.link_q != 2'd1) fail("link left its start-up before the second reset");
+    pulse_reset(1'b0);
+    random_traffic(40);
+    wait_quiet();
+    free_clocks();
+  endtask
+
   // every word written so far is read back and checked
   task automatic read_back();
     waddr_t addrs [$];
@@ -605,6 +706,12 @@
     directed_back_pressure();
     directed_refill_pressure();
     directed_drain();
+    read_back();
+    model_reset_after_command(1'b0);
+    model_reset_after_command(1'b1);
+    model_release_order(1'b1);
+    model_release_order(1'b0);
+    model_reset_in_start_up();
     read_back();
     $display("directed cases done at %0t", $time);
 
