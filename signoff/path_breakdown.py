@@ -305,7 +305,7 @@ def report(args, rows, start_slacks, signoff_corner, signoff, tns):
     captures = sorted({data[endpoint]["capture"][0] for endpoint in endpoints if data[endpoint]["capture"]})
     capture_total = sum(best_tns_gain(trials, name, slacks)[1] for name in captures if name not in users)
     print(f"failing TNS {failing_total:.1f} ps; sum over cells of the best alone TNS gain {alone_total:.1f} ps, "
-          f"and {capture_total:.1f} ps over the {len(captures)} capture registers")
+          f"and {capture_total:.1f} ps over the {len(captures)} capturing cells")
     print(f"greedy joint pass: {len(kept)} cells changed, failing endpoints' TNS {joint_total:.1f} ps, "
           f"scene WNS {joint_scene[0]:.1f} ps, TNS {joint_scene[1]:.1f} ps")
     for instance, before, after in kept:

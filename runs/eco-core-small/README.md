@@ -250,3 +250,53 @@ change list: RAMs are grey blocks, unedited cells grey dots, and edited cells
 are marked by move (orange resize 279, green pin swap 270, red delay cells in
 chains and single inserts, blue Vt swap 44, purple clone 17). A cell edited
 more than once is counted once, under its last move.
+
+## Remaining setup of run 14
+
+The failing slow-corner endpoints of run 14 were broken down in both modes
+by `signoff/path_breakdown.tcl` (commit `2117e89`, `make eco-breakdown
+BLOCK=core_small judge_eco=build/core_small-eco14
+judge_dir=build/judge/core_small14 BREAKDOWN_MODE=alt`, then `func`), on
+`build/core_small-eco14/result.odb` with the run's slow SPEF and each mode's
+SDC at 670 ps. Every endpoint slack equals sign-off's within 1 ps, and WNS,
+TNS and the count equal those of `build/judge/core_small14/result.tns`. The
+tables are `build/judge/core_small14/breakdown-alt.txt` and
+`breakdown-func.txt`. Endpoints are grouped here by what they capture.
+
+| Mode | Endpoints | Count | TNS | Slack | Stages | Clock | Cell | Wire | Slew cost | Best single | Sum of singles |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| alt | icache RAM `addr_in` | 8 | -365.7 | -54.7 to -38.4 | 19 to 20 | 7.4 | 605 to 621 | 10.7 to 14.4 | 0.16 to 0.56 | 0.9 to 3.7 | 1.8 to 7.5 |
+| alt | icache RAM `ce_in` | 1 | -8.2 | -8.2 | 19 | 7.4 | 574 | 11.4 | 0.17 | 3.2 | 5.5 |
+| alt | `ic_cur_addr` registers | 7 | -155.1 | -40.9 to -6.2 | 20 to 21 | 20.5 to 24.0 | 600 to 643 | 8.5 to 9.9 | 0.16 to 0.29 | 0.9 to 5.8 | 1.6 to 13.3 |
+| alt | `dc_cur_addr` registers | 5 | -82.8 | -40.1 to -0.8 | 20 to 21 | 23.4 to 25.2 | 601 to 635 | 8.1 to 8.4 | 0.15 | 1.4 | 1.7 to 3.0 |
+| alt | dcache RAM `addr_in` | 6 | -80.4 | -24.1 to -2.8 | 19 to 20 | -7.1 to -6.5 | 581 to 603 | 12.7 to 13.8 | 0.12 to 0.45 | 0.4 to 1.7 | 1.1 to 3.1 |
+| func | icache RAM `addr_in` | 8 | -245.7 | -39.7 to -23.4 | 19 to 20 | 7.4 | 605 to 621 | 10.7 to 14.4 | 0.16 to 0.56 | 0.9 to 3.7 | 1.8 to 7.5 |
+| func | `ic_cur_addr` registers | 5 | -65.2 | -25.9 to -0.8 | 21 | 21.0 to 23.2 | 610 to 643 | 8.5 to 9.9 | 0.16 to 0.29 | 0.9 to 5.6 | 1.6 to 7.7 |
+| func | `dc_cur_addr` registers | 2 | -40.0 | -25.1 to -14.9 | 21 | 24.0 to 24.1 | 631 to 635 | 8.1 to 8.2 | 0.16 | 1.4 | 1.7 to 2.4 |
+| func | dcache RAM `addr_in` | 3 | -13.7 | -9.1 to -0.5 | 19 to 20 | -7.1 to -6.5 | 593 to 603 | 12.7 to 13.8 | 0.12 to 0.45 | 0.4 to 1.7 | 1.1 to 3.1 |
+
+Figures are in ps, with the columns of the full core's breakdown. Every path
+launches at `u_pipe.wb_rd_q[1]` or `wb_rd_q[2]` and every data cell on it is
+SLVT. The RAMs take a fixed 50 ps setup and have no other master.
+
+| Figure | alt | func |
+|---|---|---|
+| start TNS, bar (30%), result TNS | -898.3, -269.5, -692.2 | -537.7, -161.3, -364.7 |
+| TNS missing | 422.7 | 203.4 |
+| cells on the paths, shared | 194, 65 | 144, 50 |
+| best single change of each cell, summed | 132.6 | 82.8 |
+| the same at the capturing registers | 16.9 | 8.5 |
+| greedy joint pass, cells changed and TNS | 27, -559.2 | 22, -278.2 |
+| bound with no wire delay | 254.4 | 161.7 |
+| bound with no clock difference | 248.6 | 160.5 |
+
+The reduced core is further from the bar than the full core, and no sizing
+move closes it. The greedy joint pass gains 133.0 ps in alt and 86.5 ps in
+func, a third and two fifths of the miss. Wire delay (8 to 14 ps a path)
+and the clock difference (20 to 25 ps at the registers, 7.4 ps at the
+instruction cache's RAM) are each smaller than the miss even if removed
+outright. What is left is logic depth: 19 to 21 stages of about 30 ps from
+the write-back register through forwarding into the RAM address pins, which
+only restructuring would shorten. As on the full core, the trials were
+timed in one scene each, and hold, the other mode and a reroute were not
+checked.
