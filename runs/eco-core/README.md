@@ -231,13 +231,15 @@ paths into the program counter.
 ## Remaining setup in alt, third run
 
 The 13 alt endpoints that fail at the slow corner after the third run were
-broken down by `signoff/path_breakdown.tcl` and its formatter (commit
-`2117e89`, `make eco-breakdown BLOCK=core judge_eco=build/core-eco9
-judge_dir=build/judge/core9`, here run as the formatter's own command with
-2 threads). The script reads `build/core-eco9/result.odb` with the run's
-slow SPEF, the slow Liberty and `alt.sdc` at 1100 ps, as the tool reads
-them, in one scene. Every endpoint slack equals sign-off's
-(`build/judge/core9/result`, scene SS) within 0.01 ps, and WNS, TNS and the
+broken down by `signoff/path_breakdown.tcl` and its formatter
+`signoff/path_breakdown.py` (commit `2117e89`), run as `python3
+signoff/path_breakdown.py tests/cases/core/eco.toml build/core-eco9
+build/judge/core9 --mode alt` with 2 threads, which is what `make
+eco-breakdown BLOCK=core judge_eco=build/core-eco9 judge_dir=build/judge/core9`
+runs. It took 11 minutes. The script reads `build/core-eco9/result.odb`
+with the run's slow SPEF, the slow Liberty and `alt.sdc` at 1100 ps, as the
+tool reads them, in one scene. Every endpoint slack equals sign-off's
+(`build/judge/core9/result`, scene SS) to 0.001 ps, and WNS, TNS and the
 count equal those of `build/judge/core9/result.tns` (-75.342 ps,
 -433.363 ps, 13).
 
@@ -267,9 +269,13 @@ this endpoint, with the capture register counted, and sum of singles adds
 the best change of every cell on the path. Shared stages are those on
 another failing path. Every data cell is SLVT; the 13 capture registers
 are `DFFHQx4_ASAP7_75t_R`. Seven endpoints launch at `u_pipe.ex_rs2_q[0]`
-and six at `u_pipe.mem_rd_q[1]`. The paths to `pc_q` cross a branch compare
-(21 stages, 614 ps on the worst path) and a ripple of 13 AND cells
-(372 ps); the paths to `mem_result_q` cross a ripple of 8 MAJ cells instead.
+and six at `u_pipe.mem_rd_q[1]`. Six paths (to `pc_q[59]` up to `pc_q[63]`
+and to `pc_q[41]`) cross the launch register and a branch compare (21
+stages, 614 ps on the worst path) and then a ripple of 12 to 16 AND cells
+(372 ps for the 13 stages 22 to 34 of the worst path). The other seven, to
+`mem_result_q` and to `pc_q[56]` and `pc_q[58]`, cross a ripple of 8 MAJ
+cells instead. These are 37 to 39 data stages, the launch register
+included, where the second run's record names 45 cells.
 
 The worst path, to `pc_q[63]`, in excerpt:
 
@@ -295,19 +301,20 @@ lies on at most 7.
 
 The bar needs -375.6 ps, so 57.8 ps of TNS is missing.
 
-Cell delay is 98.5% of every data path (1018 to 1080 ps against 10 to
-16 ps of wire), and every data cell is already SLVT. Changed one at a
+Cell delay is 98.5 to 99.0% of every data path (1018 to 1080 ps against
+10 to 16 ps of wire), and every data cell is already SLVT. Changed one at a
 time, the best master of each of the 143 cells on the paths adds up to 42.9 ps of TNS over the
 13 endpoints, less than the miss even before the gains overlap.
 
 The clock takes 26 to 31 ps from every endpoint, because the launching
 registers' clock arrives that much later than the capturing registers',
-after pessimism removal. Without it the 13 endpoints would lose at most
-294.6 ps of TNS less. The tool never edits the clock tree.
+after pessimism removal. Taking it away would recover at most 294.6 ps of
+TNS. The tool never edits the clock tree.
 
 The capture registers are RVT, and the setup pass keeps every register's
-master. A SLVT `DFFHQx4` shortens the setup time, and alone it gains 5.8
-to 7.0 ps at eight of the 13 endpoints, 45.1 ps of TNS in all.
+master. A faster `DFFHQx4` shortens the setup time. Alone, the SLVT one
+gains 5.8 to 7.0 ps at seven of the 13 endpoints and the LVT one 0.5 and
+1.0 ps at two more, 45.1 ps of TNS in all.
 
 Wire, slew and placement matter little. Slew lost on wires costs 0.13 to
 0.50 ps a path. Wire capacitance is 30% of the worst path's stage loads,
@@ -319,8 +326,9 @@ OR3x2 of 44.9 ps. Removing every wire delay would bound the gain at 151 ps
 of TNS, which no repeater or move comes near.
 
 Logic depth is 37 to 39 stages at 27 ps each on average. Every stage taken
-out of the AND ripple is worth about 29 ps at each of the seven `pc_q`
-endpoints through it.
+out of the AND ripple is worth about 29 ps at each of the six endpoints
+through it, and every stage of the MAJ ripple about 28 ps at each of the
+other seven.
 
 ### Which move could recover the 57.8 ps
 
