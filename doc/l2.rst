@@ -508,8 +508,9 @@ the port may be changed before it is accepted.
 
 Each reset is asserted and released between clock edges and lasts 2.5 to 5.5
 periods of the slower clock. A read is presented in the first core cycle
-after it ends and must be accepted, and the slice must be back within 100
-periods of the slower clock. While a reset is asserted the bench checks that
+after it ends and must be accepted. The slice must be back within 100
+periods of the slower clock, plus the time that the memory may take to
+deliver the refill beats still owed. While a reset is asserted the bench checks that
 ``core_req_ready``, ``core_online``, ``mem_cmd_valid`` and
 ``mem_rsp_ready`` are low.
 

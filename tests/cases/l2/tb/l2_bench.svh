@@ -463,7 +463,7 @@
     released = $realtime;
     @(posedge clk_core);
     send(1'b0, hot_addr(), '0, '0, 1'b0);
-    if ($realtime - released > 100.0 * slow_period)
+    if ($realtime - released > real'(100 + 2 * rsp_delay + 8 * MSHRS * LINE_WORDS) * slow_period)
       fail($sformatf("slice took %0.1f ns to come back after a reset", $realtime - released));
   endtask
 
@@ -540,6 +540,8 @@
     read(line_word(40, 9, 1));
     idle(20);
     if (hits_under_miss == hits_before) fail("hit under miss: the hit waited for the miss");
+    // hits go on while the refill beats arrive, so some meet a beat at the data port
+    repeat (80) read(line_word(40, 9, 1));
     wait_quiet();
     slow_memory(1'b0);
   endtask
