@@ -162,8 +162,23 @@ case stands in the known issues of the README.
        offered to the setup pass and neighbours are unlocked before either
        excuse is granted. Otherwise the reason is ``no_candidate``.
      - ``test_split_over_two_points_fixes_what_no_single_point_can``,
-       ``test_split_is_refused_when_one_path_runs_through_both_points`` (unit
-       tests); the last resorts before each excuse are not yet built
+       ``test_split_is_refused_when_one_path_runs_through_both_points``,
+       ``test_the_setup_pass_frees_room_and_the_hold_fix_then_passes``,
+       ``test_no_setup_room_stands_with_its_proof_when_the_setup_pass_finds_nothing``,
+       ``test_a_no_setup_room_that_was_never_offered_excuses_nothing``,
+       ``test_a_shifted_neighbour_gives_a_site``,
+       ``test_no_site_stands_when_no_neighbour_can_move``,
+       ``test_no_neighbour_moves_past_the_displacement_bound``,
+       ``test_no_site_without_a_neighbour_search_excuses_nothing``,
+       ``test_cells_pushed_in_a_train_all_move`` (unit tests);
+       ``make hold-resorts`` on two cases cut from the reduced start. In the
+       first, the setup search finds no move for any hold miss of the start,
+       all of which sit on the bus bridge, and ``no_setup_room`` stands with
+       the offer in its proof. A fix that
+       passes once the setup pass has made room is shown by the unit test
+       alone. In the second, a miss 3.8 um from a RAM gets its site from
+       three moved neighbours, and the moves are placed and replayed but not
+       routed.
    * - rvt-cannot-slow-down
      - The last commit may use only Vt swaps, but an all-RVT start has no
        slower flavour, so hold drift of -3 ps on an unedited RVT path cannot
@@ -171,9 +186,9 @@ case stands in the known issues of the README.
      - serious
      - The last commit inserts a delay cell where no swap clears the
        violation, routing only the nets it touches.
-     - ``test_the_last_commit_keeps_delay_cells_for_hold_where_rvt_has_no_slower_flavour``
-       (unit test); other wires are not held in the last commit (known
-       issues)
+     - ``test_the_last_commit_keeps_delay_cells_for_hold_where_rvt_has_no_slower_flavour``,
+       ``test_the_last_commit_offers_the_setup_pass_vt_swaps_only`` (unit
+       tests); other wires are not held in the last commit (known issues)
    * - baseline-without-vt-swap
      - The plan gave the stock flow RVT only and the tool all three flavours,
        so the baseline lacked the stock Vt swapping that the requirements

@@ -504,11 +504,41 @@ stage driving the original loads. Where even the longest chain is short of the
 miss, the delay is split over several points.
 
 Before a hold violation is reported as ``no_setup_room``, the setup paths
-that block each point are offered to the setup pass, and the delay split is
-tried again once they are faster. Before it is reported as ``no_site``, the
-unprotected neighbours of the nearest sites are unlocked for legalization
-within the displacement bound. A violation that fails only these attempts is
-``no_candidate``, which excuses nothing.
+that block its points are offered to the setup pass. Of each such violation,
+the three points whose cheapest fix lacks the least room are taken, each with
+the room that it lacks in every slow scene. Worth is swept back from the
+endpoints in a point's fan-out whose slack lies below the point's slack plus
+that lack, over the arcs of the point's own fan-in and fan-out cones only, and
+each such endpoint is seeded with the smaller of the lack and its own gap. The
+timing graph for this search takes in every endpoint below the largest such
+slack, because the setup path through a point often ends at an endpoint that
+passes. The setup search then ranks its moves on this worth, the moves go
+through an ordinary batch, and the hold stage runs again on the faster paths,
+single points and splits alike. A violation that would be ``no_site`` while
+some of its points lack setup room is offered in the same way. The offer is
+made once per logical pass, and in the last commit it holds Vt swaps only. A ``no_setup_room`` violation
+carries the offer in its proof (the points, the room each lacked, the
+candidates found and the setup edits kept). A violation that comes out as
+``no_setup_room`` after the offer of its pass went to other endpoints is
+``no_candidate``.
+
+Before a hold violation is reported as ``no_site``, neighbours are moved to
+open a site. Within the smaller of the search radius and the reach that the
+fix's own delay budget allows, every window of a row as wide as the delay cell
+or chain is tried, nearest first. The cells that overlap the window slide
+along the row away from its centre and push the cells beyond them in turn. A
+window is taken when at most three cells move, none by more than
+``max_displacement_um``, none meets a fixed cell, the row's end or a held wire,
+and nothing overlaps afterwards. Only placed standard cells are moved. Cells
+that are protected, that have a pin on a held or protected net, that are fixed
+or locked, and cells that an edit of the same commit made or changed stay where
+they are. Each moved cell becomes an edit of its own, a resize to its own
+master at its new place, so the physical commit keeps it there and reroutes its
+nets, and the change list and its replay carry it as ``eco_resize`` with equal
+masters. An insertion whose gap has closed by the time its batch is applied is
+undone. A ``no_site`` violation records, for each width tried, the rows and
+windows searched and the causes that ruled them out. A ``no_site`` for which no
+neighbour was asked to move is ``no_candidate``, which excuses nothing.
 
 The last commit repairs drift with moves that need no reroute (a Vt swap back
 to a slower flavour of a cell that the tool sped up, or a swap of a cell on the
