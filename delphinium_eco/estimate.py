@@ -222,7 +222,7 @@ class Recall:
     """
 
     # optional queries that a view may lack, so that getattr(view, name, None) still tells
-    OPTIONAL = ("port_location", "master_width", "net_length")
+    OPTIONAL = ("port_location", "master_width", "net_length", "worst_clock_slew")
 
     def __init__(self, view):
         self.inner = view
@@ -677,6 +677,31 @@ class Predictor(Estimator):
                                self.view.loads_of(net))
         return effects
 
+    def _check_side(self, prediction, corner, instance, old, new, slews, inputs):
+        """Setup and hold time of a register's data pins under the new master, with the drivers' change."""
+        for name in old.inputs:
+            checks = old.checks(name)
+            if not checks:
+                continue
+            changes = {"setup": [], "hold": []}
+            for arc in checks:
+                kind = arc.timing_type.split("_")[0]
+                if kind not in ("setup", "hold"):
+                    continue
+                twin = [other for other in new.checks(name)
+                        if other.timing_type == arc.timing_type and other.related_pin == arc.related_pin]
+                if not twin:
+                    raise LibertyError(f"{new.name} has no {arc.timing_type} check of {name}")
+                data_slew = slews.get(name, 0.0)
+                clock_slew = slews.get(arc.related_pin, 0.0)
+                changes[kind].append(twin[0].constraint(data_slew, clock_slew) - arc.constraint(data_slew, clock_slew))
+            drive_late, drive_early = inputs.get(name, (0.0, 0.0))
+            # a longer setup time is a later arrival, a longer hold time an earlier one
+            late = drive_late + max(changes["setup"], default=0.0)
+            early = drive_early - max(changes["hold"], default=0.0)
+            if late or early:
+                prediction.add(corner, f"{instance}/{name}", late, early)
+
     def _fanout_side(self, corner, net, slew_late, slew_early):
         late = early = 0.0
         for load in self.view.loads_of(net):
@@ -725,6 +750,7 @@ class Predictor(Estimator):
                         self.limits_ok(prediction, corner, new, output, load, new_slew, self.view.loads_of(net))
                 if worst_late is not None:
                     prediction.add(corner, pin, worst_late, worst_early)
+            self._check_side(prediction, corner, instance, old, new, slews, inputs)
             for name in old.inputs:
                 net = self.view.net_of(f"{instance}/{name}")
                 if net:

@@ -501,9 +501,10 @@ class HoldSearch:
             instance = self.view.instance_of(self.graph.pins[pin_index])
             if instance not in self.sped_up:
                 continue
+            # a swap back to another size is a resize, which the last commit does not make
             try:
                 candidate, problems = self.predictor.master_change(
-                    instance, self.sped_up[instance], self.graph.scenes, purpose="hold", move="vt_swap")
+                    instance, self.sped_up[instance], self.graph.scenes, purpose="hold")
             except LibertyError:
                 continue
             if problems:
@@ -511,8 +512,10 @@ class HoldSearch:
             pin = self.graph.pins[pin_index]
             gained = {}
             for scene in self.graph.scenes:
+                # only the change at the path's own pin reaches the endpoint, which for a capturing
+                # register is its hold time, not its clock-to-output
                 values = candidate.hold_delta.get(scene.name, {})
-                gained[scene.corner] = min(gained.get(scene.corner, math.inf), max(values.values(), default=0.0))
+                gained[scene.corner] = min(gained.get(scene.corner, math.inf), values.get(pin, 0.0))
             if all(gained.get(corner, 0.0) >= value for corner, value in need.items()) and self.room.check(candidate) is None:
                 candidate.pins = (pin,) + tuple(candidate.pins)
                 return candidate

@@ -133,6 +133,10 @@ def summary(report):
     chosen = report.get("chosen_commit") or {}
     if chosen:
         lines.append("result  commit %s (%s)" % (chosen.get("commit"), chosen.get("why", "")))
+        for row in chosen.get("setup_given_back", []):
+            lines.append("        gives back %.4f ns of TNS in %s against commit %s, for %s fewer hold, slew "
+                         "or capacitance violations" % (row["tns_lost_ns"], row["scene"], row["against"],
+                                                        row["bar1_repaired"]))
     if report.get("failure"):
         lines.append("failure %s" % report["failure"])
     lines.append("")

@@ -21,6 +21,8 @@ BILL_SLEW = 20e-12
 PLACEMENT_ATTEMPTS = 3
 STALE_SHOWN = 5
 UNDO_SHOWN = 3
+# TNS within this of an earlier commit's is not reported as given back
+GIVE_BACK_NOISE_NS = 0.0005
 NS = 1e9
 
 
@@ -488,6 +490,13 @@ class Repair:
             chosen_row = {"commit": chosen.number, "why": why,
                           "rank": list(self.rank(chosen)[:5]),
                           "ranks": {str(result.number): list(self.rank(result)[:5]) for result in results}}
+            returned = given_back(results, chosen, [scene.name for scene in self.scenes if scene.role == "slow"])
+            if returned:
+                chosen_row["setup_given_back"] = returned
+                for row in returned:
+                    log("commit %d gives back %.4f ns of TNS in %s against commit %d, for %d fewer hold, slew "
+                        "or capacitance violations" % (chosen.number, row["tns_lost_ns"], row["scene"],
+                                                       row["against"], row["bar1_repaired"]))
         elif self.failure:
             chosen_row = {"commit": None, "why": "no commit finished"}
         else:
@@ -804,6 +813,27 @@ def replay(config, changes_path, out, reroute_only):
     if failed:
         log(failed)
     return report
+
+
+def given_back(results, chosen, slow_scenes, noise_ns=GIVE_BACK_NOISE_NS):
+    """Slow-corner TNS that the chosen commit lost against an earlier one, scene by scene.
+
+    A later commit is written over a better earlier one only for its bar-1
+    repairs, so each row names the earlier commit and how many bar-1
+    violations the chosen one has fewer.
+    """
+    rows = []
+    for scene in slow_scenes:
+        now = chosen.figures.get(scene, {}).get("tns_ns", 0.0)
+        earlier = [result for result in results if result.number < chosen.number]
+        if not earlier:
+            continue
+        best = max(earlier, key=lambda result: (result.figures.get(scene, {}).get("tns_ns", 0.0), -result.number))
+        lost = best.figures.get(scene, {}).get("tns_ns", 0.0) - now
+        if lost > noise_ns:
+            rows.append({"scene": scene, "against": best.number, "tns_lost_ns": round(lost, 6),
+                         "bar1_repaired": len(best.bar1()) - len(chosen.bar1())})
+    return rows
 
 
 def replay_drift(rows, margins):

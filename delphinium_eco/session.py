@@ -26,6 +26,9 @@ _STEINER_PINS = (3, 4, 5, 6, 8, 10, 15, 20, 30, 50)
 _STEINER_RATIO = (1.0, 1.0828, 1.1536, 1.2206, 1.3389, 1.4493, 1.6899, 1.8924, 2.2480, 2.7671)
 
 MIN_WIRE_UM = 0.5
+# a routed net runs longer than its Steiner tree and climbs vias, so edited nets are scaled by
+# what their own routing showed before the edit, within these bounds
+CALIBRATION_BOUNDS = (0.5, 4.0)
 PHYSICAL_TYPES = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST",
                   "ENDCAP_TOPLEFT", "ENDCAP_TOPRIGHT", "ENDCAP_BOTTOMLEFT", "ENDCAP_BOTTOMRIGHT")
 
@@ -67,6 +70,67 @@ def steiner_length(points):
 def pi_model(resistance, capacitance):
     """Near capacitance, resistance and far capacitance of a uniform line."""
     return capacitance / 6.0, resistance * 12.0 / 25.0, capacitance * 5.0 / 6.0
+
+
+def parse_tcl_list(text):
+    """Elements of a Tcl list, braces of one level taken off; nested lists stay text."""
+    items = []
+    depth = 0
+    word = []
+    for character in text:
+        if character == "{":
+            if depth:
+                word.append(character)
+            depth += 1
+        elif character == "}":
+            depth -= 1
+            if depth:
+                word.append(character)
+            else:
+                items.append("".join(word))
+                word = []
+        elif character.isspace() and depth == 0:
+            if word:
+                items.append("".join(word))
+                word = []
+        else:
+            word.append(character)
+    if depth != 0:
+        raise ValueError("unbalanced braces in a Tcl list")
+    if word:
+        items.append("".join(word))
+    return items
+
+
+def wire_formula(points, driver, loads, per_um, pin_caps):
+    """Wire capacitance, resistance and Elmore delay to each load of a net from its Steiner length."""
+    length = max(steiner_length(list(points.values())), MIN_WIRE_UM)
+    res_per_um, cap_per_um = per_um
+    elmore = {}
+    for pin in loads:
+        distance = abs(points[pin][0] - points[driver][0]) + abs(points[pin][1] - points[driver][1])
+        distance = min(distance, length)
+        elmore[pin] = res_per_um * distance * (cap_per_um * distance / 2.0 + pin_caps.get(pin, 0.0))
+    return cap_per_um * length, res_per_um * length, elmore, sum(pin_caps.values())
+
+
+def wire_factors(formula, routed, bounds=CALIBRATION_BOUNDS):
+    """Routed over estimated wire capacitance and Elmore delay of one net, each within bounds.
+
+    routed is the net's reduced model as the timer gives it (near, resistance, far, Elmore
+    delay of each load), whose capacitance holds the pins too. None where either side is
+    empty, so that a net too short to measure says nothing.
+    """
+    capacitance, _, elmore, pins = formula
+    near, _, far, delays = routed
+    routed_wire = near + far - pins
+    estimated_delay = sum(elmore.values())
+    routed_delay = sum(delays)
+    if capacitance <= 0.0 or routed_wire <= 0.0 or estimated_delay <= 0.0 or routed_delay <= 0.0:
+        return None
+    low, high = bounds
+    return (min(max(routed_wire / capacitance, low), high),
+            min(max(routed_delay / estimated_delay, low), high))
 
 
 class Spef:
@@ -203,6 +267,8 @@ class Session(model.DesignView):
         self.times = {}
         self.spef = {}
         self.net_parasitics = {}
+        self.calibration = {}
+        self.measured_factors = {}
         self.site_map = None
         self._cache = {}
         self._open()
@@ -693,6 +759,16 @@ class Session(model.DesignView):
             self._cache[key] = max(values)
         return self._cache[key]
 
+    def worst_clock_slew(self, corner):
+        """Worst slew at any input pin of the clock network at a corner, or None where the corner is elsewhere."""
+        if corner not in self.corners:
+            return None
+        key = ("worst_clock_slew", corner)
+        if key not in self._cache:
+            pins = sorted(pin for pin in self.clock_pins if "/" in pin and not self.is_output(pin))
+            self._cache[key] = max(self.input_slew_table(pins)[corner].values(), default=0.0)
+        return self._cache[key]
+
     def input_slew_table(self, pins):
         """{corner: {pin: slew}}, the worst over each corner's scenes, as input_slew gives them."""
         pins = [pin for pin in dict.fromkeys(pins) if self._pin_exists(pin)]
@@ -1010,7 +1086,7 @@ class Session(model.DesignView):
         except Exception:
             self.undo(edit)
             raise
-        self._estimate([candidate.net] + net_names)
+        self._estimate([candidate.net] + net_names, origin=candidate.net)
 
     def _clone(self, candidate, edit):
         original = self.instances[candidate.instance]
@@ -1039,7 +1115,7 @@ class Session(model.DesignView):
         for pin in candidate.loads:
             self._reconnect(pin, net)
         edit.undo = {"load_nets": load_nets, "parasitics": saved}
-        self._estimate(touched + [edit.new_net])
+        self._estimate(touched + [edit.new_net], origin=output_net)
 
     # parasitics of edited nets
 
@@ -1060,38 +1136,68 @@ class Session(model.DesignView):
                     reduced[corner] = rows
             if len(reduced) == len(self.corners):
                 saved[net] = ("reduced", (driver, loads, reduced))
+                self._calibrate(net, driver, loads, reduced)
             else:
                 saved[net] = ("spef", None)
         return saved
 
-    def _estimate(self, nets):
-        """Wire of each edited net from its Steiner length and its own layers' RC, per corner."""
+    def _estimate(self, nets, origin=None):
+        """Wire of each edited net from its Steiner length and its own layers' RC, per corner.
+
+        Each corner's figures are scaled by what the net's own routing gave against the same
+        formula before the edit, or else by the net it was split from (origin), or else by the
+        median over the nets measured so far.
+        """
         for net in dict.fromkeys(nets):
             driver, loads = self._terms(net)
             if not driver or "/" not in driver:
                 continue
             points = {pin: self._pin_point(pin) for pin in [driver] + loads}
-            length = max(steiner_length(list(points.values())), MIN_WIRE_UM)
             source = self.net_parasitics.get(net, {}).get("source", net)
             values = {"source": source}
             for corner in self.corners:
                 per_um = self.rc_per_um(source, corner) if source in self.nets else self.rc_average[corner]
-                res_per_um, cap_per_um = per_um
-                if res_per_um <= 0.0 or cap_per_um <= 0.0:
-                    res_per_um, cap_per_um = self.rc_average[corner]
-                capacitance = cap_per_um * length
-                resistance = res_per_um * length
-                elmore = {}
-                pins = 0.0
-                for pin in loads:
-                    distance = abs(points[pin][0] - points[driver][0]) + abs(points[pin][1] - points[driver][1])
-                    distance = min(distance, length)
-                    load_cap = self.pin_cap(pin, corner) if "/" in pin else 0.0
-                    pins += load_cap
-                    elmore[pin] = res_per_um * distance * (cap_per_um * distance / 2.0 + load_cap)
-                values[corner] = (capacitance, resistance, elmore, pins)
+                if per_um[0] <= 0.0 or per_um[1] <= 0.0:
+                    per_um = self.rc_average[corner]
+                pin_caps = {pin: self.pin_cap(pin, corner) for pin in loads if "/" in pin}
+                capacitance, resistance, elmore, pins = wire_formula(points, driver, loads, per_um, pin_caps)
+                cap_factor, delay_factor = self._factors(net, origin, corner)
+                values[corner] = (capacitance * cap_factor, resistance * delay_factor / cap_factor,
+                                  {pin: delay * delay_factor for pin, delay in elmore.items()}, pins)
             self.net_parasitics[net] = values
             self._annotate(net, driver, values)
+
+    def _calibrate(self, net, driver, loads, reduced):
+        points = {pin: self._pin_point(pin) for pin in [driver] + loads}
+        factors = {}
+        for corner, rows in reduced.items():
+            routed = None
+            for row in parse_tcl_list(rows):
+                fields = parse_tcl_list(row)
+                if fields[:2] == ["rise", "max"] and len(fields) == 6:
+                    routed = (float(fields[2]), float(fields[3]), float(fields[4]),
+                              [float(value) for value in parse_tcl_list(fields[5])])
+            if routed is None:
+                continue
+            pin_caps = {pin: self.pin_cap(pin, corner) for pin in loads if "/" in pin}
+            formula = wire_formula(points, driver, loads, self.rc_per_um(net, corner), pin_caps)
+            found = wire_factors(formula, routed)
+            if found is not None:
+                factors[corner] = found
+                self.measured_factors.setdefault(corner, []).append(found)
+        if factors:
+            self.calibration[net] = factors
+
+    def _factors(self, net, origin, corner):
+        for name in (net, origin):
+            if name and corner in self.calibration.get(name, {}):
+                return self.calibration[name][corner]
+        measured = self.measured_factors.get(corner)
+        if not measured:
+            return 1.0, 1.0
+        middle = len(measured) // 2
+        return (sorted(value[0] for value in measured)[middle],
+                sorted(value[1] for value in measured)[middle])
 
     def _annotate(self, net, driver, values):
         for corner in self.corners:
@@ -1150,6 +1256,7 @@ class Session(model.DesignView):
             self.messages[path] = self.captured("read_spef -name %s %s" % (tcl_word(corner), tcl_word(path)))
             self.spef[corner] = Spef(path)
         self.net_parasitics.clear()
+        self.calibration.clear()
         self._index()
         self._rc_averages()
         self.full_update()

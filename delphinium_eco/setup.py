@@ -6,6 +6,10 @@ from .liberty import LibertyError
 from .model import CELL_ARC
 
 
+# a register keeps its flavour where a clock pin on its clock net reaches this share of the worst clock slew
+CLOCK_SLEW_SHARE = 0.85
+
+
 def rank_key(candidate):
     """Zero-area and area-freeing moves first by gain, then gain per um2."""
     if candidate.area_delta <= 0.0:
@@ -35,6 +39,8 @@ class SetupSearch:
         self.refused = []
         self.setup = np.asarray(graph.setup_slack, dtype=float).reshape(len(graph.pins), -1)
         self._chosen = {}
+        self._registers = {}
+        self._clock_nets = {}
 
     # helpers
 
@@ -129,6 +135,8 @@ class SetupSearch:
                 if self.view.is_sequential(instance):
                     if not self.view.is_protected(instance) and not self.view.is_protected(sink):
                         self.split_moves(instance, arc, sink, found, clone=False)
+                    if self.register_swappable(instance):
+                        self.master_moves(instance, self.predictor.port_name(source), arc, sink, found, resize=False)
                     continue
                 level = self.protected(instance)
                 if level == "cell":
@@ -142,8 +150,129 @@ class SetupSearch:
                 self.split_moves(instance, arc, sink, found)
             except (LibertyError, KeyError, NotImplementedError) as error:
                 self.refused.append((None, f"{instance}: {error}"))
+        self.capture_moves(found)
         found.sort(key=rank_key)
         return found
+
+    # registers
+
+    def register_swappable(self, instance):
+        """True where a register may take another Vt flavour.
+
+        Its clock pin may be the only protected pin, it must drive no cell
+        that has a protected pin (a clock divider or a clock gate's enable),
+        and no clock pin on its clock net may come within CLOCK_SLEW_SHARE of
+        the worst clock-pin slew at the slow corner, because the new master's
+        clock pin loads that net a little more.
+        """
+        if instance in self._registers:
+            return self._registers[instance]
+        view = self.view
+        allowed = False
+        if not view.is_protected(instance):
+            cell = self.predictor.instance_cell(instance, self.predictor.corners[0])
+            clock_nets = []
+            allowed = True
+            for name, port in cell.pins.items():
+                pin = f"{instance}/{name}"
+                try:
+                    net = view.net_of(pin)
+                except KeyError:
+                    net = ""
+                if view.is_protected(pin):
+                    if name in cell.outputs or not port.is_clock:
+                        allowed = False
+                        break
+                    if net:
+                        clock_nets.append(net)
+                    continue
+                if net and view.is_protected(net):
+                    allowed = False
+                    break
+                if name in cell.outputs and net and any(self.has_protected_pin(view.instance_of(load))
+                                                        for load in view.loads_of(net)):
+                    allowed = False
+                    break
+            allowed = allowed and all(self.clock_net_clear(net) for net in clock_nets)
+        self._registers[instance] = allowed
+        return allowed
+
+    def has_protected_pin(self, instance):
+        if not instance:
+            return False
+        if self.view.is_protected(instance):
+            return True
+        cell = self.predictor.instance_cell(instance, self.predictor.corners[0])
+        return any(self.view.is_protected(f"{instance}/{name}") for name in cell.pins)
+
+    def clock_net_clear(self, net):
+        if net in self._clock_nets:
+            return self._clock_nets[net]
+        clear = True
+        corner = self.slow[0].corner if self.slow else self.predictor.corners[0]
+        try:
+            worst = self.view.worst_clock_slew(corner)
+        except AttributeError:
+            worst = None
+        if worst:
+            clear = all(self.view.input_slew(load, corner) < CLOCK_SLEW_SHARE * worst
+                        for load in self.view.loads_of(net))
+        self._clock_nets[net] = clear
+        return clear
+
+    def capture_moves(self, found):
+        """Faster flavours of the registers that capture failing endpoints, for their setup time."""
+        columns = [self.graph.scenes.index(scene) for scene in self.slow]
+        if not columns:
+            return
+        captured = set()
+        for index in self.graph.endpoints:
+            if not np.any(self.setup[index, columns] < 0.0):
+                continue
+            pin = self.graph.pins[index]
+            instance = self.view.instance_of(pin)
+            if not instance or instance in captured or not self.view.is_sequential(instance):
+                continue
+            captured.add(instance)
+            try:
+                if not self.register_swappable(instance):
+                    continue
+                master = self.predictor.master(instance)
+                for flavour in self.policy.vt_flavours(master, faster=True):
+                    if self.available(flavour):
+                        candidate, problems = self.predictor.master_change(
+                            instance, flavour, self.graph.scenes, purpose="setup", move="vt_swap")
+                        self.admit_at_endpoint(candidate, problems, index, columns, found)
+            except (LibertyError, KeyError, NotImplementedError) as error:
+                self.refused.append((None, f"{instance}: {error}"))
+
+    def admit_at_endpoint(self, candidate, problems, index, columns, found):
+        if problems:
+            self.refused.append((candidate, f"electrical {problems[0][0]} at {problems[0][1]}"))
+            return
+        pin = self.graph.pins[index]
+        gain = 0.0
+        for column, scene in zip(columns, self.slow):
+            deltas = candidate.setup_delta.get(scene.name, {})
+            slack = self.setup[index, column]
+            if slack < 0.0 and deltas.get(pin, 0.0) > 0.0:
+                gain += min(deltas[pin], -slack)
+            counts = self.worth.pin_count.get(scene.name)
+            if counts is None:
+                continue
+            for other, delta in deltas.items():
+                position = self.graph.pin_index.get(other)
+                if delta < 0.0 and position is not None and other != pin:
+                    gain += counts[position] * delta
+        candidate.worth = gain
+        if gain <= 0.0:
+            return
+        if self.room is not None:
+            refusal = self.room.check(candidate)
+            if refusal is not None:
+                self.refused.append((candidate, str(refusal)))
+                return
+        found.append(candidate)
 
     def prefetch(self, arcs):
         """Slews and wire capacitances that the moves at these arcs will ask, in one call per corner.

@@ -375,3 +375,73 @@ drop). Building it brought the cases below.
        configuration. A miss that this causes is reported as
        ``reroute_drift`` and stays open under bar 1.
      - not yet (the tool's judged run on the drop)
+
+Setup moves for deep paths
+==========================
+
+The full core's remaining setup misses run through 37 to 39 SLVT stages, and
+their capturing registers are RVT (runs/eco-core, section Remaining setup in
+alt). The plan added two setup moves, a Vt swap of registers and joint sizing
+of two consecutive cells, and was read before any code by a reviewer who had
+no part in it. Each case below was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - capture-swap-never-estimated
+     - ``pc_q[63]`` (DFFHQx4 RVT) has a slow-corner setup time of 14.78 ps
+       at 20 ps slews and 8.11 ps as SLVT, but the arc into its data pin is
+       a net arc, which the search never visits, and the estimate gave
+       changes at the clock and output pins only.
+     - serious
+     - The registers that capture failing endpoints are offered faster
+       flavours at their data pins. The estimate reads the setup and hold
+       checks of the old and new masters at the data and clock slews and
+       adds the driver's slowdown from the larger data pin.
+     - ``test_a_faster_capturing_register_gains_its_setup_time_at_its_data_pin``,
+       ``test_the_setup_search_offers_the_capturing_register_a_faster_flavour``
+       (unit tests)
+   * - register-swap-moves-failing-clock-slew
+     - Sign-off's clock slew at the typical corner already fails at 92.62 ps
+       on one leaf, and bar 4 compares it with the reference's at its printed
+       precision. An RVT to SLVT swap adds 0.03 fF to a clock pin of that
+       leaf and moves the figure.
+     - serious
+     - A register keeps its flavour where any clock pin on its clock net
+       reaches 85% of the worst clock-pin slew at the slow corner.
+     - ``test_a_register_on_the_clock_net_with_the_worst_slew_keeps_its_flavour``
+       (unit test); sign-off's typical corner is not timed by the tool
+       (README, known issues)
+   * - divider-admitted-as-register
+     - The bus clock divider ``u_bus_div`` has only its clock pin protected,
+       since the bus clock is defined after it, and an SLVT swap would move
+       every bus-clock register by 35 ps at the slow corner.
+     - minor
+     - A register that drives any cell with a protected pin keeps its
+       flavour, as does one with any protected pin other than a clock input.
+     - ``test_a_register_that_drives_a_clock_cell_keeps_its_flavour``,
+       ``test_a_register_with_a_protected_data_pin_keeps_its_flavour`` (unit
+       tests)
+   * - swap-back-credits-clock-to-q-at-capture
+     - A hold miss at a swapped capturing register was credited with the
+       15.18 ps that the swap back adds to its clock-to-output, while the
+       endpoint gains only the 3.27 ps change of its hold time.
+     - moderate
+     - A swap back is credited only with the predicted hold change at the
+       path's own pin of that cell.
+     - the hold search in the last commit of the full core's runs; no unit
+       test
+   * - swap-back-of-resized-member-reroutes
+     - A setup resize enters the list of cells sped up, and its swap back
+       was labelled a Vt swap, so the last commit kept it and rerouted its
+       nets.
+     - minor
+     - A swap back between masters that differ in more than Vt is a resize,
+       which the last commit does not make.
+     - not yet (no unit test)

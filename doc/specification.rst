@@ -371,6 +371,18 @@ A register is never cloned, because the clone's clock pin would join a
 protected clock net. A register's load is split by a buffer or by cloning its
 first gate instead.
 
+A register may take a faster Vt flavour for setup, as the launching register
+of a heavy arc or as the register that captures a failing endpoint. The swap
+keeps its footprint, pins and connections, so no clock wire moves, and its
+gain at a capturing register is the change of the setup check read from the
+old and new masters' tables at the data and clock slews, less the driver's
+slowdown from the larger data pin. The hold check's change is charged at the
+same pin. A register keeps its flavour where a pin other than a clock input
+is protected, where it drives a cell with a protected pin (a clock divider or
+a clock gate's enable), or where a clock pin on its clock net reaches 85% of
+the worst clock-pin slew at the slow corner, because the new master's clock
+pin loads the net a little more.
+
 Area is recovered by downsizing a combinational cell far from the critical
 paths to a smaller master of the same footprint and Vt flavour, which frees
 area that setup may then spend. Registers, delay cells, cells that the run
@@ -380,7 +392,8 @@ masters.
 Protected objects
 =================
 
-Protected objects are never edited: every pin that any scene times as part of
+Protected objects are never edited, except that a register whose clock pin is
+protected may change Vt flavour (see Moves): every pin that any scene times as part of
 a clock network (sources, generated-clock dividers, the clock mux, clock
 gates and the tree), every macro, every net on a macro pin when
 ``macro_pin_nets`` is set, ports and their nets, and whatever
@@ -452,6 +465,19 @@ estimate covers the cell, its driver and its fanout. A net that an edit
 splits gets parasitics for each corner from its Steiner length and the
 resistance and capacitance per unit length of the layers that the original
 net used, and is never timed with zero wire.
+
+A routed net runs longer than its Steiner tree and climbs vias, so the
+formula alone promises too much. Before an edit changes a routed net, the
+same formula is applied to the net's pins as they stand and compared with
+the timer's reduced model of the net's routing: the wire capacitance (the
+model's total less the pin capacitances) and the sum of the Elmore delays to
+its loads give two factors for each corner, each held between 0.5 and 4.
+The net's estimate after the edit is scaled by them, its resistance by the
+delay factor over the capacitance factor. A net that an insertion or a
+clone splits off takes the factors of the net it came from, and a net with
+none takes the median of the factors measured so far. On the reduced core's
+first commit, the wire delay that the formula gave on the failing paths'
+edited nets was half of what the routed result showed.
 
 Batches
 -------
@@ -575,6 +601,18 @@ Physical commit
    detailed routing runs. Clock and dont-touch nets are held as special wires
    for the routing session, and their geometry is compared with the input
    afterwards. Any change fails the run.
+
+   The last commit routes with every other wire held. Its logical pass makes
+   only moves whose cells keep their pins (section Hold), so it reroutes
+   little more than the nets of its delay cells, and every other routed
+   signal net is held for the session like a clock net. The detailed router
+   then works on the destroyed nets alone, and a held net whose wire differs
+   afterwards fails the run. Where this route fails, leaves a router marker
+   or an open net, or keeps a checked marker on a rerouted net after the
+   repair of step 4, the wires from before the commit are put back and the
+   commit is routed again with only the clock and dont-touch nets held. The
+   commit's row of the report names the route (``route_mode``) and the
+   reason for a fallback (``route_fallback``).
 4. Fill is restored, supplies are reconnected and the database is written.
    The router's checker then runs again on the written database, with the
    held nets as ordinary wires, over the placed cells, the rerouted nets and
@@ -583,13 +621,24 @@ Physical commit
    also reports false markers at its tiles' edges. Before the first commit
    the same check runs on the whole input, and a commit's markers are
    counted against the input's. The router misses corner spacing between
-   its own wires and the held nets' special wires, so every confirmed
-   marker between a held net and a net that the commit routed is repaired:
-   a blockage over the marker, grown by one grid step, stands for the
-   router alone while that net is destroyed and routed again with the held
-   nets held, and the database is checked again. A round stands only when
-   it leaves fewer such markers and no more in all, and at most two rounds
-   run.
+   its own wires and special wires. Sixty nets of the reduced start,
+   rerouted with every other wire held, left seven such markers on M2 and
+   M3, each between the corner of a rerouted wire end, via or patch and the
+   corner of a held shape, 18 nm apart in one direction and 0 to 8 nm in
+   the other, under the layers' 20 nm corner spacing. The same nets
+   rerouted with only the clock nets held left one, against a clock wire.
+   Both routes were made by scripts in ``build/phys-exp`` on the physical
+   module of commit ``ff597cb``. Every confirmed marker between a held net and a net
+   that the commit routed is therefore repaired: a blockage over the
+   marker, grown by one grid step, stands for the router alone while that
+   net is destroyed and routed again with every other wire held, and the
+   database is checked again. In a commit routed with every other wire
+   held, every net that the commit did not route counts as held. A round
+   stands only when its nets are routed and it leaves fewer such markers
+   and no more in all, and at most three rounds run. The blockages of
+   earlier rounds stay in the later ones, because the router, which cannot
+   see the fault, otherwise puts a net back where an earlier round moved it
+   from.
 5. Every corner is extracted with the kit's rules, each timer session reads
    its own corner's new SPEF, the child sessions take the legalized
    placement, and timing is updated in full. The checked markers, antennas

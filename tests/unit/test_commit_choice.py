@@ -44,3 +44,22 @@ def test_faults_already_in_the_input_do_not_count_against_a_commit():
     chooser.input_faults = {"route_markers": 4, "antenna_violations": 0, "opens": 0}
     first, second = result(1, -0.40, markers=4), result(2, -0.30, markers=4)
     assert min([first, second], key=chooser.rank) is second
+
+
+def test_a_later_commit_that_loses_tns_for_a_hold_repair_says_so():
+    from delphinium_eco.run import given_back
+
+    class Result:
+        def __init__(self, number, tns, misses):
+            self.number = number
+            self.figures = {"alt/slow": {"tns_ns": tns}, "func/slow": {"tns_ns": -0.2}}
+            self.misses = misses
+
+        def bar1(self):
+            return list(range(self.misses))
+
+    first, second = Result(1, -0.523, 1), Result(2, -0.550, 0)
+    rows = given_back([first, second], second, ["alt/slow", "func/slow"])
+    assert rows == [{"scene": "alt/slow", "against": 1, "tns_lost_ns": 0.027, "bar1_repaired": 1}]
+    assert given_back([first, second], first, ["alt/slow"]) == []
+    assert given_back([first, Result(2, -0.5232, 0)], second, ["func/slow"]) == []
