@@ -487,7 +487,9 @@ The traffic runs in this order:
    write-back and right behind it, and a command channel held off for 300
    cycles;
 2. a slow core clock (30 ns) against a fast memory clock (4 ns), which fills
-   the refill FIFO, and a core reset while refills are owed;
+   the refill FIFO, a core reset while refills are owed, and a core reset
+   while the memory holds off a started write-back with its refill queued
+   behind it;
 3. the cases that the protocol model found (see `Resets`_): a core reset
    just after the memory took a refill command, with ``clk_mem`` six times
    slower than ``clk_core``, and a memory reset in the same place with the
@@ -510,15 +512,45 @@ Each reset is asserted and released between clock edges and lasts 2.5 to 5.5
 periods of the slower clock. A read is presented in the first core cycle
 after it ends and must be accepted. The slice must be back within 100
 periods of the slower clock, plus the time that the memory may take to
-deliver the refill beats still owed. While a reset is asserted the bench checks that
-``core_req_ready``, ``core_online``, ``mem_cmd_valid`` and
-``mem_rsp_ready`` are low.
+deliver the refill beats still owed. From the second edge of a reset on,
+the bench checks that ``core_req_ready`` and ``core_online`` are low during
+either reset, and ``mem_cmd_valid`` and ``mem_rsp_ready`` during a memory
+reset.
 
 The bench prints its event counts as ``FIGURE`` lines and fails if an event
 is missing: hits, hits under a miss, misses, evictions, each wait of the
 lookup stage that the configuration can reach, a full refill FIFO, a
 stalled command, a drain that discards refill beats, and three resets of
 each domain.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+``tests/cases/l2/tb/plant_faults.py BUILD_DIR`` (``make l2-faults``) plants
+each fault below in a copy of the RTL, builds the full bench and runs it with
+seeds 1 and 2. It fails unless the bench fails on both seeds of every fault.
+
+=================================== ==================================================
+Fault                               First failure on seed 1
+=================================== ==================================================
+refill ignores the request's bytes  read returns the memory's word, not the written one
+no wait on a busy line              read returns a word older than a write before it
+victim never written back           read after eviction returns the memory's old word
+lookup on tags read before a write  read returns a stale word
+write-back word taken a cycle early write-back word differs from the reference
+refill write right after a read     assertion: data SRAM accessed after a read
+``mem_up`` sync reset by core reset core side running while the memory side is not
+command pointer reset by core reset refill of a line that the core side never sent
+write-back started while partial    refill command inside a write-back
+drain ends with beats owed          assertion: refill beat with no miss waiting
+command FIFO not emptied when idle  write-back of a line where a refill was expected
+drain abandons a started write-back request never answered
+=================================== ==================================================
+
+The reset of the refill FIFO's read pointer by the core reset, in place of
+the memory reset, is not caught and is equivalent: the core side empties
+that FIFO before it runs again, and discards whatever the memory side pushed
+meanwhile.
 
 Lint
 ----

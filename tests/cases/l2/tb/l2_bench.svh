@@ -93,6 +93,7 @@
 
   command_t cmd_expect [$];
   word_t    wb_words [$];
+  bit       mem_reset_q = 1'b1;
   bit       quiet      = 1'b0;
   int       quiet_edges = 0;
   longint mem_cycle      = 0;
@@ -135,9 +136,13 @@
     mem_cycle++;
     if (trace) $display("%0t mem state %0d core_up %b owed %0d rst %b", $time, `L2.u_mem.state_q, `L2.u_mem.core_up,
                         `L2.u_mem.owed_q, rst_mem_n);
-    if (!rst_mem_n) begin
+    // checked from the second edge of a reset, since one may fall on an edge
+    if (!rst_mem_n && mem_reset_q) begin
       if (mem_cmd_valid) fail("mem_cmd_valid during a memory reset");
       if (mem_rsp_ready) fail("mem_rsp_ready during a memory reset");
+    end
+    mem_reset_q = !rst_mem_n;
+    if (!rst_mem_n) begin
       rsp_queue.delete();
       cmd_expect.delete();
       wb_words.delete();
@@ -608,6 +613,26 @@
     drift_on    = 1'b1;
   endtask
 
+  // A core reset while the memory holds off a write-back and its refill:
+  // the write-back was started and must finish, and the refill queued
+  // behind it must be dropped.
+  task automatic directed_reset_with_queue();
+    int percent = cmd_ready_pct;
+    for (int t = 0; t < WAYS; t++) write(line_word(120 + t, 40, 2), word_t'(64'h1200 + t));
+    wait_quiet();
+    cmd_ready_pct = 0;
+    read(line_word(120 + WAYS, 40, 0));
+    while (`L2.u_cmd_fifo.rd_count < 2) @(posedge clk_mem);
+    fork
+      begin
+        idle(100);
+        cmd_ready_pct = percent;
+      end
+    join_none
+    pulse_reset(1'b0);
+    wait_quiet();
+  endtask
+
   // A core reset while refills are owed makes the memory side drain them.
   task automatic directed_drain();
     slow_memory(1'b1);
@@ -708,6 +733,7 @@
     directed_back_pressure();
     directed_refill_pressure();
     directed_drain();
+    directed_reset_with_queue();
     read_back();
     model_reset_after_command(1'b0);
     model_reset_after_command(1'b1);
