@@ -1,5 +1,6 @@
 from dataclasses import dataclass, field
 
+from .joint import room_charge, room_refusal
 from .ledger import Refusal, purpose_group
 
 UNKNOWN_LEVEL = -1
@@ -96,7 +97,7 @@ def form_batch(candidates, room=None, area=None, size=300, levels=None, pin_inde
         refusal = None
         if room is not None:
             for member in members:
-                refusal = room.check(member)
+                refusal = room_refusal(room, member)
                 if refusal is not None:
                     break
         if refusal is not None:
@@ -106,7 +107,7 @@ def form_batch(candidates, room=None, area=None, size=300, levels=None, pin_inde
 
         for member in members:
             if room is not None:
-                room.charge(member)
+                room_charge(room, member)
             if area is not None:
                 area.charge(member)
             batch.accepted.append(member)

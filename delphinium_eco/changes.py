@@ -97,13 +97,26 @@ def placed(edit, name, placements, chosen=None):
 
 
 def edit_cells(edit):
-    """Cells that an edit places: its new cells, or the cell it resizes."""
+    """Cells that an edit places: its new cells, or the cells it resizes."""
     move = edit.candidate.move
     if move in ("insert", "clone"):
         return list(edit.new_instances)
     if move == "resize":
         return [edit.candidate.instance]
+    if move == "pair":
+        return [name for item in member_edits(edit) for name in edit_cells(item)]
     return []
+
+
+def member_edits(edit):
+    """A joint sizing as its two master changes, at the pair's index and the next; any other edit alone."""
+    if edit.candidate.move != "pair":
+        return [edit]
+    if len(edit.candidate.members) != 2 or any(member.move not in ("vt_swap", "resize")
+                                               for member in edit.candidate.members):
+        raise ValueError(f"edit {edit.index}: a pair needs two resizes or Vt swaps")
+    return [Edit(index=edit.index + offset, commit=edit.commit, candidate=member)
+            for offset, member in enumerate(edit.candidate.members)]
 
 
 def chain_line(edit, placements):
@@ -180,6 +193,7 @@ def format_change_list(edits, design, dbu, placements=None, commits=None, rerout
     """
     placements = placements or {}
     rerouted = rerouted or {}
+    edits = [item for edit in edits for item in member_edits(edit)]
     ordered = sorted(edits, key=lambda edit: (edit.commit, edit.index))
     indices = [edit.index for edit in ordered]
     if len(set(indices)) != len(indices):

@@ -2,7 +2,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-MOVES = ("vt_swap", "resize", "insert", "clone", "pin_swap")
+MOVES = ("vt_swap", "resize", "insert", "clone", "pin_swap", "pair")
 
 CELL_ARC = 0
 NET_ARC = 1
@@ -68,6 +68,8 @@ class Candidate:
     delay: dict = field(default_factory=dict)
     worth: float = 0.0
     purpose: str = ""
+    # the two master changes of a joint sizing, in change-list order
+    members: tuple = ()
 
     def cell_locations(self):
         """Site of every new cell in chain order; a single cell has its location alone."""

@@ -1804,8 +1804,10 @@ def touched_by(block, edits, masters=None, names=None):
         net = names.net(name)
         return net.getName() if net is not None else name
 
-    for edit in edits:
-        candidate = edit.candidate
+    # a joint sizing counts as its two master changes
+    changes = [(edit, member) for edit in edits
+               for member in (edit.candidate.members if edit.candidate.move == "pair" else (edit.candidate,))]
+    for edit, candidate in changes:
         move = candidate.move
         if move in ("insert", "clone"):
             locations = candidate.cell_locations()

@@ -297,7 +297,7 @@ class Repair:
                     log("candidate %s %s no longer applies: %s" % (
                         candidate.move, candidate.instance or candidate.net, problem))
                 continue
-            self.next_index += 1
+            self.next_index += len(_members(candidate))
         session.update()
 
         slack_after = session.pin_slacks(pins)
@@ -337,6 +337,10 @@ class Repair:
                     self.engine.record_error(edit.candidate, scenes[scene], room, actual[kind])
 
         kept = [edit for edit, _ in kept]
+        pairs = (sum(1 for edit in kept if edit.candidate.move == "pair"),
+                 sum(1 for edit, _ in undo if edit.candidate.move == "pair"))
+        if any(pairs):
+            log("pairs: %d kept, %d undone" % pairs)
         self.engine.applied(kept)
         self.edits.extend(kept)
         return kept
@@ -406,7 +410,7 @@ class Repair:
 
     def drop_unplaced(self, edits, instances):
         # cells the legalizer could not place within the bound are taken out and the commit is tried again
-        dropped = [edit for edit in edits if instances.intersection(edit.new_instances or [edit.candidate.instance])]
+        dropped = [edit for edit in edits if instances.intersection(_placed_cells(edit))]
         if not dropped:
             raise CommitFailed("legalization failed on cells that no edit made: %s" % _short(instances))
         for edit in reversed(dropped):
@@ -601,10 +605,11 @@ class Repair:
             for edit in edits:
                 if edit.commit != result.number:
                     continue
-                for name in changes.edit_cells(edit):
-                    place = places.get(changes.unescape(name))
-                    if place is not None:
-                        placements[(edit.index, name)] = tuple(place)
+                for item in changes.member_edits(edit):
+                    for name in changes.edit_cells(item):
+                        place = places.get(changes.unescape(name))
+                        if place is not None:
+                            placements[(item.index, name)] = tuple(place)
         changes.write_change_list(os.path.join(self.out, "changes.tcl"), edits, self.session.design_name(),
                                   self.session.dbu(), placements, chosen.number if chosen else 0,
                                   rerouted=rerouted)
@@ -984,6 +989,9 @@ class Engine:
             found = part("setup").setup_candidates(graph, worth, self.predictor, self.room,
                                                     getattr(self.session, "slack_of", None))
             self.batch_room = self.room
+            pairs = sum(1 for candidate in found if candidate.move == "pair")
+            if pairs:
+                log("setup: %d of %d candidates are pairs" % (pairs, len(found)))
             return list(found), []
 
         # the hold search charges the room ledger itself as it accepts fixes
@@ -1017,9 +1025,9 @@ class Engine:
 
     def applied(self, edits):
         for edit in edits:
-            candidate = edit.candidate
-            if candidate.move in ("vt_swap", "resize") and candidate.purpose.startswith("setup"):
-                self.sped_up.setdefault(candidate.instance, candidate.master_from)
+            for candidate in _members(edit.candidate):
+                if candidate.move in ("vt_swap", "resize") and candidate.purpose.startswith("setup"):
+                    self.sped_up.setdefault(candidate.instance, candidate.master_from)
         self.predictor.forget()
 
     def refund(self, candidate):
@@ -1140,14 +1148,26 @@ def _created(previous, current):
 
 def _no_reroute(candidates, stage):
     # the hold search already inserts a delay cell only where no Vt swap clears the endpoint
-    if stage == "hold":
-        return [candidate for candidate in candidates if candidate.move in NO_REROUTE_MOVES + ("insert",)]
-    return [candidate for candidate in candidates if candidate.move in NO_REROUTE_MOVES]
+    moves = NO_REROUTE_MOVES + ("insert",) if stage == "hold" else NO_REROUTE_MOVES
+    return [candidate for candidate in candidates
+            if all(member.move in moves for member in _members(candidate))]
 
 
 def _identity(candidate):
+    if candidate.move == "pair":
+        return ("pair",) + tuple(_identity(member) for member in candidate.members)
     return (candidate.move, candidate.instance, candidate.net, candidate.master_to, tuple(candidate.pins),
             tuple(candidate.loads), getattr(candidate, "chain", 1))
+
+
+def _members(candidate):
+    return tuple(candidate.members) if candidate.move == "pair" else (candidate,)
+
+
+def _placed_cells(edit):
+    if edit.new_instances:
+        return list(edit.new_instances)
+    return [member.instance for member in _members(edit.candidate)]
 
 
 def _swapped_pins(candidate):
@@ -1202,8 +1222,9 @@ def _pins_of(candidate):
 
 def _neighbourhood(candidate, session):
     pins = _pins_of(candidate)
-    if candidate.instance:
-        pins.update(session.instance_pins(candidate.instance))
+    for member in _members(candidate):
+        if member.instance:
+            pins.update(session.instance_pins(member.instance))
     return pins
 
 

@@ -953,6 +953,17 @@ class Session(model.DesignView):
                 second.connect(nets[0])
             edit.undo = {"pins": tuple(candidate.pins), "parasitics": saved}
             self._estimate(touched)
+        elif move == "pair":
+            # the halves take the pair's index and the next, as the change list numbers them
+            done = []
+            try:
+                for offset, member in enumerate(candidate.members):
+                    done.append(self.apply(member, index + offset, commit))
+            except Exception:
+                for member in reversed(done):
+                    self.undo(member)
+                raise
+            edit.undo = {"members": done}
         else:
             raise ValueError(f"unknown move {move}")
         self._cache.clear()
@@ -963,6 +974,9 @@ class Session(model.DesignView):
         undo = edit.undo
         if move in ("vt_swap", "resize"):
             self.instances[edit.candidate.instance].swapMaster(self._master(undo["master"]))
+        elif move == "pair":
+            for member in reversed(undo["members"]):
+                self.undo(member)
         elif move in ("insert", "clone"):
             import odb
 

@@ -2,6 +2,7 @@ import math
 
 import numpy as np
 
+from .joint import PAIR_ARCS, pair_candidates
 from .liberty import LibertyError
 from .model import CELL_ARC
 
@@ -432,6 +433,10 @@ class SetupSearch:
         return tuple(site) if site is not None else None
 
 
-def setup_candidates(graph, worth, predictor, room=None, slack_of=None):
-    """Ranked setup candidates of a graph (see SetupSearch)."""
-    return SetupSearch(graph, worth, predictor, room, slack_of).candidates()
+def setup_candidates(graph, worth, predictor, room=None, slack_of=None, pair_arcs=PAIR_ARCS):
+    """Ranked setup candidates of a graph (see SetupSearch), joint sizings of two cells included."""
+    search = SetupSearch(graph, worth, predictor, room, slack_of)
+    found = search.candidates()
+    if pair_arcs > 0:
+        found = sorted(found + pair_candidates(search, found, pair_arcs), key=rank_key)
+    return found
