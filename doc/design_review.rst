@@ -445,3 +445,63 @@ no part in it. Each case below was fixed.
      - A swap back between masters that differ in more than Vt is a resize,
        which the last commit does not make.
      - not yet (no unit test)
+   * - pair-gain-skips-upstream-driver
+     - P (AND3x1 SLVT) drives D, which grows from AND2x2 to AND2x6 and takes
+       0.54 fF more at its A pin, and D drives X, which grows from AND3x1 to
+       AND3x4. Timed at D's present input slew the pair gains 2.21 ps and
+       beats X alone by 0.81 ps, but P slows by 2.55 ps and its slew grows by
+       5 ps, so the path loses 1.78 ps.
+     - serious
+     - The pair is timed as the chain P -> D' -> X' at each corner. P's
+       delay change counts in the gain and D' is timed at P's new slew.
+     - ``test_a_pair_that_slows_the_upstream_driver_is_not_predicted_to_gain``
+       (unit test on this triple, which gives the 1.78 ps loss)
+   * - shared-driver-loss-unseen
+     - D (AND3x1 to AND3x2) also drives X2 on a second path. The pair gains
+       5.07 ps on the first, but X's larger pin slows D by 1.95 ps towards
+       X2, where only D's faster slew was counted. A second path at +1 ps
+       ends at -0.95 ps, and no ledger sees it.
+     - moderate
+     - D's change at its new load and slew, with the slew term, is recorded
+       at every other load of D's net, where the gain, the room ledger and
+       the check after the batch see it.
+     - ``test_the_loss_on_the_other_load_of_the_driver_is_recorded_and_refused``
+       (unit test)
+   * - pair-room-checked-per-member
+     - Both halves of a pair lose 2.5 ps of fast hold at ``ff/D``, which has
+       19 ps against a 15.1 ps margin. Checked one at a time against the
+       uncharged ledger, both pass and leave 14 ps.
+     - moderate
+     - The halves are tried on a copy of the ledger, the second against the
+       room that the first leaves, and both are charged.
+     - ``test_the_halves_of_a_pair_cannot_spend_the_same_hold_room``,
+       ``test_an_accepted_pair_charges_both_halves`` (unit tests)
+   * - pair-split-by-single-edit-paths
+     - As two candidates, a pair could lose one half alone to legalization,
+       to an undone single with the same master, to the last commit's
+       filter or as a stale edit. D alone then costs its path 4.35 ps.
+     - moderate
+     - A pair is one candidate. The session makes it as two master changes
+       at consecutive indices and the change list writes two ordinary lines.
+       Filtering, stale edits, undo, refund and unplaced cells act on the
+       pair whole, and its identity is its own, so an undone pair bars
+       neither single.
+     - ``test_a_pair_and_its_singles_bar_each_other_only_by_their_own_identity``,
+       ``test_the_last_commit_takes_a_pair_only_when_both_halves_are_vt_swaps``,
+       ``test_a_pair_whose_second_half_no_longer_applies_leaves_nothing_made``,
+       ``test_a_pair_with_an_unplaced_cell_is_dropped_whole``,
+       ``test_a_pair_is_written_as_two_lines_of_one_commit_and_read_back_as_two_edits``,
+       ``test_a_replayed_pair_gives_the_runs_masters_and_the_same_cells_to_place``
+       (unit tests); no replay of a run with pairs yet
+   * - pair-search-bound-circular
+     - Searching pairs only where they could beat the singles needs their
+       gain first, so every heavy arc is searched. That is up to 8,000 pair
+       estimates per setup search, each asking the timer once per pin and
+       corner around D.
+     - minor
+     - Pairs are searched at the 200 heaviest arcs whose best single at the
+       sink gains under a quarter of the arc's worth, with two masters per
+       cell, and D's neighbourhood is read in one call per corner.
+     - ``test_no_pair_is_searched_where_a_single_gains_enough_or_past_the_cap``,
+       ``test_the_pair_search_asks_for_the_drivers_neighbourhood_in_one_call``
+       (unit tests); the search time on the full core is not measured

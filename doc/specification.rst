@@ -366,6 +366,9 @@ Moves
    * - pin swap of like inputs
      - two nets rerouted
      - setup
+   * - joint sizing of a driver and its load
+     - both cells as for their own Vt swap or resize
+     - setup where one cell alone gains too little
 
 A register is never cloned, because the clone's clock pin would join a
 protected clock net. A register's load is split by a buffer or by cloning its
@@ -382,6 +385,24 @@ is protected, where it drives a cell with a protected pin (a clock divider or
 a clock gate's enable), or where a clock pin on its clock net reaches 85% of
 the worst clock-pin slew at the slow corner, because the new master's clock
 pin loads the net a little more.
+
+A joint sizing changes the masters of a combinational cell and of the
+combinational cell that drives it, for a path where the larger load cell
+would slow its driver by as much as it gains. The pair is timed as one chain
+at each corner. The drivers of the first cell's inputs see its new input
+capacitance, the first cell is timed at their new output slew and at the
+second cell's new input capacitance, and the second cell at the first cell's
+new output slew. The first cell's change, with the change of its slew, is
+also recorded at every other load of its net, so a path that shares the
+driver and loses is seen by the gain, the room ledger and the check after
+the batch. A pair is one candidate. Its area is the sum of both changes, and
+it is admitted only where its gain beats that of the better of its two
+single moves by what 1 ps at the heavy arc is worth. The room ledger takes
+its two halves in turn on a copy of itself, so two losses on one path add up.
+The pair is made, judged, undone and refunded whole, and the change list
+writes it as two ordinary ``eco_resize`` or ``eco_vt_swap`` lines at
+consecutive indices of one commit. The last commit makes a pair only when
+both halves are Vt swaps.
 
 Area is recovered by downsizing a combinational cell far from the critical
 paths to a smaller master of the same footprint and Vt flavour, which frees
@@ -505,6 +526,16 @@ arrival on a multicycle or false path does not bind. This is the
 deterministic form of edge criticality in First-Order Incremental Block-Based
 Statistical Timing Analysis (sections 5.1 and 5.2). Candidates on heavy arcs
 are ranked by total negative slack gained per unit of area.
+
+Joint sizings are searched after the single moves, at the 200 heaviest arcs
+whose sink cell found no single move or none that gains a quarter of the
+arc's worth. The pair is the sink and the driver of the arc's input net.
+Each offers at most two masters, its nearest faster flavour and then larger
+sizes of its own flavour, so an arc gets at most four pairs. A cell on a held
+net offers Vt swaps only, and registers, cells with more than one output and
+cells with a protected pin take no part. The slews and wire capacitances
+around each driver are read in one call per corner before the pairs are
+estimated.
 
 Hold
 ----
