@@ -184,7 +184,8 @@ def neighbours_of(repair, number):
     for edit in repair.edits:
         if edit.commit == number:
             edited.update(edit.new_instances)
-            edited.add(edit.candidate.instance)
+            # both cells of a joint sizing
+            edited.update(member.instance for member in edit.candidate.members or (edit.candidate,))
     cells, nets, records = {}, {}, {}
     for inst in block.getInsts():
         if inst.getPlacementStatus() != "PLACED":
