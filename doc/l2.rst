@@ -7,10 +7,11 @@ block of delphinium-eco. The RTL is in ``tests/cases/l2/rtl`` and the smoke
 test in ``tests/cases/l2/tb``. Its shape is set by parameters, and the same
 RTL gives the full block (``l2``) and the reduced one (``l2_small``).
 
-The core side runs on ``clk_core`` and the memory side on ``clk_mem``. The
-two clocks are asynchronous. The cache pipeline, the tag and data SRAMs and
-the core port are in the core domain. The memory port and its controller are
-in the memory domain. Two Gray-coded FIFOs join them: the command FIFO
+The core side runs on ``clk_core`` and the memory side on ``clk_mem``. Both
+clocks enter on ports, neither is divided inside the slice, and the two are
+asynchronous. The cache pipeline, the tag and data SRAMs and the core port
+are in the core domain. The memory port and its controller are in the
+memory domain. Two Gray-coded FIFOs join them: the command FIFO
 carries write-back beats and refill commands to the memory side, and the
 refill FIFO carries refill data back. A pair of synchronized level signals,
 the link, tells each side whether the other is running.
@@ -279,12 +280,13 @@ own in the core domain, the core domain as well. Each reset must be held for
 at least two cycles of the slower clock.
 
 A core reset alone clears the core side at once: the valid, dirty and
-replacement bits, the MSHRs, the lookup stage, a response not yet given, and
-the core side's halves of both FIFOs. ``core_online`` falls, and every
-request accepted and not yet answered is dropped without a response. Dirty
-data in the cache is lost. The memory side drains as described under
-`Link`_, so the memory sees only whole commands and gets every refill beat
-that it owes taken. ``core_req_ready`` and ``core_online`` rise together
+replacement bits, the MSHRs, the eviction engine, the lookup stage and any
+response not yet given. ``core_online`` falls, and every request accepted
+and not yet answered is dropped without a response. Dirty data in the cache
+is lost, and so are write-backs that the memory side has not started. The
+memory side drains as described under `Link`_, so the memory sees only
+whole commands and gets every refill beat that it owes taken. Refill beats
+that reach the refill FIFO are discarded by the core side. ``core_req_ready`` and ``core_online`` rise together
 once the memory side has drained and both sides have passed through the
 handshake.
 
@@ -529,6 +531,8 @@ Planted faults
 ``tests/cases/l2/tb/plant_faults.py BUILD_DIR`` (``make l2-faults``) plants
 each fault below in a copy of the RTL, builds the full bench and runs it with
 seeds 1 and 2. It fails unless the bench fails on both seeds of every fault.
+At commit ``a500d23`` every fault was caught on both seeds, in 4.6 minutes
+(``build/l2-faults``).
 
 =================================== ==================================================
 Fault                               First failure on seed 1
