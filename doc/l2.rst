@@ -11,9 +11,9 @@ The core side runs on ``clk_core`` and the memory side on ``clk_mem``. Both
 clocks enter on ports, neither is divided inside the slice, and the two are
 asynchronous. The cache pipeline, the tag and data SRAMs and the core port
 are in the core domain. The memory port and its controller are in the
-memory domain. Two Gray-coded FIFOs join them: the command FIFO
-carries write-back beats and refill commands to the memory side, and the
-refill FIFO carries refill data back. A pair of synchronized level signals,
+memory domain. Two Gray-coded FIFOs join them: the command FIFO carries
+write-back beats and refill commands to the memory side, and the refill
+FIFO carries refill data back. A pair of synchronized level signals,
 the link, tells each side whether the other is running.
 
 A request is looked up in the tags first, and only the hit way's word is
@@ -147,8 +147,8 @@ invalid one. The pointer then moves past the victim. The victim's valid and
 dirty bits are cleared at the allocating edge. If the victim was valid and
 dirty, the eviction engine reads its words from the data SRAM, one every
 other cycle, and pushes each to the command FIFO as a write-back beat at the
-second edge after its read. The refill command is pushed next,
-at the allocating edge for a clean victim or after the last write-back beat
+second edge after its read. The refill command is pushed next, at the
+allocating edge for a clean victim or after the last write-back beat
 otherwise. The room checked in case 8 is ``LINE_WORDS + 1`` entries for a
 dirty victim and one entry otherwise.
 
@@ -246,7 +246,7 @@ State       ``mem_up`` Next                                           Commands s
 
 Either domain's reset puts the core side in ``DOWN``, and a memory reset
 puts the memory side in ``IDLE``. Outside ``RUN`` the core side holds its
-cache state and its MSHRs clear, and the memory side holds nothing.
+cache state and its MSHRs clear.
 
 A FIFO is emptied by its reader, which moves its read pointer onto the write
 pointer as it sees it. The core side empties the refill FIFO outside
@@ -286,9 +286,9 @@ and not yet answered is dropped without a response. Dirty data in the cache
 is lost, and so are write-backs that the memory side has not started. The
 memory side drains as described under `Link`_, so the memory sees only
 whole commands and gets every refill beat that it owes taken. Refill beats
-that reach the refill FIFO are discarded by the core side. ``core_req_ready`` and ``core_online`` rise together
-once the memory side has drained and both sides have passed through the
-handshake.
+that reach the refill FIFO are discarded by the core side.
+``core_req_ready`` and ``core_online`` rise together once the memory side
+has drained and both sides have passed through the handshake.
 
 A memory reset alone clears the memory side and the core side at once. A
 beat presented on the command channel is withdrawn and a write-back may be
