@@ -68,6 +68,6 @@ core-start: core-flow
 
 .PHONY: core-drop-flow core-drop-start
 core-drop-start: core-drop-flow
-	signoff run signoff/core_drop.toml -D period=$(core-drop_period) --only timing,layout,logic,decks \
+	signoff run signoff/core_drop.toml -D period=$(core-drop_period) --only timing,layout,logic,decks -j $(FLOW_CORES) \
 		--out build/signoff-core-drop-start-p$(core-drop_period)
 	SIGNOFF_OUT=build/signoff-core-drop-start-p$(core-drop_period) sta -no_init -exit signoff/tns.tcl
