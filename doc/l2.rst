@@ -209,6 +209,16 @@ Back-pressure from memory
   full refill FIFO holds ``mem_rsp_ready`` low. Hits in the lookup stage
   carry on while no miss waits in front of them.
 
+Hit to a set that is being refilled
+  The way being refilled is invalid until its last beat, so only the other
+  ways can hit. A hit and a refill beat that want the data port in the same
+  cycle are served beat first (case 5), and the tag write of the last beat
+  makes the lookup stage read its tags again (case 1).
+
+Request behind an eviction
+  While the eviction engine reads a victim, every request waits in case 2,
+  hits included, so the victim's words cannot change before they are read.
+
 Link
 ----
 
