@@ -45,6 +45,13 @@ set_input_delay {*}$mem_outside -min 0 $mem_inputs
 set_output_delay {*}$mem_outside -max [expr {0.40 * $period}] $mem_outputs
 set_output_delay {*}$mem_outside -min 0 $mem_outputs
 
+# data SRAM reads
+# a data macro stays idle in the cycle after each read and its word is taken at the second edge, which an
+# assertion in the controller holds, so the read data has two cycles
+set data_rams [get_cells ${prefix}g_data*.u_data.g_macro.u_macro]
+set_multicycle_path 2 -setup -from $data_rams
+set_multicycle_path 1 -hold -from $data_rams
+
 # crossings
 # every crossing is bounded by one period, whatever the clocks' latencies, and keeps no hold check
 set crossing_bound $period
