@@ -493,7 +493,9 @@ side is outside ``RUN``.
 The traffic runs in this order:
 
 1. directed cases for each row of `Requests that meet`_: a hit under a slow
-   miss, which must be served while the miss is outstanding, a read and a
+   miss, which must be served while the miss is outstanding, then 80 more
+   hits while the refill of the same set arrives (another set in the
+   reduced block, which has one way), a read and a
    write behind a miss to the same line, more misses to one set than it has
    ways, a full set of dirty lines evicted and read back both after the
    write-back and right behind it, and a command channel held off for 300

@@ -541,7 +541,9 @@
     write(line_word(40, 9, 1), word_t'(64'h1111));
     wait_quiet();
     slow_memory(1'b1);
-    read(line_word(41, 8, 0));
+    // with more than one way the miss shares the hit's set, so the hits
+    // below meet the refill of their own set
+    read(line_word(41, (WAYS > 1) ? 9 : 8, 0));
     read(line_word(40, 9, 1));
     idle(20);
     if (hits_under_miss == hits_before) fail("hit under miss: the hit waited for the miss");
