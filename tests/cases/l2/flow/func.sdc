@@ -29,7 +29,7 @@ set_max_fanout 8 [current_design]
 
 # core port
 set core_outside [at_mean_arrival core_clk]
-set core_inputs [get_ports {core_req_*}]
+set core_inputs [get_ports {core_req_valid core_req_write core_req_addr* core_req_wdata* core_req_wmask* core_req_id*}]
 set core_outputs [get_ports {core_req_ready core_rsp_* core_online}]
 set_input_delay {*}$core_outside -max [expr {0.40 * $period}] $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
