@@ -57,30 +57,31 @@ set_multicycle_path 1 -hold -from $data_rams
 set crossing_bound $period
 
 # command FIFO, written on clk_core and read on clk_mem
-# a Gray pointer's bits then reach the synchronizer within one sample of each other, so it never sees two bits move
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells ${prefix}u_cmd_fifo.wr_gray_q*] -to [get_clocks mem_clk]
-set_false_path -hold -from [get_cells ${prefix}u_cmd_fifo.wr_gray_q*] -to [get_clocks mem_clk]
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells ${prefix}u_cmd_fifo.rd_gray_q*] -to [get_clocks core_clk]
-set_false_path -hold -from [get_cells ${prefix}u_cmd_fifo.rd_gray_q*] -to [get_clocks core_clk]
+# a Gray pointer's bits then reach the synchronizer within one sample of each other, so it never sees two bits move;
+# the bound is set at the synchronizer, since synthesis merges a pointer's top bit with the binary count's
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_cells ${prefix}u_cmd_fifo.u_wr_sync.meta_q*]
+set_false_path -hold -from [get_clocks core_clk] -to [get_cells ${prefix}u_cmd_fifo.u_wr_sync.meta_q*]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks mem_clk] -to [get_cells ${prefix}u_cmd_fifo.u_rd_sync.meta_q*]
+set_false_path -hold -from [get_clocks mem_clk] -to [get_cells ${prefix}u_cmd_fifo.u_rd_sync.meta_q*]
 # a word is in place before its pointer has passed the two synchronizer stages
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells ${prefix}u_cmd_fifo.mem_q*] -to [get_clocks mem_clk]
 set_false_path -hold -from [get_cells ${prefix}u_cmd_fifo.mem_q*] -to [get_clocks mem_clk]
 
 # refill FIFO, written on clk_mem and read on clk_core
 # the same bounds as the command FIFO, for the same reasons
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells ${prefix}u_rsp_fifo.wr_gray_q*] -to [get_clocks core_clk]
-set_false_path -hold -from [get_cells ${prefix}u_rsp_fifo.wr_gray_q*] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells ${prefix}u_rsp_fifo.rd_gray_q*] -to [get_clocks mem_clk]
-set_false_path -hold -from [get_cells ${prefix}u_rsp_fifo.rd_gray_q*] -to [get_clocks mem_clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks mem_clk] -to [get_cells ${prefix}u_rsp_fifo.u_wr_sync.meta_q*]
+set_false_path -hold -from [get_clocks mem_clk] -to [get_cells ${prefix}u_rsp_fifo.u_wr_sync.meta_q*]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_cells ${prefix}u_rsp_fifo.u_rd_sync.meta_q*]
+set_false_path -hold -from [get_clocks core_clk] -to [get_cells ${prefix}u_rsp_fifo.u_rd_sync.meta_q*]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells ${prefix}u_rsp_fifo.mem_q*] -to [get_clocks core_clk]
 set_false_path -hold -from [get_cells ${prefix}u_rsp_fifo.mem_q*] -to [get_clocks core_clk]
 
 # link levels
 # each side's running flag is a level that changes only around a reset, so one period is ample
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells ${prefix}u_ctrl.core_up_q*] -to [get_clocks mem_clk]
-set_false_path -hold -from [get_cells ${prefix}u_ctrl.core_up_q*] -to [get_clocks mem_clk]
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells ${prefix}u_mem.mem_up_q*] -to [get_clocks core_clk]
-set_false_path -hold -from [get_cells ${prefix}u_mem.mem_up_q*] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_cells ${prefix}u_mem.u_core_up_sync.meta_q*]
+set_false_path -hold -from [get_clocks core_clk] -to [get_cells ${prefix}u_mem.u_core_up_sync.meta_q*]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks mem_clk] -to [get_cells ${prefix}u_ctrl.u_mem_up_sync.meta_q*]
+set_false_path -hold -from [get_clocks mem_clk] -to [get_cells ${prefix}u_ctrl.u_mem_up_sync.meta_q*]
 
 # resets
 # each reset port is asynchronous and reaches only the reset synchronizers, so it is bounded like a crossing
