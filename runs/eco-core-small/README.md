@@ -300,3 +300,37 @@ the write-back register through forwarding into the RAM address pins, which
 only restructuring would shorten. As on the full core, the trials were
 timed in one scene each, and hold, the other mode and a reroute were not
 checked.
+
+## Promise against routing
+
+In runs 11 and 13 the second commit's setup edits lost TNS once routed, so
+the first commit was probed too. `logical_pass` and one physical commit were
+run on the reduced start from a script (not committed; it calls the tool's
+own `Repair`), with `report_checks -format json` of the failing paths taken
+before the edits, after them and after the commit's routing and extraction.
+Code of `a70896d`, then the same with the wire scaling of `3cf2698`.
+
+| Commit 1, slow corner | TNS alt | TNS func |
+|---|---|---|
+| promised, `a70896d` | -0.5429 | -0.2605 |
+| routed, `a70896d` | -0.6231 | -0.3222 |
+| promised, with wire scaling | -0.5929 | -0.2986 |
+| routed, with wire scaling | -0.5922 | -0.3057 |
+
+On the paths that kept their pins from promise to routing, the arcs were
+split by kind. Before the scaling, the 165 wire arcs of edited nets, whose
+wire the tool estimates, took 37.8 ps in the promise and 75.1 ps once routed,
+and the unedited cells that drive those nets lost 20.6 ps more. Wires the
+tool did not touch gained 14.8 ps from the reroute, and the clock moved by
+under 1 ps a path net of launch and capture. The cause was the estimate of
+an edited net: its Steiner length and per-unit RC gave half the Elmore delay
+that routing then showed, mostly on the 720 nets of pin swaps, whose
+routed parasitics were thrown away for the estimate.
+
+Each edited net is now scaled by what its own routing showed against the
+same formula just before the edit (specification, Estimation). With it the
+wire arcs of edited nets took 61.8 ps in the promise and 58.6 ps routed, the
+promise matched the routed TNS within 0.7 ps in alt and 7 ps in func, and
+the first commit routed 31 ps (alt) and 17 ps (func) better than before,
+because fewer edits were made on promises that routing would not keep. The
+second commit was not probed, and no judged run was made of this probe.
