@@ -382,7 +382,11 @@ cycle.
 
 The reset ports are asynchronous and reach only reset synchronizers. Every
 crossing in `Crossings`_ is bounded as described there, and the two clocks
-are otherwise asynchronous.
+are otherwise asynchronous. The top bit of a Gray pointer equals the top bit
+of its binary count, and synthesis may keep one flip-flop for both (for
+example ``u_rsp_fifo.rd_bin_q[3]``), so the pointer crossings are best
+named by the synchronizers' first flip-flops (``*.u_wr_sync.meta_q``,
+``*.u_rd_sync.meta_q``).
 
 Parameters
 ----------
