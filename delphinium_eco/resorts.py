@@ -266,9 +266,10 @@ class Resorts:
         self.offer = None
 
     def install(self):
+        # the last commit routes only its delay cells' nets, so it moves no neighbour
         predictor = getattr(self.repair.engine, "predictor", None)
         if predictor is not None:
-            predictor.neighbours = self.neighbours
+            predictor.neighbours = None if self.last else self.neighbours
 
     def remove(self):
         predictor = getattr(self.repair.engine, "predictor", None)

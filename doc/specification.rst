@@ -595,7 +595,8 @@ nets, and the change list and its replay carry it as ``eco_resize`` with equal
 masters. An insertion whose gap has closed by the time its batch is applied is
 undone. A ``no_site`` violation records, for each width tried, the rows and
 windows searched and the causes that ruled them out. A ``no_site`` for which no
-neighbour was asked to move is ``no_candidate``, which excuses nothing.
+neighbour was asked to move is ``no_candidate``, which excuses nothing. The
+last commit moves no neighbour, because it routes only its delay cells' nets.
 
 The last commit repairs drift with moves that need no reroute (a Vt swap back
 to a slower flavour of a cell that the tool sped up, or a swap of a cell on the
