@@ -93,7 +93,11 @@ case stands in the known issues of the README.
        nets with the input (runs/eco-core-small, runs/eco-core);
        ``test_a_held_net_that_lost_its_wire_is_reported`` and
        ``test_a_routing_session_gives_every_held_net_its_wires_and_pins_back``
-       (tests on the reduced start, ``make input-checks``)
+       (tests on the reduced start, ``make input-checks``);
+       ``test_no_other_net_changes_its_wire`` (six nets of the reduced start
+       routed with every other wire held, ``make input-checks``) and
+       ``test_a_held_net_changed_by_the_router_takes_no_wire_into_the_session``
+       (unit test)
    * - reference-reroutes-nothing
      - An empty change list reroutes nothing, so bar 4's reference moves no
        net while the run reroutes hundreds.
@@ -187,8 +191,13 @@ case stands in the known issues of the README.
      - The last commit inserts a delay cell where no swap clears the
        violation, routing only the nets it touches.
      - ``test_the_last_commit_keeps_delay_cells_for_hold_where_rvt_has_no_slower_flavour``,
-       ``test_the_last_commit_offers_the_setup_pass_vt_swaps_only`` (unit
-       tests); other wires are not held in the last commit (known issues)
+       ``test_the_last_commit_offers_the_setup_pass_vt_swaps_only``,
+       ``test_the_last_commit_keeps_the_route_with_every_other_wire_held`` and
+       ``test_a_held_route_that_cannot_stand_falls_back_to_the_ordinary_route``
+       (unit tests); a run of the reduced core with ``max_commits = 2``,
+       whose last commit inserted one delay cell and routed its two nets with
+       every other wire held in 12 s, with no marker and no fallback
+       (build/phys-small-3 at ``149a47c``)
    * - baseline-without-vt-swap
      - The plan gave the stock flow RVT only and the tool all three flavours,
        so the baseline lacked the stock Vt swapping that the requirements

@@ -660,11 +660,11 @@ Physical commit
    the other, under the layers' 20 nm corner spacing. The same nets
    rerouted with only the clock nets held left one, against a clock wire.
    Both routes were made by scripts in ``build/phys-exp`` on the physical
-   module of commit ``ff597cb``. Every confirmed marker between a held net and a net
-   that the commit routed is therefore repaired: a blockage over the
-   marker, grown by one grid step, stands for the router alone while that
-   net is destroyed and routed again with every other wire held, and the
-   database is checked again. In a commit routed with every other wire
+   module of commit ``ff597cb``. Every confirmed marker between a held net
+   and a net that the commit routed is therefore repaired: a blockage over
+   the marker, grown by one grid step, stands for the router alone while
+   that net is destroyed and routed again with every other wire held, and
+   the database is checked again. In a commit routed with every other wire
    held, every net that the commit did not route counts as held. A round
    stands only when its nets are routed and it leaves fewer such markers
    and no more in all, and at most three rounds run. The blockages of
