@@ -222,11 +222,12 @@ class PairSearch:
         self.limit = arcs
         self.share = share
         self.margin = margin
-        self.searched = 0
+        # arcs searched, pairs estimated, and pairs turned away by limits, margin and room
+        self.counts = {"arcs": 0, "pairs": 0, "electrical": 0, "margin": 0, "room": 0}
 
     def candidates(self, found):
         chosen = self.arcs(found)
-        self.searched = len(chosen)
+        self.counts["arcs"] = len(chosen)
         self.prefetch(chosen)
         pairs = []
         for arc, driver, load in chosen:
@@ -363,17 +364,21 @@ class PairSearch:
         for first in driver_masters:
             for second in load_masters:
                 prediction = chain.estimate(first, second, scenes)
+                self.counts["pairs"] += 1
                 if prediction.problems:
+                    self.counts["electrical"] += 1
                     problem = prediction.problems[0]
                     search.refused.append((None, f"pair {driver}+{load}: electrical {problem[0]} at {problem[1]}"))
                     continue
                 candidate = self.pair(chain, prediction, alone[first], first, second, nets)
                 candidate.worth = search.gain(candidate, arc, anchor)
                 if candidate.worth <= best + margin:
+                    self.counts["margin"] += 1
                     continue
                 if search.room is not None:
                     refusal = room_refusal(search.room, candidate)
                     if refusal is not None:
+                        self.counts["room"] += 1
                         search.refused.append((candidate, str(refusal)))
                         continue
                 pairs.append(candidate)
@@ -412,6 +417,10 @@ class PairSearch:
         return "vt_swap" if one and two and one[0] == two[0] else "resize"
 
 
-def pair_candidates(search, found, arcs=PAIR_ARCS):
-    """Pairs at the arcs of a finished setup search (see PairSearch)."""
-    return PairSearch(search, arcs).candidates(found)
+def pair_candidates(search, found, arcs=PAIR_ARCS, counts=None):
+    """Pairs at the arcs of a finished setup search (see PairSearch); counts, when given, takes its tallies."""
+    pairs = PairSearch(search, arcs)
+    found = pairs.candidates(found)
+    if counts is not None:
+        counts.update(pairs.counts)
+    return found

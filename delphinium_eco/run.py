@@ -986,12 +986,16 @@ class Engine:
             return list(found), []
         if stage == "setup":
             worth = self.worth.arc_worth(graph)
+            counts = {}
+            begin = time.monotonic()
             found = part("setup").setup_candidates(graph, worth, self.predictor, self.room,
-                                                    getattr(self.session, "slack_of", None))
+                                                    getattr(self.session, "slack_of", None), pair_counts=counts)
             self.batch_room = self.room
             pairs = sum(1 for candidate in found if candidate.move == "pair")
-            if pairs:
-                log("setup: %d of %d candidates are pairs" % (pairs, len(found)))
+            log("setup: %d of %d candidates are pairs, from %d pairs at %d arcs (%d over a limit, %d short of "
+                "the margin, %d without room), search %.1f s" % (
+                    pairs, len(found), counts.get("pairs", 0), counts.get("arcs", 0), counts.get("electrical", 0),
+                    counts.get("margin", 0), counts.get("room", 0), time.monotonic() - begin))
             return list(found), []
 
         # the hold search charges the room ledger itself as it accepts fixes

@@ -433,10 +433,10 @@ class SetupSearch:
         return tuple(site) if site is not None else None
 
 
-def setup_candidates(graph, worth, predictor, room=None, slack_of=None, pair_arcs=PAIR_ARCS):
+def setup_candidates(graph, worth, predictor, room=None, slack_of=None, pair_arcs=PAIR_ARCS, pair_counts=None):
     """Ranked setup candidates of a graph (see SetupSearch), joint sizings of two cells included."""
     search = SetupSearch(graph, worth, predictor, room, slack_of)
     found = search.candidates()
     if pair_arcs > 0:
-        found = sorted(found + pair_candidates(search, found, pair_arcs), key=rank_key)
+        found = sorted(found + pair_candidates(search, found, pair_arcs, pair_counts), key=rank_key)
     return found

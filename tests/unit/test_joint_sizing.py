@@ -156,6 +156,11 @@ def test_no_pair_is_searched_where_a_single_gains_enough_or_past_the_cap(slvt):
     found = search.candidates()
     assert sorted(load for _, _, load in PairSearch(search).arcs(found)) == ["d", "x"]
     assert len(PairSearch(search, arcs=1).arcs(found)) == 1
+    counts = {}
+    setup_candidates(graph, arc_worth(graph), predictor_of(design), RoomLedger(graph), pair_counts=counts)
+    # four pairs at d, and two at x because AND5x1 has one larger size
+    assert counts["arcs"] == 2 and counts["pairs"] == 6
+    assert counts["pairs"] >= counts["electrical"] + counts["margin"] + counts["room"]
     assert PairSearch(search, share=0.0).arcs(found) == []
 
 
