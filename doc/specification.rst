@@ -653,14 +653,9 @@ Physical commit
    also reports false markers at its tiles' edges. Before the first commit
    the same check runs on the whole input, and a commit's markers are
    counted against the input's. The router misses corner spacing between
-   its own wires and special wires. Sixty nets of the reduced start,
-   rerouted with every other wire held, left seven such markers on M2 and
-   M3, each between the corner of a rerouted wire end, via or patch and the
-   corner of a held shape, 18 nm apart in one direction and 0 to 8 nm in
-   the other, under the layers' 20 nm corner spacing. The same nets
-   rerouted with only the clock nets held left one, against a clock wire.
-   Both routes were made by scripts in ``build/phys-exp`` on the physical
-   module of commit ``ff597cb``. Every confirmed marker between a held net
+   its own wires and special wires, at the corner of a rerouted wire end,
+   via or patch and the corner of a held shape, closer than the layers'
+   20 nm corner spacing on M2 and M3. Every confirmed marker between a held net
    and a net that the commit routed is therefore repaired: a blockage over
    the marker, grown by one grid step, stands for the router alone while
    that net is destroyed and routed again with every other wire held, and
