@@ -28,6 +28,9 @@ ARGUMENTS = {
 TCL_SPECIAL = set(' \t\n\r;$[]{}"\\')
 ESCAPE = re.compile(r"\\(.)")
 REROUTE = "eco_reroute"
+# a commit routed with every other signal wire held says so, so that replay routes it the same way
+ROUTE = "eco_route"
+ROUTE_MODES = ("held",)
 CHAIN = "eco_chain"
 NETS_PER_LINE = 8
 
@@ -45,6 +48,7 @@ class ChangeList:
     dbu: int
     commits: list = field(default_factory=list)
     rerouted: dict = field(default_factory=dict)
+    routes: dict = field(default_factory=dict)
 
     @property
     def edits(self):
@@ -181,7 +185,7 @@ def reroute_lines(number, nets):
     return [line.rstrip() for line in lines]
 
 
-def format_change_list(edits, design, dbu, placements=None, commits=None, rerouted=None):
+def format_change_list(edits, design, dbu, placements=None, commits=None, rerouted=None, routes=None):
     """Text of a change list, edits grouped by commit and closed by eco_commit.
 
     placements gives the legalized (x, y, orientation) in database units,
@@ -193,6 +197,7 @@ def format_change_list(edits, design, dbu, placements=None, commits=None, rerout
     """
     placements = placements or {}
     rerouted = rerouted or {}
+    routes = routes or {}
     edits = [item for edit in edits for item in member_edits(edit)]
     ordered = sorted(edits, key=lambda edit: (edit.commit, edit.index))
     indices = [edit.index for edit in ordered]
@@ -208,13 +213,15 @@ def format_change_list(edits, design, dbu, placements=None, commits=None, rerout
                 lines.append(edit_line(edit, placements))
         if number in rerouted:
             lines += reroute_lines(number, rerouted[number])
+        if routes.get(number) in ROUTE_MODES:
+            lines.append(f"{ROUTE:<16} {number} {routes[number]}")
         lines.append(f"{'eco_commit':<16} {number}")
     lines.append(END)
     return "\n".join(lines) + "\n"
 
 
-def write_change_list(path, edits, design, dbu, placements=None, commits=None, rerouted=None):
-    text = format_change_list(edits, design, dbu, placements, commits, rerouted)
+def write_change_list(path, edits, design, dbu, placements=None, commits=None, rerouted=None, routes=None):
+    text = format_change_list(edits, design, dbu, placements, commits, rerouted, routes)
     with open(path, "w") as output:
         output.write(text)
     return path
@@ -306,6 +313,7 @@ def parse_change_list(text, path="change list"):
     commits = []
     pending = []
     rerouted = {}
+    routes = {}
     last_index = 0
     ended = False
     for number, raw in enumerate(lines[1:], start=2):
@@ -336,6 +344,15 @@ def parse_change_list(text, path="change list"):
             if any(not word for word in words[2:]):
                 raise ChangeListError(path, number, "empty net name")
             rerouted.setdefault(commit, []).extend(words[2:])
+            continue
+        if command == ROUTE:
+            if len(words) != 3 or words[2] not in ROUTE_MODES:
+                raise ChangeListError(path, number, f"{ROUTE} takes a commit number and one of "
+                                                    f"{', '.join(ROUTE_MODES)}")
+            commit = integer(words[1], "commit", path, number)
+            if commit != len(commits) + 1 or commit in routes:
+                raise ChangeListError(path, number, f"{ROUTE} {commit} inside commit {len(commits) + 1}")
+            routes[commit] = words[2]
             continue
         if command == CHAIN:
             if len(words) < 8:
@@ -378,7 +395,7 @@ def parse_change_list(text, path="change list"):
     if declared and declared != len(commits):
         raise ChangeListError(path, 2, f"header declares {declared} commits, "
                                        f"the list has {len(commits)}")
-    return ChangeList(design, dbu, commits, rerouted)
+    return ChangeList(design, dbu, commits, rerouted, routes)
 
 
 def location_of(x, y, orientation, path, number):
@@ -622,7 +639,8 @@ def replay(design, change_list, settings, directory, reference=None):
         touched.nets |= recorded_nets(block, names, change_list, number)
         result = physical.commit(design, touched, settings,
                                  os.path.join(directory, "commits", str(number)),
-                                 reference=reference, label=str(number))
+                                 reference=reference, label=str(number),
+                                 hold_others=change_list.routes.get(number) == "held")
         wanted = {}
         for edit in edits:
             if edit.candidate.move in ("insert", "clone"):
@@ -795,5 +813,6 @@ def reroute_only(design, change_list, settings, directory, reference=None):
         nets = sorted(net for net in nets if net not in reference)
         results.append(physical.reroute_only(
             design, nets, settings, os.path.join(directory, "commits", str(number)),
-            reference=reference, label=str(number)))
+            reference=reference, label=str(number),
+            hold_others=change_list.routes.get(number) == "held"))
     return results

@@ -1752,11 +1752,11 @@ def open_nets(block, names):
     return opens
 
 
-def reroute_only(design, nets, settings, directory, reference=None, label="1"):
+def reroute_only(design, nets, settings, directory, reference=None, label="1", hold_others=False):
     block = design.getBlock()
     present = [name for name in nets if block.findNet(name) is not None]
     return commit(design, Touched(nets=set(present)), settings, directory,
-                  reference=reference, label=label)
+                  reference=reference, label=label, hold_others=hold_others)
 
 
 # edits

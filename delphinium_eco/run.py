@@ -589,10 +589,12 @@ class Repair:
     def write_changes(self, edits, chosen, results):
         placements = {}
         rerouted = {}
+        routes = {}
         for result in results:
             if chosen is not None and result.number <= chosen.number:
                 placements.update(result.physical.get("placements", {}))
                 rerouted[result.number] = result.physical.get("rerouted", [])
+                routes[result.number] = result.physical.get("route_mode", "ordinary")
 
         # a cell edited in two commits is written with the place of each edit's own commit,
         # which is where a replay of that commit must find it
@@ -612,7 +614,7 @@ class Repair:
                             placements[(item.index, name)] = tuple(place)
         changes.write_change_list(os.path.join(self.out, "changes.tcl"), edits, self.session.design_name(),
                                   self.session.dbu(), placements, chosen.number if chosen else 0,
-                                  rerouted=rerouted)
+                                  rerouted=rerouted, routes=routes)
 
 
 class CommitFailed(Exception):

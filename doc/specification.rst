@@ -203,7 +203,9 @@ may repeat, and a commit that rerouted nothing has one such line with no
 nets. ``replay`` reroutes these nets along with the edits, and ``replay
 --reroute-only`` reroutes exactly these nets on the start, where a net made
 by the list stands for the net it was split from. A commit without the record
-falls back to the nets that its edits touch.
+falls back to the nets that its edits touch. A commit that was routed with
+every other signal wire held has the line ``eco_route N held`` before its
+``eco_commit N``, and both kinds of replay route it the same way.
 
 Report
 ======

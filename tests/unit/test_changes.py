@@ -157,3 +157,20 @@ def test_replay_comparison_names_each_kind_of_difference():
 
     del replayed["eco_buf_9"], replayed["u1"]
     assert any("only in the run" in line and "u1" in line for line in digest_differences(replayed, run))
+
+
+def test_a_commit_routed_with_every_other_wire_held_says_so_and_parses_back():
+    from delphinium_eco.changes import ChangeListError, format_change_list, parse_change_list
+
+    text = format_change_list([], "core", 1000, commits=2, rerouted={2: ["n1"]}, routes={1: "ordinary", 2: "held"})
+    assert "eco_route        2 held" in text
+    assert "eco_route        1" not in text
+    assert parse_change_list(text).routes == {2: "held"}
+
+    broken = text.replace("eco_route        2 held", "eco_route        2 sideways")
+    try:
+        parse_change_list(broken)
+    except ChangeListError as error:
+        assert "eco_route" in str(error)
+    else:
+        raise AssertionError("an unknown route mode was accepted")
