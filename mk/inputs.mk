@@ -1,10 +1,11 @@
-.PHONY: input-checks
+.PHONY: input-checks held-checks hold-resorts
 
-# needs the reduced core's start and its start SPEF
+# each needs the reduced core's start and its start SPEF, and they share nothing, so CI runs them side by side
 input-checks:
-	$(PYTEST) -q tests/inputs
+	$(PYTEST) -q tests/inputs/test_input_checks.py
 
-.PHONY: hold-resorts
+held-checks:
+	$(PYTEST) -q tests/inputs/test_held_wires.py tests/inputs/test_held_all.py
 
 # the hold repair's last resorts on cases cut from the reduced core's start
 hold-resorts:
