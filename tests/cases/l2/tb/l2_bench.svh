@@ -129,13 +129,8 @@
     return mem.exists(addr) ? mem[addr] : fresh_word(addr);
   endfunction
 
-  bit trace = 1'b0;
-  initial trace = $test$plusargs("trace");
-
   always @(posedge clk_mem) begin
     mem_cycle++;
-    if (trace) $display("%0t mem state %0d core_up %b owed %0d rst %b", $time, `L2.u_mem.state_q, `L2.u_mem.core_up,
-                        `L2.u_mem.owed_q, rst_mem_n);
     // checked from the second edge of a reset, since one may fall on an edge
     if (!rst_mem_n && mem_reset_q) begin
       if (mem_cmd_valid) fail("mem_cmd_valid during a memory reset");
@@ -167,10 +162,6 @@
       cmd_held      = mem_cmd_valid && !mem_cmd_ready;
       cmd_last_seen = {mem_cmd_write, mem_cmd_last, mem_cmd_addr, mem_cmd_wdata};
 
-      if (trace && mem_cmd_valid && mem_cmd_ready)
-        $display("%0t mem cmd %s line %h data %h last %b owed %0d", $time, mem_cmd_write ? "write" : "read",
-                 mem_cmd_addr, mem_cmd_wdata, mem_cmd_last, owed);
-      if (trace && mem_rsp_valid && mem_rsp_ready) $display("%0t mem beat %h", $time, mem_rsp_rdata);
       if (mem_cmd_valid && mem_cmd_ready) begin
         if (mem_cmd_write) begin
           if (in_burst && mem_cmd_addr != burst_addr) fail("write-back beats of two lines interleaved");
@@ -259,20 +250,6 @@
   endfunction
 
   always @(posedge clk_core) begin
-    if (trace) $display("%0t v %b rdy %b acc %b addr %h l %b%b hit_go %b alloc %b rf %b%b r %b ev %b", $time, `L2.u_ctrl.core_req_valid, `L2.u_ctrl.core_req_ready, `L2.u_ctrl.accept, `L2.u_ctrl.core_req_addr, `L2.u_ctrl.l_valid_q,
-                        `L2.u_ctrl.l_fresh_q, `L2.u_ctrl.hit_go, `L2.u_ctrl.allocate, `L2.u_ctrl.rf_valid_q,
-                        `L2.u_ctrl.rf_write, `L2.u_ctrl.r_valid_q, `L2.u_ctrl.ev_busy_q);
-    if (trace && `L2.u_ctrl.allocate)
-      $display("%0t alloc tag %h set %h way %0d dirty %b id %0d", $time, `L2.u_ctrl.l_tag_q, `L2.u_ctrl.l_set_q,
-               `L2.u_ctrl.victim, `L2.u_ctrl.victim_dirty, `L2.u_ctrl.l_id_q, " busy %b link %0d rst %b%b", `L2.u_ctrl.m_busy_q, `L2.u_ctrl.link_q, rst_core_n, rst_mem_n);
-    if (trace && `L2.u_ctrl.rf_write)
-      $display("%0t refill word %0d data %h head %0d", $time, `L2.u_ctrl.rf_word_q, `L2.u_ctrl.rf_data_q,
-               `L2.u_ctrl.m_head_q);
-    if (trace) $display("%0t core link %0d online %b mem_up %b rst %b%b", $time, `L2.u_ctrl.link_q, core_online,
-                        `L2.u_ctrl.mem_up, rst_core_n, rst_mem_n);
-    if (trace && core_rsp_valid) $display("%0t rsp id %0d data %h", $time, core_rsp_id, core_rsp_rdata);
-    if (trace && core_req_valid && core_req_ready)
-      $display("%0t accept id %0d %s %h", $time, core_req_id, core_req_write ? "write" : "read", core_req_addr);
     if (core_online && !was_online) begin
       ref_words.delete();
       ref_base = mem;
@@ -335,6 +312,33 @@
       flight[core_req_id].expected = ref_word(addr);
       accepted++;
       in_flight++;
+    end
+  end
+
+  // trace, with +trace
+  bit trace = 1'b0;
+  initial trace = $test$plusargs("trace");
+
+  always @(posedge clk_core) begin
+    if (trace) begin
+      $display("%0t core link %0d online %b accept %b lookup %b%b hit %b allocate %b refill %b%b",
+               $time, `L2.u_ctrl.link_q, core_online, `L2.u_ctrl.accept, `L2.u_ctrl.l_valid_q,
+               `L2.u_ctrl.l_fresh_q, `L2.u_ctrl.hit_go, `L2.u_ctrl.allocate, `L2.u_ctrl.rf_valid_q,
+               `L2.u_ctrl.rf_write);
+      if (core_req_valid && core_req_ready)
+        $display("%0t accept id %0d %s %h", $time, core_req_id, core_req_write ? "write" : "read", core_req_addr);
+      if (core_rsp_valid) $display("%0t response id %0d data %h", $time, core_rsp_id, core_rsp_rdata);
+    end
+  end
+
+  always @(posedge clk_mem) begin
+    if (trace) begin
+      $display("%0t memory side state %0d core_up %b owed %0d", $time, `L2.u_mem.state_q,
+               `L2.u_mem.core_up, `L2.u_mem.owed_q);
+      if (mem_cmd_valid && mem_cmd_ready)
+        $display("%0t memory took %s line %h data %h last %b", $time, mem_cmd_write ? "write-back" : "refill",
+                 mem_cmd_addr, mem_cmd_wdata, mem_cmd_last);
+      if (mem_rsp_valid && mem_rsp_ready) $display("%0t memory gave beat %h", $time, mem_rsp_rdata);
     end
   end
 

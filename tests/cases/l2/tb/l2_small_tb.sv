@@ -42,8 +42,9 @@ module l2_small_tb;
   );
 
   initial begin
-    if (dut.u_l2.ADDR_W != ADDR_W || dut.u_l2.DATA_W != DATA_W || dut.u_l2.LINE_WORDS != LINE_WORDS || dut.u_l2.WAYS != WAYS
-        || dut.u_l2.SETS != SETS || dut.u_l2.ID_W != ID_W || dut.u_l2.MSHRS != MSHRS || dut.u_l2.FIFO_DEPTH != FIFO_DEPTH)
+    if (dut.u_l2.ADDR_W != ADDR_W || dut.u_l2.DATA_W != DATA_W || dut.u_l2.LINE_WORDS != LINE_WORDS
+        || dut.u_l2.WAYS != WAYS || dut.u_l2.SETS != SETS || dut.u_l2.ID_W != ID_W || dut.u_l2.MSHRS != MSHRS
+        || dut.u_l2.FIFO_DEPTH != FIFO_DEPTH)
       fail("bench parameters differ from the design");
   end
 

@@ -44,6 +44,15 @@ FAULTS = [
     ("drain_abandons_write_back", "l2_mem.sv",
      "assign cmd_pop    = space && (burst_q || (state_q == RUN",
      "assign cmd_pop    = space && ((state_q == RUN"),
+    ("command_replaced_before_accepted", "l2_mem.sv",
+     "assign space      = !mem_cmd_valid || mem_cmd_ready;",
+     "assign space      = 1'b1;"),
+    ("write_back_last_beat_early", "l2_ctrl.sv",
+     "ev_wait_last_q <= ev_reads_q == (BEAT_B+1)'(LINE_WORDS - 1);",
+     "ev_wait_last_q <= ev_reads_q == (BEAT_B+1)'(LINE_WORDS - 2);"),
+    ("default_differs_from_bench", "l2.sv",
+     "parameter int  MSHRS           = 8,",
+     "parameter int  MSHRS           = 4,"),
 ]
 
 SEEDS = (1, 2)
