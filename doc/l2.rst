@@ -547,7 +547,7 @@ Planted faults
 ``tests/cases/l2/tb/plant_faults.py BUILD_DIR`` (``make l2-faults``) plants
 each fault below in a copy of the RTL, builds the full bench and runs it with
 seeds 1 and 2. It fails unless the bench fails on both seeds of every fault.
-At commit ``a500d23`` every fault was caught on both seeds, in 4.6 minutes
+At commit ``9bd2b8e`` every fault was caught on both seeds, in 5.7 minutes
 (``build/l2-faults``).
 
 =================================== ==================================================
@@ -565,12 +565,17 @@ write-back started while partial    refill command inside a write-back
 drain ends with beats owed          assertion: refill beat with no miss waiting
 command FIFO not emptied when idle  write-back of a line where a refill was expected
 drain abandons a started write-back request never answered
+command replaced before accepted    memory command changed before it was accepted
+write-back last beat one word early write-back with a wrong last beat
+design default differs from bench   bench parameters differ from the design
 =================================== ==================================================
 
 The reset of the refill FIFO's read pointer by the core reset, in place of
 the memory reset, is not caught and is equivalent: the core side empties
 that FIFO before it runs again, and discards whatever the memory side pushed
-meanwhile.
+meanwhile. The check that no response overtakes an earlier request for the
+same line has not been seen to fail, since no planted fault reorders such
+requests before a data check fails.
 
 Lint
 ----
