@@ -546,7 +546,8 @@ Planted faults
 
 ``tests/cases/l2/tb/plant_faults.py BUILD_DIR`` (``make l2-faults``) plants
 each fault below in a copy of the RTL, builds the full bench and runs it with
-seeds 1 and 2. It fails unless the bench fails on both seeds of every fault.
+seeds 1 and 2. The last row changes no RTL and runs the bench's self-test
+of its order check. It fails unless the bench fails on both seeds of every fault.
 At commit ``9bd2b8e`` every fault was caught on both seeds, in 5.7 minutes
 (``build/l2-faults``).
 
@@ -568,14 +569,17 @@ drain abandons a started write-back request never answered
 command replaced before accepted    memory command changed before it was accepted
 write-back last beat one word early write-back with a wrong last beat
 design default differs from bench   bench parameters differ from the design
+response shown with a later id      response overtook an earlier one on its line
 =================================== ==================================================
 
 The reset of the refill FIFO's read pointer by the core reset, in place of
 the memory reset, is not caught and is equivalent: the core side empties
 that FIFO before it runs again, and discards whatever the memory side pushed
-meanwhile. The check that no response overtakes an earlier request for the
-same line has not been seen to fail, since no planted fault reorders such
-requests before a data check fails.
+meanwhile. No single fault of the RTL was found that makes a response
+overtake an earlier request for the same line before a data check fails, so
+that check is tested by the bench itself: with ``+overtake_selftest`` it
+shows the response to the earlier of two reads of one line with the later
+one's id, and the check must fire.
 
 Lint
 ----

@@ -717,6 +717,27 @@
     free_clocks();
   endtask
 
+  // Self-test of the order check, with +overtake_selftest: the response to
+  // the earlier of two reads of one line is shown with the later one's id.
+  task automatic overtake_selftest();
+    int ids [$];
+    slow_memory(1'b1);
+    read(line_word(52, 10, 0));
+    read(line_word(52, 10, 2));
+    @(negedge clk_core);
+    foreach (flight[i]) if (flight[i].busy) ids.push_back(i);
+    if (ids.size() != 2) fail("overtake self-test: two reads not in flight");
+    if (flight[ids[0]].order > flight[ids[1]].order) ids.reverse();
+    forever begin
+      @(negedge clk_core);
+      if (core_rsp_valid && core_rsp_id == ID_W'(ids[0])) break;
+    end
+    force core_rsp_id = ID_W'(ids[1]);
+    @(negedge clk_core);
+    release core_rsp_id;
+    fail("overtake self-test: the order check did not fire");
+  endtask
+
   // every word written so far is read back and checked
   task automatic read_back();
     waddr_t addrs [$];
@@ -730,6 +751,7 @@
     rst_core_n = 1'b1;
     rst_mem_n  = 1'b1;
     while (!core_online) @(posedge clk_core);
+    if ($test$plusargs("overtake_selftest")) overtake_selftest();
 
     directed_hit_under_miss();
     directed_same_line();

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Plants each fault below in a copy of the L2 RTL and requires the full
-bench to fail on it. usage: plant_faults.py BUILD_DIR [FAULT...]"""
+"""Plants each fault below in a copy of the L2 RTL, or runs the bench with
+the plusarg given instead, and requires the full bench to fail on it.
+usage: plant_faults.py BUILD_DIR [FAULT...]"""
 
 import pathlib
 import shutil
@@ -53,6 +54,9 @@ FAULTS = [
     ("default_differs_from_bench", "l2.sv",
      "parameter int  MSHRS           = 8,",
      "parameter int  MSHRS           = 4,"),
+    # no fault of the rtl reorders one line's responses before a data check
+    # fails, so the bench forces one response's id instead
+    ("response_overtakes_same_line", None, "+overtake_selftest", None),
 ]
 
 SEEDS = (1, 2)
@@ -82,13 +86,17 @@ def main():
         work = build / name
         shutil.rmtree(work, ignore_errors=True)
         shutil.copytree(case / "rtl", work / "rtl")
-        target = work / "rtl" / file
-        text = target.read_text()
-        if text.count(old) != 1:
-            print(f"{name}: the line to change is gone from {file}")
-            missed.append(name)
-            continue
-        target.write_text(text.replace(old, new))
+        plusargs = []
+        if file is None:
+            plusargs.append(old)
+        else:
+            target = work / "rtl" / file
+            text = target.read_text()
+            if text.count(old) != 1:
+                print(f"{name}: the line to change is gone from {file}")
+                missed.append(name)
+                continue
+            target.write_text(text.replace(old, new))
 
         sources = sorted(str(p) for p in (work / "rtl").glob("*.sv"))
         models = [str(tb / "l2_sram_model.sv")] + sorted(str(p) for p in tb.glob("RM_IHPSG13_1P_*.sv"))
@@ -109,7 +117,7 @@ def main():
             log = work / f"run_{seed}.log"
             with log.open("w") as out:
                 try:
-                    subprocess.run([str(work / "obj" / "Vl2_tb"), f"+verilator+seed+{seed}"],
+                    subprocess.run([str(work / "obj" / "Vl2_tb"), f"+verilator+seed+{seed}", *plusargs],
                                    stdout=out, stderr=subprocess.STDOUT, timeout=120)
                 except subprocess.TimeoutExpired:
                     out.write("BENCH FAIL time-out\n")
