@@ -548,7 +548,7 @@ Planted faults
 each fault below in a copy of the RTL, builds the full bench and runs it with
 seeds 1 and 2. The last row changes no RTL and runs the bench's self-test
 of its order check. It fails unless the bench fails on both seeds of every fault.
-At commit ``9bd2b8e`` every fault was caught on both seeds, in 5.7 minutes
+At commit ``842b065`` every fault was caught on both seeds, in 6.6 minutes
 (``build/l2-faults``).
 
 =================================== ==================================================
