@@ -1014,6 +1014,10 @@ class Engine:
                                               levels=levels, pin_index=graph.pin_index)
         for _, refusal in formed.refused:
             self.refused[refusal.reason] = self.refused.get(refusal.reason, 0) + 1
+        reasons = [refusal.reason for candidate, refusal in formed.refused if candidate.move == "pair"]
+        if reasons:
+            log("pairs left out of the batch: %s" % ", ".join(
+                "%d %s" % (reasons.count(reason), reason) for reason in sorted(set(reasons))))
         return formed.accepted
 
     def predicted(self, candidate):
