@@ -1174,37 +1174,54 @@ def repair_beside_held(design, block, markers, boxes, held, reference, settings,
         folder = os.path.join(os.path.abspath(directory), f"repair_{number}")
         os.makedirs(folder, exist_ok=True)
         blockages.update(repair_blockages(targets, dbu, grow))
-        try:
-            _, router_markers, changed, copied = route(
-                design, block, nets, held, reference, settings, folder,
-                sorted(blockages), hold_others=True)
-        except PhysicalError as failure:
-            record["outcome"] = f"not routed: {failure}"
+        # every other wire held is quick, but the router is blind to corner spacing against all of
+        # them, so a round that fails so is routed again with only the clock nets held
+        outcomes = []
+        for mode, others in (("held", True), ("ordinary", False)):
+            attempt = os.path.join(folder, mode)
+            os.makedirs(attempt, exist_ok=True)
+            outcome, after, copied = repair_round(design, block, nets, held, reference, settings, attempt,
+                                                  sorted(blockages), others, markers, boxes, die, margin,
+                                                  routed, others_held)
+            outcomes.append(f"{mode} {outcome}")
+            if outcome == "kept":
+                break
+        record["outcome"] = "kept" if outcome == "kept" else "undone"
+        record["attempts"] = outcomes
+        if outcome != "kept":
             break
-        if changed:
-            # nothing was taken from the routed copy
-            record["outcome"] = "held nets changed: " + " ".join(changed)
-            break
-        left_open = open_nets(block, nets)
-        if left_open:
-            put_back_wires(block, os.path.join(folder, "route_in.odb"))
-            record["outcome"] = "left open: " + " ".join(left_open)
-            break
-
-        checked = os.path.join(folder, "checked.odb")
-        design.writeDb(checked)
-        boxes += touched_boxes(block, (), copied, router_markers)
-        after = check_routing(checked, check_region(boxes, die, margin), folder, settings.threads)
         record["markers_left"] = [marker.describe() for marker in after]
-        if not repair_kept(markers, after, held, routed | set(copied), others_held):
-            put_back_wires(block, os.path.join(folder, "route_in.odb"))
-            record["outcome"] = "undone"
-            break
-        record["outcome"] = "kept"
+        boxes += touched_boxes(block, (), copied, ())
         result.rerouted = sorted(set(result.rerouted) | set(nets))
         result.moved = sorted((set(result.moved) | set(copied)) - set(result.rerouted))
         markers = after
     return markers
+
+
+def repair_round(design, block, nets, held, reference, settings, folder, blockages, hold_others,
+                 markers, boxes, die, margin, routed, others_held):
+    """One repair route and its check; returns the outcome, the markers after it and the wires taken."""
+    try:
+        _, router_markers, changed, copied = route(
+            design, block, nets, held, reference, settings, folder, blockages, hold_others=hold_others)
+    except PhysicalError as failure:
+        return f"not routed: {failure}", markers, []
+    if changed:
+        # nothing was taken from the routed copy
+        return "held nets changed: " + " ".join(changed), markers, []
+    left_open = open_nets(block, nets)
+    if left_open:
+        put_back_wires(block, os.path.join(folder, "route_in.odb"))
+        return "left open: " + " ".join(left_open), markers, []
+
+    checked = os.path.join(folder, "checked.odb")
+    design.writeDb(checked)
+    region = check_region(list(boxes) + touched_boxes(block, (), copied, router_markers), die, margin)
+    after = check_routing(checked, region, folder, settings.threads)
+    if not repair_kept(markers, after, held, routed | set(copied), others_held):
+        put_back_wires(block, os.path.join(folder, "route_in.odb"))
+        return "undone", markers, []
+    return "kept", after, copied
 
 
 # routing

@@ -163,8 +163,7 @@ class Repair:
         results = []
         previous = self.start_violations
         for number in range(1, max_commits + 1):
-            last = number == max_commits
-            edits = self.clock.timed("logical", self.logical_pass, number, last and number > 1)
+            edits = self.clock.timed("logical", self.logical_pass, number, self.drift_commit(number))
             if not edits:
                 log("commit %d: no edit left to make" % number)
                 break
@@ -383,16 +382,17 @@ class Repair:
             try:
                 return edits, self.physical.commit(edits, os.path.join(folder, "design"), number,
                                                    self.failing_nets(number),
-                                                   hold_others=self.last_commit(number))
+                                                   hold_others=self.drift_commit(number))
             except Unplaced as problem:
                 if attempt + 1 == PLACEMENT_ATTEMPTS:
                     raise CommitFailed(str(problem))
                 log("commit %d: %s, undoing their edits" % (number, problem))
                 edits = self.drop_unplaced(edits, problem.instances)
 
-    def last_commit(self, number):
-        # the last commit's logical pass makes only moves that route nothing but the delay cells' nets
-        return number > 1 and number == int(self.config.physical.max_commits)
+    def drift_commit(self, number):
+        # a reroute moves setup by a few ps either way, so the commits after the first make only moves
+        # that route nothing but their delay cells' nets, with every other wire held
+        return number > 1
 
     def failing_nets(self, number):
         """Nets of the failing setup paths, rerouted with the commit where the configuration asks for it."""

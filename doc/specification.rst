@@ -403,7 +403,7 @@ single moves by what 1 ps at the heavy arc is worth. The room ledger takes
 its two halves in turn on a copy of itself, so two losses on one path add up.
 The pair is made, judged, undone and refunded whole, and the change list
 writes it as two ordinary ``eco_resize`` or ``eco_vt_swap`` lines at
-consecutive indices of one commit. The last commit makes a pair only when
+consecutive indices of one commit. A drift commit makes a pair only when
 both halves are Vt swaps.
 
 Area is recovered by downsizing a combinational cell far from the critical
@@ -436,7 +436,13 @@ slew, capacitance and fanout), area recovery, setup, hold, then electrical
 again on the pins that the pass touched. A physical commit then places,
 routes, extracts and retimes everything. Two commits are the normal case. A
 further commit, up to ``max_commits`` in all, is made while the previous one
-created a hold, slew or capacitance violation. Every commit's rechecked result
+created a hold, slew or capacitance violation. Every commit after the first is
+a drift commit: its logical pass makes only moves whose cells keep their pins
+(Vt swaps) and delay cells, and it routes with every other wire held. A
+reroute moves setup by a few ps either way on paths that no estimate covers,
+and on the reduced core a second commit with resizes, pin swaps and clones
+gave back TNS in four of runs 11 to 15, so those moves are made in the first
+commit only. Every commit's rechecked result
 is kept, and the run writes the best, ranked first on new routing, antenna or
 connectivity faults against the input, then on hold, slew and capacitance
 violations, then on the worst-slack floors, then on total negative slack. A
@@ -575,7 +581,7 @@ passes. The setup search then ranks its moves on this worth, the moves go
 through an ordinary batch, and the hold stage runs again on the faster paths,
 single points and splits alike. A violation that would be ``no_site`` while
 some of its points lack setup room is offered in the same way. The offer is
-made once per logical pass, and in the last commit it holds Vt swaps only. A ``no_setup_room`` violation
+made once per logical pass, and in a drift commit it holds Vt swaps only. A ``no_setup_room`` violation
 carries the offer in its proof (the points, the room each lacked, the
 candidates found and the setup edits kept). A violation that comes out as
 ``no_setup_room`` after the offer of its pass went to other endpoints is
@@ -597,10 +603,10 @@ nets, and the change list and its replay carry it as ``eco_resize`` with equal
 masters. An insertion whose gap has closed by the time its batch is applied is
 undone. A ``no_site`` violation records, for each width tried, the rows and
 windows searched and the causes that ruled them out. A ``no_site`` for which no
-neighbour was asked to move is ``no_candidate``, which excuses nothing. The
-last commit moves no neighbour, because it routes only its delay cells' nets.
+neighbour was asked to move is ``no_candidate``, which excuses nothing. A
+drift commit moves no neighbour, because it routes only its delay cells' nets.
 
-The last commit repairs drift with moves that need no reroute (a Vt swap back
+A drift commit repairs drift with moves that need no reroute (a Vt swap back
 to a slower flavour of a cell that the tool sped up, or a swap of a cell on the
 early path that keeps setup room). Where no such swap clears a hold
 violation, a delay cell is inserted, and only the nets it touches are routed
@@ -636,7 +642,7 @@ Physical commit
    for the routing session, and their geometry is compared with the input
    afterwards. Any change fails the run.
 
-   The last commit routes with every other wire held. Its logical pass makes
+   A drift commit routes with every other wire held. Its logical pass makes
    only moves whose cells keep their pins (section Hold), so it reroutes
    little more than the nets of its delay cells, and every other routed
    signal net is held for the session like a clock net. The detailed router

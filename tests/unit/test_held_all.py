@@ -354,13 +354,13 @@ def test_an_ordinary_commit_routes_once(physical, commit, tmp_path):
 
 # the hand-off from the run
 
-def test_only_a_last_commit_after_the_first_holds_every_other_wire():
+def test_every_commit_after_the_first_holds_every_other_wire():
     from delphinium_eco import run
     repair = types.SimpleNamespace(config=types.SimpleNamespace(
         physical=types.SimpleNamespace(max_commits=3)))
-    assert [run.Repair.last_commit(repair, number) for number in (1, 2, 3)] == [False, False, True]
+    assert [run.Repair.drift_commit(repair, number) for number in (1, 2, 3)] == [False, True, True]
     repair.config.physical.max_commits = 1
-    assert run.Repair.last_commit(repair, 1) is False
+    assert run.Repair.drift_commit(repair, 1) is False
 
 
 def test_the_commit_row_names_the_route_and_its_fallback():

@@ -138,34 +138,52 @@ def test_a_round_that_clears_the_marker_is_kept(physical, rounds, tmp_path):
     left, result = run([held])
     assert left == []
     assert calls["route"] == [(["_0457_"], [("M2", 29470, 8837, 29475, 8857)],
-                               str(tmp_path / "repair_1"))]
-    assert calls["check"][0][0] == str(tmp_path / "repair_1" / "checked.odb")
+                               str(tmp_path / "repair_1" / "held"))]
+    assert calls["check"][0][0] == str(tmp_path / "repair_1" / "held" / "checked.odb")
     assert calls["put_back"] == []
     assert calls["hold_others"] == [True]
     assert result.repairs[0]["outcome"] == "kept"
     assert result.moved == ["net5"]
 
 
-def test_a_round_that_leaves_the_marker_is_undone_and_ends_the_repair(physical, rounds, tmp_path):
+def test_a_round_that_leaves_the_marker_both_ways_is_undone_and_ends_the_repair(physical, rounds, tmp_path):
     calls, plan, run = rounds
     held = marker(physical, "_0457_", "u_core.mem_rdata[0]")
-    plan["route"] = [{}]
-    plan["check"] = [[held]]
+    plan["route"] = [{}, {}]
+    plan["check"] = [[held], [held]]
     left, result = run([held])
     assert left == [held]
-    assert calls["put_back"] == [str(tmp_path / "repair_1" / "route_in.odb")]
-    assert len(calls["route"]) == 1
+    assert calls["put_back"] == [str(tmp_path / "repair_1" / mode / "route_in.odb") for mode in ("held", "ordinary")]
+    assert calls["hold_others"] == [True, False]
     assert result.repairs[0]["outcome"] == "undone"
+    assert len(result.repairs) == 1
+
+
+def test_a_round_that_fails_with_every_wire_held_is_routed_again_with_the_clocks_held(physical, rounds, tmp_path):
+    calls, plan, run = rounds
+    held = marker(physical, "_0457_", "u_core.mem_rdata[0]")
+    beside = marker(physical, "_2700_", "net713")
+    plan["route"] = [{}, {"copied": ["_0457_", "net9"]}]
+    plan["check"] = [[held, beside], []]
+    left, result = run([held])
+    assert left == []
+    assert calls["hold_others"] == [True, False]
+    assert calls["put_back"] == [str(tmp_path / "repair_1" / "held" / "route_in.odb")]
+    assert result.repairs[0]["outcome"] == "kept"
+    assert result.repairs[0]["attempts"] == ["held undone", "ordinary kept"]
+    assert result.moved == ["net9"]
 
 
 def test_a_round_whose_routing_fails_leaves_the_markers(physical, rounds):
     calls, plan, run = rounds
     held = marker(physical, "_0457_", "u_core.mem_rdata[0]")
-    plan["route"] = [physical.PhysicalError("routing failed with status 1")]
+    plan["route"] = [physical.PhysicalError("routing failed with status 1")] * 2
     left, result = run([held])
     assert left == [held]
     assert calls["check"] == [] and calls["put_back"] == []
-    assert result.repairs[0]["outcome"].startswith("not routed")
+    assert result.repairs[0]["outcome"] == "undone"
+    assert [attempt.split(":")[0] for attempt in result.repairs[0]["attempts"]] == ["held not routed",
+                                                                                  "ordinary not routed"]
 
 
 def test_the_repair_stops_after_its_rounds(physical, rounds):
