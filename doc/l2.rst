@@ -226,13 +226,22 @@ Each side tells the other that it is up with a level signal, ``core_up``
 from the core side and ``mem_up`` from the memory side. Each is taken into
 the other domain through a two-flip-flop synchronizer. The two sides run a
 four-phase handshake, so that both FIFOs restart empty together after either
-reset. Neither side changes its signal again until it has seen the other
-side answer, so no level is too short to be seen. The core side holds
-``core_up`` low until it has seen ``mem_up`` low, and ``mem_up`` falls only
-when the memory side has seen ``core_up`` low and drained, or with a memory
-reset, which resets the core side as well. A memory side in ``RUN`` on a
-``core_up`` that rose before a core reset therefore sees the fall, drains
-and goes to ``IDLE`` before the core side starts again.
+reset. The core side holds ``core_up`` low until it has seen ``mem_up``
+low, and ``mem_up`` falls only when the memory side has seen ``core_up``
+low and drained, or with a memory reset, which resets the core side as
+well.
+
+A core reset also clears the synchronizer of ``core_up`` in the memory
+domain at once (``u_mem.u_core_up_sync``), through no synchronizer of its
+own. Its input ``core_up`` is low from the reset until the core side has
+seen ``mem_up`` low again, so its release is safe. The memory side
+therefore never acts on a high of ``core_up`` from before a core reset,
+and it sees every core reset however short. Without this, a memory side in
+``IDLE`` that had taken the high into its first flip-flop could go to
+``RUN`` on it after the reset, let the restarted core side run and push a
+miss, then see the reset's low, drain, empty the command FIFO and go back
+to ``RUN`` with ``mem_up`` low for a single ``clk_mem`` cycle. A core side
+on a slower clock would miss that low and wait for the refill for ever.
 
 Core side states:
 
@@ -340,13 +349,15 @@ Signal                         From         To           Mechanism
 ``rst_core_n``                 port         ``clk_core`` reset synchronizer ``u_core_rst``
 ``rst_mem_n``                  port         ``clk_mem``  reset synchronizer ``u_mem_rst``
 ``rst_mem_n``                  port         ``clk_core`` reset synchronizer ``u_core_mem_rst``
+``rst_core_n``                 port         ``clk_mem``  clears ``u_mem.u_core_up_sync`` (see `Link`_)
 ============================== ============ ============ ===============================
 
 The memory side reads the head word of the command FIFO only while the
 synchronized write pointer shows it, to decide whether a write-back may
 start. Each synchronizer's first flip-flop (``meta_q``) feeds only its
 second (``q``). The raw reset ports reach only the asynchronous clear pins
-of the reset synchronizers, and the synchronized resets clear every other
+of the reset synchronizers and, for ``rst_core_n``, of
+``u_mem.u_core_up_sync``. The synchronized resets clear every other
 flip-flop of their domain asynchronously.
 
 Modes
@@ -380,7 +391,8 @@ fails any simulation in which a data SRAM is accessed in the cycle after a
 read, and the testbench's data SRAM models return a random word in that
 cycle.
 
-The reset ports are asynchronous and reach only reset synchronizers. Every
+The reset ports are asynchronous and reach only reset synchronizers and
+``u_mem.u_core_up_sync``. Every
 crossing in `Crossings`_ is bounded as described there, and the two clocks
 are otherwise asynchronous. The top bit of a Gray pointer equals the top bit
 of its binary count, and synthesis may keep one flip-flop for both (for
@@ -513,8 +525,14 @@ The traffic runs in this order:
    slower than ``clk_core``, and a memory reset in the same place with the
    ratio reversed; both resets released core first and memory first, with
    ``clk_core`` six times faster, after which the slice must be up within
-   50 ``clk_mem`` cycles; and a second core reset while the link is coming
-   up, after ``core_up`` has risen and before the core side runs;
+   50 ``clk_mem`` cycles; a second core reset while the link is coming up,
+   after ``core_up`` has risen and before the core side runs; a core reset
+   in the first ``clk_mem`` cycle after ``core_up`` rises, and after
+   ``core_online`` rises, with ``clk_mem`` three times faster, each
+   followed by a miss that must be answered; and the hang described under
+   `Link`_, driven edge by edge: the bench holds ``clk_mem`` low between
+   single edges so that the memory side takes ``core_up`` high, sees a core
+   reset only after it, and is then clocked fast;
 4. six rounds of random traffic, each with a reset of one domain, alternately
    the core and the memory, asserted while a miss is outstanding, and a read
    back of every word written;
@@ -566,6 +584,7 @@ write-back started while partial    refill command inside a write-back
 drain ends with beats owed          assertion: refill beat with no miss waiting
 command FIFO not emptied when idle  write-back of a line where a refill was expected
 drain abandons a started write-back request never answered
+core_up sync kept through reset     request never answered
 command replaced before accepted    memory command changed before it was accepted
 write-back last beat one word early write-back with a wrong last beat
 design default differs from bench   bench parameters differ from the design

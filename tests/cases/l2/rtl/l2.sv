@@ -251,6 +251,7 @@ module l2 #(
   ) u_mem (
     .clk           (clk_mem),
     .rst_n         (mem_rst_n),
+    .rst_core_n    (rst_core_n),
     .core_up_q     (core_up_q),
     .mem_up_q      (mem_up_q),
     .cmd_count     (cmd_count),

@@ -92,7 +92,9 @@ module l2_ctrl #(
   // link
   // The synchronizer of mem_up is reset only with the memory side. Reset
   // with the core side, it would show mem_up low at once and let the core
-  // side restart before the memory side has drained.
+  // side restart before the memory side has drained. It samples through a
+  // core reset, which ends two edges after rst_core_n rises, so the first
+  // value acted on after the reset was sampled after it began.
   link_t link_q;
   logic  mem_up;
 

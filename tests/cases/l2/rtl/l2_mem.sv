@@ -8,6 +8,7 @@ module l2_mem #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              rst_core_n,
 
   // link
   input  logic              core_up_q,
@@ -58,9 +59,17 @@ module l2_mem #(
   logic              rsp_taken;
   logic              refill_done;
 
+  // The core reset clears this synchronizer at once, with no synchronizer
+  // of its own. A high of core_up from before a core reset is then never
+  // acted on, and every core reset is seen however short it is. Its input
+  // core_up stays low until after the reset ends, so the release is safe.
+  logic core_up_rst_n;
+
+  assign core_up_rst_n = rst_n && rst_core_n;
+
   l2_sync u_core_up_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (core_up_rst_n),
     .d     (core_up_q),
     .q     (core_up)
   );

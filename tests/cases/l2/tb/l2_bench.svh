@@ -27,7 +27,14 @@
   bit   drift_on    = 1'b1;
 
   initial forever #(core_period / 2.0) clk_core = ~clk_core;
-  initial forever #(mem_period / 2.0) clk_mem = ~clk_mem;
+  bit   mem_clock_on = 1'b1;
+
+  // the memory clock can be held low between edges, which stands for an
+  // arbitrarily slow clock in the cases that the protocol model found
+  initial forever begin
+    #(mem_period / 2.0);
+    if (mem_clock_on || clk_mem) clk_mem = ~clk_mem;
+  end
 
   function automatic real wander(input real period);
     real next;
@@ -717,6 +724,73 @@
     free_clocks();
   endtask
 
+  // A core reset in the first clk_mem cycle after core_up rises, or after
+  // core_online rises, with the memory clock three times faster. A miss
+  // issued as soon as the slice is online must be answered.
+  task automatic model_reset_at_link_up(input bit online_first);
+    set_clocks(12.0, 4.0);
+    hold_reset(1'b0);
+    if (online_first) while (!core_online) @(posedge clk_core);
+    else while (!`L2.u_ctrl.core_up_q) @(posedge clk_core);
+    @(posedge clk_mem);
+    #1.0;
+    rst_core_n = 1'b0;
+    core_resets++;
+    #(2.0 * core_period);
+    rst_core_n = 1'b1;
+    while (!core_online) @(posedge clk_core);
+    read(line_word(130 + online_first, 44, 0));
+    wait_quiet();
+    free_clocks();
+  endtask
+
+  task automatic mem_step();
+    mem_clock_on = 1'b1;
+    @(posedge clk_mem);
+    mem_clock_on = 1'b0;
+    @(negedge clk_mem);
+  endtask
+
+  // The memory side takes core_up high, then a core reset, then the memory
+  // side acts on the high while the core side restarts, and drains as soon
+  // as the core side runs with a miss pushed. A memory side that acted on a
+  // high from before the reset would flush the miss's refill while the core
+  // side missed its short low, and the miss would never be answered.
+  task automatic model_stale_core_up();
+    int pushed;
+    set_clocks(10.0, 10.0);
+    hold_reset(1'b0);
+    while (`L2.u_mem.state_q != 2'd0 || `L2.u_ctrl.link_q != 2'd0) @(posedge clk_core);
+    @(negedge clk_mem);
+    mem_clock_on = 1'b0;
+    while (!`L2.u_ctrl.core_up_q) @(posedge clk_core);
+    mem_step();
+    #3.0;
+    rst_core_n = 1'b0;
+    core_resets++;
+    #(2.0 * core_period);
+    mem_step();
+    #(1.0 * core_period);
+    rst_core_n = 1'b1;
+    repeat (6) @(posedge clk_core);
+    mem_step();
+    repeat (6) @(posedge clk_core);
+    if (core_online) begin
+      pushed = int'(`L2.u_cmd_fifo.wr_bin_q);
+      send(1'b0, line_word(140, 45, 0), '0, '0, 1'b0);
+      while (int'(`L2.u_cmd_fifo.wr_bin_q) == pushed) @(posedge clk_core);
+    end
+
+    // a fast memory clock right after a core edge, so that a short low of
+    // mem_up would fall between two core edges
+    @(posedge clk_core);
+    #0.5;
+    mem_period   = 1.0;
+    mem_clock_on = 1'b1;
+    wait_quiet();
+    free_clocks();
+  endtask
+
   // Self-test of the order check, with +overtake_selftest: the response to
   // the earlier of two reads of one line is shown with the later one's id.
   task automatic overtake_selftest();
@@ -768,6 +842,9 @@
     model_release_order(1'b1);
     model_release_order(1'b0);
     model_reset_in_start_up();
+    model_reset_at_link_up(1'b0);
+    model_reset_at_link_up(1'b1);
+    model_stale_core_up();
     read_back();
     $display("directed cases done at %0t", $time);
 

@@ -54,6 +54,9 @@ FAULTS = [
     ("default_differs_from_bench", "l2.sv",
      "parameter int  MSHRS           = 8,",
      "parameter int  MSHRS           = 4,"),
+    ("core_up_sync_kept_through_core_reset", "l2_mem.sv",
+     "assign core_up_rst_n = rst_n && rst_core_n;",
+     "assign core_up_rst_n = rst_n;"),
     # no fault of the rtl reorders one line's responses before a data check
     # fails, so the bench forces one response's id instead
     ("response_overtakes_same_line", None, "+overtake_selftest", None),
