@@ -70,6 +70,7 @@ type
 var
   -- core side
   core_state: core_state_t;
+  down_edges: 0..2;
   rst_core: boolean;
   rst_core_edges: 0..2;
   core_up: source_t;
@@ -348,14 +349,14 @@ begin
   undefine cmd_rd.before;
   undefine rsp_wr.before;
   undefine rsp_rd.before;
-  mem_up_sync.first := 1;
-  mem_up_sync.second := 1;
+  clear mem_up_sync;
   clear core_up_sync;
   clear cmd_rd_sync;
   clear rsp_wr_sync;
   clear cmd_wr_sync;
   clear rsp_rd_sync;
   set_core_state(C_DOWN);
+  down_edges := 0;
   rst_core := false;
   rst_core_edges := 0;
   clear_core_state();
@@ -379,15 +380,14 @@ end;
 
 -- resets, asserted between edges
 -- a memory reset resets the core side too, so only a core reset comes alone. A core
--- reset leaves the core side's FIFO halves running. It sets the core side's mem_up
--- synchronizer and clears the memory side's core_up synchronizer, so that neither
--- side acts on a level sampled before the reset
+-- reset leaves the core side's FIFO halves and mem_up synchronizer running, and it
+-- clears the memory side's core_up synchronizer, so that the memory side never acts
+-- on a core_up high from before the reset
 procedure reset_core_state();
 begin
   set_core_state(C_DOWN);
+  down_edges := 0;
   clear_core_state();
-  mem_up_sync.first := 1;
-  mem_up_sync.second := 1;
   clear core_up_sync;
 end;
 
@@ -423,6 +423,7 @@ begin
   mem_link_reset := true;
   reset_core_state();
   clear_core_fifo_halves();
+  clear mem_up_sync;
   set_mem_state(M_IDLE);
   clear_mem_state();
   clear_mem_fifo_halves();
@@ -489,14 +490,17 @@ end;
 ruleset up_mask: 0..1; write_mask: 0..7; read_mask: 0..3 do
   rule "core clock edge"
     !core_link_reset
-    & (mem_up.fresh & !rst_core | up_mask = 0) & (cmd_rd.fresh | write_mask = 0) & (rsp_wr.fresh | read_mask = 0)
+    & (mem_up.fresh | up_mask = 0) & (cmd_rd.fresh | write_mask = 0) & (rsp_wr.fresh | read_mask = 0)
   ==>
   var up: boolean; running: boolean;
   begin
     up := mem_up_sync.second = 1;
     running := core_state = C_RUN;
+    -- DOWN acts only on a sample of mem_up taken after it was entered
     if rst_core then
       if rst_core_edges < 2 then rst_core_edges := rst_core_edges + 1; endif;
+    elsif core_state = C_DOWN & down_edges < 2 then
+      down_edges := down_edges + 1;
     elsif core_state = C_DOWN & !up then
       set_core_state(C_UP_WAIT);
     elsif core_state = C_UP_WAIT & up then
@@ -508,6 +512,7 @@ ruleset up_mask: 0..1; write_mask: 0..7; read_mask: 0..3 do
       endfor;
     elsif core_state = C_RUN & !up then
       set_core_state(C_DOWN);
+      down_edges := 0;
       clear_core_state();
     endif;
 
@@ -515,12 +520,7 @@ ruleset up_mask: 0..1; write_mask: 0..7; read_mask: 0..3 do
     if !running then
       flush_refills(rsp_wr_sync.second);
     endif;
-    if rst_core then
-      mem_up.fresh := false;
-      undefine mem_up.before;
-    else
-      clock_sync(mem_up_sync, mem_up, up_mask);
-    endif;
+    clock_sync(mem_up_sync, mem_up, up_mask);
     clock_sync(cmd_rd_sync, cmd_rd, write_mask);
     clock_sync(rsp_wr_sync, rsp_wr, read_mask);
   end;

@@ -4,7 +4,7 @@ const
   WAYS: 2;
   WORDS: 2;
   MSHRS: 2;
-  IDS: 3;
+  IDS: 2;
   CMD_DEPTH: 3;
   RSP_DEPTH: 2;
 
@@ -15,7 +15,6 @@ type
   value_t: 0..1;
   id_t: scalarset(IDS);
   cmd_kind_t: enum { WRITE_BACK, REFILL };
-  port_user_t: enum { PORT_FREE, PORT_EVICT, PORT_REFILL, PORT_LOOKUP };
 
   request_t: record
     id: id_t;
@@ -33,6 +32,12 @@ type
   command_t: record
     kind: cmd_kind_t;
     line: line_t;
+    word: word_t;
+    data: value_t;
+  end;
+
+  beat_t: record
+    valid: boolean;
     word: word_t;
     data: value_t;
   end;
@@ -66,17 +71,23 @@ var
   -- miss registers, oldest first
   mshr_count: 0..MSHRS;
   mshr: array [0..MSHRS-1] of mshr_t;
-  refill_beat: word_t;
 
-  -- eviction engine
+  -- data port, idle in the cycle after a read
+  read_last: boolean;
+
+  -- eviction engine: a word read, then waiting, then pushed, then the refill
   evict_busy: boolean;
   evict_way: way_t;
   evict_line: line_t;
   evict_reads: 0..WORDS;
-  evict_read_valid: boolean;
-  evict_read_word: word_t;
-  evict_read_data: value_t;
-  evict_refill_due: boolean;
+  evict_wait: beat_t;
+  evict_push: beat_t;
+  evict_refill: boolean;
+
+  -- refill writer, with the beat taken from the refill FIFO
+  refill_valid: boolean;
+  refill_data: value_t;
+  refill_beat: word_t;
 
   -- response pipeline, loaded at the data access
   response_read: response_t;
@@ -165,15 +176,19 @@ begin
   victim_pointer := 0;
   mshr_count := 0;
   undefine mshr;
-  refill_beat := 0;
+  read_last := false;
   evict_busy := false;
   undefine evict_way;
   undefine evict_line;
   evict_reads := 0;
-  evict_read_valid := false;
-  undefine evict_read_word;
-  undefine evict_read_data;
-  evict_refill_due := false;
+  evict_wait.valid := false;
+  undefine evict_wait.word;
+  undefine evict_wait.data;
+  evict_push := evict_wait;
+  evict_refill := false;
+  refill_valid := false;
+  undefine refill_data;
+  refill_beat := 0;
   response_read.valid := false;
   undefine response_read.id;
   undefine response_read.data;
@@ -198,14 +213,14 @@ end;
 
 -- one clk_core edge, with the request that the requester presents or none
 procedure clock_edge(present: boolean; var presented: request_t);
-var port: port_user_t;
-    writes_tags: boolean;
-    hit: boolean; hit_way: way_t; pending: boolean; leaves: boolean; allocates: boolean;
-    victim: way_t; found: boolean; candidate: way_t; victim_dirty: boolean;
-    beat: value_t; refill_way: way_t; request: request_t;
-    age: 0..IDS; tag_before: array [way_t] of line_t; valid_before: array [way_t] of boolean;
+var tag_before: array [way_t] of line_t; valid_before: array [way_t] of boolean;
+    evict_reading: boolean; refill_writing: boolean; writes_tags: boolean;
+    pending: boolean; hit: boolean; hit_way: way_t; decide: boolean; hit_go: boolean;
+    found: boolean; victim: way_t; candidate: way_t; victim_dirty: boolean; allocate: boolean;
+    accept: boolean; reads_tags: boolean; pushes: 0..3; refill_next: boolean;
+    beat: value_t; request: request_t; refill_way: way_t; age: 0..IDS;
 begin
-  -- a tag read returns the word as it stood before the edge
+  -- srams and flip-flops as they stand before the edge
   for way: way_t do
     valid_before[way] := valid[way];
     if valid[way] then tag_before[way] := tag[way]; else undefine tag_before[way]; endif;
@@ -216,102 +231,101 @@ begin
     respond(response_out);
   endif;
 
-  -- data port, by priority
-  port := PORT_FREE;
-  if evict_busy & evict_reads < WORDS then
-    port := PORT_EVICT;
-  elsif rsp_count > 0 then
-    assert mshr_count > 0 "refill beat arrives with no miss outstanding";
-    port := PORT_REFILL;
-  endif;
-  writes_tags := port = PORT_REFILL & refill_beat = WORDS - 1;
+  -- data port: eviction read, refill write, hit, and nobody in the cycle after a read
+  evict_reading := evict_busy & evict_reads < WORDS & !read_last;
+  refill_writing := refill_valid & !evict_reading & !read_last;
+  writes_tags := refill_writing & refill_beat = WORDS - 1;
+  assert !refill_valid | mshr_count > 0 "refill beat arrives with no miss outstanding";
 
   -- lookup decision, first matching case
-  leaves := false;
-  allocates := false;
+  pending := false;
   hit := false;
-  if lookup_valid & tags_read & !evict_busy then
-    pending := false;
+  if lookup_valid then
     for slot: 0..MSHRS-1 do
       if slot < mshr_count then
         if mshr[slot].request.line = lookup.line then pending := true; endif;
       endif;
     endfor;
+  endif;
+  decide := lookup_valid & tags_read & !evict_busy & !pending;
+  if decide then
     for way: way_t do
       if valid[way] & tag_read[way] = lookup.line then
         hit := true;
         hit_way := way;
       endif;
     endfor;
-    if pending then
-      hit := false;
-    elsif hit then
-      if port = PORT_FREE then
-        port := PORT_LOOKUP;
-        leaves := true;
-      endif;
-    elsif mshr_count < MSHRS then
-      found := false;
-      for pass: 0..1 do
-        for step: 0..WAYS-1 do
-          candidate := (victim_pointer + step) % WAYS;
-          if !reserved(candidate) & !found & (pass = 1 | !valid[candidate]) then
-            victim := candidate;
-            found := true;
-          endif;
-        endfor;
-      endfor;
-      if found then
-        victim_dirty := valid[victim] & dirty[victim];
-        if CMD_DEPTH - cmd_count >= (victim_dirty ? WORDS + 1 : 1) then
-          allocates := true;
-          leaves := true;
-        endif;
-      endif;
-    endif;
   endif;
+  hit_go := decide & hit & !evict_reading & !refill_writing;
+  assert !(hit_go & read_last) "data SRAM used in the cycle after a read";
 
-  -- response pipeline
+  found := false;
+  if decide & !hit then
+    for pass: 0..1 do
+      for step: 0..WAYS-1 do
+        candidate := (victim_pointer + step) % WAYS;
+        if !reserved(candidate) & !found & (pass = 1 | !valid[candidate]) then
+          victim := candidate;
+          found := true;
+        endif;
+      endfor;
+    endfor;
+  endif;
+  victim_dirty := found & valid[victim] & dirty[victim];
+  allocate := decide & !hit & mshr_count < MSHRS & found
+              & CMD_DEPTH - cmd_count >= (victim_dirty ? WORDS + 1 : 1);
+  accept := present & !lookup_valid & !writes_tags;
+  reads_tags := !writes_tags & (lookup_valid | accept);
+
+  -- command FIFO, one push per edge
+  pushes := 0;
+  if evict_push.valid then
+    push(WRITE_BACK, evict_line, evict_push.word, evict_push.data);
+    pushes := pushes + 1;
+  endif;
+  if evict_refill then
+    push(REFILL, mshr[mshr_count - 1].request.line, 0, 0);
+    pushes := pushes + 1;
+  endif;
+  if allocate & !victim_dirty then
+    push(REFILL, lookup.line, 0, 0);
+    pushes := pushes + 1;
+  endif;
+  assert pushes <= 1 "two command pushes at one edge";
+
+  -- response stages
   response_out := response_read;
   response_read.valid := false;
   undefine response_read.id;
   undefine response_read.data;
 
-  -- eviction engine: read a word, push the word read at the last edge, then the refill
-  if evict_read_valid then
-    push(WRITE_BACK, evict_line, evict_read_word, evict_read_data);
-    if evict_read_word = WORDS - 1 then
-      evict_refill_due := true;
-    endif;
-    evict_read_valid := false;
-    undefine evict_read_word;
-    undefine evict_read_data;
-  elsif evict_refill_due then
-    push(REFILL, mshr[mshr_count - 1].request.line, 0, 0);
-    evict_refill_due := false;
+  -- eviction engine
+  refill_next := evict_push.valid & evict_push.word = WORDS - 1;
+  if evict_refill then
     evict_busy := false;
     undefine evict_way;
     undefine evict_line;
     evict_reads := 0;
   endif;
-  if port = PORT_EVICT then
-    evict_read_valid := true;
-    evict_read_word := evict_reads;
-    evict_read_data := data[evict_way][evict_reads];
+  evict_refill := refill_next;
+  evict_push := evict_wait;
+  if evict_reading then
+    evict_wait.valid := true;
+    evict_wait.word := evict_reads;
+    evict_wait.data := data[evict_way][evict_reads];
     evict_reads := evict_reads + 1;
     if evict_reads = WORDS then
       undefine data[evict_way];
     endif;
+  else
+    evict_wait.valid := false;
+    undefine evict_wait.word;
+    undefine evict_wait.data;
   endif;
 
   -- refill writer, beats belong to the oldest miss
-  if port = PORT_REFILL then
-    beat := rsp[0];
-    for slot: 0..RSP_DEPTH-1 do
-      if slot + 1 < rsp_count then rsp[slot] := rsp[slot + 1]; endif;
-    endfor;
-    undefine rsp[rsp_count - 1];
-    rsp_count := rsp_count - 1;
+  if refill_writing then
+    beat := refill_data;
     request := mshr[0].request;
     refill_way := mshr[0].way;
     if refill_beat = request.word then
@@ -321,7 +335,7 @@ begin
       response_read.data := beat;
     endif;
     data[refill_way][refill_beat] := beat;
-    if refill_beat = WORDS - 1 then
+    if writes_tags then
       tag[refill_way] := request.line;
       valid[refill_way] := true;
       dirty[refill_way] := request.write;
@@ -335,9 +349,22 @@ begin
       refill_beat := refill_beat + 1;
     endif;
   endif;
+  if rsp_count > 0 & (!refill_valid | refill_writing) then
+    refill_valid := true;
+    refill_data := rsp[0];
+    for slot: 0..RSP_DEPTH-1 do
+      if slot + 1 < rsp_count then rsp[slot] := rsp[slot + 1]; endif;
+    endfor;
+    undefine rsp[rsp_count - 1];
+    rsp_count := rsp_count - 1;
+  elsif refill_writing then
+    refill_valid := false;
+    undefine refill_data;
+  endif;
 
   -- lookup stage acts
-  if port = PORT_LOOKUP then
+  read_last := evict_reading;
+  if hit_go then
     assert !response_read.valid "two responses loaded at one edge";
     response_read.valid := true;
     response_read.id := lookup.id;
@@ -347,9 +374,10 @@ begin
       response_read.data := 0;
     else
       response_read.data := data[hit_way][lookup.word];
+      read_last := true;
     endif;
   endif;
-  if allocates then
+  if allocate then
     mshr[mshr_count].request := lookup;
     mshr[mshr_count].way := victim;
     mshr_count := mshr_count + 1;
@@ -357,23 +385,22 @@ begin
     if victim_dirty then
       evict_busy := true;
       evict_way := victim;
-      evict_line := tag[victim];
+      evict_line := tag_read[victim];
       evict_reads := 0;
     else
       undefine data[victim];
-      push(REFILL, lookup.line, 0, 0);
     endif;
     valid[victim] := false;
     dirty[victim] := false;
     undefine tag[victim];
   endif;
-  if leaves then
+  if hit_go | allocate then
     lookup_valid := false;
     undefine lookup;
   endif;
 
-  -- a request is accepted when the stage is free or being left, and the tags are not written
-  if present & !lookup_valid & !writes_tags then
+  -- a request is accepted only into an empty stage, and not while the tags are written
+  if accept then
     age := 0;
     for other: id_t do
       if outstanding[other].busy then age := age + 1; endif;
@@ -386,16 +413,14 @@ begin
   endif;
 
   -- tags are read at every edge at which they are not written
-  if lookup_valid & !writes_tags then
-    tags_read := true;
+  tags_read := reads_tags & !hit_go & !allocate;
+  if tags_read then
     for way: way_t do
       if valid_before[way] then tag_read[way] := tag_before[way]; else undefine tag_read[way]; endif;
     endfor;
   else
-    tags_read := false;
     undefine tag_read;
   endif;
-
 end;
 
 ruleset id: id_t; write: boolean; line: line_t; word: word_t; value: value_t do
