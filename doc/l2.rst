@@ -579,7 +579,6 @@ lookup on tags read before a write  read returns a stale word
 write-back word taken a cycle early write-back word differs from the reference
 refill write right after a read     assertion: data SRAM accessed after a read
 ``mem_up`` sync reset by core reset core side running while the memory side is not
-command pointer reset by core reset refill of a line that the core side never sent
 write-back started while partial    refill command inside a write-back
 drain ends with beats owed          assertion: refill beat with no miss waiting
 command FIFO not emptied when idle  write-back of a line where a refill was expected
@@ -591,10 +590,16 @@ design default differs from bench   bench parameters differ from the design
 response shown with a later id      response overtook an earlier one on its line
 =================================== ==================================================
 
-The reset of the refill FIFO's read pointer by the core reset, in place of
-the memory reset, is not caught and is equivalent: the core side empties
-that FIFO before it runs again, and discards whatever the memory side pushed
-meanwhile. No single fault of the RTL was found that makes a response
+Two faults are not caught and are equivalent. The reset of the refill
+FIFO's read pointer by the core reset, in place of the memory reset, is
+harmless because the core side empties that FIFO before it runs again and
+discards whatever the memory side pushed meanwhile. The reset of the
+command FIFO's write pointer by the core reset is harmless because the core
+reset also clears ``u_mem.u_core_up_sync``, so the memory side stops
+starting commands at its next edge, before the jump of the pointer can
+reach it, and empties the FIFO in ``IDLE``. Before that clear was added
+(commit ``e181688``) the second fault was caught as a refill of a line that
+the core side never sent. No single fault of the RTL was found that makes a response
 overtake an earlier request for the same line before a data check fails, so
 that check is tested by the bench itself: with ``+overtake_selftest`` it
 shows the response to the earlier of two reads of one line with the later
@@ -605,3 +610,160 @@ Lint
 
 ``verilator --lint-only -Wall`` with ``tests/cases/l2/rtl/lint.vlt`` is clean
 for both tops. The configuration gives the reason for each waiver.
+
+Model checking
+--------------
+
+The link, the memory port and the cache pipeline are checked by two Murphi
+models in ``tests/cases/l2/model``. ``make model`` builds each verifier with
+rumur, compiles it with ``cc -O2 -mcx16`` and runs it with two threads. A
+model fails on a violated property, on a log without a verdict and after
+five minutes. The target is not part of CI.
+
+``l2_messages.m`` holds the core port, both FIFOs with their Gray pointers
+and storage, the link state machines, the memory side's command and refill
+handling, and a memory that serves one ordered stream. Each domain moves by
+whole clock edges, and the edges of the two domains interleave freely, so
+every clock ratio is covered. Every crossing passes its two-flip-flop
+synchronizer stage by stage. At the first edge after a change each bit may
+be caught old or new, so a pointer that jumps can be caught as a code that
+it never held. A reset is asserted between two edges and held for two edges
+of every clock that it resets. The cache is reduced to its messages: a
+lookup is one step, and the eviction and the refill take one step per beat.
+
+``l2_pipeline.m`` follows the core domain cycle by cycle, one rule per edge
+of ``clk_core``. It has the decision table, the data port priority with the
+idle cycle after each read, the eviction engine's read, wait and push
+stages, the refill writer's beat register, both response stages and the tag
+write that blocks tag reads. Behind the FIFOs is an in-order memory whose
+acceptance and delivery times are free. It has no resets.
+
+===================== ================ ================
+Size                  ``l2_messages``  ``l2_pipeline``
+===================== ================ ================
+sets                  1                1
+ways                  1                2
+lines of the set      2                3
+words per line        2                2
+MSHRs                 1                2
+requests in flight    1                2
+command FIFO entries  4                3
+refill FIFO entries   2                2
+resets per run        1, either domain none
+===================== ================ ================
+
+The models check the following, each where its part is modelled:
+
+* ownership: a line is valid in one way at most, a line held by an MSHR is
+  not valid, a way is reserved by one MSHR at most, and a line has one
+  refill outstanding at most;
+* data: every read returns the word of the last write answered before it,
+  including a line refilled after its own write-back;
+* order: no response overtakes an earlier request for its line, no refill
+  overtakes a write-back of its line, and the memory sees whole write-backs
+  with their beats in order and no refill inside one;
+* unexpected messages: a FIFO entry read that was never written or was
+  already read or flushed, a refill beat with no MSHR waiting, a refill
+  beat that the memory side does not owe, a response to a request not in
+  flight, a FIFO overflow, two command pushes at one edge, and the data
+  port used in the cycle after a read;
+* deadlock: no state without a move, and from every state every request in
+  flight can be answered and the link can come up, with the requester quiet
+  and the memory serving.
+
+Modelling decisions
+~~~~~~~~~~~~~~~~~~~
+
+A write takes effect when its response is given, at the edge that loads
+``core_rsp_valid``, and the reference word is updated there. After a reset
+the reference restarts from the memory's contents when the core side enters
+``RUN``, so dirty data lost in a core reset passes, while a replayed or
+partial command fails. The memory forgets its contents in a memory reset.
+Only word 0 of a line carries a value that changes, and word 1 always holds
+zero. Both beats, their order and the position of the request's own word
+are still modelled. The pipeline model sees exact FIFO counts, because a
+lagging synchronized count only delays a step and the memory's free timing
+covers that.
+
+Left out are more than one set, byte masks, FIFOs of eight entries, more
+than one reset per run and, in the message model, more than one request in
+flight. Cases 6 and 7 of the decision table need three requests in flight,
+which take the pipeline model close to the time limit. They were checked in
+a separate run with ``IDS`` set to 3 (see `Results`_) and are left out of
+``make model``.
+
+Results
+~~~~~~~
+
+The runs below were made at commit ``deaf08a`` in ``build/l2-model``, except
+the run with three requests, which used a copy of the same model with
+``IDS`` set to 3.
+
+============================== ============ ============ ========== ========
+Model                          States       Rules fired  Time       Result
+============================== ============ ============ ========== ========
+``l2_messages``                1,013,007    6,957,486    59 s       pass
+``l2_pipeline``                815,936      2,443,811    33 s       pass
+``l2_pipeline``, 3 requests    2,241,296    21,142,931   292 s      pass
+============================== ============ ============ ========== ========
+
+Each model was also run on copies with one fault planted, and each fault
+below was caught.
+
+============================================ =================================================
+Fault                                        Failure
+============================================ =================================================
+no wait on a busy line (case 3)              a line gets a second refill
+no wait behind the eviction (case 2)         data port used in the cycle after a read
+tags read at the edge that writes them       decision on a tag that was not read
+reserved way taken as victim                 a way reserved by two MSHRs
+room of one entry for a dirty victim         command FIFO overflow
+refill beats given to the youngest MSHR      a line held by an MSHR is valid
+write bytes not merged into the own beat     a read returns an old word
+write-back started before all beats are in   FIFO entry read that was never written
+refill pushed before the victim's write-back eviction clobbers the refilled line
+============================================ =================================================
+
+Findings
+~~~~~~~~
+
+No counterexample was found in the cache pipeline. Every finding concerns
+the link and the resets, and each changed the design described under
+`Link`_ and `Resets`_. Each counterexample is a directed case of the smoke
+test, named after it.
+
+Command pointer cleared by a core reset
+  After a refill command has been sent, a core reset clears the command
+  FIFO's write pointer while the memory side is still in ``RUN``. Its
+  synchronized pointer reads as seven entries one cycle before it leaves
+  ``RUN``, and it sends an entry that was never written. A memory reset does
+  the same to the refill FIFO. No core reset clears a FIFO pointer, and a
+  reader flushes its FIFO while its side is down.
+  Cases ``model_reset_after_command(0)`` and ``model_reset_after_command(1)``.
+
+``mem_up`` synchronizer cleared by a core reset
+  The core side sees the memory side down at once and restarts before the
+  memory side has drained. The synchronizer is reset by the memory reset
+  only. Case ``model_reset_after_command(0)``.
+
+Link deadlock at power-on or after a memory reset
+  The core side raises ``core_up`` again before the memory side has seen it
+  low, and each then waits for the other for ever. A memory reset resets the
+  core domain too, and the memory side has no waiting state. Cases
+  ``model_release_order(0)`` and ``model_release_order(1)``.
+
+Core reset during start-up
+  The memory side enters ``RUN`` on a ``core_up`` high from before a core
+  reset, and later again while the core side's pointer clear is still
+  crossing. Case ``model_reset_in_start_up``.
+
+Core reset just after ``core_up`` rises
+  The core side leaves ``DOWN`` on a ``mem_up`` low sampled before the reset
+  and runs. The memory side acts on the old high, drains, flushes the new
+  miss's refill and returns to ``RUN`` with ``mem_up`` low for one
+  ``clk_mem`` cycle, which a slower core side misses, so the miss is never
+  answered. The core reset clears the memory side's ``core_up``
+  synchronizer, and ``DOWN`` acts only on a sample taken two edges after it
+  was entered. Either rule alone still hangs. Cases
+  ``model_reset_at_link_up(0)``, ``model_reset_at_link_up(1)`` and
+  ``model_stale_core_up``.
