@@ -685,24 +685,24 @@ are still modelled. The pipeline model sees exact FIFO counts, because a
 lagging synchronized count only delays a step and the memory's free timing
 covers that.
 
-Left out are more than one set, byte masks, FIFOs of eight entries, more
-than one reset per run and, in the message model, more than one request in
-flight. Cases 6 and 7 of the decision table need three requests in flight,
-which take the pipeline model close to the time limit. They were checked in
-a separate run with ``IDS`` set to 3 (see `Results`_) and are left out of
-``make model``.
+Left out are more than one set, byte masks, FIFOs of eight entries and, in
+the message model, more than one request in flight. Two resets in one run,
+and cases 6 and 7 of the decision table, which need three requests in
+flight, take the models close to the time limit. They were checked in
+separate runs (see `Results`_) and are left out of ``make model``.
 
 Results
 ~~~~~~~
 
-The runs below were made at commit ``deaf08a`` in ``build/l2-model``, except
-the run with three requests, which used a copy of the same model with
-``IDS`` set to 3.
+The runs below were made at commit ``deaf08a`` in ``build/l2-model``. The
+runs with two resets and with three requests used copies of the same models
+with ``RESETS`` set to 2 and ``IDS`` set to 3.
 
 ============================== ============ ============ ========== ========
 Model                          States       Rules fired  Time       Result
 ============================== ============ ============ ========== ========
 ``l2_messages``                1,013,007    6,957,486    59 s       pass
+``l2_messages``, 2 resets      3,111,151    21,997,498   197 s      pass
 ``l2_pipeline``                815,936      2,443,811    33 s       pass
 ``l2_pipeline``, 3 requests    2,241,296    21,142,931   292 s      pass
 ============================== ============ ============ ========== ========
@@ -738,7 +738,10 @@ Command pointer cleared by a core reset
   synchronized pointer reads as seven entries one cycle before it leaves
   ``RUN``, and it sends an entry that was never written. A memory reset does
   the same to the refill FIFO. No core reset clears a FIFO pointer, and a
-  reader flushes its FIFO while its side is down.
+  reader flushes its FIFO while its side is down. With the rules of the last
+  finding in place, a copy of the model in which the core reset clears both
+  of the core side's pointers passes as well (2,547,247 states, 236 s),
+  because the memory side leaves ``RUN`` before the jump reaches it.
   Cases ``model_reset_after_command(0)`` and ``model_reset_after_command(1)``.
 
 ``mem_up`` synchronizer cleared by a core reset
