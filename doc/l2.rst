@@ -231,9 +231,12 @@ low, and ``mem_up`` falls only when the memory side has seen ``core_up``
 low and drained, or with a memory reset, which resets the core side as
 well.
 
-A core reset also clears the synchronizer of ``core_up`` in the memory
-domain at once (``u_mem.u_core_up_sync``), through no synchronizer of its
-own. Its input ``core_up`` is low from the reset until the core side has
+Two rules keep either side from acting on a level sampled before a core
+reset. The core side leaves ``DOWN`` only on a value of ``mem_up`` sampled
+after it entered ``DOWN``, from its third edge there, so a low sampled
+before the reset is never used. And a core reset clears the synchronizer of
+``core_up`` in the memory domain at once (``u_mem.u_core_up_sync``), through
+no synchronizer of its own. Its input ``core_up`` is low from the reset until the core side has
 seen ``mem_up`` low again, so its release is safe. The memory side
 therefore never acts on a high of ``core_up`` from before a core reset,
 and it sees every core reset however short. Without this, a memory side in
@@ -241,14 +244,19 @@ and it sees every core reset however short. Without this, a memory side in
 ``RUN`` on it after the reset, let the restarted core side run and push a
 miss, then see the reset's low, drain, empty the command FIFO and go back
 to ``RUN`` with ``mem_up`` low for a single ``clk_mem`` cycle. A core side
-on a slower clock would miss that low and wait for the refill for ever.
+on a slower clock would miss that low and wait for the refill for ever. The
+protocol model needs both rules. The testbench shows the hang without the
+second, but no bench case has needed the first, because the core side
+leaves its reset two edges after ``rst_core_n`` rises and its synchronizer
+of ``mem_up`` samples at those edges.
 
 Core side states:
 
 =========== =========== ===================================== ==========
 State       ``core_up`` Next                                  Port open
 =========== =========== ===================================== ==========
-``DOWN``    0           ``UP_WAIT`` once ``mem_up`` is low    no
+``DOWN``    0           ``UP_WAIT`` once ``mem_up`` is low,   no
+                        from the third edge in ``DOWN``
 ``UP_WAIT`` 1           ``RUN`` once ``mem_up`` is high       no
 ``RUN``     1           ``DOWN`` if ``mem_up`` falls          yes
 =========== =========== ===================================== ==========

@@ -90,13 +90,13 @@ module l2_ctrl #(
   endfunction
 
   // link
-  // The synchronizer of mem_up is reset only with the memory side. Reset
-  // with the core side, it would show mem_up low at once and let the core
-  // side restart before the memory side has drained. It samples through a
-  // core reset, which ends two edges after rst_core_n rises, so the first
-  // value acted on after the reset was sampled after it began.
-  link_t link_q;
-  logic  mem_up;
+  // The synchronizer of mem_up is reset only with the memory side, and the
+  // core side leaves DOWN only on a sample taken two edges after it entered
+  // DOWN. A low sampled before a core reset could come from before the
+  // memory side answered, and the core side would then restart early.
+  link_t      link_q;
+  logic       mem_up;
+  logic [1:0] down_edges_q;
 
   l2_sync u_mem_up_sync (
     .clk   (clk),
@@ -107,18 +107,24 @@ module l2_ctrl #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      link_q    <= DOWN;
-      core_up_q <= 1'b0;
+      link_q       <= DOWN;
+      core_up_q    <= 1'b0;
+      down_edges_q <= '0;
     end else begin
       case (link_q)
-        DOWN: if (!mem_up) begin
-          link_q    <= UP_WAIT;
-          core_up_q <= 1'b1;
+        DOWN: begin
+          if (down_edges_q != 2'd2) begin
+            down_edges_q <= down_edges_q + 1'b1;
+          end else if (!mem_up) begin
+            link_q    <= UP_WAIT;
+            core_up_q <= 1'b1;
+          end
         end
         UP_WAIT: if (mem_up) link_q <= RUN;
         RUN: if (!mem_up) begin
-          link_q    <= DOWN;
-          core_up_q <= 1'b0;
+          link_q       <= DOWN;
+          core_up_q    <= 1'b0;
+          down_edges_q <= '0;
         end
         default: link_q <= DOWN;
       endcase
