@@ -70,8 +70,8 @@ type
 var
   -- core side
   core_state: core_state_t;
-  down_edges: 0..2;
   rst_core: boolean;
+  core_reset: boolean;
   rst_core_edges: 0..2;
   core_up: source_t;
   mem_up_sync: sync_t;
@@ -93,9 +93,10 @@ var
   -- memory side
   mem_state: mem_state_t;
   rst_mem: boolean;
-  rst_mem_edges: 0..2;
   core_link_reset: boolean;
   mem_link_reset: boolean;
+  core_link_edges: 0..2;
+  mem_link_edges: 0..2;
   mem_up: source_t;
   core_up_sync: sync_t;
   cmd_rd: source_t;
@@ -356,15 +357,16 @@ begin
   clear cmd_wr_sync;
   clear rsp_rd_sync;
   set_core_state(C_DOWN);
-  down_edges := 0;
   rst_core := false;
+  core_reset := false;
   rst_core_edges := 0;
   clear_core_state();
   set_mem_state(M_IDLE);
   rst_mem := false;
-  rst_mem_edges := 0;
   core_link_reset := false;
   mem_link_reset := false;
+  core_link_edges := 0;
+  mem_link_edges := 0;
   clear_mem_state();
   undefine cmd_storage;
   undefine rsp_storage;
@@ -380,47 +382,57 @@ end;
 
 -- resets, asserted between edges
 -- a memory reset resets the core side too, so only a core reset comes alone. A core
--- reset leaves the core side's FIFO halves and mem_up synchronizer running, and it
--- clears the memory side's core_up synchronizer, so that the memory side never acts
--- on a core_up high from before the reset
+-- reset leaves the core side's FIFO halves and mem_up synchronizer running, and
+-- rst_core_n itself clears the memory side's core_up synchronizer, so that the
+-- memory side never acts on a core_up high from before the reset
 procedure reset_core_state();
 begin
   set_core_state(C_DOWN);
-  down_edges := 0;
   clear_core_state();
   clear core_up_sync;
 end;
 
 rule "core reset"
-  !rst_core & resets_left > 0
+  !rst_core & !core_reset & resets_left > 0
 ==>
 begin
   resets_left := resets_left - 1;
   rst_core := true;
+  core_reset := true;
   rst_core_edges := 0;
   reset_core_state();
 end;
 
--- core_up has been low for the whole reset, so the memory side samples it low after it
-rule "core reset ends"
+-- each reset input is held for two edges of every clock that it resets, and each
+-- domain leaves its reset two edges of its own clock after the input is released
+rule "core reset input released"
   rst_core & rst_core_edges = 2
 ==>
 begin
   rst_core := false;
+  rst_core_edges := 0;
   core_up.fresh := false;
   undefine core_up.before;
 end;
 
+rule "core side leaves the core reset"
+  !rst_core & core_reset & rst_core_edges = 2
+==>
+begin
+  core_reset := false;
+  rst_core_edges := 0;
+end;
+
 rule "memory reset"
-  !rst_mem & resets_left > 0
+  !rst_mem & !core_link_reset & !mem_link_reset & resets_left > 0
 ==>
 begin
   resets_left := resets_left - 1;
   rst_mem := true;
-  rst_mem_edges := 0;
-  rst_core_edges := 0;
   core_link_reset := true;
   mem_link_reset := true;
+  core_link_edges := 0;
+  mem_link_edges := 0;
   reset_core_state();
   clear_core_fifo_halves();
   clear mem_up_sync;
@@ -437,26 +449,29 @@ begin
   endfor;
 end;
 
--- rst_mem_n is held for two edges of each clock, then released by a synchronizer in each domain
-rule "memory reset ends"
-  rst_mem & rst_mem_edges = 2 & rst_core_edges = 2
+rule "memory reset input released"
+  rst_mem & core_link_edges = 2 & mem_link_edges = 2
 ==>
 begin
   rst_mem := false;
+  core_link_edges := 0;
+  mem_link_edges := 0;
 end;
 
 rule "core side leaves the memory reset"
-  !rst_mem & core_link_reset
+  !rst_mem & core_link_reset & core_link_edges = 2
 ==>
 begin
   core_link_reset := false;
+  core_link_edges := 0;
 end;
 
 rule "memory side leaves the memory reset"
-  !rst_mem & mem_link_reset
+  !rst_mem & mem_link_reset & mem_link_edges = 2
 ==>
 begin
   mem_link_reset := false;
+  mem_link_edges := 0;
 end;
 
 -- the clocks run in reset, so a level that changed before it is settled after it
@@ -464,7 +479,8 @@ rule "core clock edge in reset"
   core_link_reset
 ==>
 begin
-  if rst_core_edges < 2 then rst_core_edges := rst_core_edges + 1; endif;
+  if core_link_edges < 2 then core_link_edges := core_link_edges + 1; endif;
+  if core_reset & rst_core_edges < 2 then rst_core_edges := rst_core_edges + 1; endif;
   mem_up.fresh := false;
   undefine mem_up.before;
   cmd_rd.fresh := false;
@@ -477,7 +493,7 @@ rule "memory clock edge in reset"
   mem_link_reset
 ==>
 begin
-  if rst_mem_edges < 2 then rst_mem_edges := rst_mem_edges + 1; endif;
+  if mem_link_edges < 2 then mem_link_edges := mem_link_edges + 1; endif;
   core_up.fresh := false;
   undefine core_up.before;
   cmd_wr.fresh := false;
@@ -496,11 +512,8 @@ ruleset up_mask: 0..1; write_mask: 0..7; read_mask: 0..3 do
   begin
     up := mem_up_sync.second = 1;
     running := core_state = C_RUN;
-    -- DOWN acts only on a sample of mem_up taken after it was entered
-    if rst_core then
+    if core_reset then
       if rst_core_edges < 2 then rst_core_edges := rst_core_edges + 1; endif;
-    elsif core_state = C_DOWN & down_edges < 2 then
-      down_edges := down_edges + 1;
     elsif core_state = C_DOWN & !up then
       set_core_state(C_UP_WAIT);
     elsif core_state = C_UP_WAIT & up then
@@ -512,7 +525,6 @@ ruleset up_mask: 0..1; write_mask: 0..7; read_mask: 0..3 do
       endfor;
     elsif core_state = C_RUN & !up then
       set_core_state(C_DOWN);
-      down_edges := 0;
       clear_core_state();
     endif;
 
@@ -558,7 +570,7 @@ endruleset;
 -- core port
 ruleset id: id_t; write: boolean; line: line_t; word: word_t; data: value_t do
   rule "request accepted"
-    !(rst_core | core_link_reset) & core_state = C_RUN & !lookup_busy & !outstanding[id].busy
+    !(core_reset | core_link_reset) & core_state = C_RUN & !lookup_busy & !outstanding[id].busy
     & (write & (word = 0 | data = 0) | !write & data = 0)
   ==>
   var age: 0..IDS;
@@ -581,7 +593,7 @@ endruleset;
 
 -- lookup stage, the decision table in one step
 rule "lookup"
-  !(rst_core | core_link_reset) & core_state = C_RUN & lookup_busy & !evict_busy
+  !(core_reset | core_link_reset) & core_state = C_RUN & lookup_busy & !evict_busy
 ==>
 var hit: boolean; hit_way: way_t; pending: boolean; victim: way_t; found: boolean;
     reserved: boolean; room: code_t; candidate: way_t; dirty: boolean;
@@ -660,7 +672,7 @@ end;
 
 -- eviction engine, one word per step, then the refill of the youngest miss
 rule "eviction beat"
-  !(rst_core | core_link_reset) & core_state = C_RUN & evict_busy
+  !(core_reset | core_link_reset) & core_state = C_RUN & evict_busy
 ==>
 begin
   push_command(WRITE_BACK, cache[evict_way].tag, evict_beat, cache[evict_way].data[evict_beat],
@@ -679,7 +691,7 @@ end;
 
 -- refill writer, beats belong to the oldest miss
 rule "refill beat written"
-  !(rst_core | core_link_reset) & core_state = C_RUN & rsp_wr_sync.second != rsp_rd.value
+  !(core_reset | core_link_reset) & core_state = C_RUN & rsp_wr_sync.second != rsp_rd.value
 ==>
 var beat: value_t; way: way_t; request: request_t; slot: 0..RSP_DEPTH-1;
 begin
