@@ -444,16 +444,17 @@ no part in it. Each case below was fixed.
      - moderate
      - A swap back is credited only with the predicted hold change at the
        path's own pin of that cell.
-     - the hold search in the last commit of the full core's runs; no unit
-       test
+     - ``test_a_swap_back_between_flavours_is_a_vt_swap_credited_at_the_paths_pin``,
+       ``test_a_swap_back_that_falls_short_at_the_paths_pin_is_not_offered``
+       (unit tests)
    * - swap-back-of-resized-member-reroutes
      - A setup resize enters the list of cells sped up, and its swap back
        was labelled a Vt swap, so the last commit kept it and rerouted its
        nets.
      - minor
      - A swap back between masters that differ in more than Vt is a resize,
-       which the last commit does not make.
-     - not yet (no unit test)
+       which a drift commit does not make.
+     - ``test_a_swap_back_between_sizes_is_a_resize`` (unit test)
    * - pair-gain-skips-upstream-driver
      - P (AND3x1 SLVT) drives D, which grows from AND2x2 to AND2x6 and takes
        0.54 fF more at its A pin, and D drives X, which grows from AND3x1 to
