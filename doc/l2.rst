@@ -466,19 +466,21 @@ Cell counts
 
 Both configurations were synthesized by Yosys (``synth -flatten``,
 ``dfflibmap`` and ``abc`` to the typical Liberty of ``sg13g2_stdcell``), with
-the macros as black boxes, at commit ``e181688``. The counts include the
+the macros as black boxes, at commit ``ab7e017``. The counts include the
 macros and no buffers.
 
 ================ ========= ============ ========= ===============
 Configuration    Cells     Flip-flops   Macros    Cell area
 ================ ========= ============ ========= ===============
-``l2``           23,646    5,315        8         469,625 um2
-``l2_small``     3,186     801          2         65,838 um2
+``l2``           22,748    5,317        8         462,392 um2
+``l2_small``     3,125     803          2         65,833 um2
 ================ ========= ============ ========= ===============
 
-Cell area leaves out the macros. The full block is 5% below the 25,000 cells
-planned, and the reduced block 6% above its 3,000. No logic was added or
-removed to reach either figure. The stock flow's own synthesis gives the
+Cell area leaves out the macros. The full block is 9% below the 25,000 cells
+planned, and the reduced block 4% above its 3,000. No logic was added or
+removed to reach either figure. The mapping varies by a few percent from
+one run to the next: the same command at ``e181688``, which lacked only the
+link's two-edge wait and one gate, gave 23,646 and 3,186 cells. The stock flow's own synthesis gives the
 counts that the flow records.
 
 Smoke test
