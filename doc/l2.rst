@@ -637,8 +637,10 @@ whole clock edges, and the edges of the two domains interleave freely, so
 every clock ratio is covered. Every crossing passes its two-flip-flop
 synchronizer stage by stage. At the first edge after a change each bit may
 be caught old or new, so a pointer that jumps can be caught as a code that
-it never held. A reset is asserted between two edges and held for two edges
-of every clock that it resets. The cache is reduced to its messages: a
+it never held. A reset input is asserted between two edges and held for two
+edges of every clock that it resets, and each domain leaves its reset two
+edges of its own clock after the input is released, as its reset
+synchronizer does. The cache is reduced to its messages: a
 lookup is one step, and the eviction and the refill take one step per beat.
 
 ``l2_pipeline.m`` follows the core domain cycle by cycle, one rule per edge
@@ -704,15 +706,16 @@ separate runs (see `Results`_) and are left out of ``make model``.
 Results
 ~~~~~~~
 
-The runs below were made at commit ``deaf08a`` in ``build/l2-model``. The
-runs with two resets and with three requests used copies of the same models
-with ``RESETS`` set to 2 and ``IDS`` set to 3.
+The runs below were made in ``build/l2-model``, of ``l2_messages.m`` at
+commit ``3627fc9`` and of ``l2_pipeline.m`` at commit ``deaf08a``, which is
+unchanged since. The runs with two resets and with three requests used
+copies of the same models with ``RESETS`` set to 2 and ``IDS`` set to 3.
 
 ============================== ============ ============ ========== ========
 Model                          States       Rules fired  Time       Result
 ============================== ============ ============ ========== ========
-``l2_messages``                1,013,007    6,957,486    59 s       pass
-``l2_messages``, 2 resets      3,111,151    21,997,498   197 s      pass
+``l2_messages``                896,678      6,179,931    52 s       pass
+``l2_messages``, 2 resets      2,408,949    17,089,756   158 s      pass
 ``l2_pipeline``                815,936      2,443,811    33 s       pass
 ``l2_pipeline``, 3 requests    2,241,296    21,142,931   292 s      pass
 ============================== ============ ============ ========== ========
@@ -750,7 +753,7 @@ Command pointer cleared by a core reset
   the same to the refill FIFO. No core reset clears a FIFO pointer, and a
   reader flushes its FIFO while its side is down. With the rules of the last
   finding in place, a copy of the model in which the core reset clears both
-  of the core side's pointers passes as well (2,547,247 states, 236 s),
+  of the core side's pointers passes as well (2,617,946 states, 257 s),
   because the memory side leaves ``RUN`` before the jump reaches it.
   Cases ``model_reset_after_command(0)`` and ``model_reset_after_command(1)``.
 
@@ -771,12 +774,16 @@ Core reset during start-up
   crossing. Case ``model_reset_in_start_up``.
 
 Core reset just after ``core_up`` rises
-  The core side leaves ``DOWN`` on a ``mem_up`` low sampled before the reset
-  and runs. The memory side acts on the old high, drains, flushes the new
-  miss's refill and returns to ``RUN`` with ``mem_up`` low for one
+  The memory side has taken the high of ``core_up`` into its synchronizer
+  when a core reset comes. It acts on that high and goes to ``RUN``, while
+  the core side, which sampled ``mem_up`` low before that, leaves ``DOWN``
+  and runs. The memory side then sees the reset's low, drains, flushes the
+  new miss's refill and returns to ``RUN`` with ``mem_up`` low for one
   ``clk_mem`` cycle, which a slower core side misses, so the miss is never
   answered. The core reset clears the memory side's ``core_up``
-  synchronizer, and ``DOWN`` acts only on a sample taken two edges after it
-  was entered. Either rule alone still hangs. Cases
-  ``model_reset_at_link_up(0)``, ``model_reset_at_link_up(1)`` and
-  ``model_stale_core_up``.
+  synchronizer, so that the memory side never acts on a high from before
+  the reset. The core side's reset synchronizer holds it in reset for two
+  edges after ``rst_core_n`` rises, so the ``mem_up`` that it then acts on
+  was sampled after the memory side answered. Without the clear the model
+  still hangs. Cases ``model_reset_at_link_up(0)``,
+  ``model_reset_at_link_up(1)`` and ``model_stale_core_up``.
