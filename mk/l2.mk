@@ -1,7 +1,7 @@
 L2_FLOW_DIR := $(abspath tests/cases/l2/flow)
 L2_RTL ?= $(sort $(wildcard $(abspath tests/cases/l2/rtl)/*.sv $(abspath tests/cases/l2/rtl)/*.v))
-L2_PERIOD ?= 8000
-L2_SMALL_PERIOD ?= 8000
+L2_PERIOD ?= 11600
+L2_SMALL_PERIOD ?= 11600
 L2_CORES ?= 4
 L2_FLOW_FILES = common.mk func.sdc tracks.tcl fastroute.tcl macros.tcl tapcell.tcl pdn.tcl io.tcl post_cts.tcl
 L2_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
