@@ -156,11 +156,12 @@
     end else begin
       // command channel
       // After a core reset the memory side may start a command already in
-      // the fifo until it sees the reset, three edges at most with one edge
-      // of metastability, and after that only finishes what it started.
+      // the fifo at its next edge, which shows at the edge after, or one
+      // edge later if the reset falls on an edge. From then on it only
+      // finishes what it started.
       if (!rst_core_n) quiet = 1'b1;
       if (quiet) quiet_edges++;
-      if (quiet && quiet_edges > 5 && mem_cmd_valid && !cmd_held && !in_burst)
+      if (quiet && quiet_edges > 3 && mem_cmd_valid && !cmd_held && !in_burst)
         fail("memory command started after the memory side saw a core reset");
 
       if (cmd_held && (!mem_cmd_valid ||
