@@ -236,19 +236,20 @@ reset. The core side leaves ``DOWN`` only on a value of ``mem_up`` sampled
 after it entered ``DOWN``, from its third edge there, so a low sampled
 before the reset is never used. And a core reset clears the synchronizer of
 ``core_up`` in the memory domain at once (``u_mem.u_core_up_sync``), through
-no synchronizer of its own. Its input ``core_up`` is low from the reset until the core side has
-seen ``mem_up`` low again, so its release is safe. The memory side
-therefore never acts on a high of ``core_up`` from before a core reset,
-and it sees every core reset however short. Without this, a memory side in
+no synchronizer of its own. Its input ``core_up`` is low from the reset
+until the core side has seen ``mem_up`` low again, so its release is safe.
+The memory side therefore never acts on a high of ``core_up`` from before a
+core reset, and it sees every core reset however short. Without this, a memory side in
 ``IDLE`` that had taken the high into its first flip-flop could go to
 ``RUN`` on it after the reset, let the restarted core side run and push a
 miss, then see the reset's low, drain, empty the command FIFO and go back
 to ``RUN`` with ``mem_up`` low for a single ``clk_mem`` cycle. A core side
-on a slower clock would miss that low and wait for the refill for ever. The
-protocol model needs both rules. The testbench shows the hang without the
-second, but no bench case has needed the first, because the core side
-leaves its reset two edges after ``rst_core_n`` rises and its synchronizer
-of ``mem_up`` samples at those edges.
+on a slower clock would miss that low and wait for the refill for ever.
+The protocol model and the testbench both hang without the clear. The wait
+in ``DOWN`` adds nothing after a reset, because the core side's reset
+synchronizer holds it in reset for two edges after ``rst_core_n`` rises and
+its synchronizer of ``mem_up`` samples at those edges. The model and the
+testbench pass with the wait and without it (see `Model checking`_).
 
 Core side states:
 
@@ -280,15 +281,13 @@ pointer as it sees it. The core side empties the refill FIFO outside
 ``RUN``, and the memory side empties the command FIFO in ``IDLE``. A
 writer's pointer is reset only by a memory reset, which resets both sides
 at once. A pointer therefore only ever steps by one Gray code while the
-other side reads it, and it jumps only while that side ignores it. For the
-same reason the synchronizer that brings ``mem_up`` into the core domain is
-reset only by a memory reset. Reset with the core side, it would show
-``mem_up`` low at once and let the core side restart before the memory side
-had drained.
+other side reads it, and it jumps only while that side ignores it. The
+synchronizer that brings ``mem_up`` into the core domain is reset only by a
+memory reset as well, so that it never shows a low that the memory side did
+not send. The wait in ``DOWN`` covers the same case.
 
-The memory side learns of a core reset through the synchronizer of
-``core_up``, so for up to three ``clk_mem`` edges after the reset it may
-still start a command that was pushed whole before it. In ``DRAIN`` the
+The memory side sees a core reset at its first ``clk_mem`` edge after it, at
+which it may still start a command that was pushed whole before the reset. In ``DRAIN`` the
 memory side keeps a beat that it already presents until the memory takes
 it, and sends the rest of a write-back that it has started, but starts
 nothing new. It accepts and discards the refill beats owed for every refill
@@ -512,7 +511,7 @@ pushed, taken from the misses as they allocate: the line and kind of each
 refill and write-back, and each write-back word against the reference's
 word at the eviction. A command that the core side never sent, such as one
 read from a FIFO entry that was never written, fails the bench. From the
-fifth ``clk_mem`` edge after a core reset until ``core_online`` rises, no
+fourth ``clk_mem`` edge after a core reset until ``core_online`` rises, no
 new command may start. ``core_online`` must never be high while the memory
 side is outside ``RUN``.
 
@@ -576,7 +575,7 @@ Planted faults
 each fault below in a copy of the RTL, builds the full bench and runs it with
 seeds 1 and 2. The last row changes no RTL and runs the bench's self-test
 of its order check. It fails unless the bench fails on both seeds of every fault.
-At commit ``842b065`` every fault was caught on both seeds, in 6.6 minutes
+At commit ``53e742a`` every fault was caught on both seeds, in 6.0 minutes
 (``build/l2-faults``).
 
 =================================== ==================================================
@@ -588,7 +587,6 @@ victim never written back           read after eviction returns the memory's old
 lookup on tags read before a write  read returns a stale word
 write-back word taken a cycle early write-back word differs from the reference
 refill write right after a read     assertion: data SRAM accessed after a read
-``mem_up`` sync reset by core reset core side running while the memory side is not
 write-back started while partial    refill command inside a write-back
 drain ends with beats owed          assertion: refill beat with no miss waiting
 command FIFO not emptied when idle  write-back of a line where a refill was expected
@@ -600,7 +598,7 @@ design default differs from bench   bench parameters differ from the design
 response shown with a later id      response overtook an earlier one on its line
 =================================== ==================================================
 
-Two faults are not caught and are equivalent. The reset of the refill
+Three faults are not caught and are equivalent. The reset of the refill
 FIFO's read pointer by the core reset, in place of the memory reset, is
 harmless because the core side empties that FIFO before it runs again and
 discards whatever the memory side pushed meanwhile. The reset of the
@@ -609,7 +607,11 @@ reset also clears ``u_mem.u_core_up_sync``, so the memory side stops
 starting commands at its next edge, before the jump of the pointer can
 reach it, and empties the FIFO in ``IDLE``. Before that clear was added
 (commit ``e181688``) the second fault was caught as a refill of a line that
-the core side never sent. No single fault of the RTL was found that makes a response
+the core side never sent. The reset of the synchronizer of ``mem_up`` by the
+core reset is harmless because the core side takes no value from it until
+its third edge in ``DOWN``, when it holds samples taken after the reset.
+Before that wait was added (commit ``73de76b``) the fault was caught as a
+core side running while the memory side was not. No single fault of the RTL was found that makes a response
 overtake an earlier request for the same line before a data check fails, so
 that check is tested by the bench itself: with ``+overtake_selftest`` it
 shows the response to the earlier of two reads of one line with the later
