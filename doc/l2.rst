@@ -487,8 +487,20 @@ Smoke test
 
 ``tests/cases/l2/tb/run_smoke.sh BUILD_DIR`` (``make l2-smoke``) lints both
 tops and builds ``l2_tb`` (full) and ``l2_small_tb`` (reduced) with
-Verilator, and runs each with two seeds. It fails unless every run ends with
-``BENCH PASS`` and prints no error.
+Verilator and ``L2_WHITEBOX`` defined, and runs each with two seeds. It then
+builds ``l2_tb`` without it, as sign-off's bench, and runs it once with
+drifting clocks and once with ``+fixed_clocks``, both at ``+period_ns=11.6``.
+It fails unless every run ends with ``BENCH PASS`` and prints no error.
+
+With ``L2_WHITEBOX`` the bench also reads the slice's internals: it counts
+events and requires each, takes the expected command stream from the
+misses as they allocate, checks that the core side never runs while the
+memory side is outside ``RUN``, and runs the three cases of `Link`_ that
+need the link's state. Without it the bench sees only the ports and also
+runs on a netlist. ``+period_ns`` sets the core clock and the starting
+memory clock (1.3 times slower), ``+fixed_clocks`` holds both at that period
+and leaves out the cases that change the clocks, and ``+seed`` reseeds the
+random draws.
 
 Both benches include ``l2_bench.svh``. The bench drives the core port, and
 its memory on the memory port adds random back-pressure on commands and

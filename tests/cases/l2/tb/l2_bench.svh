@@ -1,6 +1,9 @@
 // Body of the smoke test, shared by l2_tb and l2_small_tb. The including
 // module defines the slice's parameters, instantiates it as dut and defines
-// L2 as the path to the l2 instance.
+// L2 as the path to the l2 instance. With L2_WHITEBOX defined the bench also
+// reads the slice's internals, for its event counts, the expected command
+// stream and the cases that need the link's state. Without it the bench sees
+// only the ports, and runs on a netlist too.
 
   localparam int MASK_W   = DATA_W / 8;
   localparam int WORD_B   = $clog2(LINE_WORDS);
@@ -25,6 +28,29 @@
   real  core_period = 10.0;
   real  mem_period  = 13.0;
   bit   drift_on    = 1'b1;
+
+  bit   fixed_clocks = 1'b0;
+  real  base_core_period;
+  real  base_mem_period;
+
+  // +period_ns sets the core clock, and +fixed_clocks runs both clocks at
+  // it with no drift; +seed reseeds the random draws
+  initial begin
+    real period;
+    int  seed;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      core_period = period;
+      mem_period  = 1.3 * period;
+    end
+    if ($test$plusargs("fixed_clocks")) begin
+      fixed_clocks = 1'b1;
+      drift_on     = 1'b0;
+      mem_period   = core_period;
+    end
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    base_core_period = core_period;
+    base_mem_period  = mem_period;
+  end
 
   initial forever #(core_period / 2.0) clk_core = ~clk_core;
   bit   mem_clock_on = 1'b1;
@@ -124,12 +150,14 @@
   endfunction
 
   task automatic expect_command(input bit write, input laddr_t line);
+`ifdef L2_WHITEBOX
     string kind = write ? "write-back" : "refill";
     if (cmd_expect.size() == 0) fail($sformatf("%s of line %h that the core side never sent", kind, line));
     if (cmd_expect[0].write != write || cmd_expect[0].line != line)
       fail($sformatf("%s of line %h, expected %s of line %h", kind, line,
                      cmd_expect[0].write ? "write-back" : "refill", cmd_expect[0].line));
     void'(cmd_expect.pop_front());
+`endif
   endtask
 
   function automatic word_t mem_word(input waddr_t addr);
@@ -177,10 +205,12 @@
             burst_beat = 0;
             expect_command(1'b1, mem_cmd_addr);
           end
+`ifdef L2_WHITEBOX
           if (mem_cmd_wdata != wb_words[0])
             fail($sformatf("write-back word %0d of line %h is %h, expected %h", burst_beat, mem_cmd_addr,
                            mem_cmd_wdata, wb_words[0]));
           void'(wb_words.pop_front());
+`endif
           if (mem_cmd_last != (burst_beat == LINE_WORDS - 1)) fail("write-back with a wrong last beat");
           mem[{mem_cmd_addr, WORD_B'(burst_beat)}] = mem_cmd_wdata;
           burst_addr = mem_cmd_addr;
@@ -266,6 +296,7 @@
       quiet       = 1'b0;
       quiet_edges = 0;
     end
+`ifdef L2_WHITEBOX
     if (core_online && `L2.u_mem.state_q != 2'd1) fail("core side running while the memory side is not");
 
     // commands as a miss pushes them, with the words of an evicted dirty
@@ -279,6 +310,7 @@
       end
       cmd_expect.push_back('{write: 1'b0, line: {`L2.u_ctrl.l_tag_q, `L2.u_ctrl.l_set_q}});
     end
+`endif
     if (!core_online && was_online) begin
       for (int i = 0; i < IDS; i++) if (flight[i].busy) dropped++;
       for (int i = 0; i < IDS; i++) flight[i].busy = 1'b0;
@@ -323,6 +355,7 @@
     end
   end
 
+`ifdef L2_WHITEBOX
   // trace, with +trace
   bit trace = 1'b0;
   initial trace = $test$plusargs("trace");
@@ -349,9 +382,11 @@
       if (mem_rsp_valid && mem_rsp_ready) $display("%0t memory gave beat %h", $time, mem_rsp_rdata);
     end
   end
+`endif
 
   // requester
   int     send_serial = 0;
+  int     last_id     = 0;
   int     gap_max    = 3;
   int     write_pct  = 40;
   int     wide_pct   = 10;
@@ -410,7 +445,10 @@
       send_serial++;
       serial = send_serial;
       @(posedge clk_core);
-      if (core_req_ready) break;
+      if (core_req_ready) begin
+        last_id = id;
+        break;
+      end
       cycles++;
       if (cycles > 20000) fail("send: request never accepted");
       @(negedge clk_core);
@@ -487,7 +525,7 @@
   // waits for a miss in flight so that a reset lands in mid-traffic
   task automatic reset_in_traffic(input bit memory);
     int cycles = 0;
-    while (`L2.u_ctrl.m_busy_q == '0 || in_flight == 0) begin
+    while (owed == 0 || in_flight == 0) begin
       send(1'b0, '0, '0, '0, 1'b1);
       cycles++;
       if (cycles > 2000) fail("no miss in flight to reset into");
@@ -495,6 +533,7 @@
     pulse_reset(memory);
   endtask
 
+`ifdef L2_WHITEBOX
   // event counts
   int hits            = 0;
   int hits_under_miss = 0;
@@ -532,6 +571,7 @@
     if (`L2.u_mem.state_q == 2'd2 && `L2.u_mem.rsp_taken) discards++;
     if (`L2.u_mem.state_q == 2'd2) drain_cycles++;
   end
+`endif
 
   task automatic require(input string name, input int count, input int least);
     $display("FIGURE %s %0d", name, count);
@@ -549,16 +589,24 @@
   endtask
 
   task automatic directed_hit_under_miss();
-    int hits_before = hits_under_miss;
+    int miss_id;
+    int hit_id;
+    int cycles = 0;
     write(line_word(40, 9, 1), word_t'(64'h1111));
     wait_quiet();
     slow_memory(1'b1);
     // with more than one way the miss shares the hit's set, so the hits
     // below meet the refill of their own set
     read(line_word(41, (WAYS > 1) ? 9 : 8, 0));
+    miss_id = last_id;
     read(line_word(40, 9, 1));
-    idle(20);
-    if (hits_under_miss == hits_before) fail("hit under miss: the hit waited for the miss");
+    hit_id = last_id;
+    while (flight[hit_id].busy) begin
+      @(posedge clk_core);
+      cycles++;
+      if (cycles > 1000) fail("hit under miss: the hit was never answered");
+    end
+    if (!flight[miss_id].busy) fail("hit under miss: the hit waited for the miss");
     // hits go on while the refill beats arrive, so some meet a beat at the data port
     repeat (80) read(line_word(40, 9, 1));
     wait_quiet();
@@ -636,7 +684,8 @@
     wait_quiet();
     cmd_ready_pct = 0;
     read(line_word(120 + WAYS, 40, 0));
-    while (`L2.u_cmd_fifo.rd_count < 2) @(posedge clk_mem);
+    while (!mem_cmd_valid) @(posedge clk_mem);
+    idle(20);
     fork
       begin
         idle(100);
@@ -666,8 +715,8 @@
   endtask
 
   task automatic free_clocks();
-    core_period = 10.0;
-    mem_period  = 13.0;
+    core_period = base_core_period;
+    mem_period  = base_mem_period;
     drift_on    = 1'b1;
   endtask
 
@@ -710,6 +759,7 @@
     free_clocks();
   endtask
 
+`ifdef L2_WHITEBOX
   // a core reset while the link comes up, after core_up rose and before
   // the core side runs
   task automatic model_reset_in_start_up();
@@ -725,6 +775,8 @@
     free_clocks();
   endtask
 
+`endif
+
   // A core reset in the first clk_mem cycle after core_up rises, or after
   // core_online rises, with the memory clock three times faster. A miss
   // issued as soon as the slice is online must be answered.
@@ -732,7 +784,9 @@
     set_clocks(12.0, 4.0);
     hold_reset(1'b0);
     if (online_first) while (!core_online) @(posedge clk_core);
+`ifdef L2_WHITEBOX
     else while (!`L2.u_ctrl.core_up_q) @(posedge clk_core);
+`endif
     @(posedge clk_mem);
     #1.0;
     rst_core_n = 1'b0;
@@ -745,6 +799,7 @@
     free_clocks();
   endtask
 
+`ifdef L2_WHITEBOX
   task automatic mem_step();
     mem_clock_on = 1'b1;
     @(posedge clk_mem);
@@ -792,6 +847,8 @@
     free_clocks();
   endtask
 
+`endif
+
   // Self-test of the order check, with +overtake_selftest: the response to
   // the earlier of two reads of one line is shown with the later one's id.
   task automatic overtake_selftest();
@@ -834,19 +891,23 @@
     directed_writeback(1'b0);
     directed_writeback(1'b1);
     directed_back_pressure();
-    directed_refill_pressure();
+    if (!fixed_clocks) directed_refill_pressure();
     directed_drain();
     directed_reset_with_queue();
     read_back();
-    model_reset_after_command(1'b0);
-    model_reset_after_command(1'b1);
-    model_release_order(1'b1);
-    model_release_order(1'b0);
-    model_reset_in_start_up();
-    model_reset_at_link_up(1'b0);
-    model_reset_at_link_up(1'b1);
-    model_stale_core_up();
-    read_back();
+    if (!fixed_clocks) begin
+      model_reset_after_command(1'b0);
+      model_reset_after_command(1'b1);
+      model_release_order(1'b1);
+      model_release_order(1'b0);
+      model_reset_at_link_up(1'b1);
+`ifdef L2_WHITEBOX
+      model_reset_in_start_up();
+      model_reset_at_link_up(1'b0);
+      model_stale_core_up();
+`endif
+      read_back();
+    end
     $display("directed cases done at %0t", $time);
 
     for (int round = 0; round < 6; round++) begin
@@ -874,6 +935,7 @@
     $display("FIGURE memory_reads %0d", mem_reads);
     $display("FIGURE memory_writes %0d", mem_writes);
     $display("FIGURE most_refills_owed %0d", max_owed);
+`ifdef L2_WHITEBOX
     require("hits", hits, 100);
     require("hits_under_miss", hits_under_miss, 1);
     require("misses", misses, 100);
@@ -890,6 +952,9 @@
     require("core_resets", core_resets, 3);
     require("memory_resets", mem_resets, 3);
     require("dropped_by_reset", dropped, 1);
+`else
+    if (core_resets < 3 || mem_resets < 3 || dropped == 0) fail("resets or dropped requests missing");
+`endif
     $display("BENCH PASS");
     $finish;
   end

@@ -41,11 +41,13 @@ module l2_small_tb;
     .mem_rsp_rdata  (mem_rsp_rdata)
   );
 
+`ifdef L2_WHITEBOX
   initial begin
     if (dut.u_l2.ADDR_W != ADDR_W || dut.u_l2.DATA_W != DATA_W || dut.u_l2.LINE_WORDS != LINE_WORDS
         || dut.u_l2.WAYS != WAYS || dut.u_l2.SETS != SETS || dut.u_l2.ID_W != ID_W || dut.u_l2.MSHRS != MSHRS
         || dut.u_l2.FIFO_DEPTH != FIFO_DEPTH)
       fail("bench parameters differ from the design");
   end
+`endif
 
 endmodule

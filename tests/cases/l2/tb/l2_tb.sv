@@ -41,11 +41,13 @@ module l2_tb;
     .mem_rsp_rdata  (mem_rsp_rdata)
   );
 
+`ifdef L2_WHITEBOX
   initial begin
     if (dut.ADDR_W != ADDR_W || dut.DATA_W != DATA_W || dut.LINE_WORDS != LINE_WORDS
         || dut.WAYS != WAYS || dut.SETS != SETS || dut.ID_W != ID_W || dut.MSHRS != MSHRS
         || dut.FIFO_DEPTH != FIFO_DEPTH)
       fail("bench parameters differ from the design");
   end
+`endif
 
 endmodule

@@ -101,6 +101,7 @@ def main():
         with build_log.open("w") as out:
             built = subprocess.run(
                 ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                 "+define+L2_WHITEBOX",
                  "-j", "2", "--top-module", "l2_tb", "-Mdir", str(work / "obj"), f"-I{tb}",
                  *sources, *models, str(tb / "l2_tb.sv")],
                 stdout=out, stderr=subprocess.STDOUT).returncode == 0

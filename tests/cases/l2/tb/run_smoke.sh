@@ -20,23 +20,35 @@ for top in l2 l2_small; do
 done
 
 status=0
-for bench in l2_tb l2_small_tb; do
-  out=$build/$bench
+# name, top, defines, then one run per plusargs entry; the port-only build
+# runs as sign-off's bench does, with the period appended
+runs=(
+  "l2_tb|l2_tb|+define+L2_WHITEBOX|+verilator+seed+1;+verilator+seed+2"
+  "l2_small_tb|l2_small_tb|+define+L2_WHITEBOX|+verilator+seed+1;+verilator+seed+2"
+  "l2_tb_ports|l2_tb||+seed=1 +period_ns=11.6;+fixed_clocks +seed=2 +period_ns=11.6"
+)
+for entry in "${runs[@]}"; do
+  IFS='|' read -r name bench defines plusargs <<< "$entry"
+  out=$build/$name
   rm -rf "$out"
-  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
+  # shellcheck disable=SC2086
+  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style $defines \
     -j "$jobs" --top-module "$bench" -Mdir "$out" -I"$here" \
     "$case_dir"/rtl/*.sv "${models[@]}" "$here/$bench.sv" > "$out.build.log" 2>&1 \
-    || { echo "$bench: build failed, see $out.build.log" >&2; status=1; continue; }
+    || { echo "$name: build failed, see $out.build.log" >&2; status=1; continue; }
 
-  for seed in ${SEEDS:-1 2}; do
-    log=$out/run_$seed.log
+  IFS=';' read -r -a arg_sets <<< "$plusargs"
+  for index in "${!arg_sets[@]}"; do
+    args=${arg_sets[$index]}
+    log=$out/run_$((index + 1)).log
     # verilator prints its own report after \$finish, so skip lines starting with "- "
-    if timeout 120 "$out/V$bench" +verilator+seed+"$seed" > "$log" 2>&1 \
+    # shellcheck disable=SC2086
+    if timeout 120 "$out/V$bench" $args > "$log" 2>&1 \
         && [ "$(grep -v '^- \|^FIGURE ' "$log" | tail -n 1)" = "BENCH PASS" ] \
         && ! grep -q "BENCH FAIL\|%Error\|%Warning" "$log"; then
-      echo "$bench seed $seed: BENCH PASS"
+      echo "$name $args: BENCH PASS"
     else
-      echo "$bench seed $seed: failed, last lines of $log:" >&2
+      echo "$name $args: failed, last lines of $log:" >&2
       tail -n 5 "$log" >&2
       status=1
     fi
