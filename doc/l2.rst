@@ -587,7 +587,7 @@ Planted faults
 each fault below in a copy of the RTL, builds the full bench and runs it with
 seeds 1 and 2. The last row changes no RTL and runs the bench's self-test
 of its order check. It fails unless the bench fails on both seeds of every fault.
-At commit ``53e742a`` every fault was caught on both seeds, in 6.0 minutes
+At commit ``6593b49`` every fault was caught on both seeds, in 5.7 minutes
 (``build/l2-faults``).
 
 =================================== ==================================================
