@@ -239,14 +239,14 @@ before the reset is never used. And a core reset clears the synchronizer of
 no synchronizer of its own. Its input ``core_up`` is low from the reset
 until the core side has seen ``mem_up`` low again, so its release is safe.
 The memory side therefore never acts on a high of ``core_up`` from before a
-core reset, and it sees every core reset however short. Without this, a memory side in
-``IDLE`` that had taken the high into its first flip-flop could go to
-``RUN`` on it after the reset, let the restarted core side run and push a
-miss, then see the reset's low, drain, empty the command FIFO and go back
-to ``RUN`` with ``mem_up`` low for a single ``clk_mem`` cycle. A core side
-on a slower clock would miss that low and wait for the refill for ever.
-The protocol model and the testbench both hang without the clear. The wait
-in ``DOWN`` adds nothing after a reset, because the core side's reset
+core reset, and it sees every core reset however short. Without this, a
+memory side in ``IDLE`` that had taken the high into its first flip-flop
+could go to ``RUN`` on it after the reset, let the restarted core side run
+and push a miss, then see the reset's low, drain, empty the command FIFO and
+go back to ``RUN`` with ``mem_up`` low for a single ``clk_mem`` cycle. A
+core side on a slower clock would miss that low and wait for the refill for
+ever. The protocol model and the testbench both hang without the clear. The
+wait in ``DOWN`` adds nothing after a reset, because the core side's reset
 synchronizer holds it in reset for two edges after ``rst_core_n`` rises and
 its synchronizer of ``mem_up`` samples at those edges. The model and the
 testbench pass with the wait and without it (see `Model checking`_).
@@ -477,10 +477,10 @@ Configuration    Cells     Flip-flops   Macros    Cell area
 
 Cell area leaves out the macros. The full block is 9% below the 25,000 cells
 planned, and the reduced block 4% above its 3,000. No logic was added or
-removed to reach either figure. The mapping varies by a few percent from
-one run to the next: the same command at ``e181688``, which lacked only the
-link's two-edge wait and one gate, gave 23,646 and 3,186 cells. The stock flow's own synthesis gives the
-counts that the flow records.
+removed to reach either figure. The mapping varies by a few percent from one
+run to the next: the same command at ``e181688``, which lacked only the
+link's two-edge wait and one gate, gave 23,646 and 3,186 cells. The stock
+flow's own synthesis gives the counts that the flow records.
 
 Smoke test
 ----------
@@ -531,12 +531,11 @@ The traffic runs in this order:
 
 1. directed cases for each row of `Requests that meet`_: a hit under a slow
    miss, which must be served while the miss is outstanding, then 80 more
-   hits while the refill of the same set arrives (another set in the
-   reduced block, which has one way), a read and a
-   write behind a miss to the same line, more misses to one set than it has
-   ways, a full set of dirty lines evicted and read back both after the
-   write-back and right behind it, and a command channel held off for 300
-   cycles;
+   hits while the refill of the same set arrives (another set in the reduced
+   block, which has one way), a read and a write behind a miss to the same
+   line, more misses to one set than it has ways, a full set of dirty lines
+   evicted and read back both after the write-back and right behind it, and
+   a command channel held off for 300 cycles;
 2. a slow core clock (30 ns) against a fast memory clock (4 ns), which fills
    the refill FIFO, a core reset while refills are owed, and a core reset
    while the memory holds off a started write-back with its refill queued
@@ -574,21 +573,22 @@ the bench checks that ``core_req_ready`` and ``core_online`` are low during
 either reset, and ``mem_cmd_valid`` and ``mem_rsp_ready`` during a memory
 reset.
 
-The bench prints its event counts as ``FIGURE`` lines and fails if an event
-is missing: hits, hits under a miss, misses, evictions, each wait of the
-lookup stage that the configuration can reach, a full refill FIFO, a
-stalled command, a drain that discards refill beats, and three resets of
-each domain.
+With ``L2_WHITEBOX`` the bench prints its event counts as ``FIGURE`` lines
+and fails if an event is missing: hits, hits under a miss, misses,
+evictions, each wait of the lookup stage that the configuration can reach, a
+full refill FIFO, a stalled command, a drain that discards refill beats, and
+three resets of each domain. Without it the bench requires three resets of
+each domain and a dropped request.
 
 Planted faults
 ~~~~~~~~~~~~~~
 
 ``tests/cases/l2/tb/plant_faults.py BUILD_DIR`` (``make l2-faults``) plants
-each fault below in a copy of the RTL, builds the full bench and runs it with
-seeds 1 and 2. The last row changes no RTL and runs the bench's self-test
-of its order check. It fails unless the bench fails on both seeds of every fault.
-At commit ``6593b49`` every fault was caught on both seeds, in 5.7 minutes
-(``build/l2-faults``).
+each fault below in a copy of the RTL, builds the full bench with
+``L2_WHITEBOX`` and runs it with seeds 1 and 2. The last row changes no RTL
+and runs the bench's self-test of its order check. The script fails unless
+the bench fails on both seeds of every fault. At commit ``6593b49`` every
+fault was caught on both seeds, in 5.7 minutes (``build/l2-faults``).
 
 =================================== ==================================================
 Fault                               First failure on seed 1
@@ -613,21 +613,23 @@ response shown with a later id      response overtook an earlier one on its line
 Three faults are not caught and are equivalent. The reset of the refill
 FIFO's read pointer by the core reset, in place of the memory reset, is
 harmless because the core side empties that FIFO before it runs again and
-discards whatever the memory side pushed meanwhile. The reset of the
-command FIFO's write pointer by the core reset is harmless because the core
-reset also clears ``u_mem.u_core_up_sync``, so the memory side stops
-starting commands at its next edge, before the jump of the pointer can
-reach it, and empties the FIFO in ``IDLE``. Before that clear was added
-(commit ``e181688``) the second fault was caught as a refill of a line that
-the core side never sent. The reset of the synchronizer of ``mem_up`` by the
-core reset is harmless because the core side takes no value from it until
-its third edge in ``DOWN``, when it holds samples taken after the reset.
-Before that wait was added (commit ``73de76b``) the fault was caught as a
-core side running while the memory side was not. No single fault of the RTL was found that makes a response
-overtake an earlier request for the same line before a data check fails, so
-that check is tested by the bench itself: with ``+overtake_selftest`` it
-shows the response to the earlier of two reads of one line with the later
-one's id, and the check must fire.
+discards whatever the memory side pushed meanwhile. The reset of the command
+FIFO's write pointer by the core reset is harmless because the core reset
+also clears ``u_mem.u_core_up_sync``, so the memory side stops starting
+commands at its next edge, before the jump of the pointer can reach it, and
+empties the FIFO in ``IDLE``. Before that clear was added (commit
+``e181688``) the second fault was caught as a refill of a line that the core
+side never sent. The reset of the synchronizer of ``mem_up`` by the core
+reset is harmless because the core side takes no value from it until its
+third edge in ``DOWN``, when it holds samples taken after the reset. Before
+that wait was added (commit ``73de76b``) the fault was caught as a core side
+running while the memory side was not.
+
+No single fault of the RTL was found that makes a response overtake an
+earlier request for the same line before a data check fails, so that check
+is tested by the bench itself: with ``+overtake_selftest`` it shows the
+response to the earlier of two reads of one line with the later one's id,
+and the check must fire.
 
 Lint
 ----
