@@ -25,6 +25,9 @@ bin/delphinium-eco report DIR
 
 The run configuration is described in the specification, section Run
 configuration. `tests/cases/core/eco_small.toml` is a complete example.
+The user guide in `doc/` takes a new block from its inputs and run
+configuration through the commands, their exit codes and the report to the
+replay, the reroute-only reference and the judgement.
 
 ## Tests
 
