@@ -1218,7 +1218,11 @@ def repair_round(design, block, nets, held, reference, settings, folder, blockag
     design.writeDb(checked)
     region = check_region(list(boxes) + touched_boxes(block, (), copied, router_markers), die, margin)
     after = check_routing(checked, region, folder, settings.threads)
-    if not repair_kept(markers, after, held, routed | set(copied), others_held):
+    # with every other wire held, a marker against a net that was held for the round is one the
+    # router could not see, and later rounds never look for it, so such a round must make none
+    known = {marker.key for marker in markers}
+    fresh = [marker for marker in after if marker.key not in known] if hold_others else []
+    if fresh or not repair_kept(markers, after, held, routed | set(copied), others_held):
         put_back_wires(block, os.path.join(folder, "route_in.odb"))
         return "undone", markers, []
     return "kept", after, copied

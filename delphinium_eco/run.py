@@ -396,7 +396,8 @@ class Repair:
 
     def failing_nets(self, number):
         """Nets of the failing setup paths, rerouted with the commit where the configuration asks for it."""
-        if not self.config.physical.reroute_failing or number >= int(self.config.physical.max_commits):
+        if not self.config.physical.reroute_failing or self.drift_commit(number) \
+                or number >= int(self.config.physical.max_commits):
             return set()
         session = self.session
         names = set()

@@ -74,7 +74,10 @@ Commands
      - prints the summary of a finished run
 
 The exit status is 0 for a finished run, 1 for a run that finished with an
-open bar-1 violation, and 2 for bad or unsupported input. Any input error
+open bar-1 violation, 2 for bad or unsupported input, and 3 for a run that
+failed after its inputs were read (a commit that could not be placed or
+routed, a lost timer, an input that changed during the run or an internal
+error), which writes its report where it can. Any input error
 stops the run before the first edit with one line per fault, naming the file
 and the object::
 

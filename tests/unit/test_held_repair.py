@@ -255,3 +255,19 @@ def test_the_route_job_carries_the_blockages(physical, monkeypatch, tmp_path):
                        [("M2", 29470, 8837, 29475, 8857)])
     job = json.loads((tmp_path / "route_job.json").read_text())
     assert job["blockages"] == [["M2", 29470, 8837, 29475, 8857]]
+
+
+def test_a_held_round_that_trades_a_clock_marker_for_a_new_one_is_routed_again_with_the_clocks_held(
+        physical, rounds, tmp_path):
+    calls, plan, run = rounds
+    held = marker(physical, "_0457_", "u_core.mem_rdata[0]")
+    elsewhere = marker(physical, "_0457_", "net713")
+    other = marker(physical, "_3461_", "net803", rule="Metal Spacing")
+    # fewer markers in all and none beside a clock net, but one between the rerouted net and a signal
+    # net that the round held
+    plan["route"] = [{}, {}]
+    plan["check"] = [[elsewhere], []]
+    left, result = run([held, other])
+    assert calls["hold_others"] == [True, False]
+    assert result.repairs[0]["attempts"] == ["held undone", "ordinary kept"]
+    assert left == []
