@@ -472,6 +472,10 @@ class ReplayError(RuntimeError):
     pass
 
 
+class PlacementMismatch(ReplayError):
+    """A replayed commit placed a cell away from where the list says the run placed it."""
+
+
 def split_pin(name):
     if "/" not in name:
         raise ReplayError(f"{name} is not an instance/pin name")
@@ -653,8 +657,8 @@ def replay(design, change_list, settings, directory, reference=None):
                  for name, location in wanted.items()
                  if result.placements.get(name) != location]
         if moved:
-            raise ReplayError(f"commit {number} placed cells away from the list: "
-                              + "; ".join(moved[:10]))
+            raise PlacementMismatch(f"commit {number} placed cells away from the list: "
+                                    + "; ".join(moved[:10]))
         results.append(result)
     return results
 

@@ -748,6 +748,9 @@ def replay(config, changes_path, out, reroute_only):
     try:
         action = changes.reroute_only if reroute_only else changes.replay
         results = action(session.design, change_list, physical.settings, out, reference=physical.reference)
+    except changes.PlacementMismatch as problem:
+        # a list that reads well but does not give the run's placement is a failed replay, not bad input
+        failed = str(problem)
     except changes.ReplayError as problem:
         raise InputError("%s: %s" % (changes_path, problem))
     except physical.module.PhysicalError as problem:
