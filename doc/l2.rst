@@ -803,3 +803,112 @@ Core reset just after ``core_up`` rises
   was sampled after the memory side answered. Without the clear the model
   still hangs. Cases ``model_reset_at_link_up(0)``,
   ``model_reset_at_link_up(1)`` and ``model_stale_core_up``.
+
+Floorplan and flow
+------------------
+
+The block goes through the platform's stock flow (OpenROAD flow scripts,
+platform ``ihp-sg13g2``) with every repair step on. Sizing and buffering
+carry it alone, since the library has one threshold voltage. The settings
+are in ``tests/cases/l2/flow``, and ``make l2-flow`` runs them (``make
+l2-small-flow`` for the reduced block). The flow reads the one mode's
+constraints, ``func.sdc``, which sign-off reads too.
+
+The SRAMs stand in two rows along the top and bottom edges of the core, each
+turned so that its pins, which all lie on one edge, face the logic in the
+middle. The top row is filled from the left and the bottom row from the
+right, in name order, so that each 618 um tall data macro faces a 119 um
+tall tag macro across the core and the logic between them has about 645 um
+of height. The ports stand on the left edge (core side) and the right edge
+(memory side), between the macros that touch those edges. Cell rows are cut
+10 um around each macro.
+
+========================= ======== =============== =========== =================
+Instance                  Macro    Size (um)       Orientation Lower left (um)
+========================= ======== =============== =========== =================
+``g_data[0]...u_macro``   4096x16  416.64 x 618.30 R0          18.15, 782.46
+``g_data[2]...u_macro``   4096x16  416.64 x 618.30 R0          504.39, 782.46
+``g_tag[0]...u_macro``    256x48   596.48 x 118.78 R0          991.14, 1281.42
+``g_tag[2]...u_macro``    256x48   596.48 x 118.78 R0          1657.86, 1281.42
+``g_data[3]...u_macro``   4096x16  416.64 x 618.30 MX          1351.11, 18.90
+``g_data[1]...u_macro``   4096x16  416.64 x 618.30 MX          1837.83, 18.90
+``g_tag[3]...u_macro``    256x48   596.48 x 118.78 MX          18.18, 18.90
+``g_tag[1]...u_macro``    256x48   596.48 x 118.78 MX          684.42, 18.90
+========================= ======== =============== =========== =================
+
+The macros are ``RM_IHPSG13_1P_4096x16_c3_bm_bist`` and
+``RM_IHPSG13_1P_256x48_c2_bm_bist``. Coordinates are those of the die, whose
+core starts at 17.76, 18.90 um.
+
+Area
+~~~~
+
+The core's width is set by one row of macros, two of each kind, which is
+2,026.2 um wide, with about 70 um between neighbours. Sign-off counts
+utilization as cells and macros over the core. The core is sized so that it
+reaches about 65% once the clock tree, repair and hold buffers are in.
+
+=============================================== ================
+Figure                                          Value
+=============================================== ================
+macro area, 4 x 70,849.9 + 4 x 257,608.5 um2    1,313,834 um2
+cell area after synthesis, mapper's buffers in  655,562 um2
+cell area at the floorplan, buffers removed     540,838 um2
+cell area after placement and its repair        608,633 um2
+core area, 2,236.3 x 1,383.5 um                 3,093,904 um2
+utilization at the floorplan                    59.95%
+utilization after placement                     62.14%
+=============================================== ================
+
+The floorplan gives the synthesized cells and macros 63.5% of the core
+(``CORE_UTILIZATION``) at an aspect ratio of 0.62. Synthesis counts the
+mapper's buffers, which the floorplan removes. Repair after placement adds
+12.5% to the cell area, and the tree, its repair and the hold buffers add
+the rest. The figures are those of the 11.6 ns run of the L2 start record,
+which gives the utilization that each later stage reaches.
+
+Clocks and margins
+~~~~~~~~~~~~~~~~~~
+
+================================ =========================================================
+Setting                          Value
+================================ =========================================================
+``core_clk``, ``mem_clk``        ``PERIOD`` each (11.6 ns), asynchronous
+uncertainty                      150 ps setup, 50 ps hold
+derate                           5% early and late on cells and nets, every corner
+port budgets                     40% of the period in and out, against the mean clock
+                                 arrival at the registers
+crossing bound                   one period, no hold check
+data SRAM reads                  two cycles for setup, hold at the launch edge
+hold margin in repair            50 ps
+corners in repair                slow and fast, the SRAMs' views in both
+================================ =========================================================
+
+The SDC writes each crossing bound as ``set_max_delay
+-ignore_clock_latency``, OpenSTA's form of a data-path-only bound. Pointer
+and link crossings are bounded from the other domain's clock to the
+synchronizers' first flip-flops, because synthesis keeps one flip-flop for
+the top bit of a Gray pointer and of its binary count. FIFO words are
+bounded from the storage to the reading clock.
+
+Flow settings
+~~~~~~~~~~~~~
+
+========== ======================================================== ================================================
+Stage      Setting                                                  Reason
+========== ======================================================== ================================================
+libraries  the PDK's own SRAM Liberty, not the platform's           the platform's copies give the read data's
+                                                                    capacitance limit in farads, where the unit is
+                                                                    pF, so every read data net reads as a violation
+synthesis  ``ABC_AREA = 1``, ``REMOVE_ABC_BUFFERS = 1``             ABC's area script maps for delay on this kit,
+                                                                    and the mapper leaves a buffer on most nets
+floorplan  own routing tracks (0.48 um across, 0.42 um up)          the platform's tracks miss the cells' pins
+power      Metal5 straps over each SRAM, 2.2 um at 20.16 um         the cell grid never reaches the SRAMs' Metal4
+                                                                    supply pins
+clock tree ``CTS_CLUSTER_SIZE = 8``, ``CTS_BUF_DISTANCE = 100``     the library's fanout limit of 8 holds on clock
+                                                                    nets too
+clock tree repair after the constraints are read again              the port budgets follow the built tree
+routing    Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15          a crowded Metal2 slows detailed routing
+finish     fill without decap cells                                 decaps after routing break the kit's rules
+reports    ``SKIP_REPORT_METRICS = 1``                              each stage report took five minutes
+========== ======================================================== ================================================
