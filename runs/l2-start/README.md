@@ -1,0 +1,104 @@
+# L2 start
+
+The start is the stock flow's routed result of the L2 slice, judged by sign-off in its one mode at the slow, typical and fast corners. The ECO tool will be measured against it, so it is made with every repair step of the flow switched on (sizing, buffering, hold repair, both corners) and is never weakened afterwards. The floorplan and its arithmetic are in the specification, section Floorplan and flow.
+
+`make l2-flow` runs ORFS to `6_final` under `build/l2/`, one flow variant per period (`p11600` for 11.6 ns), and keeps every stage's database. `make l2-grt` stops after global routing, for period experiments. A stamp beside each variant holds a hash of the RTL, the flow's SDC, hooks and configuration, and the period, and a changed stamp clears the variant once before the flow runs again. `make l2-start` judges the result with `signoff run signoff/l2.toml --only timing,layout,logic,decks` and then times every scene again with `signoff/tns.tcl`. `make l2-start-spef` extracts the start's parasitics for the tool, one file a corner, with the kit's rules and sign-off's 12% spread of capacitance. `PERIOD=ps` overrides the period and `L2_CORES` the cores (4 by default).
+
+## State at the deadline
+
+There is no judged start yet. The run that is to give it, `l2` at 11.6 ns from the RTL of `ab7e017` and the flow files of `33afb65` (stamp `31fd23c9...`), was still in the repair after the clock tree when this record was written, so neither the flow's last stages nor `make l2-start` (sign-off and `signoff/tns.tcl`) have run on it. Its figures so far are below. An earlier run at the same period, from the RTL of `e181688`, had reached detailed routing with setup closed at every stage when the RTL changed and its stamp cleared it (see the shake-out).
+
+| Stage | Cells | Cell area | Utilization | Worst setup slack (flow) |
+|---|---|---|---|---|
+| synthesis | 43,298, of which 10,447 buffers, 2 ties and 8 macros | 655,562 um2 | | |
+| floorplan, the mapper's buffers removed | 36,393 | 540,838 um2 | 59.95% | |
+| placement and its repair | 42,722 | 608,633 um2 | 62.14% | |
+| clock tree, before repair | | | | -3.714 ns, 4,259 failing endpoints |
+| clock tree, repair | | | | -0.281 ns after 1,030 passes, running |
+
+Synthesis gives 32,841 logic cells (buffers, ties and macros aside) and 5,317 flip-flops, against about 25,000 cells planned. Cell area excludes the eight SRAMs (1,313,834 um2), and utilization counts cells and macros over the core of 3,093,904 um2 (2,236.3 by 1,383.5 um), as sign-off counts it.
+
+The repair after the tree at 11.6 ns stalls on `u_ctrl.dirty_q[233]` and its neighbours, the valid and dirty bits that one decoded write enable reaches:
+
+```
+   Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -3.714 |    -2664.5 |   -11255.9 |   4259 | u_cmd_fifo.mem_q[1][45]$_DFFE_PP_/D
+     570* |       3 |     253 |       62 |      0 |    58 |    +0.1% |   -0.281 |      -22.1 |      -53.3 |   4259 | u_ctrl.dirty_q[233]$_DFF_PN0_/D
+    1030* |       3 |     241 |       60 |      0 |    58 |    +0.1% |   -0.281 |      -22.4 |      -82.0 |   4259 | u_ctrl.dirty_q[233]$_DFF_PN0_/D
+```
+
+| Stage | Time on 4 cores |
+|---|---|
+| synthesis | 1.3 min |
+| floorplan and macros | 0.2 min |
+| placement | 5.7 min (global placement 4.7) |
+| clock tree and repair | over 30 min, running |
+
+On 2 cores the first 11.6 ns run took 25.0 min for the tree and its repair and 14.7 min for global routing and its repair. Detailed routing, fill and the final report have not run on this block.
+
+![placement of the 11.6 ns run before the clock tree](l2_placement.png)
+
+The image is the detailed placement of the running 11.6 ns run (`3_place.odb`), saved by OpenROAD's GUI and reduced with `convert -resize 540x540 -colors 64`. The SRAMs stand as outlines along the top and bottom edges, the ports (green) on the left and right edges, and the logic fills the band between the rows.
+
+## Period
+
+The period is chosen so that the stock result's derated slow-corner worst slack lies between 5% and 10% of the period. Every run below used the final constraints unless the table says otherwise. Slack is the flow's own figure with both corners in one session, and no run was judged.
+
+| Period | RTL | After the tree, repaired | After global route, repaired | Outcome |
+|---|---|---|---|---|
+| 10.0 ns | a draft before `e181688`, with one-cycle data SRAM reads | -3.83 ns before repair, -2.06 ns after 110 passes, 4,318 failing endpoints | | stopped, too tight |
+| 12.5 ns | `e181688`, no multicycle yet | -0.049 ns after 411 passes, the worst on a data SRAM to command FIFO path | | stopped for the multicycle |
+| 14.0 ns | `e181688`, no multicycle yet | +0.080 ns (11 upsizes, 5 buffers) | | stopped, far from the limit |
+| 11.0 ns | `e181688` | -0.721 ns after 1,370 passes and 75 min, end TNS -2,229 ns, still running | | stopped, since the repair would not end within the session |
+| 11.6 ns | `e181688` | +0.010 ns (331 upsizes, 77 buffers, 82 hold buffers, 25 min) | -0.536 ns before repair, +0.003 ns after it (15 min) | lost in detailed routing when the RTL changed |
+| 11.6 ns | `ab7e017` | -0.281 ns after 1,030 passes | | running at the deadline |
+
+At 11.0 ns, which would put a stock result inside the window, the repair after the tree stalls at about -0.64 ns on thousands of valid, dirty and MSHR endpoints behind one shared cone, and each of them takes its own passes. The full flow would then take well over a working session, so the start was moved to 11.6 ns, where the first run closed setup at the tree and at global routing. That start will likely lie outside the 5 to 10% window, on the loose side, and the window is not met.
+
+## Shake-out
+
+The flow was first run on a stub with the block's clocks and SRAMs, then on the RTL. Each failure below stopped a run or would have weakened the start, and each fix is in the committed flow.
+
+- Ports placed by default landed among the SRAM rows, and a stub with the block's SRAMs overflowed global routing at the 70 um channels of the bottom row. The ports now stand on the left and right edges between the macros that touch them (`io.tcl`).
+- On a stub of the reduced block, two 336 um tall SRAMs stacked in one column of a square core overlapped (MPL-0041). The bottom row is now filled from the right, so tall macros face short ones.
+- `get_ports {core_req_*}` also took `core_req_ready`, an output. The flow only warned (STA-0440), but sign-off's early run refused to read the SDC. The core inputs are now named one by one.
+- Synthesis kept one flip-flop for the top bit of the refill FIFO's Gray read pointer and of its binary count (`u_rsp_fifo.rd_bin_q[3]`), so a bound written from `rd_gray_q` left that bit unbounded and hold-checked. Sign-off's crossing check on a trial listed it as unlisted. The pointer and link bounds now run from the other clock to each synchronizer's first flip-flop, and `signoff/l2.toml` names the merged bit.
+- The data SRAM's slow-corner access of 8.89 ns would have set the period on paths that no sizing shortens. The RTL now reads the data SRAMs over two cycles (`e181688`), and the SDC gives those paths two cycles.
+- The stage reports took five minutes each at full size, so the flow skips them (`SKIP_REPORT_METRICS`). The repair tables in the logs give the slack at each stage.
+- The 11.6 ns run from `e181688` was resumed with more cores after the RTL had changed at `73de76b` and `ab7e017`. The stamp saw the new RTL and cleared the variant, as it should, and two hours of flow were lost. Nothing but care guards a resume against this.
+
+## Frozen files
+
+These are the inputs of the running 11.6 ns run. Its stamp `31fd23c9...` hashes the RTL, the SDC, the flow's hooks and configuration and the period. `mk/l2.mk` and the sign-off files are listed as they stand for the judgement. The start is frozen once it has been judged.
+
+| File | sha256 |
+|---|---|
+| `tests/cases/l2/rtl/l2.sv` | `c54d147a0831196f421e560def0e1b2c48119a9b7dec2fab86e5ab189ad28671` |
+| `tests/cases/l2/rtl/l2_ctrl.sv` | `3dedc899c692f4d9885247302850b30ebd46fabcb64affdf05df313fbffca00a` |
+| `tests/cases/l2/rtl/l2_fifo.sv` | `3005ef6b1b57aecf8797b48fce21c3da6c58c8b84cda373568a6011bf9b1de18` |
+| `tests/cases/l2/rtl/l2_mem.sv` | `64e7cc65d3bdeca94c0a5608a5213e5b7ad5d7533b9fe8f4bb785460631bdfaf` |
+| `tests/cases/l2/rtl/l2_ram.sv` | `53f9823275c39827d199a64ef40e07125a806361773d4dce63032a6a59dab292` |
+| `tests/cases/l2/rtl/l2_reset_sync.sv` | `0db961f516ca2a70e574cf92895519e1e6e98c9e300deb8d9ecaedba60b2aaea` |
+| `tests/cases/l2/rtl/l2_small.sv` | `28ec4b52c979e4c540db28d54ce87c9649e70471c4676bbd6aad75dc1b8862af` |
+| `tests/cases/l2/rtl/l2_sync.sv` | `d65ec6eaa7b44b14812846067d0355cf7c4e6b17c7f2cd655bc44662b07cf625` |
+| `tests/cases/l2/flow/func.sdc` | `97cfc27ffcff4b5ac8627e13b5e829f8436356ccc6cc57f9a23bcdde7897966d` |
+| `tests/cases/l2/flow/common.mk` | `e0f63b0cc56a9f81a3a5ee35fa51362b6378d825cf2016095943a610419fe2c6` |
+| `tests/cases/l2/flow/config.mk` | `625866c868bd2ed6bf2ec26dc9d3aca915ad9a00a0447094393af747f633923b` |
+| `tests/cases/l2/flow/tracks.tcl` | `b308a847e9df9a607a36379649cd8cc34f96e3edeb53e4fe252c6e2d66af4293` |
+| `tests/cases/l2/flow/fastroute.tcl` | `6e019cb6d7d39e702c74fbf496a955beac0d825144adabe6a27963e19c5d2c72` |
+| `tests/cases/l2/flow/macros.tcl` | `f74d5a9dc7bc9217a6cc3583a2d31f615ab02e87f05e01c342cdb5fd7a815cc5` |
+| `tests/cases/l2/flow/tapcell.tcl` | `334dae478462f52c2429df5e4170959beb6b6647ad5fe2dc3e91469ab1736d8f` |
+| `tests/cases/l2/flow/pdn.tcl` | `cf79c133c6ccfcf10628c5e2807f32674142ff7b1508f7180068cb8ad27094bb` |
+| `tests/cases/l2/flow/io.tcl` | `8ca3185d0682f2d2e17b46185283d9e605f1baca3669471b1ca7c7b2d59e312c` |
+| `tests/cases/l2/flow/post_cts.tcl` | `bb1d903514455c86b4426f15ecd3a37251c20529a93e9edd219c95c3ce103b78` |
+| `mk/l2.mk` | `bfb87d0d62a6ac8ad43dbbd3437c5c0b75527654cb73aee8ec5d065ff1eb15ff` |
+| `signoff/l2.toml` | `d48a433481e8848e895de1c670cce41058d870e140b0b08106a8c854abb402ac` |
+| `signoff/l2.limits.toml` | `3becb5733aab4f70fb44241bc40a3a2973a8a919acc547f3f683ebf14ae99b93` |
+
+## Not done or not checked
+
+- No judged start exists yet. The 11.6 ns run was still in the repair after the tree, and detailed routing, the final report, `make l2-start`, `signoff/tns.tcl` and `make l2-start-spef` have not run on any L2 layout. The start's judged figures (worst and total slack per scene, hold, slew and capacitance counts, area, utilization, clock latency and skew, markers) are therefore missing.
+- The 5 to 10% window is not met. On the RTL of `e181688` the repair ended within a session only at 11.6 ns, where it closed setup, and at 11.0 ns it would have taken hours. On the RTL of `ab7e017` the repair at 11.6 ns stalls at -0.28 ns (2.4% of the period) on the flow's own figure, and its end is not known.
+- The reduced block (`make l2-small-flow`) has not been run on the RTL, only a stub of it to global routing. `config_small.mk` is untested and there is no `signoff/l2_small.toml`.
+- Hold, slew and capacitance were seen only in the flow's own repair logs (all repaired at the tree and at global routing on the first 11.6 ns run), never by sign-off.
+- Sign-off's `function` group was not run, so the bench entry of `tests/cases/l2/design.json` is untested.
