@@ -228,6 +228,33 @@ RAM pins, the write-data pins of the instruction cache's RAMs among them,
 and along the bus ports; the setup edits lie on the forwarding and branch
 paths into the program counter.
 
+## Replay of the third run, judged
+
+The third run's change list was replayed on a fresh copy of the start
+(`make eco-replay BLOCK=core judge_eco=build/core-eco9`, code of `aa9465a`,
+whose tool equals `860f03c`'s) and judged like the run's result
+(`make eco-judge-replay eco-replay-bars`, `mk/release.mk` of `4eb28ea`),
+against the run's own start and reference judgements in `build/judge/core9`.
+The replay gave the run's netlist, masters and placement, listed one setup
+endpoint within the drift margins as `reroute_drift`
+(`mem_result_q[61]` in alt), and took 107 minutes on a machine shared with
+two flows.
+
+| Bar | Measure | Run (result) | Replay |
+|---|---|---|---|
+| 1 | hold, slew, capacitance, every scene | 0 | 0 |
+| 2 | alt/SS TNS, WNS | -0.4334 ns, -75.3 ps | -0.4318 ns, -73.6 ps |
+| 2 | func/SS TNS, WNS | -0.2676 ns, -60.3 ps | -0.2638 ns, -58.6 ps |
+| 3 | cell area | 5020.56 um2 | 5020.56 um2 |
+| 4 | items failing, router and drc violations | as the reference | as the reference |
+| 4 | drc_stock_markers | 11351 | 11368 (reference 11562) |
+| logic | equiv, frozen | pass | pass |
+
+Every verdict is the run's: bars 1, 3, 4 and logic pass and bar 2 fails in
+alt only. The setup figures differ by up to 4 ps of TNS because the
+replay's commits are routed again from the start, and the router's result
+is not the run's wire for wire.
+
 ## Remaining setup in alt, third run
 
 The 13 alt endpoints that fail at the slow corner after the third run were
