@@ -334,3 +334,42 @@ promise matched the routed TNS within 0.7 ps in alt and 7 ps in func, and
 the first commit routed 31 ps (alt) and 17 ps (func) better than before,
 because fewer edits were made on promises that routing would not keep. The
 second commit was not probed, and no judged run was made of this probe.
+
+## Runs 15 to 17
+
+Run 15 (`3cf2698`) added the wire scaling above, and register Vt swaps; run
+16 and 17 (`e82d15b`) added joint sizing, drift commits after the first and
+the repair round's fallback, and were made under hash seeds 11 and 12 from
+the same snapshot (`PYTHONHASHSEED`, with the launcher no longer fixing it;
+`tests/cases/core/eco_small.toml` with `threads = 3`). Slow-corner TNS in
+ns, before routing (the promise) and after it:
+
+| Run, commit | Edits | alt promised | alt routed | func promised | func routed |
+|---|---|---|---|---|---|
+| 14, commit 1 | 799 | | -0.6231 | | -0.3222 |
+| 14, commit 2 | 212 | | -0.6922 | | -0.3647 |
+| 15, commit 1 | 785 | -0.5618 | -0.5751 | -0.2773 | -0.2907 |
+| 15, commit 2 | 207 | -0.5339 | -0.6022 | -0.2568 | -0.3050 |
+| 16, commit 1 | 785 | -0.5618 | -0.5750 | -0.2773 | -0.2911 |
+| 16, commit 2 (drift) | 6 | -0.5705 | -0.5705 | -0.2867 | -0.2867 |
+
+Run 15's second commit still made resizes, pin swaps and clones, and gave
+back 0.027 ns in alt and 0.014 ns in func against its first commit, which
+its report states under `setup_given_back`; it was written for the one hold
+miss that commit 1's reroute left. Its held repair round traded three
+markers beside clock wires for three against signal nets that the round
+had held, was kept, and left three new markers in the result. From run 16
+every commit after the first is a drift commit (specification, Repair loop)
+and a repair round that fails held is routed again with only the clocks
+held. In run 16 commit 1's round fell back so and left no marker, and the
+drift commit's five Vt swaps and one delay cell, routed with every other
+wire held, kept their promise exactly and repaired the hold miss. Joint
+sizing estimated 110 to 153 pairs a search and admitted none, each short of
+its better single by the margin.
+
+Runs 16 and 17 wrote the same change list (934 lines, md5
+`b78017e4ca4456be0eb2364c976dbc94`) and the same figures. The walk-through of
+the user guide, at `4eb28ea` in a fresh clone, gave the same figures again
+(alt -0.5705 ns, func -0.2867 ns). Run 16 took 41 minutes on a machine
+shared with two flows and a full-core run, commit 1's routing 19 minutes of
+it.
