@@ -371,5 +371,6 @@ Runs 16 and 17 wrote the same change list (934 lines, md5
 `b78017e4ca4456be0eb2364c976dbc94`) and the same figures. The walk-through of
 the user guide, at `4eb28ea` in a fresh clone, gave the same figures again
 (alt -0.5705 ns, func -0.2867 ns). Run 16 took 41 minutes on a machine
-shared with two flows and a full-core run, commit 1's routing 19 minutes of
-it.
+shared with two flows and a full-core run: commit 1's routing 14 minutes
+and its repair 13 (the held round and its fallback), the drift commit's
+route 21 seconds.
