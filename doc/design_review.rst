@@ -515,3 +515,79 @@ no part in it. Each case below was fixed.
      - ``test_no_pair_is_searched_where_a_single_gains_enough_or_past_the_cap``,
        ``test_the_pair_search_asks_for_the_drivers_neighbourhood_in_one_call``
        (unit tests); the search time on the full core is not measured
+
+L2 slice flow
+=============
+
+Taking the L2 slice through the stock flow of IHP SG13G2 brought the cases
+below. Each was found before or during the runs of its start record, and the
+flow was changed before the start's run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - l2-sram-read-sets-period
+     - At the slow corner the 4096x16 data SRAM's clock-to-output is
+       8.89 ns, 9.3 ns with the derate. Read in one cycle, its path into a
+       register sets the period, and the start's failing endpoints are macro
+       paths that neither the flow's repair nor the tool can shorten.
+     - serious
+     - The data SRAMs are read over two cycles and idle in the second, which
+       an assertion and the testbench's SRAM model hold, and the constraints
+       give those paths two cycles. Logic paths set the period.
+     - the flow's worst paths at 11.6 ns, all in the controller's logic
+       (runs/l2-start); the smoke test's data SRAM model, which fails an
+       access in the idle cycle; sign-off of the start not yet
+   * - l2-gray-bit-merged
+     - Synthesis keeps one flip-flop for the top bit of the refill FIFO's
+       Gray read pointer and of its binary count
+       (``u_rsp_fifo.rd_bin_q[3]``). A bound written from the Gray register
+       misses that bit, whose crossing is then timed as a synchronous path
+       with a hold check.
+     - serious
+     - Pointer and link crossings are bounded from the other domain's clock
+       to the synchronizers' first flip-flops, and sign-off's crossing list
+       names the merged flip-flop.
+     - sign-off's ``crossings`` check on the placement of the 11.6 ns run,
+       which listed the bit as unlisted before the fix, and its early run of
+       ``constrained`` (runs/l2-start)
+   * - l2-sram-grid-unreached
+     - The stock grid has straps on Metal1, TopMetal1 and TopMetal2 only and
+       never reaches the SRAMs' supply pins, which run upright on Metal4.
+     - serious
+     - A macro grid puts Metal5 straps across each SRAM, joined to its
+       Metal4 pins and to the TopMetal1 straps above.
+     - sign-off's ``macros`` check on the placement of the 11.6 ns run
+       (runs/l2-start); ``grid`` on the routed start not yet
+   * - l2-sram-liberty-unit
+     - The platform's copies of the SRAM Liberty give the read data's
+       capacitance limit as 6.4e-14 in a library whose unit is pF, so every
+       read data net reads as a violation to the flow's repair.
+     - moderate
+     - The flow reads the PDK's own copies, which give 0.064 pF. Sign-off
+       corrects the platform's copy itself.
+     - not yet (sign-off's ``electrical`` check of the start)
+   * - l2-ports-among-srams
+     - Ports placed by default also land on the top and bottom edges, where
+       the SRAM rows leave only 70 um channels, and a stub with the block's
+       SRAMs overflowed global routing there.
+     - moderate
+     - The ports stand on the left (core side) and right (memory side)
+       edges, between the macros that touch those edges.
+     - the global route of the first 11.6 ns run, which ended with no
+       overflow (runs/l2-start)
+   * - l2-repair-outlasts-session
+     - At 11.0 ns, inside the 5 to 10% window, the repair after the clock
+       tree stalls at -0.64 ns on thousands of valid, dirty and MSHR
+       endpoints behind one shared cone. It had not ended after 1,370 passes
+       and 75 minutes, so the flow does not finish in a working session.
+     - moderate
+     - None in the flow, which keeps its repair whole. The start is judged
+       at 11.6 ns, where repair ends, and the window is listed as missed.
+     - the period table of runs/l2-start

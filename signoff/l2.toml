@@ -40,8 +40,8 @@ reason = "Gray pointers of the command and refill FIFOs, two stages on the readi
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rsp_fifo.rd_bin_q[3]"]
-reason = "top bit of the refill FIFO's read pointer, which synthesis merges with the equal top bit of the binary count"
+from = ["u_cmd_fifo.*_bin_q[3]", "u_rsp_fifo.*_bin_q[3]"]
+reason = "top bit of a FIFO pointer, where synthesis keeps one flip-flop for the equal top bits of the Gray and binary counts"
 
 [[crossing]]
 scheme = "synchroniser"

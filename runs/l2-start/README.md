@@ -34,6 +34,8 @@ The repair after the tree at 11.6 ns stalls on `u_ctrl.dirty_q[233]` and its nei
 | placement | 5.7 min (global placement 4.7) |
 | clock tree and repair | over 30 min, running |
 
+Sign-off was run on the placement of this run (`3_place.odb`) for the checks that need no routing: `structure`, `crossings` and `macros` passed, and `grid` failed only on the supply pins of the 12,658 cells that repair added after the grid was built, which the flow connects in its later stages. Its early run (`--early`) on an earlier placement passed `constrained` and `exceptions`, and `sdc` failed only on the limits, which then named another period. The first 11.6 ns run's global route ended with no overflow (23.7% of the routing resources used).
+
 On 2 cores the first 11.6 ns run took 25.0 min for the tree and its repair and 14.7 min for global routing and its repair. Detailed routing, fill and the final report have not run on this block.
 
 ![placement of the 11.6 ns run before the clock tree](l2_placement.png)
