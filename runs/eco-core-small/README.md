@@ -374,3 +374,26 @@ the user guide, at `4eb28ea` in a fresh clone, gave the same figures again
 shared with two flows and a full-core run: commit 1's routing 14 minutes
 and its repair 13 (the held round and its fallback), the drift commit's
 route 21 seconds.
+
+## Judgement of run 16
+
+Judged like run 14 (`make eco-reference eco-judge-start eco-judge-reference
+eco-judge-result eco-bars`, `build/judge/core_small16`, code of `e82d15b`):
+
+```
+2      setup TNS ns               alt/SS   -0.8983  -0.7405    -0.5705  >= -0.2695                  FAIL
+2      setup WNS ns               alt/SS   -0.0563  -0.0497    -0.0484  >= -0.0563                  pass
+2      setup TNS ns               func/SS  -0.5377  -0.4074    -0.2867  >= -0.1613                  FAIL
+2      setup WNS ns               func/SS  -0.0413  -0.0347    -0.0334  >= -0.0413                  pass
+3      cell area um2                       688.06   688.06     702.99   <= 708.70                   pass
+4      drc_stock_markers                   5232     5363       5387     <= 5363                     FAIL
+JUDGE FAIL: 2 setup TNS ns alt/SS; 2 setup TNS ns func/SS; 4 drc_stock_markers
+```
+
+Bars 1 and 3, logic and every other row of bar 4 pass. TNS is cut by 36.5%
+in alt and 46.7% in func, against run 14's 23% and 32% and run 9's 39% and
+50%. What limits it is logic depth: the breakdown of run 14 above gives 19
+to 21 stages on every failing path, every cell SLVT, and a joint greedy pass
+over the path cells' masters recovering a third (alt) to two fifths (func)
+of the miss. The stock-rule markers are 24 over the reference's, as in run
+14.
