@@ -6,7 +6,7 @@ The start is the stock flow's routed result of the L2 slice, judged by sign-off 
 
 ## State at the deadline
 
-There is no judged start yet. The run that is to give it, `l2` at 11.6 ns from the RTL of `ab7e017` and the flow files of `33afb65` (stamp `31fd23c9...`), was still in the repair after the clock tree when this record was written, so neither the flow's last stages nor `make l2-start` (sign-off and `signoff/tns.tcl`) have run on it. Its figures so far are below. An earlier run at the same period, from the RTL of `e181688`, had reached detailed routing with setup closed at every stage when the RTL changed and its stamp cleared it (see the shake-out).
+There is no judged start yet. The run that is to give it, `l2` at 11.6 ns from the RTL of `ab7e017` and the flow files of `33afb65` (stamp `31fd23c9...`), had finished the clock tree and its repair and was in global routing when this record was written, so neither the flow's last stages nor `make l2-start` (sign-off and `signoff/tns.tcl`) have run on it. Its figures so far are below. An earlier run at the same period, from the RTL of `e181688`, had reached detailed routing with setup closed at every stage when the RTL changed and its stamp cleared it (see the shake-out).
 
 | Stage | Cells | Cell area | Utilization | Worst setup slack (flow) |
 |---|---|---|---|---|
@@ -14,17 +14,21 @@ There is no judged start yet. The run that is to give it, `l2` at 11.6 ns from t
 | floorplan, the mapper's buffers removed | 36,393 | 540,838 um2 | 59.95% | |
 | placement and its repair | 42,722 | 608,633 um2 | 62.14% | |
 | clock tree, before repair | | | | -3.714 ns, 4,259 failing endpoints |
-| clock tree, repair | | | | -0.281 ns after 1,030 passes, running |
+| clock tree, repair | | | | -0.223 ns (1.9% of the period), 653 failing endpoints, end TNS -54.6 ns; hold met (+0.056 ns) |
 
 Synthesis gives 32,841 logic cells (buffers, ties and macros aside) and 5,317 flip-flops, against about 25,000 cells planned. Cell area excludes the eight SRAMs (1,313,834 um2), and utilization counts cells and macros over the core of 3,093,904 um2 (2,236.3 by 1,383.5 um), as sign-off counts it.
 
-The repair after the tree at 11.6 ns stalls on `u_ctrl.dirty_q[233]` and its neighbours, the valid and dirty bits that one decoded write enable reaches:
+The repair after the tree at 11.6 ns stalled for a long time on `u_ctrl.dirty_q[233]` and its neighbours, the valid and dirty bits that one decoded write enable reaches, and ended after 40.5 minutes with the command FIFO's storage as the worst endpoint:
 
 ```
    Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst
        0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -3.714 |    -2664.5 |   -11255.9 |   4259 | u_cmd_fifo.mem_q[1][45]$_DFFE_PP_/D
      570* |       3 |     253 |       62 |      0 |    58 |    +0.1% |   -0.281 |      -22.1 |      -53.3 |   4259 | u_ctrl.dirty_q[233]$_DFF_PN0_/D
     1030* |       3 |     241 |       60 |      0 |    58 |    +0.1% |   -0.281 |      -22.4 |      -82.0 |   4259 | u_ctrl.dirty_q[233]$_DFF_PN0_/D
+    final |       3 |     283 |       60 |      0 |    60 |    +0.1% |   -0.223 |      -22.2 |      -54.6 |    653 | u_cmd_fifo.mem_q[4][26]$_DFFE_PP_
+[INFO RSZ-0051] Resized 283 instances: 283 up, 0 up match, 0 down, 0 VT
+[WARNING RSZ-0062] Unable to repair all setup violations.
+[INFO RSZ-0032] Inserted 76 hold buffers.
 ```
 
 | Stage | Time on 4 cores |
@@ -32,7 +36,8 @@ The repair after the tree at 11.6 ns stalls on `u_ctrl.dirty_q[233]` and its nei
 | synthesis | 1.3 min |
 | floorplan and macros | 0.2 min |
 | placement | 5.7 min (global placement 4.7) |
-| clock tree and repair | over 30 min, running |
+| clock tree and repair | 40.5 min |
+| global route and repair | running |
 
 Sign-off was run on the placement of this run (`3_place.odb`) for the checks that need no routing: `structure`, `crossings` and `macros` passed, and `grid` failed only on the supply pins of the 12,658 cells that repair added after the grid was built, which the flow connects in its later stages. Its early run (`--early`) on an earlier placement passed `constrained` and `exceptions`, and `sdc` failed only on the limits, which then named another period. The first 11.6 ns run's global route ended with no overflow (23.7% of the routing resources used).
 
@@ -53,7 +58,7 @@ The period is chosen so that the stock result's derated slow-corner worst slack 
 | 14.0 ns | `e181688`, no multicycle yet | +0.080 ns (11 upsizes, 5 buffers) | | stopped, far from the limit |
 | 11.0 ns | `e181688` | -0.721 ns after 1,370 passes and 75 min, end TNS -2,229 ns, still running | | stopped, since the repair would not end within the session |
 | 11.6 ns | `e181688` | +0.010 ns (331 upsizes, 77 buffers, 82 hold buffers, 25 min) | -0.536 ns before repair, +0.003 ns after it (15 min) | lost in detailed routing when the RTL changed |
-| 11.6 ns | `ab7e017` | -0.281 ns after 1,030 passes | | running at the deadline |
+| 11.6 ns | `ab7e017` | -0.223 ns, 653 failing endpoints, end TNS -54.6 ns (40.5 min) | | running at the deadline |
 
 At 11.0 ns, which would put a stock result inside the window, the repair after the tree stalls at about -0.64 ns on thousands of valid, dirty and MSHR endpoints behind one shared cone, and each of them takes its own passes. The full flow would then take well over a working session, so the start was moved to 11.6 ns, where the first run closed setup at the tree and at global routing. That start will likely lie outside the 5 to 10% window, on the loose side, and the window is not met.
 
@@ -94,13 +99,13 @@ These are the inputs of the running 11.6 ns run. Its stamp `31fd23c9...` hashes 
 | `tests/cases/l2/flow/io.tcl` | `8ca3185d0682f2d2e17b46185283d9e605f1baca3669471b1ca7c7b2d59e312c` |
 | `tests/cases/l2/flow/post_cts.tcl` | `bb1d903514455c86b4426f15ecd3a37251c20529a93e9edd219c95c3ce103b78` |
 | `mk/l2.mk` | `bfb87d0d62a6ac8ad43dbbd3437c5c0b75527654cb73aee8ec5d065ff1eb15ff` |
-| `signoff/l2.toml` | `d48a433481e8848e895de1c670cce41058d870e140b0b08106a8c854abb402ac` |
+| `signoff/l2.toml` | `a3676bfd25489ace59fc0e6e18f4259f460b29a41bef9c4a83fab27f3268f157` |
 | `signoff/l2.limits.toml` | `3becb5733aab4f70fb44241bc40a3a2973a8a919acc547f3f683ebf14ae99b93` |
 
 ## Not done or not checked
 
 - No judged start exists yet. The 11.6 ns run was still in the repair after the tree, and detailed routing, the final report, `make l2-start`, `signoff/tns.tcl` and `make l2-start-spef` have not run on any L2 layout. The start's judged figures (worst and total slack per scene, hold, slew and capacitance counts, area, utilization, clock latency and skew, markers) are therefore missing.
-- The 5 to 10% window is not met. On the RTL of `e181688` the repair ended within a session only at 11.6 ns, where it closed setup, and at 11.0 ns it would have taken hours. On the RTL of `ab7e017` the repair at 11.6 ns stalls at -0.28 ns (2.4% of the period) on the flow's own figure, and its end is not known.
+- The 5 to 10% window is not met. On the RTL of `e181688` the repair ended within a session only at 11.6 ns, where it closed setup, and at 11.0 ns it would have taken hours. On the RTL of `ab7e017` the repair at 11.6 ns ended at -0.223 ns (1.9% of the period) on the flow's own figure.
 - The reduced block (`make l2-small-flow`) has not been run on the RTL, only a stub of it to global routing. `config_small.mk` is untested and there is no `signoff/l2_small.toml`.
 - Hold, slew and capacitance were seen only in the flow's own repair logs (all repaired at the tree and at global routing on the first 11.6 ns run), never by sign-off.
 - Sign-off's `function` group was not run, so the bench entry of `tests/cases/l2/design.json` is untested.
