@@ -392,6 +392,9 @@ def parse_change_list(text, path="change list"):
     stray = sorted(number for number in rerouted if number > len(commits))
     if stray:
         raise ChangeListError(path, len(lines), f"{REROUTE} {stray[0]} has no eco_commit")
+    stray = sorted(number for number in routes if number > len(commits))
+    if stray:
+        raise ChangeListError(path, len(lines), f"{ROUTE} {stray[0]} has no eco_commit")
     if declared and declared != len(commits):
         raise ChangeListError(path, 2, f"header declares {declared} commits, "
                                        f"the list has {len(commits)}")

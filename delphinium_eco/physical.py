@@ -1218,10 +1218,13 @@ def repair_round(design, block, nets, held, reference, settings, folder, blockag
     design.writeDb(checked)
     region = check_region(list(boxes) + touched_boxes(block, (), copied, router_markers), die, margin)
     after = check_routing(checked, region, folder, settings.threads)
-    # with every other wire held, a marker against a net that was held for the round is one the
-    # router could not see, and later rounds never look for it, so such a round must make none
-    known = {marker.key for marker in markers}
-    fresh = [marker for marker in after if marker.key not in known] if hold_others else []
+    # with every other wire held, a new marker against a net that was held for the round alone is one
+    # the router could not see and that later rounds never look for, so such a round must make none
+    fresh = []
+    if hold_others:
+        fresh = [marker for marker in after
+                 if not any(marker.key == old.key and boxes_touch(marker.box, old.box) for old in markers)
+                 and not repair_targets([marker], held, routed | set(copied), others_held)]
     if fresh or not repair_kept(markers, after, held, routed | set(copied), others_held):
         put_back_wires(block, os.path.join(folder, "route_in.odb"))
         return "undone", markers, []

@@ -211,6 +211,7 @@ class Repair:
     # logical pass
 
     def logical_pass(self, number, last):
+        self.engine.drift = last
         touched = set()
         applied = []
         self.rejected = set()
@@ -239,6 +240,8 @@ class Repair:
                 graph = self.clock.timed("logical.snapshot", self.session.snapshot)
                 candidates, unfixable = self.clock.timed("logical.search", self.engine.candidates, stage, graph, only,
                                                          limit)
+                if last:
+                    unfixable = [_drift_verdict(violation) for violation in unfixable]
                 for violation in unfixable:
                     self.verdicts[(violation.kind, violation.scene, violation.object)] = violation
                     self.verdicts[(violation.kind, violation.object)] = violation
@@ -903,6 +906,7 @@ class Engine:
         self.refused = {}
         self.room = None
         self.sped_up = {}
+        self.drift = False
 
         estimate = part("estimate")
         policy = estimate.Policy.from_config(_as_tables(config))
@@ -1004,8 +1008,13 @@ class Engine:
                     counts.get("margin", 0), counts.get("room", 0), time.monotonic() - begin))
             return list(found), []
 
-        # the hold search charges the room ledger itself as it accepts fixes
-        found, unfixable = part("hold").hold_candidates(graph, self.predictor, self.room, self.sped_up)
+        # the hold search charges the room ledger itself as it accepts fixes, so a drift commit offers it
+        # only the swap backs that it will make
+        sped_up = self.sped_up
+        if self.drift:
+            sped_up = {instance: master for instance, master in sped_up.items()
+                       if _same_stem(self.predictor.policy, self.predictor.master(instance), master)}
+        found, unfixable = part("hold").hold_candidates(graph, self.predictor, self.room, sped_up)
         return list(found), list(unfixable)
 
     def batch(self, candidates, graph, limit=None):
@@ -1161,10 +1170,29 @@ def _created(previous, current):
 
 
 def _no_reroute(candidates, stage):
-    # the hold search already inserts a delay cell only where no Vt swap clears the endpoint
-    moves = NO_REROUTE_MOVES + ("insert",) if stage == "hold" else NO_REROUTE_MOVES
+    # the hold search already inserts a delay cell only where no Vt swap clears the endpoint, and a slew
+    # or capacitance miss may need a larger driver or a buffer, whose nets the held route takes too
+    moves = NO_REROUTE_MOVES
+    if stage == "hold":
+        moves = NO_REROUTE_MOVES + ("insert",)
+    elif stage == "electrical":
+        moves = NO_REROUTE_MOVES + ("resize", "insert")
     return [candidate for candidate in candidates
             if all(member.move in moves for member in _members(candidate))]
+
+
+def _same_stem(policy, first, second):
+    first, second = policy.vt_split(first), policy.vt_split(second)
+    return bool(first and second and first[0] == second[0])
+
+
+def _drift_verdict(violation):
+    """A drift commit offers only Vt swaps to the setup paths, so its no_setup_room proves nothing."""
+    if violation.reason != "no_setup_room":
+        return violation
+    proof = dict(violation.proof or {})
+    proof["drift_commit"] = "only Vt swaps were offered to the setup paths"
+    return dataclasses.replace(violation, reason="no_candidate", proof=proof)
 
 
 def _identity(candidate):

@@ -174,3 +174,16 @@ def test_a_commit_routed_with_every_other_wire_held_says_so_and_parses_back():
         assert "eco_route" in str(error)
     else:
         raise AssertionError("an unknown route mode was accepted")
+
+
+def test_a_route_line_of_a_commit_that_the_list_never_closes_is_refused():
+    from delphinium_eco.changes import ChangeListError, format_change_list, parse_change_list
+
+    text = format_change_list([], "core", 1000, commits=1)
+    stray = text.replace("# end", "eco_route        2 held\n# end")
+    try:
+        parse_change_list(stray)
+    except ChangeListError as error:
+        assert "eco_route 2" in str(error)
+    else:
+        raise AssertionError("a route line after the last commit was accepted")

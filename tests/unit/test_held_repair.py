@@ -271,3 +271,15 @@ def test_a_held_round_that_trades_a_clock_marker_for_a_new_one_is_routed_again_w
     assert calls["hold_others"] == [True, False]
     assert result.repairs[0]["attempts"] == ["held undone", "ordinary kept"]
     assert left == []
+
+
+def test_a_held_round_whose_new_marker_only_shares_an_old_ones_nets_is_routed_again(physical, rounds):
+    calls, plan, run = rounds
+    held = marker(physical, "_0457_", "u_core.mem_rdata[0]")
+    old = marker(physical, "_3461_", "net803", rule="Metal Spacing", box=(20.05, 5.05, 20.06, 5.06))
+    new = marker(physical, "_3461_", "net803", rule="Metal Spacing", box=(40.05, 12.05, 40.06, 12.06))
+    plan["route"] = [{}, {}]
+    plan["check"] = [[new], [old]]
+    left, result = run([held, old])
+    assert result.repairs[0]["attempts"] == ["held undone", "ordinary kept"]
+    assert left == [old]
