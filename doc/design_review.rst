@@ -591,3 +591,116 @@ flow was changed before the start's run.
      - None in the flow, which keeps its repair whole. The start is judged
        at 11.6 ns, where repair ends, and the window is listed as missed.
      - the period table of runs/l2-start
+
+Drift commits and wire scaling
+==============================
+
+Three later changes were read by a reviewer who had no part in them: the
+scaling of an edited net's wire by its own routing, drift commits after the
+first, and the repair round that falls back from a held route. Rows whose
+fix column says "none" stand in the README's known issues.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - swap-back-resize-blocks-drift-hold
+     - Commit 1 upsized ``u1``. In a drift commit the hold search took its
+       swap back, a resize, charged 20 ps of setup room for it, and the
+       drift filter then dropped it, so one miss on its net ended
+       ``no_candidate`` and another ``no_setup_room``.
+     - serious
+     - A drift commit offers the hold search only swap backs between
+       flavours of one size.
+     - ``test_a_drift_commit_offers_the_hold_search_only_swap_backs_between_flavours``
+       (unit test)
+   * - drift-commit-cannot-mend-electrical
+     - A reroute loads a BUFx2 net to 95 fF against 92.16 fF in every
+       flavour, and a drift commit kept Vt swaps only.
+     - serious
+     - Slew and capacitance misses may take a larger driver or a buffer in
+       a drift commit, routed with every other wire held.
+     - ``test_a_drift_commit_leaves_setup_to_vt_swaps_and_mends_electrical_misses_with_drivers_and_buffers``
+       (unit test)
+   * - vt-only-offer-excuses-hold
+     - A hold miss made by commit 1's reroute lacks 8 to 11 ps of setup
+       room on SLVT cells, and the drift commit's offer, Vt swaps only,
+       found nothing, so ``no_setup_room`` excused it.
+     - serious
+     - In a drift commit ``no_setup_room`` becomes ``no_candidate``, which
+       excuses nothing, with the reason in its proof.
+     - ``test_a_drift_commit_excuses_no_hold_miss_for_want_of_setup_room``
+       (unit test)
+   * - held-round-key-collision
+     - A held round made a marker of the same rule and nets as an old one
+       20 um away and counted as known.
+     - moderate
+     - A marker is known only where an old one has the same rule, layer and
+       nets and a touching box, and a held round is undone for a new marker
+       that no later round would repair.
+     - ``test_a_held_round_whose_new_marker_only_shares_an_old_ones_nets_is_routed_again``
+       (unit test); the full core's run 11, whose round kept 14 such markers
+       before the rule, in runs/eco-core
+   * - stray-route-line-accepted
+     - ``eco_route 2 held`` in a list of one commit was read.
+     - minor
+     - A route line whose commit has no ``eco_commit`` is refused.
+     - ``test_a_route_line_of_a_commit_that_the_list_never_closes_is_refused``
+       (unit test)
+   * - origin-factors-on-average-rc
+     - A net split off ``n88`` (20 ohm/um) by a hold cell is estimated at
+       the design's average 35 ohm/um times ``n88``'s factors.
+     - moderate
+     - none yet (README, known issues)
+     - not yet
+   * - split-of-split-takes-median
+     - A split net edited again in a later batch takes the session's median
+       factors instead of its origin's.
+     - moderate
+     - none yet (README, known issues)
+     - not yet
+   * - sum-factor-misplaces-load-delay
+     - One delay factor per net, from the sum over its loads, gives a
+       12-load net's near load 0.3 ps against 1.9 ps routed and its far
+       load 21.3 ps against 11.9 ps.
+     - moderate
+     - none yet (README, known issues)
+     - not yet
+   * - predictor-ignores-wire-factors
+     - The candidate estimator still uses the unscaled wire, so a hold cell
+       that fits the room ledger is undone once the timer sees the scaled
+       wire, and is barred for the pass.
+     - moderate
+     - none yet (README, known issues)
+     - not yet
+   * - held-commit-ordinary-round-unrecorded
+     - A drift commit's repair round that falls back to an ordinary route
+       can move nets that the list's ``eco_reroute`` lines do not name,
+       while the list says the commit was held.
+     - moderate
+     - none yet (README, known issues)
+     - not yet
+   * - fallback-route-time
+     - Each repair round can now cost a held and an ordinary route with
+       their checks, three rounds a commit.
+     - moderate
+     - none yet; the times are in the run records (README, known issues)
+     - runs/eco-core-small, run 16 (13 minutes of repair)
+   * - vt-only-commit-routes-and-extracts
+     - A drift commit of Vt swaps alone still routes, extracts and times
+       every corner.
+     - minor
+     - none yet
+     - not yet
+   * - split-medians-diverge
+     - The fast corner's child restarts at each commit and its median with
+       it, while the slow session keeps its own, and a net tried many
+       times weighs on the median each time.
+     - minor
+     - none yet
+     - not yet
