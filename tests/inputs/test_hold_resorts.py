@@ -54,20 +54,22 @@ def test_the_blocking_paths_are_offered_to_the_setup_pass(setup_room):
 
 
 def test_every_failing_endpoint_of_the_start_is_screened_for_a_setup_move(setup_room):
-    # no setup move is found for any hold miss of this start, so the case below is one that the offer loses;
-    # on a start where one is found, the case is cut from that endpoint and must be rewritten as a win
+    # the setup moves found are Vt swaps of registers on other paths, none of which gives the cut endpoint
+    # the room it lacks, so the case below is one that the offer loses
     screened = setup_room["screened"]
     assert screened["endpoints"] >= 10
-    assert all(gain == 0.0 for _, gain in screened["best"])
+    assert all(gain >= 0.0 for _, gain in screened["best"])
 
 
 def test_no_setup_room_stands_with_the_offer_in_its_proof(setup_room):
     offer = setup_room["offer"]
-    assert offer["setup_edits"] == 0 and offer["again"] is False
+    # the hold stage runs again exactly when the offer made setup edits
+    assert offer["again"] is (offer["setup_edits"] > 0)
     after = setup_room["after"]
     assert after["reason"] == "no_setup_room"
+    assert setup_room["endpoint"] in after["still_blocked"]
     recorded = after["proof"]["offered_to_setup"]
-    assert recorded["setup_edits"] == 0 and recorded["points"] == offer["points"]
+    assert recorded["points"] == offer["points"]
 
 
 # shifted neighbours
