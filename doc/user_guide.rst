@@ -314,7 +314,8 @@ Physical and run settings
 
 Two commits are the normal case. The first makes every kind of move. Each
 later one is a drift commit, which repairs what routing undid with Vt swaps
-alone, and with delay cells where no swap clears a hold miss. A drift commit
+alone, with delay cells where no swap clears a hold miss, and with a larger
+driver or a buffer for a slew or capacitance miss. A drift commit
 routes its delay cells' nets with every other wire held, and falls back to
 the ordinary route, with only clock and dont-touch nets held, where that
 route fails or leaves a marker or an open net. A third or later commit,
@@ -499,7 +500,8 @@ excuse it, or has no proof.
      - at every insertion point, and for every split of the delay over
        several points, the delay needed exceeds the slow-corner setup room
        in some mode, after the blocking setup paths were offered to the
-       setup pass
+       setup pass (in a drift commit, which offers them Vt swaps only, the
+       same finding is ``no_candidate``)
      - the setup room and the hold need at each point, each split, and the
        offer with its outcome
      - yes
