@@ -374,7 +374,9 @@ drop). Building it brought the cases below.
      - moderate
      - None in the flow, since the drop keeps the core's settings and
        period. The window is checked and recorded as it stands.
-     - the drop's start record (runs/core-drop-start)
+     - the drop's start record (runs/core-drop-start), whose worst slack
+       is -61.2 ps in ``alt`` (5.6% of the period) and -46.2 ps in ``func``
+       (4.2%)
    * - drop-margins-unmeasured
      - The drop's margins are the core's, from the core's drift
        measurement. The drop is placed and routed afresh, and a hold loss
