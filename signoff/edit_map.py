@@ -56,6 +56,13 @@ def macro_sizes(patterns):
     return sizes
 
 
+def plain(word):
+    # the list writes a name with Tcl's special characters in braces, and others with backslashes
+    if word.startswith("{") and word.endswith("}"):
+        return word[1:-1]
+    return word.replace("\\", "")
+
+
 def edited_cells(path):
     """{instance: move} from a change list; a pin swap or a swap marks its cell, an insert its new cells."""
     moves = {}
@@ -66,9 +73,9 @@ def edited_cells(path):
                 continue
             kind = words[0][4:] if words[0].startswith("eco_") else ""
             if kind in ("vt_swap", "resize", "pin_swap"):
-                moves[words[2].replace("\\", "")] = kind
+                moves[plain(words[2])] = kind
             elif kind in ("insert", "clone"):
-                moves[words[2]] = kind
+                moves[plain(words[2])] = kind
             elif kind == "chain":
                 index, count = words[1], int(words[2])
                 moves[f"eco_buf_{index}"] = "chain"
