@@ -6,7 +6,7 @@ The start is the stock flow's routed result of the L2 slice, judged by sign-off 
 
 ## State at the deadline
 
-There is no judged start yet. The run that is to give it, `l2` at 11.6 ns from the RTL of `ab7e017` and the flow files of `33afb65` (stamp `31fd23c9...`), had finished global routing and its repair and was in detailed routing when this record was written, so neither the flow's last stages nor `make l2-start` (sign-off and `signoff/tns.tcl`) have run on it. Its figures so far are below. An earlier run at the same period, from the RTL of `e181688`, had reached detailed routing with setup closed at every stage when the RTL changed and its stamp cleared it (see the shake-out).
+There is no judged start yet. The run that is to give it, `l2` at 11.6 ns from the RTL of `ab7e017` and the flow files of `33afb65` (stamp `31fd23c9...`), ended at `6_final` with no router violation, and `make l2-start` (sign-off and `signoff/tns.tcl`) was still running on it when this record was written. Its figures so far are below. An earlier run at the same period, from the RTL of `e181688`, had reached detailed routing with setup closed at every stage when the RTL changed and its stamp cleared it (see the shake-out).
 
 | Stage | Cells | Cell area | Utilization | Worst setup slack (flow) |
 |---|---|---|---|---|
@@ -17,6 +17,7 @@ There is no judged start yet. The run that is to give it, `l2` at 11.6 ns from t
 | clock tree, repair | | | | -0.223 ns (1.9% of the period), 653 failing endpoints, end TNS -54.6 ns; hold met (+0.056 ns) |
 | global route, before repair | | | | -0.643 ns, 3,944 failing endpoints |
 | global route, repair | | | | -0.034 ns (0.3% of the period), 25 failing endpoints, end TNS -0.3 ns; hold met (+0.051 ns, 29 hold buffers) |
+| detailed route, fill, final | 44,148 | 663,873 um2 | 63.92% | |
 
 Synthesis gives 32,841 logic cells (buffers, ties and macros aside) and 5,317 flip-flops, against about 25,000 cells planned. Cell area excludes the eight SRAMs (1,313,834 um2), and utilization counts cells and macros over the core of 3,093,904 um2 (2,236.3 by 1,383.5 um), as sign-off counts it.
 
@@ -40,15 +41,17 @@ The repair after the tree at 11.6 ns stalled for a long time on `u_ctrl.dirty_q[
 | placement | 5.7 min (global placement 4.7) |
 | clock tree and repair | 40.5 min |
 | global route and repair | 29.4 min |
-| detailed route | running |
+| detailed route, with one round of antenna repair | 25.0 min |
+| fill, GDS and final report | 2.3 min |
+| total | 106 min |
 
 Sign-off was run on the placement of this run (`3_place.odb`) for the checks that need no routing: `structure`, `crossings` and `macros` passed, and `grid` failed only on the supply pins of the 12,658 cells that repair added after the grid was built, which the flow's final report stage connects before it writes `6_final.odb`. Its early run (`--early`) on an earlier placement passed `constrained` and `exceptions`, and `sdc` failed only on the limits, which then named another period. Global routing ended with no overflow, using 22.5% of the routing resources (23.7% on the first 11.6 ns run).
 
-On 2 cores the first 11.6 ns run took 25.0 min for the tree and its repair and 14.7 min for global routing and its repair. Detailed routing, fill and the final report have not run on this block.
+On 2 cores the first 11.6 ns run took 25.0 min for the tree and its repair and 14.7 min for global routing and its repair. Detailed routing ended with no violation after one round of antenna repair (8 antenna violations found).
 
-![placement of the 11.6 ns run before the clock tree](l2_placement.png)
+![placement of the 11.6 ns run](l2_placement.png)
 
-The image is the detailed placement of the running 11.6 ns run (`3_place.odb`), saved by OpenROAD's GUI and reduced with `convert -resize 540x540 -colors 64`. The SRAMs stand as outlines along the top and bottom edges, the ports (green) on the left and right edges, and the logic fills the band between the rows. The picture of the routed start is to replace it.
+The image is the flow's final placement view of the 11.6 ns run, reduced with `convert -resize 540x540 -colors 64`. The SRAMs stand as outlines along the top and bottom edges, the ports (green) on the left and right edges, and the logic fills the band between the rows.
 
 ## Period
 
@@ -61,7 +64,7 @@ The period is chosen so that the stock result's derated slow-corner worst slack 
 | 14.0 ns | `e181688`, no multicycle yet | +0.080 ns (11 upsizes, 5 buffers) | | stopped, far from the limit |
 | 11.0 ns | `e181688` | -0.721 ns after 1,370 passes and 75 min, end TNS -2,229 ns, still running | | stopped, since the repair would not end within the session |
 | 11.6 ns | `e181688` | +0.010 ns (331 upsizes, 77 buffers, 82 hold buffers, 25 min) | -0.536 ns before repair, +0.003 ns after it (15 min) | lost in detailed routing when the RTL changed |
-| 11.6 ns | `ab7e017` | -0.223 ns, 653 failing endpoints, end TNS -54.6 ns (40.5 min) | -0.643 ns before repair, -0.034 ns and 25 failing endpoints after it (29.4 min) | in detailed routing at the deadline |
+| 11.6 ns | `ab7e017` | -0.223 ns, 653 failing endpoints, end TNS -54.6 ns (40.5 min) | -0.643 ns before repair, -0.034 ns and 25 failing endpoints after it (29.4 min) | routed; being judged |
 
 At 11.0 ns, which would put a stock result inside the window, the repair after the tree stalls at about -0.64 ns on thousands of valid, dirty and MSHR endpoints behind one shared cone, and each of them takes its own passes. The full flow would then take well over a working session, so the start was moved to 11.6 ns, where the first run closed setup at the tree and at global routing. That start will likely lie outside the 5 to 10% window, on the loose side, and the window is not met.
 
@@ -107,7 +110,7 @@ These are the inputs of the running 11.6 ns run. Its stamp `31fd23c9...` hashes 
 
 ## Not done or not checked
 
-- No judged start exists yet. The 11.6 ns run was still in detailed routing, and its end, the final report, `make l2-start`, `signoff/tns.tcl` and `make l2-start-spef` have not run on any L2 layout. The start's judged figures (worst and total slack per scene, hold, slew and capacitance counts, area, utilization, clock latency and skew, markers) are therefore missing.
+- No judged start exists yet. Sign-off of the routed 11.6 ns run was still running, and `signoff/tns.tcl` and `make l2-start-spef` had not run. The start's judged figures (worst and total slack per scene, hold, slew and capacitance counts, area, utilization, clock latency and skew, markers) are therefore missing.
 - The 5 to 10% window is not met. On the RTL of `e181688` the repair ended within a session only at 11.6 ns, where it closed setup, and at 11.0 ns it would have taken hours. On the RTL of `ab7e017` the repair at 11.6 ns left -0.223 ns after the tree and -0.034 ns (0.3% of the period) after global routing, on the flow's own figures, so the start will lie on the loose side of the window.
 - The reduced block (`make l2-small-flow`) has not been run on the RTL, only a stub of it to global routing, and there is no `signoff/l2_small.toml`.
 - Hold, slew and capacitance were seen only in the flow's own repair logs (hold repaired at the tree and at global routing, and three capacitance violations buffered at global routing), never by sign-off.
