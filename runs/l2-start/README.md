@@ -6,7 +6,36 @@ The start is the stock flow's routed result of the L2 slice, judged by sign-off 
 
 ## State at the deadline
 
-There is no judged start yet. The run that is to give it, `l2` at 11.6 ns from the RTL of `ab7e017` and the flow files of `33afb65` (stamp `31fd23c9...`), ended at `6_final` with no router violation, and `make l2-start` (sign-off and `signoff/tns.tcl`) was still running on it when this record was written. Its figures so far are below. An earlier run at the same period, from the RTL of `e181688`, had reached detailed routing with setup closed at every stage when the RTL changed and its stamp cleared it (see the shake-out).
+The start is `l2` at 11.6 ns, from the RTL of `ab7e017` and the flow files of `33afb65` (stamp `31fd23c9...`). The flow ended at `6_final` with no router violation. `make l2-start` was still running when this record was written: sign-off had judged every check below, and `drc`, `lvs` and `rtl` were still running, so no verdict line exists, and neither `signoff/tns.tcl` nor `make l2-start-spef` had run. The output is `build/signoff-l2-start-p11600`.
+
+| Check | Result |
+|---|---|
+| slack | failed, as a start is meant to: setup at the slow corner, hold at every corner (below) |
+| electrical | failed: 5 slew and 16 capacitance pins over at the slow corner, 6 and 5 capacitance pins at the typical and fast corners |
+| power, ir | failed: the workload (`+seed=1`) runs `clk_core` at 5.135 ns and `clk_mem` at 4.228 ns, not at 11.6 ns, so power is not known |
+| size, structure, antenna, placement, crossings, grid, equiv, parasitics, corners, macros, constrained, clocks, exceptions, sdc, routing | passed |
+| drc, lvs, rtl | running |
+
+| Scene | Setup WNS | Setup TNS | Setup misses | Hold WNS | Hold TNS | Hold misses |
+|---|---|---|---|---|---|---|
+| func slow | -878.3 ps | -2,052 ns | 4,238 of 5,623 | -190.4 ps | -1.939 ns | 25 of 5,604 |
+| func typical | | | | -109.7 ps | -1.487 ns | 28 of 5,604 |
+| func fast | | | | -97.2 ps | -1.793 ns | 42 of 5,604 |
+
+Setup passed at the typical and fast corners, where the table is empty. The slow-corner worst slack is 7.6% of the period, inside the 5 to 10% window, although the flow's own figure after global routing was -0.034 ns: the flow times with the platform's RC estimates, and sign-off extracts with the kit's rules and 12% more capacitance at the slow corner. Nearly every core-domain endpoint misses setup by a little, since the valid, dirty and MSHR registers sit behind one shared cone. The hold misses are all at SRAM data inputs, which need about 0.3 ns of hold. The worst setup path runs from the lookup stage's set to the eviction's refill tag:
+
+```
+Startpoint: u_ctrl.l_set_q[5]$_DFFE_PP_
+Endpoint: u_ctrl.ev_refill_tag_q[0]$_DFFE_PP_
+                                       14.2330   data arrival time
+                             -0.1500   13.4621   clock uncertainty
+                             -0.2124   13.3547   library setup time
+                                       -0.8783   slack (VIOLATED)
+```
+
+The electrical misses are output port buffers that drive long wires to the ports (`output3790/X`, 405 fF against 300 fF, and 2.553 ns of slew against 2.507 ns) and data SRAM read data pins (`A_DOUT[8]` of `g_data[3]`, 81 fF against the macro's 64 fF).
+
+The flow's own figures at each stage:
 
 | Stage | Cells | Cell area | Utilization | Worst setup slack (flow) |
 |---|---|---|---|---|
@@ -45,7 +74,7 @@ The repair after the tree at 11.6 ns stalled for a long time on `u_ctrl.dirty_q[
 | fill, GDS and final report | 2.3 min |
 | total | 106 min |
 
-Sign-off was run on the placement of this run (`3_place.odb`) for the checks that need no routing: `structure`, `crossings` and `macros` passed, and `grid` failed only on the supply pins of the 12,658 cells that repair added after the grid was built, which the flow's final report stage connects before it writes `6_final.odb`. Its early run (`--early`) on an earlier placement passed `constrained` and `exceptions`, and `sdc` failed only on the limits, which then named another period. Global routing ended with no overflow, using 22.5% of the routing resources (23.7% on the first 11.6 ns run).
+Before routing, sign-off was run on the placement of this run (`3_place.odb`) for the checks that need no routing: `structure`, `crossings` and `macros` passed, and `grid` failed only on the supply pins of the 12,658 cells that repair added after the grid was built, which the flow's final report stage connects before it writes `6_final.odb`. Its early run (`--early`) on an earlier placement passed `constrained` and `exceptions`, and `sdc` failed only on the limits, which then named another period. Global routing ended with no overflow, using 22.5% of the routing resources (23.7% on the first 11.6 ns run).
 
 On 2 cores the first 11.6 ns run took 25.0 min for the tree and its repair and 14.7 min for global routing and its repair. Detailed routing ended with no violation after one round of antenna repair (8 antenna violations found).
 
@@ -64,9 +93,9 @@ The period is chosen so that the stock result's derated slow-corner worst slack 
 | 14.0 ns | `e181688`, no multicycle yet | +0.080 ns (11 upsizes, 5 buffers) | | stopped, far from the limit |
 | 11.0 ns | `e181688` | -0.721 ns after 1,370 passes and 75 min, end TNS -2,229 ns, still running | | stopped, since the repair would not end within the session |
 | 11.6 ns | `e181688` | +0.010 ns (331 upsizes, 77 buffers, 82 hold buffers, 25 min) | -0.536 ns before repair, +0.003 ns after it (15 min) | lost in detailed routing when the RTL changed |
-| 11.6 ns | `ab7e017` | -0.223 ns, 653 failing endpoints, end TNS -54.6 ns (40.5 min) | -0.643 ns before repair, -0.034 ns and 25 failing endpoints after it (29.4 min) | routed; being judged |
+| 11.6 ns | `ab7e017` | -0.223 ns, 653 failing endpoints, end TNS -54.6 ns (40.5 min) | -0.643 ns before repair, -0.034 ns and 25 failing endpoints after it (29.4 min) | judged -0.878 ns (7.6%), the start |
 
-At 11.0 ns, which would put a stock result inside the window, the repair after the tree stalls at about -0.64 ns on thousands of valid, dirty and MSHR endpoints behind one shared cone, and each of them takes its own passes. The full flow would then take well over a working session, so the start was moved to 11.6 ns, where the first run closed setup at the tree and at global routing. That start will likely lie outside the 5 to 10% window, on the loose side, and the window is not met.
+At 11.0 ns, which would put a stock result inside the window, the repair after the tree stalls at about -0.64 ns on thousands of valid, dirty and MSHR endpoints behind one shared cone, and each of them takes its own passes. The full flow would then take well over a working session, so the start was moved to 11.6 ns, where the first run closed setup at the tree and at global routing. The flow read that start as almost closed, but sign-off, with extracted parasitics, reads it at -0.878 ns, 7.6% of the period.
 
 ## Shake-out
 
@@ -110,10 +139,11 @@ These are the inputs of the running 11.6 ns run. Its stamp `31fd23c9...` hashes 
 
 ## Not done or not checked
 
-- No judged start exists yet. Sign-off of the routed 11.6 ns run was still running, and `signoff/tns.tcl` and `make l2-start-spef` had not run. The start's judged figures (worst and total slack per scene, hold, slew and capacitance counts, area, utilization, clock latency and skew, markers) are therefore missing.
-- The 5 to 10% window is not met. On the RTL of `e181688` the repair ended within a session only at 11.6 ns, where it closed setup, and at 11.0 ns it would have taken hours. On the RTL of `ab7e017` the repair at 11.6 ns left -0.223 ns after the tree and -0.034 ns (0.3% of the period) after global routing, on the flow's own figures, so the start will lie on the loose side of the window.
+- Sign-off of the start had not ended: `drc`, `lvs` and `rtl` were running, and `signoff/tns.tcl` (its own worst and total slack per scene against sign-off's) and `make l2-start-spef` had not run. Sign-off's clock latency and skew, area and marker figures come with its report, which was not yet written, and are missing here. The start is not frozen until that run ends.
+- `power` and `ir` fail because the bench's workload does not run at the signed-off period. A `[power]` workload with the period, or a bench that takes `+period_ns`, is needed.
+- The period was chosen on the flow's own figures, which read the 11.6 ns start as almost closed, while sign-off reads -0.878 ns (7.6%). The window is met by sign-off's figure, but only one period was judged, and the flow's figures proved no guide to sign-off's on this kit.
 - The reduced block (`make l2-small-flow`) has not been run on the RTL, only a stub of it to global routing, and there is no `signoff/l2_small.toml`.
-- Hold, slew and capacitance were seen only in the flow's own repair logs (hold repaired at the tree and at global routing, and three capacitance violations buffered at global routing), never by sign-off.
+- The flow reported hold met at the tree and at global routing, while sign-off finds 25 to 42 hold misses at SRAM data inputs, and slew and capacitance misses that the flow's repair did not see. Why the flow's hold margin of 50 ps did not cover them was not examined.
 - Sign-off's `function` group was not run, so the bench entry of `tests/cases/l2/design.json` is untested.
 - `tests/cases/l2/flow/extract.tcl` (`make l2-start-spef`) was run only on an unrouted database, where it stopped with an error as it should, and its rewrite of the capacitance unit was tried on a small file, where a second rewrite failed as it should. Unlike sign-off, it does not change the SPEF's divider for names that hold a slash, which the flat L2 netlist does not have.
 - The reduced block's settings are only sketched: `CORE_UTILIZATION = 60` and a square core were not run.
