@@ -543,9 +543,9 @@ flow was changed before the start's run.
      - The data SRAMs are read over two cycles and idle in the second, which
        an assertion and the testbench's SRAM model hold, and the constraints
        give those paths two cycles. Logic paths set the period.
-     - the flow's worst paths at 11.6 ns, all in the controller's logic
-       (runs/l2-start); the smoke test's data SRAM model, which fails an
-       access in the idle cycle; sign-off of the start not yet
+     - the start's worst setup path, from ``u_ctrl.l_set_q`` to
+       ``u_ctrl.ev_refill_tag_q`` (runs/l2-start); the smoke test's data
+       SRAM model, which fails an access in the idle cycle
    * - l2-gray-bit-merged
      - Synthesis keeps one flip-flop for the top bit of the refill FIFO's
        Gray read pointer and of its binary count
@@ -556,17 +556,17 @@ flow was changed before the start's run.
      - Pointer and link crossings are bounded from the other domain's clock
        to the synchronizers' first flip-flops, and sign-off's crossing list
        names the merged flip-flop.
-     - sign-off's ``crossings`` check on the placement of the 11.6 ns run,
-       which listed the bit as unlisted before the fix, and its early run of
-       ``constrained`` (runs/l2-start)
+     - sign-off's ``crossings`` and ``constrained`` checks of the start,
+       and a trial of ``crossings`` that listed the bit as unlisted before
+       the fix (runs/l2-start)
    * - l2-sram-grid-unreached
      - The stock grid has straps on Metal1, TopMetal1 and TopMetal2 only and
        never reaches the SRAMs' supply pins, which run upright on Metal4.
      - serious
      - A macro grid puts Metal5 straps across each SRAM, joined to its
        Metal4 pins and to the TopMetal1 straps above.
-     - sign-off's ``macros`` check on the placement of the 11.6 ns run
-       (runs/l2-start); ``grid`` on the routed start not yet
+     - sign-off's ``grid`` and ``macros`` checks of the start
+       (runs/l2-start)
    * - l2-sram-liberty-unit
      - The platform's copies of the SRAM Liberty give the read data's
        capacitance limit as 6.4e-14 in a library whose unit is pF, so every
@@ -574,7 +574,9 @@ flow was changed before the start's run.
      - moderate
      - The flow reads the PDK's own copies, which give 0.064 pF. Sign-off
        corrects the platform's copy itself.
-     - not yet (sign-off's ``electrical`` check of the start)
+     - sign-off's ``electrical`` check of the start, which still finds one
+       data SRAM read data pin at 81 fF that the flow's repair left
+       (runs/l2-start)
    * - l2-ports-among-srams
      - Ports placed by default also land on the top and bottom edges, where
        the SRAM rows leave only 70 um channels, and a stub with the block's
@@ -590,8 +592,9 @@ flow was changed before the start's run.
        endpoints behind one shared cone. It had not ended after 1,370 passes
        and 75 minutes, so the flow does not finish in a working session.
      - moderate
-     - None in the flow, which keeps its repair whole. The start is judged
-       at 11.6 ns, where repair ends, and the window is listed as missed.
+     - None in the flow, which keeps its repair whole. The start is at
+       11.6 ns, where the flow's repair ends, and sign-off reads it at
+       -0.878 ns (7.6%), inside the window.
      - the period table of runs/l2-start
 
 Drift commits and wire scaling
