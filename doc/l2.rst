@@ -858,14 +858,16 @@ cell area after placement and its repair        608,633 um2
 core area, 2,236.3 x 1,383.5 um                 3,093,904 um2
 utilization at the floorplan                    59.95%
 utilization after placement                     62.14%
+cell area after the flow                        663,873 um2
+utilization after the flow                      63.92%
 =============================================== ================
 
 The floorplan gives the synthesized cells and macros 63.5% of the core
 (``CORE_UTILIZATION``) at an aspect ratio of 0.62. Synthesis counts the
 mapper's buffers, which the floorplan removes. Repair after placement adds
-12.5% to the cell area, and the tree, its repair and the hold buffers add
-the rest. The figures are those of the 11.6 ns run of the L2 start record,
-which gives the utilization that each later stage reaches.
+12.5% to the cell area, and the tree, its repair, the hold buffers and the
+repair after global routing add 9.1% more, which leaves the block at 63.9%,
+short of the 65% aimed at. The figures are those of the 11.6 ns start.
 
 Clocks and margins
 ~~~~~~~~~~~~~~~~~~
