@@ -9,9 +9,10 @@ a report that gives a reason for every violation it leaves.
 
 The engine is Python running inside `openroad -python`, with Tcl procedures
 for the timing queries. Selection and estimation are plain Python and NumPy.
-The specification is `doc/specification.rst`, the plan review's findings and
-their fixes are in `doc/design_review.rst`, and the ASAP7 test block is
-described in `doc/core.rst`.
+The specification is `doc/specification.rst`, the user guide
+`doc/user_guide.rst`, the plan review's findings and their fixes are in
+`doc/design_review.rst`, the ASAP7 test block is described in `doc/core.rst`
+and the IHP SG13G2 L2 slice in `doc/l2.rst`.
 
 ## Use
 
@@ -23,101 +24,116 @@ bin/delphinium-eco replay CONFIG --changes DIR/changes.tcl --reroute-only --out 
 bin/delphinium-eco report DIR
 ```
 
-The run configuration is described in the specification, section Run
-configuration. `tests/cases/core/eco_small.toml` is a complete example.
-The user guide in `doc/` takes a new block from its inputs and run
-configuration through the commands, their exit codes and the report to the
-replay, the reroute-only reference and the judgement.
+The user guide takes a new block from its inputs and run configuration
+through the commands, their exit codes and the report to the replay, the
+reroute-only reference and the judgement. `tests/cases/core/eco_small.toml`
+is a complete run configuration.
 
 ## Tests
 
 The test command is `.ci/run`. It installs pytest and runs the unit and
-judge tests (`make unit`) and the smoke test of the core block (Verilator,
-both configurations, both modes). It then takes the reduced core through
-the stock flow, and runs side by side the input checks on bad copies of the
-reduced start (`make input-checks`), the tool end to end with one physical
-commit (`tests/cases/core/eco_ci.toml`) and sign-off of the start. The run's
-reference reroute and its replay follow, the replay required to give the
-run's netlist, masters and placement, and then sign-off of reference and
-result and the table of bars. Last, the drawn faults are planted in copies
-of the project. A missed bar is printed and left to the known issues below;
-a judge that gives no verdict fails CI.
+judge tests (`make unit`), the smoke tests of the core block (Verilator,
+both configurations, both modes), of the core's netlist drop and of the L2
+slice. It then takes the reduced core through the stock flow, and runs side
+by side the checks on bad copies of the reduced start (`make input-checks`),
+the held-wire routing and the hold repair's last resorts on cases cut from
+it (`make held-checks`, `make hold-resorts`), the tool end to end with one
+physical commit (`tests/cases/core/eco_ci.toml`) and sign-off of the start.
+The run's reference reroute and its replay follow, the replay required to
+give the run's netlist, masters and placement, and then sign-off of
+reference and result and the table of bars. Last, the drawn faults are
+planted in copies of the project. A missed bar is printed and left to the
+known issues below; a judge that gives no verdict fails CI.
 
 Other targets:
 
 | Target | Action |
 |---|---|
-| `make smoke` | lint and smoke test of the core block |
+| `make smoke`, `make smoke-drop`, `make l2-smoke` | lint and smoke tests of the core, its netlist drop and the L2 slice |
 | `make unit` | unit tests of the tool and the judge |
-| `make input-checks` | `check`, `run` and `replay` on bad copies of the reduced start, and the held-net comparison |
-| `make core-small-flow`, `make core-flow` | stock flow of the reduced and full core (`PERIOD=ps` overrides the period) |
-| `make core-small-start`, `make core-start` | sign-off judgement of a start |
+| `make input-checks`, `make held-checks`, `make hold-resorts` | checks on bad copies of the reduced start and cases cut from it |
+| `make core-small-flow`, `make core-flow`, `make core-drop-flow`, `make l2-flow` | stock flow of a block (`PERIOD=ps` overrides the period) |
+| `make core-small-start`, `make core-start`, `make core-drop-start`, `make l2-start` | sign-off judgement of a start |
 | `make eco-all BLOCK=core_small` | tool run, reference reroute and judgement of one block |
-| `make eco-replay BLOCK=core_small` | replay of the run's change list, compared with the run's database |
-| `make faults` | plants each drawn fault of `tests/faults/table.csv` in a copy and runs its check |
+| `make eco-replay`, `make eco-judge-replay` | replay of the run's change list, compared with the run's database, and its judgement |
+| `make release BLOCK=core` | one block from its sources: stock flow, tool run, reference, replay, every judgement and both tables of bars |
+| `make eco-breakdown BLOCK=core` | stage-by-stage breakdown of the failing setup endpoints of a result |
+| `make model` | the L2 slice's protocol models (rumur, outside CI) |
+| `make l2-faults`, `make faults` | faults planted in copies of the L2 RTL, and the drawn faults of `tests/faults/table.csv` |
 
 ## Status
 
-Nothing is signed off yet. Each figure below names its run record, and the
-commit of the code that made it.
+Release 1.0 is not declared. Its release run, `make release BLOCK=core` from
+a clean checkout, has not been made, and bar 2 is missed in alt on the full
+core. Nothing is signed off yet. Each figure below names its run record and
+the commit of the code that made it.
 
 | Part | State | Figures and run |
 |---|---|---|
-| specification, review table | written | `doc/specification.rst`, `doc/design_review.rst` |
+| specification, user guide, review table | written | `doc/specification.rst`, `doc/user_guide.rst` (followed from a clean checkout on the reduced start at `4eb28ea`), `doc/design_review.rst` |
 | core block RTL and smoke test | built, smoke test passes in both modes for both configurations | 38,880 cells and 12 SRAMs in synthesis (full), 4,698 and 2 (reduced), by sign-off's count; `doc/core.rst` |
 | reduced core start (670 ps) | judged by sign-off, frozen | slow-corner WNS -56.3 ps in alt (8.4% of the period), -41.3 ps in func; 52 hold misses in func, 20 to 21 in alt; `runs/core-start` (flow files of `5357a1d`, rebuilt at `760b90c` with the same figures) |
 | full core start (1100 ps) | judged by sign-off, frozen | slow-corner WNS -96.9 ps in alt (8.8% of the period), -81.9 ps in func; TNS -1.252 and -0.917 ns; 139 hold misses in func, 91 to 106 in alt; 64.9% utilization; fails sign-off's clock slew at the typical corner; `runs/core-start` (flow files of `5357a1d`, recorded at `ed977d9`) |
-| tool: engine, timer sessions per corner, physical commit, loop, report, CLI | built, runs end to end on both blocks | see known issues |
-| drift margins | measured on both starts | reduced: hold and setup 5.4 ps (`760b90c`); full: hold 15.1 ps, setup 6.9 ps (`c667d8f`); `doc/specification.rst`, Drift measurement |
-| judge | built, tested on bad inputs, run end to end on both blocks | `signoff/judge.py`, `runs/eco-core-small`, `runs/eco-core` |
-| replay | reproduces the run's netlist, masters and placement on the reduced core | replay of run 11 at `05e4581`; `runs/eco-core-small` |
-| bars on the reduced core | bars 1 and 3 and logic met; bar 2 missed (TNS cut by 23% in alt, 32% in func; 39% and 50% at best, run 9); bar 4 met for every check and figure that sign-off judges, missed on 24 more markers of the stock rules that it leaves unjudged | run 14 at `860f03c`, judged; `runs/eco-core-small` |
-| bars on the full core | bars 1, 3 and 4 and logic met, with no violation excused and no routing or drc marker; bar 2 met in func (TNS cut by 70.8%) and missed in alt (65.4%) | third run, at `860f03c`, judged (the second, at `36e9aaf`, gave the same bars); `runs/eco-core` |
+| core netlist drop (critical-word-first refill, 1100 ps) | built, smoke test passes; start judged by sign-off and frozen; the tool not run on it | 39,311 cells by sign-off's count; slow-corner WNS -61.2 ps in alt (5.6% of the period), -46.2 ps in func; TNS -1.015 and -0.628 ns; 152 hold misses in func, 92 in alt; 64.8% utilization; `runs/core-drop-start` (flow files of `c40c007`); run configuration `tests/cases/core/eco_drop.toml` written before any run |
+| L2 slice (IHP SG13G2) | RTL, specification, testbench and protocol models built; smoke test passes; start not yet judged | 22,748 cells in a plain synthesis, 32,841 logic cells in the flow's; 8 SRAMs; two clocks; `make model` passes both models; the 11.6 ns flow was in detailed routing at the end of the session; `doc/l2.rst`, `runs/l2-start` |
+| tool: engine, timer sessions per corner, physical commit, loop, report, CLI | built, runs end to end on both core configurations | see known issues |
+| drift margins | measured on both core starts | reduced: hold and setup 5.4 ps (`760b90c`); full: hold 15.1 ps, setup 6.9 ps (`c667d8f`); `doc/specification.rst`, Drift measurement |
+| judge | built, tested on bad inputs, run end to end on both core configurations | `signoff/judge.py`, `runs/eco-core-small`, `runs/eco-core` |
+| replay | reproduces the run's netlist, masters and placement on both core configurations; the full core's replay judged with the run's verdicts | reduced run 11 at `05e4581`; full third run, replayed at `aa9465a` and judged (bar 2 alt -0.4318 ns against the run's -0.4334 ns); `runs/eco-core-small`, `runs/eco-core` |
+| repeatability | two runs of the reduced core under hash seeds 11 and 12 wrote the same change list | runs 16 and 17 at `e82d15b`; `runs/eco-core-small` |
+| bars on the reduced core | bars 1 and 3 and logic met; bar 2 missed (TNS cut by 36.5% in alt, 46.7% in func); bar 4 met for every check and figure that sign-off judges, missed on 24 more markers of the stock rules that it leaves unjudged | run 16 at `e82d15b`, judged; `runs/eco-core-small` |
+| bars on the full core | sign-off of the result: bars 1 and 3 and logic met (no hold, slew or capacitance miss, area +1.35%), slow-corner TNS cut by 68.1% in alt and 73.9% in func, so bar 2 missed in alt; the reference's judgement, for bar 4, was still running | fifth run at `76b74c6`; `runs/eco-core` (third run, at `860f03c`: bars 1, 3 and 4 and logic met, bar 2 alt 65.4%) |
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. Bar 2 is missed on the reduced core. The best judged result (run 9 of
-   `runs/eco-core-small`, commit `5d4bb8e`, nets on macro pins held) cut
-   slow-corner TNS by 39% in alt and 50% in func; the latest (run 14,
-   `860f03c`) by 23% and 32%, against the 70% asked, with worst slack better
-   than the start's in both modes. The attempts were the area reserve priced
-   by the hold planner, area recovery by downsizing, a reroute of the failing
-   paths' nets, a faster search with the same choices, and freeing the nets
-   on RAM pins. The search ends with `no_candidate`. The worst paths run
-   through 17 to 20 cells, all SLVT already, from the write-back register
-   through forwarding into the instruction cache's address pins, whose clock
-   arrives 22 ps before the launching registers'. The tool has no move that
-   restructures logic or changes clock arrival.
-2. Bar 2 is missed in alt on the full core (third run, `860f03c`): TNS fell
-   from -1.252 to -0.433 ns (65.4%), against -0.376 ns, while func met it
-   (70.8%). The 13 alt endpoints left end the ripple of the program
-   counter's 64-bit increment after a branch compare, 45 cells in series,
-   all SLVT, which only a restructured adder would shorten.
-3. In a commit after the first, the setup pass's edits did not keep their
-   promise once rerouted on the reduced core: commit 2 lost TNS in runs 11
-   and 13 (by 0.027 and 0.069 ns in alt) and gained in run 12 (0.020 ns).
-   The commit is written all the same, because commit 1's reroute left a
-   hold miss that it repairs.
+1. Bar 2 is missed on the reduced core. Run 16 (`e82d15b`, judged) cut
+   slow-corner TNS by 36.5% in alt and 46.7% in func, against the 70%
+   asked, with worst slack better than the start's in both modes; run 9
+   (`5d4bb8e`) gave 39% and 50% with the nets on RAM pins held. Every
+   failing path runs through 19 to 21 SLVT cells (breakdown of run 14 in
+   `runs/eco-core-small`), and a joint greedy pass over the masters of the
+   path cells recovers a third (alt) to two fifths (func) of the miss. The
+   tool has no move that restructures logic or changes clock arrival.
+2. Bar 2 is missed in alt on the full core. The fifth run (`76b74c6`)
+   cut slow-corner TNS from -1.252 to -0.3997 ns (68.1%, sign-off's figure), against
+   -0.376 ns, while func met it. This was the first of three attempts that
+   the known miss allows: register Vt swaps (21 capturing or launching
+   registers to SLVT), joint sizing of a driver and its load (two pairs
+   made) and the wire scaling of edited nets. The endpoints left end 37 to
+   39 SLVT stages through a branch compare and an AND or MAJ ripple, with
+   cell delay 98.5% of each path (breakdown of the third run). Commit 1's
+   promise met the bar (-0.361 ns) and its routing gave back 48 ps, which
+   was not traced on this block; on the reduced core the same scaling cut
+   that gap from 80 to 13 ps. Two attempts remain.
+3. The release run is not made: `make release BLOCK=core` from a fresh
+   clone with an empty build folder takes the stock flow (about 90 minutes
+   on 10 cores), the tool run, reference, replay and four judgements, about
+   four hours, and has been run on neither block. The README's figures come
+   from the runs named in the table above.
 4. Bar 4 on the reduced core fails only on the markers of the twelve stock
-   rules that sign-off does not judge (run 14: 5,376 against the
-   reference's 5,352, mostly V5.M6.AUX.2 and M4.S.3 where added wires meet
+   rules that sign-off does not judge (run 16: 5,387 against the
+   reference's 5,363, mostly V5.M6.AUX.2 and M4.S.3 where added wires meet
    the grid's straps). The judge counts them like any other marker.
 5. The full start fails sign-off's clock slew limit at the typical corner
    (92.6 ps against 60 ps at 29 register clock pins), a result of the stock
-   tree that the frozen start keeps (`signoff/pending`).
-6. Each repair round of markers beside held wires is a detailed routing of
-   the whole block: 4.4 minutes on the reduced core's commit 1 (run 14) and
-   13.7 minutes on the full core's (third run, `860f03c`), on a shared
-   machine. The router takes no region.
+   tree that the frozen start keeps (`signoff/pending`). The tool does not
+   time the typical corner, so a register's Vt swap is kept off any clock net
+   whose slew at the slow corner reaches 85% of the worst, a relative rule.
+6. A repair round of markers beside held wires first routes the marked nets
+   with every other wire held (about 20 s of detailed routing on the reduced
+   core), but the router is as blind to corner spacing against those held
+   signal nets, and the round then falls back to a whole-block route with
+   only the clocks held: run 16 spent 13 minutes so on commit 1, against
+   4.4 minutes in run 14. On the full core's fifth run the repair took 21 minutes (third run
+   13.7), and the router still makes the markers.
 7. The clearance from held wires counts a held M2 shape over any M1 pin of a
    placed cell, which is cautious: it moved 92 placed cells on the full
    core's commit 1 and 22 on the reduced core's.
 8. Area recovery reads a slack table of every combinational cell, which took
    over 20 minutes a pass on the full core, so the full core's
-   configuration leaves it out (`recover_limit = 0`). On the reduced core it
-   freed 2.3 um2 a run.
+   configuration leaves it out (`recover_limit = 0`).
 9. The reduced configuration maps to 4,331 cells (4,698 in synthesis by
    sign-off's count), over the 2,000 to 3,000 planned, because its five
    pipeline stages and 32-bit bus word are not parameters. Its utilization
@@ -126,31 +142,72 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 10. The full core has 38,880 cells in synthesis, against the requirements'
     estimate of about 45,000. No logic was added to reach it.
 11. CI runs longer than its 20-minute aim. A trial of `.ci/run` in a clean
-    clone of commit `b90a081`, with an empty HOME, passed in 50 minutes on a
-    machine shared with a full-core judgement; the reduced flow takes about
-    17 of them. Its judge printed JUDGE FAIL, as expected of one commit: the
-    reroute left one hold miss at alt/FF, which a second commit repairs in
-    the full configuration, besides bar 2 and the stock-rule markers as items
-    1 and 4 say. The input checks, the replay's comparison and the three
-    planted faults passed.
-12. The hold repair's last resorts in the specification (offering blocking
-    setup paths to the setup pass before `no_setup_room`, unlocking
-    neighbours before `no_site`) are not built. No run has needed them.
-13. The last commit inserts delay cells where no Vt swap clears a hold miss,
-    but routes them with the ordinary commit, which may move neighbouring
-    wires. Holding every other wire, as the specification says, is not built.
-14. The IHP SG13G2 L2 block of the second release is not built.
-15. Candidate order still depends on set iteration in places. The launcher
-    fixes the hash seed so that runs repeat, but the order itself is not yet
-    made independent of it.
-16. CI plants three live faults (in the tool's area ledger, in the hold
+    clone with an empty HOME, on a machine shared with two flows and a
+    full-core judgement, was still running when this was written; the last
+    one that finished (`b90a081`) took 50 minutes. Its end-to-end run makes
+    one commit, whose reroute leaves one hold miss at alt/FF that a second
+    commit repairs in the full configuration, so its judge prints JUDGE FAIL
+    on that miss, on bar 2 and on the stock-rule markers, as items 1 and 4
+    say.
+12. The hold repair's last resorts are built, but on the reduced start the
+    setup paths offered for a blocked hold miss gained moves (register Vt
+    swaps) only on other paths, so a hold fix that the offer makes possible
+    is shown by a unit test alone. A split can put both of its points on
+    one net, whose second half then fails as stale (five in a probe of the
+    reduced start). Neighbours slide only along their row, at most three
+    cells. A moved neighbour whose clearance from held wires fails later is
+    not put back.
+13. Drift commits (every commit after the first) route with every other
+    wire held, but the fallback to an ordinary route has run only in unit
+    tests; a drift commit of Vt swaps alone still routes, extracts and times
+    every corner; and a drift commit whose repair round falls back to an
+    ordinary route can move nets that its change list does not name, so a
+    replay holds them (review table, held-commit-ordinary-round-unrecorded).
+14. The wire scaling of edited nets has open review cases: a split net is
+    scaled from the design's average RC instead of its origin's, a net split
+    twice takes the session's median, one delay factor per net misplaces
+    delay between near and far loads, the candidate estimator still uses
+    the unscaled wire, and the medians of the timer processes differ
+    (review table, Drift commits and wire scaling).
+15. Joint sizing of a driver and its load is built and tested, but made two
+    pairs on the full core and none on the reduced one: a pair carries area,
+    so it ranks after the zero-area moves that take its nets first, and most
+    pairs estimated fell short of their better single by the 1 ps margin.
+    Its limits (200 arcs, two masters a cell, the margin) are constants.
+16. IHP SG13G2 L2 slice: the start is not judged or frozen. Its
+    11.6 ns flow, from the RTL of `ab7e017` after the protocol models
+    found a link hang, was in detailed routing when the session ended, so
+    its period is not yet shown to give a worst slack of 5 to 10% of the
+    period (after global route the flow read -0.034 ns, 0.3%). The flow's
+    synthesis gives 32,841 logic cells, over the 25,000 estimated, with no
+    logic added or cut. The protocol models leave out resets together with
+    collisions, more than one set and byte masks, and were written after
+    the RTL's first draft (`doc/l2.rst`, Model checking). The RTL keeps two
+    `$error` checks under `ifndef SYNTHESIS`, the data SRAMs' two-cycle
+    read assumes the macro's output holds while it is disabled, which only
+    the testbench's model shows, and sign-off's crossing check has not run
+    on the routed block.
+17. The netlist drop's start is 35.7 ps better than the core's at the same
+    period although it adds logic, which was not traced; func's worst slack
+    is 4.2% of the period, under the 5% that alt meets. Its margins are the
+    core's, its drift is not measured, and `eco_drop.toml` is a copy of
+    `eco.toml` that no test keeps equal but for its paths.
+18. CI plants three live faults (in the tool's area ledger, in the hold
     planner and in the func mode's SDC). Of the other two rows of
     `tests/faults/table.csv`, one is shown equivalent and one was retired when
     the hold planner's line was rewritten.
-17. The tests of the input checks pick their objects by pattern (the first
+19. The tests of the input checks pick their objects by pattern (the first
     AND2 instance, the first leaf clock net), and test `replay` only with
     `--reroute-only`. A full replay is shown by `make eco-replay` instead.
-18. A child timer that starts again after a commit writes over the log of
+20. A child timer that starts again after a commit writes over the log of
     the one before it.
-19. A replay that fails midway has no test that its report keeps the figures
-    of the sessions it had.
+21. A replay that fails midway, or places a cell away from the list, has no
+    test that its report keeps the figures of the sessions it had.
+22. The walk-through of the user guide found, and left: `report` on a
+    replay prints no edit count; a mode's `vars` stay set for later modes;
+    `value_ns` holds pF for capacitance rows and a count for fanout rows;
+    `check` does not verify that every allowed master has a LEF; and the
+    judge excuses a bar-1 row on its reason without reading its proof.
+23. The setup breakdown (`make eco-breakdown`) times one scene with the
+    slow Liberty only, and its single-change trials keep the extracted wires
+    and old pin positions.
