@@ -6,15 +6,15 @@ The start is the stock flow's routed result of the L2 slice, judged by sign-off 
 
 ## State at the deadline
 
-The start is `l2` at 11.6 ns, from the RTL of `ab7e017` and the flow files of `33afb65` (stamp `31fd23c9...`). The flow ended at `6_final` with no router violation. `make l2-start` was still running when this record was written: sign-off had judged every check below, and `drc`, `lvs` and `rtl` were still running, so no verdict line exists, and neither `signoff/tns.tcl` nor `make l2-start-spef` had run. The output is `build/signoff-l2-start-p11600`.
+The start is `l2` at 11.6 ns, from the RTL of `ab7e017` and the flow files of `33afb65` (stamp `31fd23c9...`). The flow ended at `6_final` with no router violation. `make l2-start` was still running when this record was written: sign-off had judged every check below but `drc`, which was still running, so no verdict line exists, and neither `signoff/tns.tcl` nor `make l2-start-spef` had run. The output is `build/signoff-l2-start-p11600`.
 
 | Check | Result |
 |---|---|
 | slack | failed, as a start is meant to: setup at the slow corner, hold at every corner (below) |
 | electrical | failed: 5 slew and 16 capacitance pins over at the slow corner, 6 and 5 capacitance pins at the typical and fast corners |
 | power, ir | failed: the workload (`+seed=1`) runs `clk_core` at 5.135 ns and `clk_mem` at 4.228 ns, not at 11.6 ns, so power is not known |
-| size, structure, antenna, placement, crossings, grid, equiv, parasitics, corners, macros, constrained, clocks, exceptions, sdc, routing | passed |
-| drc, lvs, rtl | running |
+| size, structure, antenna, placement, crossings, grid, equiv, parasitics, corners, macros, constrained, clocks, exceptions, sdc, routing, lvs, rtl | passed |
+| drc | running |
 
 | Scene | Setup WNS | Setup TNS | Setup misses | Hold WNS | Hold TNS | Hold misses |
 |---|---|---|---|---|---|---|
@@ -139,7 +139,7 @@ These are the inputs of the running 11.6 ns run. Its stamp `31fd23c9...` hashes 
 
 ## Not done or not checked
 
-- Sign-off of the start had not ended: `drc`, `lvs` and `rtl` were running, and `signoff/tns.tcl` (its own worst and total slack per scene against sign-off's) and `make l2-start-spef` had not run. Sign-off's clock latency and skew, area and marker figures come with its report, which was not yet written, and are missing here. The start is not frozen until that run ends.
+- Sign-off of the start had not ended: `drc` was running, and `signoff/tns.tcl` (its own worst and total slack per scene against sign-off's) and `make l2-start-spef` had not run. Sign-off's clock latency and skew, area and marker figures come with its report, which was not yet written, and are missing here. The start is not frozen until that run ends.
 - `power` and `ir` fail because the bench's workload does not run at the signed-off period. A `[power]` workload with the period, or a bench that takes `+period_ns`, is needed.
 - The period was chosen on the flow's own figures, which read the 11.6 ns start as almost closed, while sign-off reads -0.878 ns (7.6%). The window is met by sign-off's figure, but only one period was judged, and the flow's figures proved no guide to sign-off's on this kit.
 - The reduced block (`make l2-small-flow`) has not been run on the RTL, only a stub of it to global routing, and there is no `signoff/l2_small.toml`.
