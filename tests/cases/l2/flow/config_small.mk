@@ -4,5 +4,5 @@ export L2_RAMS = RM_IHPSG13_1P_1024x8_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bis
 include $(L2_FLOW_DIR)/common.mk
 
 export CORE_UTILIZATION = 60
-export CORE_ASPECT_RATIO = 1.6
+export CORE_ASPECT_RATIO = 1.0
 export MACRO_PLACE_HALO = 10 10
