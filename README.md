@@ -82,7 +82,7 @@ the commit of the code that made it.
 | replay | reproduces the run's netlist, masters and placement on both core configurations; the full core's replay judged with the run's verdicts | reduced run 11 at `05e4581`; full third run, replayed at `aa9465a` and judged (bar 2 alt -0.4318 ns against the run's -0.4334 ns); `runs/eco-core-small`, `runs/eco-core` |
 | repeatability | two runs of the reduced core under hash seeds 11 and 12 wrote the same change list | runs 16 and 17 at `e82d15b`; `runs/eco-core-small` |
 | bars on the reduced core | bars 1 and 3 and logic met; bar 2 missed (TNS cut by 36.5% in alt, 46.7% in func); bar 4 met for every check and figure that sign-off judges, missed on 24 more markers of the stock rules that it leaves unjudged | run 16 at `e82d15b`, judged; `runs/eco-core-small` |
-| bars on the full core | sign-off of the result: bars 1 and 3 and logic met (no hold, slew or capacitance miss, area +1.35%), slow-corner TNS cut by 68.1% in alt and 73.9% in func, so bar 2 missed in alt; the reference's judgement, for bar 4, was still running | fifth run at `76b74c6`; `runs/eco-core` (third run, at `860f03c`: bars 1, 3 and 4 and logic met, bar 2 alt 65.4%) |
+| bars on the full core | bars 1, 3 and 4 and logic met, with no violation excused and no routing or drc marker (area +1.35%); bar 2 met in func (TNS cut by 73.9%) and missed in alt (68.1%, 24 ps of TNS short) | fifth run at `76b74c6`, judged; `runs/eco-core` (third run, at `860f03c`: the same bars, alt 65.4%) |
 
 ## Known issues
 

@@ -1,9 +1,10 @@
 # Repair of the full core
 
-Three runs are recorded here: the first at commit `5d4bb8e`, a second at
+Five runs are recorded here: the first at commit `5d4bb8e`, a second at
 `36e9aaf`, after the nets on macro pins were freed, cells were moved off
-held wires and each commit's routing was checked, and a third at `860f03c`,
-which also repairs markers beside held wires. The last two are at the end.
+held wires and each commit's routing was checked, a third at `860f03c`,
+which also repairs markers beside held wires, and a fourth and fifth
+(`4eb28ea`, `76b74c6`), the first attempt at bar 2 in alt, at the end.
 
 ## First run
 
@@ -218,15 +219,7 @@ JUDGE FAIL: 2 setup TNS ns alt/SS
 Result and reference now have no routing or drc marker at all, and every
 bar but bar 2 in alt passes, as in the second run.
 
-![edits of the full core, second run](core_edits.png)
-
-The picture is written by `signoff/edit_map.py` from the second run's DEF
-and change list (orange resize 211, green pin swap 388, red delay cells in
-chains and single inserts, blue Vt swap 474, purple clone 9, each cell
-counted once under its last move; RAMs grey). The delay cells sit beside the
-RAM pins, the write-data pins of the instruction cache's RAMs among them,
-and along the bus ports; the setup edits lie on the forwarding and branch
-paths into the program counter.
+The picture of the edits, now of the fifth run, is at the end.
 
 ## Replay of the third run, judged
 
@@ -376,3 +369,80 @@ the cells' old pin positions. Hold at the fast corner, the func mode, the
 area and the reroute that the changes would need were not checked, and how
 much of the 78.3 ps the data cells give without the register swaps was not
 measured.
+
+## Fourth and fifth runs: first attempt at bar 2 in alt
+
+The breakdown above left two moves that could recover the 57.8 ps of alt
+TNS still missing: faster capturing registers (45.1 ps alone) and joint
+sizing of consecutive cells (78.3 ps with the registers, in one scene). Both
+were planned, read by a reviewer who had no part in them (review table,
+Setup moves for deep paths) and built, together with the scaling of edited
+nets' wire by their own routing, which the reduced core's probe had shown
+to be the cause of lost promises (`runs/eco-core-small`, Promise against
+routing). The fourth run (`build/core-eco11`, `4eb28ea`) and the fifth
+(`build/core-eco12`, `76b74c6`) made the same 1,667 edits, among them 21
+capturing or launching registers swapped to SLVT and two joint sizings.
+They differ only in commit 1's repair round: in the fourth the round routed
+with every other wire held traded 18 markers beside clock wires for 14
+against signal nets that it had held, and kept them (14 new markers in the
+result); in the fifth such a round is undone and routed again with only the
+clocks held, which left none. The fourth run was not judged.
+
+| Slow corner, ns | Start | Third run | Fifth run, commit 1 promised | routed | commit 2 |
+|---|---|---|---|---|---|
+| alt TNS | -1.2519 | -0.4334 | -0.3611 | -0.4089 | -0.3997 |
+| alt WNS | -0.0969 | -0.0753 | -0.0677 | -0.0667 | -0.0667 |
+| func TNS | -0.9167 | -0.2676 | -0.2127 | -0.2394 | -0.2389 |
+| func WNS | -0.0819 | -0.0603 | -0.0527 | -0.0517 | -0.0517 |
+
+The tool's own figures cut alt TNS by 68.1% and func by 73.9%, against
+65.4% and 70.8% in the third run, still 24 ps of TNS short of the bar in
+alt. Commit 1's promise met the bar (-0.3611 against -0.3756 ns), and its
+routing gave back 48 ps in alt and 27 ps in func. On the reduced core the
+same wire scaling brought that gap from 80 ps to 13 ps; on the full core
+where the remaining 48 ps go was not traced. Commit 2, a drift commit of 40
+Vt swaps and 4 delay cells routed with every other wire held, kept its
+promise and repaired the hold misses that commit 1's routing made. Area grew
+by 67.1 um2 (1.35%). The run took 55 minutes on a machine shared with two
+flows, a CI trial and judgements: commit 1's routing 15 minutes, its repair
+21 (held round, then the whole-block fallback), commit 2's route 35 s.
+
+Sign-off of the fifth run's result (`build/judge/core12/result`, in a fresh
+process, with the tns script) equals the tool's own figures: alt/SS WNS
+-66.7 ps and TNS -0.3997 ns over 13 endpoints, func/SS -51.7 ps and
+-0.2389 ns over 10, no hold, slew or capacitance miss at any corner, cell
+area 5019.53 um2, equivalence and the frozen check passed, no router or drc
+violation, and the only failed checks are the start's own (setup at the slow
+corner, and clock slew at the typical corner, 92.643 ps as in the third
+run's result). The reference, made from the fifth run's change list
+(`make eco-reference`, `build/core-ref12`), was judged the same way
+(`build/judge/core12/bars.txt`, judge of `76b74c6`):
+
+```
+2      setup TNS ns               alt/SS   -1.2519  -1.0865    -0.3997  >= -0.3756                  FAIL
+2      setup WNS ns               alt/SS   -0.0969  -0.0906    -0.0667  >= -0.0969                  pass
+2      setup TNS ns               func/SS  -0.9167  -0.7909    -0.2389  >= -0.2750                  pass
+2      setup WNS ns               func/SS  -0.0819  -0.0756    -0.0517  >= -0.0819                  pass
+3      cell area um2                       4952.45  4952.45    5019.53  <= 5101.02                  pass
+4      clocks items failing                2        2          2        <= reference, item by item  pass
+4      router_violations                   0        0          0        <= 0                        pass
+4      drc_violations                      0        0          0        <= 0                        pass
+4      drc_stock_markers                   11286    11538      11336    <= 11538                    pass
+logic  equiv                               pass     pass       pass     pass                        pass
+logic  frozen                              n/a      pass       pass     pass                        pass
+JUDGE FAIL: 2 setup TNS ns alt/SS
+```
+
+Bars 1, 3 and 4 and logic pass with nothing excused, and every other row of
+bar 4 passes; bar 2 fails in alt only, 24.1 ps of TNS short. The register
+swaps moved no clock figure that the judge compares.
+
+![edits of the full core, fifth run](core_edits.png)
+
+The picture is written by `signoff/edit_map.py` (`cc1b359`) from the
+fifth run's DEF and change list (orange resize 210, green pin swap 392, red
+delay cells in chains 686 and single inserts 28, blue Vt swap 494, purple
+clone 5, each cell counted once under its last move; RAMs grey). The delay
+cells sit beside the RAM pins and along the bus ports; the setup edits lie
+on the forwarding, branch and increment paths into the program counter and
+the memory-stage result.
