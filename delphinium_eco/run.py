@@ -126,6 +126,7 @@ class CommitResult:
         self.folder = folder
         self.drifted = drifted
         self.promised = {}
+        self.promise = {}
 
     def bar1(self):
         return [row for row in self.violations if row.kind in BAR1_KINDS]
@@ -172,6 +173,9 @@ class Repair:
             promised = {_key(row) for row in self.clock.timed("recheck", session.inventory)}
             promised_figures = self.clock.timed("recheck", session.figures)
             log("commit %d before routing: %s" % (number, _figure_line(promised_figures)))
+            trace = part("promise")
+            slow = [scene.name for scene in self.scenes if scene.role == "slow"]
+            promised_paths = self.clock.timed("promise", self.read_promise, trace, session, slow)
             folder = os.path.join(self.out, "commits", str(number))
             try:
                 edits, physical = self.clock.timed("physical", self.commit, number, edits, folder)
@@ -185,6 +189,8 @@ class Repair:
             drifted = {_key(row) for row in violations} - promised
             result = CommitResult(number, edits, physical, figures, violations, folder, drifted)
             result.promised = promised_figures
+            result.promise = self.clock.timed("promise", self.promise_against_routing, trace, promised_paths,
+                                              edits, physical, folder)
             results.append(result)
             self.save_commit(result)
             log("commit %d: %d edits, %d violations appeared in routing, %s" % (
@@ -249,6 +255,8 @@ class Repair:
                 candidates = [candidate for candidate in candidates if _identity(candidate) not in self.rejected]
                 if last:
                     candidates = _no_reroute(candidates, stage)
+                    if stage == "setup":
+                        candidates = self.sized_in_place(candidates)
                 batch = self.engine.batch(candidates, graph, limit)
                 if not batch:
                     break
@@ -392,6 +400,78 @@ class Repair:
                 log("commit %d: %s, undoing their edits" % (number, problem))
                 edits = self.drop_unplaced(edits, problem.instances)
 
+    def sized_in_place(self, candidates):
+        """Setup candidates of a drift commit whose resizes stay where they stand and reroute no net
+        with a pin near a hold miss.
+
+        The estimate keeps the cell's place and the routed wires, so a cell that the legalizer would
+        move is left alone. Every net of a resized cell is routed again, and no later commit may
+        follow to repair the hold that this moves on the nets' other pins.
+        """
+        session = self.session
+        resizes = {(member.instance, member.master_to) for candidate in candidates
+                   for member in _members(candidate) if member.move == "resize"}
+        if not resizes:
+            return candidates
+        pins = {}
+        for instance in {instance for instance, _ in resizes}:
+            near = set()
+            for pin in session.instance_pins(instance):
+                net = session.net_of(pin)
+                if net:
+                    driver = session.driver_of(net)
+                    near.update(([driver] if driver else []) + list(session.loads_of(net)))
+            pins[instance] = near
+        slacks = session.pin_slacks(sorted(set().union(*pins.values())))
+        refused = set()
+        for instance, master in resizes:
+            if not session.fits_in_place(instance, master):
+                refused.add((instance, master))
+                continue
+            for table in slacks.values():
+                if any(table[pin][1] < self.margin[1] for pin in pins[instance] if pin in table):
+                    refused.add((instance, master))
+                    break
+        if refused:
+            log("drift commit: %d setup resizes refused, their cells would move or their nets' pins lie "
+                "within the hold margin" % len(refused))
+        return [candidate for candidate in candidates
+                if not any(member.move == "resize" and (member.instance, member.master_to) in refused
+                           for member in _members(candidate))]
+
+    @staticmethod
+    def read_promise(trace, session, scenes, endpoints=None):
+        # the record takes no part in any decision, so a report it cannot read is written down, not raised
+        try:
+            return trace.capture(session, scenes, endpoints)
+        except (ValueError, KeyError, part("session").TclError) as problem:
+            log("promise against routing not read: %s" % problem)
+            return {"error": str(problem)}
+
+    def promise_against_routing(self, trace, promised_paths, edits, physical, folder=None):
+        session = self.session
+        if "error" in promised_paths:
+            return {"error": promised_paths["error"]}
+        endpoints = {}
+        for scene, paths in promised_paths.items():
+            failing = [row[0] for row in session.endpoints(scene, "max", 0.0)[:trace.ENDPOINTS_PER_SCENE]]
+            endpoints[scene] = list(dict.fromkeys([pin for pin in paths if pin] + failing))
+        routed_paths = self.read_promise(trace, session, list(promised_paths), endpoints)
+        if "error" in routed_paths:
+            return {"error": routed_paths["error"]}
+        edited = set()
+        for edit in edits:
+            edited.update(_placed_cells(edit))
+        table = trace.compare(promised_paths, routed_paths, edited, set(physical.get("rerouted", ())))
+        if folder:
+            os.makedirs(folder, exist_ok=True)
+            with open(os.path.join(folder, "promise_paths.json"), "w") as stream:
+                json.dump({"before_routing": trace.plain(promised_paths), "after_routing": trace.plain(routed_paths)},
+                          stream)
+        for scene, row in table.items():
+            log("promise against routing, %s" % trace.line(scene, row))
+        return table
+
     def drift_commit(self, number):
         # a reroute moves setup by a few ps either way, so the commits after the first make only moves
         # that route nothing but their delay cells' nets, with every other wire held
@@ -461,6 +541,7 @@ class Repair:
             "opens": int(_count(physical.get("opens"))),
             "new_faults": self.new_faults(physical),
             "routing_drift": len(result.drifted),
+            "promise_against_routing": getattr(result, "promise", {}),
             "time_s": physical.get("time_s", {}),
         }
 
@@ -1177,6 +1258,10 @@ def _no_reroute(candidates, stage):
         moves = NO_REROUTE_MOVES + ("insert",)
     elif stage == "electrical":
         moves = NO_REROUTE_MOVES + ("resize", "insert")
+    elif stage == "setup":
+        # a resized cell's own nets are routed with the rest held, and the estimate runs on the
+        # previous commit's routed wires, so sizing on the setup paths keeps its promise there
+        moves = NO_REROUTE_MOVES + ("resize",)
     return [candidate for candidate in candidates
             if all(member.move in moves for member in _members(candidate))]
 

@@ -540,6 +540,23 @@ class Session(model.DesignView):
         rows = self.table(f"eco_endpoints {tcl_word(scene)} {min_max} {limit!r}")
         return [(row[0], float(row[1]), float(row[2]), float(row[3])) for row in rows]
 
+    def setup_paths(self, scene, pins):
+        """Worst setup path to each pin in one scene, as the promise record reads it."""
+        from delphinium_eco import promise
+
+        unit = float(self.tcl("sta::unit_scale time"))
+        paths = {}
+        for pin in pins:
+            options = "-scenes [list %s] -path_delay max -to %s -group_path_count 1 -endpoint_path_count 1" % (
+                tcl_word(scene), tcl_word(pin))
+            self.tcl("eco::select %s" % tcl_word(scene))
+            json_text = self.captured("report_checks %s -format json" % options)
+            full_text = self.captured("report_checks %s -format full -fields {input_pin} -digits 5" % options)
+            path = promise.parse_path(json_text, full_text, unit)
+            if path is not None:
+                paths[pin] = path
+        return paths
+
     def electrical_rows(self, scenes=None):
         """(scene, pin, check, value, limit) in s, F or a count, for every violation."""
         rows = []
@@ -864,6 +881,23 @@ class Session(model.DesignView):
         if site is None:
             return None
         return (site.x / self.dbu_per_um, site.y / self.dbu_per_um, site.orientation)
+
+    def fits_in_place(self, instance, master):
+        """Whether the master fits at the instance's own origin, over the instance and free sites to its right."""
+        record = self.instances[instance]
+        old_width = record.getMaster().getWidth()
+        new_width = self._master(master).getWidth()
+        if new_width <= old_width:
+            return True
+        site_map = self.sites()
+        try:
+            row, index = site_map.locate(*record.getLocation())
+        except KeyError:
+            return False
+        site_width = site_map.rows[row].site_width
+        old_count = -(-old_width // site_width)
+        new_count = -(-new_width // site_width)
+        return site_map.is_free(row, index + old_count, new_count - old_count)
 
     def sites(self):
         if self.site_map is None:

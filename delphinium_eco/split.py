@@ -296,6 +296,9 @@ class Split:
     def endpoints(self, scene, min_max, limit=0.0):
         return self._at(self._scene_corner(scene), "endpoints", scene, min_max, limit)
 
+    def setup_paths(self, scene, pins):
+        return self._at(self._scene_corner(scene), "setup_paths", scene, pins)
+
     def electrical_rows(self, scenes=None):
         scenes = list(scenes or self.scene_names)
         rows = []

@@ -709,3 +709,77 @@ fix column says "none" stand in the README's known issues.
      - minor
      - none yet
      - not yet
+
+Setup sizing in drift commits
+=============================
+
+The full core's fifth run promised alt TNS of -0.3611 ns before commit 1's
+routing and measured -0.4089 ns after it, and its drift commit could only
+swap Vt on paths that were already SLVT (runs/eco-core, Fourth and fifth
+runs). The second attempt lets a drift commit resize cells on the setup
+paths, routed with every other wire held, and records for every commit
+where its routing lost or gained setup against the promise. The plan was
+read before the run by a reviewer who had no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - last-commit-resize-drift
+     - On the core, commit 2 is the last (``max_commits = 2``). An upsized
+       AND3 has its input nets rerouted too, and another load of one of
+       them sits at +4 ps of hold. A reroute drift of up to 15.1 ps leaves
+       it failing, and no commit follows to repair it.
+     - serious
+     - A drift commit's setup resize is refused where any pin of a net that
+       it reroutes has hold slack under the hold margin in any scene.
+     - ``test_drift_setup.py`` (unit tests); full core, sixth run
+   * - drift-resize-promised-on-old-wire
+     - A resize keeps the previous commit's parasitics and pin positions in
+       the estimate, while the legalizer may move the wider cell up to
+       5 um, which can cancel a 3.4 ps gain.
+     - moderate
+     - A drift commit's setup resize is made only where the new master fits
+       at the cell's own origin, over free sites to its right.
+     - ``test_drift_setup.py`` (unit tests)
+   * - drift-resize-unchecked-against-held-signal-wires
+     - The clearance from held wires reads only the clock and dont-touch
+       nets, but a drift commit holds every signal net. A grown cell can
+       put a pin under a neighbour's held M2 wire, the held route fails and
+       the commit falls back to the ordinary route.
+     - moderate
+     - none yet; the fallback is recorded in the commit's row (README,
+       known issues)
+     - not yet
+   * - drift-resort-offers-no-sizing
+     - A drift commit turns ``no_setup_room`` into ``no_candidate`` before
+       the offer of setup paths is made, and the offer keeps Vt swaps only,
+       so a resize that would now be allowed is never offered for a hold
+       miss.
+     - moderate
+     - none yet (README, known issues)
+     - not yet
+   * - promise-arrivals-rounded
+     - The timer's JSON report prints arrivals to three digits, 1 ps at a
+       nanosecond, against wire arcs of 0.1 to 0.9 ps.
+     - moderate
+     - Times and slack are read from the full report at five decimals of
+       the library's unit, and the JSON report gives only pins, instances
+       and nets.
+     - ``test_promise.py`` (unit tests)
+   * - promise-baseline-incomplete
+     - With more than 200 failing endpoints the record's TNS is not the
+       scene's. Edits dropped for want of a legal site stay in the paths
+       read before routing. A slow scene timed in a child process is read
+       from the first corner's session.
+     - minor
+     - The scene's own TNS is read, and what the endpoints read do not
+       explain is ``beyond_limit``. Paths are read in the session that
+       times the scene's corner. Dropped edits are left (README, known
+       issues).
+     - ``test_promise.py`` (unit tests)

@@ -257,7 +257,8 @@ A run folder holds:
      - count by move kind, and undone edits by cause
    * - ``commits``
      - per commit: its figures as above, its edit count, rerouted nets,
-       router and antenna markers, and the step times in seconds
+       router and antenna markers, the promise against routing (below), and
+       the step times in seconds
    * - ``chosen_commit``
      - the commit written as the result, and why
    * - ``remaining``
@@ -269,6 +270,44 @@ A run folder holds:
 
 Every figure in the report comes from the recheck after the last commit. The
 estimator is never quoted.
+
+Each commit also records how its routing kept the promise of its logical
+pass (``promise_against_routing``). Before routing, the worst path of each
+of the 200 worst failing setup endpoints of every slow-corner scene is read
+from the timer, and after the recheck the same endpoints and the 200 worst
+that fail then are read again. Times are read to 0.01 fs of the library's
+unit, since the timer's JSON report rounds them to three digits. Per
+slow-corner scene the record gives the failing endpoints among those read
+and the scene's total negative slack before and after routing, and the
+change of total negative slack split by where it arose:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Slack change of the endpoints that fail before or after routing
+   * - ``launch_clock``
+     - clock arrival at the launching register
+   * - ``capture``
+     - capturing clock, setup time and pessimism removal
+   * - ``edited_cells``, ``other_cells``
+     - cell arcs of the cells that the commit changed or added, and of all
+       others
+   * - ``rerouted_wires``, ``other_wires``
+     - wire arcs of the nets that the commit routed, and of all others
+   * - ``path_changed``
+     - endpoints whose worst path runs through other pins after routing
+   * - ``new_endpoints``
+     - endpoints that fail only after routing
+   * - ``beyond_limit``
+     - endpoints that were not read, so the parts add up to the change of
+       the scene's total negative slack
+
+An endpoint that crosses zero slack counts only the part of its change below
+zero, shared out over the parts in proportion. A read endpoint with no path
+after routing counts under ``path_changed``. The record takes no part in any
+decision, and a report that it cannot read leaves ``error`` in its place
+while the run goes on.
 
 Remaining violations
 ====================
@@ -407,7 +446,7 @@ its two halves in turn on a copy of itself, so two losses on one path add up.
 The pair is made, judged, undone and refunded whole, and the change list
 writes it as two ordinary ``eco_resize`` or ``eco_vt_swap`` lines at
 consecutive indices of one commit. A drift commit makes a pair only when
-both halves are Vt swaps.
+both halves are resizes or Vt swaps.
 
 Area is recovered by downsizing a combinational cell far from the critical
 paths to a smaller master of the same footprint and Vt flavour, which frees
@@ -440,12 +479,20 @@ again on the pins that the pass touched. A physical commit then places,
 routes, extracts and retimes everything. Two commits are the normal case. A
 further commit, up to ``max_commits`` in all, is made while the previous one
 created a hold, slew or capacitance violation. Every commit after the first is
-a drift commit: its logical pass makes only moves whose cells keep their pins
-(Vt swaps) and delay cells, and it routes with every other wire held. A
+a drift commit, which routes only the nets of the cells it changes or adds,
+with every other wire held. Its setup stage makes Vt swaps and resizes
+(single or paired), its hold stage Vt swaps and delay cells, and its
+electrical stage Vt swaps, resizes and buffers. A setup resize there is made
+only where the new master fits at the cell's own origin, over the cell and
+free sites to its right, so that legalization leaves it in place, and where
+no pin of the nets that it reroutes has hold slack under the hold margin in
+any scene, because no later commit may follow to repair them. Clones and pin swaps, and
+the reroute of whole paths, are left to the first commit. A whole-block
 reroute moves setup by a few ps either way on paths that no estimate covers,
-and on the reduced core a second commit with resizes, pin swaps and clones
-gave back TNS in four of runs 11 to 15, so those moves are made in the first
-commit only. Every commit's rechecked result
+and on the reduced core a second commit routed that way gave back TNS in four
+of runs 11 to 15. A held route changes only the wires of the edited cells,
+and the drift commit estimates them from the previous commit's own routing.
+Every commit's rechecked result
 is kept, and the run writes the best, ranked first on new routing, antenna or
 connectivity faults against the input, then on hold, slew and capacitance
 violations, then on the worst-slack floors, then on total negative slack. A
@@ -646,9 +693,9 @@ Physical commit
    afterwards. Any change fails the run.
 
    A drift commit routes with every other wire held. Its logical pass makes
-   only moves whose cells keep their pins (section Hold), so it reroutes
-   little more than the nets of its delay cells, and every other routed
-   signal net is held for the session like a clock net. The detailed router
+   no clone or pin swap (section Repair loop), so it reroutes only the nets
+   of its resized cells and delay cells, and every other routed signal net
+   is held for the session like a clock net. The detailed router
    then works on the destroyed nets alone, and a held net whose wire differs
    afterwards fails the run. Where this route fails, leaves a router marker
    or an open net, or keeps a checked marker on a rerouted net after the

@@ -446,7 +446,10 @@ has its figures per scene (``figures``) and the same figures before routing
 (``figures_before_routing``), its edits by move, the router's own markers,
 the markers repaired beside held wires, the cells moved off held wires,
 opens, new faults against the input, the violations that routing created
-(``routing_drift``), the route used (``route_mode``) and step times.
+(``routing_drift``), the route used (``route_mode``), the promise against
+routing (``promise_against_routing``, where the change of slow-corner total
+negative slack between the logical pass and the recheck arose, part by part,
+as the specification's section Report lists them) and step times.
 
 Chosen commit
 -------------

@@ -286,12 +286,13 @@ def test_a_pair_and_its_singles_bar_each_other_only_by_their_own_identity():
     assert run._identity(pair) not in {run._identity(member) for member in pair.members}
 
 
-def test_the_last_commit_takes_a_pair_only_when_both_halves_are_vt_swaps():
+def test_the_last_commit_takes_a_pair_only_when_both_halves_are_resizes_or_vt_swaps():
     pair = halves(0.0)
     swaps = Candidate(move="pair", members=tuple(Candidate(move="vt_swap", instance=member.instance)
                                                   for member in pair.members))
     mixed = Candidate(move="pair", members=(swaps.members[0], pair.members[1]))
-    assert run._no_reroute([pair, swaps, mixed], "setup") == [swaps]
+    cloned = Candidate(move="pair", members=(swaps.members[0], Candidate(move="clone", instance="c")))
+    assert run._no_reroute([pair, swaps, mixed, cloned], "setup") == [pair, swaps, mixed]
 
 
 class StubSession:

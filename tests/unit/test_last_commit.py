@@ -12,11 +12,11 @@ def test_the_last_commit_keeps_delay_cells_for_hold_where_rvt_has_no_slower_flav
     assert moves(run._no_reroute(hold, "hold")) == ["insert", "vt_swap"]
 
 
-def test_a_drift_commit_leaves_setup_to_vt_swaps_and_mends_electrical_misses_with_drivers_and_buffers():
+def test_a_drift_commit_sizes_setup_paths_and_mends_electrical_misses_with_drivers_and_buffers():
     others = [Candidate("vt_swap", instance="u1"), Candidate("resize", instance="u2"),
               Candidate("insert", net="n1"), Candidate("clone", instance="u3"),
               Candidate("pin_swap", instance="u4", pins=("A", "B"))]
-    assert moves(run._no_reroute(others, "setup")) == ["vt_swap"]
+    assert moves(run._no_reroute(others, "setup")) == ["resize", "vt_swap"]
     assert moves(run._no_reroute(others, "electrical")) == ["insert", "resize", "vt_swap"]
 
 
