@@ -37,7 +37,13 @@ def parse_path(json_text, full_text, time_unit):
     blocks = re.split(r"(?m)^(?=Startpoint: )", full_text)[1:]
     if len(blocks) != len(checks):
         raise UnreadPath("the JSON report holds %d paths and the full report %d" % (len(checks), len(blocks)))
-    worst = min(range(len(checks)), key=lambda index: float(checks[index]["slack"]))
+    slacks = []
+    for block in blocks:
+        found = [float(match.group(1)) for match in map(_SLACK.match, block.splitlines()) if match]
+        if not found:
+            raise UnreadPath("no slack in the report of %s" % (checks[0].get("endpoint") or "a path"))
+        slacks.append(found[-1])
+    worst = min(range(len(checks)), key=lambda index: slacks[index])
     check = checks[worst]
     full_text = blocks[worst]
     source = check.get("source_path") or []

@@ -231,7 +231,8 @@ A run folder holds:
    * - ``report.txt``
      - the same for a reader
    * - ``commits/N/``
-     - each commit's rechecked figures
+     - each commit's rechecked figures (``figures.json``) and the paths that
+       its promise against routing read (``promise_paths.json``)
 
 ``report.json`` has these keys:
 
@@ -275,8 +276,10 @@ Each commit also records how its routing kept the promise of its logical
 pass (``promise_against_routing``). Before routing, the worst path of each
 of the 200 worst failing setup endpoints of every slow-corner scene is read
 from the timer, and after the recheck the same endpoints and the 200 worst
-that fail then are read again. Times are read to 0.01 fs of the library's
-unit, since the timer's JSON report rounds them to three digits. Per
+that fail then are read again. An endpoint in several path groups is read
+on its worst path. Times and slacks are read to five decimals of the
+library's time unit (0.01 fs on ASAP7), since the timer's JSON report rounds
+them to three digits. Per
 slow-corner scene the record gives the failing endpoints among those read
 and the scene's total negative slack before and after routing, and the
 change of total negative slack split by where it arose:

@@ -1,4 +1,5 @@
 import copy
+import json
 import types
 
 import pytest
@@ -556,6 +557,215 @@ def test_the_wire_from_a_register_to_an_output_port_is_a_wire_arc():
     only(promise.stage_changes(before, after, {"u3"}, set()), other_wires=-2 * PS)
 
 
+# sta on r1 -> u1 (BUFx2) -> u2 (AND2x2) -> r2/D and x -> u2/B, ASAP7 RVT SS, an ideal clock and
+# set_max_delay -ignore_clock_latency -from [get_ports x] -to r2/D 20, which puts the path from x in the
+# group "path delay" and the one from r1 in core, so r2/D gets one path a group in the order below.
+# Only the capture half of the core path and its slack change with the period (60, 150 or 116.207 ps).
+TWO_GROUPS = """\
+{"checks": [
+{
+  "type": "path_delay",
+  "path_group": "path delay",
+  "path_type": "max",
+  "startpoint": "x",
+  "endpoint": "r2/D",
+  "source_path": [
+    {"instance": "", "cell": "tiny", "pin": "x", "arrival": 0.000e+00},
+    {"instance": "u2", "cell": "AND2x2_ASAP7_75t_R", "pin": "u2/B", "net": "x", "arrival": 0.000e+00},
+    {"instance": "u2", "cell": "AND2x2_ASAP7_75t_R", "pin": "u2/Y", "net": "n3", "arrival": 2.274e-11},
+    {"instance": "r2", "cell": "DFFHQNx1_ASAP7_75t_R", "pin": "r2/D", "net": "n3", "arrival": 2.274e-11}
+  ],
+  "target_clock": "core",
+  "target_clock_edge": "rise",
+  "target_clock_path": [
+    {"instance": "", "cell": "tiny", "pin": "clk", "arrival": 0.000e+00},
+    {"instance": "r2", "cell": "DFFHQNx1_ASAP7_75t_R", "pin": "r2/CLK", "net": "clk", "arrival": 0.000e+00}
+  ],
+  "data_arrival_time": 2.274e-11,
+  "path_delay": 2.000e-11,
+  "crpr": 0.000e+00,
+  "margin": 2.802e-11,
+  "required_time": -8.018e-12,
+  "slack": -3.076e-11
+},
+{
+  "type": "check",
+  "path_group": "core",
+  "path_type": "max",
+  "startpoint": "r1/QN",
+  "endpoint": "r2/D",
+  "source_clock": "core",
+  "source_clock_edge": "rise",
+  "source_clock_path": [
+    {"instance": "", "cell": "tiny", "pin": "clk", "arrival": 0.000e+00},
+    {"instance": "r1", "cell": "DFFHQNx1_ASAP7_75t_R", "pin": "r1/CLK", "net": "clk", "arrival": 0.000e+00}
+  ],
+  "source_path": [
+    {"instance": "r1", "cell": "DFFHQNx1_ASAP7_75t_R", "pin": "r1/QN", "net": "n1", "arrival": 6.482e-11},
+    {"instance": "u1", "cell": "BUFx2_ASAP7_75t_R", "pin": "u1/A", "net": "n1", "arrival": 6.482e-11},
+    {"instance": "u1", "cell": "BUFx2_ASAP7_75t_R", "pin": "u1/Y", "net": "n2", "arrival": 9.271e-11},
+    {"instance": "u2", "cell": "AND2x2_ASAP7_75t_R", "pin": "u2/A", "net": "n2", "arrival": 9.271e-11},
+    {"instance": "u2", "cell": "AND2x2_ASAP7_75t_R", "pin": "u2/Y", "net": "n3", "arrival": 1.189e-10},
+    {"instance": "r2", "cell": "DFFHQNx1_ASAP7_75t_R", "pin": "r2/D", "net": "n3", "arrival": 1.189e-10}
+  ],
+  "target_clock": "core",
+  "target_clock_edge": "rise",
+  "target_clock_path": [
+    {"instance": "", "cell": "tiny", "pin": "clk", "arrival": 0.000e+00},
+    {"instance": "r2", "cell": "DFFHQNx1_ASAP7_75t_R", "pin": "r2/CLK", "net": "clk", "arrival": 0.000e+00}
+  ],
+  "data_arrival_time": 1.189e-10,
+  "crpr": 0.000e+00,
+  "margin": 2.802e-11,
+  "required_time": %s,
+  "slack": %s
+}
+]
+}
+"""
+
+PATH_DELAY_FULL = """\
+Startpoint: x (input port)
+Endpoint: r2 (rising edge-triggered flip-flop clocked by core)
+Path Group: path delay
+Path Type: max
+
+     Delay       Time   Description
+---------------------------------------------------------------
+   0.00000    0.00000 ^ input external delay
+   0.00000    0.00000 ^ x (in)
+   0.00000    0.00000 ^ u2/B (AND2x2_ASAP7_75t_R)
+  22.73762   22.73762 ^ u2/Y (AND2x2_ASAP7_75t_R)
+   0.00000   22.73762 ^ r2/D (DFFHQNx1_ASAP7_75t_R)
+             22.73762   data arrival time
+
+  20.00000   20.00000   max_delay
+ -28.01760   -8.01760   library setup time
+             -8.01760   data required time
+---------------------------------------------------------------
+             -8.01760   data required time
+            -22.73762   data arrival time
+---------------------------------------------------------------
+            -30.75522   slack (VIOLATED)
+
+
+"""
+
+REGISTER_FULL = """\
+Startpoint: r1 (rising edge-triggered flip-flop clocked by core)
+Endpoint: r2 (rising edge-triggered flip-flop clocked by core)
+Path Group: core
+Path Type: max
+
+     Delay       Time   Description
+---------------------------------------------------------------
+   0.00000    0.00000   clock core (rise edge)
+   0.00000    0.00000   clock network delay (ideal)
+   0.00000    0.00000 ^ r1/CLK (DFFHQNx1_ASAP7_75t_R)
+  64.81914   64.81914 ^ r1/QN (DFFHQNx1_ASAP7_75t_R)
+   0.00000   64.81914 ^ u1/A (BUFx2_ASAP7_75t_R)
+  27.89496   92.71410 ^ u1/Y (BUFx2_ASAP7_75t_R)
+   0.00000   92.71410 ^ u2/A (AND2x2_ASAP7_75t_R)
+  26.23286  118.94696 ^ u2/Y (AND2x2_ASAP7_75t_R)
+   0.00000  118.94696 ^ r2/D (DFFHQNx1_ASAP7_75t_R)
+            118.94696   data arrival time
+
+"""
+
+CAPTURE_AT_60 = """\
+  60.00000   60.00000   clock core (rise edge)
+   0.00000   60.00000   clock network delay (ideal)
+   0.00000   60.00000   clock reconvergence pessimism
+             60.00000 ^ r2/CLK (DFFHQNx1_ASAP7_75t_R)
+ -28.01760   31.98240   library setup time
+             31.98240   data required time
+---------------------------------------------------------------
+             31.98240   data required time
+           -118.94696   data arrival time
+---------------------------------------------------------------
+            -86.96456   slack (VIOLATED)
+
+
+"""
+
+CAPTURE_AT_150 = """\
+ 150.00000  150.00000   clock core (rise edge)
+   0.00000  150.00000   clock network delay (ideal)
+   0.00000  150.00000   clock reconvergence pessimism
+            150.00000 ^ r2/CLK (DFFHQNx1_ASAP7_75t_R)
+ -28.01760  121.98240   library setup time
+            121.98240   data required time
+---------------------------------------------------------------
+            121.98240   data required time
+           -118.94696   data arrival time
+---------------------------------------------------------------
+              3.03543   slack (MET)
+
+
+"""
+
+CAPTURE_AT_116 = """\
+ 116.20700  116.20700   clock core (rise edge)
+   0.00000  116.20700   clock network delay (ideal)
+   0.00000  116.20700   clock reconvergence pessimism
+            116.20700 ^ r2/CLK (DFFHQNx1_ASAP7_75t_R)
+ -28.01760   88.18940   library setup time
+             88.18940   data required time
+---------------------------------------------------------------
+             88.18940   data required time
+           -118.94696   data arrival time
+---------------------------------------------------------------
+            -30.75756   slack (VIOLATED)
+
+
+"""
+
+
+def two_groups(period):
+    required, slack, capture = {60: ("3.198e-11", "-8.696e-11", CAPTURE_AT_60),
+                                150: ("1.220e-10", "3.035e-12", CAPTURE_AT_150),
+                                116: ("8.819e-11", "-3.076e-11", CAPTURE_AT_116)}[period]
+    return TWO_GROUPS % (required, slack), PATH_DELAY_FULL + REGISTER_FULL + capture
+
+
+def test_an_endpoint_in_two_path_groups_is_read_on_its_worst_path_when_that_comes_second():
+    path = read(*two_groups(60))
+    assert [point[:3] for point in path["points"]] == [
+        ("r1/QN", "r1", "n1"), ("u1/A", "u1", "n1"), ("u1/Y", "u1", "n2"),
+        ("u2/A", "u2", "n2"), ("u2/Y", "u2", "n3"), ("r2/D", "r2", "n3")]
+    assert path["slack"] == pytest.approx(-86.96456 * PS, **FINE)
+    assert [point[3] for point in path["points"]] == pytest.approx(
+        [time * PS for time in (64.81914, 64.81914, 92.71410, 92.71410, 118.94696, 118.94696)], **FINE)
+    assert path["launch"] == pytest.approx(0.0, **FINE)
+    assert path["capture"] == pytest.approx(0.0, **FINE)
+    assert path["margin"] == pytest.approx(28.01760 * PS, **FINE)
+
+
+def test_an_endpoint_in_two_path_groups_is_read_on_its_worst_path_when_that_comes_first():
+    path = read(*two_groups(150))
+    assert [point[:3] for point in path["points"]] == [
+        ("x", "", "x"), ("u2/B", "u2", "x"), ("u2/Y", "u2", "n3"), ("r2/D", "r2", "n3")]
+    assert path["slack"] == pytest.approx(-30.75522 * PS, **FINE)
+    assert [point[3] for point in path["points"]] == pytest.approx(
+        [time * PS for time in (0.0, 0.0, 22.73762, 22.73762)], **FINE)
+    assert path["margin"] == pytest.approx(28.01760 * PS, **FINE)
+
+
+def test_the_worst_of_two_path_groups_is_told_apart_below_the_rounding_of_the_json_report():
+    # both slacks print as -3.076e-11 in JSON, and the core path second in the report is worse by 2.34 fs
+    path = read(*two_groups(116))
+    assert path["slack"] == pytest.approx(-30.75756 * PS, **FINE)
+    assert path["points"][0][:3] == ("r1/QN", "r1", "n1")
+
+
+def test_reports_that_hold_different_numbers_of_paths_cannot_be_read():
+    json_text, full_text = two_groups(60)
+    with pytest.raises(promise.UnreadPath):
+        read(json_text, PATH_DELAY_FULL)
+    with pytest.raises(promise.UnreadPath):
+        read(REGISTER_TO_REGISTER, full_text)
+
+
 class TimerSession:
     """Session.setup_paths with the timer's reports standing in for report_checks."""
 
@@ -711,6 +921,30 @@ def test_an_endpoint_that_failed_beyond_the_limit_before_routing_is_no_new_endpo
     assert row["tns_after_ns"] - row["tns_before_ns"] == pytest.approx(-0.350, **NS_CLOSE)
     assert sum(row["change_ns"].values()) == pytest.approx(-0.350, **NS_CLOSE)
     assert row["change_ns"]["new_endpoints"] == pytest.approx(0.0, **NS_CLOSE)
+
+
+def test_the_paths_read_before_and_after_routing_are_kept_in_the_commit_folder(tmp_path):
+    session = EndpointSession({"func/slow": [("r2/D", -10 * PS)]}, {"func/slow": {"r2/D": with_slack(-10 * PS)}})
+    promised = promise.capture(session, ["func/slow"])
+    session.failing = {"func/slow": [("r2/D", -14 * PS), ("r3/D", -7 * PS)]}
+    session.paths = {"func/slow": {"r2/D": with_slack(-10 * PS, delays=slower(3, 4 * PS)),
+                                   "r3/D": with_slack(-7 * PS)}}
+    folder = tmp_path / "commits" / "1"
+    folder.mkdir(parents=True)
+    run.Repair.promise_against_routing(drift_repair(session), promise, promised, [], {"rerouted": ["n2"]},
+                                       str(folder))
+    with open(folder / "promise_paths.json") as stream:
+        record = json.load(stream)
+    assert set(record) == {"before_routing", "after_routing"}
+    before, after = record["before_routing"]["func/slow"], record["after_routing"]["func/slow"]
+    assert before["tns"] == pytest.approx(-10 * PS, **CLOSE) and before["failing"] == ["r2/D"]
+    assert after["tns"] == pytest.approx(-21 * PS, **CLOSE) and after["failing"] == ["r2/D", "r3/D"]
+    assert set(before["paths"]) == {"r2/D"} and set(after["paths"]) == {"r2/D", "r3/D"}
+    assert after["paths"]["r2/D"]["slack"] == pytest.approx(-14 * PS, **CLOSE)
+    assert [point[0] for point in after["paths"]["r2/D"]["points"]] == [stage[0] for stage in THROUGH_U1]
+    routed = promise.capture(session, ["func/slow"], {"func/slow": ["r2/D", "r3/D"]})
+    assert record == json.loads(json.dumps({"before_routing": promise.plain(promised),
+                                            "after_routing": promise.plain(routed)}))
 
 
 BROKEN_FULL = REGISTER_TO_REGISTER_FULL[:REGISTER_TO_REGISTER_FULL.index("  60.00000   60.00000")]
