@@ -73,6 +73,8 @@ class Touched:
     kept: set = field(default_factory=set)
     nets: set = field(default_factory=set)
     aliases: dict = field(default_factory=dict)
+    # resized cells whose estimate holds only where they keep their place, clear of every held wire
+    exact: set = field(default_factory=set)
 
 
 @dataclass
@@ -522,6 +524,50 @@ def clearance_faults(shapes, index, spacing, access):
                 if boxes_overlap(box, held_box):
                     faults.append((owner, above, net, held_box))
     return sorted(set(faults))
+
+
+def exact_faults(block, touched, result, reference, margin_um=3.0):
+    """Cells of touched.exact that moved, or whose shapes meet the wires of the signal nets near them.
+
+    A held route keeps every such wire, so a pin under one is a short that
+    the router cannot mend, and the commit would fall back to the ordinary
+    route. Nets of the commit's own cells are routed again and do not count.
+    """
+    names = sorted(name for name in touched.exact if block.findInst(name) is not None)
+    stuck = [name for name in names if result.displacement.get(name, 0)]
+    names = [name for name in names if name not in stuck]
+    if not names:
+        return stuck
+    margin = round(margin_um * block.getDbUnitsPerMicron())
+    windows = []
+    for name in names:
+        box = block.findInst(name).getBBox()
+        windows.append((box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin))
+
+    # nets of the cells near each window, less those the commit routes again
+    own = set(touched.nets) | set(reference)
+    for name in set(touched.new) | set(touched.resized) | set(touched.kept):
+        inst = block.findInst(name)
+        if inst is not None:
+            own.update(term.getNet().getName() for term in inst.getITerms() if term.getNet() is not None)
+    nearby = set()
+    for inst in block.getInsts():
+        box = inst.getBBox()
+        area = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        if not any(boxes_overlap(area, window) for window in windows):
+            continue
+        for term in inst.getITerms():
+            net = term.getNet()
+            if net is not None and net.getSigType() == "SIGNAL" and not net.isSpecial() \
+                    and net.getName() not in own:
+                nearby.add(net.getName())
+    index = held_index(block, {name: geometry(block.findNet(name)) for name in sorted(nearby)})
+    spacing, _ = clearance_rules(block.getDb().getTech())
+    # spacing alone, because a signal wire over an M1 pin is common in a routed block (28 of 40
+    # unchanged cells of the reduced core) and the router reaches the pin elsewhere
+    stuck.extend(name for name in names
+                 if clearance_faults(cell_shapes(block.findInst(name)), index, spacing, {}))
+    return stuck
 
 
 def clear_of_held_wires(block, names, origins, index, spacing, access, bound, attempts=400):
@@ -1642,6 +1688,14 @@ def commit_steps(design, block, touched, settings, directory, reference, label,
     origins.update((name, (x, y)) for name, (x, y, _) in before.items())
     clear_placements(block, touched, result, reference, origins, settings.max_displacement_um)
     result.times["clearance"] = time.monotonic() - start
+
+    if hold_others and touched.exact:
+        start = time.monotonic()
+        stuck = exact_faults(block, touched, result, reference)
+        result.times["clearance"] = result.times.get("clearance", 0.0) + time.monotonic() - start
+        if stuck:
+            raise PlacementError(f"{len(stuck)} resized cells would move or meet held signal wires: "
+                                 + " ".join(stuck[:20]), with_aliases(stuck, touched.aliases))
 
     nets = nets_to_reroute(block, touched, result.placements, before)
     held_touching = sorted(set(nets) & set(reference))

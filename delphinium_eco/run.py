@@ -758,6 +758,10 @@ class Physical:
         try:
             touched = module.touched_by(block, edits)
             touched.nets |= set(extra_nets)
+            if hold_others:
+                touched.exact = {_database_name(touched, member.instance) for edit in edits
+                                 if edit.candidate.purpose == "setup"
+                                 for member in _members(edit.candidate) if member.move == "resize"}
             result = module.commit(self.session.design, touched, self.settings, directory,
                                    reference=self.reference, label=str(number),
                                    hold_others=hold_others)
@@ -1289,6 +1293,13 @@ def _identity(candidate):
 
 def _members(candidate):
     return tuple(candidate.members) if candidate.move == "pair" else (candidate,)
+
+
+def _database_name(touched, name):
+    for stored, given in touched.aliases.items():
+        if given == name:
+            return stored
+    return name
 
 
 def _placed_cells(edit):

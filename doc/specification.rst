@@ -698,7 +698,11 @@ Physical commit
    A drift commit routes with every other wire held. Its logical pass makes
    no clone or pin swap (section Repair loop), so it reroutes only the nets
    of its resized cells and delay cells, and every other routed signal net
-   is held for the session like a clock net. The detailed router
+   is held for the session like a clock net. A cell that a setup edit of a
+   drift commit resized must keep its place and stay clear, within each
+   layer's spacing, of the wires of the signal nets of every cell within
+   3 um of it. Where it would not, its edit is undone and the commit is
+   placed again, as for a cell with no legal site. The detailed router
    then works on the destroyed nets alone, and a held net whose wire differs
    afterwards fails the run. Where this route fails, leaves a router marker
    or an open net, or keeps a checked marker on a rerouted net after the
