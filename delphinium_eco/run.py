@@ -462,7 +462,10 @@ class Repair:
         edited = set()
         for edit in edits:
             edited.update(_placed_cells(edit))
-        table = trace.compare(promised_paths, routed_paths, edited, set(physical.get("rerouted", ())))
+        # the database keeps escaped bus bits in net names, and the timer's report does not
+        unescape = part("session").unescape
+        rerouted = {unescape(name) for name in physical.get("rerouted", ())}
+        table = trace.compare(promised_paths, routed_paths, edited, rerouted)
         if folder:
             os.makedirs(folder, exist_ok=True)
             with open(os.path.join(folder, "promise_paths.json"), "w") as stream:
