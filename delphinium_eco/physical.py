@@ -12,6 +12,7 @@ import odb
 
 from .sitemap import Row, SiteMap
 
+HELD_ROUTE_ITERATIONS = 10
 SUPPLY = ("POWER", "GROUND")
 FIXED_STATUSES = ("FIRM", "LOCKED", "COVER")
 
@@ -1316,6 +1317,10 @@ def route_session(design, block, nets, held, settings, markers, blockages=(), ho
         held = list(held) + other_nets(block, nets, held)
 
     arguments = f"-output_drc {markers} -verbose 1 {settings['arguments']}".strip()
+    if hold_others and "-droute_end_iter" not in arguments:
+        # a marker against a held wire is one the router cannot mend, and its rip-up rounds
+        # ran 60 iterations (10 minutes on the reduced core) before the fallback took over
+        arguments += f" -droute_end_iter {HELD_ROUTE_ITERATIONS}"
     tech = block.getDb().getTech()
     obstructions = []
     for layer, *box in blockages:

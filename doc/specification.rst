@@ -707,7 +707,10 @@ Physical commit
    afterwards fails the run. Where this route fails, leaves a router marker
    or an open net, or keeps a checked marker on a rerouted net after the
    repair of step 4, the wires from before the commit are put back and the
-   commit is routed again with only the clock and dont-touch nets held. The
+   commit is routed again with only the clock and dont-touch nets held. A
+   route with every other wire held stops after ten iterations of the
+   detailed router, since a marker against a held wire is one that ripping
+   up the rerouted nets cannot mend. The
    commit's row of the report names the route (``route_mode``) and the
    reason for a fallback (``route_fallback``).
 4. Fill is restored, supplies are reconnected and the database is written.
