@@ -9,6 +9,10 @@ synth = "build/l2/results/ihp-sg13g2/l2/p$period/1_2_yosys.v"
 odb = "build/l2/results/ihp-sg13g2/l2/p$period/6_final.odb"
 gds = "build/l2/results/ihp-sg13g2/l2/p$period/6_final.gds"
 
+# the default run lets both clocks drift, so power is read from one with both at the period
+[power]
+workload = "seed=1 +fixed_clocks"
+
 [[mode]]
 name = "func"
 sdc = ["tests/cases/l2/flow/func.sdc"]

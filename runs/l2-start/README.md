@@ -4,23 +4,36 @@ The start is the stock flow's routed result of the L2 slice, judged by sign-off 
 
 `make l2-flow` runs ORFS to `6_final` under `build/l2/`, one flow variant per period (`p11600` for 11.6 ns), and keeps every stage's database. `make l2-grt` stops after global routing, for period experiments. A stamp beside each variant holds a hash of the RTL, the flow's SDC, hooks and configuration, and the period, and a changed stamp clears the variant once before the flow runs again. `make l2-start` judges the result with `signoff run signoff/l2.toml --only timing,layout,logic,decks` and then times every scene again with `signoff/tns.tcl`. `make l2-start-spef` extracts the start's parasitics for the tool, one file a corner, with the kit's rules and sign-off's 12% spread of capacitance. `PERIOD=ps` overrides the period and `L2_CORES` the cores (4 by default).
 
-## State at the deadline
+## Judgement
 
-The start is `l2` at 11.6 ns, from the RTL of `ab7e017` and the flow files of `33afb65` (stamp `31fd23c9...`). The flow ended at `6_final` with no router violation. `make l2-start` was still running when this record was written: sign-off had judged every check below but `drc`, which was still running, so no verdict line exists, and neither `signoff/tns.tcl` nor `make l2-start-spef` had run. The output is `build/signoff-l2-start-p11600`.
+The start is `l2` at 11.6 ns, from the RTL of `ab7e017` and the flow files of `33afb65` (stamp `31fd23c9...`). It was first routed in the session that wrote the flow, and its sign-off was cut short there. The machine was then replaced and `build/` lost, so `make l2-start L2_CORES=4` ran the flow again from the same files, with the same stamp, and judged it into `build/signoff-l2-start-p11600` (code of `72159ea`). Every figure that the first run had reached came out the same. Sign-off ends with SIGNOFF FAIL, with `slack` and `electrical` open (on the pending list) and `power` and `ir` failed, which stopped `make l2-start` before its tns script. `SIGNOFF_OUT=build/signoff-l2-start-p11600 sta -no_init -exit signoff/tns.tcl` was then run by hand and agrees with sign-off's worst slack in all six scenes (`TNS PASS`). `make l2-start-spef` extracted the start's parasitics (`start_slow.spef`, `start_fast.spef`).
+
+`power` and `ir` failed because the bench's default run lets both clocks drift (5.135 and 4.228 ns at `+seed=1`), and sign-off wants the workload at the signed-off period. `signoff/l2.toml` now reads power from the run `seed=1 +fixed_clocks`, which holds both clocks at the period, and `signoff run signoff/l2.toml --only power,ir` on the same start (`build/signoff-l2-power-p11600`) passed both: 63.2 mW, and the static drop within its limit with ideal supplies on the TopMetal2 pins. That change touches the judge alone, not the start.
 
 | Check | Result |
 |---|---|
-| slack | failed, as a start is meant to: setup at the slow corner, hold at every corner (below) |
-| electrical | failed: 5 slew and 16 capacitance pins over at the slow corner, 6 and 5 capacitance pins at the typical and fast corners |
-| power, ir | failed: the workload (`+seed=1`) runs `clk_core` at 5.135 ns and `clk_mem` at 4.228 ns, not at 11.6 ns, so power is not known |
-| size, structure, antenna, placement, crossings, grid, equiv, parasitics, corners, macros, constrained, clocks, exceptions, sdc, routing, lvs, rtl | passed |
-| drc | running |
+| slack | open, as a start is meant to be: setup at the slow corner, hold at every corner (below) |
+| electrical | open: 5 slew and 16 capacitance pins over at the slow corner, 6 and 5 capacitance pins at the typical and fast corners |
+| power, ir | passed with the fixed-clock workload (separate run); failed in the main run with the drifting one |
+| size, placement, structure, antenna, crossings, grid, parasitics, corners, macros, equiv, clocks, constrained, exceptions, sdc, routing, lvs, rtl, drc | passed |
 
 | Scene | Setup WNS | Setup TNS | Setup misses | Hold WNS | Hold TNS | Hold misses |
 |---|---|---|---|---|---|---|
-| func slow | -878.3 ps | -2,052 ns | 4,238 of 5,623 | -190.4 ps | -1.939 ns | 25 of 5,604 |
-| func typical | | | | -109.7 ps | -1.487 ns | 28 of 5,604 |
-| func fast | | | | -97.2 ps | -1.793 ns | 42 of 5,604 |
+| func slow | -878.3 ps | -2,052.2 ns | 4,238 of 5,623 | -190.4 ps | -1.939 ns | 25 of 5,604 |
+| func typical | +3,582.5 ps | 0 | 0 | -109.7 ps | -1.487 ns | 28 of 5,604 |
+| func fast | +4,822.7 ps | 0 | 0 | -97.2 ps | -1.793 ns | 42 of 5,604 |
+
+| Figure | Start |
+|---|---|
+| cells in synthesis, by sign-off's count | 43,290, of which 32,800 logic cells and 5,317 registers |
+| placed cells | 44,148 |
+| cell area, macros excluded | 663,873 um2 |
+| macro area (8 SRAMs) | 1,313,834 um2 |
+| utilization | 63.9% of a 2,236.3 by 1,383.5 um core |
+| clock latency, skew, slew | 2.122 ns (core clock, slow corner; memory clock 0.983 ns), 176 ps, 66.5 ps |
+| router markers, drc violations | 0, 0 |
+| power at the fixed-clock workload | 63.2 mW |
+| wire length | 2,250 mm (Metal2 493, Metal3 810, Metal4 329, Metal5 618) |
 
 Setup passed at the typical and fast corners, where the table is empty. The slow-corner worst slack is 7.6% of the period, inside the 5 to 10% window, although the flow's own figure after global routing was -0.034 ns: the flow times with the platform's RC estimates, and sign-off extracts with the kit's rules and 12% more capacitance at the slow corner. Nearly every core-domain endpoint misses setup by a little, since the valid, dirty and MSHR registers sit behind one shared cone. The hold misses are all at SRAM data inputs, which need about 0.3 ns of hold. The worst setup path runs from the lookup stage's set to the eviction's refill tag:
 
@@ -63,16 +76,20 @@ The repair after the tree at 11.6 ns stalled for a long time on `u_ctrl.dirty_q[
 [INFO RSZ-0032] Inserted 76 hold buffers.
 ```
 
-| Stage | Time on 4 cores |
-|---|---|
-| synthesis | 1.3 min |
-| floorplan and macros | 0.2 min |
-| placement | 5.7 min (global placement 4.7) |
-| clock tree and repair | 40.5 min |
-| global route and repair | 29.4 min |
-| detailed route, with one round of antenna repair | 25.0 min |
-| fill, GDS and final report | 2.3 min |
-| total | 106 min |
+| Stage | First run, 4 cores | Rebuild, 4 cores |
+|---|---|---|
+| synthesis | 1.3 min | 1.6 min |
+| floorplan and macros | 0.2 min | 0.2 min |
+| placement | 5.7 min (global placement 4.7) | 3.8 min |
+| clock tree and repair | 40.5 min | 27.6 min |
+| global route and repair | 29.4 min | 26.9 min |
+| detailed route, with one round of antenna repair | 25.0 min | 29.0 min |
+| fill, GDS and final report | 2.3 min | 2.1 min |
+| total | 106 min | 91 min |
+| sign-off, `--only timing,layout,logic,decks -j 4` | | 40 min (drc 37, rtl 32, the rest under 18) |
+| `signoff/tns.tcl`, 6 scenes | | 5 min |
+
+Both ran beside other flows and runs (the rebuild beside the full core's flow and tool runs, load 14 to 20 on 15 cores).
 
 Before routing, sign-off was run on the placement of this run (`3_place.odb`) for the checks that need no routing: `structure`, `crossings` and `macros` passed, and `grid` failed only on the supply pins of the 12,658 cells that repair added after the grid was built, which the flow's final report stage connects before it writes `6_final.odb`. Its early run (`--early`) on an earlier placement passed `constrained` and `exceptions`, and `sdc` failed only on the limits, which then named another period. Global routing ended with no overflow, using 22.5% of the routing resources (23.7% on the first 11.6 ns run).
 
@@ -111,7 +128,7 @@ The flow was first run on a stub with the block's clocks and SRAMs, then on the 
 
 ## Frozen files
 
-These are the inputs of the running 11.6 ns run. Its stamp `31fd23c9...` hashes the RTL, the SDC, the flow's hooks and configuration and the period. `mk/l2.mk` and the sign-off files are listed as they stand for the judgement. The start is frozen once it has been judged.
+These are the inputs of the judged start. Its stamp `31fd23c9...` hashes the RTL, the SDC, the flow's hooks and configuration and the period, and the rebuild found the same stamp. The start is frozen from this record on: no RTL, constraint, flow setting or period of the L2 slice changes before the tool's runs on it. `signoff/l2.toml` differs from the file that judged the first run only in its `[power]` workload.
 
 | File | sha256 |
 |---|---|
@@ -134,16 +151,16 @@ These are the inputs of the running 11.6 ns run. Its stamp `31fd23c9...` hashes 
 | `tests/cases/l2/flow/io.tcl` | `8ca3185d0682f2d2e17b46185283d9e605f1baca3669471b1ca7c7b2d59e312c` |
 | `tests/cases/l2/flow/post_cts.tcl` | `bb1d903514455c86b4426f15ecd3a37251c20529a93e9edd219c95c3ce103b78` |
 | `mk/l2.mk` | `bfb87d0d62a6ac8ad43dbbd3437c5c0b75527654cb73aee8ec5d065ff1eb15ff` |
-| `signoff/l2.toml` | `a3676bfd25489ace59fc0e6e18f4259f460b29a41bef9c4a83fab27f3268f157` |
+| `signoff/l2.toml` | `1c0d9866de809bd863d8ae044c534697126ddac50b8ecabb15378554d4c53b0f` |
+| `tests/cases/l2/design.json` | `b952e4eb2cda25ed5991adccd4cbdf29a2add2b69c8aaf61122a67e41656b1a2` |
 | `signoff/l2.limits.toml` | `3becb5733aab4f70fb44241bc40a3a2973a8a919acc547f3f683ebf14ae99b93` |
 
 ## Not done or not checked
 
-- Sign-off of the start had not ended: `drc` was running, and `signoff/tns.tcl` (its own worst and total slack per scene against sign-off's) and `make l2-start-spef` had not run. Sign-off's clock latency and skew, area and marker figures come with its report, which was not yet written, and are missing here. The start is not frozen until that run ends.
-- `power` and `ir` fail because the bench's workload does not run at the signed-off period. A `[power]` workload with the period, or a bench that takes `+period_ns`, is needed.
 - The period was chosen on the flow's own figures, which read the 11.6 ns start as almost closed, while sign-off reads -0.878 ns (7.6%). The window is met by sign-off's figure, but only one period was judged, and the flow's figures proved no guide to sign-off's on this kit.
-- The reduced block (`make l2-small-flow`) has not been run on the RTL, only a stub of it to global routing, and there is no `signoff/l2_small.toml`.
 - The flow reported hold met at the tree and at global routing, while sign-off finds 25 to 42 hold misses at SRAM data inputs, and slew and capacitance misses that the flow's repair did not see. Why the flow's hold margin of 50 ps did not cover them was not examined.
-- Sign-off's `function` group was not run, so the bench entry of `tests/cases/l2/design.json` is untested.
-- `tests/cases/l2/flow/extract.tcl` (`make l2-start-spef`) was run only on an unrouted database, where it stopped with an error as it should, and its rewrite of the capacitance unit was tried on a small file, where a second rewrite failed as it should. Unlike sign-off, it does not change the SPEF's divider for names that hold a slash, which the flat L2 netlist does not have.
-- The reduced block's settings are only sketched: `CORE_UTILIZATION = 60` and a square core were not run.
+- The synthesis gives 32,800 logic cells by sign-off's count (32,841 in the flow's), against about 25,000 planned. No logic was added or cut.
+- The reduced block (`make l2-small-flow`) has not been run on the RTL, only a stub of it to global routing, and there is no `signoff/l2_small.toml`. Its settings (`CORE_UTILIZATION = 60`, a square core) are only sketched.
+- Of sign-off's `function` group only `bench` was run (`signoff run signoff/l2.toml --only bench`, `build/signoff-l2-bench`): it passed 5 of 5 items in 22 s, with 4,906 requests accepted and 4,875 answered. Gate-level simulation, coverage and mutants of the L2 RTL are not judged.
+- `tests/cases/l2/flow/extract.tcl` does not change the SPEF's divider for names that hold a slash, which the flat L2 netlist does not have.
+- No run configuration of the tool exists for the L2 slice yet, and its drift margins are not measured.
