@@ -596,6 +596,15 @@ flow was changed before the start's run.
        11.6 ns, where the flow's repair ends, and sign-off reads it at
        -0.878 ns (7.6%), inside the window.
      - the period table of runs/l2-start
+   * - l2-workload-off-period
+     - The bench's default run lets both clocks drift (5.135 and 4.228 ns at
+       ``+seed=1``), so sign-off cannot read power at the 11.6 ns period and
+       fails ``power`` and ``ir`` on the start.
+     - minor
+     - ``signoff/l2.toml`` reads power from the run ``seed=1
+       +fixed_clocks``, which holds both clocks at the period. The start's
+       design and flow are unchanged.
+     - the judgement of runs/l2-start (63.2 mW, both checks passed)
 
 Drift commits and wire scaling
 ==============================
