@@ -75,7 +75,7 @@ the commit of the code that made it.
 | reduced core start (670 ps) | judged by sign-off, frozen | slow-corner WNS -56.3 ps in alt (8.4% of the period), -41.3 ps in func; 52 hold misses in func, 20 to 21 in alt; `runs/core-start` (flow files of `5357a1d`, rebuilt at `760b90c` with the same figures) |
 | full core start (1100 ps) | judged by sign-off, frozen | slow-corner WNS -96.9 ps in alt (8.8% of the period), -81.9 ps in func; TNS -1.252 and -0.917 ns; 139 hold misses in func, 91 to 106 in alt; 64.9% utilization; fails sign-off's clock slew at the typical corner; `runs/core-start` (flow files of `5357a1d`, recorded at `ed977d9`) |
 | core netlist drop (critical-word-first refill, 1100 ps) | built, smoke test passes; start judged by sign-off and frozen; the tool not run on it | 39,311 cells by sign-off's count; slow-corner WNS -61.2 ps in alt (5.6% of the period), -46.2 ps in func; TNS -1.015 and -0.628 ns; 152 hold misses in func, 92 in alt; 64.8% utilization; `runs/core-drop-start` (flow files of `c40c007`); run configuration `tests/cases/core/eco_drop.toml` written before any run |
-| L2 slice (IHP SG13G2) | RTL, specification, testbench and protocol models built; smoke test passes; start routed at 11.6 ns, its sign-off judgement unfinished, not frozen | 22,748 cells in a plain synthesis, 32,841 logic cells in the flow's; 8 SRAMs; two clocks; `make model` passes both models; sign-off's slow-corner WNS -0.878 ns (7.6% of the period), TNS -2,052 ns, 25 to 42 hold misses at SRAM data inputs, 63.9% utilization; `doc/l2.rst`, `runs/l2-start` (RTL of `ab7e017`, flow files of `33afb65`) |
+| L2 slice (IHP SG13G2) | RTL, specification, testbench and protocol models built; smoke test passes; start at 11.6 ns judged by sign-off and frozen; the tool not run on it | 43,290 cells in the flow's synthesis by sign-off's count (32,800 logic cells), 8 SRAMs, two clocks; `make model` passes both models; slow-corner WNS -0.878 ns (7.6% of the period), TNS -2,052 ns; 25 to 42 hold misses at SRAM data inputs; 5 slew and 16 capacitance pins over at the slow corner; 63.9% utilization; 63.2 mW; `doc/l2.rst`, `runs/l2-start` (RTL of `ab7e017`, flow files of `33afb65`, judged at `72159ea`) |
 | tool: engine, timer sessions per corner, physical commit, loop, report, CLI | built, runs end to end on both core configurations | see known issues |
 | drift margins | measured on both core starts | reduced: hold and setup 5.4 ps (`760b90c`); full: hold 15.1 ps, setup 6.9 ps (`c667d8f`); `doc/specification.rst`, Drift measurement |
 | judge | built, tested on bad inputs, run end to end on both core configurations | `signoff/judge.py`, `runs/eco-core-small`, `runs/eco-core` |
@@ -176,23 +176,22 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     so it ranks after the zero-area moves that take its nets first, and most
     pairs estimated fell short of their better single by the 1 ps margin.
     Its limits (200 arcs, two masters a cell, the margin) are constants.
-16. IHP SG13G2 L2 slice: the start is not frozen. Its 11.6 ns flow, from
-    the RTL of `ab7e017` after the protocol models found a link hang,
-    finished at the end of the session; sign-off read a slow-corner worst
-    slack of -0.878 ns (7.6% of the period) while its drc check, the tns
-    script and the start's parasitics were still running. Power and IR drop
-    fail because the testbench runs the clocks at 5.135 and 4.228 ns, not at
-    the period. The flow's own slack after global route was -0.034 ns, so
-    only luck put this one judged period inside the window. The flow's hold
-    repair left 25 to 42 misses at SRAM data inputs, not traced. The flow's
-    synthesis gives 32,841 logic cells, over the 25,000 estimated, with no
-    logic added or cut, and utilization is 63.9%. The protocol models leave
-    out resets together with collisions, more than one set and byte masks,
-    and were written after the RTL's first draft (`doc/l2.rst`, Model
-    checking). The RTL keeps two `$error` checks under `ifndef SYNTHESIS`,
-    the data SRAMs' two-cycle read assumes the macro's output holds while it
-    is disabled, which only the testbench's model shows, and the bench entry
-    of `tests/cases/l2/design.json` is untested.
+16. IHP SG13G2 L2 slice: the tool has not been run on its frozen start,
+    has no run configuration for it, and its drift margins are not
+    measured. The start's period was chosen on the flow's own figures,
+    whose last slack after global route was -0.034 ns against sign-off's
+    -0.878 ns, so only luck put the one judged period inside the window.
+    The flow's hold repair left 25 to 42 misses at SRAM data inputs, not
+    traced. The flow's synthesis gives 32,800 logic cells, over the 25,000
+    estimated, with no logic added or cut. Power and IR drop are judged on
+    a bench run with both clocks fixed at the period, since the default run
+    lets them drift. The protocol models leave out resets together with
+    collisions, more than one set and byte masks, and were written after
+    the RTL's first draft (`doc/l2.rst`, Model checking). The RTL keeps two
+    `$error` checks under `ifndef SYNTHESIS`, and the data SRAMs' two-cycle
+    read assumes the macro's output holds while it is disabled, which only
+    the testbench's model shows. Of sign-off's function checks only the
+    bench was run (passed).
 17. The netlist drop's start is 35.7 ps better than the core's at the same
     period although it adds logic, which was not traced; func's worst slack
     is 4.2% of the period, under the 5% that alt meets. Its margins are the

@@ -397,3 +397,70 @@ to 21 stages on every failing path, every cell SLVT, and a joint greedy pass
 over the path cells' masters recovering a third (alt) to two fifths (func)
 of the miss. The stock-rule markers are 24 over the reference's, as in run
 14.
+
+## Runs 18 and 19: setup sizing in drift commits
+
+Runs 18 (`a1ecf49`) and 19 (`4e7f6a3`) are the reduced core's runs of the
+second attempt at bar 2 on the full core (review table, Setup sizing in
+drift commits): a drift commit may resize cells on the setup paths where the
+new master fits in place and no pin of the rerouted nets is within the hold
+margin, and each commit records its promise against routing. Run 19 also
+undoes a drift commit's setup resize whose cell would meet a held signal
+wire. Both ran on the reduced start rebuilt from a clean clone on a new
+machine (`make eco-start-spef BLOCK=core_small`), whose sign-off figures
+equal the frozen start's (alt TNS -0.8983 ns, func -0.5377 ns). They wrote
+the same edits and figures.
+
+| Run 19, commit | Edits | alt promised | alt routed | func promised | func routed |
+|---|---|---|---|---|---|
+| 1 | 785 | -0.5618 | -0.5750 | -0.2773 | -0.2911 |
+| 2 (drift) | 19 (13 resizes, 5 Vt swaps, 1 delay cell) | -0.5734 | -0.5609 | -0.2884 | -0.2809 |
+
+Commit 1 is run 16's. The drift commit's setup stage refused 14 to 18
+resizes a round for their place or their hold room and made 13, and its
+routing gained 12.5 ps in alt over the promise. Its route with every other
+wire held kept 6 markers, all between one rerouted net (`_1573_`) and the
+held wire of `net1155` on M2 (spacing and end-of-line keep-out), from the
+router's first iteration to its sixtieth, 10.6 minutes, and then fell back
+to the ordinary route. The check of resized cells against held wires, by
+spacing alone, found nothing there. From `86beea3` a held route stops after
+ten iterations.
+
+The promise record of commit 1, read again from run 19's
+`promise_paths.json` with the rerouted nets' names unescaped (`8870d9c`),
+splits alt's loss of 13.2 ps so, in ps:
+
+| Part | alt | func |
+|---|---|---|
+| launch clock | -37.8 | -17.6 |
+| capture clock, setup time | +36.1 | +16.5 |
+| edited cells | +4.1 | +1.2 |
+| other cells | +6.0 | +2.6 |
+| rerouted wires | -3.1 | -3.1 |
+| other wires | +0.7 | +0.1 |
+| paths changed | -19.2 | -13.5 |
+
+Clock arrival moved by about 1.5 ps at every endpoint, at launch and
+capture alike. The larger loss is in endpoints whose worst path after
+routing runs through other pins than the one the logical pass had repaired.
+Run 18's record was read before two faults of the record were fixed (an
+endpoint in two path groups, `a72da12`, and escaped net names) and is not
+given.
+
+Judged like run 16 (`build/judge/core_small-a2`, code of `a1ecf49`):
+
+```
+2      setup TNS ns               alt/SS   -0.8983  -0.7324    -0.5609  >= -0.2695                  FAIL
+2      setup WNS ns               alt/SS   -0.0563  -0.0494    -0.0479  >= -0.0563                  pass
+2      setup TNS ns               func/SS  -0.5377  -0.4023    -0.2809  >= -0.1613                  FAIL
+2      setup WNS ns               func/SS  -0.0413  -0.0344    -0.0329  >= -0.0413                  pass
+3      cell area um2                       688.06   688.06     703.24   <= 708.70                   pass
+4      drc_stock_markers                   5232     5361       5385     <= 5361                     FAIL
+JUDGE FAIL: 2 setup TNS ns alt/SS; 2 setup TNS ns func/SS; 4 drc_stock_markers
+```
+
+Bars 1 and 3, logic and every other row of bar 4 pass. TNS is cut by 37.6%
+in alt and 47.8% in func (run 16 36.5% and 46.7%, run 9 39% and 50%), and
+the stock-rule markers are again 24 over the reference's. Run 19 took 32
+minutes on a machine shared with two flows and a full-core run, 16 of them
+in the drift commit's held route and its fallback.
