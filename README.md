@@ -160,11 +160,20 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     cells. A moved neighbour whose clearance from held wires fails later is
     not put back.
 13. Drift commits (every commit after the first) route with every other
-    wire held, but the fallback to an ordinary route has run only in unit
-    tests; a drift commit of Vt swaps alone still routes, extracts and times
-    every corner; and a drift commit whose repair round falls back to an
-    ordinary route can move nets that its change list does not name, so a
-    replay holds them (review table, held-commit-ordinary-round-unrecorded).
+    wire held. Their setup resizes (from `a1ecf49`) are checked for their
+    place, for hold room on every pin of the nets they reroute and, from
+    `4e7f6a3`, for spacing to the held wires near them, but not for a held
+    M2 wire over an M1 pin, which 28 of 40 unchanged cells of the reduced
+    core have. On the reduced core's run 19 the held route still kept 6
+    markers against one held wire and fell back to the ordinary route,
+    after 10.6 minutes that a cap of ten router iterations (`86beea3`, not
+    yet run) now cuts short. A drift commit turns `no_setup_room` into
+    `no_candidate` before the setup paths can be offered, so its offer never
+    runs (review table, drift-resort-offers-no-sizing). A drift commit of Vt
+    swaps alone still routes, extracts and times every corner, and one whose
+    repair round falls back to an ordinary route can move nets that its
+    change list does not name, so a replay holds them (review table,
+    held-commit-ordinary-round-unrecorded).
 14. The wire scaling of edited nets has open review cases: a split net is
     scaled from the design's average RC instead of its origin's, a net split
     twice takes the session's median, one delay factor per net misplaces

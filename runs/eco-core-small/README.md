@@ -447,7 +447,7 @@ Run 18's record was read before two faults of the record were fixed (an
 endpoint in two path groups, `a72da12`, and escaped net names) and is not
 given.
 
-Judged like run 16 (`build/judge/core_small-a2`, code of `a1ecf49`):
+Both runs were judged like run 16 (`build/judge/core_small-a2` with the judge of `a1ecf49`, `build/judge/core_small-a2b` with that of `4e7f6a3`), with the same table:
 
 ```
 2      setup TNS ns               alt/SS   -0.8983  -0.7324    -0.5609  >= -0.2695                  FAIL
