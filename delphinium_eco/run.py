@@ -1083,7 +1083,9 @@ class Engine:
             self.batch_room = self.room
             return list(found), []
         if stage == "setup":
-            worth = self.worth.arc_worth(graph)
+            # a commit that reroutes whole nets moves slack by up to the setup margin either way, so
+            # its setup pass works every endpoint up to the margin, and a held route needs no such guard
+            worth = self.worth.arc_worth(graph, guard=0.0 if self.drift else self.setup_margin)
             counts = {}
             begin = time.monotonic()
             found = part("setup").setup_candidates(graph, worth, self.predictor, self.room,

@@ -128,12 +128,12 @@ def endpoint_pins(graph):
     return np.flatnonzero(~has_fanout)
 
 
-def arc_worth(graph, tau=DEFAULT_TAU, roles=("slow",), sweep=None):
+def arc_worth(graph, tau=DEFAULT_TAU, roles=("slow",), sweep=None, guard=0.0):
     """Worth of every arc of a TimingGraph from failing setup endpoints.
 
     Slacks are the pin slacks that OpenSTA reports under the exceptions, so a
     multicycle or false path draws little or no share. Arrival times are never
-    used.
+    used. An endpoint fails below the guard, and is seeded with its lack of it.
     """
     sweep = sweep or Sweep(graph)
     count = len(graph.pins)
@@ -149,8 +149,8 @@ def arc_worth(graph, tau=DEFAULT_TAU, roles=("slow",), sweep=None):
         share = fanin_shares(sweep.arc_from, sweep.arc_to, count, slack, tau)
 
         seed = np.zeros(count)
-        failing = endpoints[np.isfinite(slack[endpoints]) & (slack[endpoints] < 0.0)]
-        seed[failing] = -slack[failing]
+        failing = endpoints[np.isfinite(slack[endpoints]) & (slack[endpoints] < guard)]
+        seed[failing] = guard - slack[failing]
         flow, node = sweep.run(seed, share)
 
         ones = np.zeros(count)

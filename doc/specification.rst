@@ -588,6 +588,14 @@ deterministic form of edge criticality in First-Order Incremental Block-Based
 Statistical Timing Analysis (sections 5.1 and 5.2). Candidates on heavy arcs
 are ranked by total negative slack gained per unit of area.
 
+In the first commit, whose routing moves unedited wires, an endpoint counts
+as failing below the setup margin, and its negative slack is taken from the
+margin. The reroute moves each endpoint's slack by up to the margin either
+way, and on the full core's fifth run four endpoints that the logical pass
+had left between zero and the margin failed after routing, by 19.6 ps of alt
+TNS in all (runs/eco-core, Second attempt). A drift commit, whose held route
+moves no other wire, counts from zero.
+
 Joint sizings are searched after the single moves, at the 200 heaviest arcs
 whose sink cell found no single move or none that gains a quarter of the
 arc's worth. The pair is the sink and the driver of the arc's input net.
