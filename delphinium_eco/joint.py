@@ -218,7 +218,8 @@ class PairSearch:
         self.predictor = search.predictor
         self.view = search.view
         self.graph = search.graph
-        self.worth = search.worth
+        # pairs cost area, so they are weighed on the worth from zero
+        self.worth = search.worth.unguarded or search.worth
         self.limit = arcs
         self.share = share
         self.margin = margin

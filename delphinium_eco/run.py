@@ -1083,8 +1083,8 @@ class Engine:
             self.batch_room = self.room
             return list(found), []
         if stage == "setup":
-            # a commit that reroutes whole nets moves slack by up to the setup margin either way, so
-            # its setup pass works every endpoint up to the margin, and a held route needs no such guard
+            # endpoints left just above zero failed after the first commit's routing by a few ps
+            # each, so that commit pads every endpoint up to the margin, and a held route needs no guard
             worth = self.worth.arc_worth(graph, guard=0.0 if self.drift else self.setup_margin)
             counts = {}
             begin = time.monotonic()

@@ -103,6 +103,8 @@ class Worth:
     per_scene_count: dict = field(default_factory=dict)
     pin_count: dict = field(default_factory=dict)
     level: np.ndarray = None
+    # the worth from zero where a guard was given, which moves that cost area are judged on
+    unguarded: "Worth" = None
 
     def tns_gain(self, arc, improvement):
         """Predicted total negative slack gained when arc gets faster.
@@ -164,6 +166,8 @@ def arc_worth(graph, tau=DEFAULT_TAU, roles=("slow",), sweep=None, guard=0.0):
         total.per_scene[scene.name] = flow
         total.per_scene_count[scene.name] = flow_count
         total.pin_count[scene.name] = node_count
+    if guard > 0.0:
+        total.unguarded = arc_worth(graph, tau, roles, sweep)
     return total
 
 

@@ -792,3 +792,73 @@ read before the run by a reviewer who had no part in it.
        times the scene's corner. Dropped edits are left (README, known
        issues).
      - ``test_promise.py`` (unit tests)
+
+Setup guard in the first commit
+===============================
+
+After the full core's sixth run, the first commit's setup pass counts an
+endpoint as failing below the setup margin. The change was read by a
+reviewer who had no part in it while its first run started, and that run
+was stopped and made again with the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - hold-overrun-loses-setup-leftover
+     - Hold cells have taken more than their reserve (reduced core run 7:
+       11.07 against 10.63 um2), covered only by what setup left unspent.
+       Padding endpoints that pass lets setup spend its whole share, and a
+       hold miss then ends ``area_budget`` with no later commit in CI.
+     - serious
+     - Resizes, buffers, clones and pairs are judged on the worth from zero,
+       and only moves that cost no area see the guard.
+     - ``test_setup_guard.py`` (unit tests); full core, seventh run
+   * - band-gains-outrank-failing-tns
+     - An endpoint failing at -2 ps and two passing at +2 ps: with a
+       6.9 ps guard the move that pads the passing ones ranks at 8 ps
+       against 4 ps, and its hold cost can bar the move on the failing
+       path.
+     - moderate
+     - Area-costing moves are ranked on the worth from zero. Zero-area
+       moves still rank on the guarded worth (README, known issues).
+     - ``test_setup_guard.py`` (unit tests)
+   * - band-entry-not-charged
+     - A move that pads one endpoint takes a side endpoint from +8 to
+       +0.5 ps, which no check charges, and the next round pays to pad it
+       again.
+     - moderate
+     - none yet (README, known issues)
+     - not yet
+   * - guard-not-the-measured-drift
+     - The drift measurement's near endpoints lost at most 2.2 ps on the
+       full core and none on the reduced one, so the reroute of unedited
+       wires does not explain a guard of 6.9 ps. The four endpoints lost
+       4.9 ps each, which is promise error on edited paths.
+     - moderate
+     - The specification now gives the promise record's figure as the
+       reason. The guard stays at the setup margin, which is the measured
+       figure that the run configuration already holds.
+     - full core, seventh run
+   * - capture-moves-count-from-zero
+     - Register swaps at endpoints between zero and the margin are never
+       offered, since the capture search counts from zero.
+     - minor
+     - none yet
+     - not yet
+   * - pair-search-on-inflated-worth
+     - An arc of a -2 ps endpoint whose best single gains 1 ps would take
+       one of the 200 pair arcs under the guarded worth.
+     - minor
+     - Pairs are searched and weighed on the worth from zero.
+     - ``test_setup_guard.py`` (unit tests)
+   * - spec-cites-missing-record
+     - The specification cited a run record section that did not yet exist.
+     - minor
+     - The sixth run's record gives the promise split.
+     - run record of the full core, section Sixth run
