@@ -246,7 +246,11 @@ class PairSearch:
                 best[instance] = max(best.get(instance, 0.0), candidate.worth)
         chosen = []
         seen = set()
-        for arc in self.search.heavy_arcs():
+        heavy = self.search.heavy_arcs()
+        heavy = sorted(heavy, key=lambda arc: -float(self.worth.arc[arc]))
+        for arc in heavy:
+            if float(self.worth.arc[arc]) <= 0.0:
+                break
             if len(chosen) >= self.limit:
                 break
             source = self.graph.pins[self.graph.arc_from[arc]]

@@ -591,9 +591,10 @@ are ranked by total negative slack gained per unit of area.
 In the first commit, whose routing moves unedited wires, an endpoint counts
 as failing below the setup margin, and its negative slack is taken from the
 margin. That guard is open only to moves that cost no area (Vt swaps, pin
-swaps, downsizes), while resizes, buffers, clones and pairs are ranked on the
-worth from zero, so the area that hold will need is never spent on endpoints
-that pass. On the full core's sixth run four endpoints that the logical pass
+swaps, downsizes and pairs of them), while moves that cost area (upsizes,
+buffers, clones and pairs with an upsize) are ranked on the worth from zero,
+so the area that hold will need is never spent on endpoints that pass. The
+pair search takes its arcs in the order of the worth from zero. On the full core's sixth run four endpoints that the logical pass
 had left between zero and the margin failed after commit 1's routing, by
 19.6 ps of alt TNS in all, about 4.9 ps each (run record of the full core,
 section Sixth run). A drift commit, whose held route moves no other wire,
