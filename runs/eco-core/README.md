@@ -446,3 +446,54 @@ clone 5, each cell counted once under its last move; RAMs grey). The delay
 cells sit beside the RAM pins and along the bus ports; the setup edits lie
 on the forwarding, branch and increment paths into the program counter and
 the memory-stage result.
+
+## Sixth run: second attempt at bar 2 in alt
+
+The fifth run's drift commit could only swap Vt on paths that were already
+SLVT, and its commit 1 gave back 48 ps of alt TNS in routing, not traced.
+The second attempt lets a drift commit resize cells on the setup paths, with
+every other wire held, where the new master fits in place and no pin of the
+rerouted nets is within the hold margin, and it records each commit's
+promise against routing (review table, Setup sizing in drift commits). The
+sixth run (`build/core-eco13`, code of `4e7f6a3`) ran on the full start
+rebuilt from a clean clone on a new machine by the release run below, whose
+sign-off figures equal the frozen start's.
+
+| Slow corner, ns | Start | Fifth run | Sixth run, commit 1 promised | routed | commit 2 promised | routed |
+|---|---|---|---|---|---|---|
+| alt TNS | -1.2519 | -0.3997 | -0.3611 | -0.4089 | -0.3924 | -0.3936 |
+| alt WNS | -0.0969 | -0.0667 | -0.0677 | -0.0667 | -0.0654 | -0.0655 |
+| func TNS | -0.9167 | -0.2389 | -0.2127 | -0.2394 | -0.2328 | -0.2337 |
+| func WNS | -0.0819 | -0.0517 | -0.0527 | -0.0517 | -0.0504 | -0.0505 |
+
+Commit 1 is the fifth run's. The drift commit made 32 resizes, 43 Vt swaps
+and 4 delay cells; 47 to 49 resizes a round were refused for their place or
+their hold room, and one more was undone because its cell would meet a held
+signal wire. Its promise held within 1.2 ps, but its route with every other
+wire held kept 4 markers between two signal nets on M2 (spacing and
+end-of-line keep-out) for 18 minutes and then fell back to the ordinary
+route. The tool's own figures cut alt TNS by 68.6% (fifth run 68.1%) and
+func by 74.5%, 18 ps of alt TNS short of the bar. The run took 89 minutes
+on a machine that also ran the release run, a third full-core run and two
+reduced ones.
+
+Commit 1's promise record splits the loss so, in ps of TNS:
+
+| Part | alt | func |
+|---|---|---|
+| endpoints whose worst path changed | -28.2 | -23.7 |
+| endpoints that fail only after routing | -19.6 (4 endpoints) | -3.0 (1) |
+| every other part | 0.0 | 0.0 |
+
+Before routing every failing alt endpoint had its worst path from
+`u_pipe.wb_rd_q[4]` through the forwarding mux, with launch clock 56 ps
+later than capture; after routing the worst paths start at
+`u_pipe.ex_rs1_q[3]` and `u_pipe.mem_rd_q[1]` as in the breakdown above, and
+the `wb_rd_q[4]` path to `pc_q[63]` reads -61.6 ps against -67.7 ps
+promised. The endpoints through `mem_rd_q[1]` lost 4 to 6.5 ps each
+(`mem_result_q[60]` -19.4 to -25.9 ps). Four endpoints that the logical pass
+had left between zero and the margin failed after routing, 4.9 ps each on
+average, since the setup worth counted only endpoints below zero. No part
+comes from the launch or capture clock, and the record does not say how
+much of the changed paths' loss lies in their wires, because it reads only
+each endpoint's worst path before routing.
