@@ -218,8 +218,7 @@ class PairSearch:
         self.predictor = search.predictor
         self.view = search.view
         self.graph = search.graph
-        # pairs cost area, so they are weighed on the worth from zero
-        self.worth = search.worth.unguarded or search.worth
+        self.worth = search.worth
         self.limit = arcs
         self.share = share
         self.margin = margin
@@ -246,11 +245,7 @@ class PairSearch:
                 best[instance] = max(best.get(instance, 0.0), candidate.worth)
         chosen = []
         seen = set()
-        heavy = self.search.heavy_arcs()
-        heavy = sorted(heavy, key=lambda arc: -float(self.worth.arc[arc]))
-        for arc in heavy:
-            if float(self.worth.arc[arc]) <= 0.0:
-                break
+        for arc in self.search.heavy_arcs():
             if len(chosen) >= self.limit:
                 break
             source = self.graph.pins[self.graph.arc_from[arc]]

@@ -1083,9 +1083,7 @@ class Engine:
             self.batch_room = self.room
             return list(found), []
         if stage == "setup":
-            # endpoints left just above zero failed after the first commit's routing by a few ps
-            # each, so that commit pads every endpoint up to the margin, and a held route needs no guard
-            worth = self.worth.arc_worth(graph, guard=0.0 if self.drift else self.setup_margin)
+            worth = self.worth.arc_worth(graph)
             counts = {}
             begin = time.monotonic()
             found = part("setup").setup_candidates(graph, worth, self.predictor, self.room,

@@ -82,15 +82,10 @@ class SetupSearch:
         return min(values) if values else math.inf
 
     def gain(self, candidate, arc, anchor):
-        # padding inside the guard is left to moves that cost no area, so the area that hold
-        # will need is never spent on endpoints that pass
-        worth = self.worth
-        if candidate.area_delta > 0.0 and worth.unguarded is not None:
-            worth = worth.unguarded
         improvement = {scene.name: candidate.setup_delta.get(scene.name, {}).get(anchor, 0.0) for scene in self.slow}
-        gain = worth.tns_gain(arc, improvement)
+        gain = self.worth.tns_gain(arc, improvement)
         for scene in self.slow:
-            counts = worth.pin_count.get(scene.name)
+            counts = self.worth.pin_count.get(scene.name)
             if counts is None:
                 continue
             for pin, delta in candidate.setup_delta.get(scene.name, {}).items():

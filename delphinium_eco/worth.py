@@ -103,8 +103,6 @@ class Worth:
     per_scene_count: dict = field(default_factory=dict)
     pin_count: dict = field(default_factory=dict)
     level: np.ndarray = None
-    # the worth from zero where a guard was given, which moves that cost area are judged on
-    unguarded: "Worth" = None
 
     def tns_gain(self, arc, improvement):
         """Predicted total negative slack gained when arc gets faster.
@@ -130,12 +128,12 @@ def endpoint_pins(graph):
     return np.flatnonzero(~has_fanout)
 
 
-def arc_worth(graph, tau=DEFAULT_TAU, roles=("slow",), sweep=None, guard=0.0):
+def arc_worth(graph, tau=DEFAULT_TAU, roles=("slow",), sweep=None):
     """Worth of every arc of a TimingGraph from failing setup endpoints.
 
     Slacks are the pin slacks that OpenSTA reports under the exceptions, so a
     multicycle or false path draws little or no share. Arrival times are never
-    used. An endpoint fails below the guard, and is seeded with its lack of it.
+    used.
     """
     sweep = sweep or Sweep(graph)
     count = len(graph.pins)
@@ -151,8 +149,8 @@ def arc_worth(graph, tau=DEFAULT_TAU, roles=("slow",), sweep=None, guard=0.0):
         share = fanin_shares(sweep.arc_from, sweep.arc_to, count, slack, tau)
 
         seed = np.zeros(count)
-        failing = endpoints[np.isfinite(slack[endpoints]) & (slack[endpoints] < guard)]
-        seed[failing] = guard - slack[failing]
+        failing = endpoints[np.isfinite(slack[endpoints]) & (slack[endpoints] < 0.0)]
+        seed[failing] = -slack[failing]
         flow, node = sweep.run(seed, share)
 
         ones = np.zeros(count)
@@ -166,8 +164,6 @@ def arc_worth(graph, tau=DEFAULT_TAU, roles=("slow",), sweep=None, guard=0.0):
         total.per_scene[scene.name] = flow
         total.per_scene_count[scene.name] = flow_count
         total.pin_count[scene.name] = node_count
-    if guard > 0.0:
-        total.unguarded = arc_worth(graph, tau, roles, sweep)
     return total
 
 

@@ -588,18 +588,6 @@ deterministic form of edge criticality in First-Order Incremental Block-Based
 Statistical Timing Analysis (sections 5.1 and 5.2). Candidates on heavy arcs
 are ranked by total negative slack gained per unit of area.
 
-In the first commit, whose routing moves unedited wires, an endpoint counts
-as failing below the setup margin, and its negative slack is taken from the
-margin. That guard is open only to moves that cost no area (Vt swaps, pin
-swaps, downsizes and pairs of them), while moves that cost area (upsizes,
-buffers, clones and pairs with an upsize) are ranked on the worth from zero,
-so the area that hold will need is never spent on endpoints that pass. The
-pair search takes its arcs in the order of the worth from zero. On the full core's sixth run four endpoints that the logical pass
-had left between zero and the margin failed after commit 1's routing, by
-19.6 ps of alt TNS in all, about 4.9 ps each (run record of the full core,
-section Sixth run). A drift commit, whose held route moves no other wire,
-counts from zero.
-
 Joint sizings are searched after the single moves, at the 200 heaviest arcs
 whose sink cell found no single move or none that gains a quarter of the
 arc's worth. The pair is the sink and the driver of the arc's input net.
