@@ -796,10 +796,14 @@ read before the run by a reviewer who had no part in it.
 Setup guard in the first commit
 ===============================
 
-After the full core's sixth run, the first commit's setup pass counts an
-endpoint as failing below the setup margin. The change was read by a
-reviewer who had no part in it while its first run started, and that run
-was stopped and made again with the fixes below.
+After the full core's sixth run, the first commit's setup pass was made to
+count an endpoint as failing below the setup margin, the third attempt at
+bar 2 in alt. The change was read by a reviewer who had no part in it while
+its first run started, and that run was stopped and made again with the
+fixes below. The guard lost TNS on both blocks (full core's seventh run,
+reduced core's run 20: more endpoints changed their worst path in routing,
+and as many failed only after it), and it was taken out again, so the rows
+below describe code that the tool no longer has.
 
 .. list-table::
    :header-rows: 1
