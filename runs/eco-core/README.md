@@ -497,3 +497,44 @@ average, since the setup worth counted only endpoints below zero. No part
 comes from the launch or capture clock, and the record does not say how
 much of the changed paths' loss lies in their wires, because it reads only
 each endpoint's worst path before routing.
+
+Sign-off of the sixth run's result (`make eco-judge-result`,
+`build/judge/core13/result`, judge of `4e7f6a3`, in a fresh process with the
+tns script) equals the tool's own figures: alt/SS WNS -65.5 ps and TNS
+-0.3936 ns over 13 endpoints, func/SS -50.5 ps and -0.2337 ns over 10, no
+hold, slew or capacitance miss at any corner, cell area 5020.19 um2 (+1.37%),
+equivalence, the frozen check, routing and drc passed, and the only failed
+checks are the start's own (setup at the slow corner, and clock slew at the
+typical corner, 92.643 ps as in every result). So bars 1 and 3 and logic are
+met, bar 2 in func (74.5%) and not in alt (68.6%, 17.9 ps of TNS short). No
+reference reroute was made from the sixth run's change list, for want of
+memory beside the release run, so bar 4's comparison with a reference and the
+stock-rule markers were not judged for it.
+
+## Seventh run: third attempt at bar 2 in alt
+
+The sixth run's promise record showed four endpoints that the logical pass
+had left between zero and the setup margin failing after commit 1's routing.
+The third attempt counted every endpoint below the setup margin as failing
+in the first commit, with its lack of the margin as its weight, opened that
+guard only to moves that cost no area, and was reviewed while its first run
+started (review table, Setup guard in the first commit). The seventh run
+(`build/core-eco14`, code of `b5245eb`) and the reduced core's run 20
+(`build/core_small-eco-a3`, same code) were made on the same starts.
+
+| Slow corner alt TNS, ns | Commit 1 promised | routed | Commit 2 promised | Result |
+|---|---|---|---|---|
+| full core, sixth run | -0.3611 | -0.4089 | -0.3924 | -0.3936 |
+| full core, seventh run | -0.3692 | -0.4398 | -0.4357 | see below |
+| reduced core, run 19 | -0.5618 | -0.5750 | -0.5734 | -0.5609 |
+| reduced core, run 20 | -0.5456 | -0.6086 | -0.6046 | -0.6051 |
+
+The guard bought the reduced core a better promise and lost it all in
+routing. The promise record puts the loss in endpoints whose worst path
+changed (full core -51.5 ps in alt against -28.2 in the sixth run, reduced
+-57.7 against -19.2), and on the full core the endpoints that failed only
+after routing still cost 19.1 ps: padding with zero-area moves did not keep
+them above zero. The guard was taken out again (`ded127f`), so the tool's
+code after it is the sixth run's with the cap on held routing and the
+promise record's fixes. The seventh run was not judged by sign-off, and its
+tool figures are given as the record of a missed attempt.
