@@ -525,7 +525,7 @@ started (review table, Setup guard in the first commit). The seventh run
 | Slow corner alt TNS, ns | Commit 1 promised | routed | Commit 2 promised | Result |
 |---|---|---|---|---|
 | full core, sixth run | -0.3611 | -0.4089 | -0.3924 | -0.3936 |
-| full core, seventh run | -0.3692 | -0.4398 | -0.4357 | see below |
+| full core, seventh run | -0.3692 | -0.4398 | -0.4357 | stopped |
 | reduced core, run 19 | -0.5618 | -0.5750 | -0.5734 | -0.5609 |
 | reduced core, run 20 | -0.5456 | -0.6086 | -0.6046 | -0.6051 |
 
@@ -536,5 +536,6 @@ changed (full core -51.5 ps in alt against -28.2 in the sixth run, reduced
 after routing still cost 19.1 ps: padding with zero-area moves did not keep
 them above zero. The guard was taken out again (`ded127f`), so the tool's
 code after it is the sixth run's with the cap on held routing and the
-promise record's fixes. The seventh run was not judged by sign-off, and its
-tool figures are given as the record of a missed attempt.
+promise record's fixes. The seventh run was stopped during its drift commit's routing, to leave
+the machine's memory to the release run's judgements, and was not judged by
+sign-off. Its tool figures are given as the record of a missed attempt.
