@@ -63,10 +63,18 @@ Other targets:
 
 ## Status
 
-Release 1.0 is not declared. Its release run, `make release BLOCK=core` from
-a clean checkout, has not been made, and bar 2 is missed in alt on the full
-core. Nothing is signed off yet. Each figure below names its run record and
-the commit of the code that made it.
+Release 1.0 is the code of `72159ea`. Its release run, `make release
+BLOCK=core` in a fresh clone with an empty build folder, is recorded in
+`runs/core-release`: on the full core bars 1, 3 and 4 and the logic checks
+are met with no violation excused, and bar 2 is met in func and not met in
+alt (slow-corner TNS cut by 68.1%, against 70%). Three attempts at bar 2 in
+alt have missed it, and it stays a known issue with its best figure (68.6%,
+the sixth run, on code after the release). The release run stopped once,
+when the replay's routing was killed for memory on a shared machine, and
+its last steps were run by hand in the same clone. The second release's two
+test blocks, the L2 slice and the core's netlist drop, are judged and
+frozen, and the tool has not been run on either. Each figure below names its
+run record and the commit of the code that made it.
 
 | Part | State | Figures and run |
 |---|---|---|
@@ -79,39 +87,47 @@ the commit of the code that made it.
 | tool: engine, timer sessions per corner, physical commit, loop, report, CLI | built, runs end to end on both core configurations | see known issues |
 | drift margins | measured on both core starts | reduced: hold and setup 5.4 ps (`760b90c`); full: hold 15.1 ps, setup 6.9 ps (`c667d8f`); `doc/specification.rst`, Drift measurement |
 | judge | built, tested on bad inputs, run end to end on both core configurations | `signoff/judge.py`, `runs/eco-core-small`, `runs/eco-core` |
-| replay | reproduces the run's netlist, masters and placement on both core configurations; the full core's replay judged with the run's verdicts | reduced run 11 at `05e4581`; full third run, replayed at `aa9465a` and judged (bar 2 alt -0.4318 ns against the run's -0.4334 ns); `runs/eco-core-small`, `runs/eco-core` |
-| repeatability | two runs of the reduced core under hash seeds 11 and 12 wrote the same change list | runs 16 and 17 at `e82d15b`; `runs/eco-core-small` |
-| bars on the reduced core | bars 1 and 3 and logic met; bar 2 missed (TNS cut by 36.5% in alt, 46.7% in func); bar 4 met for every check and figure that sign-off judges, missed on 24 more markers of the stock rules that it leaves unjudged | run 16 at `e82d15b`, judged; `runs/eco-core-small` |
-| bars on the full core | bars 1, 3 and 4 and logic met, with no violation excused and no routing or drc marker (area +1.35%); bar 2 met in func (TNS cut by 73.9%) and missed in alt (68.1%, 24 ps of TNS short) | fifth run at `76b74c6`, judged; `runs/eco-core` (third run, at `860f03c`: the same bars, alt 65.4%) |
+| replay | reproduces the run's netlist, masters and placement on both core configurations; the full core's replay judged with the run's verdicts | release run: replay judged, alt -0.4057 ns against the run's -0.3997 ns, every verdict the same (`runs/core-release`); reduced run 11 at `05e4581` |
+| repeatability | two runs of the reduced core under hash seeds 11 and 12 wrote the same change list; the release run on a new machine gave the fifth run's edits and figures | runs 16 and 17 at `e82d15b` (`runs/eco-core-small`); `runs/core-release` |
+| bars on the reduced core | bars 1 and 3 and logic met; bar 2 missed (TNS cut by 37.6% in alt, 47.8% in func); bar 4 met for every check and figure that sign-off judges, missed on 24 more markers of the stock rules that it leaves unjudged | runs 18 and 19 at `a1ecf49` and `4e7f6a3`, judged; `runs/eco-core-small` |
+| bars on the full core, release 1.0 | bars 1, 3 and 4 and logic met, with no violation excused and no routing or drc marker (area +1.35%); bar 2 met in func (TNS cut by 73.9%) and not met in alt (68.1%, 24 ps of TNS short); the replay of the change list gives the same verdicts | release run of `72159ea`, judged; `runs/core-release` |
+| bars on the full core, latest code | bars 1 and 3 and logic met (bar 4 not judged against a reference); bar 2 met in func (74.5%) and not in alt (68.6%, 18 ps of TNS short) | sixth run at `4e7f6a3`, its result judged; `runs/eco-core` |
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. Bar 2 is missed on the reduced core. Run 16 (`e82d15b`, judged) cut
-   slow-corner TNS by 36.5% in alt and 46.7% in func, against the 70%
-   asked, with worst slack better than the start's in both modes; run 9
-   (`5d4bb8e`) gave 39% and 50% with the nets on RAM pins held. Every
-   failing path runs through 19 to 21 SLVT cells (breakdown of run 14 in
+1. Bar 2 is missed on the reduced core. Runs 18 and 19 (`a1ecf49`,
+   `4e7f6a3`, judged) cut slow-corner TNS by 37.6% in alt and 47.8% in
+   func, against the 70% asked, with worst slack better than the start's in
+   both modes; run 9 (`5d4bb8e`) gave 39% and 50% with the nets on RAM pins
+   held, so the figures have not come back to run 9's. Every failing path
+   runs through 19 to 21 SLVT cells (breakdown of run 14 in
    `runs/eco-core-small`), and a joint greedy pass over the masters of the
    path cells recovers a third (alt) to two fifths (func) of the miss. The
-   tool has no move that restructures logic or changes clock arrival.
-2. Bar 2 is missed in alt on the full core. The fifth run (`76b74c6`)
-   cut slow-corner TNS from -1.252 to -0.3997 ns (68.1%, sign-off's figure), against
-   -0.376 ns, while func met it. This was the first of three attempts that
-   the known miss allows: register Vt swaps (21 capturing or launching
-   registers to SLVT), joint sizing of a driver and its load (two pairs
-   made) and the wire scaling of edited nets. The endpoints left end 37 to
-   39 SLVT stages through a branch compare and an AND or MAJ ripple, with
-   cell delay 98.5% of each path (breakdown of the third run). Commit 1's
-   promise met the bar (-0.361 ns) and its routing gave back 48 ps, which
-   was not traced on this block; on the reduced core the same scaling cut
-   that gap from 80 to 13 ps. Two attempts remain.
-3. The release run is not made: `make release BLOCK=core` from a fresh
-   clone with an empty build folder takes the stock flow (about 90 minutes
-   on 10 cores), the tool run, reference, replay and four judgements, about
-   four hours, and has been run on neither block. The README's figures come
-   from the runs named in the table above.
+   first commit's routing takes back 13 ps of alt TNS, most of it in
+   endpoints whose worst path changes (promise record of run 19). The tool
+   has no move that restructures logic or changes clock arrival.
+2. Bar 2 is not met in alt on the full core, after three attempts. The best
+   figure is the sixth run's (`4e7f6a3`, result judged): slow-corner TNS
+   from -1.2519 to -0.3936 ns (68.6%) against -0.3756 ns, 18 ps short,
+   while func meets it (74.5%). The release run (`72159ea`) gives -0.3997 ns
+   (68.1%). The attempts were: register Vt swaps, joint sizing and wire
+   scaling of edited nets (fifth run, 68.1%); resizes in the drift commit on
+   the routed parasitics, with the promise record (sixth run, 68.6%); and a
+   guard that padded endpoints up to the setup margin in the first commit
+   (seventh run, worse at -0.4398 ns after commit 1, and taken out again).
+   What limits it: the 13 endpoints left end 37 to 39 SLVT stages through a
+   branch compare and an AND or MAJ ripple, with cell delay 98.5% of each
+   path (breakdown of the third run), and commit 1's routing takes back
+   48 ps of its promise, 28 ps in endpoints whose worst path changes and
+   20 ps in four endpoints that pass before routing and fail after it. The
+   tool has no move that restructures a chain or moves clock arrival.
+3. The release run stopped once: the replay's detailed routing was killed
+   for memory while two other full-core runs shared the machine, and the
+   replay, the judgements and the bars were then run by hand in the same
+   clone (`runs/core-release`). Release 1.0 is the code of `72159ea`; the
+   later code, with the drift commit's resizes, has no release run.
 4. Bar 4 on the reduced core fails only on the markers of the twelve stock
    rules that sign-off does not judge (run 16: 5,387 against the
    reference's 5,363, mostly V5.M6.AUX.2 and M4.S.3 where added wires meet
@@ -122,12 +138,14 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    time the typical corner, so a register's Vt swap is kept off any clock net
    whose slew at the slow corner reaches 85% of the worst, a relative rule.
 6. A repair round of markers beside held wires first routes the marked nets
-   with every other wire held (about 20 s of detailed routing on the reduced
-   core), but the router is as blind to corner spacing against those held
-   signal nets, and the round then falls back to a whole-block route with
-   only the clocks held: run 16 spent 13 minutes so on commit 1, against
-   4.4 minutes in run 14. On the full core's fifth run the repair took 21 minutes (third run
-   13.7), and the router still makes the markers.
+   with every other wire held, but the router is as blind to corner spacing
+   against those held signal nets, and the round then usually falls back to
+   a whole-block route with only the clocks held: the release run's commit 1
+   spent 19 minutes so (18 for its route). From `86beea3` a route with
+   every other wire held stops after ten router iterations, where the sixth
+   run's drift commit spent 18 minutes on four markers it could not mend;
+   the cap has run on the seventh run and the reduced run 20 only, and its
+   saving was not measured.
 7. The clearance from held wires counts a held M2 shape over any M1 pin of a
    placed cell, which is cautious: it moved 92 placed cells on the full
    core's commit 1 and 22 on the reduced core's.
@@ -166,8 +184,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     M2 wire over an M1 pin, which 28 of 40 unchanged cells of the reduced
     core have. On the reduced core's run 19 the held route still kept 6
     markers against one held wire and fell back to the ordinary route,
-    after 10.6 minutes that a cap of ten router iterations (`86beea3`, not
-    yet run) now cuts short. A drift commit turns `no_setup_room` into
+    after 10.6 minutes that a cap of ten router iterations (`86beea3`) now
+    cuts short. A drift commit turns `no_setup_room` into
     `no_candidate` before the setup paths can be offered, so its offer never
     runs (review table, drift-resort-offers-no-sizing). A drift commit of Vt
     swaps alone still routes, extracts and times every corner, and one whose
@@ -225,3 +243,11 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 23. The setup breakdown (`make eco-breakdown`) times one scene with the
     slow Liberty only, and its single-change trials keep the extracted wires
     and old pin positions.
+24. The promise record reads only the worst path of each endpoint before
+    routing, so where routing makes another path the worst, as for every
+    failing alt endpoint of the full core's commit 1, the loss is booked
+    whole to `path_changed` and not split into cells and wires. Edits undone
+    for want of a legal site after the paths were read stay in them.
+25. The sixth run was judged on its result alone: no reference reroute was
+    made from its change list, so bar 4's comparison and the stock-rule
+    markers were not judged for it.
