@@ -464,3 +464,27 @@ in alt and 47.8% in func (run 16 36.5% and 46.7%, run 9 39% and 50%), and
 the stock-rule markers are again 24 over the reference's. Run 19 took 32
 minutes on a machine shared with two flows and a full-core run, 16 of them
 in the drift commit's held route and its fallback.
+
+## Run 20: setup guard in the first commit
+
+Run 20 (`b5245eb`) is the reduced core's run of the third attempt at bar 2
+on the full core (run record of the full core, Seventh run): the first
+commit's setup pass counted every endpoint below the setup margin (5.4 ps
+here) as failing, and padded with moves that cost no area. Its logical pass
+promised more than run 19's (alt -0.5456 against -0.5618 ns, func -0.2637
+against -0.2773 ns), and its routing took it all back and more: alt -0.6086
+and func -0.3144 ns after commit 1, of which -57.7 and -50.1 ps were in
+endpoints whose worst path changed. Judged like run 19
+(`build/judge/core_small-a3`):
+
+```
+2      setup TNS ns               alt/SS   -0.8983  -0.7324    -0.6051  >= -0.2695                  FAIL
+2      setup TNS ns               func/SS  -0.5377  -0.4062    -0.3101  >= -0.1613                  FAIL
+3      cell area um2                       688.06   688.06     703.43   <= 708.70                   pass
+4      drc_stock_markers                   5232     5350       5380     <= 5350                     FAIL
+JUDGE FAIL: 2 setup TNS ns alt/SS; 2 setup TNS ns func/SS; 4 drc_stock_markers
+```
+
+TNS is cut by 32.6% in alt and 42.3% in func, against run 19's 37.6% and
+47.8%, with bars 1 and 3 and logic still met. The guard was taken out again
+(`ded127f`).
