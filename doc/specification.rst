@@ -657,7 +657,8 @@ masters. An insertion whose gap has closed by the time its batch is applied is
 undone. A ``no_site`` violation records, for each width tried, the rows and
 windows searched and the causes that ruled them out. A ``no_site`` for which no
 neighbour was asked to move is ``no_candidate``, which excuses nothing. A
-drift commit moves no neighbour, because it routes only its delay cells' nets.
+drift commit moves no neighbour, because it routes only the nets of the cells
+it changes or adds.
 
 A drift commit repairs drift with moves that need no reroute (a Vt swap back
 to a slower flavour of a cell that the tool sped up, or a swap of a cell on the

@@ -313,10 +313,12 @@ Physical and run settings
      - downsizes per logical pass, 0 for none
 
 Two commits are the normal case. The first makes every kind of move. Each
-later one is a drift commit, which repairs what routing undid with Vt swaps
-alone, with delay cells where no swap clears a hold miss, and with a larger
-driver or a buffer for a slew or capacitance miss. A drift commit
-routes its delay cells' nets with every other wire held, and falls back to
+later one is a drift commit, which repairs what routing undid with Vt swaps,
+with resizes on the setup paths where the cell keeps its place and its nets
+keep their hold room, with delay cells where no swap clears a hold miss, and
+with a larger driver or a buffer for a slew or capacitance miss. A drift
+commit routes the nets of the cells it changes or adds with every other wire
+held (at most ten router iterations), and falls back to
 the ordinary route, with only clock and dont-touch nets held, where that
 route fails or leaves a marker or an open net. A third or later commit,
 up to ``max_commits``, is made only while the last one created a hold, slew
