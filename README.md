@@ -160,13 +160,13 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 10. The full core has 38,880 cells in synthesis, against the requirements'
     estimate of about 45,000. No logic was added to reach it.
 11. CI runs longer than its 20-minute aim. A trial of `.ci/run` in a clean
-    clone of `4021ac7` with an empty HOME passed in 59 minutes on a machine
-    shared with two flows and a full-core run and judgement (load 20 to
-    30 on 15 cores); the reduced flow took about 20 of them, and the checks
-    that now run beside the tool run (input checks 2 minutes, held-wire
-    checks 5, hold resorts 7) add to it. The trial of `b90a081` took 50.
-    The end-to-end run makes one commit, whose reroute leaves one hold miss
-    at alt/FF that a second commit repairs in the full configuration, so its
+    clone of `69ade63` with an empty HOME passed in 57 minutes on a machine
+    shared with a full-core reference reroute (load 4 to 12 on 15 cores);
+    the reduced flow took about 25 of them, and the checks that run beside
+    the tool run (input checks, held-wire checks, hold resorts) add to it.
+    The trial of `4021ac7` took 59 minutes on a busier machine. The
+    end-to-end run makes one commit, whose reroute leaves one hold miss at
+    alt/FF that a second commit repairs in the full configuration, so its
     judge prints JUDGE FAIL on that miss, on bar 2 and on the stock-rule
     markers, as items 1 and 4 say; the three planted faults were caught.
 12. The hold repair's last resorts are built, but on the reduced start the
