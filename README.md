@@ -162,7 +162,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 11. CI runs longer than its 20-minute aim. A trial of `.ci/run` in a clean
     clone of `69ade63` with an empty HOME passed in 57 minutes on a machine
     shared with a full-core reference reroute (load 4 to 12 on 15 cores);
-    the reduced flow took about 25 of them, and the checks that run beside
+    the reduced flow took 25 of them, and the checks that run beside
     the tool run (input checks, held-wire checks, hold resorts) add to it.
     The trial of `4021ac7` took 59 minutes on a busier machine. The
     end-to-end run makes one commit, whose reroute leaves one hold miss at
