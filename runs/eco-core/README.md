@@ -506,10 +506,20 @@ hold, slew or capacitance miss at any corner, cell area 5020.19 um2 (+1.37%),
 equivalence, the frozen check, routing and drc passed, and the only failed
 checks are the start's own (setup at the slow corner, and clock slew at the
 typical corner, 92.643 ps as in every result). So bars 1 and 3 and logic are
-met, bar 2 in func (74.5%) and not in alt (68.6%, 17.9 ps of TNS short). No
-reference reroute was made from the sixth run's change list, for want of
-memory beside the release run, so bar 4's comparison with a reference and the
-stock-rule markers were not judged for it.
+met, bar 2 in func (74.5%) and not in alt (68.6%, 17.9 ps of TNS short).
+Its reference, made later from its change list (`make eco-reference
+eco-judge-reference eco-bars`, `build/judge/core13`), was judged the same
+way, and every row of bar 4 passes:
+
+```
+2      setup TNS ns               alt/SS   -1.2519  -1.0801    -0.3936  >= -0.3756                  FAIL
+2      setup TNS ns               func/SS  -0.9167  -0.7883    -0.2337  >= -0.2750                  pass
+3      cell area um2                       4952.45  4952.45    5020.19  <= 5101.02                  pass
+4      clocks items failing                2        2          2        <= reference, item by item  pass
+4      drc_stock_markers                   11286    11531      11329    <= 11531                    pass
+logic  equiv                               pass     pass       pass     pass                        pass
+JUDGE FAIL: 2 setup TNS ns alt/SS
+```
 
 ## Seventh run: third attempt at bar 2 in alt
 
