@@ -307,6 +307,18 @@ def placement_faults(config, session):
     return faults
 
 
+def extraction_faults(config, session):
+    faults = []
+    tech = session.block.getDataBase().getTech()
+    for corner in config.corners:
+        for name in corner.cut_ohms:
+            layer = tech.findLayer(name)
+            if layer is None or layer.getType() != "CUT":
+                faults.append(f"{config.path}: corner {corner.name}.cut_ohms: {name} is not a cut layer of "
+                              f"{config.design.odb}")
+    return faults
+
+
 def clock_faults(config, session):
     """Clock nets must carry detailed wires, or they cannot be held while the router runs."""
     faults = []
@@ -449,8 +461,8 @@ def check(config, session):
 
 def session_faults(config, session):
     faults = []
-    for step in (library_faults, spef_faults, placement_faults, clock_faults, sdc_faults, name_faults,
-                 netlist_faults):
+    for step in (library_faults, spef_faults, placement_faults, extraction_faults, clock_faults, sdc_faults,
+                 name_faults, netlist_faults):
         faults.extend(step(config, session))
     return faults
 

@@ -37,6 +37,9 @@ class Corner:
     spef: str
     rc: str
     rc_corner: int = 0
+    cap_scale: float = 1.0
+    res_scale: float = 1.0
+    cut_ohms: dict = field(default_factory=dict)
 
 
 @dataclass
@@ -173,6 +176,9 @@ _SECTIONS = {
         "spef": ("path", True, None),
         "rc": ("path", True, None),
         "rc_corner": ("int", False, 0),
+        "cap_scale": ("float", False, 1.0),
+        "res_scale": ("float", False, 1.0),
+        "cut_ohms": ("floattable", False, {}),
     },
     "mode": {
         "name": ("name", True, None),
@@ -217,8 +223,8 @@ _SECTIONS = {
     },
 }
 
-_POSITIVE = {"site_radius_um", "max_displacement_um", "max_commits", "threads", "batch_size", "budget_pct",
-             "max_chain"}
+_POSITIVE = {"cap_scale", "res_scale", "site_radius_um", "max_displacement_um", "max_commits", "threads",
+             "batch_size", "budget_pct", "max_chain"}
 
 _VARIABLE = re.compile(r"\$(\w+)|\$\{(\w+)\}")
 
@@ -311,6 +317,17 @@ class _Reader:
                     self.error(f"{key}.{name}", "must be a string or a number")
                     continue
                 table[name] = str(item)
+            return table
+        if kind == "floattable":
+            if not isinstance(raw, dict):
+                self.error(key, "must be a table of numbers")
+                return None
+            table = {}
+            for name, item in raw.items():
+                if isinstance(item, bool) or not isinstance(item, (int, float)) or item < 0:
+                    self.error(f"{key}.{name}", "must be a number of zero or more")
+                    return None
+                table[name] = float(item)
             return table
         if kind == "groups":
             if not isinstance(raw, list) or not all(

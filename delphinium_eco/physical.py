@@ -1546,28 +1546,37 @@ def copy_wire(source, target, block):
 def extract(database, corners, directory):
     """Extract every corner with its own rules and write one SPEF a corner.
 
-    Extraction runs in a child process on the written database, because
+    Each corner is (name, rules, rules corner, capacitance scale, resistance
+    scale, cut resistances), and the last three may be left off. Extraction
+    runs in a child process on the written database, because
     extract_parasitics rewrites every wire in the order it walks them and
     drops the router's patches, which would then be missing from any later
-    routing or write of the session. Corners that share a rules file and a
-    rules corner share one extraction.
+    routing or write of the session. Corners that share every setting share
+    one extraction.
     """
     os.makedirs(directory, exist_ok=True)
     program = shutil.which("openroad")
     if program is None:
         raise PhysicalError("openroad is not on PATH for extraction")
     groups = {}
-    for name, rules, index in corners:
+    for entry in corners:
+        name, rules, index = entry[:3]
+        extra = list(entry[3:])
+        cap_scale, res_scale, cuts = extra + [1.0, 1.0, ()][len(extra):]
         if not os.path.exists(rules):
             raise PhysicalError(f"extraction rules {rules} of corner {name} do not exist")
-        groups.setdefault((os.path.abspath(rules), int(index)), []).append(name)
+        cuts = tuple(sorted(dict(cuts).items()))
+        key = (os.path.abspath(rules), int(index), float(cap_scale), float(res_scale), cuts)
+        groups.setdefault(key, []).append(name)
     jobs = []
-    for (rules, index), names in groups.items():
+    for (rules, index, cap_scale, res_scale, cuts), names in groups.items():
         first = os.path.abspath(os.path.join(directory, f"{names[0]}.spef"))
         script = os.path.abspath(os.path.join(directory, f"extract_{names[0]}.tcl"))
         with open(script, "w") as output:
-            output.write(f"read_db {{{os.path.abspath(database)}}}\n"
-                         f"define_process_corner -ext_model_index {index} {names[0]}\n"
+            output.write(f"read_db {{{os.path.abspath(database)}}}\n")
+            for layer, ohms in cuts:
+                output.write(f"[[ord::get_db_tech] findLayer {{{layer}}}] setResistance {ohms!r}\n")
+            output.write(f"define_process_corner -ext_model_index {index} {names[0]}\n"
                          f"extract_parasitics -ext_model_file {{{rules}}}\n"
                          f"write_spef {{{first}}}\n")
         log = open(os.path.join(directory, f"extract_{names[0]}.log"), "w")
@@ -1575,18 +1584,46 @@ def extract(database, corners, directory):
             os.remove(first)
         process = subprocess.Popen([program, "-no_splash", "-exit", script],
                                    stdout=log, stderr=subprocess.STDOUT, cwd=directory)
-        jobs.append((process, log, names, first))
+        jobs.append((process, log, names, first, cap_scale, res_scale))
     paths = {}
-    for process, log, names, first in jobs:
+    for process, log, names, first, cap_scale, res_scale in jobs:
         status = process.wait()
         log.close()
         if status != 0 or not os.path.exists(first):
             raise PhysicalError(f"extraction of corner {names[0]} failed, see {log.name}")
+        scale_units(first, cap_scale, res_scale)
         paths[names[0]] = first
         for name in names[1:]:
             paths[name] = os.path.abspath(os.path.join(directory, f"{name}.spef"))
             shutil.copyfile(first, paths[name])
     return paths
+
+
+def scale_units(path, cap_scale, res_scale):
+    """Scale a SPEF's capacitance and resistance by its unit lines, in place.
+
+    The kit's rules may be nominal only, and the corner is then made by the
+    spread that sign-off applies, which a scaled unit gives every value of
+    the file without rewriting them.
+    """
+    if cap_scale == 1.0 and res_scale == 1.0:
+        return
+    scaled = path + ".scaled"
+    with open(path) as stream, open(scaled, "w") as output:
+        head = stream.read(4096)
+        cut = head.rfind("\n") + 1
+        head, rest = head[:cut], head[cut:]
+        for key, scale in (("C_UNIT", cap_scale), ("R_UNIT", res_scale)):
+            if scale == 1.0:
+                continue
+            match = re.search(r"^\*" + key + r"[ \t]+([0-9.eE+-]+)[ \t]+(\w+)[ \t]*$", head, re.MULTILINE)
+            if match is None:
+                raise PhysicalError(f"{path} has no *{key} line to scale")
+            line = f"*{key} {float(match.group(1)) * scale!r} {match.group(2)}"
+            head = head[:match.start()] + line + head[match.end():]
+        output.write(head + rest)
+        shutil.copyfileobj(stream, output)
+    os.replace(scaled, path)
 
 
 def read_parasitics(design, scenes, spef):
@@ -1603,7 +1640,9 @@ def physical_only_masters(block):
     masters = set()
     for inst in block.getInsts():
         master = inst.getMaster()
-        if not any(term.getSigType() not in SUPPLY for term in master.getMTerms()):
+        # antenna diodes join signal nets but carry no logic, and the flow's netlist leaves them out
+        if master.getType() == "CORE_ANTENNACELL" or \
+                not any(term.getSigType() not in SUPPLY for term in master.getMTerms()):
             masters.add(master.getName())
     return sorted(masters)
 

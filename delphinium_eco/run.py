@@ -726,7 +726,8 @@ class Physical:
         held = sorted(_held_nets(session))
         self.settings = self.module.Settings(
             fill_masters=tuple(config.cells.fill),
-            corners=tuple((corner.name, corner.rc, corner.rc_corner) for corner in config.corners),
+            corners=tuple((corner.name, corner.rc, corner.rc_corner, corner.cap_scale, corner.res_scale,
+                           tuple(sorted(corner.cut_ohms.items()))) for corner in config.corners),
             # the session reads the new SPEF itself, so the commit reads none
             scenes=(),
             max_displacement_um=config.physical.max_displacement_um,

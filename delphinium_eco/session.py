@@ -29,7 +29,8 @@ MIN_WIRE_UM = 0.5
 # a routed net runs longer than its Steiner tree and climbs vias, so edited nets are scaled by
 # what their own routing showed before the edit, within these bounds
 CALIBRATION_BOUNDS = (0.5, 4.0)
-PHYSICAL_TYPES = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST",
+PHYSICAL_TYPES = ("COVER", "COVER_BUMP", "RING", "PAD_SPACER", "CORE_FEEDTHROUGH", "CORE_SPACER",
+                  "CORE_ANTENNACELL", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST",
                   "ENDCAP_TOPLEFT", "ENDCAP_TOPRIGHT", "ENDCAP_BOTTOMLEFT", "ENDCAP_BOTTOMRIGHT")
 
 

@@ -5,6 +5,7 @@ JUDGE_TNS ?= sta -no_init -exit signoff/tns.tcl
 ECO_CONFIG_core ?= tests/cases/core/eco.toml
 ECO_CONFIG_core_small ?= tests/cases/core/eco_small.toml
 ECO_CONFIG_core_drop ?= tests/cases/core/eco_drop.toml
+ECO_CONFIG_l2 ?= tests/cases/l2/eco.toml
 
 judge_flow := $(subst _,-,$(BLOCK))
 judge_orfs = $($(judge_flow)_orfs)
@@ -27,7 +28,7 @@ judge-test:
 # exit status 1 is a finished run with an open bar-1 violation, which the judge reports
 .PHONY: eco-start-spef
 eco-start-spef: $(judge_flow)-flow
-	$(MAKE) --no-print-directory $($(judge_flow)_results)/start.spef
+	$(MAKE) --no-print-directory $(or $($(judge_flow)_spef),$($(judge_flow)_results)/start.spef)
 
 eco-run: eco-start-spef
 	test -n "$(judge_config)" -a -f "$(judge_config)"

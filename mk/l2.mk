@@ -48,7 +48,8 @@ $$($(1)_results)/start_%.spef: $$($(1)_results)/6_final.gds
 		$$(L2_FLOW_DIR)/extract.tcl > $$@.log 2>&1
 	mv $$@.new $$@
 
-$(1)-start-spef: $$($(1)_results)/start_slow.spef $$($(1)_results)/start_fast.spef
+$(1)_spef = $$($(1)_results)/start_slow.spef $$($(1)_results)/start_fast.spef
+$(1)-start-spef: $$($(1)_spef)
 
 # judgement of the start
 $(1)-start: $(1)-flow
