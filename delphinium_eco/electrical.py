@@ -27,7 +27,7 @@ class Electrical:
 
 
 def excess_value(row):
-    """Excess in the report's value_ns column: ns for slew, pF for capacitance, loads for fanout."""
+    """Excess over the limit in the unit of the report's rows: ns for slew, pF for capacitance, loads for fanout."""
     if row.check == "slew":
         return row.excess * 1e9
     if row.check == "cap":
@@ -269,12 +269,16 @@ class ElectricalSearch:
         instance = view.instance_of(driver)
         if not instance:
             return None, "protected", {"pins": [driver], "why": {driver: "top-level port"}}
-        if view.is_protected(net) or view.is_protected(driver) or view.is_protected(instance):
+        if view.is_protected(net):
             return None, "protected", {"pins": [driver], "why": {driver: "dont-touch or clock object"}}
 
+        # a macro output or other fixed driver on a free net keeps its cell, and only a buffer can take load off it
+        generators = (self.upsizes, self.buffers, self.clones)
+        if view.is_protected(driver) or view.is_protected(instance):
+            generators = (self.buffers,)
         options = []
         refusals = []
-        for generator in (self.upsizes, self.buffers, self.clones):
+        for generator in generators:
             try:
                 arguments = (net, driver, rows) if generator == self.buffers else (instance, net, driver, rows)
                 produced = False

@@ -18,7 +18,7 @@ NO_REROUTE_MOVES = ("vt_swap",)
 MAX_ROUNDS = 8
 TOLERANCE = 2e-12
 BILL_SLEW = 20e-12
-PLACEMENT_ATTEMPTS = 3
+PLACEMENT_ATTEMPTS = 6
 STALE_SHOWN = 5
 UNDO_SHOWN = 3
 # TNS within this of an earlier commit's is not reported as given back
@@ -398,7 +398,10 @@ class Repair:
                 if attempt + 1 == PLACEMENT_ATTEMPTS:
                     raise CommitFailed(str(problem))
                 log("commit %d: %s, undoing their edits" % (number, problem))
-                edits = self.drop_unplaced(edits, problem.instances)
+                kept = self.drop_unplaced(edits, problem.instances)
+                if len(kept) == len(edits):
+                    raise CommitFailed("%s, and none of the edits placed them" % problem)
+                edits = kept
 
     def sized_in_place(self, candidates):
         """Setup candidates of a drift commit whose resizes stay where they stand and reroute no net
@@ -643,7 +646,7 @@ class Repair:
         verdict = (self.verdicts.get((violation.kind, violation.scene, violation.object))
                    or self.verdicts.get((violation.kind, violation.object)))
         if verdict is not None:
-            return Violation(violation.kind, violation.scene, violation.object, violation.value_ns,
+            return Violation(violation.kind, violation.scene, violation.object, violation.value,
                              verdict.reason, dict(verdict.proof))
         if result is not None and _key(violation) in result.drifted:
             reason = "reroute_drift"
@@ -651,7 +654,7 @@ class Repair:
             reason = "area_budget"
         else:
             reason = "no_candidate"
-        return Violation(violation.kind, violation.scene, violation.object, violation.value_ns, reason, {})
+        return Violation(violation.kind, violation.scene, violation.object, violation.value, reason, {})
 
     def write_design(self, chosen, results):
         if chosen is None:
@@ -903,13 +906,14 @@ def replay(config, changes_path, out, reroute_only):
             log("%d violations that the run's report does not list lie within the drift margins of a "
                 "reroute, first %s %s %s" % ((len(drifted),) + _key(drifted[0])))
         drifted = {_key(row) for row in drifted}
-        remaining = [Violation(row.kind, row.scene, row.object, row.value_ns, "reroute_drift", {})
+        remaining = [Violation(row.kind, row.scene, row.object, row.value, "reroute_drift", {})
                      if _key(row) in drifted else _with_listed_reason(row, listed) for row in remaining]
 
     report = report_module.build(
         scenes=scenes, before=before, after=after,
         area={"start_um2": start_area, "final_um2": session.cell_area()},
-        edits={"total": sum(row["edits"] for row in rows), "reroute_only": bool(reroute_only)},
+        edits={"total": sum(row["edits"] for row in rows), "reroute_only": bool(reroute_only),
+               "listed": len(change_list.edits)},
         commits=rows, chosen={"commit": len(results), "why": why},
         remaining=remaining, times=clock.table(), failed=bool(failed), failure=failed)
     report_module.write(out, report)
@@ -949,7 +953,7 @@ def replay_drift(rows, margins):
     drifted, beyond = [], []
     for row in rows:
         limit = limits.get(row.kind)
-        value = row.value_ns
+        value = row.value
         if limit is not None and value is not None and value >= limit:
             drifted.append(row)
         else:
@@ -975,7 +979,7 @@ def _with_listed_reason(violation, listed):
     row = listed.get(_key(violation))
     if row is None or violation.reason:
         return violation
-    return Violation(violation.kind, violation.scene, violation.object, violation.value_ns,
+    return Violation(violation.kind, violation.scene, violation.object, violation.value,
                      row["reason"], row.get("proof") or {})
 
 
