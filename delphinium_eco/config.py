@@ -65,6 +65,7 @@ class Protect:
     nets: list = field(default_factory=list)
     instances: list = field(default_factory=list)
     macro_pin_nets: bool = False
+    port_nets: bool = False
 
 
 @dataclass
@@ -198,6 +199,7 @@ _SECTIONS = {
         "nets": ("patterns", False, []),
         "instances": ("patterns", False, []),
         "macro_pin_nets": ("bool", False, False),
+        "port_nets": ("bool", False, False),
     },
     "margins": {
         "setup_ps": ("float", False, 5.0),

@@ -267,14 +267,13 @@ class ElectricalSearch:
         if not net or not driver:
             return None, "constraint", {"constraint": "pin has no driven net"}
         instance = view.instance_of(driver)
-        if not instance:
-            return None, "protected", {"pins": [driver], "why": {driver: "top-level port"}}
         if view.is_protected(net):
             return None, "protected", {"pins": [driver], "why": {driver: "dont-touch or clock object"}}
 
-        # a macro output or other fixed driver on a free net keeps its cell, and only a buffer can take load off it
+        # an input port, a macro output or another fixed driver on a free net keeps its cell, and only a
+        # buffer can take load off it
         generators = (self.upsizes, self.buffers, self.clones)
-        if view.is_protected(driver) or view.is_protected(instance):
+        if not instance or view.is_protected(driver) or view.is_protected(instance):
             generators = (self.buffers,)
         options = []
         refusals = []

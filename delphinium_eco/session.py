@@ -1,4 +1,5 @@
 import bisect
+import contextlib
 import fnmatch
 import math
 import os
@@ -48,6 +49,48 @@ def tcl_list(items):
 
 def unescape(name):
     return _ESCAPE.sub(r"\1", name)
+
+
+def _tcl_value(text):
+    return tcl_word(text) if text != "" else "{}"
+
+
+def _held(tcl, variable):
+    return tcl("set %s" % variable) if tcl("info exists %s" % variable) == "1" else None
+
+
+def _put_back(tcl, variable, value):
+    if value is None:
+        tcl("unset -nocomplain %s" % variable)
+    else:
+        tcl("set %s %s" % (variable, _tcl_value(value)))
+
+
+@contextlib.contextmanager
+def mode_variables(tcl, variables, environment=None):
+    """Set a mode's vars as Tcl globals and environment variables, and put back what was there after.
+
+    A mode's SDC is read inside the block, so a later mode never sees a
+    value that an earlier mode set and it did not.
+    """
+    environment = os.environ if environment is None else environment
+    saved = []
+    try:
+        for name, value in variables.items():
+            word = tcl_word(name)
+            saved.append((name, word, _held(tcl, "::" + word), _held(tcl, "::env(%s)" % word)))
+            tcl("set ::%s %s" % (word, _tcl_value(value)))
+            tcl("set ::env(%s) %s" % (word, _tcl_value(value)))
+            environment[name] = value
+        yield
+    finally:
+        for name, word, own, inherited in reversed(saved):
+            _put_back(tcl, "::" + word, own)
+            _put_back(tcl, "::env(%s)" % word, inherited)
+            if inherited is None:
+                environment.pop(name, None)
+            else:
+                environment[name] = inherited
 
 
 def steiner_length(points):
@@ -366,10 +409,6 @@ class Session(model.DesignView):
         self.tcl("set ::clock_tree_built 1")
         self.propagated_by_tool = []
         for mode in config.modes:
-            for name, value in mode.vars.items():
-                self.tcl("set ::%s %s" % (name, tcl_word(value)))
-                self.tcl("set ::env(%s) %s" % (name, tcl_word(value)))
-                os.environ[name] = value
             self.tcl("set_mode " + tcl_word(mode.name))
             for corner in config.corners:
                 libraries = [self.library_names[os.path.realpath(path)] for path in corner.liberty]
@@ -379,12 +418,13 @@ class Session(model.DesignView):
             # the port-budget helper that SDCs may source keeps one record of referenced input
             # delays for the whole session, so each mode starts it afresh
             self.tcl("if {[namespace exists ::clock_arrival]} {set ::clock_arrival::referenced {}}")
-            for path in mode.sdc:
-                try:
-                    self.messages[path] = self.captured(
-                        "read_sdc -mode %s %s" % (tcl_word(mode.name), tcl_word(path)))
-                except TclError as error:
-                    faults.append(f"{path}: SDC error in mode {mode.name}: {error}")
+            with mode_variables(self.tcl, mode.vars):
+                for path in mode.sdc:
+                    try:
+                        self.messages[path] = self.captured(
+                            "read_sdc -mode %s %s" % (tcl_word(mode.name), tcl_word(path)))
+                    except TclError as error:
+                        faults.append(f"{path}: SDC error in mode {mode.name}: {error}")
             if faults:
                 continue
             clocks = self.tcl("set names {}; foreach clock [all_clocks] "
@@ -475,7 +515,7 @@ class Session(model.DesignView):
         for name, bterm in self.ports.items():
             protect(name, "port")
             net = bterm.getNet()
-            if net is not None:
+            if net is not None and config.protect.port_nets:
                 protect(unescape(net.getName()), "net on a port")
         marked = [name for name in self.protected if name in self.instances]
         self.tcl("foreach name {%s} {set ::eco::protected_instances($name) 1}" % tcl_list(marked))
@@ -1334,6 +1374,10 @@ class Session(model.DesignView):
         self._cache.clear()
 
     # output
+
+    def library_masters(self):
+        """Names of the masters of every library that the database holds, design.lef included."""
+        return sorted(master.getName() for library in self.db.getLibs() for master in library.getMasters())
 
     def physical_only_masters(self):
         names = set()
