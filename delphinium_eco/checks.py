@@ -3,6 +3,7 @@ import re
 import sys
 
 from delphinium_eco.config import InputError
+from delphinium_eco.estimate import Policy
 
 SHOWN = 5
 
@@ -235,13 +236,7 @@ def library_faults(config, session):
             else:
                 seen[name] = path
 
-    cells = {}
-    for corner in config.corners:
-        libraries = [names.get(os.path.realpath(path)) for path in corner.liberty]
-        text = session.tcl("set names {}; foreach library {%s} "
-                           "{foreach cell [get_lib_cells -quiet $library/*] {lappend names [get_name $cell]}}; "
-                           "join $names \\n" % " ".join("{%s}" % name for name in libraries if name))
-        cells[corner.name] = set(text.split("\n")) if text else set()
+    cells = liberty_cells(config, session)
     physical = set(session.physical_only_masters())
     users = {}
     for name, instance in session.instances.items():
@@ -253,6 +248,48 @@ def library_faults(config, session):
             if master not in cells[corner.name]:
                 faults.append(f"{config.path}: corner {corner.name} reads no Liberty for cell {master} "
                               f"(instance {instance} in {config.design.odb})")
+    return faults
+
+
+def liberty_cells(config, session):
+    """{corner: names of the cells that the corner's Liberty files describe}"""
+    names = session.library_names
+    cells = {}
+    for corner in config.corners:
+        libraries = [names.get(os.path.realpath(path)) for path in corner.liberty]
+        text = session.tcl("set names {}; foreach library {%s} "
+                           "{foreach cell [get_lib_cells -quiet $library/*] {lappend names [get_name $cell]}}; "
+                           "join $names \\n" % " ".join("{%s}" % name for name in libraries if name))
+        cells[corner.name] = set(text.split("\n")) if text else set()
+    return cells
+
+
+def placeable_without_lef(cells, liberty, masters):
+    """{corner: cells that the tool may place and the corner's Liberty describes, but no LEF macro does}
+
+    A cell may be placed when cells.allowed matches it and no cells.dont_use
+    pattern does. Delay cells and buffers are drawn from the same cells.
+    """
+    policy = Policy(allowed=tuple(cells.allowed), dont_use=tuple(cells.dont_use))
+    found = {}
+    for corner, names in liberty.items():
+        missing = sorted(name for name in names if name not in masters and policy.usable(name))
+        if missing:
+            found[corner] = missing
+    return found
+
+
+def lef_faults(config, session):
+    masters = set(session.library_masters())
+    where = f"{config.design.odb} or design.lef" if config.design.lef else config.design.odb
+    faults = []
+    for corner, missing in placeable_without_lef(config.cells, liberty_cells(config, session), masters).items():
+        if len(missing) == 1:
+            faults.append(f"{config.path}: cell {missing[0]} has Liberty at corner {corner} and no LEF macro in "
+                          f"{where}, and cells.allowed lets the tool place it")
+        else:
+            faults.append(f"{config.path}: {len(missing)} cells have Liberty at corner {corner} and no LEF macro in "
+                          f"{where}, and cells.allowed lets the tool place them: {_examples(missing)}")
     return faults
 
 
@@ -461,15 +498,16 @@ def check(config, session):
 
 def session_faults(config, session):
     faults = []
-    for step in (library_faults, spef_faults, placement_faults, extraction_faults, clock_faults, sdc_faults,
-                 name_faults, netlist_faults):
+    for step in (library_faults, lef_faults, spef_faults, placement_faults, extraction_faults, clock_faults,
+                 sdc_faults, name_faults, netlist_faults):
         faults.extend(step(config, session))
     return faults
 
 
 def corner_faults(config, session):
     """Faults of the corners that a session of its own times."""
-    return library_faults(config, session) + spef_faults(config, session)
+    return library_faults(config, session) + lef_faults(config, session) + spef_faults(config, session) \
+        + extraction_faults(config, session)
 
 
 __all__ = ["InputError", "check", "read_netlist"]

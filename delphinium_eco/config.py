@@ -1,4 +1,5 @@
 import glob
+import math
 import os
 import re
 import tomllib
@@ -295,7 +296,7 @@ class _Reader:
                 return None
             return self.resolve_globs(key, raw) if kind == "paths" else list(raw)
         if kind == "float":
-            if isinstance(raw, bool) or not isinstance(raw, (int, float)):
+            if isinstance(raw, bool) or not isinstance(raw, (int, float)) or not math.isfinite(raw):
                 self.error(key, "must be a number")
                 return None
             return float(raw)
@@ -326,7 +327,8 @@ class _Reader:
                 return None
             table = {}
             for name, item in raw.items():
-                if isinstance(item, bool) or not isinstance(item, (int, float)) or item < 0:
+                if isinstance(item, bool) or not isinstance(item, (int, float)) or not math.isfinite(item) \
+                        or item < 0:
                     self.error(f"{key}.{name}", "must be a number of zero or more")
                     return None
                 table[name] = float(item)

@@ -585,10 +585,19 @@ class HoldSearch:
                 covered.add(endpoint)
                 self.served.extend((member, (endpoint,)) for member in members)
                 continue
-            violations.append(self.violation(endpoint, column, path, failures, trials))
+            violations.append(self.violation(endpoint, column, path, failures, trials, need))
         return candidates, violations
 
-    def violation(self, endpoint, column, path, failures, trials):
+    def least_delay(self, pin, need):
+        """Least slow-corner delay of a cell or chain at pin whose delay covers need at every corner, or None."""
+        slow_corner = self.slow[0].corner if self.slow else None
+        if slow_corner is None:
+            return None
+        delays = [self.quick_delay(master, pin, slow_corner, count) for master, count, _ in self.options()
+                  if all(self.quick_delay(master, pin, corner, count) >= value for corner, value in need.items())]
+        return min(delays, default=None)
+
+    def violation(self, endpoint, column, path, failures, trials, need=None):
         scene = self.graph.scenes[column]
         pin = self.graph.pins[endpoint]
         value = self.hold[endpoint, column] * 1e9
@@ -605,6 +614,12 @@ class HoldSearch:
                 "why": {failure["pin"]: failure["failure"] for failure in points}})
         movable = [failure for failure in points if failure.get("failure") not in ("protected", "port", "unconnected")]
         split_failures = [trial.get("failure") for trial in trials]
+
+        # the room a point lacks is shown against the least delay that covers the miss at the slow corner
+        for failure in movable:
+            if failure.get("failure") == "setup_room" and need:
+                delay = self.least_delay(failure["pin"], need)
+                failure["slow_delay_ps"] = _ps(delay) if delay is not None else None
         if movable and all(failure.get("failure") == "setup_room" for failure in movable) \
                 and all(kind == "setup_room" for kind in split_failures):
             return Violation("hold", scene.name, pin, value, "no_setup_room", {

@@ -108,14 +108,22 @@ class Edit:
         return chain_names(self.new_net, self._count())
 
 
+# slack for setup and hold, excess over the limit for the electrical kinds
+UNITS = {"setup": "ns", "hold": "ns", "slew": "ns", "cap": "pF", "fanout": "loads"}
+
+
 @dataclass
 class Violation:
     kind: str
     scene: str
     object: str
-    value_ns: float
+    value: float
     reason: str = ""
     proof: dict = field(default_factory=dict)
+
+    @property
+    def unit(self):
+        return UNITS.get(self.kind, "")
 
 
 EXCUSING_REASONS = ("protected", "constraint", "no_site", "no_setup_room")

@@ -1609,14 +1609,14 @@ def scale_units(path, cap_scale, res_scale):
     if cap_scale == 1.0 and res_scale == 1.0:
         return
     scaled = path + ".scaled"
-    with open(path) as stream, open(scaled, "w") as output:
+    with open(path, newline="") as stream, open(scaled, "w", newline="") as output:
         head = stream.read(4096)
         cut = head.rfind("\n") + 1
         head, rest = head[:cut], head[cut:]
         for key, scale in (("C_UNIT", cap_scale), ("R_UNIT", res_scale)):
             if scale == 1.0:
                 continue
-            match = re.search(r"^\*" + key + r"[ \t]+([0-9.eE+-]+)[ \t]+(\w+)[ \t]*$", head, re.MULTILINE)
+            match = re.search(r"^\*" + key + r"[ \t]+([0-9.eE+-]+)[ \t]+(\w+)[ \t]*(?=\r?$)", head, re.MULTILINE)
             if match is None:
                 raise PhysicalError(f"{path} has no *{key} line to scale")
             line = f"*{key} {float(match.group(1)) * scale!r} {match.group(2)}"

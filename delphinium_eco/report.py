@@ -2,9 +2,11 @@ import json
 import math
 import os
 
-from .model import EXCUSING_REASONS, Violation
+from .model import EXCUSING_REASONS, UNITS, Violation
 
-VERSION = 1
+VERSION = 2
+# version 1 kept every row's value under value_ns, whatever its unit
+READABLE = (1, 2)
 BAR1_KINDS = ("hold", "slew", "cap")
 FIGURE_KEYS = (
     "wns_ns",
@@ -48,7 +50,8 @@ def violation_row(violation):
         "kind": violation.kind,
         "scene": violation.scene,
         "object": violation.object,
-        "value_ns": _number(violation.value_ns),
+        "value": _number(violation.value),
+        "unit": violation.unit,
         "reason": violation.reason,
         "proof": plain(violation.proof),
     }
@@ -70,7 +73,7 @@ def build(scenes, before, after, area, edits, commits, chosen, remaining, times,
     model.Violation objects or rows already in report form.
     """
     rows = [row if isinstance(row, dict) else violation_row(row) for row in remaining]
-    rows.sort(key=lambda row: (row["kind"], row["scene"], _sort_value(row["value_ns"]), row["object"]))
+    rows.sort(key=lambda row: (row["kind"], row["scene"], _sort_value(row["value"]), row["object"]))
     report = {
         "version": VERSION,
         "status": status_of(rows, failed),
@@ -117,8 +120,11 @@ def load(folder):
     missing = [key for key in ("version", "status", "scenes", "remaining") if key not in report]
     if missing:
         raise ReportError(path, "missing key %s" % ", ".join(missing))
-    if report["version"] != VERSION:
+    if report["version"] not in READABLE:
         raise ReportError(path, "version %r is not supported" % report["version"])
+    if not isinstance(report["remaining"], list) or not all(isinstance(row, dict) for row in report["remaining"]):
+        raise ReportError(path, "remaining is not a list of rows")
+    report["remaining"] = [_with_unit(row) for row in report["remaining"]]
     if report["status"] not in ("clean", "open", "error"):
         raise ReportError(path, "unknown status %r" % report["status"])
 
@@ -126,6 +132,19 @@ def load(folder):
     if report["status"] != "error" and status_of(report["remaining"]) != report["status"]:
         raise ReportError(path, "status %s does not match its remaining violations" % report["status"])
     return report
+
+
+def _with_unit(row):
+    if "value" in row or "value_ns" not in row:
+        return row
+    upgraded = {}
+    for key, item in row.items():
+        if key == "value_ns":
+            upgraded["value"] = item
+            upgraded["unit"] = UNITS.get(row.get("kind"), "")
+        else:
+            upgraded[key] = item
+    return upgraded
 
 
 def summary(report):
@@ -171,7 +190,9 @@ def summary(report):
             lines.append("spent   " + ", ".join("%s %.3f" % (move, value) for move, value in sorted(spent.items())))
 
     edits = report.get("edits") or {}
-    if edits:
+    if "reroute_only" in edits:
+        lines.append("edits   " + replayed(edits))
+    elif edits:
         counts = edits.get("count") or {}
         undone = edits.get("undone") or {}
         lines.append("edits   " + (", ".join("%s %d" % item for item in sorted(counts.items())) or "none"))
@@ -197,8 +218,9 @@ def summary(report):
     remaining = report["remaining"]
     lines.append("remaining violations: %d, open under bar 1: %d" % (len(remaining), len(open_violations(remaining))))
     for row in remaining:
-        lines.append("%-6s %-16s %10.4f  %-14s %s" % (
-            row["kind"], row["scene"], _show(row["value_ns"]), row["reason"] or "none", row["object"]))
+        lines.append("%-6s %-16s %10.4f %-5s  %-14s %s" % (
+            row["kind"], row["scene"], _show(row.get("value")), row.get("unit") or "", row["reason"] or "none",
+            row["object"]))
         if row.get("proof"):
             lines.append("       proof %s" % json.dumps(row["proof"], sort_keys=True))
 
@@ -207,6 +229,21 @@ def summary(report):
         lines.append("")
         lines.append("time    " + ", ".join("%s %.1f s" % (step, value) for step, value in times.items()))
     return "\n".join(lines) + "\n"
+
+
+def replayed(edits):
+    """The edit line of a replay's summary."""
+    total = edits.get("total")
+    listed = edits.get("listed")
+    if edits.get("reroute_only"):
+        text = "none made, reroute only"
+        if listed is not None:
+            text += ": the nets of the list's %d edits were rerouted" % listed
+        return text
+    text = "%d replayed from the change list" % (total or 0)
+    if listed is not None and listed != total:
+        text += ", which holds %d" % listed
+    return text
 
 
 def _field(row, name):

@@ -83,6 +83,57 @@ and the object::
 
     delphinium-eco: error: spef/slow.spef: net u_core/n123 is not in the database
 
+Input checks
+============
+
+``check``, ``run`` and ``replay`` check every input before the first edit.
+The tool's own process checks the first corner and each timer process its
+own corner. The faults are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Fault
+   * - files
+     - a file that the configuration names is missing, or no corner has the
+       role ``slow`` or ``fast``
+   * - Liberty
+     - a file that is not read, two files of one corner that hold libraries
+       of one name, or a master of the database with no Liberty at some
+       corner (physical-only cells aside)
+   * - LEF
+     - a cell that the tool may place, described by the Liberty of a corner,
+       with no LEF macro (below)
+   * - SPEF
+     - a design other than the database's, a net that the database lacks, a
+       signal net of two or more pins without parasitics, or an error of the
+       reader
+   * - database
+     - an instance that is not placed, or a signal or clock net of two or
+       more pins that is not routed
+   * - extraction settings
+     - a layer of a corner's ``cut_ohms`` that is not a cut layer of the
+       database
+   * - clocks
+     - a clock net without detailed wires, which cannot be held while the
+       router runs, or a mode that defines no clock
+   * - SDC
+     - a command that fails or matches no object
+   * - names
+     - a database instance that the timer does not find under its plain name
+   * - netlist
+     - a module, instance, master, port or connection that differs from the
+       database's
+
+The tool may place a cell that ``cells.allowed`` matches and no
+``cells.dont_use`` pattern matches, and its delay cells and buffers are drawn
+from these cells. Every such cell that the Liberty of some corner describes
+must have a LEF macro in the database's libraries or in ``design.lef``, and
+the fault names the cell and the corner. A cell with a LEF macro and no
+Liberty at some corner is not a fault, because the tool places only cells
+that every corner's Liberty describes.
+
 Run configuration
 =================
 
@@ -115,7 +166,7 @@ own folder. An unknown key is an error.
     [[mode]]
     name = "func"
     sdc = ["tests/cases/core/flow/func.sdc"]
-    vars = { PERIOD = "400" }               # Tcl and environment variables set before the SDC is read
+    vars = { PERIOD = "400" }               # Tcl and environment variables, set while this mode's SDC is read
 
     [[mode]]
     name = "alt"
@@ -159,6 +210,10 @@ own folder. An unknown key is an error.
 
 Keys not shown take these defaults, and ``delphinium-eco check CONFIG``
 prints the configuration in full as read.
+
+A mode's ``vars`` hold only while that mode's SDC files are read, in every
+process that reads them. Each variable then takes back the value that it had
+before, or none, so one mode never sees another mode's ``vars``.
 
 Change list
 ===========
@@ -242,7 +297,8 @@ A run folder holds:
    * - Key
      - Contents
    * - ``version``
-     - 1
+     - 2 (a report of version 1, which keeps every row's value under
+       ``value_ns``, is still read, and its rows take the unit of their kind)
    * - ``status``
      - ``clean``, ``open`` (a bar-1 violation without an excusing reason) or
        ``error``
@@ -255,7 +311,9 @@ A run folder holds:
      - ``start_um2``, ``final_um2``, ``budget_um2``, ``reserved_um2``
        (hold, slew, capacitance and drift reserve), ``spent_um2`` by move kind
    * - ``edits``
-     - count by move kind, and undone edits by cause
+     - count by move kind, and undone edits by cause. A replay gives
+       ``total`` (edits replayed), ``reroute_only`` and ``listed`` (edits of
+       the change list) instead.
    * - ``commits``
      - per commit: its figures as above, its edit count, rerouted nets,
        router and antenna markers, the promise against routing (below), and
@@ -264,8 +322,9 @@ A run folder holds:
      - the commit written as the result, and why
    * - ``remaining``
      - one row per violation left: ``kind`` (setup, hold, slew, cap,
-       fanout), ``scene``, ``object`` (endpoint or pin), ``value_ns`` (slack
-       or excess), ``reason`` and ``proof``
+       fanout), ``scene``, ``object`` (endpoint or pin), ``value`` (slack or
+       excess over the limit), ``unit`` (``ns`` for setup, hold and slew,
+       ``pF`` for cap, ``loads`` for fanout), ``reason`` and ``proof``
    * - ``time_s``
      - per step and in total
 
@@ -325,23 +384,30 @@ Remaining violations
    * - ``protected``
      - every fix point is a protected object
      - yes
-     - the protected pins of the path and why each is protected
+     - ``pins``, the protected fix points, and ``why``, the reason for each
    * - ``constraint``
      - the constraints admit no fix, for example a port-to-port hold with no
        cell between
      - yes
-     - the constraint and the path
+     - ``constraint`` in words, and for hold ``path``, the early path from
+       the endpoint
    * - ``no_site``
      - no legal site exists at any distance at which the fix would still hold
      - yes
-     - the searched area, whose bound comes from the fix's own delay budget,
-       never from the configured radius
+     - ``points``, each insertion point with its ``failure``, and ``splits``.
+       A point without a site gives ``searched_radius_um``, ``bound`` (the
+       reach of its setup room, written ``twice R um``) and ``shift`` (the
+       neighbours asked to move). A point without room gives the window of
+       ``no_setup_room``
    * - ``no_setup_room``
      - at every insertion point, and for every split of the delay over
        several points, the hold fix needs more slow-corner delay than the
        setup room in some mode
      - yes
-     - the setup and hold window at each point and at each split considered
+     - ``points``, each with ``setup_room_ps``, ``hold_need_ps`` per corner
+       and ``slow_delay_ps`` (the least slow-corner delay of a cell or chain
+       that covers the need at every corner), ``splits`` with their rooms,
+       and ``offered_to_setup`` (the offer to the setup pass and its outcome)
    * - ``area_budget``
      - the area budget is spent
      - no
@@ -354,6 +420,34 @@ Remaining violations
      - repaired before routing, lost after it, with no commit left
      - no
      -
+
+Sign-off excuses a bar-1 violation only where its proof holds, and counts
+it as open otherwise, with the reason. A proof holds under these rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reason
+     - Rule
+   * - ``protected``
+     - every pin has a reason. For hold the endpoint is one of the pins,
+       since its own data pin is always a fix point. For slew and
+       capacitance every pin is the violating pin or on its net in the
+       result's netlist.
+   * - ``constraint``
+     - the constraint is named. For hold the path reaches the endpoint and
+       every pin of it is a port of the block, so no cell lies on it.
+   * - ``no_site``
+     - at least one point lacks a site. At every such point ``R`` is finite
+       and the searched radius equals it within 0.05 um (``R`` is printed to
+       0.1 um), so a search bound by ``site_radius_um`` fails, and ``shift``
+       is given. Every other point passes the rule of ``no_setup_room``, and
+       every split failed for want of setup room or a site.
+   * - ``no_setup_room``
+     - every point failed for want of setup room, and at each one
+       ``slow_delay_ps`` plus the run configuration's ``setup_ps`` exceeds
+       ``setup_room_ps``. Every split failed for want of setup room, and the
+       offer to the setup pass is recorded.
 
 Tcl query tables
 ================

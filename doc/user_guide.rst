@@ -57,9 +57,10 @@ applies no derate of its own, so the derate that sign-off judges with must
 be in every mode's SDC, and the start should come from a flow that read the
 same SDC. Before the SDC is read, the Tcl variable ``::clock_tree_built`` is
 set to 1 and the mode's ``vars`` are set as Tcl globals and environment
-variables. A variable stays set for the modes read after it, so each mode
-sets every variable that its SDC reads. Clocks that the SDC leaves ideal are
-propagated without a message.
+variables. They hold only while that mode's SDC is read, in every process
+that reads it, and then take back their earlier values, so a mode sees its
+own ``vars`` and the shell's environment but never another mode's ``vars``.
+Clocks that the SDC leaves ideal are propagated without a message.
 
 The SPEF must be extracted the way the tool extracts its commits and the way
 sign-off extracts, or the first commit moves every slack by the difference.
@@ -186,8 +187,16 @@ recovery keeps the cell's Vt.
 
 Note that the platform's own dont-use list can bar the delay cells. On ASAP7,
 ``*xp*_ASAP7*`` bars ``HB1xp67``, so with the platform's list only the
-``BUFx*`` buffers are left for hold. Every usable master must also be in the
-database's libraries or in ``design.lef``, which ``check`` does not verify.
+``BUFx*`` buffers are left for hold. Every cell that ``allowed`` admits, that
+no ``dont_use`` pattern bars and that the Liberty of some corner describes
+must have a LEF macro in the database's libraries or in ``design.lef``,
+because the tool may place it. ``check`` stops otherwise and names the cells
+and the corner. With the Liberty of the ASAP7 ``DFFHQNV2X`` flops read
+without their LEF, the reduced core gives::
+
+    delphinium-eco: error: .../eco.toml: 3 cells have Liberty at corner slow and no LEF macro in .../6_final.odb or design.lef, and cells.allowed lets the tool place them: DFFHQNV2Xx1_ASAP7_75t_L, DFFHQNV2Xx2_ASAP7_75t_L, DFFHQNV2Xx3_ASAP7_75t_L
+
+The cure is the cells' LEF in ``design.lef`` or a ``dont_use`` pattern.
 Masters of LEF class ``CORE SPACER`` count as fill whatever ``fill`` says.
 
 Protected objects
@@ -438,6 +447,9 @@ The area line gives the start's and the result's cell area (macros
 excluded), the budget and the part still reserved for hold, slew,
 capacitance and drift. ``spent`` gives the area by move, and ``edits`` and
 ``undone`` count the edits kept and those undone after their batch, by cause.
+The ``edits`` line of a replay gives the number of edits replayed, and that
+of a reroute-only replay says that it made none and how many edits the list
+holds.
 A line that starts ``the hold, slew and capacitance bill`` means the reserve
 alone exceeds the budget.
 
@@ -472,10 +484,10 @@ Remaining violations
 --------------------
 
 Each row gives the kind (``setup``, ``hold``, ``slew``, ``cap`` or
-``fanout``), the scene, the endpoint or pin, the value, the reason and its
-proof. The value is the slack in ns for setup and hold, and the excess over
-the limit for the others (ns of slew, pF of capacitance, a count of
-fanout), although the key is ``value_ns`` for every kind. The status is
+``fanout``), the scene, the endpoint or pin, the value with its unit, the
+reason and its proof. The value is the slack for setup and hold and the
+excess over the limit for the others, and ``unit`` is ``ns`` for setup, hold
+and slew, ``pF`` for capacitance and ``loads`` for fanout. The status is
 ``open`` when a hold, slew or capacitance row has a reason that does not
 excuse it, or has no proof.
 
@@ -507,8 +519,8 @@ excuse it, or has no proof.
        in some mode, after the blocking setup paths were offered to the
        setup pass (in a drift commit, which offers them Vt swaps only, the
        same finding is ``no_candidate``)
-     - the setup room and the hold need at each point, each split, and the
-       offer with its outcome
+     - the setup room, the hold need and the least slow-corner delay that
+       covers it at each point, each split, and the offer with its outcome
      - yes
    * - ``area_budget``
      - the area budget was spent
@@ -525,9 +537,11 @@ excuse it, or has no proof.
      - no
 
 The first four show that the violation cannot be fixed under the
-configuration, so they excuse it. Note that ``protected`` rests on the
-configuration where ``protect`` or ``macro_pin_nets`` named the object. The
-last three only say where the tool stopped, and the violation stays open.
+configuration, so they excuse it, and sign-off checks each proof by the
+rules of the specification, section Remaining violations. Note that
+``protected`` rests on the configuration where ``protect`` or
+``macro_pin_nets`` named the object. The last three only say where the tool
+stopped, and the violation stays open.
 Setup rows carry a reason too, but bar 2 is judged on total negative slack,
 so no reason excuses them.
 
@@ -653,6 +667,12 @@ of the specification.
    * - 4
      - result against reference
      - every other check and figure no worse than the reference's
+
+Bar 1 takes an excusing reason only with a proof that holds. A row whose
+proof is missing or does not hold counts as open, and the judge's list of
+bar 1 violations says why, for example::
+
+    hold func/FF r1/D: protected (open, proof refused: the endpoint r1/D is not among its protected pins)
 
 For the blocks of this repository, ``make eco-judge BLOCK=NAME`` judges the
 run in ``build/NAME-eco`` and the reference in ``build/NAME-ref``, with the

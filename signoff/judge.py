@@ -10,6 +10,9 @@ from pathlib import Path
 
 STAGES = ("start", "reference", "result")
 EXCUSING = ("protected", "constraint", "no_site", "no_setup_room")
+# margins.setup_ps where the run configuration leaves it out
+SETUP_MARGIN_PS = 5.0
+SITE_FAILURES = ("no_site", "no_site_or_room")
 TNS_SHARE = 0.30
 AREA_SHARE = 1.03
 MATCH_NS = 0.001
@@ -220,11 +223,15 @@ class Stage:
 
 # tool report
 
-def tool_corners(path):
+def tool_config(path):
     try:
-        config = tomllib.loads(Path(path).read_text())
+        return tomllib.loads(Path(path).read_text())
     except (OSError, ValueError) as error:
         raise Unjudged(f"{path}: cannot read the run configuration ({error})") from None
+
+
+def tool_corners(path):
+    config = tool_config(path)
     corners = {}
     for entry in config.get("corner", []):
         if not entry.get("name") or entry.get("role") not in ("slow", "fast"):
@@ -250,6 +257,13 @@ def scene_names(stage, corners):
     return pairs
 
 
+def tool_setup_margin(path):
+    value = tool_config(path).get("margins", {}).get("setup_ps", SETUP_MARGIN_PS)
+    if not finite(value):
+        raise Unjudged(f"{path}: margins.setup_ps is not a number")
+    return float(value)
+
+
 def remaining(path, corners, stage):
     report = read_json(path, "tool report")
     if not isinstance(report, dict) or not isinstance(report.get("remaining"), list):
@@ -264,6 +278,267 @@ def remaining(path, corners, stage):
             raise Unjudged(f"{path}: the remaining row's scene {row['scene']} has no corner of the run configuration")
         rows.append(row | {"signoff_scene": f"{mode}/{pairs[corner]}"})
     return rows
+
+
+# netlist of the result, for the pins that a proof names
+
+VERILOG = re.compile(r"\s+|//[^\n]*|/\*.*?\*/|\\(\S+)|(\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+)|([A-Za-z_][\w$]*)|(\d+)|(.)", re.S)
+
+
+class Netlist:
+    """Ports and pin connections of a flat structural Verilog netlist."""
+
+    def __init__(self, path):
+        self.path = Path(path)
+        try:
+            text = self.path.read_text(errors="replace")
+        except OSError as error:
+            raise Unjudged(f"{path}: cannot read the result's netlist ({error.strerror})") from None
+        self.tokens = []
+        for match in VERILOG.finditer(text):
+            escaped, constant, name, number, symbol = match.groups()
+            if escaped or name:
+                self.tokens.append(("name", escaped or name))
+            elif constant or number:
+                self.tokens.append(("number", constant or number))
+            elif symbol:
+                self.tokens.append(("symbol", symbol))
+        self.position = 0
+        self.ports = set()
+        self.pins = {}
+        self.parent = {}
+        try:
+            self.read()
+        except (IndexError, ValueError) as error:
+            raise Unjudged(f"{path}: cannot read the result's netlist: {error}") from None
+
+    def take(self, wanted=None):
+        kind, value = self.tokens[self.position]
+        if wanted is not None and value != wanted:
+            raise ValueError(f"expected {wanted!r}, found {value!r}")
+        self.position += 1
+        return kind, value
+
+    def peek(self):
+        return self.tokens[self.position][1] if self.position < len(self.tokens) else ""
+
+    def net(self):
+        if self.peek() == "{":
+            self.take("{")
+            bits = [self.net()]
+            while self.peek() == ",":
+                self.take(",")
+                bits.append(self.net())
+            self.take("}")
+            return [bit for group in bits for bit in group]
+        kind, value = self.take()
+        if kind == "number":
+            return [None]
+        if self.peek() == "[":
+            self.take("[")
+            value += f"[{self.take()[1]}]"
+            self.take("]")
+        return [value]
+
+    def read(self):
+        while self.take()[1] != "module":
+            pass
+        self.take()
+        while self.take()[1] != ";":
+            pass
+        while self.peek() != "endmodule":
+            word = self.take()[1]
+            if word in ("input", "output", "inout", "wire"):
+                bits = None
+                if self.peek() == "[":
+                    self.take("[")
+                    first = int(self.take()[1])
+                    self.take(":")
+                    last = int(self.take()[1])
+                    self.take("]")
+                    bits = range(first, last - 1, -1) if first >= last else range(first, last + 1)
+                while True:
+                    name = self.take()[1]
+                    if word != "wire":
+                        self.ports.update([name] if bits is None else [f"{name}[{bit}]" for bit in bits])
+                    if self.take()[1] == ";":
+                        break
+            elif word == "assign":
+                left = self.net()
+                self.take("=")
+                right = self.net()
+                self.take(";")
+                for one, other in zip(left, right):
+                    if one and other:
+                        self.parent[self.find(one)] = self.find(other)
+            else:
+                instance = self.take()[1]
+                self.take("(")
+                while self.peek() != ")":
+                    self.take(".")
+                    pin = self.take()[1]
+                    self.take("(")
+                    bits = self.net() if self.peek() != ")" else [None]
+                    self.take(")")
+                    if len(bits) == 1:
+                        self.pins[f"{instance}/{pin}"] = bits[0]
+                    else:
+                        for offset, bit in enumerate(bits):
+                            self.pins[f"{instance}/{pin}[{len(bits) - 1 - offset}]"] = bit
+                    if self.peek() == ",":
+                        self.take(",")
+                self.take(")")
+                self.take(";")
+
+    def find(self, net):
+        parent = self.parent.get(net, net)
+        if parent != net:
+            parent = self.parent[net] = self.find(parent)
+        return parent
+
+    def net_of(self, pin):
+        """The net of an instance pin or a port, or None where it has none."""
+        net = pin if pin in self.ports else self.pins.get(pin)
+        return self.find(net) if net else None
+
+
+# proofs of the excusing reasons
+
+def finite(value):
+    return isinstance(value, (int, float)) and not isinstance(value, bool) and math.isfinite(value)
+
+
+def names(value):
+    return isinstance(value, list) and bool(value) and all(isinstance(one, str) and one for one in value)
+
+
+class Proofs:
+    """Whether the proof of an excusing row shows what its reason claims."""
+
+    def __init__(self, netlist_path, setup_margin_ps):
+        self.netlist_path = netlist_path
+        self.margin = setup_margin_ps
+        self._netlist = None
+
+    def netlist(self):
+        if self._netlist is None:
+            self._netlist = Netlist(self.netlist_path)
+        return self._netlist
+
+    def refusal(self, row):
+        """Why the proof does not hold, or None where it does."""
+        proof = row.get("proof")
+        if not isinstance(proof, dict) or not proof:
+            return "it gives no proof"
+        check = getattr(self, row["reason"])
+        return check(row, proof)
+
+    def protected(self, row, proof):
+        pins = proof.get("pins")
+        if not names(pins):
+            return "it names no protected pin"
+        why = proof.get("why")
+        unexplained = [pin for pin in pins if not isinstance(why, dict) or not isinstance(why.get(pin), str) or not why[pin]]
+        if unexplained:
+            return f"it gives no reason why {unexplained[0]} is protected"
+        if row["object"] in pins:
+            return None
+        if row["kind"] == "hold":
+            # the endpoint's own data pin is always a fix point, so it must be shown protected too
+            return f"the endpoint {row['object']} is not among its protected pins"
+        netlist = self.netlist()
+        net = netlist.net_of(row["object"])
+        if net is None:
+            return f"{row['object']} is on no net of {netlist.path}"
+        elsewhere = [pin for pin in pins if netlist.net_of(pin) != net]
+        if elsewhere:
+            return f"{elsewhere[0]} is not on the net of {row['object']} in {netlist.path}"
+        return None
+
+    def constraint(self, row, proof):
+        if not isinstance(proof.get("constraint"), str) or not proof["constraint"]:
+            return "it names no constraint"
+        if row["kind"] != "hold":
+            return None
+        path = proof.get("path")
+        if not names(path) or row["object"] not in path:
+            return f"its path does not reach the endpoint {row['object']}"
+        netlist = self.netlist()
+        cells = [pin for pin in path if pin not in netlist.ports]
+        if cells:
+            return f"its path holds {cells[0]}, which is no port of {netlist.path}, so a cell lies on it"
+        return None
+
+    def room(self, point):
+        pin = point.get("pin")
+        room, delay, need = point.get("setup_room_ps"), point.get("slow_delay_ps"), point.get("hold_need_ps")
+        if not finite(room):
+            return f"point {pin} gives no setup room"
+        if not isinstance(need, dict) or not need or not all(finite(value) and value > 0 for value in need.values()):
+            return f"point {pin} gives no hold need"
+        if not finite(delay):
+            return f"point {pin} gives no slow-corner delay of a fix"
+        if delay + self.margin <= room:
+            return (f"at point {pin} the fix's {delay:g} ps and the {self.margin:g} ps margin fit its "
+                    f"{room:g} ps of setup room")
+        return None
+
+    def site(self, point):
+        pin = point.get("pin")
+        radius = point.get("searched_radius_um")
+        if not finite(radius):
+            return f"point {pin} gives no searched radius"
+        match = re.search(rf"twice ({NUMBER}|inf) um", str(point.get("bound", "")))
+        if not match or not math.isfinite(float(match[1])):
+            return f"point {pin} states no finite reach of its setup room"
+        # the reach is printed to 0.1 um and the radius to 0.001 um
+        if abs(float(match[1]) - radius) > 0.05 + 1e-6:
+            return f"point {pin} searched {radius:g} um, not the {match[1]} um that its setup room reaches"
+        if not isinstance(point.get("shift"), dict):
+            return f"point {pin} has no record of neighbours asked to move"
+        return None
+
+    def splits(self, proof, allowed):
+        trials = proof.get("splits")
+        if not isinstance(trials, list):
+            return "it gives no splits"
+        for trial in trials:
+            if not isinstance(trial, dict) or not names(trial.get("pins")) or trial.get("failure") not in allowed:
+                return f"a split failed for {trial.get('failure') if isinstance(trial, dict) else trial!r}, not for {' or '.join(allowed)}"
+        return None
+
+    def no_setup_room(self, row, proof):
+        points = proof.get("points")
+        if not isinstance(points, list) or not points or not all(isinstance(point, dict) for point in points):
+            return "it gives no insertion points"
+        for point in points:
+            if point.get("failure") != "setup_room":
+                return f"point {point.get('pin')} failed for {point.get('failure')}, not for setup room"
+            if refused := self.room(point):
+                return refused
+        if refused := self.splits(proof, ("setup_room",)):
+            return refused
+        if not isinstance(proof.get("offered_to_setup"), dict):
+            return "it has no record of the offer to the setup pass"
+        return None
+
+    def no_site(self, row, proof):
+        points = proof.get("points")
+        if not isinstance(points, list) or not points or not all(isinstance(point, dict) for point in points):
+            return "it gives no insertion points"
+        if not any(point.get("failure") in SITE_FAILURES for point in points):
+            return "no point failed for want of a site"
+        for point in points:
+            failure = point.get("failure")
+            if failure in SITE_FAILURES:
+                refused = self.site(point)
+            elif failure == "setup_room":
+                refused = self.room(point)
+            else:
+                refused = f"point {point.get('pin')} failed for {failure}, not for a site or setup room"
+            if refused:
+                return refused
+        return self.splits(proof, ("setup_room",) + SITE_FAILURES)
 
 
 # bar 4 comparison
@@ -348,7 +623,7 @@ def show(value, digits=4):
     return f"{value:.{digits}f}" if isinstance(value, float) else str(value)
 
 
-def judge(stages, rows):
+def judge(stages, rows, proofs):
     table, notes = Table(), []
     start, reference, result = (stages[name] for name in STAGES)
     for stage in stages.values():
@@ -380,18 +655,33 @@ def judge(stages, rows):
                 continue
             listed = {row["object"]: row for row in rows if row["kind"] == tool_kind and row["signoff_scene"] == scene}
             ok = counts[2] == 0
+            limit = "0 or excused"
             if not ok:
                 failing = result.violators(kind, scene)
                 if len(failing) != counts[2]:
                     raise Unjudged(f"{result.path}: {kind}/{scene} counts {counts[2]} violations, and the timing folder holds {len(failing)}")
-                unexcused = [pin for pin in sorted(failing) if listed.get(pin, {}).get("reason") not in EXCUSING]
-                ok = not unexcused
+                unexcused = []
+                refusals = 0
                 for pin in sorted(failing):
                     row = listed.get(pin)
                     reason = row["reason"] if row else "not listed"
+                    refused = proofs.refusal(row) if reason in EXCUSING else None
+                    if reason not in EXCUSING:
+                        verdict = "open"
+                    elif refused:
+                        verdict = f"open, proof refused: {refused}"
+                    else:
+                        verdict = "excused"
+                    if verdict != "excused":
+                        unexcused.append(pin)
+                    if refused:
+                        refusals += 1
                     proof = json.dumps(row.get("proof", {}), sort_keys=True) if row else ""
-                    excuses.append(f"{kind} {scene} {pin}: {reason}{' (excused)' if reason in EXCUSING else ' (open)'} {proof}".rstrip())
-            table.add("1", kind, scene, [show(count) for count in counts], "0 or excused", ok)
+                    excuses.append(f"{kind} {scene} {pin}: {reason} ({verdict}) {proof}".rstrip())
+                ok = not unexcused
+                if refusals:
+                    limit += f" ({refusals} proof{'s' if refusals > 1 else ''} refused)"
+            table.add("1", kind, scene, [show(count) for count in counts], limit, ok)
 
     # bar 2
     slow = [scene for scene in start.scenes if start.role(scene) == "slow"]
@@ -475,7 +765,8 @@ def bars(args):
     corners = tool_corners(args.tool_config)
     stages = {name: Stage(name, getattr(args, name), getattr(args, f"{name}_tns")) for name in STAGES}
     rows = remaining(args.tool_report, corners, stages["result"])
-    table, excuses, worse_items, logic_items, notes = judge(stages, rows)
+    proofs = Proofs(stages["result"].folder / "layout" / "final.v", tool_setup_margin(args.tool_config))
+    table, excuses, worse_items, logic_items, notes = judge(stages, rows, proofs)
     lines = [table.text(), ""]
     if excuses:
         lines += ["Bar 1 violations left in the result:", *(f"  {line}" for line in excuses), ""]

@@ -1,3 +1,4 @@
+import importlib.util
 import json
 import subprocess
 import sys
@@ -16,6 +17,41 @@ FIGURES = {
     "reference": {"func": (-0.052, -2.1), "alt": (-0.040, -1.1), "hold": 2, "area": 100.0},
     "result": {"func": (-0.030, -0.5), "alt": (-0.035, -0.2), "hold": 1, "area": 102.0},
 }
+
+
+# a hold fix at each point needs more slow-corner delay, with the 5 ps default margin, than the room there
+ROOM_PROOF = {
+    "points": [{"pin": "u6/Y", "setup_room_ps": 8.0, "hold_need_ps": {"fast": 4.0}, "smallest_delay_ps": {"fast": 4.1},
+                "failure": "setup_room", "slow_delay_ps": 6.5},
+               {"pin": "r1/D", "setup_room_ps": 3.0, "hold_need_ps": {"fast": 4.0}, "smallest_delay_ps": {"fast": 4.1},
+                "failure": "setup_room", "slow_delay_ps": 6.2}],
+    "splits": [{"pins": ["u6/Y", "r1/D"], "rooms_ps": [3.0, -2.0], "failure": "setup_room"}],
+    "offered_to_setup": {"points": [], "candidates": 0, "setup_edits": 0, "pass": 1},
+}
+SITE_PROOF = {
+    "points": [{"pin": "u6/Y", "setup_room_ps": 30.0, "hold_need_ps": {"fast": 4.0}, "searched_radius_um": 48.3,
+                "bound": "a detour wire longer than twice 48.3 um takes more than the 18.5 ps of setup room left after the cell",
+                "shift": {"radius_um": 20.0, "bound_um": 5.0, "most_cells": 3, "by_width": {"2": {"rows": 4, "windows": 0}}},
+                "failure": "no_site"},
+               {"pin": "r1/D", "setup_room_ps": 3.0, "hold_need_ps": {"fast": 4.0}, "failure": "setup_room",
+                "slow_delay_ps": 6.2}],
+    "splits": [],
+}
+# r0 launches into r1 through u6, u6 also drives u7, and u9 drives the output port
+NETLIST = """module block (clk, in_a, out_b);
+ input clk;
+ input in_a;
+ output out_b;
+ wire n1;
+ wire n2;
+ wire n3;
+ DFFHQNx1_R r0 (.CLK(clk), .QN(n1));
+ BUFx2_R u6 (.A(n1), .Y(n2));
+ DFFHQNx1_R r1 (.CLK(clk), .D(n2), .QN());
+ NAND2x1_R u7 (.A(n2), .B(in_a), .Y(n3));
+ BUFx2_R u9 (.A(n3), .Y(out_b));
+endmodule
+"""
 
 
 def slack_text(value, misses, total):
@@ -84,8 +120,10 @@ class Case:
         self.root = Path(root)
         self.reports = {stage: stage_report(stage) for stage in FIGURES}
         self.tns = {stage: tns_text(stage) for stage in FIGURES}
-        self.remaining = [{"kind": "hold", "scene": "func/fast", "object": "r1/D", "value_ns": -0.004, "reason": "no_setup_room",
-                           "proof": {"points": 3}}]
+        self.remaining = [{"kind": "hold", "scene": "func/fast", "object": "r1/D", "value": -0.004, "unit": "ns",
+                           "reason": "no_setup_room", "proof": json.loads(json.dumps(ROOM_PROOF))}]
+        self.netlist = NETLIST
+        self.config = '[[corner]]\nname = "slow"\nrole = "slow"\n\n[[corner]]\nname = "fast"\nrole = "fast"\n'
         self.slew_report = None
         self.hold_rows = ["slack\tmin\thold\t0\t-0.004000\tr1/D\tr0/CLK", "slack\tmin\thold\t0\t0.012000\tr2/D\tr0/CLK",
                           "slack\tmax\tsetup\t0\t-0.030000\tr1/D\tr0/CLK"]
@@ -98,16 +136,30 @@ class Case:
             (folder / "report.json").write_text(json.dumps(self.reports[stage]) if isinstance(self.reports[stage], dict) else self.reports[stage])
             (folder / "timing" / "func" / "FF" / "sta.tsv").write_text("\n".join(self.hold_rows + ["end"]) + "\n")
             (self.root / f"{stage}.tns").write_text(self.tns[stage])
+            if stage == "result" and self.netlist is not None:
+                (folder / "layout").mkdir(exist_ok=True)
+                (folder / "layout" / "final.v").write_text(self.netlist)
             if self.slew_report and stage == "result":
                 (folder / "timing" / "func" / "SS").mkdir(parents=True, exist_ok=True)
                 (folder / "timing" / "func" / "SS" / "max_slew.rpt").write_text(self.slew_report)
             arguments += [f"--{stage}", str(folder), f"--{stage}-tns", str(self.root / f"{stage}.tns")]
         (self.root / "eco.json").write_text(json.dumps({"version": 1, "status": "clean", "remaining": self.remaining}))
-        (self.root / "eco.toml").write_text('[[corner]]\nname = "slow"\nrole = "slow"\n\n[[corner]]\nname = "fast"\nrole = "fast"\n')
+        (self.root / "eco.toml").write_text(self.config)
         arguments += ["--tool-report", str(self.root / "eco.json"), "--tool-config", str(self.root / "eco.toml")]
         done = subprocess.run([sys.executable, str(JUDGE), "bars", *arguments], capture_output=True, text=True)
         self.output = done.stdout + done.stderr
         return done.returncode
+
+
+def slew_violation(case, reason, proof=None):
+    electrical = case.reports["result"]["checks"]["electrical"]
+    slew = next(one for one in electrical["items"] if one["name"] == "slew/func/SS")
+    slew.update(status="fail", text="1 pins over; worst u7/A 0.3501 ns (at most 0.32)")
+    case.slew_report = ("max slew\n\nPin                                        Limit        Slew       Slack\n"
+                        "------------------------------------------------------------------------\n"
+                        "u7/A                                    0.320000    0.350100   -0.030100 (VIOLATED)\n\n")
+    case.remaining.append({"kind": "slew", "scene": "func/slow", "object": "u7/A", "value": 0.0301, "unit": "ns",
+                           "reason": reason, "proof": proof or {"pins": ["u7/A"], "why": {"u7/A": "dont-touch or clock object"}}})
 
 
 class JudgeTest(unittest.TestCase):
@@ -193,15 +245,8 @@ class JudgeTest(unittest.TestCase):
         self.case.hold_rows.append("slack\tmin\thold\t0\t-0.001000\tr3/D\tr0/CLK")
         self.verdict(2, "the timing folder holds 2")
 
-    def slew_violation(self, reason):
-        electrical = self.case.reports["result"]["checks"]["electrical"]
-        slew = next(one for one in electrical["items"] if one["name"] == "slew/func/SS")
-        slew.update(status="fail", text="1 pins over; worst u7/A 0.3501 ns (at most 0.32)")
-        self.case.slew_report = ("max slew\n\nPin                                        Limit        Slew       Slack\n"
-                                 "------------------------------------------------------------------------\n"
-                                 "u7/A                                    0.320000    0.350100   -0.030100 (VIOLATED)\n\n")
-        self.case.remaining.append({"kind": "slew", "scene": "func/slow", "object": "u7/A", "value_ns": 0.0301, "reason": reason,
-                                    "proof": {"pins": ["u7/A"]}})
+    def slew_violation(self, reason, proof=None):
+        slew_violation(self.case, reason, proof)
 
     def test_protected_slew_violation_passes_bar_1(self):
         self.slew_violation("protected")
@@ -275,6 +320,167 @@ class JudgeTest(unittest.TestCase):
         routing = self.case.reports["result"]["checks"]["routing"]
         routing["items"].append({"name": "run", "status": "error", "text": "signoff itself failed"})
         self.verdict(2, "could not run")
+
+
+class ProofTest(unittest.TestCase):
+    """An excusing reason stands only on a proof that shows it, and each reason is tried with a good and a bad one."""
+
+    def setUp(self):
+        self.folder = tempfile.TemporaryDirectory()
+        self.case = Case(self.folder.name)
+
+    def tearDown(self):
+        self.folder.cleanup()
+
+    def hold_row(self, reason, proof, endpoint="r1/D"):
+        self.case.remaining = [{"kind": "hold", "scene": "func/fast", "object": endpoint, "value": -0.004, "unit": "ns",
+                                "reason": reason, "proof": proof}]
+
+    def port_endpoint(self):
+        self.case.hold_rows[0] = "slack\tmin\thold\t0\t-0.004000\tout_b\tin_a"
+
+    def excused(self, line):
+        status = self.case.run()
+        self.assertEqual(status, 0, self.case.output)
+        self.assertIn("JUDGE PASS", self.case.output.strip().splitlines()[-1])
+        self.assertIn(f"{line} (excused)", self.case.output)
+
+    def refused(self, failure, why):
+        status = self.case.run()
+        self.assertEqual(status, 1, self.case.output)
+        self.assertIn(failure, self.case.output.strip().splitlines()[-1], self.case.output)
+        self.assertIn(f"(open, proof refused: {why}", self.case.output)
+        self.assertIn("0 or excused (1 proof refused)", self.case.output)
+
+    # protected
+
+    def test_protected_hold_with_the_endpoint_among_its_pins_is_excused(self):
+        self.hold_row("protected", {"pins": ["u6/Y", "r1/D"], "why": {"u6/Y": "protected", "r1/D": "protected"}})
+        self.excused("hold func/FF r1/D: protected")
+
+    def test_protected_hold_without_the_endpoint_is_open(self):
+        self.hold_row("protected", {"pins": ["u6/Y"], "why": {"u6/Y": "protected"}})
+        self.refused("1 hold func/FF", "the endpoint r1/D is not among its protected pins")
+
+    def test_protected_pin_without_its_reason_is_open(self):
+        self.hold_row("protected", {"pins": ["u6/Y", "r1/D"], "why": {"u6/Y": "protected"}})
+        self.refused("1 hold func/FF", "it gives no reason why r1/D is protected")
+
+    def test_protected_driver_on_the_net_of_the_slew_pin_is_excused(self):
+        slew_violation(self.case, "protected", {"pins": ["u6/Y"], "why": {"u6/Y": "dont-touch or clock object"}})
+        self.excused("slew func/SS u7/A: protected")
+
+    def test_protected_driver_on_another_net_is_open(self):
+        slew_violation(self.case, "protected", {"pins": ["u9/Y"], "why": {"u9/Y": "dont-touch or clock object"}})
+        self.refused("1 slew func/SS", "u9/Y is not on the net of u7/A")
+
+    def test_protected_driver_without_a_netlist_leaves_no_verdict(self):
+        slew_violation(self.case, "protected", {"pins": ["u6/Y"], "why": {"u6/Y": "dont-touch or clock object"}})
+        self.case.netlist = None
+        self.assertEqual(self.case.run(), 2, self.case.output)
+        self.assertIn("cannot read the result's netlist", self.case.output)
+
+    # constraint
+
+    def test_constraint_on_a_port_to_port_path_is_excused(self):
+        self.port_endpoint()
+        self.hold_row("constraint", {"constraint": "no cell between the start and end points of the early path",
+                                     "path": ["out_b", "in_a"]}, endpoint="out_b")
+        self.excused("hold func/FF out_b: constraint")
+
+    def test_constraint_with_a_cell_on_its_path_is_open(self):
+        self.port_endpoint()
+        self.hold_row("constraint", {"constraint": "no cell between the start and end points of the early path",
+                                     "path": ["out_b", "u9/Y", "in_a"]}, endpoint="out_b")
+        self.refused("1 hold func/FF", "its path holds u9/Y, which is no port")
+
+    def test_constraint_that_names_none_is_open(self):
+        self.port_endpoint()
+        self.hold_row("constraint", {"path": ["out_b", "in_a"]}, endpoint="out_b")
+        self.refused("1 hold func/FF", "it names no constraint")
+
+    # no_site
+
+    def test_no_site_searched_to_the_reach_of_its_room_is_excused(self):
+        self.hold_row("no_site", json.loads(json.dumps(SITE_PROOF)))
+        self.excused("hold func/FF r1/D: no_site")
+
+    def test_no_site_searched_within_the_configured_radius_is_open(self):
+        proof = json.loads(json.dumps(SITE_PROOF))
+        proof["points"][0]["searched_radius_um"] = 20.0
+        self.hold_row("no_site", proof)
+        self.refused("1 hold func/FF", "point u6/Y searched 20 um, not the 48.3 um that its setup room reaches")
+
+    def test_no_site_with_an_unbounded_reach_is_open(self):
+        proof = json.loads(json.dumps(SITE_PROOF))
+        proof["points"][0].update(searched_radius_um=200.0, bound="a detour wire longer than twice inf um takes more "
+                                  "than the 18.5 ps of setup room left after the cell")
+        self.hold_row("no_site", proof)
+        self.refused("1 hold func/FF", "point u6/Y states no finite reach of its setup room")
+
+    def test_no_site_without_neighbours_asked_is_open(self):
+        proof = json.loads(json.dumps(SITE_PROOF))
+        del proof["points"][0]["shift"]
+        self.hold_row("no_site", proof)
+        self.refused("1 hold func/FF", "point u6/Y has no record of neighbours asked to move")
+
+    # no_setup_room
+
+    def test_no_setup_room_whose_fixes_overrun_the_room_is_excused(self):
+        self.hold_row("no_setup_room", json.loads(json.dumps(ROOM_PROOF)))
+        self.excused("hold func/FF r1/D: no_setup_room")
+
+    def test_no_setup_room_whose_fix_fits_the_room_is_open(self):
+        proof = json.loads(json.dumps(ROOM_PROOF))
+        proof["points"][0]["slow_delay_ps"] = 2.5
+        self.hold_row("no_setup_room", proof)
+        self.refused("1 hold func/FF", "at point u6/Y the fix's 2.5 ps and the 5 ps margin fit its 8 ps of setup room")
+
+    def test_no_setup_room_is_judged_with_the_configured_margin(self):
+        self.case.config += "\n[margins]\nsetup_ps = 1.0\n"
+        self.hold_row("no_setup_room", json.loads(json.dumps(ROOM_PROOF)))
+        self.refused("1 hold func/FF", "at point u6/Y the fix's 6.5 ps and the 1 ps margin fit its 8 ps of setup room")
+
+    def test_no_setup_room_without_the_slow_delay_is_open(self):
+        proof = json.loads(json.dumps(ROOM_PROOF))
+        del proof["points"][1]["slow_delay_ps"]
+        self.hold_row("no_setup_room", proof)
+        self.refused("1 hold func/FF", "point r1/D gives no slow-corner delay of a fix")
+
+    def test_no_setup_room_never_offered_to_the_setup_pass_is_open(self):
+        proof = json.loads(json.dumps(ROOM_PROOF))
+        del proof["offered_to_setup"]
+        self.hold_row("no_setup_room", proof)
+        self.refused("1 hold func/FF", "it has no record of the offer to the setup pass")
+
+    def test_an_empty_proof_is_open(self):
+        self.hold_row("no_setup_room", {})
+        self.refused("1 hold func/FF", "it gives no proof")
+
+
+class NetlistTest(unittest.TestCase):
+    def test_bus_pins_and_assigned_nets_are_read(self):
+        spec = importlib.util.spec_from_file_location("judge_module", JUDGE)
+        judge = importlib.util.module_from_spec(spec)
+        spec.loader.exec_module(judge)
+        text = """// written by the router
+module top (a, y);
+ input [1:0] a;
+ output y;
+ wire \\u_core.n[3] ;
+ ram \\u_core.ram0  (.addr({a[1], \\u_core.n[3] }), .q(y));
+ assign \\u_core.n[3]  = a[0];
+endmodule
+"""
+        with tempfile.TemporaryDirectory() as folder:
+            path = Path(folder) / "final.v"
+            path.write_text(text)
+            netlist = judge.Netlist(path)
+        self.assertEqual(netlist.ports, {"a[0]", "a[1]", "y"})
+        self.assertEqual(netlist.net_of("u_core.ram0/addr[1]"), netlist.net_of("a[1]"))
+        self.assertEqual(netlist.net_of("u_core.ram0/addr[0]"), netlist.net_of("a[0]"))
+        self.assertEqual(netlist.net_of("u_core.ram0/q"), "y")
+        self.assertIsNone(netlist.net_of("u_core.ram0/clk"))
 
 
 if __name__ == "__main__":

@@ -1,7 +1,12 @@
+import importlib.util
+import json
+from pathlib import Path
+
 from delphinium_eco import ledger
 from delphinium_eco.estimate import Policy, Predictor
 from delphinium_eco.hold import hold_candidates
 from delphinium_eco.model import Edit
+from delphinium_eco.report import plain
 from delphinium_eco.resorts import Resorts, blocking_points, room_candidates
 from delphinium_eco.run import Clock
 from delphinium_eco.sitemap import Neighbours, Row, SiteMap
@@ -123,6 +128,40 @@ def test_the_case_lacks_room_at_every_point_and_split():
     _, candidates, violations = blocked_hold(design_of())
     assert candidates == []
     assert [violation.reason for violation in violations] == ["no_setup_room"]
+
+
+def test_each_point_shows_the_slow_delay_that_overruns_its_room():
+    predictor, _, violations = blocked_hold(design_of())
+    margin = predictor.policy.setup_margin / PS
+    points = violations[0].proof["points"]
+    assert points
+    for point in points:
+        assert point["failure"] == "setup_room"
+        # the 16 ps cell falls short of the 30 ps need, so a 32 ps cell is the least delay that covers it
+        assert 16 < point["slow_delay_ps"] and point["slow_delay_ps"] + margin > point["setup_room_ps"]
+
+
+def signoff_proofs(margin_ps):
+    spec = importlib.util.spec_from_file_location("judge", Path(__file__).resolve().parents[2] / "signoff" / "judge.py")
+    judge = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(judge)
+    return judge.Proofs(Path("no_netlist.v"), margin_ps)
+
+
+def as_reported(violation):
+    return {"kind": violation.kind, "object": violation.object, "reason": violation.reason,
+            "proof": json.loads(json.dumps(plain(violation.proof)))}
+
+
+def test_sign_off_takes_the_proofs_that_the_hold_search_writes():
+    design = design_of(faster=False)
+    predictor, _, violations = blocked_hold(design)
+    repair = Repair(Session(design, [graph_with_room(20)]), Engine(predictor), graph_with_room(40))
+    Resorts(repair, 1, False).after_hold(violations, set(), [])
+    _, sited, _, _ = shifted_search(lambda name: False)
+    proofs = signoff_proofs(predictor.policy.setup_margin / PS)
+    assert [violation.reason for violation in violations + sited] == ["no_setup_room", "no_site"]
+    assert [proofs.refusal(as_reported(violation)) for violation in violations + sited] == [None, None]
 
 
 def test_the_setup_pass_frees_room_and_the_hold_fix_then_passes():

@@ -1,3 +1,5 @@
+import json
+
 import pytest
 
 from delphinium_eco import report
@@ -70,6 +72,55 @@ def test_remaining_rows_carry_every_column(tmp_path):
     report.write(str(tmp_path), built)
     loaded = report.load(str(tmp_path))
     assert loaded["remaining"] == [{"kind": "hold", "scene": "func/fast", "object": "u_core/r7/D",
-                                    "value_ns": -0.004, "reason": "no_setup_room",
+                                    "value": -0.004, "unit": "ns", "reason": "no_setup_room",
                                     "proof": PROOFS["no_setup_room"]}]
     assert loaded["status"] == "clean"
+
+
+@pytest.mark.parametrize("kind, value, unit", [("setup", -0.012, "ns"), ("hold", -0.004, "ns"), ("slew", 0.031, "ns"),
+                                               ("cap", 0.0021, "pF"), ("fanout", 3, "loads")])
+def test_each_row_gives_the_unit_of_its_value(kind, value, unit):
+    built = report.build(scenes=["func/fast"], before={}, after={}, area={}, edits={}, commits=[], chosen={},
+                         remaining=[Violation(kind, "func/fast", "u_core/u9/Y", value, "no_candidate", {})], times={})
+    assert (built["remaining"][0]["value"], built["remaining"][0]["unit"]) == (value, unit)
+    assert "value_ns" not in built["remaining"][0]
+    assert f" {unit} " in report.summary(built)
+
+
+def test_a_report_of_version_1_reads_with_units(tmp_path):
+    rows = [{"kind": "cap", "scene": "func/slow", "object": "u4/Y", "value_ns": 0.0021, "reason": "protected",
+             "proof": PROOFS["protected"]},
+            {"kind": "fanout", "scene": "func/slow", "object": "u5/Y", "value_ns": 2, "reason": "no_candidate",
+             "proof": {}}]
+    (tmp_path / "report.json").write_text(json.dumps({"version": 1, "status": "clean", "scenes": {}, "remaining": rows}))
+    loaded = report.load(str(tmp_path))
+    assert [(row["value"], row["unit"]) for row in loaded["remaining"]] == [(0.0021, "pF"), (2, "loads")]
+    assert list(loaded["remaining"][0]) == ["kind", "scene", "object", "value", "unit", "reason", "proof"]
+    assert "0.0021 pF" in report.summary(loaded)
+
+
+def test_a_report_of_an_unknown_version_is_refused(tmp_path):
+    (tmp_path / "report.json").write_text(json.dumps({"version": 3, "status": "clean", "scenes": {}, "remaining": []}))
+    with pytest.raises(report.ReportError, match="version 3"):
+        report.load(str(tmp_path))
+
+
+def replay_report(edits):
+    return report.build(scenes=["func/slow"], before={}, after={}, area={}, edits=edits,
+                        commits=[{"commit": 1, "edits": edits["total"], "rerouted_nets": 40}],
+                        chosen={"commit": 1, "why": "replay of run/changes.tcl"}, remaining=[], times={})
+
+
+def test_a_replay_summary_gives_the_edits_replayed():
+    lines = report.summary(replay_report({"total": 412, "reroute_only": False, "listed": 412})).splitlines()
+    assert "edits   412 replayed from the change list" in lines
+
+
+def test_a_reroute_only_summary_says_that_no_edit_was_made():
+    lines = report.summary(replay_report({"total": 0, "reroute_only": True, "listed": 412})).splitlines()
+    assert "edits   none made, reroute only: the nets of the list's 412 edits were rerouted" in lines
+
+
+def test_an_older_replay_report_still_gives_its_edits():
+    lines = report.summary(replay_report({"total": 57, "reroute_only": False})).splitlines()
+    assert "edits   57 replayed from the change list" in lines

@@ -222,8 +222,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 17. The netlist drop's start is 35.7 ps better than the core's at the same
     period although it adds logic, which was not traced; func's worst slack
     is 4.2% of the period, under the 5% that alt meets. Its margins are the
-    core's, its drift is not measured, and `eco_drop.toml` is a copy of
-    `eco.toml` that no test keeps equal but for its paths.
+    core's and its drift is not measured.
 18. CI plants three live faults (in the tool's area ledger, in the hold
     planner and in the func mode's SDC). Of the other two rows of
     `tests/faults/table.csv`, one is shown equivalent and one was retired when
@@ -235,11 +234,13 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     the one before it.
 21. A replay that fails midway, or places a cell away from the list, has no
     test that its report keeps the figures of the sessions it had.
-22. The walk-through of the user guide found, and left: `report` on a
-    replay prints no edit count; a mode's `vars` stay set for later modes;
-    `value_ns` holds pF for capacitance rows and a count for fanout rows;
-    `check` does not verify that every allowed master has a LEF; and the
-    judge excuses a bar-1 row on its reason without reading its proof.
+22. The judge checks the proof of every excused bar-1 row, but no judged
+    run has yet excused one (the release run excused none), so its rules are
+    shown by its own tests alone. It takes a `protected` hold row's pins from
+    the proof without tracing the early path, and a slew or capacitance
+    row's `constraint` on its words. The tool's own status still excuses a
+    row on its reason and any proof, so `report` can say `clean` where the
+    judge counts a row open.
 23. The setup breakdown (`make eco-breakdown`) times one scene with the
     slow Liberty only, and its single-change trials keep the extracted wires
     and old pin positions.
