@@ -133,7 +133,9 @@ class ElectricalSearch:
                                    key=lambda name: (library.cell(name).area, self.policy.vt_rank(name), name))
         names = self._buffers
         loads = list(self.view.loads_of(net))
-        if len(loads) < 2 and not any(row.check == "cap" for row in rows):
+        instance = self.view.instance_of(driver)
+        fixed = not instance or self.view.is_protected(driver) or self.view.is_protected(instance)
+        if len(loads) < 2 and not fixed and not any(row.check == "cap" for row in rows):
             return
         origin = self.predictor.pin_location(driver)
         points = {pin: self.predictor.pin_location(pin) for pin in loads}
@@ -150,11 +152,13 @@ class ElectricalSearch:
                 count = max(count, len(loads) - int(min(fanout)) + 1)
             if count not in counts:
                 counts.append(count)
-        instance = self.view.instance_of(driver)
+        # a driver that cannot grow sees the whole wire up to the buffer, so the buffer first goes beside it
+        trials = [(ordered, origin)] if fixed else []
         for count in counts:
             moved = ordered[:count]
+            trials.append((moved, np.mean(np.asarray([points[pin] for pin in moved], dtype=float), axis=0)))
+        for moved, centroid in trials:
             kept = [pin for pin in loads if pin not in moved]
-            centroid = np.mean(np.asarray([points[pin] for pin in moved], dtype=float), axis=0)
             for name in names:
                 site = self.view.free_site(float(centroid[0]), float(centroid[1]), self.predictor.width(name),
                                            self.policy.site_radius)

@@ -10,7 +10,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-PARSER_VERSION = 5
+PARSER_VERSION = 6
 
 DELAY_TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition")
 CONSTRAINT_TABLES = ("rise_constraint", "fall_constraint")
@@ -197,11 +197,42 @@ class Pin:
     is_clock: bool = False
 
 
+BIT = re.compile(r"(.+)\[\d+\]")
+
+
+def bus_of(name):
+    """Bus name of a bit pin such as A_DOUT[8], or None."""
+    match = BIT.fullmatch(name) if isinstance(name, str) else None
+    return match.group(1) if match else None
+
+
+class PinTable(dict):
+    """Pins by name, where a bit of a bus that Liberty describes only as a whole reads as the bus."""
+
+    def __missing__(self, name):
+        bus = bus_of(name)
+        if bus is not None and dict.__contains__(self, bus):
+            return dict.__getitem__(self, bus)
+        raise KeyError(name)
+
+    def __contains__(self, name):
+        if dict.__contains__(self, name):
+            return True
+        bus = bus_of(name)
+        return bus is not None and dict.__contains__(self, bus)
+
+    def get(self, name, default=None):
+        try:
+            return self[name]
+        except KeyError:
+            return default
+
+
 @dataclass
 class Cell:
     name: str
     area: float = 0.0
-    pins: dict = field(default_factory=dict)
+    pins: dict = field(default_factory=PinTable)
     arcs: list = field(default_factory=list)
     sequential: bool = False
     clock_gate: bool = False
@@ -237,17 +268,32 @@ class Cell:
     def outputs(self):
         return list(self._index()[2])
 
+    def _named(self, pin, table):
+        # arcs of a bus are written once for the whole bus
+        if pin in table:
+            return pin
+        bus = bus_of(pin)
+        return bus if bus is not None and bus in table else pin
+
     def arc(self, related_pin, pin):
-        return self._index()[5].get((related_pin, pin))
+        pairs = self._index()[5]
+        key = (related_pin, pin)
+        if key not in pairs:
+            key = (self._named(related_pin, self._index()[4]), self._named(pin, self._index()[3]))
+        return pairs.get(key)
 
     def arcs_to(self, pin):
-        return list(self._index()[3].get(pin, ()))
+        table = self._index()[3]
+        return list(table.get(self._named(pin, table), ()))
 
     def arcs_from(self, pin):
-        return list(self._index()[4].get(pin, ()))
+        table = self._index()[4]
+        return list(table.get(self._named(pin, table), ()))
 
     def checks(self, pin):
-        return [arc for arc in self.arcs if arc.pin == pin and arc.is_check]
+        names = {pin, bus_of(pin)}
+        exact = [arc for arc in self.arcs if arc.pin == pin and arc.is_check]
+        return exact or [arc for arc in self.arcs if arc.pin in names and arc.is_check]
 
     @property
     def is_buffer(self):

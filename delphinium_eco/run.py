@@ -398,10 +398,7 @@ class Repair:
                 if attempt + 1 == PLACEMENT_ATTEMPTS:
                     raise CommitFailed(str(problem))
                 log("commit %d: %s, undoing their edits" % (number, problem))
-                kept = self.drop_unplaced(edits, problem.instances)
-                if len(kept) == len(edits):
-                    raise CommitFailed("%s, and none of the edits placed them" % problem)
-                edits = kept
+                edits = self.drop_unplaced(edits, problem.instances)
 
     def sized_in_place(self, candidates):
         """Setup candidates of a drift commit whose resizes stay where they stand and reroute no net
@@ -503,6 +500,26 @@ class Repair:
         dropped = [edit for edit in edits if instances.intersection(_placed_cells(edit))]
         if not dropped:
             raise CommitFailed("legalization failed on cells that no edit made: %s" % _short(instances))
+
+        # a later edit on a cell or net that a dropped edit made goes with it
+        created = set()
+        for edit in dropped:
+            created.update(edit.new_instances, edit.new_nets)
+        grown = True
+        while grown:
+            grown = False
+            for edit in edits:
+                if edit in dropped:
+                    continue
+                candidate = edit.candidate
+                names = {candidate.instance, candidate.net, *candidate.nets}
+                names.update(pin.split("/")[0] for pin in candidate.loads)
+                names.update(member.instance for member in _members(candidate))
+                if names & created:
+                    dropped.append(edit)
+                    created.update(edit.new_instances, edit.new_nets)
+                    grown = True
+        dropped.sort(key=lambda edit: edit.index)
         for edit in reversed(dropped):
             self.session.undo(edit)
             self.engine.refund(edit.candidate)

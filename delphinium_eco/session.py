@@ -512,8 +512,10 @@ class Session(model.DesignView):
                 protect(name, "supply net")
             if any(fnmatch.fnmatchcase(name, pattern) for pattern in config.protect.nets):
                 protect(name, "dont-touch net in the configuration")
+        # a port usually shares its name with its net, so ports are kept apart and a free net keeps the name
+        self.protected_ports = {}
         for name, bterm in self.ports.items():
-            protect(name, "port")
+            self.protected_ports[name] = "port"
             net = bterm.getNet()
             if net is not None and config.protect.port_nets:
                 protect(unescape(net.getName()), "net on a port")
@@ -871,10 +873,12 @@ class Session(model.DesignView):
         return names
 
     def protection_reason(self, name):
-        return self.protected.get(name, "")
+        if name in self.protected:
+            return self.protected[name]
+        return self.protected_ports.get(name, "") if name not in self.nets else ""
 
     def is_protected(self, name):
-        return name in self.protected
+        return name in self.protected or (name in self.protected_ports and name not in self.nets)
 
     def is_sequential(self, instance):
         return bool(self.design.isSequential(self.instances[instance].getMaster()))
@@ -984,7 +988,9 @@ class Session(model.DesignView):
         area = 0
         for instance in self.block.getInsts():
             master = instance.getMaster()
-            if master.isBlock() or master.getType() in PHYSICAL_TYPES or self._is_fill(master) \
+            # antenna diodes count, as sign-off's cell area counts them
+            physical = master.getType() in PHYSICAL_TYPES and master.getType() != "CORE_ANTENNACELL"
+            if master.isBlock() or physical or self._is_fill(master) \
                     or "DECAP" in master.getName().upper():
                 continue
             area += master.getWidth() * master.getHeight()
