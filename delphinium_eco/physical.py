@@ -13,6 +13,7 @@ import odb
 from .sitemap import Row, SiteMap
 
 HELD_ROUTE_ITERATIONS = 10
+ROUTE_ITERATIONS = 16
 SUPPLY = ("POWER", "GROUND")
 FIXED_STATUSES = ("FIRM", "LOCKED", "COVER")
 
@@ -1317,10 +1318,13 @@ def route_session(design, block, nets, held, settings, markers, blockages=(), ho
         held = list(held) + other_nets(block, nets, held)
 
     arguments = f"-output_drc {markers} -verbose 1 {settings['arguments']}".strip()
-    if hold_others and "-droute_end_iter" not in arguments:
+    if "-droute_end_iter" not in arguments:
         # a marker against a held wire is one the router cannot mend, and its rip-up rounds
-        # ran 60 iterations (10 minutes on the reduced core) before the fallback took over
-        arguments += f" -droute_end_iter {HELD_ROUTE_ITERATIONS}"
+        # ran 60 iterations (10 minutes on the reduced core) before the fallback took over; an
+        # ordinary route that converges does so within six on the core, and on the L2 slice it
+        # kept 19 markers from the 8th iteration on at six minutes each
+        limit = HELD_ROUTE_ITERATIONS if hold_others else ROUTE_ITERATIONS
+        arguments += f" -droute_end_iter {limit}"
     tech = block.getDb().getTech()
     obstructions = []
     for layer, *box in blockages:

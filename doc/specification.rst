@@ -154,6 +154,9 @@ own folder. An unknown key is an error.
     spef = "build/core/slow.spef"
     rc = "$FLOW_HOME/platforms/asap7/rcx_patterns.rules"   # extraction rules for the recheck
     rc_corner = 0                           # corner index in those rules
+    cap_scale = 1.0                         # factor on the extracted capacitance (a spread of nominal rules)
+    res_scale = 1.0                         # factor on the extracted resistance
+    cut_ohms = {}                           # cut-layer resistance set before each extraction, e.g. { Via1 = 20.0 }
 
     [[corner]]
     name = "fast"
@@ -185,6 +188,7 @@ own folder. An unknown key is an error.
     nets = []                               # dont-touch nets (patterns)
     instances = []                          # dont-touch instances
     macro_pin_nets = false                  # true makes every net on a macro pin dont-touch
+    port_nets = false                       # true makes every net on a port dont-touch
 
     [margins]                               # ps, from the drift measurement
     setup_ps = 5.0
@@ -557,14 +561,19 @@ Protected objects
 Protected objects are never edited, except that a register whose clock pin is
 protected may change Vt flavour (see Moves): every pin that any scene times as part of
 a clock network (sources, generated-clock dividers, the clock mux, clock
-gates and the tree), every macro, every net on a macro pin when
-``macro_pin_nets`` is set, ports and their nets, and whatever
-``set_dont_touch`` or the configuration names.
+gates and the tree), every macro and macro pin, every port with its pin and
+place, every net on a macro pin when ``macro_pin_nets`` is set, every net on
+a port when ``port_nets`` is set, and whatever ``set_dont_touch`` or the
+configuration names.
 
 Nets on macro pins are free by default, because a register that drives a
 RAM input directly can only get its hold delay on that net. A delay cell may
 then go at the RAM's input pin, which moves to the cell's output net, while
-the macro itself is never edited.
+the macro itself is never edited. Nets on ports are free by default for the
+same reason, and because an output port's driver on a long wire can only be
+mended by a larger driver, which reroutes the net up to the port's pin. A
+port shares its name with its net in most netlists, so ports are held apart
+from nets, and a free net keeps that name.
 
 Repair loop
 ===========
@@ -765,7 +774,12 @@ Electrical
 
 A slew, capacitance or fanout violation at any corner is repaired by upsizing
 the driver, by buffering part of the load at a site near its centroid, or by
-cloning a combinational driver, and is then rechecked at both corners.
+cloning a combinational driver, and is then rechecked at both corners. A
+driver that cannot change (an input port, a macro pin or a protected cell)
+on a free net is repaired by a buffer alone, tried first beside the driver
+with every load behind it, since the driver then sees only the short wire
+to the buffer. Liberty that describes a bus as a whole (an SRAM's
+``A_DOUT``) gives each bit the bus's limits and arcs.
 
 Physical commit
 ===============
@@ -829,7 +843,9 @@ Physical commit
    earlier rounds stay in the later ones, because the router, which cannot
    see the fault, otherwise puts a net back where an earlier round moved it
    from.
-5. Every corner is extracted with the kit's rules, each timer session reads
+5. Every corner is extracted with the kit's rules, with its cut resistances
+   (``cut_ohms``) set first and its capacitance and resistance scales applied
+   to the written SPEF's units, each timer session reads
    its own corner's new SPEF, the child sessions take the legalized
    placement, and timing is updated in full. The checked markers, antennas
    and opens are counted.

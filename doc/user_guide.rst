@@ -68,6 +68,18 @@ For the blocks of this repository, ``make eco-start-spef BLOCK=NAME`` writes
 ``start.spef`` beside the flow's ``6_final.odb``. On ASAP7 one SPEF serves
 both corners, because the kit's extraction rules have a single corner.
 
+On IHP SG13G2 the kit's rules are nominal, and the platform's RC script
+writes cut resistances of its own into the database, 2 ohms a via against
+the technology LEF's 20. Sign-off sets the LEF's values back and spreads
+capacitance by 12% to the slow and fast corners, so the L2 slice's
+configuration gives each corner the same settings::
+
+    cap_scale = 1.12                        # 0.88 at the fast corner
+    cut_ohms = { Cont = 22.0, Via1 = 20.0, Via2 = 20.0, Via3 = 20.0, Via4 = 20.0, TopVia1 = 4.0, TopVia2 = 2.2 }
+
+and ``make eco-start-spef BLOCK=l2`` writes ``start_slow.spef`` and
+``start_fast.spef`` with them.
+
 Run configuration
 =================
 
@@ -118,6 +130,12 @@ Design, corners and modes
    * - ``corner.rc_corner``
      - 0
      - corner index in those rules
+   * - ``corner.cap_scale``, ``corner.res_scale``
+     - 1.0
+     - factors on the capacitance and resistance that each commit extracts
+   * - ``corner.cut_ohms``
+     - ``{}``
+     - resistance in ohms of each named cut layer, set before each extraction
    * - ``mode.name``
      - required
      - as for a corner
@@ -217,16 +235,20 @@ Protected objects
    * - ``protect.macro_pin_nets``
      - ``false``
      - makes every net on a macro pin dont-touch
+   * - ``protect.port_nets``
+     - ``false``
+     - makes every net on a port dont-touch
 
 The tool never edits these objects:
 
 * every pin that some scene times as part of a clock network, every net on
   such a pin, and the cell that drives each of those nets,
 * every macro and macro pin,
-* every port of the block and the net on it,
+* every port of the block, with its pin and place,
 * instances and nets that the database marks dont-touch,
 * the patterns of ``protect.nets`` and ``protect.instances``, and, with
-  ``macro_pin_nets``, every net on a macro pin,
+  ``macro_pin_nets``, every net on a macro pin, and with ``port_nets``,
+  every net on a port,
 * supply nets.
 
 The one exception is a register, whose clock pin is protected but which may
@@ -236,7 +258,11 @@ connections, so no clock wire moves.
 Clock nets and dont-touch nets are held as special wires while the router
 runs, and their geometry is compared with the input afterwards, so any change
 fails the run. A net on a macro pin is free by default, so a hold delay cell
-may be placed at a RAM input while the pin and the macro stay protected.
+may be placed at a RAM input while the pin and the macro stay protected. A
+net on a port is free by default too, so an output port's driver can be
+sized and its net rerouted up to the port's pin, which does not move. A
+slew or capacitance miss at a driver that cannot change (an input port, a
+macro output) is repaired by a buffer beside it.
 
 Margins
 -------

@@ -86,10 +86,15 @@ def test_a_route_with_every_other_wire_held_stops_after_ten_iterations(router):
     assert "-output_drc m.rpt" in commands[0]
 
 
-def test_a_route_with_only_the_clocks_held_runs_the_router_to_its_own_end(router):
+def test_a_route_with_only_the_clocks_held_stops_at_the_ordinary_limit(router):
     commands = router(hold_others=False)
     assert len(commands) == 1
-    assert iteration_limits(commands[0]) == []
+    assert iteration_limits(commands[0]) == ["16"]
+
+
+def test_a_limit_in_the_arguments_also_holds_for_an_ordinary_route(router):
+    commands = router(hold_others=False, arguments="-droute_end_iter 30")
+    assert iteration_limits(commands[0]) == ["30"]
 
 
 def test_a_limit_already_in_the_router_arguments_is_not_given_twice(router):
