@@ -163,7 +163,7 @@ class ElectricalSearch:
                 site = self.view.free_site(float(centroid[0]), float(centroid[1]), self.predictor.width(name),
                                            self.policy.site_radius)
                 if site is None:
-                    return
+                    break
                 candidate, problems = self.predictor.insert(net, moved, name, tuple(site), self.scenes,
                                                             purpose=rows[0].check, anchor=driver)
                 if problems:

@@ -10,7 +10,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-PARSER_VERSION = 6
+PARSER_VERSION = 7
 
 DELAY_TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition")
 CONSTRAINT_TABLES = ("rise_constraint", "fall_constraint")
@@ -28,7 +28,7 @@ TOKEN = re.compile(r"""
     (?P<group>[A-Za-z_][\w.]*)\s*\((?P<garg>[^()]*)\)\s*\{
   | (?P<close>\})
   | (?P<simple>[A-Za-z_][\w.]*)\s*:\s*(?P<sval>"[^"]*"|[^;{}\n]*?)[ \t]*(?:;|(?=\n))
-  | (?P<complex>[A-Za-z_][\w.]*)\s*\((?P<cval>[^()]*)\)\s*;
+  | (?P<complex>[A-Za-z_][\w.]*)\s*\((?P<cval>[^()]*)\)\s*;?
 """, re.X)
 COMMENT = re.compile(r"/\*.*?\*/", re.S)
 POWER = re.compile(r"\b(?:internal_power|leakage_power)\s*\([^()]*\)\s*\{(?:[^{}]*\{[^{}]*\})*[^{}]*\}")
