@@ -164,3 +164,113 @@ These are the inputs of the judged start. Its stamp `31fd23c9...` hashes the RTL
 - Of sign-off's `function` group only `bench` was run (`signoff run signoff/l2.toml --only bench`, `build/signoff-l2-bench`): it passed 5 of 5 items in 22 s, with 4,906 requests accepted and 4,875 answered. Gate-level simulation, coverage and mutants of the L2 RTL are not judged.
 - `tests/cases/l2/flow/extract.tcl` does not change the SPEF's divider for names that hold a slash, which the flat L2 netlist does not have.
 - No run configuration of the tool exists for the L2 slice yet, and its drift margins are not measured.
+
+## Setup breakdown of the start
+
+The failing setup of the start at the slow corner was broken down with `signoff/setup_cones.py`, which reads the run configuration, times the scene in one OpenROAD session through `signoff/setup_cones.tcl` with sign-off's analysis settings, and aggregates the worst path of every failing endpoint. Both scripts were run from a working tree at `0a30f75` before either was committed (sha256 `c0acdec0e2cd...` for the Tcl script, `d9811c9f3bfb...` for the formatter):
+
+```
+python3 signoff/setup_cones.py tests/cases/l2/eco.toml --threads 4 \
+    --keep /var/cache/delphinium/cones/final/table.tsv --signoff build/signoff-l2-start-p11600
+```
+
+The run took 169 s on 4 threads, at a load of 14 to 18 on 15 cores. Reading and timing the block took 13 s, walking the 4,238 worst paths and their nets 12 s, trying the other allowed masters of all 10,607 cells on them 57 s, and the greedy sizing passes 82 s. The scene's figures are sign-off's, WNS -0.8783 ns and TNS -2052.2004 ns over 4,238 failing endpoints, and the failing endpoints are the same ones, each within 1 ps of sign-off's slack.
+
+### Where the failing endpoints sit
+
+4,231 of the 4,238 failing worst paths start at one register, bit 5 of the lookup stage's set index (`u_ctrl.l_set_q`). From there each path runs through the lookup decision (L2 slice test block, Pipeline). The set index is decoded and selects the set's valid bits and replacement pointer, every MSHR's busy bit, set and way are compared with it to find the reserved ways, the victim is chosen and its dirty bit selected, the command FIFO's room is checked, and the allocate decision then fans out to the write enables of the registers in the table below. A fanin trace of the worst path's cells, in a separate session on the same inputs, shows which registers enter this shared cone: `valid_q`, `next_way_q`, `m_busy_q`, `m_set_q`, `m_way_q` and `dirty_q` along the path, the command FIFO's `wr_bin_q` and synchronized read pointer at the room check, and `l_tag_q`, `m_tag_q` and the tag SRAMs at the allocate gate. The other seven failing endpoints are `dirty_q` bits reached from tag SRAM read data, whose clock-to-output alone is 5.64 ns. No path from data SRAM read data fails, nor any crossing bounded by `set_max_delay`. The command FIFO's 751 failing endpoints are on its write side and fail through the same allocate decision.
+
+| Endpoints (in `u_ctrl` unless named) | Worst path starts at | Failing | Worst slack | Total slack |
+|---|---|---|---|---|
+| line state (`valid_q`, `dirty_q`, `next_way_q`) | `l_set_q[5]` | 2,553 | -808.4 ps | -1,159.278 ns |
+| MSHRs (`m_wdata_q`, `m_tag_q`, `m_wmask_q`, `m_set_q`, `m_id_q`, `m_word_q`, `m_way_q`, `m_write_q`, `m_busy_q`, `m_tail_q`) | `l_set_q[5]` | 873 | -796.5 ps | -432.406 ns |
+| command FIFO write side (`u_cmd_fifo.mem_q`, `wr_gray_q`, `wr_bin_q`) | `l_set_q[5]` | 751 | -769.2 ps | -418.120 ns |
+| eviction engine (`ev_refill_tag_q`, `ev_tag_q`, `ev_set_q`, `ev_reads_q`, `ev_way_q`, `ev_busy_q`) | `l_set_q[5]` | 52 | -878.3 ps | -38.745 ns |
+| lookup stage (`l_valid_q`, `l_fresh_q`) | `l_set_q[5]` | 2 | -620.5 ps | -1.119 ns |
+| `dirty_q` | tag SRAM read data | 7 | -430.6 ps | -2.532 ns |
+| any | data SRAM read data, or a crossing | 0 | | |
+
+Every bit of `valid_q`, `dirty_q`, `next_way_q`, `m_wdata_q`, `m_tag_q` and `u_cmd_fifo.mem_q` fails. The formatter's endpoint groups begin:
+
+```
+endpoint                endpoints  worst_ps  total_ns
+u_ctrl.valid_q               1024    -808.4  -456.461
+u_ctrl.dirty_q               1024    -776.7  -452.520
+u_cmd_fifo.mem_q              744    -769.2  -415.700
+u_ctrl.m_wdata_q              512    -796.5  -257.512
+u_ctrl.next_way_q             512    -764.8  -252.830
+u_ctrl.m_tag_q                152    -677.1   -70.541
+```
+
+### What the paths are made of
+
+| Figure per failing worst path | Min | Median | Max |
+|---|---|---|---|
+| stages (cell arcs, clock-to-output included) | 17 | 55 | 57 |
+| cell delay | 10.849 ns | 11.284 ns | 11.735 ns |
+| wire delay | 0.150 ns | 0.306 ns | 0.418 ns |
+| cell share of the data path | 96.4% | 97.4% | 98.7% |
+| clock term (capture latency and pessimism removal less launch latency) | -190.0 ps | -132.9 ps | +0.1 ps |
+| stages in the 47 cells on at least half of the failing paths | 0 | 47 | 47 |
+| delay in those 47 cells | 0 | 10.332 ns | 10.332 ns |
+| distance from cell to cell, summed along the path | 2.74 mm | 4.53 mm | 5.69 mm |
+| distance from the first cell to the last | 23 um | 628 um | 2,039 um |
+
+The delay is in the cells, but the cells are slow because of the wire they drive. The median path travels 4.5 mm from cell to cell to cover 0.63 mm, and on its shared part single and double strength gates drive 50 to 90 fF of wire and buffers up to 143 fF. The 129 nets longer than 200 um on failing paths take 5.4 ns of the average path's 11.6 ns in their drivers and wires. No net on a failing path has a fanout above the limit of 8, and only two have more than 100 ps of wire delay (`net16901` and `net16307`, 1,199 and 884 um on `sg13g2_buf_16`). The median failing path spends 10.3 ns in the shared cells before about 1 ns of its own logic, so the total negative slack is set by one cone. The clock term costs 133 ps at the median, because the clock of `l_set_q[5]` arrives later than that of the registers it reaches.
+
+The cells on the most failing paths, with the stage on the worst of them, are below (the first ten, then the four largest gains among the cells on 4,110 paths). Delay, slews and the fastest master's delay are in ps, load in fF and wire in um. The fastest master is the allowed master of the same function with the shortest delay at the same input slew and load, and its worth sums over the cell's failing paths the slack it gives back, less what the driver and wire lose to the larger input pin, with each path capped at its own slack. A dash marks a cell whose master is already the fastest, and none a master that the library has in one size only. The worths overlap and do not add.
+
+| Instance | Master | Paths | Delay | Load | Fanout | Slew in, out | Wire | Fastest master | Its delay | Worth |
+|---|---|---|---|---|---|---|---|---|---|---|
+| `_39565_` | `sg13g2_inv_1` | 4,231 | 798.5 | 76.3 | 3 | 892.5, 561.2 | 373 | `sg13g2_inv_16` | 178.7 | 1,022.1 ns |
+| `_38460_` | `sg13g2_nor2_1` | 4,231 | 794.6 | 69.2 | 2 | 208.2, 892.3 | 231 | `sg13g2_nor2_2` | 465.0 | 1,329.1 ns |
+| `place20336` | `sg13g2_buf_2` | 4,231 | 525.9 | 118.1 | 8 | 561.8, 312.1 | 486 | `sg13g2_buf_16` | 321.2 | 569.0 ns |
+| `u_ctrl.l_set_q[5]` | `sg13g2_dfrbpq_1` | 4,231 | 419.2 | 40.3 | 5 | 38.3, 208.2 | 144 | `sg13g2_dfrbpq_2` | 370.1 | 207.8 ns |
+| `_42702_` | `sg13g2_a21oi_2` | 4,231 | 365.1 | 59.5 | 2 | 67.4, 406.7 | 230 | - | | 0 |
+| `_47189_` | `sg13g2_nand2_2` | 4,231 | 352.3 | 67.1 | 2 | 144.1, 473.4 | 283 | - | | 0 |
+| `_43785_` | `sg13g2_nand3_1` | 4,231 | 242.0 | 13.5 | 2 | 64.0, 214.8 | 33 | none | | |
+| `_43829_` | `sg13g2_nor2_2` | 4,231 | 234.5 | 36.9 | 3 | 46.3, 254.3 | 118 | - | | 0 |
+| `place20335` | `sg13g2_buf_1` | 4,231 | 229.6 | 9.4 | 2 | 312.3, 67.4 | 7 | `sg13g2_buf_16` | 227.7 | -113.2 ns |
+| `_42910_` | `sg13g2_nor2_2` | 4,231 | 205.6 | 80.8 | 3 | 53.1, 217.6 | 338 | - | | 0 |
+| `_44208_` | `sg13g2_nor2_1` | 4,110 | 518.9 | 46.3 | 1 | 88.3, 658.3 | 147 | `sg13g2_nor2_2` | 297.2 | 856.2 ns |
+| `rebuffer22324` | `sg13g2_buf_4` | 4,110 | 305.2 | 125.8 | 4 | 98.7, 213.5 | 478 | `sg13g2_buf_16` | 160.9 | 555.0 ns |
+| `place17520` | `sg13g2_buf_2` | 4,110 | 267.5 | 62.2 | 4 | 105.7, 169.3 | 211 | `sg13g2_buf_16` | 159.4 | 404.9 ns |
+| `place17525` | `sg13g2_buf_4` | 4,110 | 248.3 | 118.2 | 8 | 81.0, 166.1 | 480 | `sg13g2_buf_16` | 156.2 | 360.5 ns |
+
+The greedy passes change the masters of the 40 most shared cells in the session, keep each change that lowers the scene's TNS, and put every cell back afterwards:
+
+| Pass | Instance | Change | WNS after | TNS after |
+|---|---|---|---|---|
+| 1 | `u_ctrl.l_set_q[5]` | `sg13g2_dfrbpq_1` to `sg13g2_dfrbpq_2` | -0.8157 ns | -1,788.135 ns |
+| 1 | `_38460_` | `sg13g2_nor2_1` to `sg13g2_nor2_2` | -0.6730 ns | -1,386.109 ns |
+| 1 | `rebuffer22911` | `sg13g2_buf_4` to `sg13g2_buf_8` | -0.6643 ns | -1,349.570 ns |
+| 1 | `rebuffer22324` | `sg13g2_buf_4` to `sg13g2_buf_8` | -0.6439 ns | -1,266.530 ns |
+| 1 | `place17525` | `sg13g2_buf_4` to `sg13g2_buf_16` | -0.6439 ns | -1,266.523 ns |
+| 1 | `place17521` | `sg13g2_buf_8` to `sg13g2_buf_16` | -0.6439 ns | -1,266.487 ns |
+| 1 | `place17520` | `sg13g2_buf_2` to `sg13g2_buf_16` | -0.6386 ns | -1,245.133 ns |
+| 2 | `_42705_` | `sg13g2_nand2_2` to `sg13g2_nand2_1` | -0.6380 ns | -1,242.736 ns |
+| 2 | `rebuffer22911` | back to `sg13g2_buf_4` | -0.6136 ns | -1,094.515 ns |
+| 2 | `rebuffer22324` | back to `sg13g2_buf_4` | -0.6136 ns | -1,094.488 ns |
+| 2 | `_43942_` | `sg13g2_nand2_2` to `sg13g2_nand2_1` | -0.6136 ns | -1,094.478 ns |
+
+| Figure | Start | After the greedy passes, in the session |
+|---|---|---|
+| WNS | -0.8783 ns | -0.6136 ns |
+| TNS | -2,052.200 ns | -1,094.478 ns |
+| failing endpoints | 4,238 | 4,158 |
+| cell area | 663,873 um2 | +87 um2 |
+
+### Moves that carry the TNS
+
+Sizing the weak drivers of the set-index decode carries the most for the least area. The first two changes of the greedy passes, `l_set_q[5]` to `sg13g2_dfrbpq_2` and `_38460_` to `sg13g2_nor2_2`, cut TNS by 666 ns. The seven cells that end with another master cut it by 47% for 87 um2, and the two buffers that went to `sg13g2_buf_8` and back show how the best master of one cell moves with its neighbours'. The passes stop there because the endpoints' next paths take over, and after them 4,111 endpoints fail from `l_set_q[1]`. Each of the eight set-index bits has its own predecode gates and buffers driving 35 to 140 fF of wire, and the worst slacks at the bits' outputs run from -0.296 to -0.878 ns (bits 5, 4, 1 and 0 the worst), as read in a separate session on the same inputs. Of those cells only bit 5's lie on a current worst path, so neither this breakdown nor a repair that reads worst paths alone sees the others until bit 5's branch is fixed. Sizing must therefore take the decode of all eight bits together, and then the chain after the branches merge (`_44208_`, `rebuffer22324`, `place17520`, `place17525`).
+
+Several gates of the shared part already have the library's largest drive for their function, such as `_42702_` (`sg13g2_a21oi_2`, 60 fF over 230 um), `_47189_` (`sg13g2_nand2_2`, 67 fF over 283 um) and `_42910_` (`sg13g2_nor2_2`, 81 fF over 338 um). Their delay falls only with a buffer after them or a shorter wire. Repeaters belong on the long nets of the shared part and its fan-out, mainly `net20335` (486 um on a `sg13g2_buf_2` with 8 loads), `net17528` (713 um), `net17165` (837 um) and `net16901` (1,199 um, with 116 ps of wire delay on 751 command FIFO paths). Relocating the 47 shared cells closer together would shorten the wires that make most of their delay, and the whole cone would gain at once, but it needs legal sites near them and a reroute. The clock term would give back up to about 0.13 ns on most failing endpoints, but the tool has no move that changes clock arrival. Moves at the endpoints carry little, since each adds only about 1 ns of its own logic. The fastest master is not always a gain either, and `sg13g2_buf_16` loses 45 to 113 ns at `place20335`, `place18578` and `rebuffer22911`, because its larger input slows the driver.
+
+### Checks and limits
+
+The formatter stops on a table whose end line is missing. Given a copy of this run's table without it, it printed `setup_cones: error: /var/cache/delphinium/cones/final/no_end.tsv: no end line, the table is not complete` and exited with status 1.
+
+- The worths are first-order and overstate once the worst path moves. `_38460_` alone is worth 1,329 ns by the table, and it gave 402 ns in the greedy passes.
+- A register's trial does not charge its larger clock pin to the clock tree, so the launch and capture latencies stay as they were.
+- Only the worst path of each endpoint is read, so cells on the endpoints' next paths are neither counted nor tried.
+- The greedy passes judge a change on the scene's TNS alone, at the slow corner. Nothing was placed, legalized or routed, and hold at the fast corner was not checked.
