@@ -866,3 +866,80 @@ below describe code that the tool no longer has.
      - minor
      - The sixth run's record gives the promise split.
      - run record of the full core, section Sixth run
+
+Second block: extraction, ports and fixed drivers
+=================================================
+
+For the L2 slice, the corners gained extraction settings, nets on ports were
+freed, and a driver that cannot change got a buffer-only repair. A reviewer
+who had no part in the changes worked cases on the L2 start through them
+before the first judged run. Five faults were shown, and each was fixed
+with the tests below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - port-name-hides-free-net
+     - Every port of both blocks shares its net's name, and protection was
+       one table by name, so with ``port_nets = false`` 346 of the L2
+       slice's 348 port nets stayed protected and held. ``output3790``
+       (``sg13g2_buf_1``) drives ``core_rsp_rdata[23]`` over 1,455 um at
+       405 fF against 300 fF, and the miss was excused as protected
+       although ``sg13g2_buf_2`` clears it.
+     - serious
+     - Ports are kept in a table of their own. A free net keeps its name
+       and a port's pin still reads as protected.
+     - ``test_fixed_drivers.py`` (ports and their nets)
+   * - bus-bit-has-no-pin
+     - The SRAMs' Liberty gives ``A_DOUT`` as one bus, so ``A_DOUT[8]``
+       had no pin and no arc, and the buffer offered at a read-data net
+       (90 fF against 64 fF) failed to estimate and ended ``no_candidate``.
+     - serious
+     - A bit of a bus reads the bus's limits, arcs and checks, and a pin
+       written per bit comes first.
+     - ``test_liberty_bus.py``
+   * - buffer-at-far-end-of-fixed-driver
+     - A read-data net of 380 um with one load: the only buffer trial was at
+       the load, which leaves the macro the whole wire after the reroute.
+     - moderate
+     - A fixed driver's buffer is tried first beside the driver with every
+       load behind it, then by its loads.
+     - ``test_fixed_drivers.py`` (fixed drivers)
+   * - retry-keeps-dependent-edits
+     - A buffer's edit is undone for want of a legal site while a later
+       hold cell on the buffer's net is kept, which leaves that cell
+       floating and the change list naming a net that no longer exists.
+     - moderate
+     - Every later edit on a cell or net that a dropped edit made is
+       dropped with it, in reverse order.
+     - ``test_fixed_drivers.py`` (legalization retry)
+   * - documents-lag-the-change
+     - The specification still listed ports' nets as protected and did
+       not name the extraction settings.
+     - moderate
+     - Specification sections Protected objects, Electrical and Physical
+       commit, and the user guide's tables, rewritten.
+     - this table
+   * - diodes-left-out-of-area
+     - The tool's cell area left out the 59 antenna diodes that sign-off
+       counts (321 um2).
+     - minor
+     - Antenna diodes count in the tool's cell area.
+     - ``test_fixed_drivers.py`` (cell area)
+   * - bit-outside-bus
+     - ``A_DOUT[16]`` of a 16-bit bus reads as the bus.
+     - minor
+     - none, since no netlist names such a pin
+     - ``test_liberty_bus.py`` (expected failure)
+
+The same pass of tests found the ASAP7 fakeram's tables, which close their
+values without a semicolon, read as zero in the tool's estimator, so every
+RAM arc and check of the core had read as 0 ps. The reader now takes the
+values either way (``test_liberty_bus.py``), so the core's figures from this
+commit on can differ from release 1.0's near its RAM pins.
