@@ -217,6 +217,34 @@ without their LEF, the reduced core gives::
 The cure is the cells' LEF in ``design.lef`` or a ``dont_use`` pattern.
 Masters of LEF class ``CORE SPACER`` count as fill whatever ``fill`` says.
 
+A library with one Vt, such as IHP SG13G2, has no ``vt_groups``, so every
+setup move costs area and sizing, buffering and cloning carry the repair.
+Resizes stay within a cell's footprint group, the cells of one function and
+pin set (``sg13g2_nand2_1`` to ``sg13g2_nand2_2``). The delay cells of that
+library are ``sg13g2_dlygate4sd1_1`` to ``sg13g2_dlygate4sd3_1``, and its
+tie, antenna, scan and tristate cells have no use in timing repair, so the
+L2 slice bars them:
+
+.. code-block:: toml
+
+    [cells]
+    allowed = ["sg13g2_*"]
+    dont_use = [
+      "sg13g2_lgcp_1", "sg13g2_sighold", "sg13g2_slgcp_1", "sg13g2_dfrbp_2",
+      "sg13g2_antennanp", "sg13g2_tie*", "sg13g2_fill_*", "sg13g2_decap_*", "sg13g2_sdf*",
+      "sg13g2_ebufn_*", "sg13g2_einvn_*",
+    ]
+    delay_cells = ["sg13g2_dlygate4sd*_1"]
+    buffers = ["sg13g2_buf_*"]
+    fill = ["sg13g2_fill_*"]
+
+The first four names are the platform's own dont-use list. IHP's cells are
+about 14 times as tall as ASAP7's (3.78 um rows), so ``physical.
+max_displacement_um`` is best set in rows of the library, and the L2 slice
+takes 12 um. Antenna diodes (LEF class ``CORE ANTENNACELL``) are left out of
+the netlist as the flow leaves them out, and count in the cell area as
+sign-off counts them.
+
 Protected objects
 -----------------
 
