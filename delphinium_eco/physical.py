@@ -13,7 +13,7 @@ import odb
 from .sitemap import Row, SiteMap
 
 HELD_ROUTE_ITERATIONS = 10
-ROUTE_ITERATIONS = 16
+ROUTE_ITERATIONS = 8
 SUPPLY = ("POWER", "GROUND")
 FIXED_STATUSES = ("FIRM", "LOCKED", "COVER")
 
@@ -1321,8 +1321,9 @@ def route_session(design, block, nets, held, settings, markers, blockages=(), ho
     if "-droute_end_iter" not in arguments:
         # a marker against a held wire is one the router cannot mend, and its rip-up rounds
         # ran 60 iterations (10 minutes on the reduced core) before the fallback took over; an
-        # ordinary route that converges does so within six on the core, and on the L2 slice it
-        # kept 19 markers from the 8th iteration on at six minutes each
+        # ordinary route that converges does so within six on the core, and on the L2 slice it kept
+        # 18 to 21 markers beside held clock wires from the 8th iteration to the 16th, at five
+        # minutes each, which the repair rounds then mend
         limit = HELD_ROUTE_ITERATIONS if hold_others else ROUTE_ITERATIONS
         arguments += f" -droute_end_iter {limit}"
     tech = block.getDb().getTech()

@@ -89,7 +89,7 @@ def test_a_route_with_every_other_wire_held_stops_after_ten_iterations(router):
 def test_a_route_with_only_the_clocks_held_stops_at_the_ordinary_limit(router):
     commands = router(hold_others=False)
     assert len(commands) == 1
-    assert iteration_limits(commands[0]) == ["16"]
+    assert iteration_limits(commands[0]) == ["8"]
 
 
 def test_a_limit_in_the_arguments_also_holds_for_an_ordinary_route(router):
