@@ -1137,3 +1137,51 @@ a single endpoint lost 35 ps. These figures come from ``make drift
 BLOCK=core`` on the frozen full start, run from the working tree of commit
 ``c667d8f``, and were set before the tool's first complete run on the full
 core.
+
+L2 slice
+--------
+
+On the L2 slice's start, 4,286 endpoint slacks lie below 20 ps summed over
+the scenes, nearly all of them the slow corner's failing setup endpoints.
+The set takes the worst 1,077 of them, with 6,241 of the 41,607 signal nets
+(the 15% cap), and the reroute took 42 minutes in all with four cores on a
+shared machine. The router's own count kept 18 markers beside held clock
+wires after 16 iterations, the check of the written database found two
+shorts beside one clock net, and one repair round mended them, so the
+reference has no marker. Every scene has 8,464
+endpoints in both the start and the reference. The worst drift in ps is
+given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene
+     - Setup, all (p99.9)
+     - Setup, near
+     - Hold, all (p99.9)
+     - Hold, near
+   * - ``func/slow``
+     - -176.26 (-165.70)
+     - -131.53
+     - -177.21 (-78.23)
+     - -56.25
+   * - ``func/typ``
+     - -133.89 (-129.08)
+     - none near
+     - -91.77 (-39.23)
+     - -20.69
+   * - ``func/fast``
+     - -79.11 (-68.22)
+     - none near
+     - -50.56 (-22.03)
+     - -14.04
+
+The drift here is a loss, not a spread: the reference's slow-corner WNS is
+-0.922 ns against the start's -0.878 ns, and the failing endpoints lost 81 ps
+at the 95th percentile. The rerouted nets kept their length (199,834 um
+against 199,383 um) but moved from Metal2 to Metal4 and gained 2,400 vias of
+20 ohms each. The rule gives ``setup_ps`` = 131.6 ps and ``hold_ps`` =
+56.3 ps, each the largest loss of a near endpoint, which the L2 slice's
+configuration takes. These figures come from ``make drift BLOCK=l2`` on the
+frozen start, with the code of ``0a30f75``, before the tool's first complete
+run on the block.
