@@ -940,7 +940,7 @@ def unrouted(block):
 
 
 def pin_access_failures(message):
-    return re.findall(r"DRT-1231.*?(?:pin|net)\s+(\S+)", message)
+    return re.findall(r"DRT-1231\]?.*?(?:pin|net)\s+(\S+)", message, re.IGNORECASE)
 
 
 # routing check
@@ -1289,7 +1289,7 @@ def other_nets(block, nets, held):
             and net.getSigType() not in SUPPLY and net.getWire() is not None]
 
 
-def route_session(design, block, nets, held, settings, markers, blockages=(), hold_others=False):
+def route_session(design, block, nets, held, settings, markers, blockages=(), hold_others=False, log=None):
     """Incremental global routing and detailed routing with the nets held.
 
     blockages are (layer, x0, y0, x1, y1) obstructions in database units that
@@ -1332,21 +1332,26 @@ def route_session(design, block, nets, held, settings, markers, blockages=(), ho
         obstructions.append(odb.dbObstruction_create(block, tech.findLayer(layer), *box))
     try:
         with Hold(block, held):
-            detailed_route(design, block, nets, held, arguments)
+            detailed_route(design, block, nets, held, arguments, log)
     finally:
         for obstruction in obstructions:
             odb.dbObstruction_destroy(obstruction)
     return nets
 
 
-def detailed_route(design, block, nets, held, arguments):
+def detailed_route(design, block, nets, held, arguments, log=None):
     try:
         tcl(design, f"detailed_route {arguments}")
     except PhysicalError as error:
         # a pin left without access on an untouched net stops the router
-        # at once, and freeing that net too lets the second attempt through
+        # at once, and freeing that net too lets the second attempt through;
+        # the error gives only the message's number, and the log names the pin
+        text = str(error)
+        if log and os.path.exists(log):
+            with open(log, errors="replace") as stream:
+                text += "\n" + "".join(line for line in stream if "DRT-1231" in line)
         extra = set()
-        for item in pin_access_failures(str(error)):
+        for item in pin_access_failures(text):
             net = block.findNet(item)
             if net is None and "/" in item:
                 instance, pin = item.rsplit("/", 1)
@@ -1371,7 +1376,8 @@ def route_child(job):
     design.readDb(job["input"])
     block = design.getBlock()
     nets = route_session(design, block, job["nets"], job["held"], job["settings"],
-                         job["markers"], job.get("blockages", ()), job.get("hold_others", False))
+                         job["markers"], job.get("blockages", ()), job.get("hold_others", False),
+                         job.get("log"))
     design.writeDb(job["output"])
     with open(job["result"], "w") as output:
         json.dump({"nets": nets}, output)
@@ -1403,6 +1409,7 @@ def route(design, block, nets, held, reference, settings, directory, blockages=(
         "held": list(held),
         "blockages": [list(blockage) for blockage in blockages],
         "hold_others": bool(hold_others),
+        "log": os.path.join(directory, "route.log"),
         "settings": {"threads": settings.threads, "min_layer": settings.min_routing_layer,
                      "max_layer": settings.max_routing_layer,
                      "arguments": settings.route_arguments},
@@ -1425,11 +1432,21 @@ def route(design, block, nets, held, reference, settings, directory, blockages=(
 
     start = time.monotonic()
     log_path = os.path.join(directory, "route.log")
-    with open(log_path, "w") as log:
-        status = subprocess.call([program, "-python", "-no_splash", "-exit", script],
-                                 stdout=log, stderr=subprocess.STDOUT, cwd=directory)
-    if status != 0 or not os.path.exists(job["result"]):
-        raise PhysicalError(f"routing failed with status {status}, see {log_path}")
+    for attempt in range(2):
+        with open(log_path, "w") as log:
+            status = subprocess.call([program, "-python", "-no_splash", "-exit", script],
+                                     stdout=log, stderr=subprocess.STDOUT, cwd=directory)
+        if status == 0 and os.path.exists(job["result"]):
+            break
+        # a pin without access on a net the commit left alone stops the router, and the log names it
+        # only once the child has ended, so that net is freed too and the route is made once more
+        extra = [] if attempt else access_failure_nets(block, log_path, set(job["nets"]) | set(held))
+        if not extra:
+            raise PhysicalError(f"routing failed with status {status}, see {log_path}")
+        os.replace(log_path, os.path.join(directory, "route_failed.log"))
+        job["nets"] = list(job["nets"]) + extra
+        with open(job_path, "w") as output:
+            json.dump(job, output, indent=1)
     times["route"] = time.monotonic() - start
     with open(job["result"]) as source:
         nets[:] = json.load(source)["nets"]
@@ -1450,6 +1467,26 @@ def route(design, block, nets, held, reference, settings, directory, blockages=(
         odb.dbDatabase.destroy(routed)
     times["route_read"] = time.monotonic() - start
     return times, markers, changed, copied
+
+
+def access_failure_nets(block, log_path, skip):
+    """Nets of the pins that a router log reports without an access point, other than skip."""
+    try:
+        with open(log_path, errors="replace") as stream:
+            text = "".join(line for line in stream if "DRT-1231" in line)
+    except OSError:
+        return []
+    names = []
+    for item in pin_access_failures(text):
+        net = block.findNet(item)
+        if net is None and "/" in item:
+            instance, pin = item.rsplit("/", 1)
+            inst = block.findInst(instance)
+            term = inst.findITerm(pin) if inst else None
+            net = term.getNet() if term else None
+        if net is not None and net.getName() not in skip and net.getName() not in names:
+            names.append(net.getName())
+    return names
 
 
 def put_back_wires(block, path):
