@@ -2,6 +2,9 @@ RELEASE_JOBS ?= 3
 
 .PHONY: eco-judge-replay eco-replay-bars eco-edit-map release
 
+# the macros' outlines for the picture of the edits
+edit_map_lef = $(if $(filter l2%,$(BLOCK)),$(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_*.lef,$(FLOW_HOME)/platforms/asap7/lef/fakeram7_*.lef)
+
 # the replay is judged like the run's result, against the same start and reference
 eco-judge-replay:
 	test -s $(judge_replay)/result.def
@@ -25,7 +28,7 @@ eco-replay-bars:
 eco-edit-map:
 	test -s $(judge_eco)/result.def -a -s $(judge_eco)/changes.tcl
 	python3 signoff/edit_map.py --def $(judge_eco)/result.def --changes $(judge_eco)/changes.tcl \
-		--lef '$(FLOW_HOME)/platforms/asap7/lef/fakeram7_*.lef' --out $(judge_dir)/$(BLOCK)_edits.png
+		--lef '$(edit_map_lef)' --out $(judge_dir)/$(BLOCK)_edits.png
 
 # one block end to end from its sources: stock flow, start judgement, tool run, reference, replay,
 # judgement of all four and both tables of bars; a missed bar still lets every later stage run

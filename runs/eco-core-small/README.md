@@ -488,3 +488,36 @@ JUDGE FAIL: 2 setup TNS ns alt/SS; 2 setup TNS ns func/SS; 4 drc_stock_markers
 TNS is cut by 32.6% in alt and 42.3% in func, against run 19's 37.6% and
 47.8%, with bars 1 and 3 and logic still met. The guard was taken out again
 (`ded127f`).
+
+## Run 21: the second block's changes
+
+Run 21 (`c083fb3`) takes the reduced core through the changes made for the
+L2 slice: free nets on ports, bus pins read bit by bit, the fakeram's tables
+read with their values (every RAM arc had read as zero in the estimator),
+dependent edits dropped together, and an ordinary route stopped at eight
+router iterations. It was run with `make eco-run`, `eco-reference`,
+`eco-judge-reference`, `eco-judge-result` and `eco-bars` into
+`build/core_small-eco-s6`, `-ref-s6` and `build/judge/core_small-s6`, with
+the start's judgement copied from `build/judge/core_small-a2`.
+
+| Figure | Start | Commit 1 before routing | Commit 1 | Commit 2 (written) |
+|---|---|---|---|---|
+| alt/slow TNS | -0.8983 ns | -0.5618 ns | -0.5876 ns | -0.5786 ns |
+| func/slow TNS | -0.5377 ns | -0.2773 ns | -0.3003 ns | -0.2924 ns |
+| edits | | 785 | | 20 |
+
+```
+2      setup TNS ns               alt/SS   -0.8983  -0.7584    -0.5786  >= -0.2695                  FAIL
+2      setup TNS ns               func/SS  -0.5377  -0.4211    -0.2924  >= -0.1613                  FAIL
+3      cell area um2                       688.06   688.06     703.24   <= 708.70                   pass
+4      drc_stock_markers                   5232     5382       5373     <= 5382                     pass
+JUDGE FAIL: 2 setup TNS ns alt/SS; 2 setup TNS ns func/SS
+```
+
+Bars 1 and 3, logic and every row of bar 4 pass, the stock-rule markers
+among them for the first time (5,373 against the reference's 5,382). TNS is
+cut by 35.6% in alt and 45.6% in func, against run 19's 37.6% and 47.8%.
+The commit-1 promise equals run 19's to the picosecond, and routing took
+back 25.8 and 23.0 ps, most of it in endpoints whose worst path changed.
+The run took 12.0 minutes of tool time (27 minutes with its reference and
+judgement) on a machine shared with the L2 slice's and the drop's runs.
