@@ -4,9 +4,9 @@ Core test block
 The core is a five-stage, in-order load/store processor with an instruction
 cache, a data cache and a bus bridge. It is the ASAP7 test block of
 delphinium-eco. Its register width, register count and cache shape are
-parameters, and the same RTL gives the full block and the reduced one that CI
-runs. The RTL is in ``tests/cases/core/rtl`` and the smoke test in
-``tests/cases/core/tb``.
+parameters, and the same RTL gives the full block, the reduced one and the
+smaller one that CI runs. The RTL is in ``tests/cases/core/rtl`` and the smoke
+test in ``tests/cases/core/tb``.
 
 The core runs on the core clock, which a clock mux takes from ``clk_main`` or
 ``clk_alt``. The bus side of the bridge runs on the bus clock, which is the
@@ -326,17 +326,17 @@ reset is released. ``clk_sel`` is a case-analysis constant in each mode.
 Parameters
 ----------
 
-=============== ====== ======= ==============================================
-Parameter       Full   Reduced Meaning
-=============== ====== ======= ==============================================
-``XLEN``        64     16      register width
-``NREG``        32     8       registers, including register 0
-``ADDR_W``      32     16      byte address bits kept by caches and bus
-``CACHE_WAYS``  2      1       ways per cache
-``CACHE_SETS``  64     4       sets per cache
-``LINE_WORDS``  4      64      bus words per line
-``TAG_IN_SRAM`` 1      0       tags in ``fakeram7_64x21`` or in flip-flops
-=============== ====== ======= ==============================================
+=============== ====== ======= ===== ==========================================
+Parameter       Full   Reduced CI    Meaning
+=============== ====== ======= ===== ==========================================
+``XLEN``        64     16      12    register width
+``NREG``        32     8       4     registers, including register 0
+``ADDR_W``      32     16      12    byte address bits kept by caches and bus
+``CACHE_WAYS``  2      1       1     ways per cache
+``CACHE_SETS``  64     4       2     sets per cache
+``LINE_WORDS``  4      64      128   bus words per line
+``TAG_IN_SRAM`` 1      0       0     tags in ``fakeram7_64x21`` or in flip-flops
+=============== ====== ======= ===== ==========================================
 
 The bus word is ``BUS_W = max(XLEN, 32)`` bits, so that a bus word holds at
 least one instruction. The word address is ``WA_W = ADDR_W - log2(BUS_W / 8)``
@@ -349,6 +349,15 @@ and high half of the 64-bit word) and one ``fakeram7_64x21``, so 12 macros in
 all. The reduced block, ``core_small``, has one ``fakeram7_256x32`` per cache
 and its 6-bit tags in flip-flops, so 2 macros. Its ports have the same names,
 with ``bus_addr_o`` of 14 bits and the data buses of 32 bits.
+
+The CI block, ``core_ci``, has the reduced block's two macros with 2-bit tags
+in flip-flops, and ``bus_addr_o`` of 10 bits. ``ADDR_W`` must not exceed
+``XLEN``, since the fetch and data addresses are cut from a register, and
+must leave at least one tag bit, which takes 11 bits with a 256-word cache.
+Its top, ``tests/cases/core/ci/core_ci.sv``, is kept out of
+``tests/cases/core/rtl``, because the other blocks' flow stamps hash every
+file there. The smoke program needs addresses up to ``0x5000`` and eight
+registers, so the CI block is linted but has no bench.
 
 Cell counts
 -----------
@@ -363,20 +372,25 @@ Configuration    Cells    Flip-flops   Buffers   Macros   Area
 ================ ======== ============ ========= ======== ========
 ``core``         38,267   3,488        3,422     12       7,434 um2
 ``core_small``   4,578    563          317       2        1,268 um2
+``core_ci``      3,028    365          229       2        1,088 um2
 ================ ======== ============ ========= ======== ========
 
 Cells include the macros and the flow's buffers. Area includes the macros.
+The ``core_ci`` row is from the stock flow's own synthesis at its period
+(``make core-ci-flow``).
 
 The full block is 15% below the 45,000 cells of the requirements, close
 enough that no parameter was changed. The reduced block is well above the
-2,000 to 3,000 cells intended for CI. Its size is set by the 32-bit bus word that
+2,000 to 3,000 cells first intended for CI. Its size is set by the 32-bit bus word that
 32-bit instructions need, the five pipeline stages with forwarding, and the
-16-bit multiplier, none of which a smaller parameter removes.
+16-bit multiplier, none of which a smaller parameter removes. The CI block
+reaches the top of that range with a 12-bit datapath and four registers, and
+the same 32-bit bus word and caches.
 
 Smoke test
 ----------
 
-``tests/cases/core/tb/run_smoke.sh BUILD_DIR`` lints both configurations,
+``tests/cases/core/tb/run_smoke.sh BUILD_DIR`` lints the three configurations,
 checks that ``core_prog.svh`` matches its generator, and builds and runs
 ``core_tb`` (full) and ``core_small_tb`` (reduced) with Verilator, once in
 mode ``func`` and once in mode ``alt`` with ``+period_alt_ns=1.25``. It fails

@@ -146,8 +146,9 @@ case stands in the known issues of the README.
      - The reduced block has 2,000 to 3,000 cells, fault copies run in
        parallel, and the constraint fault is planted in a file that the tool
        or the judge reads.
-     - the CI trial of commit ``cb98731``: 49 minutes, over the aim (README,
-       known issues)
+     - the CI trial on the CI block ``core_ci`` (3,026 cells, two SRAMs):
+       24 minutes, over the aim (runs/core-ci-start, CI trial; README, known
+       issues)
    * - tns-compared-with-wns
      - The judge required the script's total negative slack to equal
        sign-off's worst slack, which fails whenever two endpoints fail.

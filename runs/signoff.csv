@@ -1,4 +1,12 @@
 name,figure,value
+core_ci,excepted_endpoints,900
+core_ci,exceptions,10
+core_ci,hold_slack_ns,-0.101073
+core_ci,max_delays_ns,1.22
+core_ci,multicycles,3
+core_ci,period_ns,0.61
+core_ci,setup_slack_ns,-0.044301
+core_ci,timed_endpoints,988
 core_small,excepted_endpoints,1128
 core_small,exceptions,10
 core_small,hold_slack_ns,-0.048909

@@ -77,11 +77,14 @@ def main():
     clean = work / "clean"
     make_copy(clean)
     failures = 0
-    for number, command in enumerate(sorted({row["check"] for row in rows}), 1):
-        status, seconds = run_check(clean, command, work / f"clean-{number}.log", args.timeout)
-        print(f"faults: clean copy: {command}: exit {status} in {seconds:.0f} s")
-        if status != 0:
-            failures += 1
+    commands = sorted({row["check"] for row in rows})
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        finished = pool.map(lambda numbered: run_check(clean, numbered[1], work / f"clean-{numbered[0]}.log",
+                                                       args.timeout), enumerate(commands, 1))
+        for command, (status, seconds) in zip(commands, finished):
+            print(f"faults: clean copy: {command}: exit {status} in {seconds:.0f} s")
+            if status != 0:
+                failures += 1
     if failures:
         sys.exit("faults: a check fails on the clean copy, see the clean-N.log files in build/faults")
 

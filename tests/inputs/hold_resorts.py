@@ -11,6 +11,7 @@ from delphinium_eco.resorts import Resorts, blocked_by_room, room_candidates  # 
 
 PS = 1e-12
 LACKING_PS = 5.0
+SETUP_ROOM_TRIES = 10
 
 case, config_path, result_path = sys.argv[-3:]
 begin = time.monotonic()
@@ -109,20 +110,29 @@ if case == "setup_room":
         screened.append((-sum(candidate.worth for candidate in found), slow_need, endpoint, data_net, upstream,
                          margin))
     screened.sort()
-    _, _, endpoint, data_net, upstream, margin = screened[0]
     outcome["screened"] = {"endpoints": len(screened), "best": [[name, round(-score / PS, 3)]
                                                              for score, _, name, _, _, _ in screened[:5]]}
 
-    for net in upstream:
-        session.protected[net] = "dont-touch net"
-    engine.setup_margin = margin
-    engine.predictor.policy.setup_margin = margin
-    repair.margin = (margin, repair.margin[1])
+    # where the data net of an endpoint has no legal site either, the cut case ends in no_site and tests no
+    # offer, so the endpoints are tried in that order and the first whose fix lacks room alone is taken
+    tried = []
+    hold_margin = repair.margin[1]
+    for _, _, endpoint, data_net, upstream, margin in screened[:SETUP_ROOM_TRIES]:
+        for net in upstream:
+            session.protected[net] = "dont-touch net"
+        engine.setup_margin = margin
+        engine.predictor.policy.setup_margin = margin
+        repair.margin = (margin, hold_margin)
+        resorts = Resorts(repair, 1, False)
+        _, _, violations, served = hold_search(resorts)
+        before = {row.object: row for row in violations}
+        tried.append([endpoint, before[endpoint].reason if endpoint in before else "fixed"])
+        if tried[-1][1] == "no_setup_room":
+            break
+        for net in upstream:
+            session.protected.pop(net, None)
+    outcome["tried"] = tried
     outcome.update(endpoint=endpoint, data_net=data_net, dont_touch=upstream, setup_margin_ps=round(margin / PS, 3))
-
-    resorts = Resorts(repair, 1, False)
-    _, _, violations, served = hold_search(resorts)
-    before = {row.object: row for row in violations}
     outcome["before"] = {"reason": before[endpoint].reason if endpoint in before else "fixed",
                          "proof": before[endpoint].proof if endpoint in before else {},
                          "blocked": sorted(name for name, row in before.items() if blocked_by_room(row))}

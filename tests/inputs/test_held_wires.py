@@ -18,7 +18,7 @@ def outcome(tmp_path_factory):
         pytest.fail("openroad is not on PATH")
     database = os.path.normpath(BASE.parent / tomllib.loads(BASE.read_text())["design"]["odb"])
     if not os.path.isfile(database):
-        pytest.fail(f"the reduced core's start {database} is missing; build it with the stock flow first")
+        pytest.fail(f"the CI block's start {database} is missing; build it with the stock flow first")
     result = tmp_path_factory.mktemp("held") / "outcome.json"
     run = subprocess.run(["openroad", "-python", "-no_splash", "-no_init", "-exit", str(SCRIPT),
                           str(ROOT), database, str(result)], capture_output=True, text=True, timeout=600)

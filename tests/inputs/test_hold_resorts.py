@@ -8,7 +8,7 @@ from pathlib import Path
 import pytest
 
 ROOT = Path(__file__).resolve().parents[2]
-CONFIG = ROOT / "tests" / "cases" / "core" / "eco_small.toml"
+CONFIG = ROOT / "tests" / "cases" / "core" / "eco_ci.toml"
 SCRIPT = Path(__file__).with_name("hold_resorts.py")
 TIMEOUT_S = 600
 
@@ -18,7 +18,7 @@ def run_case(case, folder):
         pytest.fail("openroad is not on PATH")
     database = os.path.normpath(CONFIG.parent / tomllib.loads(CONFIG.read_text())["design"]["odb"])
     if not os.path.isfile(database):
-        pytest.fail(f"the reduced core's start {database} is missing; build it with the stock flow first")
+        pytest.fail(f"the CI block's start {database} is missing; build it with the stock flow first")
     result = folder / f"{case}.json"
     environment = dict(os.environ, PYTHONHASHSEED="0", TMPDIR="/tmp")
     run = subprocess.run(["openroad", "-python", "-no_splash", "-no_init", "-exit", str(SCRIPT),
@@ -42,7 +42,7 @@ def shift(tmp_path_factory):
 
 def test_the_cut_endpoint_lacks_room_at_every_point_and_split(setup_room):
     before = setup_room["before"]
-    assert before["reason"] == "no_setup_room"
+    assert before["reason"] == "no_setup_room", f"endpoints tried and their reasons: {setup_room.get('tried')}"
     assert setup_room["endpoint"] in before["blocked"]
     assert all(split["failure"] == "setup_room" for split in before["proof"]["splits"])
 

@@ -327,7 +327,7 @@ def outcomes(tmp_path_factory):
     start = absolute(tomllib.loads(BASE.read_text()), str(BASE.parent))
     absent = [path for path in named_files(start) if not os.path.isfile(path)]
     if absent:
-        pytest.fail("inputs of the reduced core's start are missing (the stock flow and the start SPEF "
+        pytest.fail("inputs of the CI block's start are missing (the stock flow and the start SPEF "
                     "must be built first): " + ", ".join(absent))
 
     folder = Path(os.path.realpath(tmp_path_factory.mktemp("inputs")))

@@ -38,8 +38,9 @@ for file in "$case_dir"/rtl/*.sv; do
   rtl+=("$file")
 done
 
-for top in core core_small; do
-  verilator --lint-only -Wall --top-module "$top" "$case_dir/rtl/lint.vlt" "${rtl[@]}" \
+# the CI block's top lies outside rtl/, and it has no bench
+for top in core core_small core_ci; do
+  verilator --lint-only -Wall --top-module "$top" "$case_dir/rtl/lint.vlt" "${rtl[@]}" "$case_dir/ci/core_ci.sv" \
     "$here/fakeram7_256x32.sv" "$here/fakeram7_64x21.sv" "${kit_models[@]}" \
     > "$build/lint_$top.log" 2>&1 || { echo "$top: lint failed, see $build/lint_$top.log" >&2; exit 1; }
   echo "$top: lint clean"

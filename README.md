@@ -31,19 +31,26 @@ is a complete run configuration.
 
 ## Tests
 
-The test command is `.ci/run`. It installs pytest and runs the unit and
-judge tests (`make unit`), the smoke tests of the core block (Verilator,
-both configurations, both modes), of the core's netlist drop and of the L2
-slice. It then takes the reduced core through the stock flow, and runs side
-by side the checks on bad copies of the reduced start (`make input-checks`),
-the held-wire routing and the hold repair's last resorts on cases cut from
-it (`make held-checks`, `make hold-resorts`), the tool end to end with one
-physical commit (`tests/cases/core/eco_ci.toml`) and sign-off of the start.
-The run's reference reroute and its replay follow, the replay required to
-give the run's netlist, masters and placement, and then sign-off of
-reference and result and the table of bars. Last, the drawn faults are
-planted in copies of the project. A missed bar is printed and left to the
-known issues below; a judge that gives no verdict fails CI.
+The test command is `.ci/run`. It installs pytest and runs one make graph
+(`make ci`), whose steps start as soon as what they read is built. Beside
+the stock flow of the CI block run the unit and judge tests (`make unit`)
+and the smoke tests of the core block (Verilator, both configurations, both
+modes, and a lint of the CI block), of the core's netlist drop and of the L2
+slice. The CI block, `core_ci`, is the core with a 12-bit datapath, four
+registers and the reduced block's two SRAMs, at 610 ps (`doc/core.rst`,
+`runs/core-ci-start`). Once its start is built, the checks on bad copies of
+it (`make input-checks`), the held-wire routing and the hold repair's last
+resorts on cases cut from it (`make held-checks`, `make hold-resorts`),
+sign-off of the start, the drawn faults planted in copies of the project,
+and the tool end to end with one physical commit
+(`tests/cases/core/eco_ci.toml`) run side by side. The run's replay, its
+reference reroute and sign-off of the result start when the run ends, the
+replay required to give the run's netlist, masters and placement, and
+sign-off of the reference when the reference ends. The table of bars comes
+last. A missed bar is printed and left to the known issues below; a judge
+that gives no verdict fails CI. Each step's wall time is written to
+`build/ci-times.txt`. The reduced core keeps its frozen start, figures and
+targets, outside CI.
 
 Other targets:
 
@@ -51,10 +58,11 @@ Other targets:
 |---|---|
 | `make smoke`, `make smoke-drop`, `make l2-smoke` | lint and smoke tests of the core, its netlist drop and the L2 slice |
 | `make unit` | unit tests of the tool and the judge |
-| `make input-checks`, `make held-checks`, `make hold-resorts` | checks on bad copies of the reduced start and cases cut from it |
-| `make core-small-flow`, `make core-flow`, `make core-drop-flow`, `make l2-flow` | stock flow of a block (`PERIOD=ps` overrides the period) |
-| `make core-small-start`, `make core-start`, `make core-drop-start`, `make l2-start` | sign-off judgement of a start |
+| `make input-checks`, `make held-checks`, `make hold-resorts` | checks on bad copies of the CI block's start and cases cut from it |
+| `make core-ci-flow`, `make core-small-flow`, `make core-flow`, `make core-drop-flow`, `make l2-flow` | stock flow of a block (`PERIOD=ps` overrides the period) |
+| `make core-ci-start`, `make core-small-start`, `make core-start`, `make core-drop-start`, `make l2-start` | sign-off judgement of a start |
 | `make eco-all BLOCK=core_small` | tool run, reference reroute and judgement of one block |
+| `make ci` | CI's make graph, from the CI block's flow to its sign-off, the checks and the faults |
 | `make eco-replay`, `make eco-judge-replay` | replay of the run's change list, compared with the run's database, and its judgement |
 | `make release BLOCK=core` | one block from its sources: stock flow, tool run, reference, replay, every judgement and both tables of bars |
 | `make eco-breakdown BLOCK=core` | stage-by-stage breakdown of the failing setup endpoints of a result |
@@ -81,6 +89,7 @@ run record and the commit of the code that made it.
 | specification, user guide, review table | written | `doc/specification.rst`, `doc/user_guide.rst` (followed from a clean checkout on the reduced start at `4eb28ea`), `doc/design_review.rst` |
 | core block RTL and smoke test | built, smoke test passes in both modes for both configurations | 38,880 cells and 12 SRAMs in synthesis (full), 4,698 and 2 (reduced), by sign-off's count; `doc/core.rst` |
 | reduced core start (670 ps) | judged by sign-off, frozen | slow-corner WNS -56.3 ps in alt (8.4% of the period), -41.3 ps in func; 52 hold misses in func, 20 to 21 in alt; `runs/core-start` (flow files of `5357a1d`, rebuilt at `760b90c` with the same figures) |
+| CI start (`core_ci`, 610 ps) | judged by sign-off; built from its sources in every CI run | 3,026 cells and 2 SRAMs in synthesis by sign-off's count; slow-corner WNS -44.3 ps in alt (7.3% of the period), -29.3 ps in func (4.8%); 54 hold misses in func, 22 to 25 in alt; 59.3% utilization; `runs/core-ci-start`, figures in `runs/signoff.csv` |
 | full core start (1100 ps) | judged by sign-off, frozen | slow-corner WNS -96.9 ps in alt (8.8% of the period), -81.9 ps in func; TNS -1.252 and -0.917 ns; 139 hold misses in func, 91 to 106 in alt; 64.9% utilization; fails sign-off's clock slew at the typical corner; `runs/core-start` (flow files of `5357a1d`, recorded at `ed977d9`) |
 | core netlist drop (critical-word-first refill, 1100 ps) | built, smoke test passes; start judged by sign-off and frozen; the tool not run on it | 39,311 cells by sign-off's count; slow-corner WNS -61.2 ps in alt (5.6% of the period), -46.2 ps in func; TNS -1.015 and -0.628 ns; 152 hold misses in func, 92 in alt; 64.8% utilization; `runs/core-drop-start` (flow files of `c40c007`); run configuration `tests/cases/core/eco_drop.toml` written before any run |
 | L2 slice (IHP SG13G2) | RTL, specification, testbench and protocol models built; smoke test passes; start at 11.6 ns judged by sign-off and frozen; the tool not run on it | 43,290 cells in the flow's synthesis by sign-off's count (32,800 logic cells), 8 SRAMs, two clocks; `make model` passes both models; slow-corner WNS -0.878 ns (7.6% of the period), TNS -2,052 ns; 25 to 42 hold misses at SRAM data inputs; 5 slew and 16 capacitance pins over at the slow corner; 63.9% utilization; 63.2 mW; `doc/l2.rst`, `runs/l2-start` (RTL of `ab7e017`, flow files of `33afb65`, judged at `72159ea`) |
@@ -156,19 +165,30 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    sign-off's count), over the 2,000 to 3,000 planned, because its five
    pipeline stages and 32-bit bus word are not parameters. Its utilization
    after the flow is 59%, under the 65% asked, because a 63% floorplan left
-   the macro placer without a solution (MPL-0040).
+   the macro placer without a solution (MPL-0040). CI runs the CI block in
+   its place, with 3,026 cells in synthesis by sign-off's count, at the top
+   of the planned range, and the same 59% utilization. The CI block has no
+   bench, since the smoke program needs more address space and registers
+   than it keeps, so sign-off's power and drop checks stay open on it
+   (`signoff/pending`). Two SRAMs are the fewest that the parameters give,
+   because each cache has its own data RAM.
 10. The full core has 38,880 cells in synthesis, against the requirements'
     estimate of about 45,000. No logic was added to reach it.
-11. CI runs longer than its 20-minute aim. A trial of `.ci/run` in a clean
-    clone of `69ade63` with an empty HOME passed in 57 minutes on a machine
-    shared with a full-core reference reroute (load 4 to 12 on 15 cores);
-    the reduced flow took 25 of them, and the checks that run beside
-    the tool run (input checks, held-wire checks, hold resorts) add to it.
-    The trial of `4021ac7` took 59 minutes on a busier machine. The
-    end-to-end run makes one commit, whose reroute leaves one hold miss at
-    alt/FF that a second commit repairs in the full configuration, so its
-    judge prints JUDGE FAIL on that miss, on bar 2 and on the stock-rule
-    markers, as items 1 and 4 say; the three planted faults were caught.
+11. CI runs longer than its 20-minute aim. A trial of `.ci/run` on the CI
+    block, in a clean clone of `c083fb3` with the CI block's files added and
+    an empty HOME, passed in 24 minutes on a machine shared with a
+    full-core release run and the tool's runs on other blocks (load 15 to
+    22, at times 30, on 15 cores), against 57 minutes for the trial of
+    `69ade63` on the reduced core. The longest chain is the CI block's flow
+    (13 minutes, 5.3 of them in the timing repair after the tree and after
+    global route), the tool run (5.5), the reference reroute (3.3) and its
+    sign-off (2.3), and every other step runs beside it
+    (`runs/core-ci-start`, CI trial). The end-to-end run makes one commit,
+    which leaves 2 hold misses per scene in alt and 4 in func at the bus
+    bridge's address and request registers (`no_candidate`) and cuts
+    slow-corner TNS by 30% in alt and 43% in func, so its judge prints
+    JUDGE FAIL on bars 1 and 2; bars 3 and 4 and the logic checks are met,
+    and the three planted faults were caught.
 12. The hold repair's last resorts are built, but on the reduced start the
     setup paths offered for a blocked hold miss gained moves (register Vt
     swaps) only on other paths, so a hold fix that the offer makes possible

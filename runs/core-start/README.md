@@ -1,6 +1,6 @@
 # Core start
 
-The start is the stock flow's routed result of the core block, judged by signoff in both modes at the slow, typical and fast corners. The ECO tool is measured against it, so it is made with every repair step of the flow switched on and is never weakened afterwards. The reduced configuration (`core_small`) goes through the same settings and serves CI.
+The start is the stock flow's routed result of the core block, judged by signoff in both modes at the slow, typical and fast corners. The ECO tool is measured against it, so it is made with every repair step of the flow switched on and is never weakened afterwards. The reduced configuration (`core_small`) goes through the same settings, and served CI until the smaller CI block (`runs/core-ci-start`) took its place there.
 
 `make core-small-flow` and `make core-flow` run ORFS to `6_final` under `build/core_small/` and `build/core/`, one flow variant per period (`p650` for 650 ps), and keep every stage's database. A stamp beside each variant holds a hash of the RTL, the flow's SDC, hooks and configuration, and the period, and the flow reruns from synthesis when it changes. `make core-small-start` and `make core-start` judge the result with `signoff run ... --only timing,layout,logic,decks` and then time every scene again with `signoff/tns.tcl`, which prints worst and total negative slack and fails when its worst slack is more than 1 ps from signoff's. `PERIOD=ps` overrides the chosen period.
 
