@@ -1,6 +1,8 @@
 BLOCK ?= core_small
 JUDGE_CORES ?= 3
 JUDGE_CHECKS ?= timing,placement,macros,grid,routing,antenna,drc,lvs,structure,equiv,frozen
+# the L2 slice's clocks are asynchronous, so its crossings are judged too
+JUDGE_CHECKS_l2 ?= $(JUDGE_CHECKS),crossings
 JUDGE_TNS ?= sta -no_init -exit signoff/tns.tcl
 ECO_CONFIG_core ?= tests/cases/core/eco.toml
 ECO_CONFIG_core_small ?= tests/cases/core/eco_small.toml
@@ -63,7 +65,7 @@ endef
 define judge_stage
 	$(judge_py) config $(judge_signoff) $(1) --odb $(2) $(if $(3),--gds $(3)) --start $(judge_start_odb) \
 		$(judge_defines) --out $(judge_dir)/$(1).toml
-	signoff run $(judge_dir)/$(1).toml --only $(JUDGE_CHECKS) -j $(JUDGE_CORES) --out $(judge_dir)/$(1) \
+	signoff run $(judge_dir)/$(1).toml --only $(or $(JUDGE_CHECKS_$(BLOCK)),$(JUDGE_CHECKS)) -j $(JUDGE_CORES) --out $(judge_dir)/$(1) \
 		> $(judge_dir)/$(1).log || test $$? -eq 1
 	test -s $(judge_dir)/$(1)/report.json
 	SIGNOFF_OUT=$(judge_dir)/$(1) $(JUDGE_TNS) > $(judge_dir)/$(1).tns || true

@@ -12,7 +12,7 @@ eco-judge-replay:
 	$(call judge_gds,replay,$(judge_replay))
 	$(judge_py) config $(judge_signoff) result --odb $(judge_replay)/result.odb --gds $(judge_dir)/replay.gds \
 		--start $(judge_start_odb) $(judge_defines) --out $(judge_dir)/replay.toml
-	signoff run $(judge_dir)/replay.toml --only $(JUDGE_CHECKS) -j $(JUDGE_CORES) --out $(judge_dir)/replay \
+	signoff run $(judge_dir)/replay.toml --only $(or $(JUDGE_CHECKS_$(BLOCK)),$(JUDGE_CHECKS)) -j $(JUDGE_CORES) --out $(judge_dir)/replay \
 		> $(judge_dir)/replay.log || test $$? -eq 1
 	test -s $(judge_dir)/replay/report.json
 	SIGNOFF_OUT=$(judge_dir)/replay $(JUDGE_TNS) > $(judge_dir)/replay.tns || true
