@@ -1,0 +1,128 @@
+# Repair of the L2 slice
+
+The L2 slice is the second block, in IHP SG13G2 with one Vt, and its start
+is the frozen one of `runs/l2-start` (11.6 ns, slow-corner WNS -0.878 ns,
+TNS -2,052.2 ns). Its run configuration, `tests/cases/l2/eco.toml`, was
+written from the user guide before any run of the tool on the block.
+
+## Run configuration
+
+The corners read the flow's slow and fast Liberty (1.08 V at 125 C, 1.32 V
+at -40 C) with the PDK's own SRAM views, which the flow also reads because
+the platform's copies give the read data's capacitance limit in the wrong
+unit. The SPEF of each corner is the start's, extracted by `make
+eco-start-spef BLOCK=l2` as sign-off extracts. Each commit is extracted the
+same way, which needed two settings that the configuration did not have
+before: the cut layers' resistance of the technology LEF (the platform's RC
+script leaves 2 ohms a via in the database where sign-off uses 20), and the
+12% spread of capacitance that sign-off puts on the kit's nominal rules
+(`cap_scale` 1.12 and 0.88). The one mode is `func`. Every cell of the
+library is allowed but the platform's dont-use list, ties, fill, decap,
+antenna diodes, scan and tristate cells. The buffers are `sg13g2_buf_*` and
+the delay cells `sg13g2_dlygate4sd*_1`. No Vt group is given. Routing stops
+at Metal5, as in the flow. The rows are 3.78 um high, so a grown cell may
+move up to 12 um (about three rows), where the core's 5 um is about 18 of
+its rows. Area recovery is left out, as on the full core.
+
+`check` first stopped on the 59 antenna diodes that the flow's netlist
+leaves out, which the tool now counts as physical cells as the flow does.
+It then passed in 21 s.
+
+## Timer against sign-off
+
+Before the first run, the tool's timer read the start (commit `aa505b2`,
+one timer process a corner, the start SPEF, `func.sdc` at 11.6 ns) and its
+figures were compared with sign-off's of `build/signoff-l2-start-p11600`
+and `signoff/tns.tcl` on the same folder. Every figure agrees to the
+0.1 ps that the tables print. Sign-off also times a typical corner, which
+the tool does not.
+
+| Scene | Figure | Tool | Sign-off |
+|---|---|---|---|
+| func/slow | setup WNS, TNS, failing | -0.8783, -2052.2004 ns, 4,238 | -0.8783, -2052.2004 ns, 4,238 |
+| func/slow | hold WNS, TNS, failing | -0.1904, -1.9386 ns, 25 | -0.1904, -1.9386 ns, 25 |
+| func/fast | setup WNS, TNS, failing | 4.8227, 0 ns, 0 | 4.8227, 0 ns, 0 |
+| func/fast | hold WNS, TNS, failing | -0.0972, -1.7928 ns, 42 | -0.0972, -1.7928 ns, 42 |
+| func/slow | slew and capacitance pins over | 5 and 16 | 5 and 16 (`runs/l2-start`) |
+
+The tool also counts 9 drivers over the library's fanout limit of 8 at
+both corners, which sign-off's electrical check does not judge.
+
+## Drift measurement
+
+`make drift BLOCK=l2` (code of `0a30f75`, four cores, 42 minutes) rerouted
+6,241 nets of the start, the 15% cap, chosen from the worst 1,077 of the
+4,286 endpoint slacks below 20 ps. Sign-off's slow-corner WNS went from
+-0.878 to -0.922 ns without any edit. The failing endpoints lost 81 ps at
+the 95th percentile and 131.5 ps at worst, and the near hold endpoints up
+to 56.3 ps, which the configuration takes as its margins (specification,
+section Drift measurement). A first attempt, with the code of `aa505b2`,
+was stopped after 16 router iterations of about six minutes each at 18 to
+19 markers, all between held clock wires and rerouted nets on Metal2; the
+ordinary route now stops at eight iterations and leaves such markers to the
+repair rounds.
+
+## Attempts that did not finish
+
+| Attempt | Code | Where it stopped | Fix |
+|---|---|---|---|
+| 1 | `aa505b2` | legalization within 5 um failed three times (192, 7, then 1 cell) and the run ended | six tries while each removes edits, 12 um for 3.78 um rows (`5a60c1f`) |
+| 2 | `5a60c1f` | stopped, since its `run.py` read a report field that its `model.py` did not have yet | the rename landed whole in `66aa085` |
+| 3, 4 | `66aa085`, `361331b` | stopped by hand to take later fixes (ports still protected by name in 3) | |
+| 5 | `0a30f75` | stopped by hand during the repair rounds of commit 1, after 16 router iterations (37 minutes) | ordinary route capped at eight iterations (`8e546df`) |
+
+Each of them made the same first logical pass, which took the slow corner's
+TNS from -2,052.2 ns to between -0.029 and -0.043 ns before routing.
+
+## First complete run
+
+`bin/delphinium-eco run tests/cases/l2/eco.toml --out build/l2-eco` with the
+code of `8e546df` and the measured margins, four threads, on a machine
+shared with the drop's run, its two reroutes and CI trials (load 15 to 22).
+
+| Figure | Start | Commit 1 before routing | Commit 1 (written) | Commit 2 before routing | Commit 2 |
+|---|---|---|---|---|---|
+| slow WNS | -0.8783 ns | -0.0241 ns | -0.4561 ns | -0.3592 ns | -0.3656 ns |
+| slow TNS | -2,052.20 ns | -0.029 ns | -796.51 ns | -413.35 ns | -439.06 ns |
+| failing slow endpoints | 4,238 | | 3,967 | | 3,233 |
+| hold misses, slow and fast | 25, 42 | | 3, 10 | | 1, 5 |
+| slew and capacitance pins over, slow | 5, 16 | | 1, 8 | | 0, 8 |
+| edits | | 1,747 | | 79 | |
+| rerouted nets | | | 3,387 | | 198 |
+| router markers left, antenna faults | | | 1, 3 | | 1, 4 |
+
+The first logical pass sized the shared set-index cone (922 resizes, 72
+clones, 704 pin swaps, 48 buffers and delay cells), and its estimate took
+the slow corner to -0.029 ns of TNS. Routing took back 796 ns of it, about
+0.2 ns at each of the 3,967 endpoints that failed after it, as from the one
+cone that they all share. The promise record could not split the loss,
+since most of the loss lies in endpoints past its limit of paths read
+(`beyond_limit` -713.6 ns, `new_endpoints` -82.1 ns). The drift commit
+resized in place where the cells kept their places (246 resizes refused
+for moving or for hold room), and won back 357 ns. Its held route kept
+markers, fell back to the ordinary route, and the two repair rounds left one
+spacing marker and four antenna faults, one more than commit 1's. The run
+writes the commit with the fewest new faults first, so it wrote commit 1,
+whose TNS is cut by 61.2% (bar 2 asks 70%, -615.7 ns), where commit 2's is
+cut by 78.6%.
+
+What is left under bar 1 in the written result, all at SRAM pins:
+
+| Kind | Scene | Pins | Reason |
+|---|---|---|---|
+| hold | fast | 6 `A_DIN` and `A_ADDR` pins, up to -45.5 ps | `no_candidate` |
+| hold | fast, slow | 4 and 2 `A_DIN` pins | `reroute_drift` |
+| hold | slow | `g_data[2]...A_DIN[3]`, -79.6 ps | `no_candidate` |
+| capacitance | slow, fast | 8 and 3 read-data `A_DOUT` pins, 4 to 27 fF over 64 fF | `no_candidate` (no buffer meets every limit) |
+| slew | slow | `g_data[3]...A_DIN[0]` | `no_candidate` |
+
+The output port drivers' capacitance misses of the start are mended. Cell
+area grew by 1.25% (8,299 of 19,916 um2). The run took 131 minutes, against
+the one-hour aim: logical passes 12 minutes, commit 1 47 minutes (route 18,
+repair of markers beside held clock wires 28), commit 2 67 minutes (route
+24, repair 40), each repair round's fallback being a whole-block route of
+15 to 20 minutes on this machine.
+
+Sign-off of the written result was started with `make eco-judge-result
+BLOCK=l2`. The reference reroute and the replay were not run in this
+session, so bars 3 and 4 and the replay are not judged.
