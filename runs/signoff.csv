@@ -15,3 +15,11 @@ core_small,multicycles,3
 core_small,period_ns,0.67
 core_small,setup_slack_ns,-0.056325
 core_small,timed_endpoints,1392
+l2_ci,excepted_endpoints,454
+l2_ci,exceptions,20
+l2_ci,hold_slack_ns,-0.018194
+l2_ci,max_delays_ns,9.5
+l2_ci,multicycles,3
+l2_ci,period_ns,9.5
+l2_ci,setup_slack_ns,-0.668574
+l2_ci,timed_endpoints,1141
