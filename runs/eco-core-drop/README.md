@@ -54,3 +54,47 @@ slack better than the start's in both modes, and grows cell area by 1.21%
 (60.4 of 149.6 um2). The run took 53 minutes on a machine shared with the
 L2 slice's run and two reroutes: commit 1 32 minutes (routing 9.5, repair
 of markers beside held wires 21.6), commit 2 12 minutes.
+
+## Judgement
+
+In the same clone, `make eco-reference eco-replay`, then `eco-judge-reference
+eco-judge-result eco-judge-replay` (three cores each), `eco-edit-map`,
+`eco-bars` and `eco-replay-bars`, all with `BLOCK=core_drop`, took 79
+minutes. The start's judgement is the first attempt's, on the same start
+database. Sign-off and the tns script agree within 1 ps in every scene of
+every stage.
+
+```
+1      hold                       func/FF  161      161        0        0 or excused                pass
+2      setup TNS ns               alt/SS   -1.0154  -1.1112    -0.2955  >= -0.3046                  pass
+2      setup WNS ns               alt/SS   -0.0612  -0.0628    -0.0362  >= -0.0612                  pass
+2      setup TNS ns               func/SS  -0.6278  -0.6989    -0.0712  >= -0.1883                  pass
+3      cell area um2                       4986.02  4986.02    5046.43  <= 5135.61                  pass
+4      drc_stock_markers                   11287    11385      11563    <= 11385                    FAIL
+JUDGE FAIL: 4 drc_stock_markers
+```
+
+Bars 1, 2 and 3 and the logic checks are met with no violation excused:
+every hold miss of the four scenes is gone, slow-corner TNS is cut by 70.9%
+in alt and 88.7% in func, worst slack is better in both modes, and cell area
+grows by 1.21%. Every check of bar 4 that sign-off judges passes, and the
+result has no routing or drc marker. Bar 4 fails on the markers of the
+twelve stock rules that sign-off does not judge, 178 more than the
+reference's (README, known issues), as the reduced core's runs 16 to 20 did.
+
+The replay of the change list gives the run's netlist, masters and
+placement, and its own routing gives alt TNS -0.3058 ns, 1.2 ps short of
+bar 2 and 10 ps from the run's, with every other verdict the same and 11,552
+stock-rule markers.
+
+The picture of the edits (`core_drop_edits.png`, drawn by
+`signoff/edit_map.py`) shows the Vt swaps (blue), resizes (amber) and pin
+swaps (green) in one cluster above the RAMs, and the inserted cells (red)
+along the RAMs' pin edges.
+
+## Not run or not checked
+
+The run's edits were judged from the tool alone and not against a run of
+the full core at the same commit, which was not made. The drop's drift was
+not measured, and its margins are the core's, as the run configuration's
+equality test keeps them.
