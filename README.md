@@ -38,7 +38,11 @@ and the smoke tests of the core block (Verilator, both configurations, both
 modes, and a lint of the CI block), of the core's netlist drop and of the L2
 slice. The CI block, `core_ci`, is the core with a 12-bit datapath, four
 registers and the reduced block's two SRAMs, at 610 ps (`doc/core.rst`,
-`runs/core-ci-start`). Once its start is built, the checks on bad copies of
+`runs/core-ci-start`). Beside it runs the IHP SG13G2 CI block, `l2_ci`,
+the reduced L2 slice with one tag and one data SRAM under a floorplan of its
+own, at 9.5 ns (`runs/l2-ci-start`): its flow, start judgement, one-commit
+tool run, replay, reference and their judgement, so that a change that
+breaks one-Vt sizing, IHP delay cells or IHP extraction fails CI. Once its start is built, the checks on bad copies of
 it (`make input-checks`), the held-wire routing and the hold repair's last
 resorts on cases cut from it (`make held-checks`, `make hold-resorts`),
 sign-off of the start, the drawn faults planted in copies of the project,
@@ -46,7 +50,7 @@ and the tool end to end with one physical commit
 (`tests/cases/core/eco_ci.toml`) run side by side. The run's replay, its
 reference reroute and sign-off of the result start when the run ends, the
 replay required to give the run's netlist, masters and placement, and
-sign-off of the reference when the reference ends. The table of bars comes
+sign-off of the reference when the reference ends. The tables of bars of both blocks come
 last. A missed bar is printed and left to the known issues below; a judge
 that gives no verdict fails CI. Each step's wall time is written to
 `build/ci-times.txt`. The reduced core keeps its frozen start, figures and
@@ -79,10 +83,13 @@ alt (slow-corner TNS cut by 68.1%, against 70%). Three attempts at bar 2 in
 alt have missed it, and it stays a known issue with its best figure (68.6%,
 the sixth run, on code after the release). The release run stopped once,
 when the replay's routing was killed for memory on a shared machine, and
-its last steps were run by hand in the same clone. The second release's two
-test blocks, the L2 slice and the core's netlist drop, are judged and
-frozen, and the tool has not been run on either. Each figure below names its
-run record and the commit of the code that made it.
+its last steps were run by hand in the same clone. Release 2 is not yet
+declared. The tool has run once on each of its blocks: on the core's
+netlist drop (`2c14779`) it cuts slow-corner TNS by 70.9% in alt and 88.7%
+in func by its own figures, and on the L2 slice (`8e546df`) it wrote a
+result that misses bars 1 and 2 (`runs/eco-core-drop`, `runs/eco-l2`).
+Each figure below names its run record and the commit of the code that made
+it.
 
 | Part | State | Figures and run |
 |---|---|---|
@@ -91,16 +98,18 @@ run record and the commit of the code that made it.
 | reduced core start (670 ps) | judged by sign-off, frozen | slow-corner WNS -56.3 ps in alt (8.4% of the period), -41.3 ps in func; 52 hold misses in func, 20 to 21 in alt; `runs/core-start` (flow files of `5357a1d`, rebuilt at `760b90c` with the same figures) |
 | CI start (`core_ci`, 610 ps) | judged by sign-off; built from its sources in every CI run | 3,026 cells and 2 SRAMs in synthesis by sign-off's count; slow-corner WNS -44.3 ps in alt (7.3% of the period), -29.3 ps in func (4.8%); 54 hold misses in func, 22 to 25 in alt; 59.3% utilization; `runs/core-ci-start`, figures in `runs/signoff.csv` |
 | full core start (1100 ps) | judged by sign-off, frozen | slow-corner WNS -96.9 ps in alt (8.8% of the period), -81.9 ps in func; TNS -1.252 and -0.917 ns; 139 hold misses in func, 91 to 106 in alt; 64.9% utilization; fails sign-off's clock slew at the typical corner; `runs/core-start` (flow files of `5357a1d`, recorded at `ed977d9`) |
-| core netlist drop (critical-word-first refill, 1100 ps) | built, smoke test passes; start judged by sign-off and frozen; the tool not run on it | 39,311 cells by sign-off's count; slow-corner WNS -61.2 ps in alt (5.6% of the period), -46.2 ps in func; TNS -1.015 and -0.628 ns; 152 hold misses in func, 92 in alt; 64.8% utilization; `runs/core-drop-start` (flow files of `c40c007`); run configuration `tests/cases/core/eco_drop.toml` written before any run |
-| L2 slice (IHP SG13G2) | RTL, specification, testbench and protocol models built; smoke test passes; start at 11.6 ns judged by sign-off and frozen; the tool not run on it | 43,290 cells in the flow's synthesis by sign-off's count (32,800 logic cells), 8 SRAMs, two clocks; `make model` passes both models; slow-corner WNS -0.878 ns (7.6% of the period), TNS -2,052 ns; 25 to 42 hold misses at SRAM data inputs; 5 slew and 16 capacitance pins over at the slow corner; 63.9% utilization; 63.2 mW; `doc/l2.rst`, `runs/l2-start` (RTL of `ab7e017`, flow files of `33afb65`, judged at `72159ea`) |
+| core netlist drop (critical-word-first refill, 1100 ps) | built, smoke test passes; start judged by sign-off and frozen | 39,311 cells by sign-off's count; slow-corner WNS -61.2 ps in alt (5.6% of the period), -46.2 ps in func; TNS -1.015 and -0.628 ns; 152 hold misses in func, 92 in alt; 64.8% utilization; `runs/core-drop-start` (flow files of `c40c007`); run configuration `tests/cases/core/eco_drop.toml` written before any run |
+| L2 slice (IHP SG13G2) | RTL, specification, testbench and protocol models built; smoke test passes; start at 11.6 ns judged by sign-off and frozen; run configuration written from the user guide; the tool's timer agrees with sign-off on every figure of both scenes | 43,290 cells in the flow's synthesis by sign-off's count (32,800 logic cells), 8 SRAMs, two clocks; `make model` passes both models; slow-corner WNS -0.878 ns (7.6% of the period), TNS -2,052 ns; 25 to 42 hold misses at SRAM data inputs; 5 slew and 16 capacitance pins over at the slow corner; 63.9% utilization; 63.2 mW; `doc/l2.rst`, `runs/l2-start` (RTL of `ab7e017`, flow files of `33afb65`, judged at `72159ea`) |
 | tool: engine, timer sessions per corner, physical commit, loop, report, CLI | built, runs end to end on both core configurations | see known issues |
-| drift margins | measured on both core starts | reduced: hold and setup 5.4 ps (`760b90c`); full: hold 15.1 ps, setup 6.9 ps (`c667d8f`); `doc/specification.rst`, Drift measurement |
+| drift margins | measured on both core starts, the CI block and the L2 slice | reduced: hold and setup 5.4 ps (`760b90c`); full: hold 15.1 ps, setup 6.9 ps (`c667d8f`); L2: hold 56.3 ps, setup 131.6 ps (`0a30f75`); `doc/specification.rst`, Drift measurement |
 | judge | built, tested on bad inputs, run end to end on both core configurations | `signoff/judge.py`, `runs/eco-core-small`, `runs/eco-core` |
 | replay | reproduces the run's netlist, masters and placement on both core configurations; the full core's replay judged with the run's verdicts | release run: replay judged, alt -0.4057 ns against the run's -0.3997 ns, every verdict the same (`runs/core-release`); reduced run 11 at `05e4581` |
 | repeatability | two runs of the reduced core under hash seeds 11 and 12 wrote the same change list; the release run on a new machine gave the fifth run's edits and figures | runs 16 and 17 at `e82d15b` (`runs/eco-core-small`); `runs/core-release` |
-| bars on the reduced core | bars 1 and 3 and logic met; bar 2 missed (TNS cut by 37.6% in alt, 47.8% in func); bar 4 met for every check and figure that sign-off judges, missed on 24 more markers of the stock rules that it leaves unjudged | runs 18 and 19 at `a1ecf49` and `4e7f6a3`, judged; `runs/eco-core-small` |
+| bars on the reduced core | bars 1, 3 and 4 and logic met, the stock-rule markers among them; bar 2 missed (TNS cut by 35.6% in alt, 45.6% in func) | run 21 at `c083fb3`, judged; `runs/eco-core-small` (runs 18 and 19: 37.6% and 47.8%, stock-rule markers 24 over) |
 | bars on the full core, release 1.0 | bars 1, 3 and 4 and logic met, with no violation excused and no routing or drc marker (area +1.35%); bar 2 met in func (TNS cut by 73.9%) and not met in alt (68.1%, 24 ps of TNS short); the replay of the change list gives the same verdicts | release run of `72159ea`, judged; `runs/core-release` |
-| bars on the full core, latest code | bars 1, 3 and 4 and logic met; bar 2 met in func (74.5%) and not in alt (68.6%, 18 ps of TNS short) | sixth run at `4e7f6a3`, judged with its reference; `runs/eco-core` |
+| bars on the full core, latest code | bars 1, 3 and 4 and logic met; bar 2 met in func (74.5%) and not in alt (68.6%, 18 ps of TNS short); the second release's changes have not run on the full core | sixth run at `4e7f6a3`, judged with its reference; `runs/eco-core` |
+| bars on the core's netlist drop | bars 1, 2 and 3 and logic met with no violation excused (TNS cut by 70.9% in alt, 88.7% in func, area +1.21%); bar 4 met for every check that sign-off judges and missed on 178 more stock-rule markers than the reference; the replay gives alt TNS 1.2 ps short of bar 2 | second run at `2c14779`, judged with its reference and replay; `runs/eco-core-drop` |
+| bars on the L2 slice | bars 1 and 2 missed (TNS cut by 61.2%; 13 hold, 1 slew and 11 capacitance misses at the slow and fast corners, all at SRAM pins); bar 3 met (+1.25%); WNS better; one short and three antenna faults, and bar 4 and the replay not judged | first complete run at `8e546df`, result judged by sign-off; `runs/eco-l2` |
 
 ## Known issues
 
@@ -109,7 +118,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 1. Bar 2 is missed on the reduced core. Runs 18 and 19 (`a1ecf49`,
    `4e7f6a3`, judged) cut slow-corner TNS by 37.6% in alt and 47.8% in
    func, against the 70% asked, with worst slack better than the start's in
-   both modes; run 9 (`5d4bb8e`) gave 39% and 50% with the nets on RAM pins
+   both modes, and run 21 (`c083fb3`, judged) by 35.6% and 45.6% with the
+   same promise before routing; run 9 (`5d4bb8e`) gave 39% and 50% with the nets on RAM pins
    held, so the figures have not come back to run 9's. Every failing path
    runs through 19 to 21 SLVT cells (breakdown of run 14 in
    `runs/eco-core-small`), and a joint greedy pass over the masters of the
@@ -137,10 +147,13 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    replay, the judgements and the bars were then run by hand in the same
    clone (`runs/core-release`). Release 1.0 is the code of `72159ea`; the
    later code, with the drift commit's resizes, has no release run.
-4. Bar 4 on the reduced core fails only on the markers of the twelve stock
-   rules that sign-off does not judge (run 16: 5,387 against the
-   reference's 5,363, mostly V5.M6.AUX.2 and M4.S.3 where added wires meet
-   the grid's straps). The judge counts them like any other marker.
+4. Bar 4 on the reduced core failed in runs 16 to 20 on the markers of the
+   twelve stock rules that sign-off does not judge (run 16: 5,387 against
+   the reference's 5,363, mostly V5.M6.AUX.2 and M4.S.3 where added wires
+   meet the grid's straps), and run 21 passes them (5,373 against 5,382), a
+   difference in the reference's routing as much as the result's. The
+   drop's run fails bar 4 on them alone (11,563 against the reference's
+   11,385). The judge counts them like any other marker.
 5. The full start fails sign-off's clock slew limit at the typical corner
    (92.6 ps against 60 ps at 29 register clock pins), a result of the stock
    tree that the frozen start keeps (`signoff/pending`). The tool does not
@@ -154,7 +167,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    every other wire held stops after ten router iterations, where the sixth
    run's drift commit spent 18 minutes on four markers it could not mend;
    the cap has run on the seventh run and the reduced run 20 only, and its
-   saving was not measured.
+   saving was not measured. From `8e546df` an ordinary route stops at eight
+   iterations too. On the L2 slice a fallback route takes 15 to 20 minutes
+   and the first run spent 68 minutes in repair rounds.
 7. The clearance from held wires counts a held M2 shape over any M1 pin of a
    placed cell, which is cautious: it moved 92 placed cells on the full
    core's commit 1 and 22 on the reduced core's.
@@ -174,21 +189,27 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    because each cache has its own data RAM.
 10. The full core has 38,880 cells in synthesis, against the requirements'
     estimate of about 45,000. No logic was added to reach it.
-11. CI runs longer than its 20-minute aim. A trial of `.ci/run` on the CI
-    block, in a clean clone of `c083fb3` with the CI block's files added and
-    an empty HOME, passed in 24 minutes on a machine shared with a
-    full-core release run and the tool's runs on other blocks (load 15 to
-    22, at times 30, on 15 cores), against 57 minutes for the trial of
-    `69ade63` on the reduced core. The longest chain is the CI block's flow
-    (13 minutes, 5.3 of them in the timing repair after the tree and after
-    global route), the tool run (5.5), the reference reroute (3.3) and its
-    sign-off (2.3), and every other step runs beside it
-    (`runs/core-ci-start`, CI trial). The end-to-end run makes one commit,
-    which leaves 2 hold misses per scene in alt and 4 in func at the bus
-    bridge's address and request registers (`no_candidate`) and cuts
-    slow-corner TNS by 30% in alt and 43% in func, so its judge prints
-    JUDGE FAIL on bars 1 and 2; bars 3 and 4 and the logic checks are met,
-    and the three planted faults were caught.
+11. CI runs longer than its 20-minute aim. A trial of `.ci/run` on the
+    core CI block alone, in a clean clone of `c083fb3` with the CI block's
+    files added and an empty HOME, passed in 24 minutes on a machine shared
+    with full-size runs (load 15 to 22, at times 30, on 15 cores), against
+    57 minutes for the trial of `69ade63` on the reduced core. With the IHP
+    CI block added, a trial of `c4f16e9` and its files passed in 37 minutes
+    at a load of 24 to 37 (`runs/l2-ci-start`, CI trial); no trial has run
+    on a quiet machine. The IHP block's chain is now the longest: its tool
+    run, replay and reference each spend 11 to 14 minutes routing with every
+    other wire held, where six markers stay through every capped router
+    iteration. The core CI block's chain is its flow (13 to 17 minutes, 5.3
+    of them in the stock timing repairs), the tool run, the reference and its
+    sign-off. Each end-to-end run makes one commit. On the core CI block it
+    leaves 2 hold misses per scene in alt and 4 in func at the bus bridge's
+    address and request registers (`no_candidate`) and cuts slow-corner TNS
+    by 30% in alt and 43% in func, so its judge prints JUDGE FAIL on bars 1
+    and 2; bars 3 and 4 and the logic checks are met. On the IHP block it
+    cuts TNS by 10.9% and leaves one driver over the fanout limit of 8
+    (`place1895/X`, 9 loads, `no_candidate`) that the reference does not
+    have, so its judge prints JUDGE FAIL on bars 2 and 4; bars 1 and 3 and
+    the logic checks are met. The three planted faults were caught.
 12. The hold repair's last resorts are built, but on the reduced start the
     setup paths offered for a blocked hold miss gained moves (register Vt
     swaps) only on other paths, so a hold fix that the offer makes possible
@@ -223,13 +244,30 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     so it ranks after the zero-area moves that take its nets first, and most
     pairs estimated fell short of their better single by the 1 ps margin.
     Its limits (200 arcs, two masters a cell, the margin) are constants.
-16. IHP SG13G2 L2 slice: the tool has not been run on its frozen start,
-    has no run configuration for it, and its drift margins are not
-    measured. The start's period was chosen on the flow's own figures,
+16. L2 slice: bars 1 and 2 are missed in the first complete run
+    (`8e546df`, `runs/eco-l2`), by the tool's figures. Its written commit 1
+    cuts slow-corner TNS by 61.2% (-796.5 ns against the -615.7 ns asked);
+    commit 2 reached 78.6% (-439.1 ns) but left one more antenna fault, and
+    the run writes the commit with the fewest new faults first. Routing took
+    back 796 ns of commit 1's promise of -0.029 ns, about 0.2 ns at each of
+    the 3,967 endpoints that share the set-index cone, and the promise
+    record reads too few paths to split it. The reroute-only drift
+    measurement alone lost up to 131.5 ps at the failing endpoints, a loss
+    and not a spread (the rerouted nets moved from Metal2 to Metal4 and
+    gained 2,400 vias), which is not traced further and gives margins of
+    131.6 ps for setup and 56.3 ps for hold. Left under bar 1 are 13 hold
+    misses at SRAM data and address inputs (`no_candidate` with no proof,
+    and `reroute_drift`), 11 capacitance misses at the SRAM read data,
+    where no buffer beside the macro is estimated to meet every limit, and
+    one input slew at an SRAM. The tool has no antenna repair, so the
+    antenna faults that its reroutes make on this kit stay. The run took
+    131 minutes, over the one-hour aim, 68 of them in repair rounds whose
+    fallback is a whole-block route of 15 to 20 minutes here. The reference
+    reroute and the replay were not made, so bars 3 and 4 and the replay are
+    not judged. The start's period was chosen on the flow's own figures,
     whose last slack after global route was -0.034 ns against sign-off's
     -0.878 ns, so only luck put the one judged period inside the window.
-    The flow's hold repair left 25 to 42 misses at SRAM data inputs, not
-    traced. The flow's synthesis gives 32,800 logic cells, over the 25,000
+    The flow's synthesis gives 32,800 logic cells, over the 25,000
     estimated, with no logic added or cut. Power and IR drop are judged on
     a bench run with both clocks fixed at the period, since the default run
     lets them drift. The protocol models leave out resets together with
@@ -269,3 +307,28 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     failing alt endpoint of the full core's commit 1, the loss is booked
     whole to `path_changed` and not split into cells and wires. Edits undone
     for want of a legal site after the paths were read stay in them.
+25. The reduced L2 configuration (`config_small.mk`) does not complete its
+    flow: its pin script gives an empty pin range where an SRAM is taller
+    than half the core (ODB-0261), and with that worked around it overflows
+    Metal5 in global routing. The L2 slice's flow files are frozen with its
+    start, so the script was not changed.
+26. Liberty that gives a bus as a whole reads any bit of its name as the
+    bus, so `A_DOUT[16]` of a 16-bit bus would read as a pin (expected
+    failure in `test_liberty_bus.py`). A buffer offered at an input port's
+    net is not checked against the limits of what stays on the port's side.
+27. The second release's changes (free port nets, bus pins, the fakeram's
+    tables, the ordinary route's cap, the retry on a pin without access)
+    have run on the reduced core (run 21) and the drop, not yet on the full
+    core, so release 1.0's figures on the full core stand for the code of
+    `72159ea` and `4e7f6a3` only.
+28. The tool's edits leave drivers over Liberty's fanout limit of 8 on the
+    IHP blocks, 22 in the L2 slice's written result by sign-off's count
+    against none at the start, and one on the IHP CI block that its
+    reference does not have, all `no_candidate` in the tool's report. The
+    tool also counts antenna diodes as loads, where sign-off does not (9
+    drivers over at the L2 start by the tool's count). Sign-off's electrical
+    check counts fanout, so bar 4 fails on it there.
+29. The L2 slice's written result keeps one short between two signal nets
+    (`net16686` and `net21132` on Metal2), which the repair rounds of
+    commit 1 left and the run wrote, so its routing and lvs checks fail;
+    three nets break the antenna rule (ratios 222 to 372 against 200).

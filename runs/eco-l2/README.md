@@ -46,7 +46,8 @@ the tool does not.
 | func/slow | slew and capacitance pins over | 5 and 16 | 5 and 16 (`runs/l2-start`) |
 
 The tool also counts 9 drivers over the library's fanout limit of 8 at
-both corners, which sign-off's electrical check does not judge.
+both corners, where sign-off counts none, because the tool takes antenna
+diodes for loads.
 
 ## Drift measurement
 
@@ -123,6 +124,37 @@ repair of markers beside held clock wires 28), commit 2 67 minutes (route
 24, repair 40), each repair round's fallback being a whole-block route of
 15 to 20 minutes on this machine.
 
-Sign-off of the written result was started with `make eco-judge-result
-BLOCK=l2`. The reference reroute and the replay were not run in this
-session, so bars 3 and 4 and the replay are not judged.
+## Sign-off of the result
+
+`make eco-judge-result BLOCK=l2` (three cores, 37 minutes, most of it the
+kit's drc deck) judged the written result against the start. Its figures
+equal the tool's in every scene:
+
+```
+fail setup/func/slow_1p08V_125C: -0.45615 ns (at least 0), u_ctrl.l_set_q[1]$_DFFE_PP_/Q to u_cmd_fifo.mem_q[6][28]$_DFFE_PP_/D; 3967 of 5623 endpoints miss, by 796.5 ns in all
+fail hold/func/slow_1p08V_125C: -0.0796 ns (at least 0), u_ctrl.l_wdata_q[35]$_DFFE_PP_/Q to g_data[2].u_data.g_macro.u_macro/A_DIN[3]; 3 of 5604 endpoints miss, by 0.1323 ns in all
+fail hold/func/fast_1p32V_m40C: -0.045465 ns (at least 0), ...; 10 of 5604 endpoints miss, by 0.1742 ns in all
+fail capacitance/func/slow_1p08V_125C: 8 pins over; worst g_data[3].u_data.g_macro.u_macro/A_DOUT[8] 90.66 fF (at most 64)
+fail shorts: 1 shorts: net16686 to net21132 on Metal2 at 569.760 712.612 um
+fail nets: 3 nets break an antenna rule: _15709_ on Metal4 at _52207_/A (ratio 222.31, at most 200.00), ...
+```
+
+| Bar | Measure | Start | Result | Limit | Verdict |
+|---|---|---|---|---|---|
+| 1 | hold misses, slow, typical, fast | 25, 28, 42 | 3, 5, 10 | 0 | missed |
+| 1 | slew and capacitance pins over, slow | 5, 16 | 1, 8 | 0 | missed |
+| 1 | capacitance pins over, fast | 5 | 3 | 0 | missed |
+| 2 | slow TNS | -2,052.20 ns | -796.51 ns | -615.66 ns | missed |
+| 2 | slow WNS | -0.8783 ns | -0.4561 ns | -0.8783 ns | met |
+| 3 | cell area | 663,873 um2 | 672,172 um2 | 683,789 um2 | met |
+| 4 | routing, lvs, antenna, fanout | pass, pass, pass, none | 1 short, 1 short, 3 nets, 22 pins | the reference's | not judged |
+
+Sign-off counts no driver over the fanout limit of 8 at the start, where the
+tool counted 9 because it takes antenna diodes for loads, and 22 in the
+result, which the tool's edits made. The short is the marker that the repair
+rounds of commit 1 left between two signal nets, and the run wrote it.
+Equivalence, placement, macros, clocks, exceptions and drc pass, and
+crossings was not run on the result. The reference reroute and the replay
+were started from the code of `2c14779`, whose tool differs from the run's
+only in the retry after DRT-1231, and had not ended when this record was
+written, so bar 4 and the replay are not judged.
