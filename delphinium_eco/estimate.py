@@ -650,6 +650,20 @@ class Predictor(Estimator):
         if slew > limit:
             prediction.problems.append(("slew", corner, cell.name, output, slew, limit))
 
+    def fanout_ok(self, prediction, corner, pin):
+        """Note a driver that one more load on the net of pin would take over its fanout limit."""
+        net = self.view.net_of(pin)
+        driver = self.view.driver_of(net) if net else None
+        instance = self.view.instance_of(driver) if driver else None
+        if not instance:
+            return
+        cell = self.instance_cell(instance, corner)
+        name = self.port_name(driver)
+        limit = cell.pins[name].max_fanout if name in cell.pins else float("inf")
+        count = len(self.view.loads_of(net)) + 1
+        if count > limit:
+            prediction.problems.append(("fanout", corner, cell.name, name, count, limit))
+
     def _input_side(self, prediction, corner, instance, cell, cap_change):
         """Driver changes on the input nets of instance; returns {input pin: (late, early)}."""
         effects = {}
@@ -864,6 +878,7 @@ class Predictor(Estimator):
             inputs = self._input_side(prediction, corner, instance, cell, cap_change)
             for name in cell.inputs:
                 nets.add(self.view.net_of(f"{instance}/{name}"))
+                self.fanout_ok(prediction, corner, f"{instance}/{name}")
 
             moved_cap = self.sum_pin_caps(moved, corner)
             new_wire = self.wire_to(net, corner, [tuple(site[:2])] + [self.pin_location(pin) for pin in moved

@@ -10,7 +10,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-PARSER_VERSION = 7
+PARSER_VERSION = 8
 
 DELAY_TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition")
 CONSTRAINT_TABLES = ("rise_constraint", "fall_constraint")
@@ -193,6 +193,7 @@ class Pin:
     capacitance: float = 0.0
     max_capacitance: float = float("inf")
     max_transition: float = float("inf")
+    max_fanout: float = float("inf")
     function: str = ""
     is_clock: bool = False
 
@@ -403,6 +404,7 @@ def parse_liberty(text, source=""):
     template = None
     bus_names = []
     merged = {}
+    default_fanout = float("inf")
 
     for match in TOKEN.finditer(text):
         if match.group("group") is not None:
@@ -436,6 +438,9 @@ def parse_liberty(text, source=""):
                 raise LibertyError(f"{source}: unbalanced closing brace")
             name = stack.pop()
             if name == "cell" and cell is not None and stack == ["library"]:
+                for pin in cell.pins.values():
+                    if pin.direction in ("output", "inout") and pin.max_fanout == float("inf"):
+                        pin.max_fanout = default_fanout
                 _finish_cell(cell)
                 cells[cell.name] = cell
                 cell = None
@@ -481,6 +486,8 @@ def parse_liberty(text, source=""):
                     pin.max_capacitance = float(value) * cap_scale
                 elif key == "max_transition":
                     pin.max_transition = float(value) * time_scale
+                elif key == "max_fanout":
+                    pin.max_fanout = float(value)
                 elif key == "function":
                     pin.function = value
                 elif key == "clock":
@@ -498,6 +505,8 @@ def parse_liberty(text, source=""):
             elif stack == ["library"]:
                 if key == "time_unit":
                     time_scale = _scale_unit(value, TIME_UNITS, "time")
+                elif key == "default_max_fanout":
+                    default_fanout = float(value)
             continue
 
         key = match.group("complex")

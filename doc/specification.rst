@@ -781,6 +781,11 @@ with every load behind it, since the driver then sees only the short wire
 to the buffer. Liberty that describes a bus as a whole (an SRAM's
 ``A_DOUT``) gives each bit the bus's limits and arcs.
 
+A clone adds a load to the net of every input of the cloned cell, so a
+clone is refused where that would take the net's driver over its fanout
+limit, Liberty's ``max_fanout`` of the output pin or the library's
+``default_max_fanout`` (8 on IHP SG13G2).
+
 Physical commit
 ===============
 

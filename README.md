@@ -84,10 +84,12 @@ alt have missed it, and it stays a known issue with its best figure (68.6%,
 the sixth run, on code after the release). The release run stopped once,
 when the replay's routing was killed for memory on a shared machine, and
 its last steps were run by hand in the same clone. Release 2 is not yet
-declared. The tool has run once on each of its blocks: on the core's
-netlist drop (`2c14779`) it cuts slow-corner TNS by 70.9% in alt and 88.7%
-in func by its own figures, and on the L2 slice (`8e546df`) it wrote a
-result that misses bars 1 and 2 (`runs/eco-core-drop`, `runs/eco-l2`).
+declared. The tool has run once on each of its blocks. On the core's
+netlist drop (`2c14779`, judged with its reference and replay) it meets
+bars 1, 2 and 3 and the logic checks, and misses bar 4 on stock-rule
+markers alone. On the L2 slice (`8e546df`, its result judged by sign-off)
+it misses bars 1 and 2 and leaves a short (`runs/eco-core-drop`,
+`runs/eco-l2`).
 Each figure below names its run record and the commit of the code that made
 it.
 
@@ -96,7 +98,7 @@ it.
 | specification, user guide, review table | written | `doc/specification.rst`, `doc/user_guide.rst` (followed from a clean checkout on the reduced start at `4eb28ea`), `doc/design_review.rst` |
 | core block RTL and smoke test | built, smoke test passes in both modes for both configurations | 38,880 cells and 12 SRAMs in synthesis (full), 4,698 and 2 (reduced), by sign-off's count; `doc/core.rst` |
 | reduced core start (670 ps) | judged by sign-off, frozen | slow-corner WNS -56.3 ps in alt (8.4% of the period), -41.3 ps in func; 52 hold misses in func, 20 to 21 in alt; `runs/core-start` (flow files of `5357a1d`, rebuilt at `760b90c` with the same figures) |
-| CI start (`core_ci`, 610 ps) | judged by sign-off; built from its sources in every CI run | 3,026 cells and 2 SRAMs in synthesis by sign-off's count; slow-corner WNS -44.3 ps in alt (7.3% of the period), -29.3 ps in func (4.8%); 54 hold misses in func, 22 to 25 in alt; 59.3% utilization; `runs/core-ci-start`, figures in `runs/signoff.csv` |
+| CI starts (`core_ci`, 610 ps; `l2_ci`, 9.5 ns) | judged by sign-off; built from their sources in every CI run | 3,026 cells and 2 SRAMs in synthesis by sign-off's count; slow-corner WNS -44.3 ps in alt (7.3% of the period), -29.3 ps in func (4.8%); 54 hold misses in func, 22 to 25 in alt; 59.3% utilization; `runs/core-ci-start`. `l2_ci`: 4,382 cells and 2 SRAMs, slow-corner WNS -668.6 ps (7.0%), TNS -238.0 ns, one hold miss, 62.8% utilization; `runs/l2-ci-start`; figures of both in `runs/signoff.csv` |
 | full core start (1100 ps) | judged by sign-off, frozen | slow-corner WNS -96.9 ps in alt (8.8% of the period), -81.9 ps in func; TNS -1.252 and -0.917 ns; 139 hold misses in func, 91 to 106 in alt; 64.9% utilization; fails sign-off's clock slew at the typical corner; `runs/core-start` (flow files of `5357a1d`, recorded at `ed977d9`) |
 | core netlist drop (critical-word-first refill, 1100 ps) | built, smoke test passes; start judged by sign-off and frozen | 39,311 cells by sign-off's count; slow-corner WNS -61.2 ps in alt (5.6% of the period), -46.2 ps in func; TNS -1.015 and -0.628 ns; 152 hold misses in func, 92 in alt; 64.8% utilization; `runs/core-drop-start` (flow files of `c40c007`); run configuration `tests/cases/core/eco_drop.toml` written before any run |
 | L2 slice (IHP SG13G2) | RTL, specification, testbench and protocol models built; smoke test passes; start at 11.6 ns judged by sign-off and frozen; run configuration written from the user guide; the tool's timer agrees with sign-off on every figure of both scenes | 43,290 cells in the flow's synthesis by sign-off's count (32,800 logic cells), 8 SRAMs, two clocks; `make model` passes both models; slow-corner WNS -0.878 ns (7.6% of the period), TNS -2,052 ns; 25 to 42 hold misses at SRAM data inputs; 5 slew and 16 capacitance pins over at the slow corner; 63.9% utilization; 63.2 mW; `doc/l2.rst`, `runs/l2-start` (RTL of `ab7e017`, flow files of `33afb65`, judged at `72159ea`) |
@@ -327,7 +329,12 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     reference does not have, all `no_candidate` in the tool's report. The
     tool also counts antenna diodes as loads, where sign-off does not (9
     drivers over at the L2 start by the tool's count). Sign-off's electrical
-    check counts fanout, so bar 4 fails on it there.
+    check counts fanout, so bar 4 fails on it there. The ones traced were
+    clones of a load cell, each adding a load to the net that drives it
+    (`place16808/X`, 8 loads at the start and 10 after two clones). From
+    the commit after `04e22ff` a clone is refused where its input nets'
+    drivers would pass Liberty's fanout limit; that has run in unit tests
+    only, on no block.
 29. The L2 slice's written result keeps one short between two signal nets
     (`net16686` and `net21132` on Metal2), which the repair rounds of
     commit 1 left and the run wrote, so its routing and lvs checks fail;

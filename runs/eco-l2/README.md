@@ -155,6 +155,5 @@ result, which the tool's edits made. The short is the marker that the repair
 rounds of commit 1 left between two signal nets, and the run wrote it.
 Equivalence, placement, macros, clocks, exceptions and drc pass, and
 crossings was not run on the result. The reference reroute and the replay
-were started from the code of `2c14779`, whose tool differs from the run's
-only in the retry after DRT-1231, and had not ended when this record was
-written, so bar 4 and the replay are not judged.
+were not run, since each would take as long as the run, so bar 4 and the
+replay are not judged.
