@@ -332,9 +332,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     check counts fanout, so bar 4 fails on it there. The ones traced were
     clones of a load cell, each adding a load to the net that drives it
     (`place16808/X`, 8 loads at the start and 10 after two clones). From
-    the commit after `04e22ff` a clone is refused where its input nets'
-    drivers would pass Liberty's fanout limit; that has run in unit tests
-    only, on no block.
+    `5f68cde` a clone is refused where its input nets' drivers would pass
+    Liberty's fanout limit, which has run in unit tests only, on no block.
 29. The L2 slice's written result keeps one short between two signal nets
     (`net16686` and `net21132` on Metal2), which the repair rounds of
     commit 1 left and the run wrote, so its routing and lvs checks fail;
