@@ -27,7 +27,8 @@ bin/delphinium-eco report DIR
 The user guide takes a new block from its inputs and run configuration
 through the commands, their exit codes and the report to the replay, the
 reroute-only reference and the judgement. `tests/cases/core/eco_small.toml`
-is a complete run configuration.
+is a complete run configuration, and `tests/cases/l2/eco.toml` one for a
+block in IHP SG13G2 with one Vt.
 
 ## Tests
 
