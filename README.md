@@ -110,7 +110,7 @@ it.
 | repeatability | two runs of the reduced core under hash seeds 11 and 12 wrote the same change list; the release run on a new machine gave the fifth run's edits and figures | runs 16 and 17 at `e82d15b` (`runs/eco-core-small`); `runs/core-release` |
 | bars on the reduced core | bars 1, 3 and 4 and logic met, the stock-rule markers among them; bar 2 missed (TNS cut by 35.6% in alt, 45.6% in func) | run 21 at `c083fb3`, judged; `runs/eco-core-small` (runs 18 and 19: 37.6% and 47.8%, stock-rule markers 24 over) |
 | bars on the full core, release 1.0 | bars 1, 3 and 4 and logic met, with no violation excused and no routing or drc marker (area +1.35%); bar 2 met in func (TNS cut by 73.9%) and not met in alt (68.1%, 24 ps of TNS short); the replay of the change list gives the same verdicts | release run of `72159ea`, judged; `runs/core-release` |
-| bars on the full core, latest code | bars 1, 3 and 4 and logic met; bar 2 met in func (74.5%) and not in alt (68.6%, 18 ps of TNS short); the second release's changes have not run on the full core | sixth run at `4e7f6a3`, judged with its reference; `runs/eco-core` |
+| bars on the full core, latest code | bars 1, 3 and 4 and logic met; bar 2 met in func (74.5%) and not in alt (68.6%, 18 ps of TNS short); with the second release's changes, by the tool's figures only, bars 1 and 3 hold and TNS is cut by 67.8% in alt and 73.6% in func | sixth run at `4e7f6a3`, judged with its reference; eighth run at `04e22ff`, not judged; `runs/eco-core` |
 | bars on the core's netlist drop | bars 1, 2 and 3 and logic met with no violation excused (TNS cut by 70.9% in alt, 88.7% in func, area +1.21%); bar 4 met for every check that sign-off judges and missed on 178 more stock-rule markers than the reference; the replay gives alt TNS 1.2 ps short of bar 2 | second run at `2c14779`, judged with its reference and replay; `runs/eco-core-drop` |
 | bars on the L2 slice | bars 1 and 2 missed (TNS cut by 61.2%; 13 hold, 1 slew and 11 capacitance misses at the slow and fast corners, all at SRAM pins); bar 3 met (+1.25%); WNS better; one short and three antenna faults, and bar 4 and the replay not judged | first complete run at `8e546df`, result judged by sign-off; `runs/eco-l2` |
 
@@ -321,9 +321,11 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     net is not checked against the limits of what stays on the port's side.
 27. The second release's changes (free port nets, bus pins, the fakeram's
     tables, the ordinary route's cap, the retry on a pin without access)
-    have run on the reduced core (run 21) and the drop, not yet on the full
-    core, so release 1.0's figures on the full core stand for the code of
-    `72159ea` and `4e7f6a3` only.
+    have run on the reduced core (run 21, judged), the drop (judged) and
+    the full core (eighth run at `04e22ff`, not judged). By the tool's own
+    figures the eighth run keeps bars 1 and 3 and cuts TNS by 67.8% in alt
+    and 73.6% in func, so bar 2 in alt is still missed, by 27 ps of TNS
+    (`runs/eco-core`).
 28. The tool's edits leave drivers over Liberty's fanout limit of 8 on the
     IHP blocks, 22 in the L2 slice's written result by sign-off's count
     against none at the start, and one on the IHP CI block that its

@@ -549,3 +549,30 @@ code after it is the sixth run's with the cap on held routing and the
 promise record's fixes. The seventh run was stopped during its drift commit's routing, to leave
 the machine's memory to the release run's judgements, and was not judged by
 sign-off. Its tool figures are given as the record of a missed attempt.
+
+## Eighth run: the second release's changes
+
+The eighth run (`04e22ff`) takes the full core through the changes made for
+the L2 slice and the drop (free port nets, bus pins read bit by bit, the
+fakeram's tables read with their values, dependent edits dropped together,
+the ordinary route stopped at eight iterations, the retry after DRT-1231),
+with the configuration unchanged: `bin/delphinium-eco run
+tests/cases/core/eco.toml --out build/core-eco-r2` on the frozen start. It
+was not judged, for want of time, so its figures are the tool's own, which
+have agreed with sign-off's within 1 ps on every judged run of this block.
+
+| Figure | Start | Commit 1 before routing | Commit 1 | Commit 2 (written) |
+|---|---|---|---|---|
+| alt/slow WNS, TNS | -96.9 ps, -1.2519 ns | -71.7 ps, -0.3730 ns | -71.7 ps, -0.4021 ns | -72.3 ps, -0.4029 ns |
+| func/slow WNS, TNS | -81.9 ps, -0.917 ns | -56.7 ps, -0.2258 ns | -56.7 ps, -0.2395 ns | -57.3 ps, -0.2423 ns |
+| edits | | 1,727 | | 119 |
+| rerouted nets | | | 2,305 | 95 |
+
+Status is clean, with no hold, slew or capacitance violation in any scene,
+no routing marker and no antenna fault, and cell area grows by 1.37%. TNS
+is cut by 67.8% in alt and 73.6% in func, so by the tool's figures bars 1
+and 3 hold and bar 2 is met in func and missed in alt, as in release 1.0
+(68.1% and 73.9%) and the sixth run (68.6% and 74.5%). Routing took back
+29 ps of alt TNS, 26 ps of it in endpoints whose worst path changed or that
+passed before routing. The run took 38 minutes, commit 1 19 and commit 2
+10, on a machine shared with an IHP CI check.
