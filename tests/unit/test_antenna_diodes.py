@@ -1492,18 +1492,17 @@ def test_the_diodes_go_in_before_the_commit_is_extracted(physical, monkeypatch, 
     assert steps == ["route", ("antenna", None, 412, 9.5), ("extract", "diodes.odb"), "read"]
 
 
-# a difference from the specification, kept as an expected failure
-
-@pytest.mark.xfail(strict=True, reason="gate_site gives every master of cells.antenna its own 20 tries, where "
-                                       "the specification allows 20 sites for one gate")
 def test_at_most_20_sites_are_tried_for_a_gate_over_every_master(physical):
-    # a held Metal2 stripe in every site covers the pin of every sg13g2_antennanp site and of no DIODE_1 site,
-    # so the first master spends the gate's 20 tries
+    # held Metal2 stripes over three open rows cover the pin of every sg13g2_antennanp site and of no DIODE_1
+    # site, and the three rows hold more than 20 antennanp sites within reach, so the first master spends the
+    # gate's 20 tries
     block = Block()
     block.cell("_52207_", NOR, 49, 2)
     block.net("_15709_", "_52207_/A")
-    block.only_gap(2, 0, 100)
-    stripes = [("rect", "Metal2", (site * SITE + 400, 2 * ROW, site * SITE + 460, 3 * ROW)) for site in range(100)]
+    for number in range(len(block.rows)):
+        if number not in (1, 2, 3):
+            block.block_row(number)
+    stripes = [("rect", "Metal2", (site * SITE + 400, ROW, site * SITE + 460, 4 * ROW)) for site in range(100)]
     plans, refused, _ = plan(physical, block, {"_15709_": [fault(physical, "_15709_", "_52207_/A")]},
                              masters=("sg13g2_antennanp", "DIODE_1"), reference={"clknet_leaf_3_clk": stripes})
     assert plans == {} and refused["_15709_"][0] == "no_site"
