@@ -84,9 +84,13 @@ alt (slow-corner TNS cut by 68.1%, against 70%). Three attempts at bar 2 in
 alt have missed it, and it stays a known issue with its best figure (68.6%,
 the sixth run, on code after the release). The release run stopped once,
 when the replay's routing was killed for memory on a shared machine, and
-its last steps were run by hand in the same clone. Release 2 is not yet
-declared: no release run from fresh clones of one commit has been made for
-its three blocks. On the L2 slice the third run (`e616357`, judged with its
+its last steps were run by hand in the same clone. Release 2 is the code
+of `02cb90b`. Its release runs of the netlist drop and the L2 slice were
+started from fresh clones and stopped before any result was judged
+(`runs/release-2`): the drop's tool run ended clean with slow-corner TNS cut
+by 74.5% in alt and 90.8% in func and area +1.25% by the tool's figures, the
+L2 slice's was in its second commit, and the full core's has not started,
+so release 2 has no judged bar yet (known issue 31). On the L2 slice the third run (`e616357`, judged with its
 reference and replay) meets bars 2 and 3 and the logic checks, and misses
 bar 1 on four SRAM pins and bar 4 on one short and its antenna nets; the
 fourth run (`afa9c81`, the tool's figures) adds antenna diodes and ends free
@@ -338,7 +342,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     third runs made 45 and 47 clones under it, and the tool then counts 4
     drivers over in both, all of them with an antenna diode among their
     loads; sign-off finds none in the third run's result (`runs/eco-l2`).
-29. Every L2 run so far has written one short at 568.8, 712.5 um on Metal2,
+29. The first three L2 runs wrote one short at 568.8, 712.5 um on Metal2,
     between `net21132` and the leaf clock wire `clknet_leaf_144_clk_core_regs`
     or the net `net16686` beside it. The leaf wire covers the pin `A1` of
     `_71017_`, which `net21132` loads. A commit reroutes `net21132` because
@@ -346,6 +350,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     finds no legal way onto the pin. The repair rounds move the short
     between the two nets and do not clear it. The check that keeps placed
     cells off held wires does not look at the unmoved pins of rerouted nets.
+    The fourth run's routing did not make it, and the release run's commit 1
+    made it and cleared it in a second repair round that rerouted
+    `net21132` alone with only the clocks held (`runs/release-2`).
 30. The antenna diode repair (`ca9d02a`) has open review cases (review
     table, Antenna diodes): a replay makes only the listed diodes and leaves
     the antenna faults of its own routing, a diode round checks no slew,
@@ -358,3 +365,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     to 6 minutes on the L2 slice. The repair has run on a planted copy of
     the IHP CI block (four diodes on three nets, all cleared, the replay the
     same) and on the L2 slice's fourth run only.
+31. Release 2 (`02cb90b`) has no finished release run. The runs of the
+    netlist drop and the L2 slice were stopped before their references,
+    replays and judgements, and the full core's was not started, because
+    no more than two blocks may route at once and the machine's work ended
+    first (`runs/release-2`). Until they finish, the bars of each block are
+    those of its latest judged run listed above.
