@@ -89,7 +89,8 @@ of `02cb90b`. Its release runs of the netlist drop and the L2 slice were
 started from fresh clones and stopped before any result was judged
 (`runs/release-2`): the drop's tool run ended clean with slow-corner TNS cut
 by 74.5% in alt and 90.8% in func and area +1.25% by the tool's figures, the
-L2 slice's was in its second commit, and the full core's has not started,
+L2 slice's cut TNS by 70.02% (0.41 ns inside bar 2) with area +1.41% and
+the same four SRAM rows open under bar 1, and the full core's has not started,
 so release 2 has no judged bar yet (known issue 31). On the L2 slice the third run (`e616357`, judged with its
 reference and replay) meets bars 2 and 3 and the logic checks, and misses
 bar 1 on four SRAM pins and bar 4 on one short and its antenna nets; the
@@ -366,8 +367,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     the IHP CI block (four diodes on three nets, all cleared, the replay the
     same) and on the L2 slice's fourth run only.
 31. Release 2 (`02cb90b`) has no finished release run. The runs of the
-    netlist drop and the L2 slice were stopped before their references,
-    replays and judgements, and the full core's was not started, because
+    netlist drop and the L2 slice were stopped during their references and
+    replays, before any judgement of a result, and the full core's was not started, because
     no more than two blocks may route at once and the machine's work ended
     first (`runs/release-2`). Until they finish, the bars of each block are
     those of its latest judged run listed above.

@@ -9,8 +9,8 @@ that no more than two blocks route at once. Every figure below comes from
 these two clones. The commits after `02cb90b` change tests and documents
 only.
 
-Neither run has finished. Both were stopped with the machine's work at the
-stage named below, and the remaining steps are to be run by hand in the same
+Neither run has finished. Both were stopped with the machine's work during
+the reference reroute and the replay, and the remaining steps are to be run by hand in the same
 clones, in the target's own order, with no file of a clone changed.
 
 ## Starts
@@ -49,24 +49,32 @@ judged yet.
 
 ## L2 slice
 
-The tool run was in commit 2 when the run was stopped. Commit 1 took 1,896
-edits (1,056 resizes, 735 pin swaps, 54 buffers, 46 clones, 3 antenna
-diodes) and rerouted 3,635 nets:
+The tool run (`bin/delphinium-eco run tests/cases/l2/eco.toml`) ended with
+status open and wrote commit 2. Its change list has 2,440 lines (md5
+`219d22119cf4bfb7cdeb2fb35dcc2b73`).
 
-```
-func/slow  WNS  0.0139 ns, TNS    0.000 ns before routing
-func/slow  WNS -0.5211 ns, TNS -766.488 ns after routing, 3,908 endpoints
-func/fast  hold -0.0316 ns, 3 misses; func/slow hold -0.0571 ns, 1 miss
-```
+| Slow corner, ns | Start | Commit 1 promised | routed | Commit 2 promised | routed (written) |
+|---|---|---|---|---|---|
+| TNS | -2,052.2004 | 0.0000 | -766.4877 | -638.7331 | -615.2458 |
+| WNS | -0.8783 | +0.0139 | -0.5211 | -0.4834 | -0.4781 |
 
-The short at `_71017_/A1` between `clknet_leaf_144_clk_core_regs` and
-`net21132` appeared again in commit 1's routing. Its first repair round
-routed the marked nets with every other wire held and kept the short; the
-second round rerouted `net21132` alone, was undone with every other wire
-held and kept with the clocks alone held, and left no marker. Three antenna
-nets got one diode each and passed. Commit 1 alone cuts TNS by 62.6% by the
-tool's figures, short of bar 2, and the drift commit that follows is where
-the earlier runs gained the rest.
+By the tool's figures TNS is cut by 70.02%, 0.41 ns inside bar 2, WNS is
+better than the start's, and cell area grows by 1.41% (663,872.6 to
+673,234.9 um2). Four rows stay open under bar 1, the same SRAM pins as in
+the third and fourth runs: fast hold at `A_ADDR[0]` of `g_data[0]` and
+`g_data[2]` (-28.9 and -18.8 ps) and slow slew at `A_DIN[0]` and `A_BM[8]`
+of `g_data[3]` (114.4 and 42.9 ps over).
+
+Commit 1 took 1,896 edits (1,056 resizes, 735 pin swaps, 54 buffers, 46
+clones, 3 antenna diodes) and rerouted 3,635 nets. The short at
+`_71017_/A1` between `clknet_leaf_144_clk_core_regs` and `net21132`
+appeared again in its routing. The first repair round routed the marked
+nets with every other wire held and kept the short; the second rerouted
+`net21132` alone, was undone with every other wire held and kept with the
+clocks alone held, and left no marker. Three antenna nets got one diode
+each and passed. Commit 2, the drift commit, took 63 edits and rerouted 149
+nets with no marker. Sign-off of the result, the reference and the replay
+had not run when the run was stopped, so no bar is judged yet.
 
 ## Times
 
@@ -74,9 +82,9 @@ the earlier runs gained the rest.
 |---|---|---|
 | stock flow | 73 min | 52 min |
 | extraction of the start | 13 s | 19 s |
-| tool run | 55.5 min (logical 4.8, physical 48.3) | over 100 min, not finished |
+| tool run | 55.5 min (logical 4.8, physical 48.3) | 104.5 min (logical 10.1, commit 1 46.2, commit 2 43.6) |
 | start judgement, beside the tool run | 12.5 min | 25 min |
-| reference and replay, side by side | not finished | not started |
+| reference and replay, side by side | not finished | not finished |
 
 ## Not run or unchecked
 
