@@ -76,30 +76,24 @@ Other targets:
 
 ## Status
 
-Release 1.0 is the code of `72159ea`. Its release run, `make release
-BLOCK=core` in a fresh clone with an empty build folder, is recorded in
-`runs/core-release`: on the full core bars 1, 3 and 4 and the logic checks
-are met with no violation excused, and bar 2 is met in func and not met in
-alt (slow-corner TNS cut by 68.1%, against 70%). Three attempts at bar 2 in
-alt have missed it, and it stays a known issue with its best figure (68.6%,
-the sixth run, on code after the release). The release run stopped once,
-when the replay's routing was killed for memory on a shared machine, and
-its last steps were run by hand in the same clone. Release 2 is the code
-of `02cb90b`. Its release runs of the netlist drop and the L2 slice were
-started from fresh clones and stopped before any result was judged
-(`runs/release-2`): the drop's tool run ended clean with slow-corner TNS cut
-by 74.5% in alt and 90.8% in func and area +1.25% by the tool's figures, the
-L2 slice's cut TNS by 70.02% (0.41 ns inside bar 2) with area +1.41% and
-the same four SRAM rows open under bar 1, and the full core's has not started,
-so release 2 has no judged bar yet (known issue 31). On the L2 slice the third run (`e616357`, judged with its
-reference and replay) meets bars 2 and 3 and the logic checks, and misses
-bar 1 on four SRAM pins and bar 4 on one short and its antenna nets; the
-fourth run (`afa9c81`, the tool's figures) adds antenna diodes and ends free
-of routing and antenna faults. On the full core the ninth and tenth runs
-(`9e1c6a6`, `378bd71`, judged) keep release 1.0's met bars with the second
-release's changes. On the core's netlist drop (`2c14779`, judged) the tool
-meets bars 1, 2 and 3 and misses bar 4 on stock-rule markers alone
-(`runs/eco-l2`, `runs/eco-core`, `runs/eco-core-drop`).
+Release 2 is the code of `02cb90b`. Its release runs, `make release` for
+the full core, the netlist drop and the L2 slice, each in a fresh clone
+with an empty build folder on a new machine, went through in one command
+each and are recorded in `runs/release-2`. On the full core bars 1, 3 and
+4 and the logic checks are met with no violation excused, and bar 2 is met
+in func (slow-corner TNS cut by 73.6%) and not in alt (67.8%, known issue
+2), as in release 1.0. On the L2 slice bars 2 (70.02%, 0.41 ns inside the
+bar), 3 and 4 and the logic checks are met, and bar 1 is missed on two fast
+hold misses and two slow slew pins at SRAM inputs (known issue 16).
+On the netlist drop, run with the core's configuration and margins and
+nothing changed but the paths, bars 1, 2 (74.5% in alt, 90.8% in func) and
+3 and the logic checks are met, and bar 4 is missed on the markers of the
+stock rules that sign-off does not judge alone (known issue 4). The replay
+of each change list gives the run's netlist, masters and placement and the
+same verdict on every bar, but for one alt hold miss of 1.1 ps in the
+drop's replay, made by its own routing.
+Release 1.0 is the code of `72159ea` (`runs/core-release`), with the same
+verdicts on the full core (alt 68.1%).
 Each figure below names its run record and the commit of the code that made
 it.
 
@@ -115,13 +109,13 @@ it.
 | tool: engine, timer sessions per corner, physical commit, loop, report, CLI | built, runs end to end on both core configurations | see known issues |
 | drift margins | measured on both core starts, the CI block and the L2 slice | reduced: hold and setup 5.4 ps (`760b90c`); full: hold 15.1 ps, setup 6.9 ps (`c667d8f`); L2: hold 56.3 ps, setup 131.6 ps (`0a30f75`); `doc/specification.rst`, Drift measurement |
 | judge | built, tested on bad inputs, run end to end on both core configurations | `signoff/judge.py`, `runs/eco-core-small`, `runs/eco-core` |
-| replay | reproduces the run's netlist, masters and placement on both core configurations; the full core's replay judged with the run's verdicts | release run: replay judged, alt -0.4057 ns against the run's -0.3997 ns, every verdict the same (`runs/core-release`); reduced run 11 at `05e4581` |
-| repeatability | two runs of the reduced core under hash seeds 11 and 12 wrote the same change list; the release run on a new machine gave the fifth run's edits and figures | runs 16 and 17 at `e82d15b` (`runs/eco-core-small`); `runs/core-release` |
+| replay | reproduces the run's netlist, masters and placement on all three release blocks, each judged; the verdicts equal the run's on the full core and the L2 slice, and the drop's replay has one alt hold miss of 1.1 ps from its own routing | release 2: full core alt -0.4126 ns against the run's -0.4025 ns, L2 slice -502.2 ns against -615.2 ns, drop alt -0.2418 ns against -0.2588 ns (`runs/release-2`); release 1.0 (`runs/core-release`); reduced run 11 at `05e4581` |
+| repeatability | two runs of the reduced core under hash seeds 11 and 12 wrote the same change list; the release run on a new machine gave the fifth run's edits and figures; release 2's runs wrote the same change lists as the tenth run (full core) and as an earlier start on another machine (drop, L2 slice) | runs 16 and 17 at `e82d15b` (`runs/eco-core-small`); `runs/core-release`, `runs/release-2` |
 | bars on the reduced core | bars 1, 3 and 4 and logic met, the stock-rule markers among them; bar 2 missed (TNS cut by 35.6% in alt, 45.6% in func) | run 21 at `c083fb3`, judged; `runs/eco-core-small` (runs 18 and 19: 37.6% and 47.8%, stock-rule markers 24 over) |
 | bars on the full core, release 1.0 | bars 1, 3 and 4 and logic met, with no violation excused and no routing or drc marker (area +1.35%); bar 2 met in func (TNS cut by 73.9%) and not met in alt (68.1%, 24 ps of TNS short); the replay of the change list gives the same verdicts | release run of `72159ea`, judged; `runs/core-release` |
-| bars on the full core, latest code | bars 1, 3 and 4 and logic met with no violation excused; bar 2 met in func (73.6%) and not in alt (67.8%, 27 ps of TNS short) | ninth run at `9e1c6a6` and tenth run at `378bd71`, each judged with its own reference; `runs/eco-core` (best alt figure 68.6%, sixth run at `4e7f6a3`) |
-| bars on the core's netlist drop | bars 1, 2 and 3 and logic met with no violation excused (TNS cut by 70.9% in alt, 88.7% in func, area +1.21%); bar 4 met for every check that sign-off judges and missed on 178 more stock-rule markers than the reference; the replay gives alt TNS 1.2 ps short of bar 2 | second run at `2c14779`, judged with its reference and replay; `runs/eco-core-drop` |
-| bars on the L2 slice | bar 2 met (TNS cut by 71.7%, WNS -0.457 ns against -0.878 ns), bar 3 met (+1.41%), logic met; bar 1 missed on 2 fast hold misses and 2 slow slew pins at SRAM inputs; bar 4 missed on one short and 4 antenna nets against the reference's 3; the replay failed its comparison on one clone's master (fixed in `f795eff`, not run) | third run at `e616357`, judged with its reference and replay; fourth run at `afa9c81` (antenna diodes, TNS cut by 73.6%, no routing or antenna fault, not judged); `runs/eco-l2` |
+| bars on the full core, release 2 | bars 1, 3 and 4 and logic met with no violation excused (area +1.39%); bar 2 met in func (73.6%) and not in alt (67.8%, 27 ps of TNS short); the replay gives the same verdicts | release run of `02cb90b`, judged; `runs/release-2` (same change list and judged figures as the tenth run at `378bd71`, `runs/eco-core`; best alt figure 68.6%, sixth run at `4e7f6a3`) |
+| bars on the core's netlist drop, release 2 | bars 1, 2 and 3 and logic met with no violation excused (TNS cut by 74.5% in alt, 90.8% in func, area +1.25%); bar 4 met for every check that sign-off judges and missed on 128 more stock-rule markers than the reference; the replay adds one alt hold miss of 1.1 ps | release run of `02cb90b`, judged with its reference and replay; `runs/release-2` (second run at `2c14779`, `runs/eco-core-drop`) |
+| bars on the L2 slice, release 2 | bar 2 met (TNS cut by 70.02%, WNS -0.478 ns against -0.878 ns), bar 3 met (+1.41%), bar 4 met (no short, no antenna fault, against the reference's one), logic met; bar 1 missed on 2 fast hold misses and 2 slow slew pins at SRAM inputs; the replay gives the same verdicts | release run of `02cb90b`, judged; `runs/release-2` (third run at `e616357`: bars 2 and 3 met, bars 1 and 4 missed, `runs/eco-l2`) |
 
 ## Known issues
 
@@ -142,8 +136,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 2. Bar 2 is not met in alt on the full core, after three attempts. The best
    figure is the sixth run's (`4e7f6a3`, judged): slow-corner TNS
    from -1.2519 to -0.3936 ns (68.6%) against -0.3756 ns, 18 ps short,
-   while func meets it (74.5%). The release run (`72159ea`) gives -0.3997 ns
-   (68.1%). The attempts were: register Vt swaps, joint sizing and wire
+   while func meets it (74.5%). Release 1.0's run (`72159ea`) gives -0.3997 ns
+   (68.1%) and release 2's (`02cb90b`) -0.4025 ns (67.8%). The attempts were: register Vt swaps, joint sizing and wire
    scaling of edited nets (fifth run, 68.1%); resizes in the drift commit on
    the routed parasitics, with the promise record (sixth run, 68.6%); and a
    guard that padded endpoints up to the setup margin in the first commit
@@ -154,18 +148,18 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    48 ps of its promise, 28 ps in endpoints whose worst path changes and
    20 ps in four endpoints that pass before routing and fail after it. The
    tool has no move that restructures a chain or moves clock arrival.
-3. The release run stopped once: the replay's detailed routing was killed
+3. Release 1.0's run stopped once: the replay's detailed routing was killed
    for memory while two other full-core runs shared the machine, and the
    replay, the judgements and the bars were then run by hand in the same
-   clone (`runs/core-release`). Release 1.0 is the code of `72159ea`; the
-   later code, with the drift commit's resizes, has no release run.
+   clone (`runs/core-release`). Release 2's runs went through in one
+   command each (`runs/release-2`).
 4. Bar 4 on the reduced core failed in runs 16 to 20 on the markers of the
    twelve stock rules that sign-off does not judge (run 16: 5,387 against
    the reference's 5,363, mostly V5.M6.AUX.2 and M4.S.3 where added wires
    meet the grid's straps), and run 21 passes them (5,373 against 5,382), a
    difference in the reference's routing as much as the result's. The
-   drop's run fails bar 4 on them alone (11,563 against the reference's
-   11,385). The judge counts them like any other marker.
+   drop's runs fail bar 4 on them alone (second run 11,563 against the
+   reference's 11,385, release 2 11,524 against 11,396). The judge counts them like any other marker.
 5. The full start fails sign-off's clock slew limit at the typical corner
    (92.6 ps against 60 ps at 29 register clock pins), a result of the stock
    tree that the frozen start keeps (`signoff/pending`). The tool does not
@@ -250,30 +244,45 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     so it ranks after the zero-area moves that take its nets first, and most
     pairs estimated fell short of their better single by the 1 ps margin.
     Its limits (200 arcs, two masters a cell, the margin) are constants.
-16. L2 slice: bars 1 and 4 are missed in the third run (`e616357`, judged
-    with its reference and replay, `runs/eco-l2`). Bar 1 leaves two fast
-    hold misses at SRAM `A_ADDR[0]` pins (-33.6 and -23.5 ps) and two slow
-    slew pins at SRAM inputs (`A_DIN[0]` 0.706 ns, `A_BM[8]` 0.638 ns
-    against 0.595 ns), all `no_candidate`. At `A_DIN[0]` a resize or buffer
-    is refused for the hold room it would take and the delay cell that
-    clears it has no site within the search radius, and the other three
-    were not traced. Bar 4 fails on the short
-    of known issue 29 and on four antenna nets against the reference's three
-    (the fourth run's diodes cleared its own). Bar 2 is met with little to
-    spare: routing takes back 530 to 800 ns of the first commit's promise,
-    differing by some 260 ns between two routes of nearly the same edits,
-    because about 4,000 failing endpoints share one set-index cone, and the
-    drift commit wins back 25 to 380 ns. Of the first run's loss, 510 ns lay
-    in the rerouted nets whose pins stayed and 211 ns in the coupling of
-    untouched nets (`signoff/reroute_loss.py`). The runs took 87 to 129
-    minutes against the one-hour aim, mostly in routing and in repair rounds
-    whose fallback is a whole-block route of 15 to 20 minutes here. The
-    replay of the third run failed on one clone's master (fixed in
-    `f795eff`, which has not run on the block), and the fourth run was not
-    judged. The start's period was chosen on the flow's own figures,
-    whose last slack after global route was -0.034 ns against sign-off's
-    -0.878 ns, so only luck put the one judged period inside the window.
-    The flow's synthesis gives 32,800 logic cells, over the 25,000
+16. L2 slice: bar 1 is missed in the release run (`02cb90b`, judged with its
+    reference and replay, `runs/release-2`) on two fast hold misses at SRAM
+    `A_ADDR[0]` pins (-28.9 and -18.8 ps) and two slow slew pins at SRAM
+    inputs (`A_DIN[0]` 114.4 ps and `A_BM[8]` 42.9 ps over 0.595 ns), all
+    `no_candidate`, the same pins as in the third run. A trace of the
+    release result found four faults of the tool behind them. The Liberty
+    reader gives the bit pins of a bus no `max_transition` or other limit
+    where the bus sets it after their groups, as the IHP SRAM views do, so a
+    hold buffer at the driver of the 640 um net on both `A_ADDR[0]` pins was
+    estimated against the buffer's own slew limit and then undone by the
+    timer. After an undo the hold search offers the same cell again and no
+    other point or master, where a delay cell ahead of the driver's input
+    clears both pins. The electrical search charges each fix's hold loss
+    to the room ledger that the batch then charges again, so the upsize that
+    clears `A_BM[8]` was refused for hold room in the batch (26 such
+    refusals in the run). A batch refusal reaches no row's proof, and a row's
+    verdict is kept from earlier passes, so `A_DIN[0]` prints commit 1's
+    refusals where the result has room for its upsize. The trace also found
+    that the reader ignores a library's `default_max_transition` (1 ns in
+    the IHP SRAM views, whose `A_DOUT` pins set none), that those views give
+    `A_DOUT` a `max_capacitance` of 6.4e-14 in pF units, which was not
+    checked against the tool's reading, and that the hold search keeps its
+    charge for a fix that the batch then drops. None of these is fixed in
+    the released code. Bar 2 is met with little to spare: the release run
+    cut TNS by 70.02%, 0.41 ns inside the bar, and routing takes back 530 to
+    800 ns of the first commit's promise, differing by some 260 ns between
+    two routes of nearly the same edits, because about 4,000 failing
+    endpoints share one set-index cone, and the drift commit wins back 25 to
+    380 ns. Of the first run's loss, 510 ns lay in the rerouted nets whose
+    pins stayed and 211 ns in the coupling of untouched nets
+    (`signoff/reroute_loss.py`). Bar 4 is met in the release run and was
+    missed in the third run on the short of known issue 29 and on four
+    antenna nets against its reference's three. The runs took 87 to 129
+    minutes against the one-hour aim (108 in the release run), mostly in
+    routing and in repair rounds whose fallback is a whole-block route of 15
+    to 20 minutes here. The start's period was chosen on the flow's own
+    figures, whose last slack after global route was -0.034 ns against
+    sign-off's -0.878 ns, so only luck put the one judged period inside the
+    window. The flow's synthesis gives 32,800 logic cells, over the 25,000
     estimated, with no logic added or cut. Power and IR drop are judged on
     a bench run with both clocks fixed at the period, since the default run
     lets them drift. The protocol models leave out resets together with
@@ -325,9 +334,8 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 27. The second release's changes have run on the reduced core (run 21,
     judged), the drop (`2c14779`, judged) and the full core (ninth and tenth
     runs, judged): bar 2 in alt is still missed on the full core, by 27 ps
-    of TNS (67.8%). The drop has not run on the code after `2c14779` (the
-    run at `83f6239` was stopped for memory), so the three blocks have no
-    judged run at one commit yet.
+    of TNS (67.8%). The release runs of `02cb90b` judge all three blocks at
+    one commit (`runs/release-2`).
 28. The tool's edits leave drivers over Liberty's fanout limit of 8 on the
     IHP blocks, 22 in the L2 slice's first written result by sign-off's
     count against none at the start, and one on the IHP CI block that its
@@ -351,9 +359,10 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     finds no legal way onto the pin. The repair rounds move the short
     between the two nets and do not clear it. The check that keeps placed
     cells off held wires does not look at the unmoved pins of rerouted nets.
-    The fourth run's routing did not make it, and the release run's commit 1
+    The fourth run's routing did not make it. Both release runs' commit 1
     made it and cleared it in a second repair round that rerouted
-    `net21132` alone with only the clocks held (`runs/release-2`).
+    `net21132` alone (`runs/release-2`), so the judged release result has
+    no short, but the cause is not fixed.
 30. The antenna diode repair (`ca9d02a`) has open review cases (review
     table, Antenna diodes): a replay makes only the listed diodes and leaves
     the antenna faults of its own routing, a diode round checks no slew,
@@ -366,9 +375,9 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     to 6 minutes on the L2 slice. The repair has run on a planted copy of
     the IHP CI block (four diodes on three nets, all cleared, the replay the
     same) and on the L2 slice's fourth run only.
-31. Release 2 (`02cb90b`) has no finished release run. The runs of the
-    netlist drop and the L2 slice were stopped during their references and
-    replays, before any judgement of a result, and the full core's was not started, because
-    no more than two blocks may route at once and the machine's work ended
-    first (`runs/release-2`). Until they finish, the bars of each block are
-    those of its latest judged run listed above.
+31. The replay of the drop's release run misses bar 1 on one alt hold miss at
+    the slow corner (`u_bridge.bus_addr_o[11]`, -1.1 ps, `reroute_drift`)
+    that the run's own result does not have. The replay routes the list's
+    commits afresh, and that routing took the endpoint below zero, which
+    was not traced. The drop runs on the core's margins, and its own drift
+    is not measured (known issue 17).
