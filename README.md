@@ -87,8 +87,8 @@ bar), 3 and 4 and the logic checks are met, and bar 1 is missed on two fast
 hold misses and two slow slew pins at SRAM inputs (known issue 16).
 On the netlist drop, run with the core's configuration and margins and
 nothing changed but the paths, bars 1, 2 (74.5% in alt, 90.8% in func) and
-3 and the logic checks are met, and bar 4 is missed on the markers of the
-stock rules that sign-off does not judge alone (known issue 4). The replay
+3 and the logic checks are met, and bar 4 is missed on stock-rule markers
+alone, which sign-off does not judge (known issue 4). The replay
 of each change list gives the run's netlist, masters and placement and the
 same verdict on every bar, but for one alt hold miss of 1.1 ps in the
 drop's replay, made by its own routing.
