@@ -265,7 +265,12 @@ module core_pipe #(
   logic [XLEN-1:0]    ex_result;
 
   assign alu_b = ex_imm_src_q ? ex_imm_q : ex_fwd_b;
-  assign shift = alu_b[SHIFT_B-1:0];
+  // the amount is b mod XLEN, which is its low bits only where XLEN is a power of two
+  if ((XLEN & (XLEN - 1)) == 0) begin : g_shift_bits
+    assign shift = alu_b[SHIFT_B-1:0];
+  end else begin : g_shift_mod
+    assign shift = SHIFT_B'(alu_b % XLEN);
+  end
 
   always_comb begin
     case (ex_fn_q)

@@ -84,7 +84,8 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks mem_clk] -
 set_false_path -hold -from [get_clocks mem_clk] -to [get_cells ${prefix}u_ctrl.u_mem_up_sync.meta_q*]
 
 # resets
-# each reset port is asynchronous and reaches only the reset synchronizers, so it is bounded like a crossing
+# each reset port is asynchronous and reaches only the clear pins of two-stage chains, the reset synchronizers and,
+# for rst_core_n, the memory side's synchronizer of core_up, so it is bounded like a crossing
 set reset_ports [get_ports {rst_core_n rst_mem_n}]
 set_max_delay -ignore_clock_latency $crossing_bound -from $reset_ports
 set_false_path -hold -from $reset_ports

@@ -66,7 +66,9 @@ module l2 #(
   // own, because refills and write-backs in flight are lost with it.
   logic core_rst_n;
   logic core_mem_rst_n;
+  logic ctrl_core_rst_n;
   logic ctrl_rst_n;
+  logic link_rst_n;
   logic mem_rst_n;
 
   l2_reset_sync u_core_rst (
@@ -87,7 +89,19 @@ module l2 #(
     .rst_out_n (mem_rst_n)
   );
 
-  assign ctrl_rst_n = core_rst_n && core_mem_rst_n;
+  // A core reset reaches the controller only at a clk_core edge. The command
+  // FIFO's writer and the refill FIFO's reader keep their pointers through a
+  // core reset, so they must never sample a push, pop or flush that the
+  // reset changes between edges. Only core_up falls at once.
+  l2_sync u_ctrl_rst_sync (
+    .clk   (clk_core),
+    .rst_n (core_mem_rst_n),
+    .d     (core_rst_n),
+    .q     (ctrl_core_rst_n)
+  );
+
+  assign ctrl_rst_n = ctrl_core_rst_n && core_mem_rst_n;
+  assign link_rst_n = core_rst_n && core_mem_rst_n;
 
   // core side
   logic                     core_up_q;
@@ -134,7 +148,8 @@ module l2 #(
   ) u_ctrl (
     .clk            (clk_core),
     .rst_n          (ctrl_rst_n),
-    .link_rst_n     (core_mem_rst_n),
+    .up_rst_n       (link_rst_n),
+    .mem_up_rst_n   (core_mem_rst_n),
     .mem_up_q       (mem_up_q),
     .core_up_q      (core_up_q),
     .online         (core_online),

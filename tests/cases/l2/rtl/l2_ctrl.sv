@@ -19,7 +19,8 @@ module l2_ctrl #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 link_rst_n,
+  input  logic                 up_rst_n,
+  input  logic                 mem_up_rst_n,
 
   // link
   input  logic                 mem_up_q,
@@ -100,30 +101,31 @@ module l2_ctrl #(
 
   l2_sync u_mem_up_sync (
     .clk   (clk),
-    .rst_n (link_rst_n),
+    .rst_n (mem_up_rst_n),
     .d     (mem_up_q),
     .q     (mem_up)
   );
 
+  logic       link_up;
+  logic       link_down;
+  logic       running;
+
+  assign link_up   = link_q == DOWN && down_edges_q == 2'd2 && !mem_up;
+  assign link_down = link_q == RUN && !mem_up;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_q       <= DOWN;
-      core_up_q    <= 1'b0;
       down_edges_q <= '0;
     end else begin
       case (link_q)
         DOWN: begin
-          if (down_edges_q != 2'd2) begin
-            down_edges_q <= down_edges_q + 1'b1;
-          end else if (!mem_up) begin
-            link_q    <= UP_WAIT;
-            core_up_q <= 1'b1;
-          end
+          if (down_edges_q != 2'd2) down_edges_q <= down_edges_q + 1'b1;
+          else if (link_up) link_q <= UP_WAIT;
         end
         UP_WAIT: if (mem_up) link_q <= RUN;
-        RUN: if (!mem_up) begin
+        RUN: if (link_down) begin
           link_q       <= DOWN;
-          core_up_q    <= 1'b0;
           down_edges_q <= '0;
         end
         default: link_q <= DOWN;
@@ -131,7 +133,16 @@ module l2_ctrl #(
     end
   end
 
-  assign online = link_q == RUN;
+  // A core reset clears core_up at once, ahead of the rest of the core side,
+  // and with it closes the port.
+  always_ff @(posedge clk or negedge up_rst_n) begin
+    if (!up_rst_n) core_up_q <= 1'b0;
+    else if (link_up) core_up_q <= 1'b1;
+    else if (link_down) core_up_q <= 1'b0;
+  end
+
+  assign running = link_q == RUN;
+  assign online  = running && core_up_q;
 
   // state
   logic [SETS-1:0]        valid_q [WAYS];
@@ -193,14 +204,19 @@ module l2_ctrl #(
   logic ev_reading;
   logic rf_write;
   logic tag_write;
+  logic req_ready;
   logic accept;
   logic tag_read;
 
   assign ev_reading     = ev_busy_q && ev_reads_q < (BEAT_B+1)'(LINE_WORDS) && !read_q;
   assign rf_write       = rf_valid_q && !ev_reading && !read_q;
   assign tag_write      = rf_write && rf_word_q == BEAT_B'(LINE_WORDS - 1);
-  assign core_req_ready = online && !l_valid_q && !tag_write;
-  assign accept         = core_req_valid && core_req_ready;
+  // A request that the closed port refuses while a core reset enters can
+  // still be taken in here. The reset clears it when it reaches the
+  // controller, before any response could be given.
+  assign req_ready      = running && !l_valid_q && !tag_write;
+  assign core_req_ready = req_ready && core_up_q;
+  assign accept         = core_req_valid && req_ready;
   assign tag_read       = !tag_write && (l_valid_q || accept);
 
   // lookup
@@ -324,15 +340,15 @@ module l2_ctrl #(
   end
 
   // refill fifo
-  assign rsp_flush = !online;
-  assign rsp_pop   = online && rsp_count != '0 && (!rf_valid_q || rf_write);
+  assign rsp_flush = !running;
+  assign rsp_pop   = running && rsp_count != '0 && (!rf_valid_q || rf_write);
 
   // lookup stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       l_valid_q <= 1'b0;
       l_fresh_q <= 1'b0;
-    end else if (!online) begin
+    end else if (!running) begin
       l_valid_q <= 1'b0;
       l_fresh_q <= 1'b0;
     end else begin
@@ -360,7 +376,7 @@ module l2_ctrl #(
         dirty_q[w] <= '0;
       end
       for (int s = 0; s < SETS; s++) next_way_q[s] <= '0;
-    end else if (!online) begin
+    end else if (!running) begin
       for (int w = 0; w < WAYS; w++) begin
         valid_q[w] <= '0;
         dirty_q[w] <= '0;
@@ -386,7 +402,7 @@ module l2_ctrl #(
       m_busy_q <= '0;
       m_head_q <= '0;
       m_tail_q <= '0;
-    end else if (!online) begin
+    end else if (!running) begin
       m_busy_q <= '0;
       m_head_q <= '0;
       m_tail_q <= '0;
@@ -422,7 +438,7 @@ module l2_ctrl #(
       ev_wait_q   <= 1'b0;
       ev_push_q   <= 1'b0;
       ev_refill_q <= 1'b0;
-    end else if (!online) begin
+    end else if (!running) begin
       ev_busy_q   <= 1'b0;
       ev_wait_q   <= 1'b0;
       ev_push_q   <= 1'b0;
@@ -455,7 +471,7 @@ module l2_ctrl #(
     if (!rst_n) begin
       rf_valid_q <= 1'b0;
       rf_word_q  <= '0;
-    end else if (!online) begin
+    end else if (!running) begin
       rf_valid_q <= 1'b0;
       rf_word_q  <= '0;
     end else begin
@@ -470,21 +486,25 @@ module l2_ctrl #(
   end
 
   // responses
+  logic rsp_valid_q;
+
+  assign core_rsp_valid = rsp_valid_q && core_up_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       r_valid_q      <= 1'b0;
       r2_valid_q     <= 1'b0;
-      core_rsp_valid <= 1'b0;
+      rsp_valid_q    <= 1'b0;
       read_q         <= 1'b0;
-    end else if (!online) begin
+    end else if (!running) begin
       r_valid_q      <= 1'b0;
       r2_valid_q     <= 1'b0;
-      core_rsp_valid <= 1'b0;
+      rsp_valid_q    <= 1'b0;
       read_q         <= 1'b0;
     end else begin
       r_valid_q      <= hit_go || (rf_write && own_word);
       r2_valid_q     <= r_valid_q;
-      core_rsp_valid <= r2_valid_q;
+      rsp_valid_q    <= r2_valid_q;
       read_q         <= data_re;
     end
   end
@@ -511,10 +531,10 @@ module l2_ctrl #(
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (online && rf_valid_q && !m_busy_q[head]) begin
+    if (running && rf_valid_q && !m_busy_q[head]) begin
       $error("refill beat with no miss waiting");
     end
-    if (online && read_q && data_ce) begin
+    if (running && read_q && data_ce) begin
       $error("data ram accessed in the cycle after a read");
     end
   end

@@ -47,7 +47,6 @@ module l2_mem #(
   } state_t;
 
   state_t            state_q;
-  logic              core_up;
   logic              burst_q;
   logic [OWED_B-1:0] owed_q;
   logic [BEAT_B-1:0] beat_q;
@@ -60,10 +59,13 @@ module l2_mem #(
   logic              refill_done;
 
   // The core reset clears this synchronizer at once, with no synchronizer
-  // of its own. A high of core_up from before a core reset is then never
-  // acted on, and every core reset is seen however short it is. Its input
-  // core_up stays low until after the reset ends, so the release is safe.
+  // of its own, so that every core reset is seen however short it is. Its
+  // input core_up stays low until after the reset ends, so the release is
+  // safe. The state machine samples it through one more stage, because the
+  // clear changes it between edges.
   logic core_up_rst_n;
+  logic core_up_cleared;
+  logic core_up;
 
   assign core_up_rst_n = rst_n && rst_core_n;
 
@@ -71,8 +73,13 @@ module l2_mem #(
     .clk   (clk),
     .rst_n (core_up_rst_n),
     .d     (core_up_q),
-    .q     (core_up)
+    .q     (core_up_cleared)
   );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) core_up <= 1'b0;
+    else core_up <= core_up_cleared;
+  end
 
   // link states
   always_ff @(posedge clk or negedge rst_n) begin
