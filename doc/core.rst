@@ -48,7 +48,9 @@ Instructions are 32 bits wide and registers are ``XLEN`` bits wide. Register 0
 reads as zero and ignores writes. A register field holds five bits, and the
 register number is taken modulo ``NREG``. Immediates are sign-extended.
 Program addresses are byte addresses, and an instruction must be aligned to
-four bytes.
+four bytes. The program counter is ``XLEN`` bits wide, and fetch uses its low
+``ADDR_W`` bits. In a 64-bit bus word the instruction at the lower address is
+in bits 31:0.
 
 ======== =========== ============= ============= ============= ===============
 Format   31:26       25:21         20:16         15:11         10:0
@@ -74,8 +76,8 @@ Function   Mnemonic   Result
 3          or         rs1 | b
 4          xor        rs1 ^ b
 5          sll        rs1 shifted left by b mod ``XLEN``
-6          srl        rs1 shifted right, zero fill
-7          sra        rs1 shifted right, sign fill
+6          srl        rs1 shifted right by b mod ``XLEN``, zero fill
+7          sra        rs1 shifted right by b mod ``XLEN``, sign fill
 8          slt        1 if rs1 < b signed, else 0
 9          sltu       1 if rs1 < b unsigned, else 0
 10         mul        low ``XLEN`` bits of rs1 * b
@@ -132,7 +134,8 @@ it stalls with it. An instruction stalled in execute keeps taking its forwarded
 operands each cycle, because the producer can leave write-back while it
 waits. The fetch stage stalls on an instruction cache miss.
 
-When ``halt`` leaves decode, fetch stops for good. The instructions ahead of
+When ``halt`` leaves decode, fetch stops for good. An instruction refill or
+uncached fetch begun by then is finished. The instructions ahead of
 it complete, and ``halt_o`` is asserted when ``halt`` leaves the memory stage.
 Only a core reset clears it. The program starts at byte address 0 after a
 core reset.
@@ -165,8 +168,9 @@ A line holds ``LINE_WORDS`` bus words and there are ``CACHE_SETS`` sets of
 ``fakeram7_256x32``. A way has ``BUS_W / 32`` data RAMs side by side. Tags are
 held either in one ``fakeram7_64x21`` per way or in flip-flops. Valid bits are
 always flip-flops, so a core reset empties both caches at once. With two ways,
-one bit per set points at the way to replace next. An invalid way is filled
-first.
+one bit per set points at the way to replace next, the way not used by the
+set's last read hit or fill (a store hit leaves it). An invalid way is filled
+first, and of two invalid ways, way 0.
 
 Every access is looked up in the cycle after its address was presented. A
 miss takes the line from the bus one word at a time, from word 0 upwards,

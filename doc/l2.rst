@@ -86,7 +86,8 @@ Memory port
 Both channels transfer a beat at a rising edge of ``clk_mem`` at which valid
 and ready are both high. Once ``mem_cmd_valid`` is high, it and every other
 command signal hold until the beat is accepted. Only a memory domain reset
-withdraws a beat.
+withdraws a command beat. The memory may change or withdraw a refill beat
+that has not been accepted.
 
 A command is either a refill or a write-back:
 
@@ -234,22 +235,33 @@ well.
 Two rules keep either side from acting on a level sampled before a core
 reset. The core side leaves ``DOWN`` only on a value of ``mem_up`` sampled
 after it entered ``DOWN``, from its third edge there, so a low sampled
-before the reset is never used. And a core reset clears the synchronizer of
-``core_up`` in the memory domain at once (``u_mem.u_core_up_sync``), through
-no synchronizer of its own. Its input ``core_up`` is low from the reset
-until the core side has seen ``mem_up`` low again, so its release is safe.
-The memory side therefore never acts on a high of ``core_up`` from before a
-core reset, and it sees every core reset however short. Without this, a
-memory side in ``IDLE`` that had taken the high into its first flip-flop
-could go to ``RUN`` on it after the reset, let the restarted core side run
-and push a miss, then see the reset's low, drain, empty the command FIFO and
-go back to ``RUN`` with ``mem_up`` low for a single ``clk_mem`` cycle. A
-core side on a slower clock would miss that low and wait for the refill for
-ever. The protocol model and the testbench both hang without the clear. The
-wait in ``DOWN`` adds nothing after a reset, because the core side's reset
-synchronizer holds it in reset for two edges after ``rst_core_n`` rises and
-its synchronizer of ``mem_up`` samples at those edges. The model and the
-testbench pass with the wait and without it (see `Model checking`_).
+before the reset is never used. And a core reset clears ``core_up`` at once,
+and with it the synchronizer of ``core_up`` in the memory domain
+(``u_mem.u_core_up_sync``), straight from ``rst_core_n`` and through no
+synchronizer of its own, so every core reset is seen however short it is.
+The synchronizer's input ``core_up`` is low from the reset until the core
+side has seen ``mem_up`` low again, so its release is safe. The clear
+changes the synchronizer's output between ``clk_mem`` edges, so the memory
+side's state machine reads it through one more flip-flop
+(``u_mem.core_up``), and its state and ``mem_up`` change only at an edge.
+
+The memory side can therefore act on a high of ``core_up`` from before a
+core reset only at its first or second ``clk_mem`` edge after the reset is
+asserted, and it sees the reset's low at its second edge, or its third if
+the reset falls inside an edge's capture window. A ``mem_up`` raised on such
+a high rises within two ``clk_mem`` cycles of the assertion, so before
+``rst_core_n`` rises, because each reset lasts at least two cycles of the
+slower clock. The core side takes its first ``mem_up`` sample in ``DOWN`` no
+earlier than the fifth ``clk_core`` edge after ``rst_core_n`` rises (see
+`Resets`_), so it sees that high and waits for its fall. Without the clear,
+a memory side in ``IDLE`` that had taken the high into its synchronizer could
+go to ``RUN`` on it after the reset, let the restarted core side run and push
+a miss, then see the reset's low, drain, empty the command FIFO and go back
+to ``RUN`` with ``mem_up`` low for a single ``clk_mem`` cycle. A core side on
+a slower clock would miss that low and wait for the refill for ever. The
+wait in ``DOWN`` adds nothing after a reset, because the core side's two
+reset synchronizers hold it in reset for four edges after ``rst_core_n``
+rises and its synchronizer of ``mem_up`` samples at those edges.
 
 Core side states:
 
@@ -281,14 +293,17 @@ pointer as it sees it. The core side empties the refill FIFO outside
 ``RUN``, and the memory side empties the command FIFO in ``IDLE``. A
 writer's pointer is reset only by a memory reset, which resets both sides
 at once. A pointer therefore only ever steps by one Gray code while the
-other side reads it, and it jumps only while that side ignores it. The
+other side reads it, and it jumps only while that side ignores it. A core
+reset reaches the logic that pushes into the command FIFO and pops and
+flushes the refill FIFO only at a ``clk_core`` edge, so the pointers that it
+leaves alone never take a push, pop or flush in part. The
 synchronizer that brings ``mem_up`` into the core domain is reset only by a
 memory reset as well, so that it never shows a low that the memory side did
 not send. The wait in ``DOWN`` covers the same case.
 
-The memory side sees a core reset at its first ``clk_mem`` edge after it, at
-which it may still start a command that was pushed whole before the reset. In ``DRAIN`` the
-memory side keeps a beat that it already presents until the memory takes
+Until the memory side sees a core reset, it may still start a command that
+is whole in the command FIFO, which the core side pushed before the reset
+reached its controller. In ``DRAIN`` the memory side keeps a beat that it already presents until the memory takes
 it, and sends the rest of a write-back that it has started, but starts
 nothing new. It accepts and discards the refill beats owed for every refill
 accepted by the memory. It starts a write-back only when all of its beats
@@ -305,7 +320,16 @@ two-flip-flop reset synchronizers. ``rst_core_n`` resets the core domain.
 own in the core domain, the core domain as well. Each reset must be held for
 at least two cycles of the slower clock.
 
-A core reset alone clears the core side at once: the valid, dirty and
+A memory reset clears both sides at once. A core reset clears ``core_up``
+at once, which closes the core port, and reaches the rest of the core side
+through a second two-flip-flop synchronizer (``u_ctrl_rst_sync``). The core
+side therefore takes a core reset at the second ``clk_core`` edge after
+``rst_core_n`` falls, or the third if it falls inside an edge's capture
+window, and leaves it at the fourth edge after ``rst_core_n`` rises. Until
+the reset takes hold the controller runs on, and it can take in a request
+that the closed port refuses, which the reset then clears with the rest.
+
+A core reset alone clears the core side: the valid, dirty and
 replacement bits, the MSHRs, the eviction engine, the lookup stage and any
 response not yet given. ``core_online`` falls, and every request accepted
 and not yet answered is dropped without a response. Dirty data in the cache
@@ -325,10 +349,11 @@ core reset.
 In either case the slice restarts empty, and the requester learns of it
 from ``core_online``. A request presented in the first cycle after a reset
 ends waits for ``core_req_ready``. No port accepts a transfer while the
-logic behind it is in reset: ``core_req_ready`` is low outside ``RUN`` of
-the core side, ``mem_cmd_valid`` and ``mem_rsp_ready`` are low during a
-memory reset and in ``IDLE``, and ``mem_rsp_ready`` is high in ``DRAIN``
-only to discard what is owed.
+logic behind it is in reset: ``core_req_ready`` and ``core_online`` are low
+outside ``RUN`` of the core side and from the assertion of either reset,
+and ``mem_cmd_valid`` and ``mem_rsp_ready`` are low during a memory reset
+and in ``IDLE``. In ``DRAIN`` ``mem_rsp_ready`` is high throughout, and
+every beat taken there is discarded.
 
 Crossings
 ---------
@@ -356,7 +381,7 @@ Signal                         From         To           Mechanism
 ``rst_core_n``                 port         ``clk_core`` reset synchronizer ``u_core_rst``
 ``rst_mem_n``                  port         ``clk_mem``  reset synchronizer ``u_mem_rst``
 ``rst_mem_n``                  port         ``clk_core`` reset synchronizer ``u_core_mem_rst``
-``rst_core_n``                 port         ``clk_mem``  clears ``u_mem.u_core_up_sync`` (see `Link`_)
+``rst_core_n``                 port         ``clk_mem``  clears ``u_mem.u_core_up_sync``, read through ``u_mem.core_up`` (see `Link`_)
 ============================== ============ ============ ===============================
 
 The memory side reads the head word of the command FIFO only while the
@@ -364,8 +389,22 @@ synchronized write pointer shows it, to decide whether a write-back may
 start. Each synchronizer's first flip-flop (``meta_q``) feeds only its
 second (``q``). The raw reset ports reach only the asynchronous clear pins
 of the reset synchronizers and, for ``rst_core_n``, of
-``u_mem.u_core_up_sync``. The synchronized resets clear every other
-flip-flop of their domain asynchronously.
+``u_mem.u_core_up_sync``. In the core domain the output of ``u_core_rst``
+clears ``u_ctrl.core_up_q`` and feeds ``u_ctrl_rst_sync``, and that
+synchronizer's output and ``u_core_mem_rst``'s clear every other flip-flop
+of the domain that has a reset. In the memory domain ``u_mem_rst`` clears
+every flip-flop that has a reset.
+
+A flip-flop that a reset leaves alone never samples a signal that the
+reset's assertion changes between edges, with two exceptions. A core reset
+changes the input of two synchronizer stages, each of which takes one bit
+and is right with either value: ``u_ctrl_rst_sync.meta_q``, behind
+``u_core_rst``, and ``u_mem.core_up``, behind ``u_mem.u_core_up_sync``. A
+memory reset changes the inputs of the flip-flops that have no reset and of
+the SRAMs, whose contents are all written again before they are read after
+a reset: the lookup stage's request, the MSHRs' fields, the eviction
+engine's counters and tags, the refill and response data registers, the
+memory side's command registers and the storage of both FIFOs.
 
 Modes
 -----
@@ -399,7 +438,9 @@ read, and the testbench's data SRAM models return a random word in that
 cycle.
 
 The reset ports are asynchronous and reach only reset synchronizers and
-``u_mem.u_core_up_sync``. Every
+``u_mem.u_core_up_sync``, and every path from them is bounded like a
+crossing, including those through a clear pin to ``u_ctrl_rst_sync`` and to
+``u_mem.core_up``, since both stages take either value. Every
 crossing in `Crossings`_ is bounded as described there, and the two clocks
 are otherwise asynchronous. The top bit of a Gray pointer equals the top bit
 of its binary count, and synthesis may keep one flip-flop for both (for
