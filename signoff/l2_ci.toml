@@ -35,7 +35,7 @@ reason = "the byte offset within a word is ignored, as the specification says"
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_mem_n"]
-reason = "each domain's reset is asserted at once and released through its own two-stage synchronizer"
+reason = "each reset port clears only two-stage chains at once: the reset synchronizers of its domains, released after two edges, and for rst_core_n the memory side's synchronizer of core_up, released while its input is low and read through one more stage"
 
 [[crossing]]
 scheme = "synchroniser"
