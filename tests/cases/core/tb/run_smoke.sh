@@ -38,7 +38,7 @@ for file in "$case_dir"/rtl/*.sv; do
   rtl+=("$file")
 done
 
-# the CI block's top lies outside rtl/, and it has no bench
+# the CI block's top lies outside rtl/
 for top in core core_small core_ci; do
   verilator --lint-only -Wall --top-module "$top" "$case_dir/rtl/lint.vlt" "${rtl[@]}" "$case_dir/ci/core_ci.sv" \
     "$here/fakeram7_256x32.sv" "$here/fakeram7_64x21.sv" "${kit_models[@]}" \
@@ -47,22 +47,28 @@ for top in core core_small core_ci; do
 done
 
 python3 "$here/core_asm.py" "$build/core_prog.svh"
-if ! cmp -s "$build/core_prog.svh" "$here/core_prog.svh"; then
-  echo "core_prog.svh is out of date with core_asm.py" >&2
-  exit 1
-fi
+python3 "$here/core_asm.py" --program shift "$build/core_shift_prog.svh"
+for program in core_prog core_shift_prog; do
+  if ! cmp -s "$build/$program.svh" "$here/$program.svh"; then
+    echo "$program.svh is out of date with core_asm.py" >&2
+    exit 1
+  fi
+done
 
 status=0
-for bench in core_tb core_small_tb; do
+for bench in core_tb core_small_tb core_ci_shift_tb; do
   out=$build/$bench
   rm -rf "$out"
   verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
     --timescale 1ns/1ps -j "${SMOKE_JOBS:-4}" --top-module "$bench" -Mdir "$out" -I"$here" \
-    "${rtl[@]}" "$here/fakeram7_256x32.sv" "$here/fakeram7_64x21.sv" \
+    "${rtl[@]}" "$case_dir/ci/core_ci.sv" "$here/fakeram7_256x32.sv" "$here/fakeram7_64x21.sv" \
     "${kit_models[@]}" "$here/$bench.sv" > "$out.build.log" 2>&1 \
     || { echo "$bench: build failed, see $out.build.log" >&2; status=1; continue; }
 
-  for args in "" "+mode=alt +period_alt_ns=1.25"; do
+  # the shift bench runs in mode func only
+  modes=("" "+mode=alt +period_alt_ns=1.25")
+  [ "$bench" = core_ci_shift_tb ] && modes=("")
+  for args in "${modes[@]}"; do
     name="$bench${args:+ $args}"
     log=$out/run${args:+_alt}.log
     # verilator prints its own report after \$finish, so skip lines starting with "- "
