@@ -361,7 +361,7 @@ must leave at least one tag bit, which takes 11 bits with a 256-word cache.
 Its top, ``tests/cases/core/ci/core_ci.sv``, is kept out of
 ``tests/cases/core/rtl``, because the other blocks' flow stamps hash every
 file there. The smoke program needs addresses up to ``0x5000`` and eight
-registers, so the CI block is linted but has no bench.
+registers, so the CI block has only the shift bench of `Smoke test`_.
 
 Cell counts
 -----------
@@ -397,8 +397,9 @@ Smoke test
 ``tests/cases/core/tb/run_smoke.sh BUILD_DIR`` lints the three configurations,
 checks that ``core_prog.svh`` matches its generator, and builds and runs
 ``core_tb`` (full) and ``core_small_tb`` (reduced) with Verilator, once in
-mode ``func`` and once in mode ``alt`` with ``+period_alt_ns=1.25``. It fails
-unless every run ends with ``BENCH PASS``.
+mode ``func`` and once in mode ``alt`` with ``+period_alt_ns=1.25``. It also
+builds ``core_ci_shift_tb`` on the CI block and runs it in mode ``func``. It
+fails unless every run ends with ``BENCH PASS``.
 
 Both benches include ``core_bench.svh``. The bench holds a bus memory clocked by
 ``bus_clk_o`` that adds 0 to 3 wait states from an LFSR, and it checks the bus
@@ -424,6 +425,16 @@ resets each domain alone:
 
 Each pass must then reach ``halt_o`` within 400,000 core cycles, leave the bus
 idle, and leave every result word and every program word as expected.
+
+The shift bench runs ``core_ci`` with both caches on, once for each of four
+values of rs1 (``0xb4d``, ``0x4d3``, ``0x801`` and ``0x7ff``, two of them with
+the top bit set). Its program (``core_asm.py --program shift``, written to
+``core_shift_prog.svh``) executes ``sll``, ``srl`` and ``sra`` with the amount
+in a register, and ``slli``, ``srli`` and ``srai``, for every amount b from 0
+to 48, four times ``XLEN``, and stores each result in a slot of its own. The
+bench compares every stored word with rs1 shifted by b mod 12, sign-extended
+to the bus word, and fails on a mismatch, a missing or extra store, or fewer
+than 1,176 results.
 
 Lint
 ----
