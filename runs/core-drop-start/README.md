@@ -164,3 +164,12 @@ The stamp holds `1c3916f3...` for `core_drop` at 1100 ps.
 - The cause of the drop's better slack from synthesis on was not traced. The period was not changed for it, and `func` lies at 4.2% of the period, under the window, while `alt`, the worst, lies inside it.
 - The breakdown of the 431 cells that the drop adds in synthesis was not made.
 - The kit has no antenna rules, so antenna was not judged, as on the core.
+
+## Shift amount mend
+
+At `c9eea1a` the core's `core_pipe.sv` changed (sha256
+`96838221f2a4f6a3f3f249197ac28a6e91a35e08c37e991a15b91b59ad8fccb9`), and the
+drop's flow synthesis gives the same netlist as before apart from
+source-location attributes (md5 `329f31eabffebe44783037ff70ce37c2` without
+them, 35,823 cells; `runs/core-start`, Shift amount mend). The frozen start
+stands.

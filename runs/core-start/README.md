@@ -212,3 +212,29 @@ The stamps hold `a9ea421d...` for `core_small` at 670 ps and `f8318cda...` for `
 - The reduced block has 4,331 cells against the 2,000 to 3,000 planned, listed in `signoff/pending`.
 - Hold on the crossings between the core, bus and forwarded clocks is not repaired by the flow, for the reason given under shake-out. Most of the start's hold misses are there (52 in `func`, 20 in `alt`).
 - The modes' SDCs are checked by signoff alone. `flow.sdc` gives the bus reply the `alt` hold budget in both modes, which the flow never uses, since it keeps no hold check on the bus ports.
+
+## Shift amount mend
+
+At `c9eea1a` the shifts of `core_pipe.sv` take b mod `XLEN` by a remainder
+where `XLEN` is not a power of two, which only the CI block's 12 bits need.
+The file's sha256 is now
+`96838221f2a4f6a3f3f249197ac28a6e91a35e08c37e991a15b91b59ad8fccb9`, so the
+stamps of both starts change and `make core-flow` and `make
+core-small-flow` rebuild them. The flow's synthesis (`1_2_yosys.v`, with
+`ASAP7_USE_VT=RVT` as the stamps' rule runs it) was run on the files of
+`2e12c70` and of `c9eea1a` for `core`, `core_small` and the netlist drop.
+With the source-location attributes taken out, each pair of netlists is the
+same byte for byte:
+
+| Netlist | md5 without `src` attributes | Cells |
+|---|---|---|
+| `core`, 1100 ps | `f2a3c6a989e15134cb70c86a87102eb1` | 35,396 |
+| `core_small`, 670 ps | `4cae78145c4cf5485851a6bee5179c66` | 4,137 |
+| netlist drop, 1100 ps | `329f31eabffebe44783037ff70ce37c2` | 35,823 |
+
+The attributes name each cell's source file and line, which moved by six
+lines below the change. The frozen starts and every figure judged on them
+stand. The starts were not rebuilt from the new files, so that the placement
+and routing of the same netlist repeat is shown only by release 2's runs,
+whose clones lay at other paths and gave the same change lists as earlier
+runs (`runs/release-2`).
