@@ -2,8 +2,9 @@
 // module defines the slice's parameters, instantiates it as dut and defines
 // L2 as the path to the l2 instance. With L2_WHITEBOX defined the bench also
 // reads the slice's internals, for its event counts, the expected command
-// stream and the cases that need the link's state. Without it the bench sees
-// only the ports, and runs on a netlist too.
+// stream and the cases that need the link's state, and the including module
+// adds a shadow copy of the slice at L2_SHADOW for the reset landings.
+// Without it the bench sees only the ports, and runs on a netlist too.
 
   localparam int MASK_W   = DATA_W / 8;
   localparam int WORD_B   = $clog2(LINE_WORDS);
@@ -104,6 +105,28 @@
   logic              mem_rsp_ready;
   logic [DATA_W-1:0] mem_rsp_rdata  = '0;
 
+`ifdef L2_WHITEBOX
+  // shadow copy, whose reset a landing holds off past the chosen edge
+  bit                land_core_late = 1'b0;
+  bit                land_mem_late  = 1'b0;
+  logic              shadow_rst_core_n;
+  logic              shadow_rst_mem_n;
+  logic              shadow_core_req_ready;
+  logic              shadow_core_rsp_valid;
+  logic [ID_W-1:0]   shadow_core_rsp_id;
+  logic [DATA_W-1:0] shadow_core_rsp_rdata;
+  logic              shadow_core_online;
+  logic              shadow_mem_cmd_valid;
+  logic              shadow_mem_cmd_write;
+  logic [LA_W-1:0]   shadow_mem_cmd_addr;
+  logic [DATA_W-1:0] shadow_mem_cmd_wdata;
+  logic              shadow_mem_cmd_last;
+  logic              shadow_mem_rsp_ready;
+
+  assign shadow_rst_core_n = rst_core_n || land_core_late;
+  assign shadow_rst_mem_n  = rst_mem_n || land_mem_late;
+`endif
+
   task automatic fail(input string message);
     $display("BENCH FAIL %s (t=%0t)", message, $time);
     $fatal(1);
@@ -183,13 +206,13 @@
       mem_cmd_ready <= 1'b1;
     end else begin
       // command channel
-      // After a core reset the memory side may start a command already in
-      // the fifo at its next edge, which shows at the edge after, or one
-      // edge later if the reset falls on an edge. From then on it only
-      // finishes what it started.
+      // The memory side sees a core reset at its second edge, or its third
+      // if the reset falls on an edge, and a command that it starts there
+      // shows at the edge after. From then on it only finishes what it
+      // started.
       if (!rst_core_n) quiet = 1'b1;
       if (quiet) quiet_edges++;
-      if (quiet && quiet_edges > 3 && mem_cmd_valid && !cmd_held && !in_burst)
+      if (quiet && quiet_edges > 4 && mem_cmd_valid && !cmd_held && !in_burst)
         fail("memory command started after the memory side saw a core reset");
 
       if (cmd_held && (!mem_cmd_valid ||
@@ -512,13 +535,17 @@
     rst_mem_n  = 1'b1;
   endtask
 
+  function automatic real back_bound();
+    return real'(100 + 2 * rsp_delay + 8 * MSHRS * LINE_WORDS) * slow_period;
+  endfunction
+
   task automatic pulse_reset(input bit memory);
     realtime released;
     hold_reset(memory);
     released = $realtime;
     @(posedge clk_core);
     send(1'b0, hot_addr(), '0, '0, 1'b0);
-    if ($realtime - released > real'(100 + 2 * rsp_delay + 8 * MSHRS * LINE_WORDS) * slow_period)
+    if ($realtime - released > back_bound())
       fail($sformatf("slice took %0.1f ns to come back after a reset", $realtime - released));
   endtask
 
@@ -847,12 +874,185 @@
     free_clocks();
   endtask
 
+`include "l2_state.svh"
+
+  // Reset landings. A reset is asserted in the slice 0.1 ns before a chosen
+  // edge and in the shadow copy 0.1 ns after it, so at that edge the slice's
+  // flip-flops take their new values and the shadow's their old ones. Every
+  // bit that differs then takes either value at random, the shadow takes the
+  // slice's state, and the two must drive the same outputs from then on.
+  localparam int LANDINGS       = 8;
+  localparam int LANDING_ROUNDS = 6;
+
+  string   landing_names [LANDINGS] = '{"core_reset_mem_run", "core_reset_mem_start", "core_reset_refill_push",
+                                        "core_reset_write_back_push", "core_reset_refill_pop",
+                                        "core_reset_refill_flush", "memory_reset_core_edge",
+                                        "memory_reset_mem_edge"};
+  int      landings [LANDINGS];
+  int      landings_blended [LANDINGS];
+  bit      landing_chosen [LANDINGS];
+  bit      compare_on   = 1'b1;
+  realtime core_edge_at = 0.0;
+  realtime mem_edge_at  = 0.0;
+
+  initial begin
+    string only;
+    foreach (landing_chosen[i]) landing_chosen[i] = 1'b1;
+    if ($value$plusargs("landing=%s", only)) begin
+      foreach (landing_chosen[i]) landing_chosen[i] = landing_names[i] == only;
+      if (!(1'b1 inside {landing_chosen})) fail($sformatf("no landing named %s", only));
+    end
+    #1.0;
+    blend_state(1'b0);
+  end
+
+  always @(posedge clk_core) core_edge_at = $realtime;
+  always @(posedge clk_mem) mem_edge_at = $realtime;
+
+  function automatic string outputs_apart();
+    string names = "";
+    if (core_req_ready != shadow_core_req_ready) names = {names, " core_req_ready"};
+    if (core_rsp_valid != shadow_core_rsp_valid) names = {names, " core_rsp_valid"};
+    if (core_rsp_id != shadow_core_rsp_id) names = {names, " core_rsp_id"};
+    if (core_rsp_rdata != shadow_core_rsp_rdata) names = {names, " core_rsp_rdata"};
+    if (core_online != shadow_core_online) names = {names, " core_online"};
+    if (mem_cmd_valid != shadow_mem_cmd_valid) names = {names, " mem_cmd_valid"};
+    if (mem_cmd_write != shadow_mem_cmd_write) names = {names, " mem_cmd_write"};
+    if (mem_cmd_addr != shadow_mem_cmd_addr) names = {names, " mem_cmd_addr"};
+    if (mem_cmd_wdata != shadow_mem_cmd_wdata) names = {names, " mem_cmd_wdata"};
+    if (mem_cmd_last != shadow_mem_cmd_last) names = {names, " mem_cmd_last"};
+    if (mem_rsp_ready != shadow_mem_rsp_ready) names = {names, " mem_rsp_ready"};
+    return names;
+  endfunction
+
+  always @(posedge clk_core or posedge clk_mem) begin
+    string names;
+    names = outputs_apart();
+    if (compare_on && names != "")
+      fail($sformatf("shadow copy differs at%s, so the landing's state list misses an element", names));
+  end
+
+  // the edge that each landing waits for, as the slice shows it just before
+  function automatic bit landing_due(input int landing, input int round);
+    case (landing)
+      0: return `L2.u_mem.state_q == 2'd1;
+      1: case (round % 3)
+        0: return `L2.u_mem.state_q == 2'd0 && `L2.u_mem.u_core_up_sync.meta_q && !`L2.u_mem.u_core_up_sync.q;
+        1: return `L2.u_mem.state_q == 2'd0 && `L2.u_mem.u_core_up_sync.q;
+        default: return `L2.u_mem.state_q == 2'd0 && `L2.u_mem.core_up;
+      endcase
+      2: return `L2.u_ctrl.cmd_push && !`L2.u_ctrl.cmd_data[2+LA_W+DATA_W-1];
+      3: return `L2.u_ctrl.ev_push_q;
+      4: return `L2.u_ctrl.rsp_pop;
+      // a flush here would drop a word that a pop keeps
+      5: return `L2.u_ctrl.link_q == 2'd2 && (`L2.rsp_count > 1 || `L2.rsp_count != '0 && !`L2.u_ctrl.rsp_pop);
+      6: case (round % 3)
+        0: return `L2.u_ctrl.cmd_push;
+        1: return `L2.u_ctrl.rsp_pop;
+        default: return `L2.u_ctrl.data_we;
+      endcase
+      default: return (round % 2 == 0) ? `L2.u_mem.cmd_pop : `L2.u_mem.rsp_push;
+    endcase
+  endfunction
+
+  task automatic land_reset(input int landing, input int round);
+    bit      memory = landing >= 6;
+    bit      on_mem = landing <= 1 || landing == 7;
+    int      edges  = 0;
+    int      bits   = blend_bits;
+    realtime asserted;
+    realtime released;
+
+    drift_on    = 1'b0;
+    slow_period = (core_period > mem_period) ? core_period : mem_period;
+    forever begin
+      if (on_mem) begin
+        @(negedge clk_mem);
+        #(mem_period / 2.0 - 0.1);
+      end else begin
+        @(negedge clk_core);
+        #(core_period / 2.0 - 0.1);
+      end
+      if (landing_due(landing, round)) break;
+      edges++;
+      if (edges > 20000) fail($sformatf("landing %s: no edge due in %0d", landing_names[landing], edges));
+    end
+
+    compare_on = 1'b0;
+    if (memory) begin
+      land_mem_late = 1'b1;
+      rst_mem_n     = 1'b0;
+      mem_resets++;
+    end else begin
+      land_core_late = 1'b1;
+      rst_core_n     = 1'b0;
+      core_resets++;
+    end
+    asserted = $realtime;
+    #0.2;
+    if ((on_mem ? mem_edge_at : core_edge_at) <= asserted)
+      fail($sformatf("landing %s missed its edge", landing_names[landing]));
+    land_core_late = 1'b0;
+    land_mem_late  = 1'b0;
+    #0.001;
+    blend_state(1'b1);
+    compare_on = 1'b1;
+    landings[landing]++;
+    if (blend_bits != bits) landings_blended[landing]++;
+
+    #((2.5 + real'($urandom_range(3))) * slow_period);
+    rst_core_n = 1'b1;
+    rst_mem_n  = 1'b1;
+    released = $realtime;
+    while (!core_online) begin
+      @(posedge clk_core);
+      if ($realtime - released > back_bound())
+        fail($sformatf("landing %s: slice not back %0.1f ns after the reset", landing_names[landing],
+                       $realtime - released));
+    end
+    drift_on = 1'b1;
+  endtask
+
+  // Random traffic runs until the landing's edge comes and goes on until
+  // the slice is back, and every word written after it is then read back.
+  // The refill fifo holds more than a word only with the memory clock the
+  // faster, so the flush case always has it.
+  task automatic landing_case(input int landing, input int round);
+    bit landed = 1'b0;
+    int ratio  = round / 2 % 3;
+    if (landing == 5) ratio = (round % 2 == 0) ? 2 : 3;
+    case (ratio)
+      1: set_clocks(5.0, 30.0);
+      2: set_clocks(30.0, 5.0);
+      3: set_clocks(12.0, 4.0);
+      default: ;
+    endcase
+    if (landing == 1) hold_reset(1'b0);
+    fork
+      while (!landed) begin
+        send(1'b0, '0, '0, '0, 1'b1);
+        idle($urandom_range(gap_max));
+      end
+      begin
+        land_reset(landing, round);
+        landed = 1'b1;
+      end
+    join
+    random_traffic(40);
+    wait_quiet();
+    read_back();
+    if (ratio != 0) free_clocks();
+  endtask
+
 `endif
 
   // Self-test of the order check, with +overtake_selftest: the response to
   // the earlier of two reads of one line is shown with the later one's id.
   task automatic overtake_selftest();
     int ids [$];
+`ifdef L2_WHITEBOX
+    compare_on = 1'b0;
+`endif
     slow_memory(1'b1);
     read(line_word(52, 10, 0));
     read(line_word(52, 10, 2));
@@ -905,6 +1105,11 @@
       model_reset_in_start_up();
       model_reset_at_link_up(1'b0);
       model_stale_core_up();
+      for (int round = 0; round < LANDING_ROUNDS; round++) begin
+        for (int landing = 0; landing < LANDINGS; landing++) begin
+          if (landing_chosen[landing]) landing_case(landing, round);
+        end
+      end
 `endif
       read_back();
     end
@@ -952,6 +1157,12 @@
     require("core_resets", core_resets, 3);
     require("memory_resets", mem_resets, 3);
     require("dropped_by_reset", dropped, 1);
+    foreach (landings[i]) begin
+      if (landing_chosen[i] && !fixed_clocks) begin
+        $display("FIGURE landings_blended_%s %0d", landing_names[i], landings_blended[i]);
+        require({"landings_", landing_names[i]}, landings[i], LANDING_ROUNDS);
+      end
+    end
 `else
     if (core_resets < 3 || mem_resets < 3 || dropped == 0) fail("resets or dropped requests missing");
 `endif

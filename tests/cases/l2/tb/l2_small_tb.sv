@@ -1,5 +1,6 @@
 `timescale 1ns / 1ps
 `define L2 dut.u_l2
+`define L2_SHADOW shadow.u_l2
 
 module l2_small_tb;
 
@@ -42,6 +43,34 @@ module l2_small_tb;
   );
 
 `ifdef L2_WHITEBOX
+  // second copy for the reset landings
+  l2_small shadow (
+    .clk_core       (clk_core),
+    .rst_core_n     (shadow_rst_core_n),
+    .core_req_valid (core_req_valid),
+    .core_req_ready (shadow_core_req_ready),
+    .core_req_write (core_req_write),
+    .core_req_addr  (core_req_addr),
+    .core_req_wdata (core_req_wdata),
+    .core_req_wmask (core_req_wmask),
+    .core_req_id    (core_req_id),
+    .core_rsp_valid (shadow_core_rsp_valid),
+    .core_rsp_id    (shadow_core_rsp_id),
+    .core_rsp_rdata (shadow_core_rsp_rdata),
+    .core_online    (shadow_core_online),
+    .clk_mem        (clk_mem),
+    .rst_mem_n      (shadow_rst_mem_n),
+    .mem_cmd_valid  (shadow_mem_cmd_valid),
+    .mem_cmd_ready  (mem_cmd_ready),
+    .mem_cmd_write  (shadow_mem_cmd_write),
+    .mem_cmd_addr   (shadow_mem_cmd_addr),
+    .mem_cmd_wdata  (shadow_mem_cmd_wdata),
+    .mem_cmd_last   (shadow_mem_cmd_last),
+    .mem_rsp_valid  (mem_rsp_valid),
+    .mem_rsp_ready  (shadow_mem_rsp_ready),
+    .mem_rsp_rdata  (mem_rsp_rdata)
+  );
+
   initial begin
     if (dut.u_l2.ADDR_W != ADDR_W || dut.u_l2.DATA_W != DATA_W || dut.u_l2.LINE_WORDS != LINE_WORDS
         || dut.u_l2.WAYS != WAYS || dut.u_l2.SETS != SETS || dut.u_l2.ID_W != ID_W || dut.u_l2.MSHRS != MSHRS

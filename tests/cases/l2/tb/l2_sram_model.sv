@@ -1,3 +1,19 @@
+`ifdef L2_WHITEBOX
+// The testbench's reset landings blend the store of each model in the slice
+// with its twin's in the shadow copy. A path below the design's generate
+// blocks cannot be named from the testbench, so the twins meet here, keyed
+// by their instance paths below the copy.
+package l2_ram_shelf;
+  typedef logic [63:0] words_t [$];
+
+  words_t shelf [string];
+  int     phase      = 0;
+  bit     blend_on   = 1'b0;
+  int     blend_bits = 0;
+  int     done       = 0;
+endpackage
+`endif
+
 // Port model of the RM_IHPSG13_1P macros, as their datasheets describe the
 // functional port. A read returns the word after any write of the same
 // cycle, and A_DOUT holds when the macro is not read. The store starts with
@@ -56,5 +72,78 @@ module l2_sram_model #(
       A_DOUT <= mem[A_ADDR];
     end
   end
+
+
+`ifdef L2_WHITEBOX
+  // reset landings
+  // Phase 1 puts the shadow's state on the shelf, phase 2 blends the
+  // slice's with it bit by bit and puts the result back, and phase 3 gives
+  // that to the shadow.
+  string key;
+  bit    in_shadow;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int i = 0; i + 8 <= path.len(); i++) begin
+      if (path.substr(i, i + 4) == ".dut.") begin
+        key = path.substr(i + 5, path.len() - 1);
+        break;
+      end
+      if (path.substr(i, i + 7) == ".shadow.") begin
+        key       = path.substr(i + 8, path.len() - 1);
+        in_shadow = 1'b1;
+        break;
+      end
+    end
+    if (key == "") $fatal(1, "%m: no copy of the slice above this model");
+    if (WIDTH > 64) $fatal(1, "%m: the shelf holds words of at most 64 bits");
+  end
+
+  function automatic logic [WIDTH-1:0] blend(input logic [WIDTH-1:0] new_value, input logic [WIDTH-1:0] old_value);
+    logic [WIDTH-1:0] pick;
+    pick = WIDTH'({$urandom, $urandom});
+    l2_ram_shelf::blend_bits += $countones(new_value ^ old_value);
+    return (new_value & pick) | (old_value & ~pick);
+  endfunction
+
+  always @(l2_ram_shelf::phase) begin
+    l2_ram_shelf::words_t words;
+    words.delete();
+    if (l2_ram_shelf::phase == 1 && in_shadow) begin
+      for (int i = 0; i < DEPTH; i++) words.push_back(64'(mem[i]));
+      words.push_back(64'(A_DOUT));
+      words.push_back(64'(late_word));
+      words.push_back(64'(late));
+      l2_ram_shelf::shelf[key] = words;
+      l2_ram_shelf::done++;
+    end
+    if (l2_ram_shelf::phase == 2 && !in_shadow) begin
+      if (!l2_ram_shelf::shelf.exists(key)) $fatal(1, "%m: no twin in the shadow copy");
+      words = l2_ram_shelf::shelf[key];
+      if (l2_ram_shelf::blend_on) begin
+        for (int i = 0; i < DEPTH; i++) if (mem[i] != WIDTH'(words[i])) mem[i] = blend(mem[i], WIDTH'(words[i]));
+        if (A_DOUT != WIDTH'(words[DEPTH])) A_DOUT = blend(A_DOUT, WIDTH'(words[DEPTH]));
+        if (late_word != WIDTH'(words[DEPTH+1])) late_word = blend(late_word, WIDTH'(words[DEPTH+1]));
+        if (late != words[DEPTH+2][0]) late = 1'(blend(WIDTH'(late), WIDTH'(words[DEPTH+2][0])));
+      end
+      words.delete();
+      for (int i = 0; i < DEPTH; i++) words.push_back(64'(mem[i]));
+      words.push_back(64'(A_DOUT));
+      words.push_back(64'(late_word));
+      words.push_back(64'(late));
+      l2_ram_shelf::shelf[key] = words;
+      l2_ram_shelf::done++;
+    end
+    if (l2_ram_shelf::phase == 3 && in_shadow) begin
+      words = l2_ram_shelf::shelf[key];
+      for (int i = 0; i < DEPTH; i++) mem[i] = WIDTH'(words[i]);
+      A_DOUT    = WIDTH'(words[DEPTH]);
+      late_word = WIDTH'(words[DEPTH+1]);
+      late      = words[DEPTH+2][0];
+      l2_ram_shelf::done++;
+    end
+  end
+`endif
 
 endmodule
