@@ -929,7 +929,7 @@
     string names;
     names = outputs_apart();
     if (compare_on && names != "")
-      fail($sformatf("shadow copy differs at%s, so the landing's state list misses an element", names));
+      fail($sformatf("the shadow copy's outputs differ at%s, so the copies hold different state", names));
   end
 
   // the edge that each landing waits for, as the slice shows it just before
@@ -960,6 +960,7 @@
     bit      on_mem = landing <= 1 || landing == 7;
     int      edges  = 0;
     int      bits   = blend_bits;
+    bit      drift  = drift_on;
     realtime asserted;
     realtime released;
 
@@ -1010,7 +1011,7 @@
         fail($sformatf("landing %s: slice not back %0.1f ns after the reset", landing_names[landing],
                        $realtime - released));
     end
-    drift_on = 1'b1;
+    drift_on = drift;
   endtask
 
   // Random traffic runs until the landing's edge comes and goes on until

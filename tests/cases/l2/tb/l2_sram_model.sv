@@ -21,6 +21,8 @@ endpackage
 // checks. With SLOW set, A_DOUT shows a random word in the cycle after a
 // read and the read word from the next edge on, and any access in that
 // cycle is an error, so a reader that takes the word a cycle early fails.
+// That word is a hash of the address and a count of reads, not a draw, so
+// that the testbench's two copies of the slice see the same one.
 module l2_sram_model #(
   parameter int DEPTH = 256,
   parameter int WIDTH = 48,
@@ -43,12 +45,20 @@ module l2_sram_model #(
   logic [WIDTH-1:0] word;
   logic [WIDTH-1:0] late_word;
   logic             late;
+  logic [31:0]      reads;
 
   initial begin
     for (int i = 0; i < DEPTH; i++) mem[i] = WIDTH'({$urandom, $urandom});
     A_DOUT = '0;
     late   = 1'b0;
+    reads  = '0;
   end
+
+  function automatic logic [WIDTH-1:0] noise(input logic [ADDR_W-1:0] addr, input logic [31:0] count);
+    logic [63:0] mixed;
+    mixed = 64'h9e3779b97f4a7c15 * ({32'(addr), count} + 64'd1);
+    return WIDTH'(mixed ^ (mixed >> 29));
+  endfunction
 
   assign word = (mem[A_ADDR] & ~A_BM) | (A_DIN & A_BM);
 
@@ -65,14 +75,14 @@ module l2_sram_model #(
       mem[A_ADDR] <= word;
       if (A_REN) A_DOUT <= word;
     end else if (A_MEN && A_REN && SLOW) begin
-      A_DOUT    <= WIDTH'({$urandom, $urandom});
+      A_DOUT    <= noise(A_ADDR, reads);
       late_word <= mem[A_ADDR];
       late      <= 1'b1;
+      reads     <= reads + 1'b1;
     end else if (A_MEN && A_REN) begin
       A_DOUT <= mem[A_ADDR];
     end
   end
-
 
 `ifdef L2_WHITEBOX
   // reset landings
@@ -115,6 +125,7 @@ module l2_sram_model #(
       words.push_back(64'(A_DOUT));
       words.push_back(64'(late_word));
       words.push_back(64'(late));
+      words.push_back(64'(reads));
       l2_ram_shelf::shelf[key] = words;
       l2_ram_shelf::done++;
     end
@@ -126,12 +137,18 @@ module l2_sram_model #(
         if (A_DOUT != WIDTH'(words[DEPTH])) A_DOUT = blend(A_DOUT, WIDTH'(words[DEPTH]));
         if (late_word != WIDTH'(words[DEPTH+1])) late_word = blend(late_word, WIDTH'(words[DEPTH+1]));
         if (late != words[DEPTH+2][0]) late = 1'(blend(WIDTH'(late), WIDTH'(words[DEPTH+2][0])));
+        if (reads != words[DEPTH+3][31:0]) begin
+          logic [31:0] pick;
+          pick  = $urandom;
+          reads = (reads & pick) | (words[DEPTH+3][31:0] & ~pick);
+        end
       end
       words.delete();
       for (int i = 0; i < DEPTH; i++) words.push_back(64'(mem[i]));
       words.push_back(64'(A_DOUT));
       words.push_back(64'(late_word));
       words.push_back(64'(late));
+      words.push_back(64'(reads));
       l2_ram_shelf::shelf[key] = words;
       l2_ram_shelf::done++;
     end
@@ -141,6 +158,7 @@ module l2_sram_model #(
       A_DOUT    = WIDTH'(words[DEPTH]);
       late_word = WIDTH'(words[DEPTH+1]);
       late      = words[DEPTH+2][0];
+      reads     = words[DEPTH+3][31:0];
       l2_ram_shelf::done++;
     end
   end

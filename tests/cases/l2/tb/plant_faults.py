@@ -51,6 +51,9 @@ FAULTS = [
     ("core_up_sync_kept_through_core_reset", "l2_mem.sv",
      "assign core_up_rst_n = rst_n && rst_core_n;",
      "assign core_up_rst_n = rst_n;"),
+    ("command_fifo_writer_reset_by_core_reset", "l2.sv",
+     ".wr_rst_n (core_mem_rst_n)",
+     ".wr_rst_n (link_rst_n)"),
     # no fault of the rtl reorders one line's responses before a data check
     # fails, so the bench forces one response's id instead
     ("response_overtakes_same_line", None, "+overtake_selftest", None),

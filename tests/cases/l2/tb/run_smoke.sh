@@ -20,11 +20,12 @@ for top in l2 l2_small; do
 done
 
 status=0
-# name, top, defines, then one run per plusargs entry; the port-only build
-# runs as sign-off's bench does, with the period appended
+# name, top, defines, then one run per plusargs entry; the white-box builds
+# take four seeds, since each reset landing blends its state at random, and
+# the port-only build runs as sign-off's bench does, with the period appended
 runs=(
-  "l2_tb|l2_tb|+define+L2_WHITEBOX|+verilator+seed+1;+verilator+seed+2"
-  "l2_small_tb|l2_small_tb|+define+L2_WHITEBOX|+verilator+seed+1;+verilator+seed+2"
+  "l2_tb|l2_tb|+define+L2_WHITEBOX|+verilator+seed+1;+verilator+seed+2;+verilator+seed+3;+verilator+seed+4"
+  "l2_small_tb|l2_small_tb|+define+L2_WHITEBOX|+verilator+seed+1;+verilator+seed+2;+verilator+seed+3;+verilator+seed+4"
   "l2_tb_ports|l2_tb||+seed=1 +period_ns=11.6;+fixed_clocks +seed=2 +period_ns=11.6"
 )
 for entry in "${runs[@]}"; do
