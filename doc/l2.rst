@@ -528,7 +528,7 @@ Smoke test
 
 ``tests/cases/l2/tb/run_smoke.sh BUILD_DIR`` (``make l2-smoke``) lints both
 tops and builds ``l2_tb`` (full) and ``l2_small_tb`` (reduced) with
-Verilator and ``L2_WHITEBOX`` defined, and runs each with two seeds. It then
+Verilator and ``L2_WHITEBOX`` defined, and runs each with four seeds. It then
 builds ``l2_tb`` without it, as sign-off's bench, and runs it once with
 drifting clocks and once with ``+fixed_clocks``, both at ``+period_ns=11.6``.
 It fails unless every run ends with ``BENCH PASS`` and prints no error.
@@ -536,8 +536,9 @@ It fails unless every run ends with ``BENCH PASS`` and prints no error.
 With ``L2_WHITEBOX`` the bench also reads the slice's internals: it counts
 events and requires each, takes the expected command stream from the
 misses as they allocate, checks that the core side never runs while the
-memory side is outside ``RUN``, and runs the three cases of `Link`_ that
-need the link's state. Without it the bench sees only the ports and also
+memory side is outside ``RUN``, runs the three cases of `Link`_ that
+need the link's state, and runs the reset landings below on a second copy of
+the slice. Without it the bench sees only the ports and also
 runs on a netlist. ``+period_ns`` sets the core clock and the starting
 memory clock (1.3 times slower), ``+fixed_clocks`` holds both at that period
 and leaves out the cases that change the clocks, and ``+seed`` reseeds the
@@ -564,7 +565,7 @@ pushed, taken from the misses as they allocate: the line and kind of each
 refill and write-back, and each write-back word against the reference's
 word at the eviction. A command that the core side never sent, such as one
 read from a FIFO entry that was never written, fails the bench. From the
-fourth ``clk_mem`` edge after a core reset until ``core_online`` rises, no
+fifth ``clk_mem`` edge after a core reset until ``core_online`` rises, no
 new command may start. ``core_online`` must never be high while the memory
 side is outside ``RUN``.
 
@@ -594,10 +595,11 @@ The traffic runs in this order:
    `Link`_, driven edge by edge: the bench holds ``clk_mem`` low between
    single edges so that the memory side takes ``core_up`` high, sees a core
    reset only after it, and is then clocked fast;
-4. six rounds of random traffic, each with a reset of one domain, alternately
+4. with ``L2_WHITEBOX``, six rounds of the reset landings below;
+5. six rounds of random traffic, each with a reset of one domain, alternately
    the core and the memory, asserted while a miss is outstanding, and a read
    back of every word written;
-5. random traffic with no gaps and heavy back-pressure, and again with
+6. random traffic with no gaps and heavy back-pressure, and again with
    light back-pressure.
 
 Random traffic draws 90% of its addresses from 7 lines in each of 3 sets,
@@ -617,9 +619,61 @@ reset.
 With ``L2_WHITEBOX`` the bench prints its event counts as ``FIGURE`` lines
 and fails if an event is missing: hits, hits under a miss, misses,
 evictions, each wait of the lookup stage that the configuration can reach, a
-full refill FIFO, a stalled command, a drain that discards refill beats, and
-three resets of each domain. Without it the bench requires three resets of
+full refill FIFO, a stalled command, a drain that discards refill beats,
+three resets of each domain and six landings of each case. Without it the bench requires three resets of
 each domain and a dropped request.
+
+Reset landings
+~~~~~~~~~~~~~~
+
+With ``L2_WHITEBOX`` each bench holds a second copy of the slice, the
+shadow, on the same inputs. A landing asserts a reset in the slice 0.1 ns
+before a chosen clock edge and in the shadow 0.1 ns after it, so at that edge
+every flip-flop and SRAM word that the reset leaves alone takes its new
+value in the slice and its old value in the shadow. Each bit in which the
+copies then differ is set in the slice to either value at random, as a
+flip-flop that samples a changing input may resolve, and the shadow takes
+the slice's state. From then on both copies must drive the same outputs at
+every edge of either clock. A state element missing from the bench's list
+(``l2_state.svh``) leaves the copies apart and fails the bench, and a listed
+element that the design lacks stops the build.
+
+The reset is held for 2.5 to 5.5 periods of the slower clock while random
+traffic goes on. The slice must be online again within the bound given
+above, measured from the release, and every word written after that is read
+back. Each case runs six times, twice each with the drifting clocks, with
+``clk_core`` at 5 ns against ``clk_mem`` at 30 ns, and the reverse. The
+flush case always has the faster memory clock (30 against 5 ns, or 12
+against 4 ns), because only then does the refill FIFO hold more than one
+word. ``+landing=NAME`` runs one case alone.
+
+================================ ====== ============ ==========================================
+Case                             Reset  Edge         Condition just before the edge
+================================ ====== ============ ==========================================
+``core_reset_mem_run``           core   ``clk_mem``  memory side in ``RUN``
+``core_reset_mem_start``         core   ``clk_mem``  memory side in ``IDLE`` after a core reset,
+                                                     with ``core_up`` about to reach
+                                                     ``u_mem.u_core_up_sync.q``, at it, or at
+                                                     ``u_mem.core_up``, in turn
+``core_reset_refill_push``       core   ``clk_core`` a refill command pushed
+``core_reset_write_back_push``   core   ``clk_core`` a write-back beat pushed
+``core_reset_refill_pop``        core   ``clk_core`` a refill word popped
+``core_reset_refill_flush``      core   ``clk_core`` core side in ``RUN``, and a flush would drop
+                                                     a word that a pop keeps
+``memory_reset_core_edge``       memory ``clk_core`` a command pushed, a refill word popped or a
+                                                     data SRAM written, in turn
+``memory_reset_mem_edge``        memory ``clk_mem``  a command popped or a refill beat pushed,
+                                                     in turn
+================================ ====== ============ ==========================================
+
+On the RTL of commit ``2e12c70``, before the reset crossings were mended,
+and with the list cut to that RTL's flip-flops, every run of both benches
+with seeds 1 to 8 fails. The memory side is left in ``IDLE`` with ``mem_up``
+high, or the restarted slice is sent a refill of a line from before the
+reset. Run alone there, each core reset case fails on some of those seeds
+of ``l2_tb``, and each but the pop case on some of ``l2_small_tb``. The two
+memory reset cases pass on both RTLs, since the mend left the memory reset
+as it was.
 
 Planted faults
 ~~~~~~~~~~~~~~
