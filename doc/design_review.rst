@@ -1036,3 +1036,73 @@ stay open in the README's known issues with their reasons.
      - minor
      - README rewritten. The reference's state is left as it is.
      - this table
+
+Reset crossings of the L2 slice
+===============================
+
+The L2 slice's reset crossings were mended at ``c9eea1a``: the memory
+side's link state reads the cleared synchronizer of ``core_up`` through one
+more stage, a core reset reaches the controller through a second
+synchronizer at a ``clk_core`` edge, and ``core_up``, which still falls at
+once, closes the core port. A reviewer who had no part in the change worked
+cases through it with the specification, the RTL and the requirements, and
+ran the testbench on 14 more seeds of the full bench and 22 of the reduced
+one. No case gave a wrong word, a hang, a lost or invented command or a port
+open during a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - reset-clear-arcs-untimed
+     - The change needs the controller's reset, from the edge at which
+       ``u_ctrl_rst_sync.q`` falls, to pass the clear pins of about 5,000
+       flip-flops into ``cmd_push``, ``rsp_pop`` and ``rsp_flush`` and settle
+       at the FIFO pointers within one ``clk_core`` cycle. OpenSTA times
+       paths through clear pins only with preset and clear arcs enabled,
+       which neither the flow nor sign-off does, so neither the setup at the
+       next edge nor the hold at that edge was checked.
+     - moderate
+     - ``signoff/reset_arcs.tcl`` (``make l2-reset-arcs``) times every path
+       from ``u_ctrl_rst_sync.q`` with those arcs enabled, at every scene of
+       a judged stage, and fails unless a path reaches the command FIFO's
+       write pointer and every path meets.
+     - CI, on the IHP CI block's start and result; the L2 slice's run
+       record
+   * - command-pushed-after-assertion
+     - ``clk_core`` at 4 ns and ``clk_mem`` at 11.6 ns, with a route from
+       ``rst_core_n`` to ``u_mem.u_core_up_sync`` of more than about 4.1 ns,
+       which the one-period bound allows. The core side pushes a refill at
+       the first ``clk_core`` edge after the assertion, and the memory side
+       starts it at its third edge, before it sees the reset. The memory
+       sees a whole command, whose beats are discarded in ``DRAIN``.
+     - moderate
+     - The specification lets the memory side start, until it sees a core
+       reset, any whole command that the core side pushed before the reset
+       reached its controller, and the testbench allows a new command up to
+       the fourth ``clk_mem`` edge after a core reset.
+     - the testbench's check of commands after a core reset
+   * - reduced-bench-search-limit
+     - ``l2_small_tb`` with ``+seed=10`` fails with "no miss in flight to
+       reset into": with one MSHR and a slow memory, a miss is seldom owed
+       at the moments when the bench looks for one. The design is not at
+       fault.
+     - minor
+     - none yet
+     - known issue 32
+
+The reviewer also checked and found true that the controller's reset always
+takes hold before ``rst_core_n`` rises, that every clear that the change
+touches is released with its input at the cleared value, that a core reset
+changes between edges only signals that reach flip-flops it clears and the
+two synchronizer stages, that a memory reset leaves alone only data that is
+written before it is read, and that the memory side's action on a high of
+``core_up`` from before a core reset ends before the core side's first
+sample of ``mem_up`` in ``DOWN`` at every ratio of the two clocks, given
+the minimum reset length and a skew on the route of ``rst_core_n`` under
+four ``clk_core`` cycles.
