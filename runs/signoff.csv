@@ -1,11 +1,11 @@
 name,figure,value
 core_ci,excepted_endpoints,900
 core_ci,exceptions,10
-core_ci,hold_slack_ns,-0.101073
+core_ci,hold_slack_ns,-0.087052
 core_ci,max_delays_ns,1.22
 core_ci,multicycles,3
 core_ci,period_ns,0.61
-core_ci,setup_slack_ns,-0.044301
+core_ci,setup_slack_ns,-0.110433
 core_ci,timed_endpoints,988
 core_small,excepted_endpoints,1128
 core_small,exceptions,10
@@ -17,9 +17,9 @@ core_small,setup_slack_ns,-0.056325
 core_small,timed_endpoints,1392
 l2_ci,excepted_endpoints,454
 l2_ci,exceptions,20
-l2_ci,hold_slack_ns,-0.018194
+l2_ci,hold_slack_ns,-0.020835
 l2_ci,max_delays_ns,9.5
 l2_ci,multicycles,3
 l2_ci,period_ns,9.5
-l2_ci,setup_slack_ns,-0.668574
-l2_ci,timed_endpoints,1141
+l2_ci,setup_slack_ns,-0.697241
+l2_ci,timed_endpoints,1147
