@@ -72,7 +72,11 @@ var
   core_state: core_state_t;
   rst_core: boolean;
   core_reset: boolean;
+  core_reset_fresh: boolean;
   rst_core_edges: 0..2;
+  rst_core_mem_edges: 0..2;
+  control_reset_first: boolean;
+  control_reset: boolean;
   core_up: source_t;
   mem_up_sync: sync_t;
   lookup_busy: boolean;
@@ -99,6 +103,7 @@ var
   mem_link_edges: 0..2;
   mem_up: source_t;
   core_up_sync: sync_t;
+  core_up_stage: code_t;
   cmd_rd: source_t;
   cmd_wr_sync: sync_t;
   rsp_wr: source_t;
@@ -190,7 +195,7 @@ end;
 procedure set_core_state(state: core_state_t);
 begin
   core_state := state;
-  drive(core_up, state != C_DOWN ? 1 : 0);
+  drive(core_up, state != C_DOWN & !core_reset ? 1 : 0);
 end;
 
 procedure set_mem_state(state: mem_state_t);
@@ -225,6 +230,47 @@ begin
   clear outstanding[id].age;
 end;
 
+-- the reference is taken again from the memory when the port next opens
+procedure drop_requests();
+begin
+  for id: id_t do
+    outstanding[id].busy := false;
+    undefine outstanding[id].request;
+    clear outstanding[id].age;
+  endfor;
+  undefine reference;
+end;
+
+-- a core reset closes the port, and until it reaches the controller no answer gets
+-- out and no new lookup reads the cache, so only what can still reach the memory
+-- side is kept
+procedure forget_dead_state();
+begin
+  if lookup_busy then
+    undefine lookup.id;
+    undefine lookup.write;
+    undefine lookup.word;
+    undefine lookup.data;
+  else
+    for way: way_t do
+      if !evict_busy | way != evict_way then
+        cache[way].valid := false;
+        cache[way].dirty := false;
+        undefine cache[way].tag;
+        undefine cache[way].data;
+      endif;
+    endfor;
+  endif;
+  for slot: 0..MSHRS-1 do
+    if slot < mshr_count then
+      undefine mshr[slot].request.id;
+      undefine mshr[slot].request.write;
+      undefine mshr[slot].request.word;
+      undefine mshr[slot].request.data;
+    endif;
+  endfor;
+end;
+
 -- core side cleared by its reset or by the link
 procedure clear_core_state();
 begin
@@ -243,11 +289,7 @@ begin
   undefine evict_way;
   undefine evict_beat;
   refill_beat := 0;
-  for id: id_t do
-    outstanding[id].busy := false;
-    undefine outstanding[id].request;
-    clear outstanding[id].age;
-  endfor;
+  drop_requests();
 end;
 
 procedure clear_core_fifo_halves();
@@ -352,6 +394,7 @@ begin
   undefine rsp_rd.before;
   clear mem_up_sync;
   clear core_up_sync;
+  core_up_stage := 0;
   clear cmd_rd_sync;
   clear rsp_wr_sync;
   clear cmd_wr_sync;
@@ -359,7 +402,11 @@ begin
   set_core_state(C_DOWN);
   rst_core := false;
   core_reset := false;
+  core_reset_fresh := false;
   rst_core_edges := 0;
+  rst_core_mem_edges := 0;
+  control_reset_first := false;
+  control_reset := false;
   clear_core_state();
   set_mem_state(M_IDLE);
   rst_mem := false;
@@ -373,7 +420,6 @@ begin
   for line: line_t do
     for word: word_t do
       memory[line][word] := 0;
-      reference[line][word] := 0;
     endfor;
   endfor;
   forget_memory_commands();
@@ -382,16 +428,10 @@ end;
 
 -- resets, asserted between edges
 -- a memory reset resets the core side too, so only a core reset comes alone. A core
--- reset leaves the core side's FIFO halves and mem_up synchronizer running, and
--- rst_core_n itself clears the memory side's core_up synchronizer, so that the
--- memory side never acts on a core_up high from before the reset
-procedure reset_core_state();
-begin
-  set_core_state(C_DOWN);
-  clear_core_state();
-  clear core_up_sync;
-end;
-
+-- reset clears core_up and closes the port at once, and rst_core_n itself clears the
+-- memory side's core_up synchronizer. The rest of the controller runs on until the
+-- reset reaches it through its own synchronizer, and its FIFO halves and mem_up
+-- synchronizer run on through the reset
 rule "core reset"
   !rst_core & !core_reset & resets_left > 0
 ==>
@@ -399,18 +439,25 @@ begin
   resets_left := resets_left - 1;
   rst_core := true;
   core_reset := true;
+  core_reset_fresh := true;
   rst_core_edges := 0;
-  reset_core_state();
+  rst_core_mem_edges := 0;
+  drive(core_up, 0);
+  clear core_up_sync;
+  drop_requests();
+  forget_dead_state();
 end;
 
--- each reset input is held for two edges of every clock that it resets, and each
--- domain leaves its reset two edges of its own clock after the input is released
+-- each reset input is held for two edges of both clocks, as two cycles of the slower
+-- clock give, and each domain leaves its reset two edges of its own clock after the
+-- input is released
 rule "core reset input released"
-  rst_core & rst_core_edges = 2
+  rst_core & rst_core_edges = 2 & rst_core_mem_edges = 2
 ==>
 begin
   rst_core := false;
   rst_core_edges := 0;
+  rst_core_mem_edges := 0;
   core_up.fresh := false;
   undefine core_up.before;
 end;
@@ -433,7 +480,12 @@ begin
   mem_link_reset := true;
   core_link_edges := 0;
   mem_link_edges := 0;
-  reset_core_state();
+  control_reset_first := true;
+  control_reset := true;
+  set_core_state(C_DOWN);
+  clear_core_state();
+  clear core_up_sync;
+  core_up_stage := 0;
   clear_core_fifo_halves();
   clear mem_up_sync;
   set_mem_state(M_IDLE);
@@ -481,6 +533,7 @@ rule "core clock edge in reset"
 begin
   if core_link_edges < 2 then core_link_edges := core_link_edges + 1; endif;
   if core_reset & rst_core_edges < 2 then rst_core_edges := rst_core_edges + 1; endif;
+  core_reset_fresh := false;
   mem_up.fresh := false;
   undefine mem_up.before;
   cmd_rd.fresh := false;
@@ -494,6 +547,7 @@ rule "memory clock edge in reset"
 ==>
 begin
   if mem_link_edges < 2 then mem_link_edges := mem_link_edges + 1; endif;
+  if rst_core & rst_core_mem_edges < 2 then rst_core_mem_edges := rst_core_mem_edges + 1; endif;
   core_up.fresh := false;
   undefine core_up.before;
   cmd_wr.fresh := false;
@@ -503,26 +557,31 @@ begin
 end;
 
 -- link and synchronizers, one clock edge of each side
-ruleset up_mask: 0..1; write_mask: 0..7; read_mask: 0..3 do
+ruleset up_mask: 0..1; write_mask: 0..7; read_mask: 0..3; reset_mask: 0..1 do
   rule "core clock edge"
     !core_link_reset
     & (mem_up.fresh | up_mask = 0) & (cmd_rd.fresh | write_mask = 0) & (rsp_wr.fresh | read_mask = 0)
+    & (core_reset_fresh | reset_mask = 0)
   ==>
-  var up: boolean; running: boolean;
+  var up: boolean; running: boolean; held: boolean;
   begin
     up := mem_up_sync.second = 1;
     running := core_state = C_RUN;
-    if core_reset then
-      if rst_core_edges < 2 then rst_core_edges := rst_core_edges + 1; endif;
+    held := control_reset;
+    if core_reset & rst_core_edges < 2 then rst_core_edges := rst_core_edges + 1; endif;
+    if held then
+      -- controller in reset
     elsif core_state = C_DOWN & !up then
       set_core_state(C_UP_WAIT);
     elsif core_state = C_UP_WAIT & up then
       set_core_state(C_RUN);
-      for line: line_t do
-        for word: word_t do
-          reference[line][word] := memory[line][word];
+      if !core_reset then
+        for line: line_t do
+          for word: word_t do
+            reference[line][word] := memory[line][word];
+          endfor;
         endfor;
-      endfor;
+      endif;
     elsif core_state = C_RUN & !up then
       set_core_state(C_DOWN);
       clear_core_state();
@@ -532,6 +591,21 @@ ruleset up_mask: 0..1; write_mask: 0..7; read_mask: 0..3 do
     if !running then
       flush_refills(rsp_wr_sync.second);
     endif;
+
+    -- the controller's reset synchronizer may miss a core reset that came just
+    -- before this edge, and the controller is cleared just after its second stage
+    control_reset := control_reset_first;
+    if core_reset_fresh & reset_mask = 0 then
+      control_reset_first := false;
+    else
+      control_reset_first := core_reset;
+    endif;
+    core_reset_fresh := false;
+    if control_reset & !held then
+      set_core_state(C_DOWN);
+      clear_core_state();
+    endif;
+
     clock_sync(mem_up_sync, mem_up, up_mask);
     clock_sync(cmd_rd_sync, cmd_rd, write_mask);
     clock_sync(rsp_wr_sync, rsp_wr, read_mask);
@@ -540,10 +614,12 @@ ruleset up_mask: 0..1; write_mask: 0..7; read_mask: 0..3 do
   rule "memory clock edge"
     !mem_link_reset
     & (core_up.fresh & !rst_core | up_mask = 0) & (cmd_wr.fresh | write_mask = 0) & (rsp_rd.fresh | read_mask = 0)
+    & reset_mask = 0
   ==>
   var up: boolean; idle: boolean;
   begin
-    up := core_up_sync.second = 1;
+    if rst_core & rst_core_mem_edges < 2 then rst_core_mem_edges := rst_core_mem_edges + 1; endif;
+    up := core_up_stage = 1;
     idle := mem_state = M_IDLE;
     if mem_state = M_IDLE & up then
       set_mem_state(M_RUN);
@@ -556,6 +632,10 @@ ruleset up_mask: 0..1; write_mask: 0..7; read_mask: 0..3 do
     if idle then
       flush_commands(cmd_wr_sync.second);
     endif;
+
+    -- the stage behind the cleared synchronizer is reset by the memory reset only,
+    -- so the state machine may act on a high from before a core reset at this edge
+    core_up_stage := core_up_sync.second;
     if rst_core then
       core_up.fresh := false;
       undefine core_up.before;
@@ -570,7 +650,7 @@ endruleset;
 -- core port
 ruleset id: id_t; write: boolean; line: line_t; word: word_t; data: value_t do
   rule "request accepted"
-    !(core_reset | core_link_reset) & core_state = C_RUN & !lookup_busy & !outstanding[id].busy
+    !(core_reset | control_reset) & core_state = C_RUN & !lookup_busy & !outstanding[id].busy
     & (write & (word = 0 | data = 0) | !write & data = 0)
   ==>
   var age: 0..IDS;
@@ -593,7 +673,7 @@ endruleset;
 
 -- lookup stage, the decision table in one step
 rule "lookup"
-  !(core_reset | core_link_reset) & core_state = C_RUN & lookup_busy & !evict_busy
+  !control_reset & core_state = C_RUN & lookup_busy & !evict_busy
 ==>
 var hit: boolean; hit_way: way_t; pending: boolean; victim: way_t; found: boolean;
     reserved: boolean; room: code_t; candidate: way_t; dirty: boolean;
@@ -615,6 +695,10 @@ begin
 
   if pending then
     -- case 3, wait
+  elsif hit & core_reset then
+    -- answer held back with core_up
+    lookup_busy := false;
+    undefine lookup;
   elsif hit then
     if lookup.write then
       cache[hit_way].data[lookup.word] := lookup.data;
@@ -665,6 +749,7 @@ begin
         cache[victim].dirty := false;
         lookup_busy := false;
         undefine lookup;
+        if core_reset then forget_dead_state(); endif;
       endif;
     endif;
   endif;
@@ -672,7 +757,7 @@ end;
 
 -- eviction engine, one word per step, then the refill of the youngest miss
 rule "eviction beat"
-  !(core_reset | core_link_reset) & core_state = C_RUN & evict_busy
+  !control_reset & core_state = C_RUN & evict_busy
 ==>
 begin
   push_command(WRITE_BACK, cache[evict_way].tag, evict_beat, cache[evict_way].data[evict_beat],
@@ -691,7 +776,7 @@ end;
 
 -- refill writer, beats belong to the oldest miss
 rule "refill beat written"
-  !(core_reset | core_link_reset) & core_state = C_RUN & rsp_wr_sync.second != rsp_rd.value
+  !control_reset & core_state = C_RUN & rsp_wr_sync.second != rsp_rd.value
 ==>
 var beat: value_t; way: way_t; request: request_t; slot: 0..RSP_DEPTH-1;
 begin
@@ -703,17 +788,21 @@ begin
   drive(rsp_rd, next_gray(rsp_rd.value, RSP_DEPTH));
   request := mshr[0].request;
   way := mshr[0].way;
-  if refill_beat = request.word then
+  if core_reset then
+    -- answer held back with core_up
+  elsif refill_beat = request.word then
     if request.write then
       beat := request.data;
     endif;
     respond(request.id, beat);
   endif;
-  cache[way].data[refill_beat] := beat;
+  if !core_reset then cache[way].data[refill_beat] := beat; endif;
   if refill_beat = WORDS - 1 then
-    cache[way].tag := request.line;
-    cache[way].valid := true;
-    cache[way].dirty := request.write;
+    if !core_reset then
+      cache[way].tag := request.line;
+      cache[way].valid := true;
+      cache[way].dirty := request.write;
+    endif;
     for slot: 0..MSHRS-1 do
       if slot + 1 < mshr_count then mshr[slot] := mshr[slot + 1]; endif;
     endfor;
@@ -824,6 +913,13 @@ invariant "each way is reserved by one miss at most"
   forall first: 0..MSHRS-1 do forall second: 0..MSHRS-1 do
     (first < second & second < mshr_count) -> mshr[first].way != mshr[second].way
   endforall endforall;
+
+-- resets
+invariant "core_up is low while a reset holds it clear"
+  (core_reset | core_link_reset) -> core_up.value = 0;
+
+invariant "a core reset reaches the controller before it ends"
+  (!rst_core & core_reset & rst_core_edges = 2) -> control_reset;
 
 -- progress, with fair back-pressure
 liveness "every request is answered"
