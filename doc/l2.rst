@@ -749,10 +749,14 @@ every clock ratio is covered. Every crossing passes its two-flip-flop
 synchronizer stage by stage. At the first edge after a change each bit may
 be caught old or new, so a pointer that jumps can be caught as a code that
 it never held. A reset input is asserted between two edges and held for two
-edges of every clock that it resets, and each domain leaves its reset two
-edges of its own clock after the input is released, as its reset
-synchronizer does. The cache is reduced to its messages: a
-lookup is one step, and the eviction and the refill take one step per beat.
+edges of both clocks, and each domain leaves its reset two edges of its own
+clock after the input is released, as its reset synchronizer does. A core
+reset clears ``core_up`` and closes the port at once, and the rest of the
+core side runs on until the reset reaches it at the second or third
+``clk_core`` edge through ``u_ctrl_rst_sync``. The memory side's state
+machine reads ``core_up`` through ``u_mem.core_up``. The cache is reduced to
+its messages: a lookup is one step, and the eviction and the refill take one
+step per beat.
 
 ``l2_pipeline.m`` follows the core domain cycle by cycle, one rule per edge
 of ``clk_core``. It has the decision table, the data port priority with the
@@ -806,30 +810,38 @@ Only word 0 of a line carries a value that changes, and word 1 always holds
 zero. Both beats, their order and the position of the request's own word
 are still modelled. The pipeline model sees exact FIFO counts, because a
 lagging synchronized count only delays a step and the memory's free timing
-covers that.
+covers that. Until a core reset reaches the controller no answer leaves the
+core side and no new lookup reads the cache, so the message model forgets
+the data of the request in flight and the cache contents that no step can
+still send to the memory.
 
 Left out are more than one set, byte masks, FIFOs of eight entries and, in
-the message model, more than one request in flight. Two resets in one run,
-and cases 6 and 7 of the decision table, which need three requests in
-flight, take the models close to the time limit. They were checked in
-separate runs (see `Results`_) and are left out of ``make model``.
+the message model, more than one request in flight and the request that the
+lookup stage can still take while a core reset closes the port. Two resets
+in one run, and cases 6 and 7 of the decision table, which need three
+requests in flight, take the models close to the time limit. They were
+checked in separate runs (see `Results`_) and are left out of ``make
+model``. With two resets the proof of the two progress properties alone
+would take the message model past the limit, so that run checks the
+invariants and deadlock only.
 
 Results
 ~~~~~~~
 
-The runs below were made in ``build/l2-model``, of ``l2_messages.m`` at
-commit ``3627fc9`` and of ``l2_pipeline.m`` at commit ``deaf08a``, which is
-unchanged since. The runs with two resets and with three requests used
-copies of the same models with ``RESETS`` set to 2 and ``IDS`` set to 3.
+The runs below were made with the commands of ``make model``, of
+``l2_messages.m`` at commit ``b3d3e0f`` and of ``l2_pipeline.m`` at commit
+``deaf08a``, which is unchanged since. The runs with two resets and with
+three requests used copies of the same models with ``RESETS`` set to 2 and
+the progress properties removed, and with ``IDS`` set to 3.
 
-============================== ============ ============ ========== ========
+============================== ============ ============ ========== =================
 Model                          States       Rules fired  Time       Result
-============================== ============ ============ ========== ========
-``l2_messages``                896,678      6,179,931    52 s       pass
-``l2_messages``, 2 resets      2,408,949    17,089,756   158 s      pass
-``l2_pipeline``                815,936      2,443,811    33 s       pass
-``l2_pipeline``, 3 requests    2,241,296    21,142,931   292 s      pass
-============================== ============ ============ ========== ========
+============================== ============ ============ ========== =================
+``l2_messages``                1,100,997    7,513,455    93 s       pass
+``l2_messages``, 2 resets      3,409,368    23,404,957   93 s       pass, no progress
+``l2_pipeline``                815,936      2,443,811    32 s       pass
+``l2_pipeline``, 3 requests    2,241,296    21,142,931   261 s      pass
+============================== ============ ============ ========== =================
 
 Each model was also run on copies with one fault planted, and each fault
 below was caught.
@@ -846,7 +858,23 @@ refill beats given to the youngest MSHR      a line held by an MSHR is valid
 write bytes not merged into the own beat     a read returns an old word
 write-back started before all beats are in   FIFO entry read that was never written
 refill pushed before the victim's write-back eviction clobbers the refilled line
+no clear of ``u_mem.u_core_up_sync``         a miss is never answered
+state machine reads ``u_mem.u_core_up_sync`` refill beat with no MSHR waiting
+core reset held for two ``clk_core`` edges   a miss is never answered
+controller reset at once, no ``DOWN`` wait   a miss is never answered
 ============================================ =================================================
+
+In the model every register changes whole at a step, and only a
+synchronizer stage may take a changing input, so the model cannot show the
+two faults that the controller's reset synchronizer and ``u_mem.core_up``
+mend. With the controller cleared at once by a core reset and the wait in
+``DOWN``, as before the mend, it passes (794,881 states). A copy in which a
+core reset cuts a push, with the command FIFO's binary count kept apart from
+its Gray pointer and each bit of either taking the old or the new value,
+fails with a command FIFO overflow. A copy with the direct read, in which a
+core reset inside an edge's capture window lets the state and ``mem_up``
+flip-flops each take the old or the new ``core_up``, leaves the memory side
+in ``IDLE`` with ``mem_up`` high, and the link never comes up.
 
 Findings
 ~~~~~~~~
@@ -892,11 +920,13 @@ Core reset just after ``core_up`` rises
   new miss's refill and returns to ``RUN`` with ``mem_up`` low for one
   ``clk_mem`` cycle, which a slower core side misses, so the miss is never
   answered. The core reset clears the memory side's ``core_up``
-  synchronizer, so that the memory side never acts on a high from before
-  the reset. The core side's reset synchronizer holds it in reset for two
-  edges after ``rst_core_n`` rises, so the ``mem_up`` that it then acts on
-  was sampled after the memory side answered. Without the clear the model
-  still hangs. Cases ``model_reset_at_link_up(0)``,
+  synchronizer, so that the memory side can act on a high from before the
+  reset only at its first or second ``clk_mem`` edge, within the reset. The
+  core side's two reset synchronizers hold it in reset for four edges after
+  ``rst_core_n`` rises, so the ``mem_up`` that it then acts on was sampled
+  after the memory side answered. Without the clear the model still hangs,
+  and so it does with a core reset held for two ``clk_core`` edges alone.
+  Cases ``model_reset_at_link_up(0)``,
   ``model_reset_at_link_up(1)`` and ``model_stale_core_up``.
 
 Floorplan and flow
