@@ -238,7 +238,8 @@ after it entered ``DOWN``, from its third edge there, so a low sampled
 before the reset is never used. And a core reset clears ``core_up`` at once,
 and with it the synchronizer of ``core_up`` in the memory domain
 (``u_mem.u_core_up_sync``), straight from ``rst_core_n`` and through no
-synchronizer of its own, so every core reset is seen however short it is.
+synchronizer of its own, so every core reset is seen however short it is,
+and one held for the specified minimum is also handled as below.
 The synchronizer's input ``core_up`` is low from the reset until the core
 side has seen ``mem_up`` low again, so its release is safe. The clear
 changes the synchronizer's output between ``clk_mem`` edges, so the memory
@@ -248,7 +249,10 @@ side's state machine reads it through one more flip-flop
 The memory side can therefore act on a high of ``core_up`` from before a
 core reset only at its first or second ``clk_mem`` edge after the reset is
 asserted, and it sees the reset's low at its second edge, or its third if
-the reset falls inside an edge's capture window. A ``mem_up`` raised on such
+the reset falls inside an edge's capture window. These edges count from the
+reset's arrival at ``u_mem.u_core_up_sync``. The constraints bound the paths
+from ``rst_core_n`` to it and to ``u_core_rst`` at one period, so the two
+arrivals lie within one ``clk_core`` cycle at the signed-off period. A ``mem_up`` raised on such
 a high rises within two ``clk_mem`` cycles of the assertion, so before
 ``rst_core_n`` rises, because each reset lasts at least two cycles of the
 slower clock. The core side takes its first ``mem_up`` sample in ``DOWN`` no
@@ -434,7 +438,7 @@ Paths from the data SRAMs are two-cycle paths for setup, with the hold check
 kept at the launch edge. They end at ``u_ctrl.core_rsp_rdata`` and, through
 the push multiplexer, at ``u_cmd_fifo.mem_q``. An assertion in ``l2_ctrl``
 fails any simulation in which a data SRAM is accessed in the cycle after a
-read, and the testbench's data SRAM models return a random word in that
+read, and the testbench's data SRAM models return a scrambled word in that
 cycle.
 
 The reset ports are asynchronous and reach only reset synchronizers and
@@ -682,8 +686,9 @@ Planted faults
 each fault below in a copy of the RTL, builds the full bench with
 ``L2_WHITEBOX`` and runs it with seeds 1 and 2. The last row changes no RTL
 and runs the bench's self-test of its order check. The script fails unless
-the bench fails on both seeds of every fault. At commit ``6593b49`` every
-fault was caught on both seeds, in 5.7 minutes (``build/l2-faults``).
+the bench fails on both seeds of every fault. At commit ``ebed08c`` every
+fault was caught on both seeds, in 12.6 minutes on a loaded machine
+(``build/l2-faults``).
 
 =================================== ==================================================
 Fault                               First failure on seed 1
@@ -694,31 +699,34 @@ victim never written back           read after eviction returns the memory's old
 lookup on tags read before a write  read returns a stale word
 write-back word taken a cycle early write-back word differs from the reference
 refill write right after a read     assertion: data SRAM accessed after a read
-write-back started while partial    refill command inside a write-back
-drain ends with beats owed          assertion: refill beat with no miss waiting
-command FIFO not emptied when idle  write-back of a line where a refill was expected
+write-back started while partial    write-back beats of two lines interleaved
+drain ends with beats owed          read returns a wrong word
+command FIFO not emptied when idle  refill of a line that the core side never sent
 drain abandons a started write-back request never answered
-core_up sync kept through reset     request never answered
+core_up sync kept through reset     memory command started after a core reset was seen
 command replaced before accepted    memory command changed before it was accepted
 write-back last beat one word early write-back with a wrong last beat
 design default differs from bench   bench parameters differ from the design
+command writer reset by core reset  refill of a line that the core side never sent
 response shown with a later id      response overtook an earlier one on its line
 =================================== ==================================================
 
-Three faults are not caught and are equivalent. The reset of the refill
-FIFO's read pointer by the core reset, in place of the memory reset, is
-harmless because the core side empties that FIFO before it runs again and
-discards whatever the memory side pushed meanwhile. The reset of the command
-FIFO's write pointer by the core reset is harmless because the core reset
-also clears ``u_mem.u_core_up_sync``, so the memory side stops starting
-commands at its next edge, before the jump of the pointer can reach it, and
-empties the FIFO in ``IDLE``. Before that clear was added (commit
-``e181688``) the second fault was caught as a refill of a line that the core
-side never sent. The reset of the synchronizer of ``mem_up`` by the core
-reset is harmless because the core side takes no value from it until its
-third edge in ``DOWN``, when it holds samples taken after the reset. Before
-that wait was added (commit ``73de76b``) the fault was caught as a core side
-running while the memory side was not.
+The command FIFO's writer reset by the core reset at once (``link_rst_n``)
+is caught, as a refill that the core side never sent. Three faults are not
+caught on seeds 1 to 4 with the reset landings. The reset of the refill
+FIFO's read pointer by the core reset, at once or when it reaches the
+controller, in place of the memory reset, is harmless because the core side
+empties that FIFO before it runs again and discards whatever the memory side
+pushed meanwhile. The reset of the command FIFO's write pointer by the core
+reset when it reaches the controller is harmless because the memory side's
+last decision to start a command before it sees the reset uses a pointer
+sampled no later than the reset's arrival, while the controller takes the
+reset at its second ``clk_core`` edge or later, and the memory side empties
+the FIFO in ``IDLE``. This needs the arrivals of ``rst_core_n`` in the two
+domains to lie within one ``clk_core`` cycle, as under `Link`_. The reset of
+the synchronizer of ``mem_up`` by the core reset, either way, is harmless
+because the core side takes no value from it until its third edge in
+``DOWN``, when it holds samples taken after the reset.
 
 No single fault of the RTL was found that makes a response overtake an
 earlier request for the same line before a data check fails, so that check
@@ -891,9 +899,12 @@ Command pointer cleared by a core reset
   ``RUN``, and it sends an entry that was never written. A memory reset does
   the same to the refill FIFO. No core reset clears a FIFO pointer, and a
   reader flushes its FIFO while its side is down. With the rules of the last
-  finding in place, a copy of the model in which the core reset clears both
-  of the core side's pointers passes as well (2,617,946 states, 257 s),
-  because the memory side leaves ``RUN`` before the jump reaches it.
+  finding in place, a copy of the model of ``2e12c70`` in which the core
+  reset clears both of the core side's pointers passed as well (2,617,946
+  states, 257 s), because the memory side leaves ``RUN`` before the jump
+  reaches it. The same copy of the current model did not finish its
+  progress check within 300 s (4.64 million states, no invariant or
+  deadlock error), so it is not a pass.
   Cases ``model_reset_after_command(0)`` and ``model_reset_after_command(1)``.
 
 ``mem_up`` synchronizer cleared by a core reset
