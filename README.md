@@ -36,8 +36,9 @@ The test command is `.ci/run`. It installs pytest and runs one make graph
 (`make ci`), whose steps start as soon as what they read is built. Beside
 the stock flow of the CI block run the unit and judge tests (`make unit`)
 and the smoke tests of the core block (Verilator, both configurations, both
-modes, and a lint of the CI block), of the core's netlist drop and of the L2
-slice. The CI block, `core_ci`, is the core with a 12-bit datapath, four
+modes, and a lint and a shift test of the CI block), of the core's netlist
+drop and of the L2 slice, whose testbench also lands each reset on chosen
+clock edges in a shadow copy of the slice. The CI block, `core_ci`, is the core with a 12-bit datapath, four
 registers and the reduced block's two SRAMs, at 610 ps (`doc/core.rst`,
 `runs/core-ci-start`). Beside it runs the IHP SG13G2 CI block, `l2_ci`,
 the reduced L2 slice with one tag and one data SRAM under a floorplan of its
@@ -51,8 +52,10 @@ and the tool end to end with one physical commit
 (`tests/cases/core/eco_ci.toml`) run side by side. The run's replay, its
 reference reroute and sign-off of the result start when the run ends, the
 replay required to give the run's netlist, masters and placement, and
-sign-off of the reference when the reference ends. The tables of bars of both blocks come
-last. A missed bar is printed and left to the known issues below; a judge
+sign-off of the reference when the reference ends. The paths from the L2
+controller's reset through clear pins, which neither the flow nor sign-off
+times, are timed on the IHP block's judged start and result (`make
+l2-reset-arcs`). The tables of bars of both blocks come last. A missed bar is printed and left to the known issues below; a judge
 that gives no verdict fails CI. Each step's wall time is written to
 `build/ci-times.txt`. The reduced core keeps its frozen start, figures and
 targets, outside CI.
@@ -73,6 +76,7 @@ Other targets:
 | `make eco-breakdown BLOCK=core` | stage-by-stage breakdown of the failing setup endpoints of a result |
 | `make model` | the L2 slice's protocol models (rumur, outside CI) |
 | `make l2-faults`, `make faults` | faults planted in copies of the L2 RTL, and the drawn faults of `tests/faults/table.csv` |
+| `make l2-reset-arcs BLOCK=l2 STAGE=result` | paths from the L2 controller's reset through clear pins, on one judged stage |
 
 ## Status
 

@@ -117,3 +117,35 @@ The start came out with the recorded figures (alt slow-corner WNS -44.3 ps, func
 | logic | equiv, frozen | | | | pass |
 
 The hold misses left are at the bus bridge's `bus_addr_o[8]`, `bus_addr_o[9]`, `bus_req_o` and `bus_done_q` registers, all `no_candidate`.
+
+## After the shift amount mend
+
+From `c9eea1a` the CI block's shifts take b mod 12 by a remainder, as
+`doc/core.rst` asks, so its netlist and start change. A trial of `make ci`
+in a clean clone of `bea8b3a` (`CI_CORES=4`, beside the L2 slice's flow and
+tool run) rebuilt the start, and `signoff run signoff/core_ci.toml --only
+timing,record --record` wrote its figures into `runs/signoff.csv`:
+
+| Figure | Before (`bcffb8a`) | After (`bea8b3a`) |
+|---|---|---|
+| cells in synthesis, by sign-off's count | 3,026 | 3,166 |
+| setup WNS, alt SS / func SS | -44.3 / -29.3 ps | -110.4 / -95.4 ps |
+| setup TNS, alt SS / func SS | -0.588 / -0.257 ns | -3.428 / -2.755 ns |
+| setup misses, alt SS / func SS | | 47 / 50 of 449 |
+| hold misses, alt SS / func SS | 25 / 54 | 26 / 58 |
+| cell area | 465.70 um2 | 473.38 um2 |
+
+The worst path now runs from `u_core.u_pipe.ex_rs2_q[0]` through the
+remainder and the shifter to the data cache's address (`addr_in[7]`),
+sixteen cells deep. Its worst slack is 18.1% of the period, outside the 5 to
+10% that a start is meant to have. The period was not changed, since it is
+one of the block's settings. `signoff/tns.tcl` agreed with sign-off's worst
+slack in every scene.
+
+The trial's one-commit run and judgement gave, by `make eco-bars
+BLOCK=core_ci`: bar 1 missed on 9 to 10 hold misses per scene at the bus
+bridge's address, request and done registers (`no_candidate`), bar 2
+missed (TNS cut by 14.8% in alt and 18.4% in func, worst slack better in
+both), bar 3 met at +3.00% (487.58 against 487.58 um2), bar 4 missed on the
+stock-rule markers alone (3,947 against the reference's 3,901), and the
+logic checks met.

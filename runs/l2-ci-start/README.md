@@ -119,3 +119,31 @@ The bar 4 miss is one driver, `place1895/X`, left with 9 loads against the const
 | longest chain | 34.4 min (flow, run, reference, its sign-off) | 36.6 min (flow, run, reference, its sign-off) |
 
 The unit tests, the smoke tests, the input and held-wire checks, the hold resorts and the faults took 0.6, 0.6 to 1.0, 1.2, 2.0, 5.0 and 2.0 minutes beside them. The IHP block's chain is now the longest, and its commits are most of it: the run's commit took 11.0 minutes, the replay's 14.0 and the reference's 14.4, each spent in detailed routing with the other wires held, whose last 6 markers stay through the router's capped iterations. The core's flow took 17.1 minutes against 13.0 in the trial before, with the IHP block's flow and run beside it and a heavier load.
+
+## After the reset crossing mend
+
+From `c9eea1a` the L2 RTL has the mended reset crossings (`doc/l2.rst`,
+Link and Resets), so the IHP CI block's start changes. The same CI trial
+(clean clone of `bea8b3a`, `make ci CI_CORES=4`) rebuilt it, and `signoff
+run signoff/l2_ci.toml --only timing,record --record` wrote its figures:
+
+| Figure | Before (`3a5fb8a`) | After (`bea8b3a`) |
+|---|---|---|
+| cells in synthesis, by sign-off's count | 4,382 | 4,436 |
+| setup WNS, slow corner | -668.6 ps (7.0%) | -697.2 ps (7.3%) |
+| setup TNS, slow corner | -238.0 ns | -224.0 ns |
+| setup misses | | 454 of 863 |
+| hold misses, fast corner | 1 | 4 |
+| slew pins over, slow corner | 0 | 4, at the data SRAM's `A_MEN` and `A_REN` |
+
+The slew misses make sign-off's `electrical` fail on the start, which
+`signoff/pending` now lists as the tool's to close. `signoff/tns.tcl` agreed
+with sign-off's worst slack in every scene. `make l2-reset-arcs
+BLOCK=l2_ci` timed 779 endpoints from `u_ctrl_rst_sync.q` with clear arcs
+enabled, 7 of them bits of the command FIFO's write pointer, with a worst
+setup slack of +1.756 ns and a worst hold slack of +0.244 ns (`RESET ARCS
+PASS`), on the start and the result alike.
+
+The trial's run and judgement met bars 1, 3 and 4 and the logic checks and
+missed bar 2: slow-corner TNS went from -224.0 to -231.7 ns and worst slack
+from -0.697 to -0.723 ns, where the reference gives -225.4 and -0.700.
