@@ -222,13 +222,25 @@ module l2 #(
   // Each writer's pointer is reset only with the memory domain, which
   // resets both sides, so a pointer seen by the other side only ever steps
   // by one code while that side is running.
+  // The synchronized core reset also closes the core side's FIFO ports
+  // straight from its flip-flop. The controller's clear then takes longer
+  // than a cycle to settle at the slow corner, and the pointers that a core
+  // reset leaves alone must not take a push or pop from it part way.
+  logic cmd_push_open;
+  logic rsp_pop_open;
+  logic rsp_flush_open;
+
+  assign cmd_push_open  = cmd_push && ctrl_core_rst_n;
+  assign rsp_pop_open   = rsp_pop && ctrl_core_rst_n;
+  assign rsp_flush_open = rsp_flush || !ctrl_core_rst_n;
+
   l2_fifo #(
     .WIDTH (CMD_W),
     .DEPTH (FIFO_DEPTH)
   ) u_cmd_fifo (
     .wr_clk   (clk_core),
     .wr_rst_n (core_mem_rst_n),
-    .wr_push  (cmd_push),
+    .wr_push  (cmd_push_open),
     .wr_data  (cmd_wdata),
     .wr_free  (cmd_free),
     .rd_clk   (clk_mem),
@@ -250,8 +262,8 @@ module l2 #(
     .wr_free  (rsp_free),
     .rd_clk   (clk_core),
     .rd_rst_n (core_mem_rst_n),
-    .rd_pop   (rsp_pop),
-    .rd_flush (rsp_flush),
+    .rd_pop   (rsp_pop_open),
+    .rd_flush (rsp_flush_open),
     .rd_data  (rsp_rdata),
     .rd_count (rsp_count)
   );
