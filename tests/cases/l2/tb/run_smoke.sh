@@ -19,6 +19,11 @@ for top in l2 l2_small; do
   echo "$top: lint clean"
 done
 
+# the reset landings' state list against the flip-flops of both tops
+"$here/check_state_list.py" > "$build/state_list.log" 2>&1 \
+  || { cat "$build/state_list.log" >&2; echo "state list check failed" >&2; exit 1; }
+tail -n 1 "$build/state_list.log"
+
 status=0
 # name, top, defines, then one run per plusargs entry; the white-box builds
 # take four seeds, since each reset landing blends its state at random, and
