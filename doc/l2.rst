@@ -642,6 +642,14 @@ every edge of either clock. A state element missing from the bench's list
 (``l2_state.svh``) leaves the copies apart and fails the bench, and a listed
 element that the design lacks stops the build.
 
+Before any bench is built, ``tests/cases/l2/tb/check_state_list.py``
+elaborates both tops with ``verilator --json-only`` and compares the
+variables written in every clocked block below the ``l2`` instance with the
+list, so that a flip-flop added without an entry fails even if it never
+reaches a port. It also fails on an entry that names no such variable, on
+SRAM model state that the model's own landing code leaves out, and on any
+Verilator output that it cannot read.
+
 The reset is held for 2.5 to 5.5 periods of the slower clock while random
 traffic goes on. The slice must be online again within the bound given
 above, measured from the release, and every word written after that is read
