@@ -1067,13 +1067,18 @@ open during a reset.
        paths through clear pins only with preset and clear arcs enabled,
        which neither the flow nor sign-off does, so neither the setup at the
        next edge nor the hold at that edge was checked.
-     - moderate
-     - ``signoff/reset_arcs.tcl`` (``make l2-reset-arcs``) times every path
-       from ``u_ctrl_rst_sync.q`` with those arcs enabled, at every scene of
-       a judged stage, and fails unless a path reaches the command FIFO's
-       write pointer and every path meets.
+     - serious
+     - Timed with those arcs enabled on the L2 start of ``c9eea1a``, the
+       clear reached the command FIFO's write pointer 3.46 ns after the next
+       edge at the slow corner, through the reset tree and the allocate
+       cone. From ``84227dc`` the flip-flop of ``u_ctrl_rst_sync`` itself
+       gates ``cmd_push`` and ``rsp_pop`` and forces ``rsp_flush``, so the
+       kept pointers never wait for the clear. ``signoff/reset_gate.tcl``
+       (``make l2-reset-gate``) times the gate's paths, with clear arcs off
+       as in sign-off, and fails unless they reach both FIFOs' kept pointers
+       and meet at every corner.
      - CI, on the IHP CI block's start and result; the L2 slice's run
-       record
+       record; the start of ``c9eea1a``, which has no gate, fails it
    * - command-pushed-after-assertion
      - ``clk_core`` at 4 ns and ``clk_mem`` at 11.6 ns, with a route from
        ``rst_core_n`` to ``u_mem.u_core_up_sync`` of more than about 4.1 ns,

@@ -299,8 +299,11 @@ writer's pointer is reset only by a memory reset, which resets both sides
 at once. A pointer therefore only ever steps by one Gray code while the
 other side reads it, and it jumps only while that side ignores it. A core
 reset reaches the logic that pushes into the command FIFO and pops and
-flushes the refill FIFO only at a ``clk_core`` edge, so the pointers that it
-leaves alone never take a push, pop or flush in part. The
+flushes the refill FIFO only at a ``clk_core`` edge, and the output of
+``u_ctrl_rst_sync`` closes those ports itself at that edge, so the pointers
+that the reset leaves alone never take a push, pop or flush in part. The
+gate is needed because the controller's clear settles only after the next
+edge at the slow corner, through the reset tree and the allocate logic. The
 synchronizer that brings ``mem_up`` into the core domain is reset only by a
 memory reset as well, so that it never shows a low that the memory side did
 not send. The wait in ``DOWN`` covers the same case.
@@ -444,7 +447,10 @@ cycle.
 The reset ports are asynchronous and reach only reset synchronizers and
 ``u_mem.u_core_up_sync``, and every path from them is bounded like a
 crossing, including those through a clear pin to ``u_ctrl_rst_sync`` and to
-``u_mem.core_up``, since both stages take either value. Every
+``u_mem.core_up``, since both stages take either value. The paths from
+``u_ctrl_rst_sync`` through its gate to the FIFOs' pointers and storage are
+ordinary ``clk_core`` paths, which must meet at every corner and which
+``make l2-reset-gate`` lists on their own. Every
 crossing in `Crossings`_ is bounded as described there, and the two clocks
 are otherwise asynchronous. The top bit of a Gray pointer equals the top bit
 of its binary count, and synthesis may keep one flip-flop for both (for

@@ -22,12 +22,12 @@ endef
 .PHONY: ci ci-unit ci-smoke ci-smoke-drop ci-l2-smoke ci-flow ci-run ci-judge-start ci-input-checks \
 	ci-held-checks ci-hold-resorts ci-faults ci-reference ci-replay ci-judge-reference ci-judge-result \
 	ci-l2-flow ci-l2-run ci-l2-judge-start ci-l2-reference ci-l2-replay ci-l2-judge-reference ci-l2-judge-result \
-	ci-l2-reset-arcs
+	ci-l2-reset-gate
 
 # the tests that need no start run beside the flow, and everything that reads the start runs beside the tool
 ci: ci-unit ci-smoke ci-smoke-drop ci-l2-smoke ci-judge-start ci-input-checks ci-held-checks ci-hold-resorts \
 	ci-faults ci-replay ci-judge-reference ci-judge-result \
-	ci-l2-judge-start ci-l2-replay ci-l2-judge-reference ci-l2-judge-result ci-l2-reset-arcs
+	ci-l2-judge-start ci-l2-replay ci-l2-judge-reference ci-l2-judge-result ci-l2-reset-gate
 
 ci-unit:
 	$(call ci_step,$(ci_make) unit)
@@ -96,5 +96,5 @@ ci-l2-judge-reference: ci-l2-reference
 ci-l2-judge-result: ci-l2-run
 	$(call ci_step,$(ci_make) eco-judge-result $(ci_l2_block) JUDGE_CORES=$(CI_JUDGE_CORES))
 
-ci-l2-reset-arcs: ci-l2-judge-start ci-l2-judge-result
-	$(call ci_step,$(ci_make) l2-reset-arcs $(ci_l2_block) STAGE=start && $(ci_make) l2-reset-arcs $(ci_l2_block) STAGE=result)
+ci-l2-reset-gate: ci-l2-judge-start ci-l2-judge-result
+	$(call ci_step,$(ci_make) l2-reset-gate $(ci_l2_block) STAGE=start && $(ci_make) l2-reset-gate $(ci_l2_block) STAGE=result)

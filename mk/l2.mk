@@ -61,11 +61,11 @@ endef
 $(eval $(call l2_block,l2,l2,config.mk,$(L2_PERIOD)))
 $(eval $(call l2_block,l2-small,l2_small,config_small.mk,$(L2_SMALL_PERIOD)))
 
-# paths from the controller's reset synchronizer through clear pins, which neither the flow nor signoff times,
+# paths from the synchronized core reset through its gate to the FIFO state that a core reset leaves alone,
 # on one judged stage of an L2 block (STAGE=start, reference, result or replay)
-.PHONY: l2-reset-arcs
-l2-reset-arcs:
-	@case "$(BLOCK)" in l2|l2_ci) ;; *) echo "l2-reset-arcs: BLOCK=$(BLOCK) is not an L2 block"; exit 1 ;; esac
+.PHONY: l2-reset-gate
+l2-reset-gate:
+	@case "$(BLOCK)" in l2|l2_ci) ;; *) echo "l2-reset-gate: BLOCK=$(BLOCK) is not an L2 block"; exit 1 ;; esac
 	test -s $(judge_dir)/$(STAGE)/report.json
-	SIGNOFF_OUT=$(judge_dir)/$(STAGE) sta -no_init -exit signoff/reset_arcs.tcl > $(judge_dir)/$(STAGE).arcs; \
-		status=$$?; cat $(judge_dir)/$(STAGE).arcs; exit $$status
+	SIGNOFF_OUT=$(judge_dir)/$(STAGE) sta -no_init -exit signoff/reset_gate.tcl > $(judge_dir)/$(STAGE).gate; \
+		status=$$?; cat $(judge_dir)/$(STAGE).gate; exit $$status

@@ -53,9 +53,9 @@ and the tool end to end with one physical commit
 reference reroute and sign-off of the result start when the run ends, the
 replay required to give the run's netlist, masters and placement, and
 sign-off of the reference when the reference ends. The paths from the L2
-controller's reset through clear pins, which neither the flow nor sign-off
-times, are timed on the IHP block's judged start and result (`make
-l2-reset-arcs`). The tables of bars of both blocks come last. A missed bar is printed and left to the known issues below; a judge
+slice's synchronized core reset through the gate that closes its FIFO ports
+are timed on the IHP block's judged start and result (`make
+l2-reset-gate`). The tables of bars of both blocks come last. A missed bar is printed and left to the known issues below; a judge
 that gives no verdict fails CI. Each step's wall time is written to
 `build/ci-times.txt`. The reduced core keeps its frozen start, figures and
 targets, outside CI.
@@ -76,7 +76,7 @@ Other targets:
 | `make eco-breakdown BLOCK=core` | stage-by-stage breakdown of the failing setup endpoints of a result |
 | `make model` | the L2 slice's protocol models (rumur, outside CI) |
 | `make l2-faults`, `make faults` | faults planted in copies of the L2 RTL, and the drawn faults of `tests/faults/table.csv` |
-| `make l2-reset-arcs BLOCK=l2 STAGE=result` | paths from the L2 controller's reset through clear pins, on one judged stage |
+| `make l2-reset-gate BLOCK=l2 STAGE=result` | paths from the L2 slice's synchronized core reset through its FIFO gate, on one judged stage |
 
 ## Status
 
