@@ -191,11 +191,11 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    pipeline stages and 32-bit bus word are not parameters. Its utilization
    after the flow is 59%, under the 65% asked, because a 63% floorplan left
    the macro placer without a solution (MPL-0040). CI runs the CI block in
-   its place, with 3,026 cells in synthesis by sign-off's count, at the top
-   of the planned range, and the same 59% utilization. The CI block has no
-   bench, since the smoke program needs more address space and registers
-   than it keeps, so sign-off's power and drop checks stay open on it
-   (`signoff/pending`). Two SRAMs are the fewest that the parameters give,
+   its place, with 3,166 cells in synthesis by sign-off's count from
+   `c9eea1a` on (3,026 before the shift mend), just over the planned range.
+   The CI block has only the shift bench, since the smoke program needs
+   more address space and registers than it keeps, so sign-off's power and
+   drop checks stay open on it (`signoff/pending`). Two SRAMs are the fewest that the parameters give,
    because each cache has its own data RAM.
 10. The full core has 38,880 cells in synthesis, against the requirements'
     estimate of about 45,000. No logic was added to reach it.
@@ -385,3 +385,33 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     commits afresh, and that routing took the endpoint below zero, which
     was not traced. The drop runs on the core's margins, and its own drift
     is not measured (known issue 17).
+32. The reduced L2 bench fails on `+seed=10` with "no miss in flight to
+    reset into": with one MSHR and a slow memory a miss is seldom owed at
+    the moments when the bench looks for one (review table,
+    reduced-bench-search-limit). The design is not at fault. CI runs seeds
+    1 to 4, which pass.
+33. The CI core's start misses setup by 110.4 ps in alt, 18.1% of its 610 ps
+    period and outside the 5 to 10% that a start is meant to have, since the
+    shift mend (`c9eea1a`) puts a remainder by 12 on the execute stage's
+    path to the data cache's address (`runs/core-ci-start`). The period is
+    one of the block's frozen settings and was not changed. The full,
+    reduced and drop blocks' netlists are unchanged by the mend.
+34. On the CI core's start rebuilt from `c9eea1a`, the route of the six nets
+    that `tests/inputs/test_held_all.py` picks, with every other wire held,
+    leaves one short on M2 between `_0928_` and `net675`, which the repair
+    round beside held wires then clears. The test that the router itself
+    reports no marker is kept as an expected failure; the router is as
+    blind to held signal wires here as in known issue 6.
+35. The tests of the two RTL mends have known limits. The L2 reset landings
+    blend each differing bit at random, on four seeds, and compare the two
+    copies at the ports only; they skip `+fixed_clocks` and the port-only
+    bench, present no read in the first cycle after the release, and their
+    memory-reset cases pass on the RTL before the mend as well, since the
+    mend left the memory reset as it was. The check of their state list
+    reads Verilator 5.046's JSON, misses state declared in an `always` block
+    or written from a task, and takes an indexed entry for the whole array.
+    The CI block's shift bench runs in mode func with both caches on and
+    amounts up to 48, and at 12 and 16 bits `lui` always writes zero, so the
+    small configurations never exercise it. The core bench's `fail()` does
+    not stop its caller, so a failed pass can still print its pass line;
+    `run_smoke.sh` fails the run on the `BENCH FAIL` line all the same.
