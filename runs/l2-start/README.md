@@ -274,3 +274,66 @@ The formatter stops on a table whose end line is missing. Given a copy of this r
 - A register's trial does not charge its larger clock pin to the clock tree, so the launch and capture latencies stay as they were.
 - Only the worst path of each endpoint is read, so cells on the endpoints' next paths are neither counted nor tried.
 - The greedy passes judge a change on the scene's TNS alone, at the slow corner. Nothing was placed, legalized or routed, and hold at the fast corner was not checked.
+
+## Starts after the reset crossing mends
+
+The L2 RTL changed twice under the same flow files and period. `c9eea1a`
+mended the reset crossings (`doc/l2.rst`, Link and Resets), and `84227dc`
+added the gate by which the synchronized core reset closes the core side's
+FIFO ports. Each time `make release BLOCK=l2` ran in a fresh clone with an
+empty build folder, and its first steps rebuilt the start with the stock
+flow and judged it with sign-off (`--only` the release judge's checks, at
+`-j 6` and `-j 5`). The start of `84227dc` (stamp `2cf92423...`) is the
+frozen start from now on. The start of `c9eea1a` (stamp `a49a0f84...`) is
+kept here because its timing decided the gate.
+
+| Scene | Figure | `ab7e017` (above) | `c9eea1a` | `84227dc` |
+|---|---|---|---|---|
+| func slow | setup WNS | -878.3 ps (7.6%) | -586.3 ps (5.05%) | -582.9 ps (5.03%) |
+| func slow | setup TNS | -2,052.2 ns | -733.0 ns | -835.3 ns |
+| func slow | setup misses | 4,238 | 3,278 | 3,584 of 5,626 |
+| func slow, typical, fast | hold misses | 25, 28, 42 | 17, 17, 32 | 8, 10, 22 |
+| func slow | slew and capacitance pins over | 5, 16 | 27, 20 | 3, 14 |
+| | cells in synthesis, by sign-off's count | 43,290 | | 44,036 |
+
+`signoff/tns.tcl` agreed with sign-off's worst slack in every scene of both
+new starts (`TNS PASS`). Every other check of the release judge passed on
+both (placement, structure, antenna, crossings, parasitics, corners, grid,
+equiv, macros, clocks, constrained, sdc, exceptions, routing, lvs and drc),
+and `slack` and `electrical` stay open as `signoff/pending` lists. The worst
+setup path of `84227dc` runs from `u_ctrl.l_set_q[1]` to `u_ctrl.valid_q[42]`,
+the worst hold miss is at a tag SRAM's `A_DIN[16]`, and the worst slew pin at
+a data SRAM's `A_DIN[4]` (0.941 ns against 0.595 ns).
+
+The flow's own repair did better than on the first start, with more cores
+(10 and 12 against 4) and the same settings: after the tree it ended at
+-0.068 ns with 31 failing endpoints (the first start: -0.223 ns, 653), and
+after global routing at +0.002 ns with none (-0.034 ns, 25). The flow took
+36 minutes on 10 cores for `84227dc` (the tree and its repair 16.5, detailed
+routing 9.9) and 42 on 12 for `c9eea1a`. Sign-off's worst slack stays
+0.58 ns below the flow's for the reason given above, so both starts lie just
+inside the 5 to 10% window, by luck as much as by choice.
+
+`make l2-reset-gate BLOCK=l2 STAGE=start` on the start of `84227dc` timed the
+paths from `u_ctrl_rst_sync.q` to the FIFOs' kept pointers and storage, 758
+endpoints with 7 bits of each FIFO's pointer among them: worst setup slack
++9.050 ns and worst hold slack +0.729 ns at the slow corner, +0.262 ns of
+hold at the fast corner (`RESET GATE PASS`). On the start of `c9eea1a`, which
+has no gate, the same check finds no path to the pointers and fails. Timed
+there with clear arcs enabled (`sta::set_preset_clr_arcs_enabled 1`), the
+controller's clear reached the command FIFO's write pointer at
+`u_cmd_fifo.wr_bin_q[2]` 3.459 ns after the next edge at the slow corner,
+through 4.8 ns of reset tree to `u_ctrl.next_way_q[185]` and then the
+allocate logic:
+
+```
+Startpoint: u_ctrl_rst_sync.q$_DFF_PN0_
+Endpoint: u_cmd_fifo.wr_bin_q[2]$_DFFE_PN0P_
+     1    0.28    2.48 v u_ctrl_rst_sync.q$_DFF_PN0_/Q (sg13g2_dfrbpq_1)
+     8    0.39    6.40 v place20593/X (sg13g2_buf_1)
+     2    0.61    7.01 v u_ctrl.next_way_q[185]$_DFFE_PN0P_/Q (sg13g2_dfrbpq_1)
+GROUP u_cmd_fifo.wr_bin_q* 3 -3.459
+GROUP u_cmd_fifo.wr_gray_q* 4 -3.161
+GROUP u_cmd_fifo.mem_q* 744 -3.683
+GROUP u_rsp_fifo.rd_bin_q* 4 +2.272
+```
