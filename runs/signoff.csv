@@ -17,9 +17,9 @@ core_small,setup_slack_ns,-0.056325
 core_small,timed_endpoints,1392
 l2_ci,excepted_endpoints,454
 l2_ci,exceptions,20
-l2_ci,hold_slack_ns,-0.020835
+l2_ci,hold_slack_ns,-0.007598
 l2_ci,max_delays_ns,9.5
 l2_ci,multicycles,3
 l2_ci,period_ns,9.5
-l2_ci,setup_slack_ns,-0.697241
+l2_ci,setup_slack_ns,-0.725908
 l2_ci,timed_endpoints,1147

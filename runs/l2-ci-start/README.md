@@ -120,30 +120,35 @@ The bar 4 miss is one driver, `place1895/X`, left with 9 loads against the const
 
 The unit tests, the smoke tests, the input and held-wire checks, the hold resorts and the faults took 0.6, 0.6 to 1.0, 1.2, 2.0, 5.0 and 2.0 minutes beside them. The IHP block's chain is now the longest, and its commits are most of it: the run's commit took 11.0 minutes, the replay's 14.0 and the reference's 14.4, each spent in detailed routing with the other wires held, whose last 6 markers stay through the router's capped iterations. The core's flow took 17.1 minutes against 13.0 in the trial before, with the IHP block's flow and run beside it and a heavier load.
 
-## After the reset crossing mend
+## After the reset crossing mends
 
-From `c9eea1a` the L2 RTL has the mended reset crossings (`doc/l2.rst`,
-Link and Resets), so the IHP CI block's start changes. The same CI trial
-(clean clone of `bea8b3a`, `make ci CI_CORES=4`) rebuilt it, and `signoff
-run signoff/l2_ci.toml --only timing,record --record` wrote its figures:
+The L2 RTL changed at `c9eea1a` (the reset crossings, `doc/l2.rst`, Link
+and Resets) and at `84227dc` (the gate by which the synchronized core reset
+closes the FIFO ports), so the IHP CI block's start changed twice. A trial
+of `make ci` in a clean clone of `bea8b3a` (`CI_CORES=4`) rebuilt the first,
+and a trial of `.ci/run` in a clean clone of `bbdedf3` with an empty HOME
+the second. `signoff run signoff/l2_ci.toml --only timing,record --record`
+wrote the second's figures into `runs/signoff.csv`.
 
-| Figure | Before (`3a5fb8a`) | After (`bea8b3a`) |
-|---|---|---|
-| cells in synthesis, by sign-off's count | 4,382 | 4,436 |
-| setup WNS, slow corner | -668.6 ps (7.0%) | -697.2 ps (7.3%) |
-| setup TNS, slow corner | -238.0 ns | -224.0 ns |
-| setup misses | | 454 of 863 |
-| hold misses, fast corner | 1 | 4 |
-| slew pins over, slow corner | 0 | 4, at the data SRAM's `A_MEN` and `A_REN` |
+| Figure | `3a5fb8a` | `bea8b3a` | `bbdedf3` |
+|---|---|---|---|
+| cells in synthesis, by sign-off's count | 4,382 | 4,436 | 4,459 |
+| setup WNS, slow corner | -668.6 ps (7.0%) | -697.2 ps (7.3%) | -725.9 ps (7.6%) |
+| setup TNS, slow corner | -238.0 ns | -224.0 ns | -256.1 ns |
+| setup misses | | 454 of 863 | 454 of 863 |
+| hold misses, fast corner | 1 | 4 | 1 |
+| slew pins over, slow corner | 0 | 4, at the data SRAM's `A_MEN` and `A_REN` | 0 |
 
-The slew misses make sign-off's `electrical` fail on the start, which
-`signoff/pending` now lists as the tool's to close. `signoff/tns.tcl` agreed
-with sign-off's worst slack in every scene. `make l2-reset-arcs
-BLOCK=l2_ci` timed 779 endpoints from `u_ctrl_rst_sync.q` with clear arcs
-enabled, 7 of them bits of the command FIFO's write pointer, with a worst
-setup slack of +1.756 ns and a worst hold slack of +0.244 ns (`RESET ARCS
-PASS`), on the start and the result alike.
+`signoff/tns.tcl` agreed with sign-off's worst slack in every scene of both.
+On the start of `bbdedf3`, `make l2-reset-gate BLOCK=l2_ci STAGE=start`
+timed 262 endpoints of the FIFOs' kept pointers and storage from
+`u_ctrl_rst_sync.q`, 7 bits of each FIFO's pointer among them, with worst
+setup slack +7.216 ns and worst hold slack +0.870 ns at the slow corner and
++0.328 ns of hold at the fast corner (`RESET GATE PASS`), and the same on
+the result.
 
-The trial's run and judgement met bars 1, 3 and 4 and the logic checks and
-missed bar 2: slow-corner TNS went from -224.0 to -231.7 ns and worst slack
-from -0.697 to -0.723 ns, where the reference gives -225.4 and -0.700.
+Both trials' runs and judgements met bars 1, 3 and 4 and the logic checks
+and missed bar 2. In the second, slow-corner TNS went from -256.1 to
+-249.8 ns (2.4%) and worst slack from -0.726 to -0.731 ns, where the
+reference gives -256.0 and -0.727; in the first, from -224.0 to -231.7 ns
+and from -0.697 to -0.723 ns.
