@@ -200,20 +200,23 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 10. The full core has 38,880 cells in synthesis, against the requirements'
     estimate of about 45,000. No logic was added to reach it.
 11. CI runs longer than its 20-minute aim. A trial of `.ci/run` in a clean
-    clone of `afa9c81` with an empty HOME passed in 33.6 minutes on a
-    machine shared with two L2 reroutes and an L2 tool run (load 12 to 25 on
-    15 cores). No trial has run on a quiet machine. The core CI block's
-    chain is its flow (16.5 minutes in this trial, 5.3 of them in the stock
-    timing repairs), the tool run, the reference and its sign-off. The IHP
-    block's tool run, replay and reference take 12 to 13 minutes each,
-    mostly routing with every other wire held. Each end-to-end run makes one
-    commit. On the core CI block it leaves 2 hold misses per scene in alt
-    and 4 in func at the bus bridge's address and request registers
-    (`no_candidate`) and cuts slow-corner TNS by 26% in alt and 39% in func,
-    so its judge prints JUDGE FAIL on bars 1 and 2; bars 3 and 4 and the
-    logic checks are met. On the IHP block it cuts TNS by 9.1%, so its judge
-    prints JUDGE FAIL on bar 2; bars 1, 3 and 4 and the logic checks are
-    met. The three planted faults were caught.
+    clone of `bbdedf3` with an empty HOME passed in 30.9 minutes on a
+    machine shared with two L2 tool runs and their references and replays.
+    No trial has run on a quiet machine. The core CI block's chain is its
+    flow (19.5 minutes in this trial), the tool run, the reference and its
+    sign-off. The IHP block's tool run, replay and reference took 5.6 to 6.1
+    minutes each. Each end-to-end run makes one commit. On the CI starts
+    rebuilt from the mended RTL, the core CI block's run leaves 9 to 10 hold
+    misses per scene at the bus bridge's address, request and done registers
+    (`no_candidate`), cuts slow-corner TNS by 14.8% in alt and 18.4% in
+    func, and has 3,947 stock-rule markers against the reference's 3,901, so
+    its judge prints JUDGE FAIL on bars 1, 2 and 4; bar 3 (at +3.00%) and
+    the logic checks are met. On the IHP block the run cuts TNS by 2.4% and
+    loses 4.9 ps of worst slack, so its judge prints JUDGE FAIL on bar 2;
+    bars 1, 3 and 4 and the logic checks are met (`runs/core-ci-start`,
+    `runs/l2-ci-start`). Before the mends the same runs cut TNS by 26% and
+    39% on the core CI block and by 9.1% on the IHP block. The three planted
+    faults were caught.
 12. The hold repair's last resorts are built, but on the reduced start the
     setup paths offered for a blocked hold miss gained moves (register Vt
     swaps) only on other paths, so a hold fix that the offer makes possible
