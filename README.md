@@ -98,6 +98,17 @@ same verdict on every bar, but for one alt hold miss of 1.1 ps in the
 drop's replay, made by its own routing.
 Release 1.0 is the code of `72159ea` (`runs/core-release`), with the same
 verdicts on the full core (alt 68.1%).
+
+After release 2 the test blocks' RTL was mended: the CI core's shifts take b
+mod `XLEN` (`c9eea1a`), and the L2 slice's reset crossings change only at
+clock edges, with the synchronized core reset closing its FIFO ports
+(`c9eea1a`, `84227dc`). The full core's, the drop's and the reduced core's
+netlists are unchanged (`runs/core-start`, Shift amount mend), so their
+starts and release 2's figures stand. The L2 slice was laid out again from
+the RTL of `84227dc`, and the tool, run on the new start by `make release`
+with the code of release 2, meets bars 2 (TNS cut by 98.4%), 3 and 4 and
+the logic checks, and misses bar 1 on seven fast hold misses and one
+capacitance pin at SRAM pins (`runs/l2-reset-mend`, known issue 16).
 Each figure below names its run record and the commit of the code that made
 it.
 
@@ -109,7 +120,7 @@ it.
 | CI starts (`core_ci`, 610 ps; `l2_ci`, 9.5 ns) | judged by sign-off; built from their sources in every CI run | 3,026 cells and 2 SRAMs in synthesis by sign-off's count; slow-corner WNS -44.3 ps in alt (7.3% of the period), -29.3 ps in func (4.8%); 54 hold misses in func, 22 to 25 in alt; 59.3% utilization; `runs/core-ci-start`. `l2_ci`: 4,382 cells and 2 SRAMs, slow-corner WNS -668.6 ps (7.0%), TNS -238.0 ns, one hold miss, 62.8% utilization; `runs/l2-ci-start`; figures of both in `runs/signoff.csv` |
 | full core start (1100 ps) | judged by sign-off, frozen | slow-corner WNS -96.9 ps in alt (8.8% of the period), -81.9 ps in func; TNS -1.252 and -0.917 ns; 139 hold misses in func, 91 to 106 in alt; 64.9% utilization; fails sign-off's clock slew at the typical corner; `runs/core-start` (flow files of `5357a1d`, recorded at `ed977d9`) |
 | core netlist drop (critical-word-first refill, 1100 ps) | built, smoke test passes; start judged by sign-off and frozen | 39,311 cells by sign-off's count; slow-corner WNS -61.2 ps in alt (5.6% of the period), -46.2 ps in func; TNS -1.015 and -0.628 ns; 152 hold misses in func, 92 in alt; 64.8% utilization; `runs/core-drop-start` (flow files of `c40c007`); run configuration `tests/cases/core/eco_drop.toml` written before any run |
-| L2 slice (IHP SG13G2) | RTL, specification, testbench and protocol models built; smoke test passes; start at 11.6 ns judged by sign-off and frozen; run configuration written from the user guide; the tool's timer agrees with sign-off on every figure of both scenes | 43,290 cells in the flow's synthesis by sign-off's count (32,800 logic cells), 8 SRAMs, two clocks; `make model` passes both models; slow-corner WNS -0.878 ns (7.6% of the period), TNS -2,052 ns; 25 to 42 hold misses at SRAM data inputs; 5 slew and 16 capacitance pins over at the slow corner; 63.9% utilization; 63.2 mW; `doc/l2.rst`, `runs/l2-start` (RTL of `ab7e017`, flow files of `33afb65`, judged at `72159ea`) |
+| L2 slice (IHP SG13G2) | RTL, specification, testbench and protocol models built; smoke test passes; start at 11.6 ns judged by sign-off and frozen, rebuilt from the RTL with both reset crossing mends; run configuration written from the user guide; the tool's timer agrees with sign-off on every figure of both scenes | 44,036 cells in the flow's synthesis by sign-off's count, 8 SRAMs, two clocks; `make model` passes both models (`b3d3e0f`); slow-corner WNS -0.583 ns (5.03% of the period), TNS -835.3 ns; 8 to 22 hold misses at SRAM inputs; 3 slew and 14 capacitance pins over at the slow corner; the reset gate's paths meet at every corner; utilization and power not judged on this start; `doc/l2.rst`, `runs/l2-start` (RTL of `84227dc`, flow files of `c9eea1a`; the first start, RTL of `ab7e017`, had WNS -0.878 ns and TNS -2,052 ns) |
 | tool: engine, timer sessions per corner, physical commit, loop, report, CLI | built, runs end to end on both core configurations | see known issues |
 | drift margins | measured on both core starts, the CI block and the L2 slice | reduced: hold and setup 5.4 ps (`760b90c`); full: hold 15.1 ps, setup 6.9 ps (`c667d8f`); L2: hold 56.3 ps, setup 131.6 ps (`0a30f75`); `doc/specification.rst`, Drift measurement |
 | judge | built, tested on bad inputs, run end to end on both core configurations | `signoff/judge.py`, `runs/eco-core-small`, `runs/eco-core` |
@@ -119,7 +130,7 @@ it.
 | bars on the full core, release 1.0 | bars 1, 3 and 4 and logic met, with no violation excused and no routing or drc marker (area +1.35%); bar 2 met in func (TNS cut by 73.9%) and not met in alt (68.1%, 24 ps of TNS short); the replay of the change list gives the same verdicts | release run of `72159ea`, judged; `runs/core-release` |
 | bars on the full core, release 2 | bars 1, 3 and 4 and logic met with no violation excused (area +1.39%); bar 2 met in func (73.6%) and not in alt (67.8%, 27 ps of TNS short); the replay gives the same verdicts | release run of `02cb90b`, judged; `runs/release-2` (same change list and judged figures as the tenth run at `378bd71`, `runs/eco-core`; best alt figure 68.6%, sixth run at `4e7f6a3`) |
 | bars on the core's netlist drop, release 2 | bars 1, 2 and 3 and logic met with no violation excused (TNS cut by 74.5% in alt, 90.8% in func, area +1.25%); bar 4 met for every check that sign-off judges and missed on 128 more stock-rule markers than the reference; the replay adds one alt hold miss of 1.1 ps | release run of `02cb90b`, judged with its reference and replay; `runs/release-2` (second run at `2c14779`, `runs/eco-core-drop`) |
-| bars on the L2 slice, release 2 | bar 2 met (TNS cut by 70.02%, WNS -0.478 ns against -0.878 ns), bar 3 met (+1.41%), bar 4 met (no short, no antenna fault, against the reference's one), logic met; bar 1 missed on 2 fast hold misses and 2 slow slew pins at SRAM inputs; the replay gives the same verdicts | release run of `02cb90b`, judged; `runs/release-2` (third run at `e616357`: bars 2 and 3 met, bars 1 and 4 missed, `runs/eco-l2`) |
+| bars on the L2 slice, new start of `84227dc` | bar 2 met (TNS -835.3 to -13.6 ns, 98.4%; WNS -0.187 ns against -0.583 ns), bar 3 met (+0.75%), bar 4 met in substance (no router, drc or antenna fault, where the reference has one spacing fault; the judge prints FAIL on that fault's items, known issue 36), logic met; bar 1 missed on 7 fast hold misses and 1 slow capacitance pin at SRAM pins; the replay gives the same verdicts on bars 1 to 3 and passes bar 4 | `make release` of `84227dc`, result and replay judged again alone after the out-of-memory killer stopped them; `runs/l2-reset-mend`. On the first start, release 2 (`02cb90b`, `runs/release-2`): bars 2 (70.02%), 3 and 4 met, bar 1 missed on 4 SRAM pins |
 
 ## Known issues
 
@@ -251,7 +262,13 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     so it ranks after the zero-area moves that take its nets first, and most
     pairs estimated fell short of their better single by the 1 ps margin.
     Its limits (200 arcs, two masters a cell, the margin) are constants.
-16. L2 slice: bar 1 is missed in the release run (`02cb90b`, judged with its
+16. L2 slice: bar 1 is missed on the start of `84227dc` (`runs/l2-reset-mend`)
+    on seven fast hold misses at data SRAM inputs (three `A_ADDR` pins
+    `no_candidate` after their shared delay cell was undone for its slew,
+    four `A_DIN` pins of -0.5 to -15.2 ps from routing drift) and one slow
+    capacitance pin (`A_DOUT[7]`, 2 fF over), where the drift commit that
+    cleared them left a new fault and was not kept. On the first start it
+    was missed in the release run (`02cb90b`, judged with its
     reference and replay, `runs/release-2`) on two fast hold misses at SRAM
     `A_ADDR[0]` pins (-28.9 and -18.8 ps) and two slow slew pins at SRAM
     inputs (`A_DIN[0]` 114.4 ps and `A_BM[8]` 42.9 ps over 0.595 ns), all
@@ -418,3 +435,14 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     small configurations never exercise it. The core bench's `fail()` does
     not stop its caller, so a failed pass can still print its pass line;
     `run_smoke.sh` fails the run on the `BENCH FAIL` line all the same.
+36. The judge compares bar 4's items one by one and takes an item that the
+    result's report lacks as worse than the reference's failing one. On the
+    L2 slice's new start the reference has one Metal2 spacing fault, which
+    sign-off lists as the items `drc:rule/M2.b` and
+    `routing:rules/Metal_Spacing/Metal2`, and the result, which passes both
+    checks with no such item, is printed as failing bar 4
+    (`runs/l2-reset-mend`). The judge was not changed.
+37. The L2 release command's three judgements at once, beside another L2
+    clone's, ran out of memory (about 4 GB a sign-off process), and the
+    result's and replay's judgements were rerun alone by hand. No limit on
+    concurrent judgements is set.
