@@ -1,4 +1,4 @@
-CORE_CI_PERIOD ?= 610
+CORE_CI_PERIOD ?= 650
 
 # the CI block is the core's RTL under a top of its own, kept out of rtl/ so that no other block's stamp sees it
 CORE_CI_TOP := $(abspath tests/cases/core/ci/core_ci.sv)

@@ -1,11 +1,11 @@
 name,figure,value
 core_ci,excepted_endpoints,900
 core_ci,exceptions,10
-core_ci,hold_slack_ns,-0.087052
-core_ci,max_delays_ns,1.22
+core_ci,hold_slack_ns,-0.085381
+core_ci,max_delays_ns,1.3
 core_ci,multicycles,3
-core_ci,period_ns,0.61
-core_ci,setup_slack_ns,-0.110433
+core_ci,period_ns,0.65
+core_ci,setup_slack_ns,-0.063412
 core_ci,timed_endpoints,988
 core_small,excepted_endpoints,1128
 core_small,exceptions,10

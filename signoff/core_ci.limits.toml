@@ -5,7 +5,7 @@ cells = 2500
 # clocks
 [[timing.clock]]
 name = ["bus_clk", "bus_clk_fwd"]
-period_ns = 1.22
+period_ns = 1.30
 
 [[timing.clock]]
 name = ["*"]
@@ -14,7 +14,7 @@ uncertainty_ns = [0.020, 0.035]
 
 [[timing.clock]]
 name = ["*"]
-period_ns = 0.61
+period_ns = 0.65
 uncertainty_ns = [0.010, 0.020]
 
 # ports

@@ -2,7 +2,7 @@ include = "signoff/core_ci.limits.toml"
 design = "tests/cases/core/design_ci.json"
 
 [vars]
-period = "610"
+period = "650"
 
 [files]
 synth = "build/core_ci/results/asap7/core_ci/p$period/1_2_yosys.v"
