@@ -34,9 +34,6 @@ def test_the_destroyed_nets_are_routed_again_and_only_they_are_taken(outcome):
     assert outcome["copied"] == sorted(outcome["nets"])
 
 
-# on the CI block's start from c9eea1a on, the router leaves one short on M2 between _0928_ and net675,
-# which the repair round beside held wires then clears (known issues of the README)
-@pytest.mark.xfail(reason="the router leaves a short beside a held wire on this start", strict=False)
 def test_the_router_reports_no_marker_with_every_other_wire_held(outcome):
     assert outcome["router_markers"] == []
 
