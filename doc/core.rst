@@ -361,7 +361,9 @@ must leave at least one tag bit, which takes 11 bits with a 256-word cache.
 Its top, ``tests/cases/core/ci/core_ci.sv``, is kept out of
 ``tests/cases/core/rtl``, because the other blocks' flow stamps hash every
 file there. The smoke program needs addresses up to ``0x5000`` and eight
-registers, so the CI block has only the shift bench of `Smoke test`_.
+registers, so the CI block has only the shift bench of `Smoke test`_,
+which sign-off also runs on the routed netlist as its workload for power and
+IR drop.
 
 Cell counts
 -----------
@@ -376,7 +378,7 @@ Configuration    Cells    Flip-flops   Buffers   Macros   Area
 ================ ======== ============ ========= ======== ========
 ``core``         38,267   3,488        3,422     12       7,434 um2
 ``core_small``   4,578    563          317       2        1,268 um2
-``core_ci``      3,028    365          229       2        1,088 um2
+``core_ci``      3,168    365          249       2        1,101 um2
 ================ ======== ============ ========= ======== ========
 
 Cells include the macros and the flow's buffers. Area includes the macros.
@@ -387,9 +389,9 @@ The full block is 15% below the 45,000 cells of the requirements, close
 enough that no parameter was changed. The reduced block is well above the
 2,000 to 3,000 cells first intended for CI. Its size is set by the 32-bit bus word that
 32-bit instructions need, the five pipeline stages with forwarding, and the
-16-bit multiplier, none of which a smaller parameter removes. The CI block
-reaches the top of that range with a 12-bit datapath and four registers, and
-the same 32-bit bus word and caches.
+16-bit multiplier, none of which a smaller parameter removes. The CI block,
+with a 12-bit datapath and four registers and the same 32-bit bus word and
+caches, comes to 3,168, just above that range.
 
 Smoke test
 ----------

@@ -146,9 +146,9 @@ case stands in the known issues of the README.
      - The reduced block has 2,000 to 3,000 cells, fault copies run in
        parallel, and the constraint fault is planted in a file that the tool
        or the judge reads.
-     - the CI trial on the CI block ``core_ci`` (3,026 cells, two SRAMs):
-       24 minutes, over the aim (runs/core-ci-start, CI trial; README, known
-       issues)
+     - the CI trial on the CI block ``core_ci`` (3,166 cells, two SRAMs)
+       beside the IHP CI block: 62 minutes, over the aim (runs/core-ci-start,
+       CI trial at 650 ps; README, known issues)
    * - tns-compared-with-wns
      - The judge required the script's total negative slack to equal
        sign-off's worst slack, which fails whenever two endpoints fail.

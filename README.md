@@ -39,7 +39,7 @@ and the smoke tests of the core block (Verilator, both configurations, both
 modes, and a lint and a shift test of the CI block), of the core's netlist
 drop and of the L2 slice, whose testbench also lands each reset on chosen
 clock edges in a shadow copy of the slice. The CI block, `core_ci`, is the core with a 12-bit datapath, four
-registers and the reduced block's two SRAMs, at 610 ps (`doc/core.rst`,
+registers and the reduced block's two SRAMs, at 650 ps (`doc/core.rst`,
 `runs/core-ci-start`). Beside it runs the IHP SG13G2 CI block, `l2_ci`,
 the reduced L2 slice with one tag and one data SRAM under a floorplan of its
 own, at 9.5 ns (`runs/l2-ci-start`): its flow, start judgement, one-commit
@@ -104,7 +104,10 @@ mod `XLEN` (`c9eea1a`), and the L2 slice's reset crossings change only at
 clock edges, with the synchronized core reset closing its FIFO ports
 (`c9eea1a`, `84227dc`). The full core's, the drop's and the reduced core's
 netlists are unchanged (`runs/core-start`, Shift amount mend), so their
-starts and release 2's figures stand. The L2 slice was laid out again from
+starts and release 2's figures stand. The remainder left the CI core's start
+at 610 ps short by 18.1% of its period, so its period was chosen again by
+the same rule, at 650 ps (`runs/core-ci-start`, Period after the shift
+mend). The L2 slice was laid out again from
 the RTL of `84227dc`, and the tool, run on the new start by `make release`
 with the code of release 2, meets bars 2 (TNS cut by 98.4%), 3 and 4 and
 the logic checks, and misses bar 1 on seven fast hold misses and one
@@ -117,12 +120,12 @@ it.
 | specification, user guide, review table | written | `doc/specification.rst`, `doc/user_guide.rst` (followed from a clean checkout on the reduced start at `4eb28ea`), `doc/design_review.rst` |
 | core block RTL and smoke test | built, smoke test passes in both modes for both configurations | 38,880 cells and 12 SRAMs in synthesis (full), 4,698 and 2 (reduced), by sign-off's count; `doc/core.rst` |
 | reduced core start (670 ps) | judged by sign-off, frozen | slow-corner WNS -56.3 ps in alt (8.4% of the period), -41.3 ps in func; 52 hold misses in func, 20 to 21 in alt; `runs/core-start` (flow files of `5357a1d`, rebuilt at `760b90c` with the same figures) |
-| CI starts (`core_ci`, 610 ps; `l2_ci`, 9.5 ns) | judged by sign-off; built from their sources in every CI run | 3,026 cells and 2 SRAMs in synthesis by sign-off's count; slow-corner WNS -44.3 ps in alt (7.3% of the period), -29.3 ps in func (4.8%); 54 hold misses in func, 22 to 25 in alt; 59.3% utilization; `runs/core-ci-start`. `l2_ci`: 4,382 cells and 2 SRAMs, slow-corner WNS -668.6 ps (7.0%), TNS -238.0 ns, one hold miss, 62.8% utilization; `runs/l2-ci-start`; figures of both in `runs/signoff.csv` |
+| CI starts (`core_ci`, 650 ps; `l2_ci`, 9.5 ns) | judged by sign-off; built from their sources in every CI run | 3,166 cells and 2 SRAMs in synthesis by sign-off's count; slow-corner WNS -63.4 ps in alt (9.8% of the period), -48.4 ps in func (7.4%); TNS -1.441 and -0.856 ns; 58 hold misses in func, 26 in alt; 58.7% utilization; power 10.17 mW and 0.58% drop on the shift bench; `runs/core-ci-start` (code of `fd51cab`). `l2_ci`: 4,459 cells and 2 SRAMs, slow-corner WNS -725.9 ps (7.6%), TNS -256.1 ns, one hold miss; `runs/l2-ci-start` (RTL of `84227dc`); figures of both in `runs/signoff.csv` |
 | full core start (1100 ps) | judged by sign-off, frozen | slow-corner WNS -96.9 ps in alt (8.8% of the period), -81.9 ps in func; TNS -1.252 and -0.917 ns; 139 hold misses in func, 91 to 106 in alt; 64.9% utilization; fails sign-off's clock slew at the typical corner; `runs/core-start` (flow files of `5357a1d`, recorded at `ed977d9`) |
 | core netlist drop (critical-word-first refill, 1100 ps) | built, smoke test passes; start judged by sign-off and frozen | 39,311 cells by sign-off's count; slow-corner WNS -61.2 ps in alt (5.6% of the period), -46.2 ps in func; TNS -1.015 and -0.628 ns; 152 hold misses in func, 92 in alt; 64.8% utilization; `runs/core-drop-start` (flow files of `c40c007`); run configuration `tests/cases/core/eco_drop.toml` written before any run |
 | L2 slice (IHP SG13G2) | RTL, specification, testbench and protocol models built; smoke test passes; start at 11.6 ns judged by sign-off and frozen, rebuilt from the RTL with both reset crossing mends; run configuration written from the user guide; the tool's timer agrees with sign-off on every figure of both scenes | 44,036 cells in the flow's synthesis by sign-off's count, 8 SRAMs, two clocks; `make model` passes both models (`b3d3e0f`); slow-corner WNS -0.583 ns (5.03% of the period), TNS -835.3 ns; 8 to 22 hold misses at SRAM inputs; 3 slew and 14 capacitance pins over at the slow corner; the reset gate's paths meet at every corner; utilization and power not judged on this start; `doc/l2.rst`, `runs/l2-start` (RTL of `84227dc`, flow files of `c9eea1a`; the first start, RTL of `ab7e017`, had WNS -0.878 ns and TNS -2,052 ns) |
 | tool: engine, timer sessions per corner, physical commit, loop, report, CLI | built, runs end to end on both core configurations | see known issues |
-| drift margins | measured on both core starts, the CI block and the L2 slice | reduced: hold and setup 5.4 ps (`760b90c`); full: hold 15.1 ps, setup 6.9 ps (`c667d8f`); L2: hold 56.3 ps, setup 131.6 ps (`0a30f75`); `doc/specification.rst`, Drift measurement |
+| drift margins | measured on both core starts, the CI block and the L2 slice | reduced: hold and setup 5.4 ps (`760b90c`); full: hold 15.1 ps, setup 6.9 ps (`c667d8f`); L2: hold 56.3 ps, setup 131.6 ps (`0a30f75`); CI core: hold 5.3 ps, setup 2.7 ps, measured at 610 ps before the shift mend and kept at 650 ps (known issue 36); `doc/specification.rst`, Drift measurement |
 | judge | built, tested on bad inputs, run end to end on both core configurations | `signoff/judge.py`, `runs/eco-core-small`, `runs/eco-core` |
 | replay | reproduces the run's netlist, masters and placement on all three release blocks, each judged; the verdicts equal the run's on the full core and the L2 slice, and the drop's replay has one alt hold miss of 1.1 ps from its own routing | release 2: full core alt -0.4126 ns against the run's -0.4025 ns, L2 slice -502.2 ns against -615.2 ns, drop alt -0.2418 ns against -0.2588 ns (`runs/release-2`); release 1.0 (`runs/core-release`); reduced run 11 at `05e4581` |
 | repeatability | two runs of the reduced core under hash seeds 11 and 12 wrote the same change list; the release run on a new machine gave the fifth run's edits and figures; release 2's runs wrote the same change lists as the tenth run (full core) and as an earlier start on another machine (drop, L2 slice) | runs 16 and 17 at `e82d15b` (`runs/eco-core-small`); `runs/core-release`, `runs/release-2` |
@@ -130,7 +133,7 @@ it.
 | bars on the full core, release 1.0 | bars 1, 3 and 4 and logic met, with no violation excused and no routing or drc marker (area +1.35%); bar 2 met in func (TNS cut by 73.9%) and not met in alt (68.1%, 24 ps of TNS short); the replay of the change list gives the same verdicts | release run of `72159ea`, judged; `runs/core-release` |
 | bars on the full core, release 2 | bars 1, 3 and 4 and logic met with no violation excused (area +1.39%); bar 2 met in func (73.6%) and not in alt (67.8%, 27 ps of TNS short); the replay gives the same verdicts | release run of `02cb90b`, judged; `runs/release-2` (same change list and judged figures as the tenth run at `378bd71`, `runs/eco-core`; best alt figure 68.6%, sixth run at `4e7f6a3`) |
 | bars on the core's netlist drop, release 2 | bars 1, 2 and 3 and logic met with no violation excused (TNS cut by 74.5% in alt, 90.8% in func, area +1.25%); bar 4 met for every check that sign-off judges and missed on 128 more stock-rule markers than the reference; the replay adds one alt hold miss of 1.1 ps | release run of `02cb90b`, judged with its reference and replay; `runs/release-2` (second run at `2c14779`, `runs/eco-core-drop`) |
-| bars on the L2 slice, new start of `84227dc` | bar 2 met (TNS -835.3 to -13.6 ns, 98.4%; WNS -0.187 ns against -0.583 ns), bar 3 met (+0.75%), bar 4 met in substance (no router, drc or antenna fault, where the reference has one spacing fault; the judge prints FAIL on that fault's items, known issue 36), logic met; bar 1 missed on 7 fast hold misses and 1 slow capacitance pin at SRAM pins; the replay gives the same verdicts on bars 1 to 3 and passes bar 4 | `make release` of `84227dc`, result and replay judged again alone after the out-of-memory killer stopped them; `runs/l2-reset-mend`. On the first start, release 2 (`02cb90b`, `runs/release-2`): bars 2 (70.02%), 3 and 4 met, bar 1 missed on 4 SRAM pins |
+| bars on the L2 slice, new start of `84227dc` | bar 2 met (TNS -835.3 to -13.6 ns, 98.4%; WNS -0.187 ns against -0.583 ns), bar 3 met (+0.75%), bar 4 met in substance (no router, drc or antenna fault, where the reference has one spacing fault; the judge prints FAIL on that fault's items, known issue 34), logic met; bar 1 missed on 7 fast hold misses and 1 slow capacitance pin at SRAM pins; the replay gives the same verdicts on bars 1 to 3 and passes bar 4 | `make release` of `84227dc`, result and replay judged again alone after the out-of-memory killer stopped them; `runs/l2-reset-mend`. On the first start, release 2 (`02cb90b`, `runs/release-2`): bars 2 (70.02%), 3 and 4 met, bar 1 missed on 4 SRAM pins |
 
 ## Known issues
 
@@ -202,32 +205,32 @@ Missed targets, failing tests and parts not yet built, each with its reason.
    pipeline stages and 32-bit bus word are not parameters. Its utilization
    after the flow is 59%, under the 65% asked, because a 63% floorplan left
    the macro placer without a solution (MPL-0040). CI runs the CI block in
-   its place, with 3,166 cells in synthesis by sign-off's count from
-   `c9eea1a` on (3,026 before the shift mend), just over the planned range.
-   The CI block has only the shift bench, since the smoke program needs
-   more address space and registers than it keeps, so sign-off's power and
-   drop checks stay open on it (`signoff/pending`). Two SRAMs are the fewest that the parameters give,
-   because each cache has its own data RAM.
+   its place, with 3,166 cells in synthesis by sign-off's count, just over
+   the planned range. Two SRAMs are the fewest that the parameters give,
+   because each cache has its own data RAM. The CI block has only the shift
+   bench, since the smoke program needs more address space and registers
+   than it keeps, so sign-off's power and drop are judged on a workload of
+   shifts, loads and stores.
 10. The full core has 38,880 cells in synthesis, against the requirements'
     estimate of about 45,000. No logic was added to reach it.
 11. CI runs longer than its 20-minute aim. A trial of `.ci/run` in a clean
-    clone of `bbdedf3` with an empty HOME passed in 30.9 minutes on a
-    machine shared with two L2 tool runs and their references and replays.
-    No trial has run on a quiet machine. The core CI block's chain is its
-    flow (19.5 minutes in this trial), the tool run, the reference and its
-    sign-off. The IHP block's tool run, replay and reference took 5.6 to 6.1
-    minutes each. Each end-to-end run makes one commit. On the CI starts
-    rebuilt from the mended RTL, the core CI block's run leaves 9 to 10 hold
-    misses per scene at the bus bridge's address, request and done registers
-    (`no_candidate`), cuts slow-corner TNS by 14.8% in alt and 18.4% in
-    func, and has 3,947 stock-rule markers against the reference's 3,901, so
-    its judge prints JUDGE FAIL on bars 1, 2 and 4; bar 3 (at +3.00%) and
-    the logic checks are met. On the IHP block the run cuts TNS by 2.4% and
-    loses 4.9 ps of worst slack, so its judge prints JUDGE FAIL on bar 2;
-    bars 1, 3 and 4 and the logic checks are met (`runs/core-ci-start`,
-    `runs/l2-ci-start`). Before the mends the same runs cut TNS by 26% and
-    39% on the core CI block and by 9.1% on the IHP block. The three planted
-    faults were caught.
+    clone of `fd51cab` with an empty HOME passed in 61.6 minutes, for its
+    first half beside a tool run and replay of the core CI block in another
+    checkout. No trial has run on a quiet machine. The core CI block's chain
+    is its flow (33.7 minutes in this trial), the tool run, the replay and
+    their sign-off. The IHP block's tool run, replay and reference took 11.5
+    to 12.3 minutes each. Each end-to-end run makes one commit. On the core
+    CI block at 650 ps the run leaves 7 hold misses per scene at the bus
+    bridge's address, request and done registers (`no_candidate`), cuts
+    slow-corner TNS by 18.1% in alt and 23.9% in func with worst slack
+    better in both, and has 3,787 stock-rule markers against the
+    reference's 3,780, so its judge prints JUDGE FAIL on bars 1, 2 and 4;
+    bar 3 (at +3.00%) and the logic checks are met. On the IHP block the run
+    cuts TNS by 2.2% and loses 6.0 ps of worst slack, so its judge prints
+    JUDGE FAIL on bar 2; bars 1, 3 and 4 and the logic checks are met
+    (`runs/core-ci-start`, `runs/l2-ci-start`). Before the mends the same
+    runs cut TNS by 26% and 39% on the core CI block and by 9.1% on the IHP
+    block. The three planted faults were caught.
 12. The hold repair's last resorts are built, but on the reduced start the
     setup paths offered for a blocked hold miss gained moves (register Vt
     swaps) only on other paths, so a hold fix that the offer makes possible
@@ -410,19 +413,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     the moments when the bench looks for one (review table,
     reduced-bench-search-limit). The design is not at fault. CI runs seeds
     1 to 4, which pass.
-33. The CI core's start misses setup by 110.4 ps in alt, 18.1% of its 610 ps
-    period and outside the 5 to 10% that a start is meant to have, since the
-    shift mend (`c9eea1a`) puts a remainder by 12 on the execute stage's
-    path to the data cache's address (`runs/core-ci-start`). The period is
-    one of the block's frozen settings and was not changed. The full,
-    reduced and drop blocks' netlists are unchanged by the mend.
-34. On the CI core's start rebuilt from `c9eea1a`, the route of the six nets
-    that `tests/inputs/test_held_all.py` picks, with every other wire held,
-    leaves one short on M2 between `_0928_` and `net675`, which the repair
-    round beside held wires then clears. The test that the router itself
-    reports no marker is kept as an expected failure; the router is as
-    blind to held signal wires here as in known issue 6.
-35. The tests of the two RTL mends have known limits. The L2 reset landings
+33. The tests of the two RTL mends have known limits. The L2 reset landings
     blend each differing bit at random, on four seeds, and compare the two
     copies at the ports only; they skip `+fixed_clocks` and the port-only
     bench, present no read in the first cycle after the release, and their
@@ -435,14 +426,22 @@ Missed targets, failing tests and parts not yet built, each with its reason.
     small configurations never exercise it. The core bench's `fail()` does
     not stop its caller, so a failed pass can still print its pass line;
     `run_smoke.sh` fails the run on the `BENCH FAIL` line all the same.
-36. The judge compares bar 4's items one by one and takes an item that the
+34. The judge compares bar 4's items one by one and takes an item that the
     result's report lacks as worse than the reference's failing one. On the
     L2 slice's new start the reference has one Metal2 spacing fault, which
     sign-off lists as the items `drc:rule/M2.b` and
     `routing:rules/Metal_Spacing/Metal2`, and the result, which passes both
     checks with no such item, is printed as failing bar 4
     (`runs/l2-reset-mend`). The judge was not changed.
-37. The L2 release command's three judgements at once, beside another L2
+35. The L2 release command's three judgements at once, beside another L2
     clone's, ran out of memory (about 4 GB a sign-off process), and the
     result's and replay's judgements were rerun alone by hand. No limit on
     concurrent judgements is set.
+36. The CI core's drift margins (setup 2.7 ps, hold 5.3 ps) were measured on
+    its start at 610 ps, before the shift mend. `make drift` on the start at
+    650 ps gives setup 2.0 ps and hold 3.1 ps, the largest losses among the
+    endpoints near failing, but a replay of the CI run with those margins
+    drifted 2.7 ps at one setup endpoint and failed (`runs/core-ci-start`,
+    Drift at 650 ps). The earlier margins were kept, and the measurement's
+    rule, which reads only the endpoints within 20 ps of failing, was not
+    changed.

@@ -1,6 +1,6 @@
 # CI start
 
-The CI start is the stock flow's routed result of `core_ci`, the core's RTL with a 12-bit datapath, four registers and the reduced block's two `fakeram7_256x32` (Core test block, sections Parameters and Cell counts). CI builds it from its sources on every run and takes the tool through it end to end, so it replaces the reduced core there. The reduced core keeps its frozen start, its figures and its make targets, outside CI. The CI start goes through the core's flow settings unchanged (Core start, Flow settings), from a 55% floorplan with an aspect ratio of 1.5, as the reduced block does.
+The CI start is the stock flow's routed result of `core_ci`, the core's RTL with a 12-bit datapath, four registers and the reduced block's two `fakeram7_256x32` (Core test block, sections Parameters and Cell counts). CI builds it from its sources on every run and takes the tool through it end to end, so it replaces the reduced core there. The reduced core keeps its frozen start, its figures and its make targets, outside CI. The CI start goes through the core's flow settings unchanged (Core start, Flow settings), from a 55% floorplan with an aspect ratio of 1.5, as the reduced block does. Its period was 610 ps until the shift mend and is 650 ps from `96d48c4` on (Period after the shift mend, below).
 
 `make core-ci-flow PERIOD=ps FLOW_CORES=n` runs ORFS into `build/core_ci/`, one flow variant per period. Its stamp hashes the core's RTL, the CI top `tests/cases/core/ci/core_ci.sv`, `config_ci.mk` and the flow's shared files. The top lies outside `tests/cases/core/rtl`, so the stamps of `core`, `core_small` and `core_drop` do not see it (`core_small` at 670 ps still hashes to `a9ea421d...`). `make core-ci-start` judges a variant with `signoff run signoff/core_ci.toml --only timing,layout,logic,decks` and then times every scene again with `signoff/tns.tcl`.
 
@@ -149,3 +149,114 @@ missed (TNS cut by 14.8% in alt and 18.4% in func, worst slack better in
 both), bar 3 met at +3.00% (487.58 against 487.58 um2), bar 4 missed on the
 stock-rule markers alone (3,947 against the reference's 3,901), and the
 logic checks met.
+
+## Period after the shift mend
+
+The CI start of `3b0c6ba` at 610 ps was rebuilt on a new machine with the same figures as above (alt -110.4 ps, func -95.4 ps, 47 and 50 setup misses), 18.1% of the period. Two ways back into the window were tried, each judged by `make core-ci-start` before any tool run on it.
+
+The first changed the RTL. In a trial outside the tree, the non-power-of-two branch of `core_pipe.sv` shifted by b mod 4 at once and then by 4 x ((b >> 2) mod 3), the residue summed from constant weights, so the remainder ran beside the first shifter stage. `core_ci_shift_tb` passed on it. Its start at 610 ps came out at -135.1 ps in alt (22.1%), with the worst path from `u_pipe.ex_rs2_q[1]` to the instruction cache's `addr_in[4]`, 42 setup misses and 3,120 cells in synthesis. The case statement that it needed also changed the flow's netlists of `core`, `core_small` and `core_drop` (md5 without `src` attributes `4cae7814...` against `c978bc57...` for `core_small`), so it could not stand even had it timed. An earlier trial, which took the mod 3 from the sum of b's 2-bit digits before a single shifter, had given -115.5 ps in alt with the worst path from `u_pipe.wb_rd_q[0]` to the instruction cache's `addr_in[0]`. Both took the remainder off the worst path and left the start as slow, with the worst path at another cache address input, so the period was chosen again.
+
+The second chose the period by the rule above, on the RTL of `3b0c6ba`, every run from a clean build folder. Floorplan repair is the flow's own worst slack after its timing repair at the floorplan.
+
+| Period | Floorplan repair | Judged, alt | Judged, func | Setup misses, alt / func | Worst setup path, alt | Outcome |
+|---|---|---|---|---|---|---|
+| 610 ps | -101.8 ps | -110.4 ps (18.1%) | -95.4 ps | 47 / 50 | `u_pipe.ex_rs2_q[0]` to the data cache's `addr_in[7]` | over 10% |
+| 640 ps | -72.1 ps | -81.9 ps (12.8%) | -66.9 ps | 45 / 44 | `u_pipe.mem_valid_q` to the data cache's `addr_in[7]` | over 10% |
+| 650 ps | -62.4 ps | -63.4 ps (9.8%) | -48.4 ps (7.4%) | 43 / 35 | `u_pipe.mem_valid_q` to the data cache's `addr_in[7]` | chosen |
+| 660 ps | -52.4 ps | | | | | stopped in global route (GRT-0116, congestion after the repair's incremental route) |
+| 670 ps | -42.5 ps | -41.6 ps (6.2%) | -26.6 ps | 23 / 16 | `u_pipe.wb_rd_q[1]` to the instruction cache's `addr_in[0]` | in the window |
+| 680 ps | -32.0 ps | -45.8 ps (6.7%) | -30.8 ps | 22 / 16 | `u_pipe.ex_rs2_q[0]` to the data cache's `addr_in[7]` | in the window |
+| 700 ps | -10.7 ps | -40.6 ps (5.8%) | -25.6 ps | 22 / 18 | `u_pipe.ex_rs2_q[0]` to the instruction cache's `addr_in[7]` | in the window |
+
+As at 610 ps, the shortest period in the window was taken. The judged slack does not fall steadily with the period (670 ps is better than 680 ps), because each period places and repairs afresh. The judgements at periods other than 610 ps failed `sdc` on the period limits of `signoff/core_ci.limits.toml` and the design's target, which were then set to 650 ps, and nothing else.
+
+## Start at 650 ps
+
+`make core-ci-start` gives SIGNOFF PARTIAL with only `slack` open, as `signoff/pending` lists. With the shift bench named as the design's bench, `power` and `ir` now pass: the workload annotates 100% of 12,152 pins and gives 10.17 mW at the typical corner, 9.1 mW of it in the two SRAMs by their Liberty, and the static drop is 0.58% on VDD and 0.48% on VSS. Every other check passed, and `signoff/tns.tcl` agreed with sign-off's worst slack in all 12 scenes (`TNS PASS`). `signoff run signoff/core_ci.toml --only timing,record --record` wrote the timing figures into `runs/signoff.csv`.
+
+| Scene | Setup WNS | Setup TNS | Setup misses | Hold WNS | Hold TNS | Hold misses |
+|---|---|---|---|---|---|---|
+| func SS | -48.4 ps | -855.8 ps | 35 | -75.4 ps | -2,591.8 ps | 58 |
+| func TT | +80.7 ps | 0 | 0 | -49.9 ps | -1,855.2 ps | 58 |
+| func FF | +128.8 ps | 0 | 0 | -36.7 ps | -1,478.8 ps | 58 |
+| alt SS | -63.4 ps | -1,441.5 ps | 43 | -85.4 ps | -1,612.3 ps | 26 |
+| alt TT | +107.3 ps | 0 | 0 | -59.9 ps | -1,123.5 ps | 26 |
+| alt FF | +198.7 ps | 0 | 0 | -46.7 ps | -876.0 ps | 26 |
+
+```
+        fail setup/alt/SS: -0.063412 ns (at least 0), u_core.u_pipe.mem_valid_q$_SDFFE_PN0N_/Q to
+        u_core.u_dcache.g_way[0].g_slice[0].u_data/addr_in[7]; 43 of 449 endpoints miss, by 1.441 ns in all
+        fail hold/alt/SS: -0.085381 ns (at least 0), u_core.u_pipe.mem_wdata_q[7]$_DFFE_PN_/Q to
+        u_core.u_bridge.bus_wdata_o[7]$_DFFE_PP_/D; 26 of 449 endpoints miss, by 1.612 ns in all
+```
+
+| Figure | 610 ps, before the mend (`bcffb8a`) | 650 ps (`fd51cab`) |
+|---|---|---|
+| cells in synthesis, by sign-off's count | 3,026 | 3,166 |
+| cells in the flow's synthesis | 3,028 | 3,168 |
+| placed cells, with taps, fill and macros aside | 3,627 | 3,649 |
+| cell area, macros excluded | 465.7 um2 | 466.7 um2 |
+| utilization, cells, taps and macros over the core | 59.3% | 58.7% |
+| core area | 1,991 um2 | 2,013 um2 |
+| router markers, DRC rules broken | 0, 0 | 0, 0 (3,702 markers of rules that stock blocks break are not judged) |
+| clock slew at the typical corner | 49.1 ps | 41.3 ps |
+
+The flow took 27.8 minutes on 5 cores beside six other flows of this block (load 15 to 18 on 15 cores). The timing repair after the tree took 7.7 minutes and the one after global route 6.3.
+
+![placement of the CI start at 650 ps](core_ci_placement.png)
+
+The image is the flow's final placement view, reduced with `convert -resize 480x -colors 64`.
+
+## Drift at 650 ps
+
+`make drift BLOCK=core_ci DRIFT_CORES=4` took about 10 minutes, the start's SPEF included, and gives setup 2.0 ps (79 endpoints within it at the start) and hold 3.1 ps (252 endpoints).
+
+| Scene | Check | Worst loss | 99th percentile | Endpoints near failing | Worst loss near failing |
+|---|---|---|---|---|---|
+| alt SS | setup | 5.50 ps | 3.53 ps | 51 | 1.95 ps |
+| alt SS | hold | 4.64 ps | 3.64 ps | 46 | 2.68 ps |
+| alt FF | hold | 3.39 ps | 2.54 ps | 95 | 3.39 ps |
+| func SS | setup | 5.50 ps | 3.53 ps | 49 | 1.95 ps |
+| func SS | hold | 4.64 ps | 3.64 ps | 58 | 2.68 ps |
+| func FF | hold | 3.39 ps | 2.54 ps | 58 | 3.06 ps |
+
+A trial of `.ci/run` on the files of `fd51cab` with these margins in `tests/cases/core/eco_ci.toml`, in a clean clone with an empty HOME, passed every step but the replay, in 3,570 s. The tool's one commit made 564 edits and rerouted 959 nets. The replay gave the run's netlist, masters and placement, but its own routing of the same edits left `u_pipe.ic_cur_addr[9]` at -2.3 ps in func, where the run's routing met it, and the same endpoint 2.7 ps worse in alt (-17.3 against -14.6 ps), so the replay failed on a violation beyond the 2.0 ps setup margin that the run's report does not list.
+
+```
+failure 1 violations that build/core_ci-eco/report.json does not list, first setup func/slow u_core.u_pipe.ic_cur_addr[9]$_SDFF_PN0_/D
+setup  func/slow           -0.0023 ns     none           u_core.u_pipe.ic_cur_addr[9]$_SDFF_PN0_/D
+```
+
+The measurement's sample near failing resolves no finer quantile than its largest loss (1.95 ps), and the drift between two routings of the same edits was larger. The configuration therefore keeps the margins measured at 610 ps (setup 2.7 ps, hold 5.3 ps), which cover the drift that the replay showed.
+
+`make held-checks`, `make input-checks` and `make hold-resorts` pass on this start (8, 14 and 8 tests). The route of the six nets beside every other held wire leaves no router marker here, where the start of `c9eea1a` left one short on M2, so that test is no longer an expected failure.
+
+
+## CI trial at 650 ps
+
+`.ci/run` was run in a clean clone of `fd51cab` with an empty HOME, on 23 December from 18:33 to 19:35. For its first 28 minutes `make eco-run` and `make eco-replay` of the CI block ran beside it in another checkout, which wrote the same figures as the trial's run. It passed in 3,696 s. The start came out with the figures above, and the planted constraint fault's record check passed on the clean copy and failed on the planted one. The tool's one commit made 522 edits; the replay gave the run's netlist, masters and placement, with 6 violations within the margins kept as `reroute_drift`.
+
+| Step | Minutes |
+|---|---|
+| unit tests, smoke tests of the core, the drop and the L2 slice | 1.0, 1.0, 1.1 and 2.8, beside the flows |
+| core CI flow and start SPEF | 33.7 |
+| input checks, held-wire checks, hold resorts, faults, sign-off of the start | 2.9, 2.2, 9.3, 3.3 and 6.6, beside the tool run |
+| tool run | 15.4 |
+| reference, replay, sign-off of the result | 7.1, 11.2 and 5.8, side by side |
+| sign-off of the reference | 5.4 |
+| IHP CI block: flow, tool run, replay, reference | 15.7, 12.3, 11.5 and 12.2 |
+
+| Bar | Measure | Start | Reference | Result | Verdict |
+|---|---|---|---|---|---|
+| 1 | hold misses, alt SS / FF | 26 / 26 | 26 / 26 | 7 / 7 | FAIL |
+| 1 | hold misses, func SS / FF | 58 / 58 | 58 / 58 | 7 / 7 | FAIL |
+| 1 | slew, capacitance | 0 | 0 | 0 | pass |
+| 2 | setup TNS, alt SS | -1.4415 ns | -1.2286 ns | -1.1807 ns | FAIL (limit -0.4325 ns) |
+| 2 | setup TNS, func SS | -0.8558 ns | -0.6809 ns | -0.6515 ns | FAIL (limit -0.2567 ns) |
+| 2 | setup WNS, alt SS / func SS | -63.4 / -48.4 ps | -56.0 / -41.0 ps | -57.0 / -42.0 ps | pass |
+| 3 | cell area | 466.69 um2 | 466.69 um2 | 480.69 um2 (+3.00%) | pass |
+| 4 | every sign-off check, router and DRC markers | | | no worse than the reference | pass |
+| 4 | stock-rule markers | 3,702 | 3,780 | 3,787 | FAIL |
+| logic | equiv, frozen | | | | pass |
+
+The hold misses left are at the bus bridge's `bus_addr_o` bits, `bus_req_o` and `bus_done_q` registers, all `no_candidate` but one `reroute_drift`. TNS falls by 18.1% in alt and 23.9% in func, against 14.8% and 18.4% on the start at 610 ps.
